@@ -1,0 +1,515 @@
+=====================================
+Abaft-ZROP interface specification
+=====================================
+
+.. contents::
+   :depth: 2
+
+1 Function
+==========
+
+Abaft-ZROP copies depth-stencil tiles of one render backend between surface
+layouts. Each copy reads a source tile from the fabric, converts its depth
+format, optionally resolves each pixel to one sample, moves stencil between
+interleaved and separate planes, re-encodes the tile and writes it back. A
+copy may cover part of a tile under a pixel mask, in which case the rest of
+the destination tile is read first and kept (the fill).
+
+The core runs on ``clk`` (1.1 GHz, period 909 ps). The APB registers run on
+``pclk`` (100 MHz), asynchronous to ``clk``. All data ports are valid/ready
+channels: a transfer takes place on a rising ``clk`` edge where both valid
+and ready are 1. A valid output is held with its payload until it is taken.
+
+2 Tiles and surfaces
+====================
+
+2.1 Pixel order
+---------------
+
+A tile holds 8x8 pixels of four samples each. Pixel (x, y) has the storage
+index ``p = 4 * (4 * (y div 2) + (x div 2)) + 2 * (y mod 2) + (x mod 2)``, so
+that the four pixels of each 2x2 quad are consecutive. Pixel ``p`` is held by
+bank ``p mod 4`` as its bank pixel ``q = p div 4``. Bit ``p`` of a pixel mask
+and sample ``s`` of pixel ``p`` use the same index throughout.
+
+2.2 Surface formats
+-------------------
+
+The formats are listed below with the 32-bit sample each stores.
+
+======  =======================================  ===========================
+code    format                                   stencil
+======  =======================================  ===========================
+0       X8D24: unorm in bits 23:0, 31:24 zero     separate S8 surface or none
+1       D24S8: unorm in bits 23:0                 bits 31:24 of each sample
+2       D32F: IEEE single                         separate S8 surface or none
+3       S8: no depth                              four sample planes
+======  =======================================  ===========================
+
+A destination is resolved (one sample a pixel) when the resolve mode is not
+0. A source always holds four samples.
+
+2.3 Tile encodings
+------------------
+
+Beat ``b`` of a tile lies at byte address ``tile_address + 32 b``. Byte ``i``
+of a beat is ``data[8i+7:8i]``, and multi-byte values are little-endian.
+``n`` is the number of samples in a tile (256, or 64 when resolved), and
+sample ``i`` is sample ``i mod 4`` of pixel ``i div 4`` (pixel ``i`` when
+resolved).
+
+The encodings are listed below.
+
+========  ====  =====================================================  ===============
+encoding  code  layout                                                 beats (resolved)
+========  ====  =====================================================  ===============
+raw       0     sample ``i`` at bytes ``4i`` to ``4i+3``                32 (8)
+delta8    1     base at bytes 0 to 3 of beat 0, rest of beat 0 zero;   9 (3)
+                the 8-bit delta of sample ``i`` at byte ``32 + i``
+delta16   2     as delta8, with 16-bit deltas at bytes ``32 + 2i``     17 (5)
+========  ====  =====================================================  ===============
+
+Code 3 is reserved. A compressed sample is ``base + delta`` as a 32-bit sum.
+The base is the smallest sample of the tile, compared as an unsigned 32-bit
+word.
+
+An S8 tile holds the byte of sample ``k`` of pixel ``p`` at byte
+``64 k + p`` (8 beats). A resolved S8 tile holds the byte of pixel ``p`` at
+byte ``p`` (2 beats). Stencil tiles are always raw.
+
+2.4 Encoder choice
+------------------
+
+Only X8D24 and D32F destinations whose format register allows compression
+are compressed. For those the encoder takes the tile's smallest and largest
+sample as unsigned words, and writes delta8 when the difference is below
+256, delta16 when it is below 65,536, and raw otherwise. A D32F tile with any
+sample whose sign bit is set is written raw. D24S8 destinations are raw.
+
+2.5 Addresses
+-------------
+
+A surface has a 40-bit byte base (32-byte aligned) and a pitch in tiles
+(12 bits). The 24-bit tile index holds the tile column in bits 11:0 and the
+row in bits 23:12. Its tile address is ``base + (row * pitch + column) *
+size``, where ``size`` is 1,024 bytes for a depth tile, 256 for a resolved
+depth tile, 256 for an S8 tile and 64 for a resolved S8 tile. The encoding
+of a tile changes only the number of beats written from that address.
+
+3 Conversion and resolve
+========================
+
+A source sample is converted into the destination format before the resolve.
+
+============  ============  ==============================================================
+source        destination   rule
+============  ============  ==============================================================
+unorm24       unorm24       unchanged
+D32F          D32F          unchanged, every bit pattern kept
+unorm24       D32F          ``u / (2^24 - 1)``, rounded to nearest even
+D32F          unorm24       clamped to [0, 1], then ``f * (2^24 - 1)`` rounded to nearest even
+============  ============  ==============================================================
+
+In the clamp a NaN, a negative value (-0.0 included) and a denormal give 0,
+and a value above 1.0 (+infinity included) gives 0xFFFFFF. A unorm 0 gives
++0.0 and 0xFFFFFF gives 1.0 exactly.
+
+The resolve modes are listed below. Min and max compare D32F values in the
+total order of IEEE 754 (negative NaN lowest, then -infinity, negative
+numbers, -0.0, +0.0, positive numbers, +infinity, positive NaN), and unorm
+values as unsigned numbers. The stencil of a resolved pixel is the stencil of
+its sample 0.
+
+=====  =============================  ========================
+code   mode                           result
+=====  =============================  ========================
+0      none                           four samples
+1      min                            smallest of four samples
+2      max                            largest of four samples
+3      sample zero                    sample 0
+=====  =============================  ========================
+
+Stencil is copied unchanged between an interleaved D24S8 source or
+destination and a separate S8 surface. An X8D24 or D32F surface without a
+separate stencil surface has no stencil plane.
+
+4 Copy descriptor and status
+============================
+
+4.1 Descriptor
+--------------
+
+A descriptor is accepted on ``desc_valid`` and ``desc_ready``. Its fields are
+listed below.
+
+=========  ===============  ================================================================
+bits       field            meaning
+=========  ===============  ================================================================
+63:0       mask             pixel ``p`` is copied when bit ``p`` is 1
+87:64      tile             tile index, the same in both surfaces
+89:88      src_encoding     encoding of the source depth tile
+91:90      dst_encoding     current encoding of the destination depth tile (for the fill)
+92         copy_depth       the depth plane is copied
+93         copy_stencil     the stencil plane is copied
+95:94      reserved         must be 0
+=========  ===============  ================================================================
+
+A plane is copied only when both surfaces have it. Every byte of the
+destination tile that is not copied keeps its value: the engine reads the
+destination tile as the fill whenever the mask is not all ones, or a plane
+that the destination has is not copied. A copy whose mask is zero and that
+copies no plane still rewrites the tile, which may change its encoding.
+
+The descriptor is completed with an error, and moves no data, when the
+formats mix S8 with a depth format, a reserved bit or encoding code 3 is set,
+or the settings were never captured since the last ``clk`` reset.
+
+4.2 Ordering rule for one tile
+------------------------------
+
+The user must receive the status of a copy before it presents a later
+descriptor for the same tile index, and always describes the tile by its
+encodings at that time. The engine takes every descriptor's encodings as
+given. If the rule is broken, the engine still holds the later descriptor
+until the earlier copy's last write beat has been accepted, so that the two
+copies never overlap in the banks, but the data of the later copy is then
+undefined when its encodings are stale.
+
+4.3 Status
+----------
+
+One status is sent for each descriptor, in descriptor order, on
+``stat_valid`` and ``stat_ready``. It is sent only after the copy's last
+write beat has been accepted by the fabric.
+
+===============  ======  =====================================================
+port             width   meaning
+===============  ======  =====================================================
+stat_tile        24      tile index of the copy
+stat_encoding    2       encoding now held by the destination depth tile
+stat_error       1       the descriptor was rejected and no data moved
+===============  ======  =====================================================
+
+``stat_irq`` is high for one ``clk`` cycle when the engine becomes idle
+(descriptor queue empty, no copy in flight, all status sent) after it has
+completed at least one copy, provided ``CTRL.irq_enable`` is 1.
+
+5 Ports
+=======
+
+5.1 Top level
+-------------
+
+The ports of ``zrop`` are listed below with the edge on which they lie.
+
+==================  =====  =====  ===========================================  ======
+port                dir    width  function                                     edge
+==================  =====  =====  ===========================================  ======
+clk                 in     1      core clock                                   north
+rst_n               in     1      core reset, active low                       north
+fab_rreq_valid      out    1      read request valid                           north
+fab_rreq_ready      in     1      read request ready                           north
+fab_rreq_addr       out    40     byte address of the first beat               north
+fab_rreq_beats      out    6      beats to read, 1 to 32                       north
+fab_rdat_valid      in     1      read data valid                              north
+fab_rdat_ready      out    1      read data ready                              north
+fab_rdat_data       in     256    read data beat                               north
+fab_wr_valid        out    1      write beat valid                             north
+fab_wr_ready        in     1      write beat ready                             north
+fab_wr_addr         out    40     byte address of the beat                     north
+fab_wr_data         out    256    write data beat                              north
+desc_valid          in     1      descriptor valid                             west
+desc_ready          out    1      descriptor ready                             west
+desc_data           in     96     descriptor                                   west
+stat_valid          out    1      status valid                                 west
+stat_ready          in     1      status ready                                 west
+stat_tile           out    24     status tile index                            west
+stat_encoding       out    2      status encoding                              west
+stat_error          out    1      status error                                 west
+stat_irq            out    1      idle interrupt                               west
+pclk                in     1      APB clock                                    west
+presetn             in     1      APB reset, active low                        west
+apb_psel            in     1      APB select                                   west
+apb_penable         in     1      APB enable                                   west
+apb_pwrite          in     1      APB write                                    west
+apb_paddr           in     12     APB byte address                             west
+apb_pwdata          in     32     APB write data                               west
+apb_prdata          out    32     APB read data                                west
+apb_pready          out    1      APB ready                                    west
+apb_pslverr         out    1      APB error                                    west
+scan_en             in     1      scan shift enable                            west
+scan_mode           in     1      scan test mode                               west
+scan_in             in     9      scan chain inputs                            west
+scan_out            out    9      scan chain outputs                           west
+==================  =====  =====  ===========================================  ======
+
+5.2 Fabric
+----------
+
+The fabric returns the beats of each read request in request order on the
+read data channel, and read requests are answered in the order they were
+accepted. The engine may issue several read requests before their data
+returns. Each write beat carries its own address. The fabric must return the
+data of an accepted write beat to every read of that address that is
+requested after the beat was accepted. ``rst_n`` also resets the fabric port
+that serves the engine, so no read data requested before a ``clk`` reset is
+delivered after it.
+
+6 APB registers
+===============
+
+The registers are 32 bits wide at word addresses. ``apb_pready`` is 1 in the
+access phase of every transfer (no wait states) once ``presetn`` has been
+released, and ``apb_pslverr`` is 1 for an address that is not listed. Reserved
+bits read 0 and ignore writes.
+
+The register map is listed below.
+
+=======  ====================  ====  ======================================================
+offset   name                  type  fields
+=======  ====================  ====  ======================================================
+0x000    CTRL                  RW    0 start (write 1, reads 0), 1 irq_enable
+0x004    STATUS                RO    0 busy, 1 capture pending, 2 settings captured
+0x008    TILES_DONE            RO    copies completed since the ``clk`` reset
+0x00C    TILES_ERROR           RO    copies completed with an error
+0x010    SRC_FORMAT            RW    1:0 format, 2 separate stencil surface
+0x014    SRC_BASE_LO           RW    31:5 depth base bits 31:5
+0x018    SRC_BASE_HI           RW    7:0 depth base bits 39:32
+0x01C    SRC_PITCH             RW    11:0 pitch in tiles
+0x020    SRC_STENCIL_BASE_LO   RW    31:5 stencil base bits 31:5
+0x024    SRC_STENCIL_BASE_HI   RW    7:0 stencil base bits 39:32
+0x030    DST_FORMAT            RW    1:0 format, 2 separate stencil surface, 3 compress
+0x034    DST_BASE_LO           RW    31:5 depth base bits 31:5
+0x038    DST_BASE_HI           RW    7:0 depth base bits 39:32
+0x03C    DST_PITCH             RW    11:0 pitch in tiles
+0x040    DST_STENCIL_BASE_LO   RW    31:5 stencil base bits 31:5
+0x044    DST_STENCIL_BASE_HI   RW    7:0 stencil base bits 39:32
+0x050    RESOLVE               RW    1:0 resolve mode
+=======  ====================  ====  ======================================================
+
+All RW registers reset to 0. An S8 surface uses the depth base for its
+stencil tiles.
+
+Writing 1 to ``CTRL.start`` captures the surface registers into the ``clk``
+domain. The capture waits until the core is idle, so a copy in flight keeps
+the settings that it started with. ``STATUS.capture_pending`` is 1 from the
+write until the capture is done, and a start written while a capture is
+pending is ignored. Register writes while the core is busy change the
+registers at once and take effect at the next start. ``desc_ready`` is 0
+until the first capture after a ``clk`` reset.
+
+``STATUS.busy``, ``TILES_DONE`` and ``TILES_ERROR`` are snapshots taken in
+the ``clk`` domain and moved to ``pclk`` through a handshake. They are at
+most four ``pclk`` cycles plus four ``clk`` cycles old when read.
+
+7 Resets
+========
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. Every handshake output (``desc_ready``,
+``fab_rreq_valid``, ``fab_rdat_ready``, ``fab_wr_valid``, ``stat_valid``,
+``apb_pready``) is gated by the synchronizer's asynchronously asserted
+output, so it falls with the reset and no transfer completes on an edge
+while the reset is asserted.
+
+A ``clk`` reset alone clears every copy in flight, the descriptor queue, the
+captured settings and the counters, and holds those handshakes low. Copies
+in flight are lost without status. A ``presetn`` reset alone returns the
+registers to their defaults and holds ``apb_pready`` low. A copy in flight
+keeps its captured settings and completes. A capture handshake cut by either
+reset is abandoned, and ``STATUS.settings captured`` then shows whether the
+``clk`` domain holds settings.
+
+The minimum lengths are listed below. They count the two synchronizer
+stages, the clock gate's latch and the deepest pipeline that the reset must
+clear.
+
+=========  ==============================================  ====================
+reset      what it must clear                               minimum length
+=========  ==============================================  ====================
+rst_n      synchronizer (2), clock gate latch (1), bank     16 ``clk`` cycles
+           and spine pipelines (8), margin
+presetn    synchronizer (2), clock gate latch (1), APB      8 ``pclk`` cycles
+           handshake (2), margin
+=========  ==============================================  ====================
+
+With ``scan_mode`` at 1 the synchronizers are bypassed and the raw reset
+ports reach the registers directly.
+
+8 Bank partition
+================
+
+8.1 Ports
+---------
+
+The ports of ``zrop_bank`` are listed below. Every input is registered at the
+port, and every output comes from a register.
+
+==============  =====  =====  ====================================================
+port            dir    width  function
+==============  =====  =====  ====================================================
+clk             in     1      core clock
+rst_n           in     1      synchronous reset from the spine's synchronizer
+req_depth       in     128    depth word of a write
+req_stencil     in     32     stencil word or byte enables of a write
+req_ctrl        in     16     request control
+rsp_depth       out    128    depth word of a drain read
+rsp_stencil     out    32     stencil word of a drain read
+rsp_side        out    16     side band: word valid, range message
+cfg_src_format  in     2      source format
+cfg_dst_format  in     2      destination format
+cfg_resolve     in     2      resolve mode
+scan_en         in     1      scan shift enable
+scan_in         in     4      scan chain inputs
+scan_out        out    4      scan chain outputs
+==============  =====  =====  ====================================================
+
+The ``cfg_`` ports are held still while any copy is in flight.
+
+8.2 Storage
+-----------
+
+Slot ``s`` (0 to 31) lies in SRAM pair ``s mod 2`` at word
+``16 (s div 2) + index``. Each pair holds one 256x128 depth SRAM and one
+256x32 stencil SRAM, addressed together. The words hold the following.
+
+=========================  ==========================================  ============================
+destination                depth word (128 bits)                       stencil word (32 bits)
+=========================  ==========================================  ============================
+X8D24, D32F                sample ``s`` in bits ``32s+31:32s``         byte ``s``: stencil of sample ``s``
+D24S8                      sample ``s``, stencil in its bits 31:24     unused
+S8 (S8 to S8 copy)         word ``k``: byte ``j`` is sample ``k`` of   unused
+                           bank pixel ``j``
+resolved                   lane 0 only, lanes 1 to 3 zero              byte 0 only
+=========================  ==========================================  ============================
+
+A depth copy uses index 0 to 15 (the bank pixel). An S8 copy uses index 0 to
+3 (the sample plane), so a bank holds four words of an S8 tile.
+
+8.3 Request control
+-------------------
+
+The spine sends one request to each bank every cycle. The fields of
+``req_ctrl`` are listed below.
+
+=====  ===========  =================================================================
+bit    field        meaning
+=====  ===========  =================================================================
+0      wr           write this word
+1      fill         data is the destination's stored word (no conversion or resolve)
+2      depth_part   the write covers the depth part
+3      stencil_part the write covers the stencil part
+8:4    slot         slot of the write
+12:9   index        word index of the write
+13     last         the slot is complete after this request
+14     rd           drain read of the next word of the oldest closed slot
+15     rd_last      this drain read is the last of its slot
+=====  ===========  =================================================================
+
+A source write (``fill`` 0) carries the pixel's four source samples in
+``req_depth`` in the source format, with their stencil bytes in
+``req_stencil``. The bank converts, resolves and stores them. A fill write
+carries the stored words read back from the destination, the depth word in
+``req_depth`` and the stencil word in ``req_stencil`` (for a D24S8
+destination the stencil bytes also stand in bits 31:24 of each sample). In an
+S8 copy ``req_depth`` holds the 16 bytes of the word and ``req_stencil[15:0]``
+their byte enables.
+
+The depth part is bits 23:0 of each sample for a D24S8 destination and the
+whole depth word otherwise. The stencil part is bits 31:24 of each sample for
+a D24S8 destination and the stencil word for X8D24 and D32F. A write is
+partial when it covers less than the whole depth word: a D24S8 write with
+only one part, or an S8 write whose byte enables are not all ones. A partial
+write enters the merge buffer. Every other write goes straight to the SRAM
+(each SRAM of the pair is written only where its part is covered).
+
+``last`` may come with or without a write. It is sent to all four banks in
+the same cycle. ``rd`` and ``rd_last`` are always the same in all four banks.
+The drain visits the words of a slot in index order (16 words, or 4 for an
+S8 copy), and slots close and drain in the order 0, 1, ... 31, 0.
+
+8.4 Timing of a request
+-----------------------
+
+The bank latency is 5 cycles: a drain read in the spine's request register in
+cycle ``t`` is in the bank's input register at ``t+1``, its address register at
+``t+2``, the SRAM at the edge ending ``t+2``, the bank's output register at
+``t+4`` and the spine's capture register at ``t+5``. ``rsp_side[15]`` (word
+valid) is 1 with the word.
+
+A write in the spine's request register in cycle ``t`` uses its SRAM pair at
+the edge ending cycle ``t+4`` (input, conversion, resolve, merge and address
+registers), so it meets a drain read issued in cycle ``t+2``. A partial write
+also reserves the next edge on its pair (the edge of a drain read issued in
+cycle ``t+3``).
+
+The spine never issues a drain read and a write whose SRAM edges meet on one
+pair. The bank's merge buffer uses only edges that no request reserves.
+
+8.5 Merge buffer
+----------------
+
+The buffer holds ``MERGE_ENTRIES`` entries (4 to 10), each a word address
+(slot and index), 128 data bits and 16 byte-valid bits. A partial write to a
+word that has an entry is merged into it. Otherwise it takes a free entry.
+
+An entry leaves in one of two ways:
+
+- When all its bytes are valid, it is written to the SRAM on its pair's next
+  free edge.
+- When it must leave early, because the buffer would otherwise be full or its
+  slot has closed, it is read-modify-written: the SRAM word is read on a free
+  edge, the entry's bytes replace the read bytes, and the merged word is
+  written on a later free edge.
+
+A read, either a drain word or the old word of a read-modify-write, compares
+its address with every entry in the cycle before its SRAM edge, and takes the
+entry's valid bytes over the SRAM data in the cycle after. A partial write may
+be merged into an entry in the cycle between the two, and the read then
+returns the merged bytes.
+
+Because each partial write brings two free edges on its pair (its own and the
+reserved one), the buffer always has room: it begins a read-modify-write of
+its oldest entry when no more than one entry is free.
+
+8.6 Range and drain
+-------------------
+
+Each bank keeps the smallest and largest depth value written into the open
+slot: the converted samples of every write that covers the depth part, as
+unsigned words (unorm zero-extended), lane 0 only when resolved. The range is
+cleared when the slot closes. Once the slot has closed and none of its words
+is left in the merge buffer, the bank sends the range as a message of five
+consecutive beats on ``rsp_side``: bit 14 is 1 in each beat and bits 13:0
+carry 14 bits of the 70-bit message, low bits first. The message holds the
+minimum in bits 31:0, the maximum in bits 63:32, and bit 64 set when no depth
+was written (the minimum and maximum are then 0). Messages leave in slot
+order.
+
+The spine drains a slot only after all four banks have sent its range. It
+does not write to, or drain from, a pair while a slot of that pair has closed
+and some bank has not yet sent its range.
+
+9 Requests that meet
+====================
+
+The cases below state the outcome wherever two requests can meet on one
+address or resource.
+
+================================================  =====================================================
+case                                              outcome
+================================================  =====================================================
+a read one cycle after a partial write of the     the read returns the merged bytes (8.5)
+same word
+a drain and a fill or read-modify-write on one    the drain waits; the spine never schedules both on
+SRAM pair                                         one edge, and the merge buffer takes only free edges
+two descriptors for one tile in flight            forbidden to the user (4.2); the later one is held
+                                                  until the earlier one's last write beat is accepted
+APB write while the core is busy                  the register changes at once; the core keeps its
+                                                  captured settings until the next start
+``CTRL.start`` while a capture is pending         ignored
+a reset of one domain during a capture            the capture is abandoned (7)
+a read of an address after a write beat to it     the fabric returns the written data (5.2)
+status and the last write beat of a copy          status follows the beat's acceptance
+two ranges from one bank                          sent in slot order, never interleaved
+================================================  =====================================================
