@@ -161,8 +161,8 @@ that the destination has is not copied. A copy whose mask is zero and that
 copies no plane still rewrites the tile, which may change its encoding.
 
 The descriptor is completed with an error, and moves no data, when the
-formats mix S8 with a depth format, a reserved bit or encoding code 3 is set,
-or the settings were never captured since the last ``clk`` reset.
+formats mix S8 with a depth format, an S8 copy has a resolve mode other than
+0, or a reserved bit or encoding code 3 is set.
 
 4.2 Ordering rule for one tile
 ------------------------------

@@ -1,0 +1,138 @@
+==============================
+Abaft-ZROP design review
+==============================
+
+1 Findings
+==========
+
+The plan was reviewed against the statement of work before design work
+began, by working concrete cases through it. A second set of cases was later
+worked through the plan and the specification. The findings are listed
+below, serious ones first, each with its fix and the test or run that covers
+it. Test names refer to the runs of the top-level testbench (tb/README.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A partial copy into a compressed destination cannot tell how many
+       beats the fill must read, since the tile has no header. Two 14-bit
+       tile indices would cap a surface below 1080p.
+     - serious
+     - The descriptor carries the destination tile's current encoding and
+       one 24-bit tile index shared by both surfaces.
+     - run ``partial``: masked copies into raw, delta8 and delta16
+       destinations
+   * - R2
+     - Two back-to-back partial copies to one tile: the second fill reads
+       the old tile and loses the first copy's pixels.
+     - serious
+     - A descriptor for a tile in flight is held until the earlier copy's
+       last write beat is accepted. Status follows that beat. The fabric's
+       read-after-write order is specified.
+     - run ``partial``: two partial copies to one tile, in-place copy
+   * - R3
+     - S8 to S8 copies at one stencil byte a pixel per bank take 16 cycles a
+       tile, half the port rate.
+     - serious
+     - A copy without depth keeps its stencil in the depth macros, word
+       ``k`` holding sample ``k`` of the bank's 16 pixels.
+     - run ``s8``: cycles per tile (8 expected)
+   * - R4
+     - A ``clk`` reset with read beats outstanding: the fabric delivers them
+       after the release and every later tile shifts.
+     - serious
+     - ``rst_n`` also resets the fabric port that serves the engine. The
+       minimum reset length covers it and the integration notes state it.
+     - run ``reset``: ``clk`` reset in mid-traffic, then a copy in the first
+       cycle after release
+   * - R5
+     - A registered ready with a synchronous reset: the upstream retires a
+       descriptor on an edge that the engine's queue then clears.
+     - serious
+     - Every handshake output is gated by the reset synchronizer's
+       asynchronously asserted output.
+     - run ``reset``: each reset at several offsets before an edge with a
+       handshake pending
+   * - R6
+     - A merge entry's valid flag behind a clock gate keeps its power-up
+       value through a synchronous reset.
+     - serious
+     - The clock gate wrapper opens its gate while its domain is in reset.
+     - four-state reset simulation; run ``reset`` from a random start
+   * - C1
+     - A second copy of one tile before the first copy's status must
+       describe the tile by an encoding that the first copy is about to
+       change, so its source or fill is decoded wrongly.
+     - serious
+     - The user must receive a tile's status before presenting another
+       descriptor for it, and each descriptor's own encodings are used. The
+       hold of R2 stays as protection.
+     - run ``partial``: second copy of a tile after the first's status
+   * - C2
+     - A masked copy writes to some banks and not others, so a bank that
+       drained on its own schedule would return its words out of step with
+       the other three.
+     - serious
+     - Drain reads are single-word requests sent to all four banks in the
+       same cycle. Every write takes a fixed SRAM edge, the merge buffer uses
+       only free edges, and a bank sends its range only after its merge
+       entries for the slot are written back.
+     - run ``partial``; Murphi model of the bank messages
+   * - C3
+     - With the write port stalled, more tiles close than a four-tile range
+       queue holds, so ranges are lost.
+     - serious
+     - The spine keeps one range entry per slot (32).
+     - run ``stalls``: write port held off for 200 cycles
+   * - C4
+     - A raw tile drains at twice the write port's rate, and a drain command
+       cannot be paused.
+     - serious
+     - Each drain read fetches one word from every bank and is issued only
+       when the encoder has room for it, counting words in flight.
+     - run ``stalls``
+   * - C5
+     - Four pixels with all their samples in an S8 word need 16 requests a
+       tile, not 8.
+     - serious
+     - Word ``k`` holds sample ``k`` of the bank's 16 pixels, and the decoder
+       joins beats ``2k`` and ``2k+1`` into one request a bank.
+     - run ``s8``
+   * - R7
+     - The locked cell limits are twice the planned sizes, so a size check
+       would pass an oversized bank.
+     - minor, not changed
+     - The locked figure is a ceiling. ``MERGE_ENTRIES`` sets the size, and
+       the utilization check holds the 53%.
+     - first synthesis counts in runs/, utilization check
+   * - R8
+     - The top utilization of 36% counted the cells inside the banks.
+     - minor
+     - The plan quotes 65% (die less notch) and 62% (bounding box).
+     - utilization check
+   * - R9
+     - A feed point every 50 um falls inside the notch, where there is no
+       M9.
+     - minor
+     - Feed points are taken from the M9 straps, none in the notch.
+     - top IR run
+   * - R10
+     - A bank cannot drain the previous tile while filling the next, since
+       the range takes several cycles to reach the spine.
+     - minor
+     - Drains settle about three tiles behind, and the range store holds one
+       entry per slot.
+     - run ``workload``: cycles per tile
+   * - R11
+     - A D24 to D32F workload with depths below 0.5 turns delta8 tiles into
+       delta16.
+     - minor
+     - The workload's depths lie in [0.5, 1).
+     - run ``workload``

@@ -1,0 +1,241 @@
+===================================
+Abaft-ZROP implementation plan
+===================================
+
+1 Design
+========
+
+Abaft-ZROP is the depth format conversion and resolve engine of one GPU
+render backend. It copies depth-stencil tiles between surface layouts,
+converting the depth format, optionally resolving each pixel to one sample,
+moving stencil between interleaved and separate planes, and re-encoding the
+tile. It is built in ASAP7 and runs its core clock at 1.1 GHz (909 ps) at the
+SS corner (0.63 V, 100 C). The ports, registers and tile formats are
+specified in the Abaft-ZROP interface specification.
+
+The design has two levels. The top level ``zrop`` holds the spine and four
+instances of the hardened bank partition ``zrop_bank``. The fixed names are
+listed below.
+
+=======================  ==============================================================
+item                     names
+=======================  ==============================================================
+levels                   ``zrop``, ``zrop_bank``
+bank instances           ``u_bank0`` NW and ``u_bank1`` SW (R0), ``u_bank2`` NE and
+                         ``u_bank3`` SE (MY)
+clocks                   ``clk`` core, 909 ps; ``pclk`` APB, 10 ns, asynchronous
+resets                   ``rst_n`` for ``clk``, ``presetn`` for ``pclk``, active low
+modes                    ``func``; ``shift`` with both clocks at 10 ns
+top port prefixes        ``fab_``, ``desc_``, ``stat_``, ``apb_``, ``scan_``
+bank port prefixes       ``req_``, ``rsp_``, ``cfg_``, ``scan_``
+sizing parameter         ``MERGE_ENTRIES`` (4 to 10), first value 8
+=======================  ==============================================================
+
+2 Data flow
+===========
+
+A descriptor names one tile copy. The copy engine in the spine reads the
+source tile from the fabric, and the destination tile as well when the copy
+keeps part of it (the fill). The decoder expands a tile to one quad (16
+samples) a cycle, and each pixel of the quad goes to its bank. Each bank
+converts the four samples of its pixel, resolves them when asked, places the
+stencil bytes and writes the pixel word into the tile's slot. When all four
+banks have sent the tile's depth range, the spine picks the encoding and
+drains the slot one word a cycle from all four banks in lockstep, and the
+encoder writes the tile back through the fabric write port.
+
+The units are listed below with the first estimate of their cells.
+
+==========================  =====  ==========================================================  ======
+unit                        level  function                                                    cells
+==========================  =====  ==========================================================  ======
+conversion lanes (4)        bank   unorm24 and D32F both ways, round to nearest even, clamp    4,000
+resolve compare             bank   min, max or sample zero of four converted samples           800
+stencil steering            bank   stencil bytes between interleaved and separate words        1,500
+merge buffer                bank   ``MERGE_ENTRIES`` partial words, read-modify-write          5,500
+bank control                bank   port registers, slot addressing, drain, range tracker       4,500
+bank rest                   bank   scan, clock gates, buffers                                  5,700
+fabric ports                spine  256-bit read and write channels and their registers         1,400
+tile decoder                spine  raw, delta8, delta16 and S8 tiles to one quad a cycle       3,500
+bank buses                  spine  request and response buses to and from the four banks       3,000
+tile encoder                spine  one quad a cycle to raw, delta8 or delta16 beats            3,500
+copy sequencer              spine  descriptor queue, slots, fill interleave, drain schedule   2,500
+APB registers               spine  surface settings, control, counters, crossings              1,200
+spine rest                  spine  range store, scan, clock gates                              900
+==========================  =====  ==========================================================  ======
+
+The bank is about 22,000 cells and the spine about 16,000, so the placed
+design is about 104,000 cells with 16 SRAM macros. The first synthesis
+replaces these figures (runs/).
+
+3 Throughput
+============
+
+A delta8 depth tile is 9 beats. The decoder turns it into 16 quads in 16
+cycles, each bank writes one pixel a cycle, and the drain and encoder take
+16 cycles for the 9 beats written back, so one tile completes every 16
+cycles in steady state. A bank writes the filling slot's SRAM pair while it
+drains an earlier slot from the other pair, and the drain waits when both
+fall on one pair. Raw tiles (32 beats), delta16 tiles (17 beats) and S8 tiles
+(8 beats) are bound by the 256-bit ports.
+
+A copy that keeps part of the destination reads the fill as well, in groups
+of ``MERGE_ENTRIES`` quads: the fill writes of a group come first and the
+source writes of the same quads follow, so the two halves of a partial word
+meet in the merge buffer. A partial write costs its SRAM pair one extra edge,
+which the merge buffer uses to write back.
+
+4 Clocks, resets and test
+=========================
+
+``clk`` enters at the north edge over the spine and is carried down the
+spine by a trunk, with one branch to each bank's clock pin beside its bus
+pins. Inside a bank, the SRAM clock pins hang on the register tree. ``pclk``
+serves only the APB registers. Settings cross from ``pclk`` to ``clk``, and
+counters back, through synchronized request and acknowledge toggles, each
+bounded by a maximum delay of one core period.
+
+Both resets are asserted asynchronously and released through two-stage
+synchronizers. Registers use synchronous resets, because the kit's scan
+flip-flops have no reset pin. Every handshake output is gated by the
+synchronizer's asynchronously asserted output, and every clock gate opens
+while its domain is in reset.
+
+Full scan covers both levels. The chains are listed below. The lengths are
+estimates from the first synthesis and are updated in runs/.
+
+==============================  ======  =====================================
+chain                           clock   content
+==============================  ======  =====================================
+bank chains 0 to 3              clk     a quarter of the bank's flip-flops
+top chains 0 to 7               clk     two bank chains and a spine segment
+top chain 8                     pclk    the APB registers and synchronizers
+==============================  ======  =====================================
+
+In ``shift`` both clocks run at 10 ns, ``scan_en`` and ``scan_mode`` are 1,
+and ``scan_mode`` bypasses the reset synchronizers. Clock gates take
+``scan_en`` as their test enable.
+
+5 Floorplan
+===========
+
+5.1 Bank
+--------
+
+The bank outline follows from a starting utilization of 53%, counted as
+standard cells plus macros over the core. The macros take
+2 x 1,404.5 + 2 x 351.1 = 3,511 um2, and 22,000 cells take about 2,640 um2,
+so the core is (3,511 + 2,640) / 0.53 = 11,600 um2, which is 126 um wide by
+92 um tall in R0.
+
+The macros fill the western half, away from the spine, with their pin edges
+(M4) facing east. The two depth macros (16.72 x 84 um) stand side by side,
+each with a channel of about 12 um in front of its pins for its merge and
+forward datapath, because the read-modify-write loop runs from the macro's
+outputs back to its inputs. The stencil macros (8.36 x 42 um) are stacked in
+a third column. Conversion lanes, port registers and control fill the
+eastern half next to the pins. Signals route on M2 to M6.
+
+All bank pins lie on the east edge in its upper 55 um. The pin count is
+listed below.
+
+================  =====
+group             pins
+================  =====
+request bus       176
+response bus      176
+settings          6
+clock and reset   2
+test              9
+total             369
+================  =====
+
+At a 0.144 um pitch on M4 and M6 the 369 pins take 53 um, inside the 55 um
+band. The same pin order serves the mirrored copies, since mirroring about
+the vertical axis keeps the order along the edge.
+
+5.2 Top
+-------
+
+The top outline is 396 um by 198 um (2:1). The western banks stand at
+x = 2 um, and the eastern ones, mirrored (MY), end 2 um from the east edge.
+Each pair stands 10 um apart north to south (92 + 10 + 92 + 2 x 2 = 198 um).
+With a 5 um halo on each side, the spine is 396 - 2 x (2 + 126 + 5) = 130 um
+wide. The notch for the blend unit, 99 um by 39.6 um, is centred on the south
+edge (x = 148.5 to 247.5 um) inside the spine and is kept free of cells,
+wires and grid on every layer. The southern banks' bus pins face the spine
+above the notch, between y = 39.6 and 94 um.
+
+The derived areas are listed below.
+
+=========================================================  ====================
+item                                                       value
+=========================================================  ====================
+bank core                                                  126 x 92 = 11,592 um2
+top bounding box                                           396 x 198 = 78,408 um2
+notch                                                      99 x 39.6 = 3,920 um2
+channel between a bank pair                                10 um
+top utilization, spine cells and banks over die less notch about 65%
+top utilization, over the bounding box                     about 62%
+=========================================================  ====================
+
+West-edge pins (about 230: descriptors 98, status 30, APB 83, test 20) lie at
+the mouth of the channel between the western banks, on M2, M4 and M6, and
+their wires cross the channel to the spine. Fabric pins (604) lie on the
+spine's stretch of the north edge. The top routes on M2 to M7, and over the
+banks on M7 only. M8 and M9 carry power.
+
+6 Power
+=======
+
+Each bank has M1 and M2 rails, M5 and M6 straps over the whole partition,
+the macros' M4 pins joined from M5, and its supply pins on M6. The top adds
+M5 and M6 straps in the spine, a mesh on M8 and M9 over the die less the
+notch, and M7 vias down to the banks' M6 pins. Supplies enter on M9 at feed
+points every 50 um in both directions, VDD and VSS offset by half a pitch,
+taken by query from the M9 straps. Points that would fall in the notch are
+replaced by points just north of its corners.
+
+The static drop limit of 3% is shared out as 1% inside the bank and 2% at the
+top, since the drops of the two levels add. The analysis assumes 8 mW for
+each 256x128 macro and 3 mW for each 256x32 macro.
+
+7 Timing budgets
+================
+
+The top's port budgets are the specification's, counted from the mean clock
+arrival at the port registers, with driver BUFx2_ASAP7_75t_R and a 4 fF
+load. They are listed below.
+
+================  ======  ===============
+ports             clock   budget outside
+================  ======  ===============
+``fab_``          clk     455 ps
+``desc_``         clk     360 ps
+``stat_``         clk     360 ps
+``apb_``          pclk    4 ns
+``scan_``         shift   4 ns
+================  ======  ===============
+
+Uncertainty is 27 ps for setup and 8 ps for hold, with 5% derates on cells
+and nets (10% on the SRAM macros, whose views are typical only).
+
+The bank's budgets are the project's. Every bank port is registered inside
+the bank, so the bank's own share is a register's setup or clock-to-output
+plus the pin wire, about 150 ps. The farthest bank pin lies about 100 um of
+wire from the spine's request and capture registers (the southern banks,
+around the notch), which with repeaters and the registers' own delays costs
+about 300 ps. Each bank input and output is therefore given 600 ps outside
+the bank, leaving the bank 309 ps, and the spine keeps the rest for its
+register, the bus wire and the capture register.
+
+8 Proof
+=======
+
+The specification and a Python reference model come before the RTL. A
+self-checking top-level testbench, written from the specification alone,
+tests the bank where it stands (all four copies). Its sustained workload is a
+stream of delta8 X8D24 to delta8 D32F copies with depths in [0.5, 1), which
+prints the cycles per tile over the steady state (16 or less). Another run
+streams S8 copies (8 cycles a tile expected). Two Murphi models check the
+merge buffer's pipeline and the spine-to-bank messages.
