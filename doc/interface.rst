@@ -73,6 +73,9 @@ Code 3 is reserved. A compressed sample is ``base + delta`` as a 32-bit sum.
 The base is the smallest sample of the tile, compared as an unsigned 32-bit
 word.
 
+A decoder ignores bytes 4 to 31 of beat 0 of a delta tile, and bits 31:24 of
+an X8D24 sample.
+
 An S8 tile holds the byte of sample ``k`` of pixel ``p`` at byte
 ``64 k + p`` (8 beats). A resolved S8 tile holds the byte of pixel ``p`` at
 byte ``p`` (2 beats). Stencil tiles are always raw.
@@ -94,7 +97,8 @@ A surface has a 40-bit byte base (32-byte aligned) and a pitch in tiles
 row in bits 23:12. Its tile address is ``base + (row * pitch + column) *
 size``, where ``size`` is 1,024 bytes for a depth tile, 256 for a resolved
 depth tile, 256 for an S8 tile and 64 for a resolved S8 tile. The encoding
-of a tile changes only the number of beats written from that address.
+of a tile changes only the number of beats written from that address. The
+sum wraps at 40 bits.
 
 3 Conversion and resolve
 ========================
@@ -154,7 +158,9 @@ bits       field            meaning
 95:94      reserved         must be 0
 =========  ===============  ================================================================
 
-A plane is copied only when both surfaces have it. Every byte of the
+A plane is copied only when both surfaces have it. In an S8 copy
+``copy_stencil`` selects the stencil and ``copy_depth`` is ignored, and the
+encoding fields are checked only for code 3. Every byte of the
 destination tile that is not copied keeps its value: the engine reads the
 destination tile as the fill whenever the mask is not all ones, or a plane
 that the destination has is not copied. A copy whose mask is zero and that
@@ -189,6 +195,11 @@ stat_tile        24      tile index of the copy
 stat_encoding    2       encoding now held by the destination depth tile
 stat_error       1       the descriptor was rejected and no data moved
 ===============  ======  =====================================================
+
+A rejected descriptor reports its own ``dst_encoding``, since the tile is left
+as it was. An S8 copy reports raw (0). A destination stencil tile is written
+back with every depth copy to a surface that has one, unchanged where its
+plane is not copied.
 
 ``stat_irq`` is high for one ``clk`` cycle when the engine becomes idle
 (descriptor queue empty, no copy in flight, all status sent) after it has
@@ -288,7 +299,8 @@ offset   name                  type  fields
 =======  ====================  ====  ======================================================
 
 All RW registers reset to 0. An S8 surface uses the depth base for its
-stencil tiles.
+stencil tiles. The separate stencil bit is ignored for D24S8 and S8 surfaces,
+and the compress bit for D24S8 and S8.
 
 Writing 1 to ``CTRL.start`` captures the surface registers into the ``clk``
 domain. The capture waits until the core is idle, so a copy in flight keeps
