@@ -1,0 +1,29 @@
+# ============================================================================
+# tools.mk : tool names and command lines for every step
+# ============================================================================
+
+# Tools
+SYNTH := gatesyn
+PNR   := laypnr
+SIM   := poppy
+EQUIV := eqcheck
+
+# Versions, which every stage stamp carries
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null | head -n 1)
+PNR_VERSION   := $(shell $(PNR) --version 2>/dev/null | head -n 1)
+
+# Synthesis
+# The script takes its inputs from the environment, as the Makefile exports
+# them. A failed run prints the end of its log.
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN     = $(SYNTH) --run-record $(1).run.json $(SYNTH_SCRIPT) > $(1).log 2>&1 \
+                || { tail -n 40 $(1).log; exit 1; }
+
+# Layout
+# Each stage is one session of the router, which runs the stage script
+# inside tools/stage.tcl. Under --no-guess a constraint that matches nothing,
+# or anything else that the router would drop or guess, stops the stage. The
+# router's .odb is its own format, so the stages hand DEF to other programs.
+PNR_RUN       = STAGE_SCRIPT=$(2) $(PNR) --no-guess -no_init -no_splash -exit -threads $(THREADS) \
+                tools/stage.tcl > $(1).log 2>&1 || { tail -n 40 $(1).log; exit 1; }
+PNR_HOOKS     := tools/stage.tcl
