@@ -1,0 +1,129 @@
+# ============================================================================
+# Makefile : build stages of the bank partition and the top level
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+THREADS ?= 8
+export THREADS
+
+# ----------------------------------------------------------------------------
+# ASAP7 kit
+# ----------------------------------------------------------------------------
+KIT     := $(FLOW_HOME)/platforms/asap7
+KIT_LIB := $(KIT)/lib/NLDM
+KIT_LEF := $(KIT)/lef
+
+# Threshold flavours, the first giving the flip-flops and clock buffers.
+# SLVT stays out until timing needs it, to keep its share of cells low.
+VT_FLAVOURS ?= R L
+
+slow_libs = $(foreach vt,$(1),\
+  $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+
+MACROS     := fakeram_256x128 fakeram7_256x32
+LIB_FILES  := $(call slow_libs,$(VT_FLAVOURS)) $(foreach m,$(MACROS),$(KIT_LIB)/$(m).lib)
+LEF_FILES  := $(KIT_LEF)/asap7_tech_1x_201209.lef \
+              $(foreach vt,$(VT_FLAVOURS),$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(foreach m,$(MACROS),$(KIT_LEF)/$(m).lef)
+TRACKS_TCL := $(KIT)/openRoad/make_tracks.tcl
+RC_TCL     := $(KIT)/setRC.tcl
+export LIB_FILES LEF_FILES TRACKS_TCL RC_TCL
+
+# Cells barred everywhere: the kit's weak and odd-pin cells, clock gates
+# other than the wrapper's, and flip-flops that have no scan twin.
+DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*
+SYNTH_DONT_USE := $(DONT_USE) SDF*
+export DONT_USE
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stamp holds the sums of a stage's inputs and its settings, and is
+# rewritten only when they change. A stage therefore reruns when an input's
+# content changes, never when a file is only touched.
+stamp = mkdir -p $(@D); \
+        { echo '$(strip $(2))'; sha256sum $(1); } > $@.next; \
+        if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+
+# ----------------------------------------------------------------------------
+# Synthesis, for any level
+# ----------------------------------------------------------------------------
+# A level L sets L_TOP, L_RTL, L_SDC and L_DIR, then calls
+# $(eval $(call synthesis,L)) for the target L-synth.
+define synthesis
+$$($(1)_DIR)/stamps/1_synth: FORCE
+	@$$(call stamp,$$($(1)_RTL) $$($(1)_SDC) $$(SYNTH_SCRIPT),$$(SYNTH_VERSION) $$($(1)_TOP) $$(LIB_FILES) $$(SYNTH_DONT_USE))
+
+$$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/stamps/1_synth
+	@mkdir -p $$($(1)_DIR)/logs $$($(1)_DIR)/reports
+	@echo "$(1): synthesis"
+	@TOP=$$($(1)_TOP) RTL_FILES="$$($(1)_RTL)" SDC_FILE=$$($(1)_SDC) RESULTS=$$($(1)_DIR) \
+	  DONT_USE="$$(SYNTH_DONT_USE)" \
+	  $$(call SYNTH_RUN,$$($(1)_DIR)/logs/1_synth)
+
+.PHONY: $(1)-synth
+$(1)-synth: $$($(1)_DIR)/1_synth.v
+endef
+
+# ----------------------------------------------------------------------------
+# Layout stages, for any level
+# ----------------------------------------------------------------------------
+# $(call layout_stage,L,OUTPUT,INPUT,SCRIPT,MORE) runs the router on
+# flow/L/SCRIPT, reading the database INPUT and writing OUTPUT in L_DIR. The
+# stage reruns when the input database, the constraints, its script, the
+# common scripts or the files in MORE change.
+COMMON_TCL := $(wildcard flow/common/*.tcl)
+
+define layout_stage
+$$($(1)_DIR)/stamps/$(2): FORCE
+	@$$(call stamp,$$($(1)_DIR)/$(3) $$($(1)_SDC) flow/$(1)/$(4) $$(COMMON_TCL) $$(PNR_HOOKS) $(5),$$(PNR_VERSION) $$(LIB_FILES) $$(DONT_USE))
+
+$$($(1)_DIR)/$(2): $$($(1)_DIR)/$(3) $$($(1)_DIR)/stamps/$(2)
+	@echo "$(1): $(basename $(2))"
+	@TOP=$$($(1)_TOP) SDC_FILE=$$($(1)_SDC) RESULTS=$$($(1)_DIR) \
+	  STAGE_IN=$$($(1)_DIR)/$(3) STAGE_OUT=$$($(1)_DIR)/$(2) \
+	  $$(call PNR_RUN,$$($(1)_DIR)/logs/$(basename $(2)),flow/$(1)/$(4))
+endef
+
+# ----------------------------------------------------------------------------
+# Bank partition zrop_bank
+# ----------------------------------------------------------------------------
+bank_TOP := zrop_bank
+bank_RTL  = rtl/zrop_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/bank/*.sv))
+bank_SDC := constraints/zrop_bank.sdc
+bank_DIR := build/zrop_bank
+
+$(eval $(call synthesis,bank))
+
+# The synthesized netlist is the floorplan's input, in place of a database.
+$(eval $(call layout_stage,bank,2_1_floorplan.odb,1_synth.v,floorplan.tcl,$(TRACKS_TCL)))
+$(eval $(call layout_stage,bank,2_2_scan_swap.odb,2_1_floorplan.odb,scan_swap.tcl))
+$(eval $(call layout_stage,bank,2_floorplan.odb,2_2_scan_swap.odb,pdn.tcl))
+$(eval $(call layout_stage,bank,3_1_gpl.odb,2_floorplan.odb,global_place.tcl,flow/bank/scan_stitch.tcl $(RC_TCL)))
+$(eval $(call layout_stage,bank,3_place.odb,3_1_gpl.odb,detail_place.tcl,$(RC_TCL)))
+
+# Picture of the placed layout, drawn by OpenROAD from the DEF
+OPENROAD := openroad
+$(bank_DIR)/place.png: $(bank_DIR)/3_place.odb flow/common/image.tcl
+	DEF_FILE=$(bank_DIR)/3_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/common/image.tcl > $(bank_DIR)/logs/place_image.log 2>&1
+
+.PHONY: bank-floorplan bank-gpl bank-place
+bank-floorplan: $(bank_DIR)/2_floorplan.odb
+bank-gpl: $(bank_DIR)/3_1_gpl.odb
+bank-place: $(bank_DIR)/3_place.odb $(bank_DIR)/place.png
+
+# ----------------------------------------------------------------------------
+# Top level zrop
+# ----------------------------------------------------------------------------
+-include flow/top/top.mk

@@ -1,0 +1,81 @@
+# ============================================================================
+# zrop_bank.sdc : bank partition constraints for every mode
+# ============================================================================
+# Units are ps and fF, as the ASAP7 libraries give them.
+
+# Mode
+# Sign-off names the mode (func or shift). The layout flow names none and
+# runs the functional clock with scan_en free, so that both the functional
+# and the shift paths are timed and repaired for hold.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# ----------------------------------------------------------------------------
+# Clock clk
+# ----------------------------------------------------------------------------
+set period 909
+if {$mode eq "shift"} {
+  set period 10000
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM macros have typical views only, so they take twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+
+# Test mode
+# scan_en selects the scan path in shift and the data path in func.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# ----------------------------------------------------------------------------
+# Port environment
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Request, response and settings buses
+# ----------------------------------------------------------------------------
+# Every bank port is registered inside the bank, so the bank keeps a
+# register's setup or clock-to-output plus the pin wire (about 150 ps). The
+# farthest bank pin lies about 100 um of wire from the spine's request and
+# capture registers, which with repeaters and those registers costs about
+# 300 ps. Each bus port therefore gets 600 ps outside the bank, counted from
+# the mean clock arrival at the bank's registers, and the bank keeps 309 ps.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set bus_inputs  [get_ports {rst_n req_* cfg_*}]
+set bus_outputs [get_ports rsp_*]
+set_input_delay  {*}$outside -max 600 $bus_inputs
+set_input_delay  {*}$outside -min 0   $bus_inputs
+set_output_delay {*}$outside -max 600 $bus_outputs
+set_output_delay {*}$outside -min 0   $bus_outputs
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+# Shift runs at 10 ns with 4 ns outside the bank. In the other modes the
+# scan ports take the bus budget, as the chains then run at the core clock.
+set scan_budget 600
+if {$mode eq "shift"} {
+  set scan_budget 4000
+}
+set scan_inputs  [get_ports {scan_en scan_in*}]
+set scan_outputs [get_ports scan_out*]
+set_input_delay  {*}$outside -max $scan_budget $scan_inputs
+set_input_delay  {*}$outside -min 0            $scan_inputs
+set_output_delay {*}$outside -max $scan_budget $scan_outputs
+set_output_delay {*}$outside -min 0            $scan_outputs

@@ -1,0 +1,56 @@
+# ============================================================================
+# reports.tcl : placed timing, area, cell counts and scan figures
+# ============================================================================
+
+set reports $::env(RESULTS)/reports
+set stage   [file rootname [file tail $::env(STAGE_OUT)]]
+set block   [ord::get_db_block]
+
+# Timing at the slow corner
+report_worst_slack -max -digits 1 > $reports/${stage}_timing.txt
+report_tns -digits 1 >> $reports/${stage}_timing.txt
+report_checks -path_delay max -group_path_count 10 -format end -digits 1 >> $reports/${stage}_timing.txt
+report_checks -path_delay max -fields {fanout cap slew} -digits 1 >> $reports/${stage}_timing.txt
+
+# Constraints
+# An endpoint without a clock or a port without a delay would go untimed.
+check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops \
+  > $reports/${stage}_constraints.txt
+if {[file size $reports/${stage}_constraints.txt]} {
+  error "constraints leave paths untimed, see $reports/${stage}_constraints.txt"
+}
+
+# Cells and area
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / pow([$block getDbUnitsPerMicron], 2)}]
+set counts [dict create cells 0 scan 0 macros 0 taps 0 slvt 0 lvt 0 rvt 0]
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {$area + [$master getWidth] * [$master getHeight] / pow([$block getDbUnitsPerMicron], 2)}]
+  set name [$master getName]
+  if {[$master isBlock]} {
+    dict incr counts macros
+  } elseif {[string match TAPCELL* $name]} {
+    dict incr counts taps
+  } else {
+    dict incr counts cells
+    switch -glob $name {
+      *_SL { dict incr counts slvt }
+      *_L  { dict incr counts lvt }
+      *_R  { dict incr counts rvt }
+    }
+    if {[string match SDF* $name]} {
+      dict incr counts scan
+    }
+  }
+}
+set out [open $reports/${stage}_area.txt w]
+puts $out [format "%-28s %10.1f um2" "core area" $core_area]
+puts $out [format "%-28s %10.1f um2" "cells, taps and macros" $area]
+puts $out [format "%-28s %10.1f %%" "utilization" [expr {100.0 * $area / $core_area}]]
+dict for {kind number} $counts {
+  puts $out [format "%-28s %10d" $kind $number]
+}
+puts $out [format "%-28s %10.1f %%" "SLVT share of cells" [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}]]
+close $out

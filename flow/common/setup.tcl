@@ -1,0 +1,40 @@
+# ============================================================================
+# setup.tcl : open a stage's input with its views and constraints
+# ============================================================================
+
+# Design
+# The first stage starts from the synthesized netlist, the others from the
+# database of the stage before.
+if {[file extension $::env(STAGE_IN)] eq ".v"} {
+  foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+  }
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
+  read_verilog $::env(STAGE_IN)
+  link_design $::env(TOP)
+} else {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
+  read_db $::env(STAGE_IN)
+}
+
+# Cells
+set_dont_use $::env(DONT_USE)
+
+# Constraints
+read_sdc $::env(SDC_FILE)
+
+# Wire estimates
+# The kit's clock wire value is an average over low layers. The tree is
+# built on M5, whose resistance is a third of that.
+source $::env(RC_TCL)
+set_wire_rc -clock -layer M5
+
+# Stage results
+proc save_stage {} {
+  write_db $::env(STAGE_OUT)
+  write_def [file rootname $::env(STAGE_OUT)].def
+}
