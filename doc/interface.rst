@@ -456,7 +456,9 @@ also reserves the next edge on its pair (the edge of a drain read issued in
 cycle ``t+3``).
 
 The spine never issues a drain read and a write whose SRAM edges meet on one
-pair. The bank's merge buffer uses only edges that no request reserves.
+pair. A partial write's own edge and its reserved edge are kept from drain
+reads only, and the merge buffer may use them. The merge buffer uses no edge
+that a full write or a drain read takes.
 
 8.5 Merge buffer
 ----------------
@@ -468,11 +470,20 @@ word that has an entry is merged into it. Otherwise it takes a free entry.
 An entry leaves in one of two ways:
 
 - When all its bytes are valid, it is written to the SRAM on its pair's next
-  free edge.
-- When it must leave early, because the buffer would otherwise be full or its
+  free edge, unless a partial write to its word is in the merge stage in
+  that cycle. The write is then merged first and the entry leaves on a later
+  free edge, so the merged bytes are not lost.
+- When it must leave early, because no more than one entry is free or its
   slot has closed, it is read-modify-written: the SRAM word is read on a free
-  edge, the entry's bytes replace the read bytes, and the merged word is
-  written on a later free edge.
+  edge, the read bytes fill the entry's invalid bytes at the next edge (a
+  partial write merged at that edge wins over them), and the now complete
+  entry is written on a later free edge.
+
+On each free edge of a pair the buffer first writes its oldest complete entry
+of that pair. Otherwise it starts the read-modify-write of an incomplete
+entry of a closed slot, or of its oldest incomplete entry when no more than
+one entry is free. An entry that is written at an edge may be allocated again
+at that edge.
 
 A read, either a drain word or the old word of a read-modify-write, compares
 its address with every entry in the cycle before its SRAM edge, and takes the
@@ -480,9 +491,12 @@ entry's valid bytes over the SRAM data in the cycle after. A partial write may
 be merged into an entry in the cycle between the two, and the read then
 returns the merged bytes.
 
-Because each partial write brings two free edges on its pair (its own and the
-reserved one), the buffer always has room: it begins a read-modify-write of
-its oldest entry when no more than one entry is free.
+The buffer cannot stall the spine, so the spine keeps it from filling: at
+most ``MERGE_ENTRIES - 2`` words of a bank may be partly written (some but
+not all of their bytes sent) at any time. The sequencer's fill and source
+groups therefore hold ``MERGE_ENTRIES - 2`` quads. A slot closes in the bank
+when its ``last`` reaches the merge stage, and the spine writes one slot at a
+time.
 
 8.6 Range and drain
 -------------------
