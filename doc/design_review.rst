@@ -105,6 +105,27 @@ it. Test names refer to the runs of the top-level testbench (tb/README.rst).
      - Word ``k`` holds sample ``k`` of the bank's 16 pixels, and the decoder
        joins beats ``2k`` and ``2k+1`` into one request a bank.
      - run ``s8``
+   * - M1
+     - A read-modify-write completes an entry from the SRAM before the rest
+       of its word arrives. When the rest reaches the merge stage in the
+       cycle that the entry is written, its bytes are merged into an entry
+       that is leaving, and are lost.
+     - serious
+     - A complete entry is not written in a cycle in which a partial write
+       to its word is in the merge stage.
+     - merge pipeline model (``merge_no_hold`` shows the fault); bench run
+       ``partial``: the model's trace replayed on D24S8 plane-partial words
+   * - M2
+     - The claim that each partial write brings two free edges fails: a
+       full write takes the reserved edge, consecutive partial writes share
+       edges, and a read-modify-write under pressure splits a word into two
+       entries. The buffer overflows.
+     - serious
+     - At most ``MERGE_ENTRIES - 2`` words of a bank may be partly written
+       at any time, so the sequencer's groups hold ``MERGE_ENTRIES - 2``
+       quads.
+     - merge pipeline model (``merge_no_limit`` shows the overflow); bench
+       run ``partial``
    * - R7
      - The locked cell limits are twice the planned sizes, so a size check
        would pass an oversized bank.

@@ -80,10 +80,12 @@ fall on one pair. Raw tiles (32 beats), delta16 tiles (17 beats) and S8 tiles
 (8 beats) are bound by the 256-bit ports.
 
 A copy that keeps part of the destination reads the fill as well, in groups
-of ``MERGE_ENTRIES`` quads: the fill writes of a group come first and the
+of ``MERGE_ENTRIES - 2`` quads: the fill writes of a group come first and the
 source writes of the same quads follow, so the two halves of a partial word
-meet in the merge buffer. A partial write costs its SRAM pair one extra edge,
-which the merge buffer uses to write back.
+usually meet in the merge buffer. A partial write costs its SRAM pair one
+extra edge, which the merge buffer uses to write back. The two entries held
+back give the buffer room for a read-modify-write in progress, as the merge
+pipeline model shows.
 
 4 Clocks, resets and test
 =========================
