@@ -1,0 +1,56 @@
+// ============================================================================
+// zrop_front_hold.sv : in-flight tile counts for the tile hold
+// ============================================================================
+
+module zrop_front_hold (
+  input  logic        clk,
+  input  logic        rst_n_sync,
+
+  // Only the bucket bits of the tile indices are read.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [23:0] query_tile,
+  output logic        query_busy,
+
+  input  logic        start,
+  input  logic [23:0] start_tile,
+
+  input  logic        done,
+  input  logic [23:0] done_tile
+  /* verilator lint_on UNUSEDSIGNAL */
+);
+
+  // Copies in flight are counted per bucket of the tile index rather than
+  // compared one by one. A bucket shared by two tiles only holds a copy
+  // longer than needed, and never releases it early.
+  localparam int BUCKETS = 16;
+
+  logic [5:0] count [BUCKETS];
+  logic [3:0] query_bucket;
+  logic [3:0] start_bucket;
+  logic [3:0] done_bucket;
+
+  // Low column bits folded with low row bits
+  assign query_bucket = query_tile[3:0] ^ query_tile[15:12];
+  assign start_bucket = start_tile[3:0] ^ start_tile[15:12];
+  assign done_bucket  = done_tile[3:0] ^ done_tile[15:12];
+  assign query_busy   = count[query_bucket] != 6'd0;
+
+  for (genvar i = 0; i < BUCKETS; i++) begin : g_bucket
+    logic increment;
+    logic decrement;
+
+    assign increment = start & start_bucket == 4'(i);
+    assign decrement = done & done_bucket == 4'(i);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n_sync) begin
+        count[i] <= '0;
+      end else if (increment && !decrement) begin
+        count[i] <= count[i] + 6'd1;
+      end else if (decrement && !increment) begin
+        count[i] <= count[i] - 6'd1;
+      end
+    end
+  end
+
+endmodule

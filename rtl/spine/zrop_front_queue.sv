@@ -1,0 +1,117 @@
+// ============================================================================
+// zrop_front_queue.sv : descriptor queue with three readers
+// ============================================================================
+
+module zrop_front_queue
+  import zrop_front_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n_sync,
+  input  logic        scan_en,
+  input  logic        set_valid,
+
+  input  logic        desc_valid,
+  output logic        desc_ready,
+  input  logic [95:0] desc_data,
+
+  output logic        request_valid,
+  output logic [95:0] request_descriptor,
+  input  logic        request_advance,
+  input  plan_t       request_plan,
+  input  logic [4:0]  request_slot,
+
+  output logic        step_valid,
+  output plan_t       step_plan,
+  input  logic        step_advance,
+
+  output logic [63:0] close_mask,
+  output logic [23:0] close_tile,
+  output plan_t       close_plan,
+  output logic [4:0]  close_slot,
+  input  logic        close_advance,
+
+  output logic        empty
+);
+
+  // Entries stay until their tile closes, so the depth bounds how far the
+  // reads run ahead. Eight keep S8 copies at the port rate up to about 40
+  // cycles of fabric latency, where four would stall them beyond about 12.
+  localparam int ENTRIES     = 8;
+  localparam int INDEX_BITS  = $clog2(ENTRIES);
+  localparam int COUNT_BITS  = INDEX_BITS + 1;
+
+  logic [95:0] descriptor_store [ENTRIES];
+  plan_t       plan_store [ENTRIES];
+  logic [4:0]  slot_store [ENTRIES];
+  logic [ENTRIES-1:0] entry_clock;
+  logic [ENTRIES-1:0] entry_load;
+
+  logic [COUNT_BITS-1:0] tail;
+  logic [COUNT_BITS-1:0] request_pointer;
+  logic [COUNT_BITS-1:0] step_pointer;
+  logic [COUNT_BITS-1:0] close_pointer;
+  logic [COUNT_BITS-1:0] count;
+  logic [COUNT_BITS-1:0] count_next;
+  logic                  push;
+
+  // Pointers
+  assign push       = desc_valid & desc_ready;
+  assign count      = tail - close_pointer;
+  assign count_next = count + COUNT_BITS'(push) - COUNT_BITS'(close_advance);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      tail            <= '0;
+      request_pointer <= '0;
+      step_pointer    <= '0;
+      close_pointer   <= '0;
+      desc_ready      <= 1'b0;
+    end else begin
+      tail            <= tail + COUNT_BITS'(push);
+      request_pointer <= request_pointer + COUNT_BITS'(request_advance);
+      step_pointer    <= step_pointer + COUNT_BITS'(step_advance);
+      close_pointer   <= close_pointer + COUNT_BITS'(close_advance);
+      desc_ready      <= set_valid & count_next < COUNT_BITS'(ENTRIES);
+    end
+  end
+
+  // Entries
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    assign entry_load[i] = push & tail[INDEX_BITS-1:0] == INDEX_BITS'(i);
+
+    zrop_clock_gate u_gate (
+      .clk         (clk),
+      .rst_n       (rst_n_sync),
+      .enable      (entry_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock[i])
+    );
+
+    logic [95:0] descriptor_q;
+
+    always_ff @(posedge entry_clock[i]) begin
+      descriptor_q <= desc_data;
+    end
+
+    assign descriptor_store[i] = descriptor_q;
+
+    always_ff @(posedge clk) begin
+      if (request_advance && request_pointer[INDEX_BITS-1:0] == INDEX_BITS'(i)) begin
+        plan_store[i] <= request_plan;
+        slot_store[i] <= request_slot;
+      end
+    end
+  end
+
+  // Readers
+  assign request_valid      = request_pointer != tail;
+  assign request_descriptor = descriptor_store[request_pointer[INDEX_BITS-1:0]];
+  assign step_valid         = step_pointer != request_pointer;
+  assign step_plan          = plan_store[step_pointer[INDEX_BITS-1:0]];
+  assign close_mask         = descriptor_store[close_pointer[INDEX_BITS-1:0]][63:0];
+  assign close_tile         = descriptor_store[close_pointer[INDEX_BITS-1:0]][87:64];
+  assign close_plan         = plan_store[close_pointer[INDEX_BITS-1:0]];
+  assign close_slot         = slot_store[close_pointer[INDEX_BITS-1:0]];
+  assign empty              = tail == close_pointer;
+
+endmodule
