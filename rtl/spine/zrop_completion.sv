@@ -1,0 +1,83 @@
+// ============================================================================
+// zrop_completion.sv : completed copy counters and idle interrupt
+// ============================================================================
+
+module zrop_completion (
+  input  logic        clk,
+  input  logic        rst_n_sync,
+  input  logic        stat_transfer,
+  input  logic        stat_error,
+  input  logic        engine_idle_registered,
+  input  logic        irq_enable,
+  output logic [31:0] tiles_done,
+  output logic [31:0] tiles_error,
+  output logic        stat_irq
+);
+
+  logic done_event;
+  logic error_event;
+  logic idle_previous;
+  logic idle_rise;
+  logic copy_completed;
+  logic irq_enable_synced;
+
+  // Counters
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      done_event  <= 1'b0;
+      error_event <= 1'b0;
+    end else begin
+      done_event  <= stat_transfer & ~stat_error;
+      error_event <= stat_transfer & stat_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      tiles_done  <= 32'd0;
+      tiles_error <= 32'd0;
+    end else begin
+      tiles_done  <= tiles_done + {31'd0, done_event};
+      tiles_error <= tiles_error + {31'd0, error_event};
+    end
+  end
+
+  // Idle interrupt
+  zrop_sync u_irq_enable_sync (
+    .clk      (clk),
+    .rst_n    (rst_n_sync),
+    .async_in (irq_enable),
+    .sync_out (irq_enable_synced)
+  );
+
+  assign idle_rise = engine_idle_registered & ~idle_previous;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      idle_previous <= 1'b1;
+    end else begin
+      idle_previous <= engine_idle_registered;
+    end
+  end
+
+  // A status sent in the cycle of an idle rise belongs to the next busy
+  // period, so setting the flag wins over clearing it.
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      copy_completed <= 1'b0;
+    end else if (stat_transfer) begin
+      copy_completed <= 1'b1;
+    end else if (idle_rise) begin
+      copy_completed <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      stat_irq <= 1'b0;
+    end else begin
+      stat_irq <= idle_rise & copy_completed & irq_enable_synced;
+    end
+  end
+
+endmodule

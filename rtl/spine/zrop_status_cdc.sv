@@ -1,0 +1,89 @@
+// ============================================================================
+// zrop_status_cdc.sv : status snapshots from clk into pclk
+// ============================================================================
+
+module zrop_status_cdc (
+  // clk side
+  input  logic        clk,
+  input  logic        rst_n_sync,
+  input  logic        crossing_ready,
+  input  logic        busy,
+  input  logic        set_valid,
+  input  logic        capture_ready,
+  input  logic [31:0] tiles_done,
+  input  logic [31:0] tiles_error,
+
+  // pclk side
+  input  logic        pclk,
+  input  logic        presetn_sync,
+  output logic        pclk_busy,
+  output logic        pclk_set_valid,
+  output logic        pclk_capture_ready,
+  output logic [31:0] pclk_tiles_done,
+  output logic [31:0] pclk_tiles_error
+);
+
+  localparam int STATUS_BITS = 67;
+
+  logic                   request_toggle;
+  logic                   acknowledge_synced;
+  logic                   send;
+  logic [STATUS_BITS-1:0] snapshot;
+  logic                   request_synced;
+  logic                   acknowledge_toggle;
+  logic                   receive;
+  logic [STATUS_BITS-1:0] received;
+
+  // ------------------------------------------------------------------------
+  // clk side: snapshot and request toggle
+  // ------------------------------------------------------------------------
+  zrop_sync u_acknowledge_sync (
+    .clk      (clk),
+    .rst_n    (rst_n_sync),
+    .async_in (acknowledge_toggle),
+    .sync_out (acknowledge_synced)
+  );
+
+  assign send = crossing_ready & (acknowledge_synced == request_toggle);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      request_toggle <= 1'b0;
+    end else if (send) begin
+      request_toggle <= ~request_toggle;
+    end
+  end
+
+  // The snapshot has no reset. A clk reset must not change it while pclk
+  // may still be taking the snapshot sent before the reset.
+  always_ff @(posedge clk) begin
+    if (send) begin
+      snapshot <= {busy, set_valid, capture_ready, tiles_done, tiles_error};
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // pclk side: take the snapshot once the toggle arrives
+  // ------------------------------------------------------------------------
+  zrop_sync u_request_sync (
+    .clk      (pclk),
+    .rst_n    (presetn_sync),
+    .async_in (request_toggle),
+    .sync_out (request_synced)
+  );
+
+  assign receive = request_synced ^ acknowledge_toggle;
+
+  always_ff @(posedge pclk) begin
+    if (!presetn_sync) begin
+      acknowledge_toggle <= 1'b0;
+      received           <= '0;
+    end else if (receive) begin
+      acknowledge_toggle <= request_synced;
+      received           <= snapshot;
+    end
+  end
+
+  assign {pclk_busy, pclk_set_valid, pclk_capture_ready, pclk_tiles_done, pclk_tiles_error} = received;
+
+endmodule
