@@ -56,8 +56,11 @@ module zrop_front_issue
   logic        issued_write;
   logic        issued_pair;
   logic        issued_partial;
+  logic        older_write;
   logic        older_pair;
   logic        older_partial;
+  logic        oldest_pair;
+  logic        oldest_partial;
   logic [2:0]  last_age;
 
   assign pair = close_slot[0];
@@ -170,12 +173,16 @@ module zrop_front_issue
     if (!rst_n_sync) begin
       issued_write   <= 1'b0;
       issued_partial <= 1'b0;
+      older_write    <= 1'b0;
       older_partial  <= 1'b0;
+      oldest_partial <= 1'b0;
       last_age       <= 3'd7;
     end else begin
       issued_write   <= write_any;
       issued_partial <= issue & |(bank_write & bank_partial);
+      older_write    <= issued_write;
       older_partial  <= issued_partial;
+      oldest_partial <= older_partial;
       if (issue && expand_step.last) begin
         last_age <= 3'd0;
       end else if (last_age != 3'd7) begin
@@ -187,13 +194,15 @@ module zrop_front_issue
   always_ff @(posedge clk) begin
     issued_pair <= pair;
     older_pair  <= issued_pair;
+    oldest_pair <= older_pair;
   end
 
-  // A drain read issued next cycle reaches its pair three edges later, which
-  // is the edge of the write now in the request register and the second edge
-  // of a partial write one cycle older.
-  assign drain_ok[0] = ~(issued_write & ~issued_pair) & ~(older_partial & ~older_pair);
-  assign drain_ok[1] = ~(issued_write & issued_pair) & ~(older_partial & older_pair);
+  // A drain read reaches its SRAM two cycles after it leaves the request
+  // register and a write four, so the drain read that enters next cycle
+  // meets the write of the cycle before this one and the reserved edge of a
+  // partial write one cycle older still.
+  assign drain_ok[0] = ~(older_write & ~older_pair) & ~(oldest_partial & ~oldest_pair);
+  assign drain_ok[1] = ~(older_write & older_pair) & ~(oldest_partial & oldest_pair);
 
   // Tile records
   always_ff @(posedge clk) begin

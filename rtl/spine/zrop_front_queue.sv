@@ -1,5 +1,5 @@
 // ============================================================================
-// zrop_front_queue.sv : descriptor queue with three readers
+// zrop_front_queue.sv : four-entry descriptor queue with three readers
 // ============================================================================
 
 module zrop_front_queue
@@ -33,10 +33,10 @@ module zrop_front_queue
   output logic        empty
 );
 
-  // Entries stay until their tile closes, so the depth bounds how far the
-  // reads run ahead. Eight keep S8 copies at the port rate up to about 40
-  // cycles of fabric latency, where four would stall them beyond about 12.
-  localparam int ENTRIES     = 8;
+  // Entries stay until their tile closes, so the depth also bounds how far
+  // the reads run ahead. Four keep S8 copies at the port rate up to 12 cycles
+  // of fabric latency and delta8 copies at 16 cycles a tile beyond 30.
+  localparam int ENTRIES     = 4;
   localparam int INDEX_BITS  = $clog2(ENTRIES);
   localparam int COUNT_BITS  = INDEX_BITS + 1;
 

@@ -62,8 +62,9 @@ module zrop_front_reads
 
   logic [17:0] src_product;
   logic [17:0] dst_product;
-  logic [23:0] src_low_product;
-  logic [23:0] dst_low_product;
+  logic [5:0]  row_digit;
+  logic [23:0] src_partial;
+  logic [23:0] dst_partial;
   logic [23:0] src_tile_number;
   logic [23:0] dst_tile_number;
   logic [39:0] src_address_base;
@@ -193,17 +194,18 @@ module zrop_front_reads
   end
 
   // Tile number, row * pitch + column, six row bits a cycle
-  assign src_low_product = {12'd0, set_src_pitch} * {18'd0, tile_row[5:0]};
-  assign dst_low_product = {12'd0, set_dst_pitch} * {18'd0, tile_row[5:0]};
+  assign row_digit   = state == SETUP_MULTIPLY_HIGH ? tile_row[11:6] : tile_row[5:0];
+  assign src_partial = {12'd0, set_src_pitch} * {18'd0, row_digit};
+  assign dst_partial = {12'd0, set_dst_pitch} * {18'd0, row_digit};
 
   always_ff @(posedge clk) begin
     if (state == SETUP_MULTIPLY_HIGH) begin
-      src_product <= {6'd0, set_src_pitch} * {12'd0, tile_row[11:6]};
-      dst_product <= {6'd0, set_dst_pitch} * {12'd0, tile_row[11:6]};
+      src_product <= src_partial[17:0];
+      dst_product <= dst_partial[17:0];
     end
     if (state == SETUP_MULTIPLY_LOW) begin
-      src_tile_number <= {src_product, 6'd0} + src_low_product + {12'd0, tile_column};
-      dst_tile_number <= {dst_product, 6'd0} + dst_low_product + {12'd0, tile_column};
+      src_tile_number <= {src_product, 6'd0} + src_partial + {12'd0, tile_column};
+      dst_tile_number <= {dst_product, 6'd0} + dst_partial + {12'd0, tile_column};
     end
   end
 

@@ -532,7 +532,7 @@ module zrop_front_tb;
 
       // Pair rules
       if (rd_q) begin
-        take_edge(rd_pair_q, cycle + 3, "drain read");
+        take_edge(rd_pair_q, cycle + 2, "drain read");
       end
       if (wr != 0) begin
         bit partial;
@@ -858,6 +858,7 @@ module zrop_front_tb;
 
     // Sustained S8
     configure(FMT_S8, 0, FMT_S8, 0, RESOLVE_NONE);
+    latency = 12;
     tiles_before = close_times.size();
     for (int i = 0; i < 40; i++) begin
       copy('1, tile_at(13, i), ENC_RAW, ENC_RAW, 0, 1);
