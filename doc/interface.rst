@@ -203,7 +203,9 @@ plane is not copied.
 
 ``stat_irq`` is high for one ``clk`` cycle when the engine becomes idle
 (descriptor queue empty, no copy in flight, all status sent) after it has
-completed at least one copy, provided ``CTRL.irq_enable`` is 1.
+sent at least one status since it was last idle, provided
+``CTRL.irq_enable`` is 1. ``TILES_DONE`` counts the status transfers with
+``stat_error`` 0 and ``TILES_ERROR`` those with ``stat_error`` 1.
 
 5 Ports
 =======
@@ -308,11 +310,15 @@ the settings that it started with. ``STATUS.capture_pending`` is 1 from the
 write until the capture is done, and a start written while a capture is
 pending is ignored. Register writes while the core is busy change the
 registers at once and take effect at the next start. ``desc_ready`` is 0
-until the first capture after a ``clk`` reset.
+until the first capture after a ``clk`` reset, and while a capture waits in
+the ``clk`` domain for the core to become idle, so that a steady stream of
+descriptors cannot hold the capture off. ``CTRL.irq_enable`` reaches the
+``clk`` domain through a synchronizer of its own. An address whose two low
+bits are not zero gives ``apb_pslverr``.
 
 ``STATUS.busy``, ``TILES_DONE`` and ``TILES_ERROR`` are snapshots taken in
 the ``clk`` domain and moved to ``pclk`` through a handshake. They are at
-most four ``pclk`` cycles plus four ``clk`` cycles old when read.
+most six ``pclk`` cycles plus four ``clk`` cycles old when read.
 
 7 Resets
 ========
