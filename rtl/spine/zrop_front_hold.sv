@@ -21,26 +21,27 @@ module zrop_front_hold (
 
   // Copies in flight are counted per bucket of the tile index rather than
   // compared one by one. A bucket shared by two tiles only holds a copy
-  // longer than needed, and never releases it early.
-  localparam int BUCKETS = 16;
+  // longer than needed, and never releases it early. With one bucket a slot,
+  // a run of neighbouring tiles shares none until more than 32 are in flight.
+  localparam int BUCKETS = 32;
 
   logic [5:0] count [BUCKETS];
-  logic [3:0] query_bucket;
-  logic [3:0] start_bucket;
-  logic [3:0] done_bucket;
+  logic [4:0] query_bucket;
+  logic [4:0] start_bucket;
+  logic [4:0] done_bucket;
 
   // Low column bits folded with low row bits
-  assign query_bucket = query_tile[3:0] ^ query_tile[15:12];
-  assign start_bucket = start_tile[3:0] ^ start_tile[15:12];
-  assign done_bucket  = done_tile[3:0] ^ done_tile[15:12];
+  assign query_bucket = query_tile[4:0] ^ query_tile[16:12];
+  assign start_bucket = start_tile[4:0] ^ start_tile[16:12];
+  assign done_bucket  = done_tile[4:0] ^ done_tile[16:12];
   assign query_busy   = count[query_bucket] != 6'd0;
 
   for (genvar i = 0; i < BUCKETS; i++) begin : g_bucket
     logic increment;
     logic decrement;
 
-    assign increment = start & start_bucket == 4'(i);
-    assign decrement = done & done_bucket == 4'(i);
+    assign increment = start & start_bucket == 5'(i);
+    assign decrement = done & done_bucket == 5'(i);
 
     always_ff @(posedge clk) begin
       if (!rst_n_sync) begin
