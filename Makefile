@@ -109,8 +109,8 @@ $(eval $(call synthesis,bank))
 $(eval $(call layout_stage,bank,2_1_floorplan.odb,1_synth.v,floorplan.tcl,$(TRACKS_TCL)))
 $(eval $(call layout_stage,bank,2_2_scan_swap.odb,2_1_floorplan.odb,scan_swap.tcl))
 $(eval $(call layout_stage,bank,2_floorplan.odb,2_2_scan_swap.odb,pdn.tcl))
-$(eval $(call layout_stage,bank,3_1_gpl.odb,2_floorplan.odb,global_place.tcl,flow/bank/scan_stitch.tcl $(RC_TCL)))
-$(eval $(call layout_stage,bank,3_place.odb,3_1_gpl.odb,detail_place.tcl,$(RC_TCL)))
+$(eval $(call layout_stage,bank,3_1_gpl.odb,2_floorplan.odb,global_place.tcl,flow/bank/scan_stitch.tcl flow/bank/reports.tcl $(RC_TCL)))
+$(eval $(call layout_stage,bank,3_place.odb,3_1_gpl.odb,detail_place.tcl,flow/bank/reports.tcl $(RC_TCL)))
 
 # Picture of the placed layout, drawn by OpenROAD from the DEF
 OPENROAD := openroad

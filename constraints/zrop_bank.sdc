@@ -67,15 +67,23 @@ set_output_delay {*}$outside -min 0   $bus_outputs
 # ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
-# Shift runs at 10 ns with 4 ns outside the bank. In the other modes the
-# scan ports take the bus budget, as the chains then run at the core clock.
+# Shift runs at 10 ns with 4 ns outside the bank, and func gives the scan
+# ports the bus budget. The layout flow lets scan_en take the whole period:
+# it settles long before any capture edge, and its buffer tree should not
+# draw repair away from the data paths.
 set scan_budget 600
+set enable_budget 600
 if {$mode eq "shift"} {
   set scan_budget 4000
+  set enable_budget 4000
+} elseif {$mode eq "flow"} {
+  set enable_budget 0
 }
-set scan_inputs  [get_ports {scan_en scan_in*}]
+set scan_inputs  [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
-set_input_delay  {*}$outside -max $scan_budget $scan_inputs
-set_input_delay  {*}$outside -min 0            $scan_inputs
-set_output_delay {*}$outside -max $scan_budget $scan_outputs
-set_output_delay {*}$outside -min 0            $scan_outputs
+set_input_delay  {*}$outside -max $enable_budget [get_ports scan_en]
+set_input_delay  {*}$outside -min 0              [get_ports scan_en]
+set_input_delay  {*}$outside -max $scan_budget   $scan_inputs
+set_input_delay  {*}$outside -min 0              $scan_inputs
+set_output_delay {*}$outside -max $scan_budget   $scan_outputs
+set_output_delay {*}$outside -min 0              $scan_outputs

@@ -8,6 +8,7 @@ source flow/common/setup.tcl
 # Repair works on the placed parasitics estimate, ahead of legalization.
 estimate_parasitics -placement
 repair_timing -setup
+global_connect
 
 # Detailed placement
 detailed_placement

@@ -52,7 +52,8 @@ source $::env(TRACKS_TCL)
 # The depth macros stand side by side against the west edge, mirrored so that
 # their pins face east. Each has a channel in front of its pins for its merge
 # and forward datapath. The stencil macros are stacked in a third column.
-# Pair p is the depth and stencil macro whose names sort p-th.
+# Pair p is the depth and stencil macro whose names sort p-th. place_macro
+# refuses a macro outside the core or over another, which stops the stage.
 set channel 12.0
 set depth_macros   {}
 set stencil_macros {}

@@ -12,6 +12,23 @@ report_tns -digits 1 >> $reports/${stage}_timing.txt
 report_checks -path_delay max -group_path_count 10 -format end -digits 1 >> $reports/${stage}_timing.txt
 report_checks -path_delay max -fields {fanout cap slew} -digits 1 >> $reports/${stage}_timing.txt
 
+# Worst paths
+# Levels count the cells between the start and end registers or ports.
+set out [open $reports/${stage}_paths.txt w]
+puts $out [format "%-56s %-56s %6s %8s" start end levels "slack ps"]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -sort_by_slack] {
+  set cells {}
+  foreach pin [[$path_end path] pins] {
+    lappend cells {*}[get_full_name [get_cells -quiet -of_objects $pin]]
+  }
+  set start [$path_end startpoint]
+  set end   [$path_end endpoint]
+  set ends  [llength [concat [get_cells -quiet -of_objects $start] [get_cells -quiet -of_objects $end]]]
+  puts $out [format "%-56s %-56s %6d %8.1f" [get_full_name $start] [get_full_name $end] \
+    [expr {[llength [lsort -unique $cells]] - $ends}] [sta::time_sta_ui [$path_end slack]]]
+}
+close $out
+
 # Constraints
 # An endpoint without a clock or a port without a delay would go untimed.
 check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops \

@@ -14,6 +14,20 @@ set scan_enable [$block findNet scan_en]
 # RTL register. Both cells store the complement on QN, so the data path
 # keeps its polarity. The scan input stays open until the chains are
 # stitched after the first global placement.
+proc cell_figures {block} {
+  set count 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
+      incr count
+      set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    }
+  }
+  return [list $count [expr {$area / pow([$block getDbUnitsPerMicron], 2)}]]
+}
+set before [cell_figures $block]
+
 set swapped 0
 foreach inst [$block getInsts] {
   if {![regexp {^DFF([HL])QNx([0-9])_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> edge size flavour]} {
@@ -51,5 +65,14 @@ if {[llength $plain]} {
   error "flip-flops without a scan twin: [join [lrange $plain 0 9] {, }]"
 }
 puts "scan swap: $swapped flip-flops"
+
+# Cell count
+# Standard cells without taps and macros, before and after the swap.
+set after [cell_figures $block]
+set out [open $::env(RESULTS)/reports/cell_count.txt w]
+puts $out [format "%-24s %8s %12s" netlist cells "area um2"]
+puts $out [format "%-24s %8d %12.1f" "without scan" {*}$before]
+puts $out [format "%-24s %8d %12.1f" "with scan flip-flops" {*}$after]
+close $out
 
 save_stage
