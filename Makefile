@@ -79,18 +79,18 @@ endef
 # Layout stages, for any level
 # ----------------------------------------------------------------------------
 # $(call layout_stage,L,OUTPUT,INPUT,SCRIPT,MORE) runs the router on
-# flow/L/SCRIPT, reading the database INPUT and writing OUTPUT in L_DIR. The
-# stage reruns when the input database, the constraints, its script, the
+# flow/L/SCRIPT, reading the database INPUT and writing OUTPUT in L_DIR, with
+# signal routing held to the layers L_LAYERS. The stage reruns when the input database, the constraints, its script, the
 # common scripts or the files in MORE change.
 COMMON_TCL := $(wildcard flow/common/*.tcl)
 
 define layout_stage
 $$($(1)_DIR)/stamps/$(2): FORCE
-	@$$(call stamp,$$($(1)_DIR)/$(3) $$($(1)_SDC) flow/$(1)/$(4) $$(COMMON_TCL) $$(PNR_HOOKS) $(5),$$(PNR_VERSION) $$(LIB_FILES) $$(DONT_USE))
+	@$$(call stamp,$$($(1)_DIR)/$(3) $$($(1)_SDC) flow/$(1)/$(4) $$(COMMON_TCL) $$(PNR_HOOKS) $(5),$$(PNR_VERSION) $$($(1)_LAYERS) $$(LIB_FILES) $$(DONT_USE))
 
 $$($(1)_DIR)/$(2): $$($(1)_DIR)/$(3) $$($(1)_DIR)/stamps/$(2)
 	@echo "$(1): $(basename $(2))"
-	@TOP=$$($(1)_TOP) SDC_FILE=$$($(1)_SDC) RESULTS=$$($(1)_DIR) \
+	@TOP=$$($(1)_TOP) SDC_FILE=$$($(1)_SDC) RESULTS=$$($(1)_DIR) ROUTING_LAYERS=$$($(1)_LAYERS) \
 	  STAGE_IN=$$($(1)_DIR)/$(3) STAGE_OUT=$$($(1)_DIR)/$(2) \
 	  $$(call PNR_RUN,$$($(1)_DIR)/logs/$(basename $(2)),flow/$(1)/$(4))
 endef
@@ -102,6 +102,9 @@ bank_TOP := zrop_bank
 bank_RTL  = rtl/zrop_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/bank/*.sv))
 bank_SDC := constraints/zrop_bank.sdc
 bank_DIR := build/zrop_bank
+
+# Signals route on M2 to M6, which leaves M7 over the bank to the top.
+bank_LAYERS := M2-M6
 
 $(eval $(call synthesis,bank))
 

@@ -45,6 +45,7 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $width $height] \
   -core_area [list 0 0 $width $height]
 source $::env(TRACKS_TCL)
+set_routing_layers -signal $::env(ROUTING_LAYERS)
 
 # ----------------------------------------------------------------------------
 # SRAM columns

@@ -70,4 +70,35 @@ dict for {kind number} $counts {
   puts $out [format "%-28s %10d" $kind $number]
 }
 puts $out [format "%-28s %10.1f %%" "SLVT share of cells" [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}]]
+
+# Scan enable tree
+# The buffers and inverters that scan_en passes on its way to the scan
+# flip-flops and clock gates, level by level from the port.
+set buffers 0
+set depth 0
+set widest 0
+set level [list [[$block findBTerm scan_en] getNet]]
+while {[llength $level]} {
+  set next {}
+  foreach net $level {
+    set loads [lsearch -all -inline -not [lmap term [$net getITerms] {
+      expr {[$term isInputSignal] ? $term : ""}
+    }] {}]
+    set widest [expr {max($widest, [llength $loads])}]
+    foreach term $loads {
+      set inst [$term getInst]
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        incr buffers
+        lappend next [[$inst getFirstOutput] getNet]
+      }
+    }
+  }
+  if {[llength $next]} {
+    incr depth
+  }
+  set level $next
+}
+puts $out [format "%-28s %10d" "scan_en tree buffers" $buffers]
+puts $out [format "%-28s %10d" "scan_en tree levels" $depth]
+puts $out [format "%-28s %10d" "scan_en largest fanout" $widest]
 close $out

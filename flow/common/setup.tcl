@@ -21,8 +21,12 @@ if {[file extension $::env(STAGE_IN)] eq ".v"} {
   read_db $::env(STAGE_IN)
 }
 
-# Cells
+# Cells and layers
+# The floorplan sets the routing layers once it has made the tracks.
 set_dont_use $::env(DONT_USE)
+if {[llength [[ord::get_db_block] getTrackGrids]]} {
+  set_routing_layers -signal $::env(ROUTING_LAYERS)
+}
 
 # Constraints
 read_sdc $::env(SDC_FILE)
