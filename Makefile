@@ -17,8 +17,8 @@ KIT     := $(FLOW_HOME)/platforms/asap7
 KIT_LIB := $(KIT)/lib/NLDM
 KIT_LEF := $(KIT)/lef
 
-# Threshold flavours, the first giving the flip-flops and clock buffers.
-# SLVT stays out until timing needs it, to keep its share of cells low.
+# Threshold flavours, RVT first. SLVT stays out until timing needs it, since
+# its share of cells must stay at 35% or less.
 VT_FLAVOURS ?= R L
 
 slow_libs = $(foreach vt,$(1),\
@@ -38,7 +38,8 @@ RC_TCL     := $(KIT)/setRC.tcl
 export LIB_FILES LEF_FILES TRACKS_TCL RC_TCL
 
 # Cells barred everywhere: the kit's weak and odd-pin cells, clock gates
-# other than the wrapper's, and flip-flops that have no scan twin.
+# other than the wrapper's, and flip-flops that have no scan twin. Synthesis
+# also bars the scan flip-flops, which the layout swaps in.
 DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*
 SYNTH_DONT_USE := $(DONT_USE) SDF*
 export DONT_USE
@@ -80,8 +81,9 @@ endef
 # ----------------------------------------------------------------------------
 # $(call layout_stage,L,OUTPUT,INPUT,SCRIPT,MORE) runs the router on
 # flow/L/SCRIPT, reading the database INPUT and writing OUTPUT in L_DIR, with
-# signal routing held to the layers L_LAYERS. The stage reruns when the input database, the constraints, its script, the
-# common scripts or the files in MORE change.
+# signal routing held to the layers L_LAYERS. The stage reruns when the input
+# database, the constraints, its script, the common scripts or the files in
+# MORE change.
 COMMON_TCL := $(wildcard flow/common/*.tcl)
 
 define layout_stage
@@ -118,8 +120,10 @@ $(eval $(call layout_stage,bank,3_place.odb,3_1_gpl.odb,detail_place.tcl,flow/ba
 # Picture of the placed layout, drawn by OpenROAD from the DEF
 OPENROAD := openroad
 $(bank_DIR)/place.png: $(bank_DIR)/3_place.odb flow/common/image.tcl
-	DEF_FILE=$(bank_DIR)/3_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_init -no_splash -exit flow/common/image.tcl > $(bank_DIR)/logs/place_image.log 2>&1
+	@echo "bank: place.png"
+	@DEF_FILE=$(bank_DIR)/3_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/common/image.tcl > $(bank_DIR)/logs/place_image.log 2>&1 \
+	  || { tail -n 20 $(bank_DIR)/logs/place_image.log; exit 1; }
 
 .PHONY: bank-floorplan bank-gpl bank-place
 bank-floorplan: $(bank_DIR)/2_floorplan.odb

@@ -19,8 +19,8 @@ proc snap {value step} {
 # Outline
 # ----------------------------------------------------------------------------
 # The core holds the synthesized cells and the macros at 53% utilization,
-# with the plan's shape of 126 um by 92 um. It is never shorter than a depth
-# macro plus a band of rows above it.
+# with the plan's shape of 126 um by 92 um. It is never shorter than the
+# tallest macro plus an 8 um band of rows above it.
 set utilization 0.53
 set shape       [expr {92.0 / 126.0}]
 set site_width  0.054
@@ -35,11 +35,12 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
+set column    [tcl::mathfunc::max {*}[lmap inst $macros {um [[$inst getMaster] getHeight]}]]
 set core_area [expr {$cell_area / $utilization}]
-set height    [expr {max(sqrt($core_area * $shape), 84.0 + 8.0)}]
+set height    [expr {max(sqrt($core_area * $shape), $column + 8.0)}]
 set height    [snap $height $row_height]
 set width     [snap [expr {$core_area / $height}] $site_width]
-puts "outline: cells and macros $cell_area um2, core $width x $height um"
+puts [format "outline: cells and macros %.1f um2, core %.3f x %.3f um" $cell_area $width $height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $width $height] \

@@ -15,8 +15,9 @@ set_voltage_domain -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Rails follow the rows on M1 and M2. Straps on M5 and M6 cross the whole
 # partition, macros included, and the M6 straps are the block's supply pins,
-# which the top reaches from M7. The grid ends on M6, so pdngen's default
-# via arrays meet the kit's spacing; only vias above M6 need a cut pitch.
+# which the top reaches from M7. The grid ends on M6, where pdngen's default
+# via arrays meet the kit's spacing rules. Only vias above M6 would need a
+# cut pitch of their own.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -8,12 +8,8 @@ set db    [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [$block findNet scan_en]
 
-# Swap
-# Each flip-flop is rebuilt as the kit's scan flip-flop of the same edge,
-# size and flavour, under its own name so that sign-off pairs it with the
-# RTL register. Both cells store the complement on QN, so the data path
-# keeps its polarity. The scan input stays open until the chains are
-# stitched after the first global placement.
+# Cell figures
+# Standard cells without taps and macros, counted before and after the swap.
 proc cell_figures {block} {
   set count 0
   set area 0.0
@@ -28,6 +24,12 @@ proc cell_figures {block} {
 }
 set before [cell_figures $block]
 
+# Swap
+# Each flip-flop is rebuilt as the kit's scan flip-flop of the same edge,
+# size and flavour, under its own name so that sign-off pairs it with the
+# RTL register. Both cells store the complement on QN, so the data path
+# keeps its polarity. The scan input stays open until the chains are
+# stitched after the first global placement.
 set swapped 0
 foreach inst [$block getInsts] {
   if {![regexp {^DFF([HL])QNx([0-9])_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> edge size flavour]} {
@@ -67,7 +69,6 @@ if {[llength $plain]} {
 puts "scan swap: $swapped flip-flops"
 
 # Cell count
-# Standard cells without taps and macros, before and after the swap.
 set after [cell_figures $block]
 set out [open $::env(RESULTS)/reports/cell_count.txt w]
 puts $out [format "%-24s %8s %12s" netlist cells "area um2"]

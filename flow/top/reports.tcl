@@ -27,7 +27,10 @@ puts $out [format "%-8s  %-6s  %-60s  %s" "slack ps" "cells" "start" "end"]
 foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
   set cells 0
   foreach pin [[$path_end path] pins] {
-    if {[get_property $pin direction] eq "output" && ![get_property [get_cells -of_objects $pin] is_sequential]} {
+    if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} {
+      continue
+    }
+    if {![get_property [get_cells -of_objects $pin] is_sequential]} {
       incr cells
     }
   }
@@ -43,15 +46,10 @@ close $out
 # rst_n alone has no input delay, since set_max_delay bounds its paths.
 check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops \
   > $reports/${stage}_constraints.txt
-set findings {}
 set source [open $reports/${stage}_constraints.txt]
-foreach line [split [read $source] "\n"] {
-  if {[string trim $line] ni {"" rst_n} && ![string match "*no input delay*" $line]} {
-    lappend findings $line
-  }
-}
+set findings [string trim [read $source]]
 close $source
-if {[llength $findings]} {
+if {$findings ne "" && $findings ne "Warning: There is 1 input port missing set_input_delay.\n  rst_n"} {
   error "constraints leave paths untimed, see $reports/${stage}_constraints.txt"
 }
 

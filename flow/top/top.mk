@@ -10,6 +10,10 @@ top_RTL  = rtl/zrop_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rt
 top_SDC := constraints/zrop.sdc
 top_DIR := build/zrop
 
+# Signals route on M2 to M7, and over the banks on M7 alone, since the
+# banks' abstracts block M1 to M6. M8 and M9 carry power.
+top_LAYERS := M2-M7
+
 # ----------------------------------------------------------------------------
 # Bank views
 # ----------------------------------------------------------------------------
@@ -74,11 +78,11 @@ TOP_VIEWS := $(BANK_LEF) $(call bank_lib,SS)
 
 define top_stage
 $(top_DIR)/stamps/$(1): FORCE
-	@$$(call stamp,$(top_DIR)/$(2) $(top_SDC) flow/top/$(3) $$(COMMON_TCL) $$(PNR_HOOKS) $(TOP_VIEWS) $(4),$$(PNR_VERSION) $$(LIB_FILES) $$(DONT_USE))
+	@$$(call stamp,$(top_DIR)/$(2) $(top_SDC) flow/top/$(3) $$(COMMON_TCL) $$(PNR_HOOKS) $(TOP_VIEWS) $(4),$$(PNR_VERSION) $$(LIB_FILES) $$(DONT_USE) $(top_LAYERS))
 
 $(top_DIR)/$(1): $(top_DIR)/$(2) $(top_DIR)/stamps/$(1)
 	@echo "top: $(basename $(1))"
-	@TOP=$(top_TOP) SDC_FILE=$(top_SDC) RESULTS=$(top_DIR) \
+	@TOP=$(top_TOP) SDC_FILE=$(top_SDC) RESULTS=$(top_DIR) ROUTING_LAYERS=$(top_LAYERS) \
 	  STAGE_IN=$(top_DIR)/$(2) STAGE_OUT=$(top_DIR)/$(1) \
 	  LEF_FILES="$$(LEF_FILES) $(BANK_LEF)" LIB_FILES="$$(LIB_FILES) $(call bank_lib,SS)" \
 	  $$(call PNR_RUN,$(top_DIR)/logs/$(basename $(1)),flow/top/$(3))
