@@ -25,6 +25,7 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height]
 source $::env(TRACKS_TCL)
+set_routing_layers -signal $::env(ROUTING_LAYERS)
 
 # ----------------------------------------------------------------------------
 # Banks

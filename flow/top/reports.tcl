@@ -43,13 +43,9 @@ close $out
 # Constraints
 # ----------------------------------------------------------------------------
 # An endpoint without a clock or a port without a delay would go untimed.
-# rst_n alone has no input delay, since set_max_delay bounds its paths.
 check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops \
   > $reports/${stage}_constraints.txt
-set source [open $reports/${stage}_constraints.txt]
-set findings [string trim [read $source]]
-close $source
-if {$findings ne "" && $findings ne "Warning: There is 1 input port missing set_input_delay.\n  rst_n"} {
+if {[file size $reports/${stage}_constraints.txt]} {
   error "constraints leave paths untimed, see $reports/${stage}_constraints.txt"
 }
 
