@@ -28,7 +28,9 @@ read_rtl -top $::env(TOP) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # Build
-synthesize -effort high
+# The inner stages guide the equivalence checker and leave the netlist as it is.
+file delete -force $results/1_synth_stages
+synthesize -effort high -stages $results/1_synth_stages
 
 # Results
 report_results > $results/reports/synth_results.txt

@@ -11,6 +11,7 @@ EQUIV := eqcheck
 # Versions, which every stage stamp carries
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null | head -n 1)
 PNR_VERSION   := $(shell $(PNR) --version 2>/dev/null | head -n 1)
+EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null | head -n 1)
 
 # Synthesis
 # The script takes its inputs from the environment, as the Makefile exports
@@ -27,3 +28,10 @@ SYNTH_RUN     = $(SYNTH) --run-record $(1).run.json $(SYNTH_SCRIPT) > $(1).log 2
 PNR_RUN       = STAGE_SCRIPT=$(2) $(PNR) --no-guess -no_init -no_splash -exit -threads $(THREADS) \
                 tools/stage.tcl > $(1).log 2>&1 || { tail -n 40 $(1).log; exit 1; }
 PNR_HOOKS     := tools/stage.tcl
+
+# Equivalence
+# tools/equiv.py writes the reference and the job from tools/equiv_job.yaml,
+# takes its inputs from the environment and passes the checker's exit on, so
+# that only exit 0 passes.
+EQUIV_FILES := tools/equiv.py tools/equiv_job.yaml
+EQUIV_RUN    = python3 tools/equiv.py > $(1).log 2>&1 || { tail -n 40 $(1).log; exit 1; }
