@@ -98,6 +98,28 @@ $$($(1)_DIR)/$(2): $$($(1)_DIR)/$(3) $$($(1)_DIR)/stamps/$(2)
 endef
 
 # ----------------------------------------------------------------------------
+# Equivalence, for any level
+# ----------------------------------------------------------------------------
+# $(call equivalence,L,NETLIST,STAGE) proves the netlist NETLIST that the
+# layout stage STAGE writes in L_DIR equal to the level's RTL, with every
+# clock of L_CLOCKS. The scan chains are held still by L_HELD, and the scan
+# outputs L_SCAN_OUTPUTS are left out of both designs.
+define equivalence
+$$($(1)_DIR)/stamps/equiv: FORCE $$($(1)_DIR)/$(3)
+	@$$(call stamp,$$($(1)_DIR)/$(2) $$($(1)_DIR)/1_synth.v $$($(1)_RTL) $$(EQUIV_FILES),$$(EQUIV_VERSION) $$(SYNTH_VERSION) $$(LIB_FILES) $$($(1)_CLOCKS) $$($(1)_HELD) $$($(1)_SCAN_OUTPUTS))
+
+$$($(1)_DIR)/equiv/pass: $$($(1)_DIR)/stamps/equiv
+	@mkdir -p $$($(1)_DIR)/logs
+	@echo "$(1): equivalence"
+	@TOP=$$($(1)_TOP) RTL_FILES="$$($(1)_RTL)" NETLIST=$$($(1)_DIR)/$(2) STAGES=$$($(1)_DIR)/1_synth_stages \
+	  CLOCKS="$$($(1)_CLOCKS)" HELD="$$($(1)_HELD)" REMOVED_PORTS="$$($(1)_SCAN_OUTPUTS)" RUN_DIR=$$($(1)_DIR)/equiv \
+	  $$(call EQUIV_RUN,$$($(1)_DIR)/logs/equiv)
+
+.PHONY: $(1)-equiv
+$(1)-equiv: $$($(1)_DIR)/equiv/pass
+endef
+
+# ----------------------------------------------------------------------------
 # Bank partition zrop_bank
 # ----------------------------------------------------------------------------
 bank_TOP := zrop_bank
@@ -110,12 +132,20 @@ bank_LAYERS := M2-M6
 
 $(eval $(call synthesis,bank))
 
+bank_CLOCKS       := clk
+bank_HELD         := scan_en=0
+bank_SCAN_OUTPUTS := scan_out
+
 # The synthesized netlist is the floorplan's input, in place of a database.
 $(eval $(call layout_stage,bank,2_1_floorplan.odb,1_synth.v,floorplan.tcl,$(TRACKS_TCL)))
 $(eval $(call layout_stage,bank,2_2_scan_swap.odb,2_1_floorplan.odb,scan_swap.tcl))
 $(eval $(call layout_stage,bank,2_floorplan.odb,2_2_scan_swap.odb,pdn.tcl))
 $(eval $(call layout_stage,bank,3_1_gpl.odb,2_floorplan.odb,global_place.tcl,flow/bank/scan_stitch.tcl flow/bank/reports.tcl $(RC_TCL)))
 $(eval $(call layout_stage,bank,3_place.odb,3_1_gpl.odb,detail_place.tcl,flow/bank/reports.tcl $(RC_TCL)))
+
+# The last netlist proved is that of global placement, with the scan chains
+# stitched.
+$(eval $(call equivalence,bank,3_1_gpl.v,3_1_gpl.odb))
 
 # Picture of the placed layout, drawn by OpenROAD from the DEF
 OPENROAD := openroad

@@ -67,3 +67,6 @@ global_connect
 source flow/bank/reports.tcl
 
 save_stage
+
+# Netlist for the equivalence check
+write_verilog -remove_cells {TAPCELL*} [file rootname $::env(STAGE_OUT)].v
