@@ -50,8 +50,10 @@ TOP_PAIRS           = (("u_bank0", "u_bank1"), ("u_bank2", "u_bank3"))
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 TOLERANCE  = 0.01
-REPEATER  = re.compile(r"^(BUF|INV|HB|CKINV)")
-SUPPLY    = ("POWER", "GROUND")
+
+# Netlist
+REPEATER = re.compile(r"^(BUF|INV|HB|CKINV)")
+SUPPLY   = ("POWER", "GROUND")
 
 
 class Layout:
