@@ -1,0 +1,107 @@
+// ============================================================================
+// zrop_back_address.sv : destination tile addresses, once a tile
+// ============================================================================
+
+module zrop_back_address (
+  input  logic        clk,
+  input  logic        rst_n_sync,
+
+  input  logic [39:0] set_dst_base,
+  input  logic [11:0] set_dst_pitch,
+  input  logic [39:0] set_dst_stencil_base,
+  input  logic        resolved,
+
+  input  logic        setup_valid,
+  input  logic [23:0] setup_tile,
+  input  logic        setup_s8,
+  output logic        setup_take,
+
+  output logic        tile_valid,
+  output logic [23:0] tile_index,
+  output logic        tile_s8,
+  output logic [39:0] tile_depth_address,
+  output logic [39:0] tile_stencil_address,
+  input  logic        tile_take
+);
+
+  logic        product_valid;
+  logic [15:0] product_low;
+  logic [15:0] product_middle;
+  logic [15:0] product_high;
+  logic [11:0] product_column;
+  logic [23:0] product_tile;
+  logic        product_s8;
+
+  logic        number_valid;
+  logic [23:0] number;
+  logic [23:0] number_tile;
+  logic        number_s8;
+
+  logic        busy;
+  logic [39:0] depth_offset;
+  logic [39:0] stencil_offset;
+
+  assign busy       = product_valid || number_valid || (tile_valid && !tile_take);
+  assign setup_take = setup_valid && !busy;
+
+  // Row times pitch in three partial products
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      product_valid <= 1'b0;
+      number_valid  <= 1'b0;
+      tile_valid    <= 1'b0;
+    end else begin
+      product_valid <= setup_take;
+      number_valid  <= product_valid;
+      if (number_valid) begin
+        tile_valid <= 1'b1;
+      end else if (tile_take) begin
+        tile_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (setup_take) begin
+      product_low    <= setup_tile[23:12] * set_dst_pitch[3:0];
+      product_middle <= setup_tile[23:12] * set_dst_pitch[7:4];
+      product_high   <= setup_tile[23:12] * set_dst_pitch[11:8];
+      product_column <= setup_tile[11:0];
+      product_tile   <= setup_tile;
+      product_s8     <= setup_s8;
+    end
+  end
+
+  // Tile number
+  always_ff @(posedge clk) begin
+    if (product_valid) begin
+      number      <= 24'(product_low) + {4'b0, product_middle, 4'b0} + {product_high, 8'b0} + 24'(product_column);
+      number_tile <= product_tile;
+      number_s8   <= product_s8;
+    end
+  end
+
+  // Byte addresses
+  always_comb begin
+    if (number_s8 || resolved) begin
+      depth_offset = {8'b0, number, 8'b0};
+    end else begin
+      depth_offset = {6'b0, number, 10'b0};
+    end
+    if (resolved) begin
+      stencil_offset = {10'b0, number, 6'b0};
+    end else begin
+      stencil_offset = {8'b0, number, 8'b0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (number_valid) begin
+      tile_index           <= number_tile;
+      tile_s8              <= number_s8;
+      tile_depth_address   <= set_dst_base + depth_offset;
+      tile_stencil_address <= set_dst_stencil_base + stencil_offset;
+    end
+  end
+
+endmodule

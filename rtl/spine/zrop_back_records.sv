@@ -1,0 +1,168 @@
+// ============================================================================
+// zrop_back_records.sv : tile record queue, status and slot release
+// ============================================================================
+
+module zrop_back_records #(
+  parameter int ENTRIES = 36
+) (
+  input  logic        clk,
+  input  logic        rst_n_sync,
+  input  logic        scan_en,
+
+  input  logic        rec_valid,
+  input  logic [23:0] rec_tile,
+  input  logic        rec_s8,
+  input  logic        rec_error,
+
+  output logic        setup_valid,
+  output logic [23:0] setup_tile,
+  output logic        setup_s8,
+  input  logic        setup_take,
+
+  input  logic        copy_done,
+  output logic [4:0]  status_slot,
+  input  logic [1:0]  status_encoding,
+
+  output logic        stat_valid,
+  output logic [23:0] stat_tile,
+  output logic [1:0]  stat_encoding,
+  output logic        stat_error,
+  input  logic        stat_ready,
+
+  output logic        slot_free,
+  output logic        idle
+);
+
+  localparam int POINTER_BITS = $clog2(ENTRIES);
+  localparam int COUNT_BITS   = $clog2(ENTRIES + 1);
+  localparam logic [POINTER_BITS-1:0] LAST_ENTRY = POINTER_BITS'(ENTRIES - 1);
+
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] head_pointer;
+  logic [POINTER_BITS-1:0] setup_pointer;
+  logic [COUNT_BITS-1:0]   stored_count;
+  logic [COUNT_BITS-1:0]   unscanned_count;
+  logic [5:0]              done_count;
+
+  logic [23:0] entry_tile  [ENTRIES];
+  logic        entry_s8    [ENTRIES];
+  logic        entry_error [ENTRIES];
+
+  logic setup_is_error;
+  logic setup_advance;
+  logic head_valid;
+  logic head_error;
+  logic output_free;
+  logic status_load;
+  logic copy_status;
+
+  // Record storage
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic entry_clk;
+    logic entry_write;
+
+    assign entry_write = rec_valid && (write_pointer == POINTER_BITS'(i));
+
+    zrop_clock_gate u_gate (
+      .clk         (clk),
+      .rst_n       (rst_n_sync),
+      .enable      (entry_write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [23:0] stored_tile;
+    logic        stored_s8;
+    logic        stored_error;
+
+    always_ff @(posedge entry_clk) begin
+      stored_tile  <= rec_tile;
+      stored_s8    <= rec_s8;
+      stored_error <= rec_error;
+    end
+
+    assign entry_tile[i]  = stored_tile;
+    assign entry_s8[i]    = stored_s8;
+    assign entry_error[i] = stored_error;
+  end
+
+  // Setup side skips error records
+  assign setup_is_error = entry_error[setup_pointer];
+  assign setup_valid    = (unscanned_count != '0) && !setup_is_error;
+  assign setup_tile     = entry_tile[setup_pointer];
+  assign setup_s8       = entry_s8[setup_pointer];
+  assign setup_advance  = (unscanned_count != '0) && (setup_is_error || setup_take);
+
+  // Status side
+  assign head_valid  = stored_count != '0;
+  assign head_error  = entry_error[head_pointer];
+  assign output_free = !stat_valid || stat_ready;
+  assign status_load = output_free && head_valid && (head_error || (done_count != '0));
+  assign copy_status = status_load && !head_error;
+
+  // Pointers and counts
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      write_pointer   <= '0;
+      head_pointer    <= '0;
+      setup_pointer   <= '0;
+      stored_count    <= '0;
+      unscanned_count <= '0;
+      done_count      <= '0;
+      status_slot     <= '0;
+    end else begin
+      if (rec_valid) begin
+        write_pointer <= (write_pointer == LAST_ENTRY) ? '0 : write_pointer + 1'b1;
+      end
+
+      if (status_load) begin
+        head_pointer <= (head_pointer == LAST_ENTRY) ? '0 : head_pointer + 1'b1;
+      end
+
+      if (setup_advance) begin
+        setup_pointer <= (setup_pointer == LAST_ENTRY) ? '0 : setup_pointer + 1'b1;
+      end
+
+      stored_count    <= stored_count + COUNT_BITS'(rec_valid) - COUNT_BITS'(status_load);
+      unscanned_count <= unscanned_count + COUNT_BITS'(rec_valid) - COUNT_BITS'(setup_advance);
+      done_count      <= done_count + 6'(copy_done) - 6'(copy_status);
+
+      if (copy_status) begin
+        status_slot <= status_slot + 1'b1;
+      end
+    end
+  end
+
+  // Status register
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      stat_valid <= 1'b0;
+      slot_free  <= 1'b0;
+    end else begin
+      if (output_free) begin
+        stat_valid <= status_load;
+      end
+      slot_free <= copy_status;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (status_load) begin
+      stat_tile     <= entry_tile[head_pointer];
+      stat_error    <= head_error;
+      stat_encoding <= head_error ? zrop_pkg::ENC_RAW : status_encoding;
+    end
+  end
+
+  assign idle = (stored_count == '0) && !stat_valid;
+
+  // The front has no stall on records, so it must keep the records whose
+  // status is unsent within the queue. This check states that contract.
+  always_ff @(posedge clk) begin
+    if (rst_n_sync && rec_valid) begin
+      assert (stored_count < COUNT_BITS'(ENTRIES) || status_load)
+        else $error("tile record queue overflow");
+    end
+  end
+
+endmodule

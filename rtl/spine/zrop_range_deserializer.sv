@@ -1,0 +1,72 @@
+// ============================================================================
+// zrop_range_deserializer.sv : one bank's range message from the side band
+// ============================================================================
+
+module zrop_range_deserializer (
+  input  logic        clk,
+  input  logic        rst_n_sync,
+
+  input  logic [15:0] side,
+
+  output logic        message_end,
+  output logic        message_pair,
+  output logic        message_valid,
+  output logic [4:0]  message_slot,
+  output logic [31:0] message_minimum,
+  output logic [31:0] message_maximum,
+  output logic        message_empty,
+  input  logic        message_taken
+);
+
+  logic [2:0]  beat_count;
+  logic [55:0] partial;
+  logic        beat_valid;
+  logic        final_beat;
+  logic [4:0]  next_slot;
+
+  assign beat_valid = side[zrop_pkg::SIDE_RANGE_VALID];
+  assign final_beat = beat_valid && (beat_count == 3'(zrop_pkg::RANGE_BEATS - 1));
+
+  // The last beat frees the pair before the message is merged
+  assign message_end  = final_beat;
+  assign message_pair = next_slot[0];
+
+  // Beat count and slot order
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      beat_count    <= '0;
+      next_slot     <= '0;
+      message_valid <= 1'b0;
+    end else begin
+      if (final_beat) begin
+        beat_count <= '0;
+        next_slot  <= next_slot + 1'b1;
+      end else if (beat_valid) begin
+        beat_count <= beat_count + 1'b1;
+      end
+
+      if (final_beat) begin
+        message_valid <= 1'b1;
+      end else if (message_taken) begin
+        message_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Low bits arrive first
+  always_ff @(posedge clk) begin
+    if (beat_valid && !final_beat) begin
+      partial <= {side[13:0], partial[55:14]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (final_beat) begin
+      message_slot    <= next_slot;
+      message_minimum <= partial[31:0];
+      message_maximum <= {side[7:0], partial[55:32]};
+      message_empty   <= side[8];
+    end
+  end
+
+endmodule

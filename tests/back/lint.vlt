@@ -1,0 +1,8 @@
+// ============================================================================
+// lint.vlt : lint waivers for the engine back half
+// ============================================================================
+
+`verilator_config
+
+// The shared package holds constants for every unit of the engine
+lint_off -rule UNUSEDPARAM -file "*/rtl/zrop_pkg.sv"
