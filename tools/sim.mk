@@ -1,0 +1,10 @@
+# ============================================================================
+# sim.mk : simulator command lines for the project's own checks
+# ============================================================================
+
+# The checks fill in {files}, a file list with its plusargs, and {top}, the
+# bench module. Every run is four-state and starts from X. Netlists run on
+# the kit's cell models with their timing left out.
+SIM_THREADS ?= 4
+SIM_RTL      = $(SIM) sim --threads $(SIM_THREADS) -f {files} --top {top}
+SIM_GATE     = $(SIM) sim -nospecify --threads $(SIM_THREADS) -f {files} --top {top}
