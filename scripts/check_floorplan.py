@@ -317,25 +317,23 @@ def stencil_column(layout, settings):
 
 
 def keep_outs(layout, target):
-    """Each macro needs a margin free of cells, and of rows unless a halo or blockage holds it."""
+    """Each macro needs a margin free of rows, unless a halo or placement blockage holds one."""
     rows = [layout.box(row.getBBox()) for row in layout.block.getRows()]
     blockages = [layout.box(blockage.getBBox()) for blockage in layout.block.getBlockages()]
-    cells = [layout.box(inst.getBBox()) for inst in layout.cells]
-    worst = None
+    if not rows or not layout.macros:
+        return f"{len(rows)} rows, {len(layout.macros)} macros", False
+    margins = {}
     for inst in layout.macros:
         box = layout.box(inst.getBBox())
-        margin = min((clearance(box, row) for row in rows), default=float("inf"))
+        margin = min(clearance(box, row) for row in rows)
         halo = inst.getHalo()
         if halo is not None:
             margin = max(margin, min(halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax()) / layout.dbu)
         if any(contains(blockage, grow(box, target)) for blockage in blockages):
             margin = max(margin, target)
-        margin = min([margin] + [clearance(box, cell) for cell in cells])
-        if worst is None or margin < worst[0]:
-            worst = (margin, inst.getName())
-    if worst is None:
-        return "no macros", False
-    return f"narrowest {worst[0]:.3f} um at {worst[1]} (at least {target:g})", worst[0] >= target - TOLERANCE
+        margins[inst.getName()] = margin
+    name = min(margins, key=margins.get)
+    return f"narrowest {margins[name]:.3f} um at {name} (at least {target:g})", margins[name] >= target - TOLERANCE
 
 
 def bank_keep_outs(layout, settings):

@@ -231,8 +231,11 @@ def good_top():
 
     # Scan chains
     # Chains 0 to 3 pass a clock gate, to be traced through it.
-    spine = (-(-(2000 + bank_width + 5000) // SITE) * SITE, (east - 5000) // SITE * SITE)
-    slots = Slots((*spine, y) for y in range(150 * ROW, height - ROW, ROW))
+    west, east_end = -(-(2000 + bank_width + 5000) // SITE) * SITE, (east - 5000) // SITE * SITE
+    spans = [(west, east_end, y) for y in range(150 * ROW, height - ROW, ROW)]
+    layout.rows += [f"ROW row_{i} asap7sc7p5t {west} {y} N DO {(east_end - west) // SITE} BY 1 STEP {SITE} 0 ;"
+                    for i, (west, east_end, y) in enumerate(spans)]
+    slots = Slots(spans)
     layout.component("clock_gate", GATE[0], *slots.take(GATE[1]))
     layout.connect("clk", "clock_gate CLK")
     layout.connect("gated_clk", "clock_gate GCLK")
