@@ -108,16 +108,23 @@ set_output_delay {*}$apb_outside -min 0    $apb_outputs
 # Chains 0 to 7 shift on clk and chain 8 on pclk. Shift gives them 4 ns
 # outside. In the other modes the clk chains take the west edge budget, as
 # they then run at the core clock, and chain 8 takes the APB budget.
-set scan_budget 360
+# scan_en and scan_mode hold still outside shift, so there they take no
+# time outside and their buffer trees get the whole period.
+set scan_budget   360
+set enable_budget 0
 if {$mode eq "shift"} {
-  set scan_budget 4000
+  set scan_budget   4000
+  set enable_budget 4000
 }
-set scan_inputs  [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set scan_enables [get_ports {scan_en scan_mode}]
+set scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay  {*}$core_outside -max $scan_budget $scan_inputs
-set_input_delay  {*}$core_outside -min 0            $scan_inputs
-set_output_delay {*}$core_outside -max $scan_budget $scan_outputs
-set_output_delay {*}$core_outside -min 0            $scan_outputs
+set_input_delay  {*}$core_outside -max $enable_budget $scan_enables
+set_input_delay  {*}$core_outside -min 0              $scan_enables
+set_input_delay  {*}$core_outside -max $scan_budget   $scan_inputs
+set_input_delay  {*}$core_outside -min 0              $scan_inputs
+set_output_delay {*}$core_outside -max $scan_budget   $scan_outputs
+set_output_delay {*}$core_outside -min 0              $scan_outputs
 
 set_input_delay  {*}$apb_outside -max 4000 [get_ports {scan_in[8]}]
 set_input_delay  {*}$apb_outside -min 0    [get_ports {scan_in[8]}]

@@ -15,7 +15,7 @@ read_db $::env(BANK_DB)
 set source [open $::env(BANK_SDC)]
 set text [read $source]
 close $source
-set sdc [file join [file dirname $::env(BANK_LIB)] [file tail $::env(BANK_SDC)]]
+set sdc [file rootname $::env(BANK_LIB)].sdc
 set out [open $sdc w]
 foreach line [split $text "\n"] {
   if {![string match "set_driving_cell *" [string trim $line]]} {

@@ -65,8 +65,9 @@ check_power_grid -net VSS
 # ----------------------------------------------------------------------------
 # The supplies enter on M9 every 50 um in both directions, VSS half a pitch
 # from VDD, each point on the nearest M9 strap of its net. Points in the
-# notch, which has no mesh, are dropped, and each corner of the notch gets a
-# point of the dropped net 2 um north of it instead.
+# notch, which has no mesh, are dropped. Each corner of the notch gets a
+# point of the dropped net instead, on the strap nearest the corner, at
+# least 2 um north of the notch and 1 um from the strap's end.
 set feed_pitch 50.0
 set die [$block getDieArea]
 set die_width  [expr {[$die xMax] / double($dbu)}]
@@ -95,15 +96,20 @@ proc m9_straps {net_name} {
   return $straps
 }
 
-proc feed_point {straps x y} {
+proc feed_point {straps x y {move_north 0}} {
   set best {}
   foreach strap $straps {
     lassign $strap strap_x low high
-    if {$y < $low + 1.0 || $y > $high - 1.0} {
+    if {$move_north} {
+      set on_strap [expr {max($y, $low + 1.0)}]
+    } else {
+      set on_strap $y
+    }
+    if {$on_strap < $low + 1.0 || $on_strap > $high - 1.0} {
       continue
     }
     if {![llength $best] || abs($strap_x - $x) < abs([lindex $best 0] - $x)} {
-      set best [list $strap_x $y]
+      set best [list $strap_x $on_strap]
     }
   }
   if {![llength $best]} {
@@ -127,7 +133,7 @@ foreach {net offset} [list VDD [expr {$feed_pitch / 2.0}] VSS $feed_pitch] {
   }
   if {$dropped} {
     foreach corner [list $notch_west $notch_east] {
-      dict lappend points $net [feed_point $straps $corner [expr {$notch_north + 2.0}]]
+      dict lappend points $net [feed_point $straps $corner [expr {$notch_north + 2.0}] 1]
     }
   }
   puts "feed points: [llength [dict get $points $net]] on $net, $dropped in the notch replaced"

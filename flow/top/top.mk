@@ -99,7 +99,9 @@ $(top_DIR)/place.png: $(top_DIR)/3_place.odb flow/common/image.tcl
 	LEF_FILES="$(LEF_FILES) $(BANK_LEF)" DEF_FILE=$(top_DIR)/3_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/common/image.tcl > $(top_DIR)/logs/place_image.log 2>&1
 
+# Sign-off reads the bank's views at every corner, so the placed targets
+# write them all.
 .PHONY: top-floorplan top-gpl top-place
 top-floorplan: $(top_DIR)/2_floorplan.odb
-top-gpl: $(top_DIR)/3_1_gpl.odb
-top-place: $(top_DIR)/3_place.odb $(top_DIR)/place.png
+top-gpl: $(top_DIR)/3_1_gpl.odb $(BANK_VIEW_FILES)
+top-place: $(top_DIR)/3_place.odb $(top_DIR)/place.png $(BANK_VIEW_FILES)
