@@ -9,7 +9,7 @@ OPENROAD       ?= openroad
 
 # The checks read whatever DEF the flow left and never start the flow
 # themselves. A missing DEF fails the check.
-check_floorplan = mkdir -p $(CHECK_DIR); \
+check_floorplan = set -o pipefail; mkdir -p $(CHECK_DIR); \
   $(OPENROAD) -no_init -no_splash -python -exit scripts/check_floorplan.py $(1) $(2) \
     --layers "$(3)" --lef $(4) 2>&1 | tee $(CHECK_DIR)/floorplan_$(1).log
 
@@ -21,7 +21,7 @@ check-floorplan-bank:
 check-floorplan-top:
 	@$(call check_floorplan,top,$(CHECK_TOP_DEF),$(top_LAYERS),$(LEF_FILES) $(BANK_LEF))
 
-# Each fault in tests/cases/floorplan_faults.json must fail its rules alone.
+# Each fault in tests/cases/floorplan_faults.json must fail the rules it
+# names and no others.
 test-check-floorplan:
-	@mkdir -p $(CHECK_DIR)
 	python3 tests/test_check_floorplan.py
