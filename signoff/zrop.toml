@@ -1,0 +1,166 @@
+# ============================================================================
+# zrop.toml : sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/zrop.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/zrop/1_synth.v"
+def   = "build/zrop/6_final.def"
+gds   = "build/zrop/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/zrop.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/zrop.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# The specification's budgets hold the functional ports in func and the
+# scan ports in shift. The constraints keep the same budgets for the
+# functional ports in shift, give the clk scan chains the west edge budget
+# and chain 8 the APB budget in func, and count presetn as an APB input.
+# rst_n is bounded by set_max_delay alone, and scan_en and scan_mode hold
+# still outside shift.
+[[timing.port]]
+name      = "fab_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "desc_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "stat_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "presetn"
+modes     = ["func", "shift"]
+input_ns  = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func", "shift"]
+input_ns  = [0.0, 0.0]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_en"
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_mode"
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_in[8]"
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_out[8]"
+modes     = ["func"]
+output_ns = [0.0, 4.0]
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "*clk"
+modes     = ["func", "shift"]
+driver    = "BUFx2_ASAP7_75t_R"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the spine flip-flops are swapped in after the floorplan and the nine chains stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The bank's abstract and timing views are written from its placed
+# database, one corner a session, without the driving cell of its clock.
+[[macro]]
+name = "zrop_bank"
+lef  = "build/zrop/bank/zrop_bank.lef"
+lib  = { slow = "build/zrop/bank/zrop_bank_SS.lib", typical = "build/zrop/bank/zrop_bank_TT.lib", fast = "build/zrop/bank/zrop_bank_FF.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# Feed points on the M9 straps, 50 um apart with VSS half a pitch from VDD,
+# as the grid stage writes them to build/zrop/reports/feed_points.toml. The
+# two VDD points that would fall in the notch stand on the straps just
+# north of its corners.
+[power]
+sources.VDD = [
+  ["M9",  27.5,  25.0], ["M9",  27.5,  75.0], ["M9",  27.5, 125.0], ["M9",  27.5, 175.0],
+  ["M9",  77.5,  25.0], ["M9",  77.5,  75.0], ["M9",  77.5, 125.0], ["M9",  77.5, 175.0],
+  ["M9", 127.5,  25.0], ["M9", 127.5,  75.0], ["M9", 127.5, 125.0], ["M9", 127.5, 175.0],
+                        ["M9", 177.5,  75.0], ["M9", 177.5, 125.0], ["M9", 177.5, 175.0],
+                        ["M9", 227.5,  75.0], ["M9", 227.5, 125.0], ["M9", 227.5, 175.0],
+  ["M9", 277.5,  25.0], ["M9", 277.5,  75.0], ["M9", 277.5, 125.0], ["M9", 277.5, 175.0],
+  ["M9", 327.5,  25.0], ["M9", 327.5,  75.0], ["M9", 327.5, 125.0], ["M9", 327.5, 175.0],
+  ["M9", 377.5,  25.0], ["M9", 377.5,  75.0], ["M9", 377.5, 125.0], ["M9", 377.5, 175.0],
+  ["M9", 147.5,  47.7], ["M9", 247.5,  47.7],
+]
+sources.VSS = [
+  ["M9",  52.5,  50.0], ["M9",  52.5, 100.0], ["M9",  52.5, 150.0],
+  ["M9", 102.5,  50.0], ["M9", 102.5, 100.0], ["M9", 102.5, 150.0],
+  ["M9", 152.5,  50.0], ["M9", 152.5, 100.0], ["M9", 152.5, 150.0],
+  ["M9", 202.5,  50.0], ["M9", 202.5, 100.0], ["M9", 202.5, 150.0],
+  ["M9", 252.5,  50.0], ["M9", 252.5, 100.0], ["M9", 252.5, 150.0],
+  ["M9", 302.5,  50.0], ["M9", 302.5, 100.0], ["M9", 302.5, 150.0],
+  ["M9", 352.5,  50.0], ["M9", 352.5, 100.0], ["M9", 352.5, 150.0],
+]
