@@ -29,13 +29,26 @@ slow_libs = $(foreach vt,$(1),\
   $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
 
 MACROS     := fakeram_256x128 fakeram7_256x32
-LIB_FILES  := $(call slow_libs,$(VT_FLAVOURS)) $(foreach m,$(MACROS),$(KIT_LIB)/$(m).lib)
+MACRO_LIBS := $(foreach m,$(MACROS),$(KIT_LIB)/$(m).lib)
+LIB_FILES  := $(call slow_libs,$(VT_FLAVOURS)) $(MACRO_LIBS)
 LEF_FILES  := $(KIT_LEF)/asap7_tech_1x_201209.lef \
               $(foreach vt,$(VT_FLAVOURS),$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
               $(foreach m,$(MACROS),$(KIT_LEF)/$(m).lef)
 TRACKS_TCL := $(KIT)/openRoad/make_tracks.tcl
 RC_TCL     := $(KIT)/setRC.tcl
-export LIB_FILES LEF_FILES TRACKS_TCL RC_TCL
+RCX_RULES  := $(KIT)/rcx_patterns.rules
+
+# Layouts of the cells, and the layer map in the KLayout technology. The
+# kit ships no layout of the fakeram macros, so they stream as empty cells,
+# which sign-off takes for black boxes.
+GDS_FILES    := $(foreach vt,$(VT_FLAVOURS),$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH := $(KIT)/KLayout/asap7.lyt
+EMPTY_CELLS  := fakeram.*
+export LIB_FILES LEF_FILES TRACKS_TCL RC_TCL RCX_RULES
+
+# $(call corner_cell_libs,CORNER) names the cells' libraries of another
+# corner (TT or FF). The macros have one typical view for every corner.
+corner_cell_libs = $(subst _SS_,_$(1)_,$(call slow_libs,$(VT_FLAVOURS)))
 
 # Cells barred everywhere: the kit's weak and odd-pin cells, clock gates
 # other than the wrapper's, and flip-flops that have no scan twin. Synthesis
@@ -79,21 +92,22 @@ endef
 # ----------------------------------------------------------------------------
 # Layout stages, for any level
 # ----------------------------------------------------------------------------
-# $(call layout_stage,L,OUTPUT,INPUT,SCRIPT,MORE) runs the router on
+# $(call layout_stage,L,OUTPUT,INPUT,SCRIPT,MORE,SETTINGS) runs the router on
 # flow/L/SCRIPT, reading the database INPUT and writing OUTPUT in L_DIR, with
-# signal routing held to the layers L_LAYERS. The stage reruns when the input
-# database, the constraints, its script, the common scripts or the files in
-# MORE change.
+# signal routing held to the layers L_LAYERS. SETTINGS are further variables
+# of the session, such as FAST_LIB_FILES. The stage reruns when the input
+# database, the constraints, its script, the common scripts, the files in
+# MORE or the settings change.
 COMMON_TCL := $(wildcard flow/common/*.tcl)
 
 define layout_stage
 $$($(1)_DIR)/stamps/$(2): FORCE
-	@$$(call stamp,$$($(1)_DIR)/$(3) $$($(1)_SDC) flow/$(1)/$(4) $$(COMMON_TCL) $$(PNR_HOOKS) $(5),$$(PNR_VERSION) $$($(1)_LAYERS) $$(LIB_FILES) $$(DONT_USE))
+	@$$(call stamp,$$($(1)_DIR)/$(3) $$($(1)_SDC) flow/$(1)/$(4) $$(COMMON_TCL) $$(PNR_HOOKS) $(5),$$(PNR_VERSION) $$($(1)_LAYERS) $$(LIB_FILES) $$(DONT_USE) $(6))
 
 $$($(1)_DIR)/$(2): $$($(1)_DIR)/$(3) $$($(1)_DIR)/stamps/$(2)
 	@echo "$(1): $(basename $(2))"
 	@TOP=$$($(1)_TOP) SDC_FILE=$$($(1)_SDC) RESULTS=$$($(1)_DIR) ROUTING_LAYERS=$$($(1)_LAYERS) \
-	  STAGE_IN=$$($(1)_DIR)/$(3) STAGE_OUT=$$($(1)_DIR)/$(2) \
+	  STAGE_IN=$$($(1)_DIR)/$(3) STAGE_OUT=$$($(1)_DIR)/$(2) $(6) \
 	  $$(call PNR_RUN,$$($(1)_DIR)/logs/$(basename $(2)),flow/$(1)/$(4))
 endef
 
@@ -143,9 +157,63 @@ $(eval $(call layout_stage,bank,2_floorplan.odb,2_2_scan_swap.odb,pdn.tcl))
 $(eval $(call layout_stage,bank,3_1_gpl.odb,2_floorplan.odb,global_place.tcl,flow/bank/scan_stitch.tcl flow/bank/reports.tcl $(RC_TCL)))
 $(eval $(call layout_stage,bank,3_place.odb,3_1_gpl.odb,detail_place.tcl,flow/bank/reports.tcl $(RC_TCL)))
 
+# From the clock tree on, every stage times and repairs the slow and the
+# fast corner together. A session refuses a second library of a name that it
+# has read, so the fast corner reads the macros' views from copies renamed
+# in build/.
+bank_MACRO_COPIES := $(foreach m,$(MACROS),$(bank_DIR)/corners/$(m)_fast.lib)
+bank_CORNERS      := FAST_LIB_FILES="$(call corner_cell_libs,FF) $(bank_MACRO_COPIES)"
+
+$(bank_DIR)/corners/%_fast.lib: $(KIT_LIB)/%.lib
+	@mkdir -p $(@D)
+	@sed 's/^library *( *$* *)/library ($*_fast)/' $< > $@
+	@grep -q '^library ($*_fast)' $@ || { echo "$<: no library line to rename"; rm $@; exit 1; }
+
+$(foreach stage,4_cts 5_1_grt 5_route 6_final,$(bank_DIR)/$(stage).odb): $(bank_MACRO_COPIES)
+bank_REPORTS := flow/bank/reports.tcl flow/bank/clock_reports.tcl $(RC_TCL)
+
+$(eval $(call layout_stage,bank,4_cts.odb,3_place.odb,cts.tcl,$(bank_REPORTS),$(bank_CORNERS)))
+$(eval $(call layout_stage,bank,5_1_grt.odb,4_cts.odb,global_route.tcl,$(bank_REPORTS),$(bank_CORNERS)))
+$(eval $(call layout_stage,bank,5_route.odb,5_1_grt.odb,detail_route.tcl,$(bank_REPORTS),$(bank_CORNERS)))
+$(eval $(call layout_stage,bank,6_final.odb,5_route.odb,final.tcl,$(bank_REPORTS) $(RCX_RULES),$(bank_CORNERS)))
+
 # The last netlist proved is that of global placement, with the scan chains
 # stitched.
 $(eval $(call equivalence,bank,3_1_gpl.v,3_1_gpl.odb))
+
+# ----------------------------------------------------------------------------
+# GDS and views of the routed bank
+# ----------------------------------------------------------------------------
+KLAYOUT := klayout
+
+$(bank_DIR)/6_final.gds: $(bank_DIR)/6_final.odb flow/common/gds.py
+	@echo "bank: 6_final.gds"
+	@TOP=$(bank_TOP) DEF_FILE=$(bank_DIR)/6_final.def GDS_OUT=$@ GDS_FILES="$(GDS_FILES)" \
+	  KLAYOUT_TECH=$(KLAYOUT_TECH) EMPTY_CELLS='$(EMPTY_CELLS)' \
+	  $(KLAYOUT) -zz -r flow/common/gds.py > $(bank_DIR)/logs/6_final_gds.log 2>&1 \
+	  || { tail -n 20 $(bank_DIR)/logs/6_final_gds.log; exit 1; }
+
+# Timing views, one session a corner, from constraints without the driving
+# cells. The abstract comes with the final stage.
+bank_VIEWS := $(bank_DIR)/views
+bank_view_libs_ss := $(LIB_FILES)
+bank_view_libs_tt := $(call corner_cell_libs,TT) $(MACRO_LIBS)
+bank_view_libs_ff := $(call corner_cell_libs,FF) $(MACRO_LIBS)
+
+$(bank_VIEWS)/zrop_bank_views.sdc: $(bank_SDC)
+	@mkdir -p $(@D)
+	@{ echo "# Generated from $< by the Makefile, without its set_driving_cell lines"; \
+	   grep -v '^[[:space:]]*set_driving_cell' $<; } > $@
+	@grep -q '^[[:space:]]*set_driving_cell' $< || { echo "$<: no set_driving_cell line to remove"; rm $@; exit 1; }
+
+$(bank_VIEWS)/zrop_bank_%.lib: $(bank_DIR)/6_final.odb $(bank_VIEWS)/zrop_bank_views.sdc flow/bank/views.tcl $(COMMON_TCL)
+	@echo "bank: timing view $*"
+	@TOP=$(bank_TOP) SDC_FILE=$(bank_VIEWS)/zrop_bank_views.sdc RESULTS=$(bank_DIR) ROUTING_LAYERS=$(bank_LAYERS) \
+	  STAGE_IN=$(bank_DIR)/6_final.odb STAGE_OUT=$@ SPEF_FILE=$(bank_VIEWS)/zrop_bank_$*.spef CORNER=$* \
+	  LIB_FILES="$(bank_view_libs_$*)" \
+	  $(call PNR_RUN,$(bank_DIR)/logs/views_$*,flow/bank/views.tcl)
+
+bank_VIEW_FILES := $(foreach corner,ss tt ff,$(bank_VIEWS)/zrop_bank_$(corner).lib)
 
 # Picture of the placed layout, drawn by OpenROAD from the DEF
 OPENROAD := openroad
@@ -155,12 +223,24 @@ $(bank_DIR)/place.png: $(bank_DIR)/3_place.odb flow/common/image.tcl
 	  $(OPENROAD) -no_init -no_splash -exit flow/common/image.tcl > $(bank_DIR)/logs/place_image.log 2>&1 \
 	  || { tail -n 20 $(bank_DIR)/logs/place_image.log; exit 1; }
 
-.PHONY: bank-floorplan bank-gpl bank-place
+.PHONY: bank-floorplan bank-gpl bank-place bank-cts bank-grt bank-route bank-final bank
 bank-floorplan: $(bank_DIR)/2_floorplan.odb
 bank-gpl: $(bank_DIR)/3_1_gpl.odb
 bank-place: $(bank_DIR)/3_place.odb $(bank_DIR)/place.png
+bank-cts: $(bank_DIR)/4_cts.odb
+bank-grt: $(bank_DIR)/5_1_grt.odb
+bank-route: $(bank_DIR)/5_route.odb
+bank-final: $(bank_DIR)/6_final.odb $(bank_DIR)/6_final.gds $(bank_VIEW_FILES)
+bank: bank-place bank-equiv bank-final
 
 # ----------------------------------------------------------------------------
 # Top level zrop
 # ----------------------------------------------------------------------------
 -include flow/top/top.mk
+
+# ----------------------------------------------------------------------------
+# Checks and models
+# ----------------------------------------------------------------------------
+include scripts/checks.mk
+include scripts/sim.mk
+include model/murphi/model.mk
