@@ -244,3 +244,5 @@ bank: bank-place bank-equiv bank-final
 include scripts/checks.mk
 include scripts/sim.mk
 include model/murphi/model.mk
+include tools/check.mk
+include scripts/ci.mk

@@ -1,0 +1,58 @@
+# ============================================================================
+# ci.mk : checks run on every landing
+# ============================================================================
+
+CI_DIR := build/ci
+
+.PHONY: ci ci-lock ci-model ci-units ci-bench ci-flow ci-equiv ci-early ci-floorplan
+.PHONY: unit-bank unit-ctl unit-front unit-back
+
+# ----------------------------------------------------------------------------
+# Unit benches
+# ----------------------------------------------------------------------------
+unit-bank:
+	@bash tests/bank/run.sh
+
+unit-ctl:
+	@python3 tests/ctl/run_ctl_test.py
+
+unit-front:
+	@mkdir -p $(CI_DIR)
+	@$(subst {files},tests/front/files.f,$(subst {top},zrop_front_tb,$(SIM_RTL))) --seed 1 \
+	  > $(CI_DIR)/unit_front.log 2>&1 || { tail -n 20 $(CI_DIR)/unit_front.log; exit 1; }
+	@grep -q "PASS" $(CI_DIR)/unit_front.log || { tail -n 20 $(CI_DIR)/unit_front.log; exit 1; }
+
+unit-back:
+	@$(MAKE) -s -C tests/back all > /dev/null
+	@grep -q "PASS" build/back_rtl/sim_1.log
+
+# ----------------------------------------------------------------------------
+# Groups of checks
+# ----------------------------------------------------------------------------
+ci-lock:
+	@signoff lock
+
+ci-model:
+	@python3 tests/test_model.py
+
+ci-units: unit-bank unit-ctl unit-front unit-back
+	@python3 tests/test_check_floorplan.py
+
+# Both levels share the top-level bench, which tests every bank copy where
+# it stands.
+CI_BENCH_CHECKS ?= lock,design,bench
+ci-bench:
+	@signoff run signoff/zrop.toml --only $(CI_BENCH_CHECKS) --out $(CI_DIR)/zrop
+	@signoff run signoff/zrop_bank.toml --only $(CI_BENCH_CHECKS) --out $(CI_DIR)/zrop_bank
+
+ci-flow: bank-gpl top-gpl
+
+ci-equiv: bank-equiv
+
+ci-early: bank-gpl top-gpl
+	@signoff run signoff/zrop_bank.toml --early $(bank_DIR)/3_1_gpl.def --out $(CI_DIR)/zrop_bank_early
+	@signoff run signoff/zrop.toml --early $(top_DIR)/3_1_gpl.def --out $(CI_DIR)/zrop_early
+
+ci-floorplan: bank-gpl top-gpl
+	@$(MAKE) -s check-floorplan-bank CHECK_BANK_DEF=$(bank_DIR)/3_1_gpl.def
+	@$(MAKE) -s check-floorplan-top CHECK_TOP_DEF=$(top_DIR)/3_1_gpl.def
