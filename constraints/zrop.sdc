@@ -126,6 +126,13 @@ set_input_delay  {*}$core_outside -min 0              $scan_inputs
 set_output_delay {*}$core_outside -max $scan_budget   $scan_outputs
 set_output_delay {*}$core_outside -min 0              $scan_outputs
 
+# The layout flow leaves scan_en free so that shift paths get hold repair.
+# It drops only the setup check from scan_en, since that enable is held in
+# func and switches at the 10 ns shift clock, never at the core clock.
+if {$mode eq "flow"} {
+  set_false_path -setup -from [get_ports scan_en]
+}
+
 set_input_delay  {*}$apb_outside -max 4000 [get_ports {scan_in[8]}]
 set_input_delay  {*}$apb_outside -min 0    [get_ports {scan_in[8]}]
 set_output_delay {*}$apb_outside -max 4000 [get_ports {scan_out[8]}]

@@ -55,10 +55,11 @@ foreach inst [$block getInsts] {
 # Order
 # ----------------------------------------------------------------------------
 # The bank chains are already joined in pairs. After its second bank each
-# clk chain collects its spine segment: the clk flip-flops of the spine's
-# western half for chains 0 to 3 and of its eastern half for chains 4 to 7,
-# in four bands by height, walked from the bank's scan pin to the nearest
-# flip-flop each time. Chain 8 takes the pclk flip-flops from scan_in[8].
+# clk chain collects its spine segment. The clk flip-flops are split by x
+# into a western half for chains 0 to 3 and an eastern half for chains 4 to
+# 7, each half into four bands of equal count by height, and each band is
+# walked from the bank's scan pin to the nearest flip-flop each time.
+# Chain 8 takes the pclk flip-flops from scan_in[8].
 proc walk {flops start} {
   set order {}
   set here $start
@@ -86,19 +87,10 @@ proc located {insts} {
   return [lmap inst $insts {list $inst {*}[centre $inst]}]
 }
 
-set spine_centre 0
-foreach bank {u_bank0 u_bank2} {
-  set spine_centre [expr {$spine_centre + [lindex [centre [$block findInst $bank]] 0] / 2}]
-}
-set west {}
-set east {}
-foreach flop [located [dict get $domains clk]] {
-  if {[lindex $flop 1] < $spine_centre} {
-    lappend west $flop
-  } else {
-    lappend east $flop
-  }
-}
+set by_x   [lsort -integer -index 1 [located [dict get $domains clk]]]
+set middle [expr {[llength $by_x] / 2}]
+set west   [lrange $by_x 0 [expr {$middle - 1}]]
+set east   [lrange $by_x $middle end]
 
 set bands {}
 foreach half [list $west $east] {
@@ -130,7 +122,6 @@ proc is_first_sync_stage {inst} {
 }
 
 set tied_nets {}
-set lengths {}
 for {set c 0} {$c < 9} {incr c} {
   if {$c < 8} {
     set bank [$block findInst [expr {$c < 4 ? "u_bank1" : "u_bank3"}]]
@@ -159,7 +150,6 @@ for {set c 0} {$c < 9} {incr c} {
     lappend tied_nets $tied
   }
   $port connect $previous
-  lappend lengths [llength $order]
 }
 
 foreach net [lsort -unique $tied_nets] {
@@ -171,6 +161,60 @@ foreach net [lsort -unique $tied_nets] {
   odb::dbNet_destroy $net
 }
 
+# ----------------------------------------------------------------------------
+# Check
+# ----------------------------------------------------------------------------
+# Each chain is traced back from its scan output to its scan input through
+# the flip-flops and banks that drive it, and the buffers that placement
+# put on the links between banks. Every scan flip-flop must lie on exactly
+# one chain, and no chain may mix clocks.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set seen [dict create]
 for {set c 0} {$c < 9} {incr c} {
-  puts "scan chain $c: [lindex $lengths $c] spine flip-flops[expr {$c < 8 ? { and two bank chains} : {}}]"
+  set net [[$block findBTerm "scan_out\[$c\]"] getNet]
+  set input [[$block findBTerm "scan_in\[$c\]"] getNet]
+  set count 0
+  set banks 0
+  set clocks {}
+  while {$net ne $input} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      error "scan chain $c: [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
+    if {[[$inst getMaster] getName] eq "zrop_bank"} {
+      regexp {\[([0-9])\]} [[$driver getMTerm] getName] -> k
+      set net [[$inst findITerm "scan_in\[$k\]"] getNet]
+      incr banks
+      continue
+    }
+    if {![string match SDF* [[$inst getMaster] getName]] || [dict exists $seen $inst]} {
+      error "scan chain $c: [$inst getName] breaks the chain"
+    }
+    dict set seen $inst $c
+    lappend clocks [clock_port [$inst findITerm CLK]]
+    set net [[$inst findITerm SI] getNet]
+    incr count
+  }
+  if {[llength [lsort -unique $clocks]] != 1 || $banks != ($c < 8 ? 2 : 0)} {
+    error "scan chain $c: clocks [lsort -unique $clocks] and $banks bank chains"
+  }
+  puts "scan chain $c: $count spine flip-flops on [lindex $clocks 0][expr {$c < 8 ? { and two bank chains} : {}}]"
+}
+set scan_flops [llength [dict get $domains clk]]
+incr scan_flops [llength [dict get $domains pclk]]
+if {[dict size $seen] != $scan_flops} {
+  error "the chains hold [dict size $seen] of $scan_flops scan flip-flops"
 }
