@@ -6,11 +6,23 @@ set reports $::env(RESULTS)/reports
 set stage   [file rootname [file tail $::env(STAGE_OUT)]]
 set block   [ord::get_db_block]
 
-# Timing at the slow corner
+# Timing by corner
+set out [open $reports/${stage}_corners.txt w]
+puts $out [format "%-8s %12s %12s %12s %12s" corner "setup ps" "setup tns" "hold ps" "hold tns"]
+foreach scene [sta::scenes] {
+  set name [$scene name]
+  puts $out [format "%-8s %12.1f %12.1f %12.1f %12.1f" $name \
+    [worst_slack -max -scene $name] [total_negative_slack -max -scene $name] \
+    [worst_slack -min -scene $name] [total_negative_slack -min -scene $name]]
+}
+close $out
+
+# Worst setup paths
 report_worst_slack -max -digits 1 > $reports/${stage}_timing.txt
 report_tns -digits 1 >> $reports/${stage}_timing.txt
 report_checks -path_delay max -group_path_count 10 -format end -digits 1 >> $reports/${stage}_timing.txt
 report_checks -path_delay max -fields {fanout cap slew} -digits 1 >> $reports/${stage}_timing.txt
+report_checks -path_delay min -group_path_count 10 -format end -digits 1 >> $reports/${stage}_timing.txt
 
 # Worst paths
 # Levels count the cells between the start and end registers or ports.

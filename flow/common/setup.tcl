@@ -2,6 +2,23 @@
 # setup.tcl : open a stage's input with its views and constraints
 # ============================================================================
 
+# Libraries
+# Stages from the clock tree on time the slow and the fast corner together,
+# each with its own libraries. The slow corner is the first and the default.
+if {[info exists ::env(FAST_LIB_FILES)]} {
+  define_corners slow fast
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
+}
+
 # Design
 # The first stage starts from the synthesized netlist, the others from the
 # database of the stage before.
@@ -9,15 +26,9 @@ if {[file extension $::env(STAGE_IN)] eq ".v"} {
   foreach lef $::env(LEF_FILES) {
     read_lef $lef
   }
-  foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
-  }
   read_verilog $::env(STAGE_IN)
   link_design $::env(TOP)
 } else {
-  foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
-  }
   read_db $::env(STAGE_IN)
 }
 
