@@ -96,8 +96,9 @@ $(eval $(call top_stage,3_place.odb,3_1_gpl.odb,detail_place.tcl,flow/top/report
 
 # Picture of the placed top, drawn by OpenROAD from the DEF
 $(top_DIR)/place.png: $(top_DIR)/3_place.odb flow/common/image.tcl
-	LEF_FILES="$(LEF_FILES) $(BANK_LEF)" DEF_FILE=$(top_DIR)/3_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_init -no_splash -exit flow/common/image.tcl > $(top_DIR)/logs/place_image.log 2>&1
+	@LEF_FILES="$(LEF_FILES) $(BANK_LEF)" DEF_FILE=$(top_DIR)/3_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/common/image.tcl > $(top_DIR)/logs/place_image.log 2>&1 \
+	  || { tail -n 20 $(top_DIR)/logs/place_image.log; exit 1; }
 
 # Sign-off reads the bank's views at every corner, so the placed targets
 # write them all.
