@@ -81,10 +81,11 @@ foreach inst $stencil_macros {
 # Pins
 # ----------------------------------------------------------------------------
 # Every pin lies on the east edge in the upper 55 um, on M4 at a pitch of
-# three tracks. M6 is left to the supply straps and pins. Request and
-# response bits of equal index sit side by side, so a lane's wires to the
-# spine run together. Mirroring the bank about its vertical axis keeps this
-# order, so one order serves every copy.
+# three tracks. Each shape ends at the edge, inside the die, because
+# sign-off fails a pin that reaches past it. M6 is left to the supply straps
+# and pins. Request and response bits of equal index sit side by side, so a
+# lane's wires to the spine run together. Mirroring the bank about its
+# vertical axis keeps this order, so one order serves every copy.
 set pins {}
 foreach {request response bits} {req_depth rsp_depth 128 req_stencil rsp_stencil 32 req_ctrl rsp_side 16} {
   for {set i 0} {$i < $bits} {incr i} {
@@ -105,7 +106,7 @@ set first [lsearch -bisect -integer $tracks [expr {round(($height - 1.0) * $dbu)
 set k $first
 foreach pin $pins {
   set y [um [lindex $tracks $k]]
-  place_pin -pin_name $pin -layer M4 -location [list $width $y] -pin_size {0.24 0.024}
+  place_pin -pin_name $pin -layer M4 -location [list [expr {$width - 0.12}] $y] -pin_size {0.24 0.024}
   incr k -3
 }
 puts "pins: [llength $pins] on M4 from [um [lindex $tracks $first]] down to $y um"

@@ -9,11 +9,22 @@ set_propagated_clock [all_clocks]
 set reports $::env(RESULTS)/reports
 
 # Global route
-# Clock trunks keep to M4-M6 as at the tree. A route that ends with
-# overflow stops the stage.
+# Clock trunks keep to M4-M6 as at the tree. Every layer loses 15% of its
+# capacity, since at the kit's 25%, and at 20%, a few gcell edges by the
+# stencil macros' pins stayed over. The router lists every edge over the cut
+# capacity in the congestion report, and any entry there stops the stage.
+set congestion $reports/5_1_grt_congestion.rpt
+proc check_overflow {congestion} {
+  if {[file exists $congestion] && [file size $congestion]} {
+    error "global route overflows, see $congestion"
+  }
+}
+
 set_routing_layers -clock M4-M6
-set_global_routing_layer_adjustment M2-M6 0.25
-global_route -congestion_report_file $reports/5_1_grt_congestion.rpt
+set_global_routing_layer_adjustment M2-M6 0.15
+file delete $congestion
+global_route -congestion_report_file $congestion
+check_overflow $congestion
 
 # ----------------------------------------------------------------------------
 # Timing repair on the global routes
@@ -28,6 +39,7 @@ global_connect
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
+check_overflow $congestion
 
 # Antennas
 # The kit's LEF has no antenna rules, so the repair finds nothing today and
