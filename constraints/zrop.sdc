@@ -126,17 +126,17 @@ set_input_delay  {*}$core_outside -min 0              $scan_inputs
 set_output_delay {*}$core_outside -max $scan_budget   $scan_outputs
 set_output_delay {*}$core_outside -min 0              $scan_outputs
 
+set_input_delay  {*}$apb_outside -max 4000 [get_ports {scan_in[8]}]
+set_input_delay  {*}$apb_outside -min 0    [get_ports {scan_in[8]}]
+set_output_delay {*}$apb_outside -max 4000 [get_ports {scan_out[8]}]
+set_output_delay {*}$apb_outside -min 0    [get_ports {scan_out[8]}]
+
 # The layout flow leaves scan_en free so that shift paths get hold repair.
 # It drops only the setup check from scan_en, since that enable is held in
 # func and switches at the 10 ns shift clock, never at the core clock.
 if {$mode eq "flow"} {
   set_false_path -setup -from [get_ports scan_en]
 }
-
-set_input_delay  {*}$apb_outside -max 4000 [get_ports {scan_in[8]}]
-set_input_delay  {*}$apb_outside -min 0    [get_ports {scan_in[8]}]
-set_output_delay {*}$apb_outside -max 4000 [get_ports {scan_out[8]}]
-set_output_delay {*}$apb_outside -min 0    [get_ports {scan_out[8]}]
 
 # ============================================================================
 # Crossings between clk and pclk
@@ -160,9 +160,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # through the synchronizer's clear, and in shift it reaches every clk
 # register directly. All its paths are bounded by one core period, far
 # below the minimum reset length, and have no hold check, since it has no
-# fixed phase to clk.
-# The input delay of 0 only gives the port a reference, since the bound
-# replaces its clocked checks.
+# fixed phase to clk. The input delay of 0 only gives the port a reference,
+# because the bound replaces its clocked checks.
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
