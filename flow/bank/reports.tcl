@@ -50,14 +50,19 @@ if {[file size $reports/${stage}_constraints.txt]} {
 }
 
 # Cells and area
+# Fillers are counted apart and left out of the area.
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / pow([$block getDbUnitsPerMicron], 2)}]
-set counts [dict create cells 0 scan 0 macros 0 taps 0 slvt 0 lvt 0 rvt 0]
+set counts [dict create cells 0 scan 0 macros 0 taps 0 fillers 0 slvt 0 lvt 0 rvt 0]
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {$area + [$master getWidth] * [$master getHeight] / pow([$block getDbUnitsPerMicron], 2)}]
   set name [$master getName]
+  if {[string match FILLER* $name]} {
+    dict incr counts fillers
+    continue
+  }
+  set area [expr {$area + [$master getWidth] * [$master getHeight] / pow([$block getDbUnitsPerMicron], 2)}]
   if {[$master isBlock]} {
     dict incr counts macros
   } elseif {[string match TAPCELL* $name]} {
