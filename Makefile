@@ -114,23 +114,24 @@ endef
 # ----------------------------------------------------------------------------
 # Equivalence, for any level
 # ----------------------------------------------------------------------------
-# $(call equivalence,L,NETLIST,STAGE) proves the netlist NETLIST that the
-# layout stage STAGE writes in L_DIR equal to the level's RTL, with every
-# clock of L_CLOCKS. The scan chains are held still by L_HELD, and the scan
-# outputs L_SCAN_OUTPUTS are left out of both designs.
+# $(call equivalence,L,NAME,NETLIST,STAGE) proves the netlist NETLIST that
+# the layout stage STAGE writes in L_DIR equal to the level's RTL, with every
+# clock of L_CLOCKS, for the target L-NAME. The scan chains are held still by
+# L_HELD, and the scan outputs L_SCAN_OUTPUTS are left out of both designs.
+# The run lies in L_DIR/NAME.
 define equivalence
-$$($(1)_DIR)/stamps/equiv: FORCE $$($(1)_DIR)/$(3)
-	@$$(call stamp,$$($(1)_DIR)/$(2) $$($(1)_DIR)/1_synth.v $$($(1)_RTL) $$(EQUIV_FILES),$$(EQUIV_VERSION) $$(SYNTH_VERSION) $$(LIB_FILES) $$($(1)_CLOCKS) $$($(1)_HELD) $$($(1)_SCAN_OUTPUTS))
+$$($(1)_DIR)/stamps/$(2): FORCE $$($(1)_DIR)/$(4)
+	@$$(call stamp,$$($(1)_DIR)/$(3) $$($(1)_DIR)/1_synth.v $$($(1)_RTL) $$(EQUIV_FILES),$$(EQUIV_VERSION) $$(SYNTH_VERSION) $$(LIB_FILES) $$($(1)_CLOCKS) $$($(1)_HELD) $$($(1)_SCAN_OUTPUTS))
 
-$$($(1)_DIR)/equiv/pass: $$($(1)_DIR)/stamps/equiv
+$$($(1)_DIR)/$(2)/pass: $$($(1)_DIR)/stamps/$(2)
 	@mkdir -p $$($(1)_DIR)/logs
-	@echo "$(1): equivalence"
-	@TOP=$$($(1)_TOP) RTL_FILES="$$($(1)_RTL)" NETLIST=$$($(1)_DIR)/$(2) STAGES=$$($(1)_DIR)/1_synth_stages \
-	  CLOCKS="$$($(1)_CLOCKS)" HELD="$$($(1)_HELD)" REMOVED_PORTS="$$($(1)_SCAN_OUTPUTS)" RUN_DIR=$$($(1)_DIR)/equiv \
-	  $$(call EQUIV_RUN,$$($(1)_DIR)/logs/equiv)
+	@echo "$(1): $(2)"
+	@TOP=$$($(1)_TOP) RTL_FILES="$$($(1)_RTL)" NETLIST=$$($(1)_DIR)/$(3) STAGES=$$($(1)_DIR)/1_synth_stages \
+	  CLOCKS="$$($(1)_CLOCKS)" HELD="$$($(1)_HELD)" REMOVED_PORTS="$$($(1)_SCAN_OUTPUTS)" RUN_DIR=$$($(1)_DIR)/$(2) \
+	  $$(call EQUIV_RUN,$$($(1)_DIR)/logs/$(2))
 
-.PHONY: $(1)-equiv
-$(1)-equiv: $$($(1)_DIR)/equiv/pass
+.PHONY: $(1)-$(2)
+$(1)-$(2): $$($(1)_DIR)/$(2)/pass
 endef
 
 # ----------------------------------------------------------------------------
@@ -151,7 +152,11 @@ bank_HELD         := scan_en=0
 bank_SCAN_OUTPUTS := scan_out
 
 # The synthesized netlist is the floorplan's input, in place of a database.
-$(eval $(call layout_stage,bank,2_1_floorplan.odb,1_synth.v,floorplan.tcl,$(TRACKS_TCL)))
+# Starting utilization of the bank: standard cells with their scan twins
+# and the macros over the core.
+bank_UTILIZATION := 0.53
+
+$(eval $(call layout_stage,bank,2_1_floorplan.odb,1_synth.v,floorplan.tcl,$(TRACKS_TCL),UTILIZATION=$(bank_UTILIZATION)))
 $(eval $(call layout_stage,bank,2_2_scan_swap.odb,2_1_floorplan.odb,scan_swap.tcl))
 $(eval $(call layout_stage,bank,2_floorplan.odb,2_2_scan_swap.odb,pdn.tcl))
 $(eval $(call layout_stage,bank,3_1_gpl.odb,2_floorplan.odb,global_place.tcl,flow/bank/scan_stitch.tcl flow/bank/reports.tcl $(RC_TCL)))
@@ -177,9 +182,10 @@ $(eval $(call layout_stage,bank,5_1_grt.odb,4_cts.odb,global_route.tcl,$(bank_RE
 $(eval $(call layout_stage,bank,5_route.odb,5_1_grt.odb,detail_route.tcl,$(bank_REPORTS),$(bank_CORNERS)))
 $(eval $(call layout_stage,bank,6_final.odb,5_route.odb,final.tcl,$(bank_REPORTS) $(RCX_RULES),$(bank_CORNERS)))
 
-# The last netlist proved is that of global placement, with the scan chains
-# stitched.
-$(eval $(call equivalence,bank,3_1_gpl.v,3_1_gpl.odb))
+# CI proves the netlist of global placement, with the scan chains stitched.
+# The routed netlist is proved as well, since repair rebuilds some logic.
+$(eval $(call equivalence,bank,equiv,3_1_gpl.v,3_1_gpl.odb))
+$(eval $(call equivalence,bank,equiv-final,6_final.v,6_final.odb))
 
 # ----------------------------------------------------------------------------
 # GDS and views of the routed bank
@@ -231,7 +237,7 @@ bank-cts: $(bank_DIR)/4_cts.odb
 bank-grt: $(bank_DIR)/5_1_grt.odb
 bank-route: $(bank_DIR)/5_route.odb
 bank-final: $(bank_DIR)/6_final.odb $(bank_DIR)/6_final.gds $(bank_VIEW_FILES)
-bank: bank-place bank-equiv bank-final
+bank: bank-place bank-equiv bank-final bank-equiv-final
 
 # ----------------------------------------------------------------------------
 # Top level zrop

@@ -18,7 +18,9 @@ from openroad import Design, Tech
 # so its sides are held only loosely to the planned outline.
 BANK_CORE           = (126.0, 92.0)
 BANK_CORE_TOLERANCE = 0.10
-BANK_UTILIZATION    = (50.0, 56.0)
+BANK_START          = 53.0
+BANK_UTILIZATION    = (50.0, 58.0)
+BANK_MACRO_SHARE    = 0.60
 BANK_MACROS         = {"fakeram_256x128": 2, "fakeram7_256x32": 2}
 BANK_STENCIL_MACRO  = "fakeram7_256x32"
 BANK_MACRO_PIN_EDGE = 1.0
@@ -266,11 +268,18 @@ def bank_core(layout, settings):
 
 
 def bank_utilization(layout, settings):
+    """The flow's starting figure, and the placed cells and macros without taps."""
+    try:
+        start = 100.0 * float(settings.utilization)
+    except ValueError:
+        return f"flow setting '{settings.utilization}' is not a number", False
     core = layout.box(layout.block.getCoreArea())
     width, height = size(core)
-    value = 100.0 * sum(layout.area(inst) for inst in layout.insts) / (width * height)
-    return f"{value:.1f} % of the core (target {BANK_UTILIZATION[0]:g} to {BANK_UTILIZATION[1]:g})", \
-        within(value, BANK_UTILIZATION)
+    used = [inst for inst in layout.insts if not inst.getMaster().getName().startswith(("TAPCELL", "FILLER", "DECAP"))]
+    value = 100.0 * sum(layout.area(inst) for inst in used) / (width * height)
+    figure = f"flow start {start:.1f} % (target {BANK_START:g}), placed {value:.1f} % of the core without taps " \
+             f"(band {BANK_UTILIZATION[0]:g} to {BANK_UTILIZATION[1]:g})"
+    return figure, abs(start - BANK_START) < 0.05 and within(value, BANK_UTILIZATION)
 
 
 def bank_macros(layout, settings):
@@ -283,12 +292,14 @@ def bank_macros(layout, settings):
 
 
 def macro_side(layout, settings):
+    """The three macro columns with their channels are a little wider than half the core."""
     core = layout.box(layout.block.getCoreArea())
-    middle = (core[0] + core[2]) / 2
-    centres = [(box[0] + box[2]) / 2 for box in map(layout.box, (inst.getBBox() for inst in layout.macros))]
-    if not centres:
+    limit = core[0] + BANK_MACRO_SHARE * (core[2] - core[0])
+    edges = [layout.box(inst.getBBox())[2] for inst in layout.macros]
+    if not edges:
         return "no macros", False
-    return f"easternmost macro centre at {max(centres):.3f} um, core middle {middle:.3f} um", max(centres) <= middle
+    return f"easternmost macro edge at {max(edges):.3f} um, limit {limit:.3f} um " \
+           f"({BANK_MACRO_SHARE:.0%} of the core from the west)", max(edges) <= limit
 
 
 def macro_pins(layout, settings):
@@ -547,6 +558,7 @@ def main():
     parser.add_argument("def_file", type=Path)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--layers", default="", help="the flow's signal routing layers, for example M2-M6")
+    parser.add_argument("--utilization", default="", help="the flow's starting utilization, for example 0.53")
     settings = parser.parse_args()
     design, rules = LEVELS[settings.level]
 

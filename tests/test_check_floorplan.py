@@ -260,8 +260,8 @@ def good_top():
 # Check runs
 # ----------------------------------------------------------------------------
 LEVELS = {
-    "bank": {"layout": good_bank, "layers": "M2-M6", "lefs": []},
-    "top": {"layout": good_top, "layers": "M2-M7", "lefs": [WORK / "zrop_bank.lef"]},
+    "bank": {"layout": good_bank, "layers": "M2-M6", "utilization": "0.53", "lefs": []},
+    "top": {"layout": good_top, "layers": "M2-M7", "utilization": "none", "lefs": [WORK / "zrop_bank.lef"]},
 }
 VERDICT = re.compile(r"^(PASS|FAIL)  (\S+(?: \S+)*)  ", re.MULTILINE)
 
@@ -275,11 +275,12 @@ def good_text(level):
     return entry["text"]
 
 
-def run_check(level, def_file, layers=None):
+def run_check(level, def_file, layers=None, utilization=None):
     WORK.mkdir(parents=True, exist_ok=True)
     entry = LEVELS[level]
     command = [OPENROAD, "-no_init", "-no_splash", "-python", "-exit", str(CHECK), level, str(def_file),
-               "--layers", layers or entry["layers"], "--lef", *map(str, KIT_LEFS + entry["lefs"])]
+               "--layers", layers or entry["layers"], "--utilization", utilization or entry["utilization"],
+               "--lef", *map(str, KIT_LEFS + entry["lefs"])]
     result = subprocess.run(command, capture_output=True, text=True, timeout=600)
     log = def_file.with_suffix(".log")
     log.write_text(result.stdout + result.stderr)
@@ -323,7 +324,7 @@ def test_missing_def():
 def test_fault(case):
     def_file = WORK / (re.sub(r"\W+", "_", case["name"]).strip("_") + ".def")
     def_file.write_text(faulty_text(case))
-    code, verdicts, log = run_check(case["level"], def_file, case.get("layers"))
+    code, verdicts, log = run_check(case["level"], def_file, case.get("layers"), case.get("utilization"))
     failed = sorted(name for name, verdict in verdicts.items() if verdict == "FAIL")
     assert code == 1 and failed == sorted(case["fails"]), \
         f"exit {code}, failing {failed}, expected {sorted(case['fails'])}, see {log}"

@@ -18,18 +18,24 @@ proc snap {value step} {
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The core holds the synthesized cells and the macros at 53% utilization,
-# with the plan's shape of 126 um by 92 um. It is never shorter than the
+# The core holds the cells and the macros at the starting utilization, with the
+# plan's shape of 126 um by 92 um. Each flip-flop counts at the area of the
+# scan twin that replaces it in the next stage, so that the starting
+# utilization is that of the scan design. The core is never shorter than the
 # tallest macro plus an 8 um band of rows above it.
-set utilization 0.53
+set utilization $::env(UTILIZATION)
 set shape       [expr {92.0 / 126.0}]
 set site_width  0.054
 set row_height  0.27
 
+set db [ord::get_db]
 set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^DFF([HL])QNx([0-9])_(ASAP7_75t_[A-Z]+)$} [$master getName] -> edge size flavour]} {
+    set master [$db findMaster "SDF${edge}x${size}_$flavour"]
+  }
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
