@@ -53,7 +53,9 @@ module zrop_engine_back (
   output logic         engine_idle_back
 );
 
-  localparam int WRITE_BEATS = 8;
+  // A beat's room is held from its drain read until the port takes it, about
+  // nine cycles, so nine beats keep raw and S8 tiles at one beat a cycle.
+  localparam int WRITE_BEATS = 9;
 
   logic         resolved;
   logic         separate_stencil;

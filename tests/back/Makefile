@@ -32,7 +32,7 @@ lint:
 
 $(BUILD)/obj_dir/Vtb_back: $(RTL) $(MODELS) tb_back.sv
 	mkdir -p $(BUILD)
-	verilator --binary --timing --timescale 1ns/1ps -j 4 --assert -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing -j 4 --assert -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tb_back --Mdir $(BUILD)/obj_dir \
 	  $(RTL) $(MODELS) $(CURDIR)/tb_back.sv
 

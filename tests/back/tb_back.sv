@@ -13,7 +13,7 @@ module tb_back;
   logic clk = 1'b0;
   logic rst_n_sync = 1'b0;
 
-  always #0.4545 clk = ~clk;
+  always #1 clk = ~clk;
 
   logic [1:0]   set_dst_format = FMT_X8D24;
   logic         set_dst_stencil = 1'b0;
