@@ -1,0 +1,121 @@
+# ============================================================================
+# signoff.mk : whole sign-off and the project's own final checks
+# ============================================================================
+
+SO_DIR      := build/so_scripts
+SIGNOFF_DIR := build/signoff
+
+.PHONY: signoff flat-timing flat-timing-placed bank-latency vt-share ir-share
+
+# ----------------------------------------------------------------------------
+# Final netlists and parasitics
+# ----------------------------------------------------------------------------
+# After whole sign-off runs of both levels the checks read the netlists and
+# SPEF that sign-off wrote, since those match its own verdict. Otherwise
+# they read the flow's. FINAL_FROM=flow or FINAL_FROM=signoff chooses.
+SIGNOFF_FINALS := $(SIGNOFF_DIR)/zrop/layout/final.v $(SIGNOFF_DIR)/zrop_bank/layout/final.v
+FINAL_FROM ?= $(if $(filter 2,$(words $(wildcard $(SIGNOFF_FINALS)))),signoff,flow)
+
+ifeq ($(FINAL_FROM),signoff)
+FINAL_TOP_NETLIST  = $(SIGNOFF_DIR)/zrop/layout/final.v
+FINAL_TOP_DEF      = $(SIGNOFF_DIR)/zrop/layout/final.def
+FINAL_TOP_SPEF_SS  = $(SIGNOFF_DIR)/zrop/parasitics/SS.spef
+FINAL_TOP_SPEF_FF  = $(SIGNOFF_DIR)/zrop/parasitics/FF.spef
+FINAL_BANK_NETLIST = $(SIGNOFF_DIR)/zrop_bank/layout/final.v
+FINAL_BANK_SPEF_SS = $(SIGNOFF_DIR)/zrop_bank/parasitics/SS.spef
+FINAL_BANK_SPEF_FF = $(SIGNOFF_DIR)/zrop_bank/parasitics/FF.spef
+else
+FINAL_TOP_NETLIST  = $(top_DIR)/6_final.v
+FINAL_TOP_DEF      = $(top_DIR)/6_final.def
+FINAL_TOP_SPEF_SS  = $(top_DIR)/6_final.spef
+FINAL_TOP_SPEF_FF  = $(top_DIR)/6_final.spef
+FINAL_BANK_NETLIST = $(bank_DIR)/6_final.v
+FINAL_BANK_SPEF_SS = $(bank_DIR)/views/zrop_bank_ss.spef
+FINAL_BANK_SPEF_FF = $(bank_DIR)/views/zrop_bank_ff.spef
+endif
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+# With its enable or scan_en held at 1, the kit's clock gate passes no
+# rising edge in the timer, because its clock arcs carry a when condition,
+# and every register behind it goes untimed. The flat run reads copies of
+# the sequential libraries without that condition.
+FLAT_DIR     := $(SO_DIR)/flat
+FLAT_LIB_DIR := $(SO_DIR)/libs
+ICG_WHEN     := when : "(ENA) + (!ENA \* SE)";
+ungated_libs  = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(FLAT_LIB_DIR)/$(notdir $(lib)),$(lib)))
+
+FLAT_LIBS_SS := $(call ungated_libs,$(LIB_FILES))
+FLAT_LIBS_FF := $(call ungated_libs,$(call corner_cell_libs,FF) $(MACRO_LIBS))
+FLAT_COPIES  := $(filter $(FLAT_LIB_DIR)/%,$(FLAT_LIBS_SS) $(FLAT_LIBS_FF))
+
+$(FLAT_LIB_DIR)/%.lib: $(KIT_LIB)/%.lib
+	@mkdir -p $(@D)
+	@grep -q '$(ICG_WHEN)' $< || { echo "$<: no clock gate condition to remove"; exit 1; }
+	@sed '/$(ICG_WHEN)/d' $< > $@
+
+FLAT_JOBS ?= 4
+flat_timing = python3 scripts/flat_timing.py --build-dir $(1) --jobs $(FLAT_JOBS) --sdc $(top_SDC) \
+  --libs-slow $(FLAT_LIBS_SS) --libs-fast $(FLAT_LIBS_FF) \
+  --bank-netlist $(FINAL_BANK_NETLIST) --bank-spef-slow $(FINAL_BANK_SPEF_SS) --bank-spef-fast $(FINAL_BANK_SPEF_FF) \
+  --top-netlist $(FINAL_TOP_NETLIST) --top-spef-slow $(FINAL_TOP_SPEF_SS) --top-spef-fast $(FINAL_TOP_SPEF_FF)
+
+flat-timing: $(FLAT_COPIES)
+	@mkdir -p $(FLAT_DIR)
+	@$(call flat_timing,$(FLAT_DIR)) --source "the $(FINAL_FROM) netlists" 2>&1 | tee $(FLAT_DIR)/flat_timing.log
+
+# Until the top is routed, its placed DEF with estimated parasitics stands
+# in for development. Every line of the result says so, and the sign-off
+# target never takes it.
+flat-timing-placed: $(FLAT_COPIES)
+	@mkdir -p $(FLAT_DIR)_placed
+	@$(call flat_timing,$(FLAT_DIR)_placed) --placed-def $(top_DIR)/3_place.def \
+	  --lef $(LEF_FILES) $(BANK_LEF) --rc-tcl $(RC_TCL) --bank-view $(call bank_lib,ss) \
+	  2>&1 | tee $(FLAT_DIR)_placed/flat_timing.log
+
+# ----------------------------------------------------------------------------
+# Bank latency, SLVT share and IR share
+# ----------------------------------------------------------------------------
+CELL_LEFS := $(wildcard $(KIT_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) $(foreach m,$(MACROS),$(KIT_LEF)/$(m).lef)
+
+bank-latency:
+	@mkdir -p $(SO_DIR)
+	@python3 scripts/bank_latency.py $(FINAL_TOP_NETLIST) $(FINAL_BANK_NETLIST) --def $(FINAL_TOP_DEF) \
+	  --lef $(CELL_LEFS) 2>&1 | tee $(SO_DIR)/bank_latency.log
+
+vt-share:
+	@mkdir -p $(SO_DIR)
+	@python3 scripts/vt_share.py $(FINAL_TOP_NETLIST) $(FINAL_BANK_NETLIST) 2>&1 | tee $(SO_DIR)/vt_share.log
+
+ir-share:
+	@mkdir -p $(SO_DIR)
+	@python3 scripts/ir_share.py $(SIGNOFF_DIR)/zrop_bank/report.json $(SIGNOFF_DIR)/zrop/report.json \
+	  2>&1 | tee $(SO_DIR)/ir_share.log
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+# The top is built by a make of its own once the bank is done, because the
+# top reads the bank's routed hand-off only where it exists when make
+# starts. Sign-off then runs whole on each level in turn, and the project's
+# checks read its netlists and parasitics. Every check runs even after a
+# failure, so that one run lists them all.
+SIGNOFF_CHECKS := scan-shift-bank scan-shift-top reset-xcheck check-floorplan-bank check-floorplan-top \
+                  flat-timing bank-latency vt-share ir-share
+
+signoff:
+	@$(MAKE) --no-print-directory bank
+	@$(MAKE) --no-print-directory top
+	@mkdir -p $(SO_DIR)
+	@failed=""; \
+	signoff run signoff/zrop_bank.toml --out $(SIGNOFF_DIR)/zrop_bank 2>&1 | tee $(SO_DIR)/signoff_zrop_bank.log \
+	  || failed="$$failed signoff:zrop_bank"; \
+	signoff run signoff/zrop.toml --out $(SIGNOFF_DIR)/zrop 2>&1 | tee $(SO_DIR)/signoff_zrop.log \
+	  || failed="$$failed signoff:zrop"; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check FINAL_FROM=signoff || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "make signoff: PASS"
