@@ -157,7 +157,7 @@ def main():
         needed += [arguments.placed_def, arguments.rc_tcl, arguments.bank_view] + arguments.lef
     else:
         needed += [arguments.top_netlist, arguments.top_spef_slow, arguments.top_spef_fast]
-    missing = [path for path in needed if not path or not os.path.isfile(path)]
+    missing = sorted({path or "(a file left unnamed)" for path in needed if not path or not os.path.isfile(path)})
     if missing:
         for path in missing:
             print(f"flat timing: missing {path}")

@@ -119,3 +119,11 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "make signoff: PASS"
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+# Each check fails on its own small bad inputs in tests/cases/signoff_scripts.
+.PHONY: test-signoff-scripts
+test-signoff-scripts:
+	@python3 tests/test_signoff_scripts.py

@@ -1,0 +1,152 @@
+#!/usr/bin/env python3
+# ============================================================================
+# test_signoff_scripts.py : own sign-off checks on good and bad inputs
+# ============================================================================
+
+import os
+import subprocess
+import sys
+import traceback
+from pathlib import Path
+
+ROOT    = Path(__file__).resolve().parent.parent
+CASES   = ROOT / "tests" / "cases" / "signoff_scripts"
+WORK    = ROOT / "build" / "so_scripts" / "cases"
+SCRIPTS = ROOT / "scripts"
+
+# Kit views
+KIT      = Path(os.environ.get("FLOW_HOME", "")) / "platforms" / "asap7"
+KIT_LIB  = KIT / "lib" / "NLDM"
+KIT_LEFS = sorted((KIT / "lef").glob("asap7sc7p5t_28_*_1x_220121a.lef")) + [KIT / "lef" / "fakeram7_256x32.lef"]
+
+
+def corner_libs(corner):
+    names = [f"asap7sc7p5t_INVBUF_RVT_{corner}_nldm_220122.lib.gz", f"asap7sc7p5t_SEQ_RVT_{corner}_nldm_220123.lib",
+             f"asap7sc7p5t_SIMPLE_RVT_{corner}_nldm_211120.lib.gz", "fakeram7_256x32.lib"]
+    return [str(KIT_LIB / name) for name in names]
+
+
+def run(script, *arguments):
+    finished = subprocess.run([sys.executable, str(SCRIPTS / script), *map(str, arguments)],
+                              cwd=ROOT, capture_output=True, text=True, timeout=600)
+    return finished.returncode, finished.stdout + finished.stderr
+
+
+def expect(result, code, *phrases):
+    returned, output = result
+    assert returned == code, f"exit {returned}, expected {code}:\n{output}"
+    for phrase in phrases:
+        assert phrase in output, f"no '{phrase}' in:\n{output}"
+
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+def flat_timing(name, sdc="flat.sdc", bank_netlist="bank.v", bank_spef="bank.spef", top_netlist="top.v"):
+    return run("flat_timing.py", "--build-dir", WORK / name, "--modes", "func", "--jobs", "2",
+               "--sdc", CASES / sdc, "--libs-slow", *corner_libs("SS"), "--libs-fast", *corner_libs("FF"),
+               "--bank-netlist", CASES / bank_netlist, "--top-netlist", CASES / top_netlist,
+               "--bank-spef-slow", CASES / bank_spef, "--bank-spef-fast", CASES / "bank.spef",
+               "--top-spef-slow", CASES / "top.spef", "--top-spef-fast", CASES / "top.spef")
+
+
+def test_flat_timing_good():
+    expect(flat_timing("flat_good"), 0, "func  SS  setup WNS", "func  FF  setup WNS", "flat timing: PASS")
+
+
+def test_flat_timing_tight_clock():
+    expect(flat_timing("flat_tight", sdc="flat_tight.sdc"), 1, "  FAIL\n", "flat timing: FAIL")
+
+
+def test_flat_timing_renamed_parasitics():
+    expect(flat_timing("flat_renamed", bank_spef="bank_renamed.spef"), 1,
+           "func  SS  FAIL, 4 parasitics that name nothing", "flat timing: FAIL")
+
+
+def test_flat_timing_unlinked_bank():
+    expect(flat_timing("flat_unlinked", bank_netlist="top.v"), 1, "func  SS  FAIL, exit 1", "flat timing: FAIL")
+
+
+def test_flat_timing_missing_top():
+    expect(flat_timing("flat_missing", top_netlist="missing.v"), 1, "missing", "flat timing: FAIL")
+
+
+# ----------------------------------------------------------------------------
+# Bank latency
+# ----------------------------------------------------------------------------
+def bank_latency(top_netlist="top.v", layout="top.def"):
+    return run("bank_latency.py", CASES / top_netlist, CASES / "bank.v", "--def", CASES / layout, "--lef", *KIT_LEFS)
+
+
+def test_bank_latency_good():
+    expect(bank_latency(), 0, "u_bank2  MY       5 cycles", "bank latency: PASS")
+
+
+def test_bank_latency_extra_stage():
+    expect(bank_latency(top_netlist="top_extra_stage.v"), 1, "u_bank3  MY       6 cycles",
+           "the banks differ", "bank latency: FAIL")
+
+
+def test_bank_latency_missing_layout():
+    expect(bank_latency(layout="missing.def"), 1, "bank latency: FAIL")
+
+
+# ----------------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------------
+def test_vt_share_good():
+    expect(run("vt_share.py", CASES / "top.v", CASES / "bank.v"), 0, "vt share: PASS")
+
+
+def test_vt_share_slvt_bank():
+    expect(run("vt_share.py", CASES / "top.v", CASES / "bank_slvt.v"), 1,
+           "zrop_bank                     7        3   42.9%  FAIL", "vt share: FAIL")
+
+
+def test_vt_share_missing_netlist():
+    expect(run("vt_share.py", CASES / "missing.v", CASES / "bank.v"), 1, "vt share: FAIL")
+
+
+# ----------------------------------------------------------------------------
+# IR share
+# ----------------------------------------------------------------------------
+def test_ir_share_good():
+    expect(run("ir_share.py", CASES / "report_bank.json", CASES / "report_top.json"), 0, "ir share: PASS")
+
+
+def test_ir_share_bank_over():
+    expect(run("ir_share.py", CASES / "report_bank_over.json", CASES / "report_top.json"), 1,
+           "zrop_bank      1.21%   1.00%  FAIL", "ir share: FAIL")
+
+
+def test_ir_share_no_figure():
+    expect(run("ir_share.py", CASES / "report_bank.json", CASES / "report_top_no_ir.json"), 1,
+           "holds no ir_drop_pct figure", "ir share: FAIL")
+
+
+def test_ir_share_missing_report():
+    expect(run("ir_share.py", CASES / "missing.json", CASES / "report_top.json"), 1, "ir share: FAIL")
+
+
+# ----------------------------------------------------------------------------
+# Plain runner
+# ----------------------------------------------------------------------------
+def main():
+    tests = [value for name, value in globals().items() if name.startswith("test_") and callable(value)]
+    passed = failed = 0
+    for test in tests:
+        try:
+            test()
+            passed += 1
+            print(f"passed {test.__name__}")
+        except Exception as error:
+            failed += 1
+            print(f"FAILED {test.__name__}: {error}")
+            if not isinstance(error, AssertionError):
+                traceback.print_exc()
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 and passed > 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
