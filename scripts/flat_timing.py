@@ -116,11 +116,15 @@ def session(arguments, mode, corner, files):
         try:
             with open(summary) as lines:
                 for line in lines:
-                    check, worst, total, start, end = line.split()
+                    words = line.split()
+                    if words[0] == "latency":
+                        results.setdefault("latency", []).append((words[1], float(words[2])))
+                        continue
+                    check, worst, total, start, end = words
                     results[check] = (float(worst), float(total), start, end)
         except (OSError, ValueError) as error:
             problem = f"unreadable summary: {error}"
-        if set(results) != {"setup", "hold"}:
+        if not {"setup", "hold"} <= set(results):
             problem = problem or "the summary lacks setup or hold"
     return mode, corner, problem, results, log
 
@@ -208,6 +212,9 @@ def main():
             parts.append(f"{check} WNS {worst:7.1f} ps TNS {total:8.1f} ps ({start} -> {end})")
         failed |= verdict == "FAIL"
         print(f"{label}{mode:<6}{corner}  " + "  ".join(parts) + f"  {verdict}")
+        if "latency" in results:
+            means = "  ".join(f"{level} {mean:.1f}" for level, mean in results["latency"])
+            print(f"{'':<6}{corner}  clock latency, ps: {means}")
 
     print(f"{label}flat timing: {'FAIL' if failed else 'PASS'}")
     return 1 if failed else 0

@@ -40,9 +40,9 @@ if {$::clock_tree_built} {
 }
 
 # Reports
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $::env(RESULT_DIR)/setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $::env(RESULT_DIR)/hold.rpt
 check_setup -verbose > $::env(RESULT_DIR)/check_setup.txt
 
@@ -60,5 +60,30 @@ foreach {check delay} {setup max hold min} {
   set from [get_full_name [get_property $end startpoint]]
   set to [get_full_name [get_property $end endpoint]]
   puts $summary [format "%s %.1f %.1f %s %s" $check $worst $total $from $to]
+}
+
+# Clock latency
+# The mean arrival of the clock at the registers of each bank and of the
+# spine, midway between early and late.
+if {$::clock_tree_built} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    set level spine
+    regexp {^(u_bank[0-3])/} $name -> level
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+      continue
+    }
+    dict lappend arrivals $level [expr {($early + $late) / 2.0}]
+  }
+  foreach level [concat $banks spine] {
+    if {![dict exists $arrivals $level]} {
+      error "no clock arrives at the registers of $level"
+    }
+    set times [dict get $arrivals $level]
+    puts $summary [format "latency %s %.1f" $level [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+  }
 }
 close $summary
