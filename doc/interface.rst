@@ -520,7 +520,10 @@ order.
 
 The spine drains a slot only after all four banks have sent its range. It
 does not write to, or drain from, a pair while a slot of that pair has closed
-and some bank has not yet sent its range.
+and some bank has not yet begun its range message. The first beat of a
+bank's message shows that its merge entries for the slot have left, so the
+pair is free from then on, and the rest of the message overlaps the next
+tile.
 
 9 Requests that meet
 ====================
