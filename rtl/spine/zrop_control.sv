@@ -55,9 +55,8 @@ module zrop_control (
 );
 
   logic        presetn_sync;
-  logic        crossing_ready;
+  logic        rst_n_pclk_sync;
   logic        engine_idle_registered;
-  logic        capture_ready;
   logic        capture_waiting;
   logic        capture_pending;
   logic        stat_transfer;
@@ -68,7 +67,6 @@ module zrop_control (
   logic        irq_enable;
   logic        pclk_busy;
   logic        pclk_set_valid;
-  logic        pclk_capture_ready;
   logic [31:0] pclk_tiles_done;
   logic [31:0] pclk_tiles_error;
 
@@ -89,14 +87,14 @@ module zrop_control (
   // Resets
   // ------------------------------------------------------------------------
   zrop_reset_ctrl u_reset_ctrl (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .pclk           (pclk),
-    .presetn        (presetn),
-    .scan_mode      (scan_mode),
-    .rst_n_sync     (rst_n_sync),
-    .presetn_sync   (presetn_sync),
-    .crossing_ready (crossing_ready)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .pclk            (pclk),
+    .presetn         (presetn),
+    .scan_mode       (scan_mode),
+    .rst_n_sync      (rst_n_sync),
+    .presetn_sync    (presetn_sync),
+    .rst_n_pclk_sync (rst_n_pclk_sync)
   );
 
   // ------------------------------------------------------------------------
@@ -159,8 +157,9 @@ module zrop_control (
   zrop_settings_cdc u_settings_cdc (
     .pclk                   (pclk),
     .presetn_sync           (presetn_sync),
+    .rst_n_pclk_sync        (rst_n_pclk_sync),
     .start                  (start),
-    .remote_capture_ready   (pclk_capture_ready),
+    .pclk_set_valid         (pclk_set_valid),
     .src_format             (src_format),
     .src_stencil            (src_stencil),
     .src_base               (src_base),
@@ -176,9 +175,7 @@ module zrop_control (
     .capture_pending        (capture_pending),
     .clk                    (clk),
     .rst_n_sync             (rst_n_sync),
-    .crossing_ready         (crossing_ready),
     .engine_idle_registered (engine_idle_registered),
-    .capture_ready          (capture_ready),
     .capture_waiting        (capture_waiting),
     .set_valid              (set_valid),
     .set_src_format         (set_src_format),
@@ -218,17 +215,15 @@ module zrop_control (
   zrop_status_cdc u_status_cdc (
     .clk                (clk),
     .rst_n_sync         (rst_n_sync),
-    .crossing_ready     (crossing_ready),
     .busy               (~engine_idle_registered),
     .set_valid          (set_valid),
-    .capture_ready      (capture_ready),
     .tiles_done         (tiles_done),
     .tiles_error        (tiles_error),
     .pclk               (pclk),
     .presetn_sync       (presetn_sync),
+    .rst_n_pclk_sync    (rst_n_pclk_sync),
     .pclk_busy          (pclk_busy),
     .pclk_set_valid     (pclk_set_valid),
-    .pclk_capture_ready (pclk_capture_ready),
     .pclk_tiles_done    (pclk_tiles_done),
     .pclk_tiles_error   (pclk_tiles_error)
   );

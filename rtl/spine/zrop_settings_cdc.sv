@@ -6,8 +6,9 @@ module zrop_settings_cdc (
   // pclk side
   input  logic        pclk,
   input  logic        presetn_sync,
+  input  logic        rst_n_pclk_sync,
   input  logic        start,
-  input  logic        remote_capture_ready,
+  input  logic        pclk_set_valid,
   input  logic [1:0]  src_format,
   input  logic        src_stencil,
   input  logic [39:5] src_base,
@@ -25,9 +26,7 @@ module zrop_settings_cdc (
   // clk side
   input  logic        clk,
   input  logic        rst_n_sync,
-  input  logic        crossing_ready,
   input  logic        engine_idle_registered,
-  output logic        capture_ready,
   output logic        capture_waiting,
   output logic        set_valid,
   output logic [1:0]  set_src_format,
@@ -46,13 +45,19 @@ module zrop_settings_cdc (
 
   localparam int SETTINGS_BITS = 173;
 
-  logic                     capture_request;
+  logic                     pclk_side_rst_n;
+  logic                     clk_running;
+  logic                     capture_cut;
+  logic                     capture_request_n;
   logic                     start_accepted;
-  logic                     capture_acknowledged;
+  logic                     capture_done;
+  logic                     remote_capture_idle;
   logic [SETTINGS_BITS-1:0] surface_settings;
   logic [SETTINGS_BITS-1:0] settings_hold;
   logic [SETTINGS_BITS-1:0] captured_settings;
+  logic                     request_n_synced;
   logic                     request_synced;
+  logic                     capture_idle;
   logic                     capture_armed;
   logic                     capture_fire;
   logic [39:5]              captured_src_base;
@@ -65,34 +70,57 @@ module zrop_settings_cdc (
                              dst_stencil_base, resolve};
 
   // ------------------------------------------------------------------------
-  // pclk side: request and hold
+  // pclk side: start, request and hold
   // ------------------------------------------------------------------------
-  // The request is a level, raised when the clk side reports ready and
-  // dropped when it reports not ready after a capture or a clk reset. The
-  // report rides in the status snapshot beside set_valid, so STATUS shows
-  // the end of a capture and its result together.
-  assign start_accepted       = start & ~capture_pending;
-  assign capture_acknowledged = capture_request & ~remote_capture_ready;
+  // The request rises only while the clk side is seen idle, and ends once
+  // that side is seen busy with it and set_valid has reached the status
+  // view, so STATUS never shows a finished capture without its result. It
+  // is held active low, so that the clk side's synchronizer reads it as
+  // raised until it has refilled after a clk reset.
+  assign pclk_side_rst_n = presetn_sync & rst_n_pclk_sync;
+
+  always_ff @(posedge pclk) begin
+    if (!presetn_sync) begin
+      clk_running <= 1'b0;
+    end else begin
+      clk_running <= rst_n_pclk_sync;
+    end
+  end
+
+  // A start pending when rst_n falls is abandoned. A start written while
+  // rst_n is low waits for the clk side to leave its reset.
+  assign capture_cut    = clk_running & ~rst_n_pclk_sync;
+  assign start_accepted = start & ~capture_pending;
+  assign capture_done   = ~capture_request_n & ~remote_capture_idle & pclk_set_valid;
 
   always_ff @(posedge pclk) begin
     if (!presetn_sync) begin
       capture_pending <= 1'b0;
     end else if (start_accepted) begin
       capture_pending <= 1'b1;
-    end else if (capture_acknowledged) begin
+    end else if (capture_cut | capture_done) begin
       capture_pending <= 1'b0;
     end
   end
 
   always_ff @(posedge pclk) begin
-    if (!presetn_sync) begin
-      capture_request <= 1'b0;
-    end else if (capture_acknowledged) begin
-      capture_request <= 1'b0;
-    end else if (capture_pending & remote_capture_ready) begin
-      capture_request <= 1'b1;
+    if (!pclk_side_rst_n) begin
+      capture_request_n <= 1'b1;
+    end else if (capture_done) begin
+      capture_request_n <= 1'b1;
+    end else if (capture_pending & remote_capture_idle) begin
+      capture_request_n <= 1'b0;
     end
   end
+
+  // The idle level reads 0 until it has refilled after either reset, so a
+  // request never rises on a level left over from before the reset.
+  zrop_sync u_idle_sync (
+    .clk      (pclk),
+    .rst_n    (pclk_side_rst_n),
+    .async_in (capture_idle),
+    .sync_out (remote_capture_idle)
+  );
 
   // The hold register has no reset. A presetn reset must not change it,
   // because the clk side may be copying it in the same moment.
@@ -108,14 +136,16 @@ module zrop_settings_cdc (
   zrop_sync u_request_sync (
     .clk      (clk),
     .rst_n    (rst_n_sync),
-    .async_in (capture_request),
-    .sync_out (request_synced)
+    .async_in (capture_request_n),
+    .sync_out (request_n_synced)
   );
+
+  assign request_synced = ~request_n_synced;
 
   // Descriptors are refused while a capture waits, so the engine drains and
   // the capture cannot be starved. The armed stage lets the idle flag catch
   // up with a descriptor taken in the cycle the wait began.
-  assign capture_waiting = request_synced & capture_ready;
+  assign capture_waiting = request_synced & capture_idle;
   assign capture_fire    = capture_waiting & capture_armed & engine_idle_registered;
 
   always_ff @(posedge clk) begin
@@ -126,15 +156,15 @@ module zrop_settings_cdc (
     end
   end
 
-  // Ready resets to 0, so a request that meets a clk reset is answered as
-  // done and abandoned.
+  // Idle rises only once the request is seen low after a clk reset, so a
+  // request raised before the reset is never captured after it.
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
-      capture_ready <= 1'b0;
+      capture_idle <= 1'b0;
     end else if (capture_fire) begin
-      capture_ready <= 1'b0;
-    end else if (crossing_ready & ~request_synced) begin
-      capture_ready <= 1'b1;
+      capture_idle <= 1'b0;
+    end else if (!request_synced) begin
+      capture_idle <= 1'b1;
     end
   end
 

@@ -6,25 +6,24 @@ module zrop_status_cdc (
   // clk side
   input  logic        clk,
   input  logic        rst_n_sync,
-  input  logic        crossing_ready,
   input  logic        busy,
   input  logic        set_valid,
-  input  logic        capture_ready,
   input  logic [31:0] tiles_done,
   input  logic [31:0] tiles_error,
 
   // pclk side
   input  logic        pclk,
   input  logic        presetn_sync,
+  input  logic        rst_n_pclk_sync,
   output logic        pclk_busy,
   output logic        pclk_set_valid,
-  output logic        pclk_capture_ready,
   output logic [31:0] pclk_tiles_done,
   output logic [31:0] pclk_tiles_error
 );
 
-  localparam int STATUS_BITS = 67;
+  localparam int STATUS_BITS = 66;
 
+  logic                   pclk_side_rst_n;
   logic                   request_toggle;
   logic                   acknowledge_synced;
   logic                   send;
@@ -44,7 +43,7 @@ module zrop_status_cdc (
     .sync_out (acknowledge_synced)
   );
 
-  assign send = crossing_ready & (acknowledge_synced == request_toggle);
+  assign send = acknowledge_synced == request_toggle;
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
@@ -58,16 +57,21 @@ module zrop_status_cdc (
   // may still be taking the snapshot sent before the reset.
   always_ff @(posedge clk) begin
     if (send) begin
-      snapshot <= {busy, set_valid, capture_ready, tiles_done, tiles_error};
+      snapshot <= {busy, set_valid, tiles_done, tiles_error};
     end
   end
 
   // ------------------------------------------------------------------------
   // pclk side: take the snapshot once the toggle arrives
   // ------------------------------------------------------------------------
+  // A clk reset also resets this side, which then shows the cleared clk
+  // domain at once. Both toggles restart from 0, so a snapshot sent before
+  // the reset is never taken after it.
+  assign pclk_side_rst_n = presetn_sync & rst_n_pclk_sync;
+
   zrop_sync u_request_sync (
     .clk      (pclk),
-    .rst_n    (presetn_sync),
+    .rst_n    (pclk_side_rst_n),
     .async_in (request_toggle),
     .sync_out (request_synced)
   );
@@ -75,7 +79,7 @@ module zrop_status_cdc (
   assign receive = request_synced ^ acknowledge_toggle;
 
   always_ff @(posedge pclk) begin
-    if (!presetn_sync) begin
+    if (!pclk_side_rst_n) begin
       acknowledge_toggle <= 1'b0;
       received           <= '0;
     end else if (receive) begin
@@ -84,6 +88,6 @@ module zrop_status_cdc (
     end
   end
 
-  assign {pclk_busy, pclk_set_valid, pclk_capture_ready, pclk_tiles_done, pclk_tiles_error} = received;
+  assign {pclk_busy, pclk_set_valid, pclk_tiles_done, pclk_tiles_error} = received;
 
 endmodule

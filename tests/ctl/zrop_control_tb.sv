@@ -736,6 +736,75 @@ module zrop_control_tb;
     expect_read(STATUS, 32'h0000_0004, "APB reset abandons the capture");
     check(settings_now === held_settings, "abandoned capture keeps the old settings");
 
+    // STATUS in a long clk reset shows the cleared clk domain at once
+    program_settings(71);
+    apb_write(CTRL, 32'h0000_0001);
+    wait_read(STATUS, 32'h0000_0006, 32'h0000_0004, 40, "capture before the long clk reset");
+    hold_busy = 1'b1;
+    run_copy(1'b0);
+    apb_write(CTRL, 32'h0000_0001);
+    expect_read(STATUS, 32'h0000_0007, "pending before the long clk reset");
+    @(posedge clk);
+    #300;
+    rst_n = 1'b0;
+    expect_read(STATUS, 32'h0000_0000, "STATUS in a clk reset");
+
+    // A start written in the clk reset waits for its release
+    program_settings(73);
+    apb_write(CTRL, 32'h0000_0001);
+    expect_read(STATUS, 32'h0000_0002, "start in a clk reset pending");
+    check(set_valid === 1'b0, "no capture in a clk reset");
+    hold_busy = 1'b0;
+    @(posedge clk);
+    #300;
+    rst_n = 1'b1;
+    wait_read(STATUS, 32'h0000_0006, 32'h0000_0004, 40, "start in a clk reset captured after it");
+    check(settings_now === programmed, "start in a clk reset captures its registers");
+
+    // Starts from the assertion of a short clk reset to past its release
+    for (int i = 0; i < 30; i++) begin
+      apb_write(SRC_PITCH, 32'(100 + i));
+      @(posedge clk);
+      #300;
+      fork
+        begin
+          rst_n = 1'b0;
+          repeat (RST_N_CYCLES) @(posedge clk);
+          #300;
+          rst_n = 1'b1;
+        end
+        begin
+          #(2700.0 * i);
+          apb_write(CTRL, 32'h0000_0001);
+        end
+      join
+      wait_read(STATUS, 32'h0000_0006, 32'h0000_0004, 40,
+                $sformatf("start begun %0.1f ns into a clk reset captured", 2.7 * i));
+      check(set_src_pitch === 12'(100 + i), $sformatf("start begun %0.1f ns into a clk reset takes its registers", 2.7 * i));
+    end
+
+    // A start right after a presetn that met a capture takes the reset registers
+    for (int i = 0; i < 30; i++) begin
+      apb_write(SRC_PITCH, 32'(200 + i));
+      hold_busy = 1'b1;
+      run_copy(1'b0);
+      apb_write(CTRL, 32'h0000_0001);
+      clk_cycles(20);
+      @(posedge clk);
+      #100;
+      hold_busy = 1'b0;
+      #(400.0 * i);
+      presetn = 1'b0;
+      repeat (PRESETN_CYCLES) @(posedge pclk);
+      #2000;
+      presetn = 1'b1;
+      apb_write(CTRL, 32'h0000_0001);
+      wait_read(STATUS, 32'h0000_0006, 32'h0000_0004, 40,
+                $sformatf("start after presetn %0.1f ns into a capture", 0.4 * i));
+      check(settings_now === '0, $sformatf("start after presetn %0.1f ns into a capture takes the reset registers", 0.4 * i));
+      wait_engine_idle();
+    end
+
     // Both resets together
     fork
       clk_reset(450.0);
