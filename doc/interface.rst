@@ -307,8 +307,9 @@ and the compress bit for D24S8 and S8.
 Writing 1 to ``CTRL.start`` captures the surface registers into the ``clk``
 domain. The capture waits until the core is idle, so a copy in flight keeps
 the settings that it started with. ``STATUS.capture_pending`` is 1 from the
-write until the capture is done, and a start written while a capture is
-pending is ignored. Register writes while the core is busy change the
+write until the capture is done, and ``STATUS.settings captured`` already
+reads 1 when it falls after a completed capture. A start written while a
+capture is pending is ignored. Register writes while the core is busy change the
 registers at once and take effect at the next start. ``desc_ready`` is 0
 until the first capture after a ``clk`` reset, and while a capture waits in
 the ``clk`` domain for the core to become idle, so that a steady stream of
@@ -336,7 +337,11 @@ in flight are lost without status. A ``presetn`` reset alone returns the
 registers to their defaults and holds ``apb_pready`` low. A copy in flight
 keeps its captured settings and completes. A capture handshake cut by either
 reset is abandoned, and ``STATUS.settings captured`` then shows whether the
-``clk`` domain holds settings.
+``clk`` domain holds settings. A start written while ``rst_n`` is asserted
+stays pending and is captured after the release, while a start already
+pending when ``rst_n`` is asserted is abandoned. ``STATUS.capture pending``
+and ``STATUS.settings captured`` read 0 from the second ``pclk`` edge after
+``rst_n`` falls.
 
 The minimum lengths are listed below. They count the two synchronizer
 stages, the clock gate's latch and the deepest pipeline that the reset must

@@ -94,11 +94,13 @@ pipeline model shows.
 spine by a trunk, with one branch to each bank's clock pin beside its bus
 pins. Inside a bank, the SRAM clock pins hang on the register tree. ``pclk``
 serves only the APB registers. Settings cross from ``pclk`` to ``clk``, and
-counters back, through synchronized request and acknowledge toggles, each
+counters back, through synchronized request and acknowledge levels, each
 bounded by a maximum delay of one core period.
 
 Both resets are asserted asynchronously and released through two-stage
-synchronizers. Registers use synchronous resets, because the kit's scan
+synchronizers. A third synchronizer carries ``rst_n`` into the ``pclk``
+domain, so that the APB side abandons a pending capture and clears its view
+of the core's status as soon as the core is reset. Registers use synchronous resets, because the kit's scan
 flip-flops have no reset pin. Every handshake output is gated by the
 synchronizer's asynchronously asserted output, and every clock gate opens
 while its domain is in reset.
