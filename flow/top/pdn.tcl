@@ -46,7 +46,31 @@ add_pdn_stripe -grid bank -layer M7 -width 0.544 -pitch 5.4 -offset 1.35
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid bank -layers {M7 M8}
 
+# ----------------------------------------------------------------------------
+# Notch clearance
+# ----------------------------------------------------------------------------
+# pdngen ends straps and rails against the notch's obstructions closer than
+# the kit's spacing to them, which the router's checker counts. Wider
+# obstructions therefore stand in while the grid is built and are removed
+# after it: 0.05 um wider on M2, whose rails must still reach the rows
+# beside the notch, and 0.2 um wider from M3 up. M1 keeps the notch's own.
+set notch_box [[lindex [$block getBlockages] 0] getBBox]
+set widened {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING" || [$layer getName] eq "M1"} {
+    continue
+  }
+  set margin [expr {round(([$layer getName] eq "M2" ? 0.05 : 0.2) * $dbu)}]
+  lappend widened [odb::dbObstruction_create $block $layer \
+    [expr {[$notch_box xMin] - $margin}] [$notch_box yMin] \
+    [expr {[$notch_box xMax] + $margin}] [expr {[$notch_box yMax] + $margin}]]
+}
+
 pdngen
+
+foreach obstruction $widened {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # Check
 # Every supply pin of every instance must sit on its net.

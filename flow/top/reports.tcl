@@ -1,5 +1,5 @@
 # ============================================================================
-# reports.tcl : placed timing, failing paths, floorplan and cell figures
+# reports.tcl : timing, failing paths, floorplan and cell figures
 # ============================================================================
 
 set reports $::env(RESULTS)/reports
@@ -10,6 +10,19 @@ set dbu     [$block getDbUnitsPerMicron]
 proc area_um2 {box} {
   return [expr {double([$box dx]) * [$box dy] / $::dbu / $::dbu}]
 }
+
+# ----------------------------------------------------------------------------
+# Timing by corner
+# ----------------------------------------------------------------------------
+set out [open $reports/${stage}_corners.txt w]
+puts $out [format "%-8s %12s %12s %12s %12s" corner "setup ps" "setup tns" "hold ps" "hold tns"]
+foreach scene [sta::scenes] {
+  set name [$scene name]
+  puts $out [format "%-8s %12.1f %12.1f %12.1f %12.1f" $name \
+    [worst_slack -max -scene $name] [total_negative_slack -max -scene $name] \
+    [worst_slack -min -scene $name] [total_negative_slack -min -scene $name]]
+}
+close $out
 
 # ----------------------------------------------------------------------------
 # Timing at the slow corner
@@ -58,7 +71,8 @@ foreach blockage [$block getBlockages] {
   set notch_area [expr {$notch_area + [area_um2 [$blockage getBBox]]}]
 }
 
-set counts [dict create cells 0 registers 0 scan 0 taps 0 slvt 0 lvt 0 rvt 0]
+# Fillers are counted apart and left out of the area.
+set counts [dict create cells 0 registers 0 scan 0 taps 0 fillers 0 slvt 0 lvt 0 rvt 0]
 set cell_area  0.0
 set macro_area 0.0
 set banks {}
@@ -69,6 +83,10 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     dict set banks [$inst getName] [$inst getBBox]
+    continue
+  }
+  if {[string match FILLER* $name]} {
+    dict incr counts fillers
     continue
   }
   set cell_area [expr {$cell_area + $area}]

@@ -51,7 +51,7 @@ foreach inst [$block getInsts] {
   if {![regexp {^(DFF|DHL|DLL)} $master]} {
     continue
   }
-  if {[string match DFFASRHQN* $master] && [string match *_reset_sync.stage* [$inst getName]]} {
+  if {[string match DFFASRHQN* $master] && [string match *_sync.stage* [$inst getName]]} {
     incr kept
   } else {
     lappend plain "[$inst getName] ($master)"

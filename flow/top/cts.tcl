@@ -1,0 +1,44 @@
+# ============================================================================
+# cts.tcl : top clock trees and timing repair at both corners
+# ============================================================================
+
+source flow/common/setup.tcl
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+# The bank clock pins are sinks whose timing view carries the bank's own
+# tree as insertion delay, so the builder lands them early by that much and
+# the bank's registers line up with the spine's. Trunks run on M4 to M6 in
+# the spine, which the M5 wire estimate stands for.
+set_routing_layers -clock M4-M6
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx12f_ASAP7_75t_R} \
+  -max_skew 20
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# The port budgets take the mean clock arrival of the registers for their
+# reference once the tree is built, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Hold is repaired with 10 ps in hand, because the bank's timing view reads
+# hold at its pins a few ps better than flat timing of both levels does.
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
+global_connect
+
+# Detailed placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+source flow/top/reports.tcl
+source flow/top/clock_reports.tcl
+
+save_stage

@@ -1,0 +1,55 @@
+# ============================================================================
+# global_route.tcl : top global route, timing repair and antennas
+# ============================================================================
+
+set ::clock_tree_built 1
+source flow/common/setup.tcl
+set_propagated_clock [all_clocks]
+
+set reports $::env(RESULTS)/reports
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# Signals use M2 to M7, and the banks' abstracts leave them M7 alone over the
+# banks. The notch's obstructions close every layer there. Clock trunks keep
+# to M4-M6 as at the tree. The router lists every gcell edge over the cut
+# capacity in the congestion report, and any entry there stops the stage.
+set congestion $reports/5_1_grt_congestion.rpt
+proc check_overflow {congestion} {
+  if {[file exists $congestion] && [file size $congestion]} {
+    error "global route overflows, see $congestion"
+  }
+}
+
+set_routing_layers -clock M4-M6
+set_global_routing_layer_adjustment M2-M7 0.15
+file delete $congestion
+global_route -congestion_report_file $congestion
+check_overflow $congestion
+
+# ----------------------------------------------------------------------------
+# Timing repair on the global routes
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
+global_connect
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+check_overflow $congestion
+
+# Antennas
+# The kit's LEF has no antenna rules, so the repair finds nothing today.
+repair_antennas
+
+# Reports
+estimate_parasitics -global_routing
+source flow/top/reports.tcl
+source flow/top/clock_reports.tcl
+
+save_stage
