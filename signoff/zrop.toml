@@ -123,12 +123,14 @@ reason = "the spine flip-flops are swapped in after the floorplan and the nine c
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
-# The bank's abstract and timing views are written from its placed
-# database, one corner a session, without the driving cell of its clock.
+# The routed bank's hand-off: its abstract, its GDS and one timing view per
+# corner, each written in a session of that corner alone, without the
+# driving cell of its clock.
 [[macro]]
 name = "zrop_bank"
-lef  = "build/zrop/bank/zrop_bank.lef"
-lib  = { slow = "build/zrop/bank/zrop_bank_SS.lib", typical = "build/zrop/bank/zrop_bank_TT.lib", fast = "build/zrop/bank/zrop_bank_FF.lib" }
+lef  = "build/zrop_bank/views/zrop_bank.lef"
+gds  = "build/zrop_bank/6_final.gds"
+lib  = { slow = "build/zrop_bank/views/zrop_bank_ss.lib", typical = "build/zrop_bank/views/zrop_bank_tt.lib", fast = "build/zrop_bank/views/zrop_bank_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
