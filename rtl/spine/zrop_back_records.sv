@@ -11,6 +11,7 @@ module zrop_back_records #(
 
   input  logic        rec_valid,
   input  logic [23:0] rec_tile,
+  input  logic [1:0]  rec_encoding,
   input  logic        rec_s8,
   input  logic        rec_error,
 
@@ -44,9 +45,10 @@ module zrop_back_records #(
   logic [COUNT_BITS-1:0]   unscanned_count;
   logic [5:0]              done_count;
 
-  logic [23:0] entry_tile  [ENTRIES];
-  logic        entry_s8    [ENTRIES];
-  logic        entry_error [ENTRIES];
+  logic [23:0] entry_tile   [ENTRIES];
+  logic [1:0]  entry_detail [ENTRIES];
+  logic        entry_error  [ENTRIES];
+  logic [1:0]  rec_detail;
 
   logic setup_is_error;
   logic setup_advance;
@@ -57,6 +59,10 @@ module zrop_back_records #(
   logic copy_status;
 
   // Record storage
+  // A copy keeps its S8 flag in the detail bits and a rejected descriptor its
+  // own dst_encoding, which it reports, so the two share one field.
+  assign rec_detail = rec_error ? rec_encoding : {1'b0, rec_s8};
+
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic entry_clk;
     logic entry_write;
@@ -72,25 +78,25 @@ module zrop_back_records #(
     );
 
     logic [23:0] stored_tile;
-    logic        stored_s8;
+    logic [1:0]  stored_detail;
     logic        stored_error;
 
     always_ff @(posedge entry_clk) begin
-      stored_tile  <= rec_tile;
-      stored_s8    <= rec_s8;
-      stored_error <= rec_error;
+      stored_tile   <= rec_tile;
+      stored_detail <= rec_detail;
+      stored_error  <= rec_error;
     end
 
-    assign entry_tile[i]  = stored_tile;
-    assign entry_s8[i]    = stored_s8;
-    assign entry_error[i] = stored_error;
+    assign entry_tile[i]   = stored_tile;
+    assign entry_detail[i] = stored_detail;
+    assign entry_error[i]  = stored_error;
   end
 
   // Setup side skips error records
   assign setup_is_error = entry_error[setup_pointer];
   assign setup_valid    = (unscanned_count != '0) && !setup_is_error;
   assign setup_tile     = entry_tile[setup_pointer];
-  assign setup_s8       = entry_s8[setup_pointer];
+  assign setup_s8       = entry_detail[setup_pointer][0];
   assign setup_advance  = (unscanned_count != '0) && (setup_is_error || setup_take);
 
   // Status side
@@ -150,7 +156,7 @@ module zrop_back_records #(
     if (status_load) begin
       stat_tile     <= entry_tile[head_pointer];
       stat_error    <= head_error;
-      stat_encoding <= head_error ? zrop_pkg::ENC_RAW : status_encoding;
+      stat_encoding <= head_error ? entry_detail[head_pointer] : status_encoding;
     end
   end
 

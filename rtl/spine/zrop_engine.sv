@@ -60,6 +60,7 @@ module zrop_engine
   logic         rec_valid;
   logic [4:0]   rec_slot;
   logic [23:0]  rec_tile;
+  logic [1:0]   rec_encoding;
   logic         rec_s8;
   logic         rec_error;
   logic [1:0]   drain_ok;
@@ -107,6 +108,7 @@ module zrop_engine
     .rec_valid            (rec_valid),
     .rec_slot             (rec_slot),
     .rec_tile             (rec_tile),
+    .rec_encoding         (rec_encoding),
     .rec_s8               (rec_s8),
     .rec_error            (rec_error),
     .drain_ok             (drain_ok),
@@ -132,6 +134,7 @@ module zrop_engine
     .rec_valid            (rec_valid),
     .rec_slot             (rec_slot),
     .rec_tile             (rec_tile),
+    .rec_encoding         (rec_encoding),
     .rec_s8               (rec_s8),
     .rec_error            (rec_error),
     .drain_ok             (drain_ok),

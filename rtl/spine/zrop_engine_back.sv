@@ -18,6 +18,7 @@ module zrop_engine_back (
   input  logic         rec_valid,
   input  logic [4:0]   rec_slot,
   input  logic [23:0]  rec_tile,
+  input  logic [1:0]   rec_encoding,
   input  logic         rec_s8,
   input  logic         rec_error,
 
@@ -140,6 +141,7 @@ module zrop_engine_back (
     .scan_en         (scan_en),
     .rec_valid       (rec_valid),
     .rec_tile        (rec_tile),
+    .rec_encoding    (rec_encoding),
     .rec_s8          (rec_s8),
     .rec_error       (rec_error),
     .setup_valid     (setup_valid),

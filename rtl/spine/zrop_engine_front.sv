@@ -42,6 +42,7 @@ module zrop_engine_front
   output logic         rec_valid,
   output logic [4:0]   rec_slot,
   output logic [23:0]  rec_tile,
+  output logic [1:0]   rec_encoding,
   output logic         rec_s8,
   output logic         rec_error,
   output logic [1:0]   drain_ok,
@@ -62,6 +63,7 @@ module zrop_engine_front
   logic         copy_advance;
   logic [63:0]  close_mask;
   logic [23:0]  close_tile;
+  logic [1:0]   close_encoding;
   plan_t        close_plan;
   logic [4:0]   close_slot;
   logic         close_advance;
@@ -108,6 +110,7 @@ module zrop_engine_front
     .step_advance       (copy_advance),
     .close_mask         (close_mask),
     .close_tile         (close_tile),
+    .close_encoding     (close_encoding),
     .close_plan         (close_plan),
     .close_slot         (close_slot),
     .close_advance      (close_advance),
@@ -218,6 +221,7 @@ module zrop_engine_front
     .expand_ready     (expand_ready),
     .close_mask       (close_mask),
     .close_tile       (close_tile),
+    .close_encoding   (close_encoding),
     .close_plan       (close_plan),
     .close_slot       (close_slot),
     .close_advance    (close_advance),
@@ -230,6 +234,7 @@ module zrop_engine_front
     .rec_valid        (rec_valid),
     .rec_slot         (rec_slot),
     .rec_tile         (rec_tile),
+    .rec_encoding     (rec_encoding),
     .rec_s8           (rec_s8),
     .rec_error        (rec_error)
   );

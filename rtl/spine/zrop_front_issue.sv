@@ -22,6 +22,7 @@ module zrop_front_issue
 
   input  logic [63:0]  close_mask,
   input  logic [23:0]  close_tile,
+  input  logic [1:0]   close_encoding,
   input  plan_t        close_plan,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [4:0]   close_slot,
@@ -38,6 +39,7 @@ module zrop_front_issue
   output logic         rec_valid,
   output logic [4:0]   rec_slot,
   output logic [23:0]  rec_tile,
+  output logic [1:0]   rec_encoding,
   output logic         rec_s8,
   output logic         rec_error
 );
@@ -215,10 +217,11 @@ module zrop_front_issue
 
   always_ff @(posedge clk) begin
     if (closing) begin
-      rec_slot  <= close_slot;
-      rec_tile  <= close_tile;
-      rec_s8    <= close_plan.s8_copy;
-      rec_error <= expand_step.error;
+      rec_slot     <= close_slot;
+      rec_tile     <= close_tile;
+      rec_encoding <= close_encoding;
+      rec_s8       <= close_plan.s8_copy;
+      rec_error    <= expand_step.error;
     end
   end
 

@@ -26,6 +26,7 @@ module zrop_front_queue
 
   output logic [63:0] close_mask,
   output logic [23:0] close_tile,
+  output logic [1:0]  close_encoding,
   output plan_t       close_plan,
   output logic [4:0]  close_slot,
   input  logic        close_advance,
@@ -110,6 +111,7 @@ module zrop_front_queue
   assign step_plan          = plan_store[step_pointer[INDEX_BITS-1:0]];
   assign close_mask         = descriptor_store[close_pointer[INDEX_BITS-1:0]][63:0];
   assign close_tile         = descriptor_store[close_pointer[INDEX_BITS-1:0]][87:64];
+  assign close_encoding     = descriptor_store[close_pointer[INDEX_BITS-1:0]][91:90];
   assign close_plan         = plan_store[close_pointer[INDEX_BITS-1:0]];
   assign close_slot         = slot_store[close_pointer[INDEX_BITS-1:0]];
   assign empty              = tail == close_pointer;

@@ -26,6 +26,7 @@ module tb_back;
   logic         rec_valid = 1'b0;
   logic [4:0]   rec_slot = '0;
   logic [23:0]  rec_tile = '0;
+  logic [1:0]   rec_encoding = '0;
   logic         rec_s8 = 1'b0;
   logic         rec_error = 1'b0;
 
@@ -68,6 +69,7 @@ module tb_back;
     .rec_valid            (rec_valid),
     .rec_slot             (rec_slot),
     .rec_tile             (rec_tile),
+    .rec_encoding         (rec_encoding),
     .rec_s8               (rec_s8),
     .rec_error            (rec_error),
     .drain_ok             (drain_ok),
@@ -355,26 +357,28 @@ module tb_back;
     repeat (count) @(negedge clk);
   endtask
 
-  task automatic push_record(logic [23:0] tile, logic s8, logic error);
-    rec_valid = 1'b1;
-    rec_slot  = error ? 5'd0 : 5'(next_slot);
-    rec_tile  = tile;
-    rec_s8    = s8;
-    rec_error = error;
+  task automatic push_record(logic [23:0] tile, logic [1:0] encoding, logic s8, logic error);
+    rec_valid    = 1'b1;
+    rec_slot     = error ? 5'd0 : 5'(next_slot);
+    rec_tile     = tile;
+    rec_encoding = encoding;
+    rec_s8       = s8;
+    rec_error    = error;
     last_record_cycle = cycle;
     @(negedge clk);
     rec_valid = 1'b0;
   endtask
 
+  // A rejected descriptor reports its own dst_encoding, code 3 included
   task automatic push_error(logic [23:0] tile);
     status_t status;
     while (int'(cycle) < last_record_cycle + 1) @(negedge clk);
     status.copy     = -1;
     status.tile     = tile;
-    status.encoding = ENC_RAW;
+    status.encoding = tile[1:0];
     status.error    = 1'b1;
     status_queue.push_back(status);
-    push_record(tile, 1'b0, 1'b1);
+    push_record(tile, tile[1:0], tile[2], 1'b1);
   endtask
 
   // span 0..2^32-1 above base; negative puts a sign bit into one sample
@@ -476,7 +480,7 @@ module tb_back;
     done_queue.push_back(copy);
     done_tiles.push_back(tile);
 
-    push_record(tile, s8_copy, 1'b0);
+    push_record(tile, 2'(copies_pushed), s8_copy, 1'b0);
 
     // Range messages, each bank at its own time
     for (int b = 0; b < 4; b++) begin

@@ -52,6 +52,7 @@ module zrop_front_tb;
   logic         rec_valid;
   logic [4:0]   rec_slot;
   logic [23:0]  rec_tile;
+  logic [1:0]   rec_encoding;
   logic         rec_s8;
   logic         rec_error;
   logic [1:0]   drain_ok;
@@ -341,6 +342,7 @@ module zrop_front_tb;
   typedef struct {
     bit [4:0]  slot;
     bit [23:0] tile;
+    bit [1:0]  encoding;
     bit        s8;
     bit        error;
   } record_t;
@@ -387,7 +389,8 @@ module zrop_front_tb;
     error        = descriptor[95:94] != 0 || descriptor[89:88] == 3 || descriptor[91:90] == 3
                 || (set_src_format == FMT_S8) != (set_dst_format == FMT_S8) || (s8_copy && resolved);
 
-    record.tile  = descriptor[87:64];
+    record.tile     = descriptor[87:64];
+    record.encoding = descriptor[91:90];
     record.s8    = s8_copy;
     record.error = error;
     record.slot  = 5'(next_slot);
@@ -639,9 +642,10 @@ module zrop_front_tb;
         errors++;
       end else begin
         want = expected_records.pop_front();
-        if (rec_tile != want.tile || rec_error != want.error || (!want.error && (rec_slot != want.slot || rec_s8 != want.s8))) begin
-          $display("ERROR: cycle %0d: record slot %0d tile %h s8 %0d error %0d, expected slot %0d tile %h s8 %0d error %0d",
-                   cycle, rec_slot, rec_tile, rec_s8, rec_error, want.slot, want.tile, want.s8, want.error);
+        if (rec_tile != want.tile || rec_error != want.error || (!want.error && (rec_slot != want.slot || rec_s8 != want.s8))
+            || (want.error && rec_encoding != want.encoding)) begin
+          $display("ERROR: cycle %0d: record slot %0d tile %h s8 %0d error %0d encoding %0d, expected slot %0d tile %h s8 %0d error %0d encoding %0d",
+                   cycle, rec_slot, rec_tile, rec_s8, rec_error, rec_encoding, want.slot, want.tile, want.s8, want.error, want.encoding);
           errors++;
         end
       end
@@ -796,13 +800,14 @@ module zrop_front_tb;
 
     // Errors by format and reserved bits
     configure(FMT_S8, 0, FMT_X8D24, 0, RESOLVE_NONE);
-    copy('1, tile_at(7, 1), ENC_RAW, ENC_RAW, 1, 1);
+    copy('1, tile_at(7, 1), ENC_RAW, ENC_DELTA16, 1, 1);
     settle("format error");
     configure(FMT_X8D24, 0, FMT_X8D24, 0, RESOLVE_NONE);
     copy('1, tile_at(7, 2), ENC_RAW, ENC_RAW, 1, 0);
-    descriptors.push_back(descriptor_of('1, tile_at(7, 3), ENC_RAW, ENC_RAW, 1, 0) | (96'd1 << 94));
-    expected_records.push_back('{slot: 0, tile: tile_at(7, 3), s8: 0, error: 1});
+    descriptors.push_back(descriptor_of('1, tile_at(7, 3), ENC_RAW, ENC_DELTA8, 1, 0) | (96'd1 << 94));
+    expected_records.push_back('{slot: 0, tile: tile_at(7, 3), encoding: ENC_DELTA8, s8: 0, error: 1});
     copy('1, tile_at(7, 4), ENC_RAW, ENC_RAW, 1, 0);
+    copy('1, tile_at(7, 5), ENC_RAW, 3, 1, 0);
     settle("reserved bit error");
 
     // Tile hold: the second copy of a tile reads only after the first is done
