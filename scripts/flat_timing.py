@@ -30,6 +30,8 @@ foreach lib $::env(LIB_FILES) {{
 }}
 read_def {layout}
 read_sdc {sdc}
+
+# Wire estimates as the layout flow sets them
 source {rc_tcl}
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement -spef_file {spef}

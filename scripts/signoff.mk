@@ -99,26 +99,32 @@ ir-share:
 # The top is built by a make of its own once the bank is done, because the
 # top reads the bank's routed hand-off only where it exists when make
 # starts. Sign-off then runs whole on each level in turn, and the project's
-# checks read its netlists and parasitics. Every check runs even after a
-# failure, so that one run lists them all.
-SIGNOFF_CHECKS := scan-shift-bank scan-shift-top reset-xcheck check-floorplan-bank check-floorplan-top \
-                  flat-timing bank-latency vt-share ir-share
+# checks read its netlists and parasitics. The scan and reset simulations
+# run on the final databases, and the floorplan checks on the placed ones
+# that their rules describe. Every check runs even after a failure, so that
+# one run lists them all.
+SIGNOFF_CHECKS   := scan-shift-bank scan-shift-top reset-xcheck check-floorplan-bank check-floorplan-top \
+                    flat-timing bank-latency vt-share ir-share
+SIGNOFF_SETTINGS := FINAL_FROM=signoff SIM_BANK_DB=$(bank_DIR)/6_final.odb SIM_TOP_DB=$(top_DIR)/6_final.odb
+
+# The sign-off runs and the recursive makes stand on separate recipe lines,
+# because make -n still runs every line that holds $(MAKE).
+SIGNOFF_FAILURES := $(SO_DIR)/signoff_failures
 
 signoff:
 	@$(MAKE) --no-print-directory bank
 	@$(MAKE) --no-print-directory top
-	@mkdir -p $(SO_DIR)
-	@failed=""; \
-	signoff run signoff/zrop_bank.toml --out $(SIGNOFF_DIR)/zrop_bank 2>&1 | tee $(SO_DIR)/signoff_zrop_bank.log \
-	  || failed="$$failed signoff:zrop_bank"; \
-	signoff run signoff/zrop.toml --out $(SIGNOFF_DIR)/zrop 2>&1 | tee $(SO_DIR)/signoff_zrop.log \
-	  || failed="$$failed signoff:zrop"; \
-	for check in $(SIGNOFF_CHECKS); do \
+	@mkdir -p $(SO_DIR) && rm -f $(SIGNOFF_FAILURES)
+	@signoff run signoff/zrop_bank.toml --out $(SIGNOFF_DIR)/zrop_bank 2>&1 | tee $(SO_DIR)/signoff_zrop_bank.log \
+	  || echo "signoff:zrop_bank" >> $(SIGNOFF_FAILURES)
+	@signoff run signoff/zrop.toml --out $(SIGNOFF_DIR)/zrop 2>&1 | tee $(SO_DIR)/signoff_zrop.log \
+	  || echo "signoff:zrop" >> $(SIGNOFF_FAILURES)
+	@for check in $(SIGNOFF_CHECKS); do \
 	  echo "== $$check"; \
-	  $(MAKE) --no-print-directory $$check FINAL_FROM=signoff || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
-	echo "make signoff: PASS"
+	  $(MAKE) --no-print-directory $$check $(SIGNOFF_SETTINGS) || echo "$$check" >> $(SIGNOFF_FAILURES); \
+	done
+	@if [ -s $(SIGNOFF_FAILURES) ]; then echo "make signoff: FAIL:" $$(cat $(SIGNOFF_FAILURES)); exit 1; fi
+	@echo "make signoff: PASS"
 
 # ----------------------------------------------------------------------------
 # Bad inputs
