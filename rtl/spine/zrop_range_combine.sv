@@ -22,7 +22,7 @@ module zrop_range_combine (
   output logic [1:0]   pair_busy
 );
 
-  logic [3:0]  message_end;
+  logic [3:0]  message_start;
   logic [3:0]  message_pair;
   logic [3:0]  message_valid;
   logic [4:0]  message_slot    [4];
@@ -65,7 +65,7 @@ module zrop_range_combine (
       .clk             (clk),
       .rst_n_sync      (rst_n_sync),
       .side            (side[16*b +: 16]),
-      .message_end     (message_end[b]),
+      .message_start   (message_start[b]),
       .message_pair    (message_pair[b]),
       .message_valid   (message_valid[b]),
       .message_slot    (message_slot[b]),
@@ -198,7 +198,7 @@ module zrop_range_combine (
     end
   end
 
-  // Closed slots waiting for their range
+  // Closed slots whose range message has not begun
   for (genvar p = 0; p < 2; p++) begin : g_busy
     logic [1:0] close_next;
     logic [3:0] waiting;
@@ -208,7 +208,7 @@ module zrop_range_combine (
     for (genvar b = 0; b < 4; b++) begin : g_bank_count
       logic [1:0] received_next;
 
-      assign received_next = received_count[p][b] + 2'(message_end[b] && (message_pair[b] == 1'(p)));
+      assign received_next = received_count[p][b] + 2'(message_start[b] && (message_pair[b] == 1'(p)));
       assign waiting[b]    = close_next != received_next;
 
       always_ff @(posedge clk) begin

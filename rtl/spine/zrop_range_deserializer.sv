@@ -8,7 +8,7 @@ module zrop_range_deserializer (
 
   input  logic [15:0] side,
 
-  output logic        message_end,
+  output logic        message_start,
   output logic        message_pair,
   output logic        message_valid,
   output logic [4:0]  message_slot,
@@ -27,9 +27,10 @@ module zrop_range_deserializer (
   assign beat_valid = side[zrop_pkg::SIDE_RANGE_VALID];
   assign final_beat = beat_valid && (beat_count == 3'(zrop_pkg::RANGE_BEATS - 1));
 
-  // The last beat frees the pair before the message is merged
-  assign message_end  = final_beat;
-  assign message_pair = next_slot[0];
+  // The first beat shows that the bank's merge entries of the slot have left,
+  // so it frees the pair while the rest of the message still arrives.
+  assign message_start = beat_valid && (beat_count == 3'd0);
+  assign message_pair  = next_slot[0];
 
   // Beat count and slot order
   always_ff @(posedge clk) begin

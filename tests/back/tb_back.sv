@@ -231,6 +231,59 @@ module tb_back;
     rsp_stencil = line_valid[4] ? line_stencil[4] : 'x;
   end
 
+  // Pair hold: a pair is busy from its slot's record until every bank has
+  // begun that slot's range message, and free in the second cycle after the
+  // last first beat.
+  int closed_on_pair [2] = '{0, 0};
+  int begun_on_pair  [2][4];
+  int messages_begun [4] = '{0, 0, 0, 0};
+  int message_beat   [4] = '{0, 0, 0, 0};
+
+  initial begin
+    for (int p = 0; p < 2; p++) begin
+      for (int b = 0; b < 4; b++) begin
+        begun_on_pair[p][b] = 0;
+      end
+    end
+  end
+
+  logic [1:0] pair_held = 2'b00;
+
+  always @(posedge clk) begin
+    if (rst_n_sync) begin
+      if (rec_valid && !rec_error) begin
+        closed_on_pair[rec_slot[0]]++;
+      end
+      for (int p = 0; p < 2; p++) begin
+        pair_held[p] = 1'b0;
+        for (int b = 0; b < 4; b++) begin
+          pair_held[p] = pair_held[p] | (begun_on_pair[p][b] < closed_on_pair[p]);
+        end
+      end
+
+      for (int b = 0; b < 4; b++) begin
+        if (rsp_side[16*b + SIDE_RANGE_VALID]) begin
+          if (message_beat[b] == 0) begin
+            begun_on_pair[messages_begun[b] % 2][b]++;
+            messages_begun[b]++;
+          end
+          message_beat[b] = (message_beat[b] + 1) % RANGE_BEATS;
+        end
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    if (rst_n_sync) begin
+      for (int p = 0; p < 2; p++) begin
+        checks++;
+        if (pair_busy[p] !== pair_held[p]) begin
+          fail($sformatf("pair_busy[%0d] is %b, the range messages begun give %b", p, pair_busy[p], pair_held[p]));
+        end
+      end
+    end
+  end
+
   // ----------------------------------------------------------------------------
   // Reference encoder
   // ----------------------------------------------------------------------------
