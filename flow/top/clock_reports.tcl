@@ -102,7 +102,7 @@ foreach path_end [find_timing_paths -to [all_outputs] -group_path_count 1000000 
 # ----------------------------------------------------------------------------
 # Sign-off holds the port registers within 30 ps of the mean latency of the
 # spine's registers of their clock (5% of the period is the looser bound),
-# at every corner. The banks' registers count at the top as the banks' own.
+# at every corner. The registers inside the banks are the bank's to judge.
 set out [open $reports/${stage}_clock.txt w]
 puts $out [format "%-8s %-6s %9s %9s %9s %9s %9s %9s %s" corner clock registers "mean ps" "min ps" "max ps" \
   "ports" "spread" verdict]

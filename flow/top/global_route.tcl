@@ -13,8 +13,11 @@ set reports $::env(RESULTS)/reports
 # ----------------------------------------------------------------------------
 # Signals use M2 to M7, and the banks' abstracts leave them M7 alone over the
 # banks. The notch's obstructions close every layer there. Clock trunks keep
-# to M4-M6 as at the tree. The router lists every gcell edge over the cut
-# capacity in the congestion report, and any entry there stops the stage.
+# to M4-M6 as at the tree. Every layer but M6 loses 15% of its capacity. M6
+# already gives a track in every few to the spine's straps, which the router
+# counts, and any cut there left a gcell edge in the write queue one track
+# over. The router lists every gcell edge over the cut capacity in the
+# congestion report, and any entry there stops the stage.
 set congestion $reports/5_1_grt_congestion.rpt
 proc check_overflow {congestion} {
   if {[file exists $congestion] && [file size $congestion]} {
@@ -24,6 +27,7 @@ proc check_overflow {congestion} {
 
 set_routing_layers -clock M4-M6
 set_global_routing_layer_adjustment M2-M7 0.15
+set_global_routing_layer_adjustment M6 0.0
 file delete $congestion
 global_route -congestion_report_file $congestion
 check_overflow $congestion
