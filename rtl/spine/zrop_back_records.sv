@@ -164,11 +164,10 @@ module zrop_back_records #(
 
   // The front has no stall on records, so it must keep the records whose
   // status is unsent within the queue. This check states that contract.
-  always_ff @(posedge clk) begin
-    if (rst_n_sync && rec_valid) begin
-      assert (stored_count < COUNT_BITS'(ENTRIES) || status_load)
-        else $error("tile record queue overflow");
-    end
-  end
+  // Registers start at random in simulation, so the first edge at time
+  // zero is never judged.
+  record_room : assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1 || $realtime == 0)
+    rec_valid |-> stored_count < COUNT_BITS'(ENTRIES) || status_load)
+    else $error("tile record queue overflow");
 
 endmodule

@@ -307,11 +307,10 @@ module zrop_engine_back (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n_sync && rec_valid && !rec_error) begin
-      assert (rec_slot == expected_slot)
-        else $error("tile record out of slot order");
-    end
-  end
+  // Registers start at random in simulation, so the first edge at time
+  // zero is never judged.
+  slot_order : assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1 || $realtime == 0)
+    rec_valid && !rec_error |-> rec_slot == expected_slot)
+    else $error("tile record out of slot order");
 
 endmodule
