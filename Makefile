@@ -251,4 +251,5 @@ include scripts/checks.mk
 include scripts/sim.mk
 include model/murphi/model.mk
 include tools/check.mk
+include scripts/signoff.mk
 include scripts/ci.mk

@@ -37,6 +37,7 @@ ci-model:
 
 ci-units: unit-bank unit-ctl unit-front unit-back
 	@python3 tests/test_check_floorplan.py
+	@python3 tests/test_signoff_scripts.py
 
 # Both levels share the top-level bench, which tests every bank copy where
 # it stands.
