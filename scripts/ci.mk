@@ -57,3 +57,21 @@ ci-early: bank-gpl top-gpl
 ci-floorplan: bank-gpl top-gpl
 	@$(MAKE) -s check-floorplan-bank CHECK_BANK_DEF=$(bank_DIR)/3_1_gpl.def
 	@$(MAKE) -s check-floorplan-top CHECK_TOP_DEF=$(top_DIR)/3_1_gpl.def
+
+# ----------------------------------------------------------------------------
+# All groups
+# ----------------------------------------------------------------------------
+# Every group runs even when an earlier one fails, and the closing line
+# counts them.
+CI_GROUPS := ci-lock ci-model ci-units ci-bench ci-flow ci-equiv ci-early ci-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for group in $(CI_GROUPS); do \
+	  echo "=== $$group"; start=$$(date +%s); \
+	  if $(MAKE) -s $$group; then passed=$$((passed + 1)); result=passed; \
+	  else failed=$$((failed + 1)); result=FAILED; fi; \
+	  echo "=== $$group $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
