@@ -15,9 +15,18 @@ source flow/top/scan_stitch.tcl
 # trees of scan_en and of the bank buses' long nets. The nets between the
 # ports and their buffers are held, because later setup repair would
 # otherwise take a lone input buffer out again, and sign-off wants one at
-# every port.
+# every port. scan_mode is constant in the flow and gets no buffer, so its
+# net stays free for repair.
 buffer_ports
-set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
+set held {}
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set net [get_nets -of_objects $port]
+  set pins [get_pins -of_objects $net]
+  if {[llength $pins] == 1 && [string match BUF* [get_property [get_cells -of_objects $pins] ref_name]]} {
+    lappend held $net
+  }
+}
+set_dont_touch $held
 estimate_parasitics -placement
 repair_design
 
