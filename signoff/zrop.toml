@@ -5,6 +5,9 @@
 include = "signoff/zrop.limits.toml"
 design  = "design.json"
 
+[vars]
+bank_views = "build/zrop_bank/views"
+
 [files]
 synth = "build/zrop/1_synth.v"
 def   = "build/zrop/6_final.def"
@@ -125,12 +128,13 @@ reason = "the spine flip-flops are swapped in after the floorplan and the nine c
 # ----------------------------------------------------------------------------
 # The routed bank's hand-off: its abstract, its GDS and one timing view per
 # corner, each written in a session of that corner alone, without the
-# driving cell of its clock.
+# driving cell of its clock. Before the bank is routed, -D bank_views=
+# build/zrop/bank names the views that the top writes from the placed bank.
 [[macro]]
 name = "zrop_bank"
-lef  = "build/zrop_bank/views/zrop_bank.lef"
+lef  = "$bank_views/zrop_bank.lef"
 gds  = "build/zrop_bank/6_final.gds"
-lib  = { slow = "build/zrop_bank/views/zrop_bank_ss.lib", typical = "build/zrop_bank/views/zrop_bank_tt.lib", fast = "build/zrop_bank/views/zrop_bank_ff.lib" }
+lib  = { slow = "$bank_views/zrop_bank_ss.lib", typical = "$bank_views/zrop_bank_tt.lib", fast = "$bank_views/zrop_bank_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
