@@ -277,6 +277,7 @@ module zrop_engine_back (
   ) u_write_queue (
     .clk             (clk),
     .rst_n_sync      (rst_n_sync),
+    .scan_en         (scan_en),
     .write_low       (write_low),
     .write_high      (write_high),
     .data_low        (data_low),
