@@ -117,11 +117,68 @@ driver    = "BUFx2_ASAP7_75t_R"
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
+# The RTL ties every bank's scan inputs to 0, and the stitch joins them to
+# the top's scan inputs and to the first bank's scan outputs. A bank reads
+# them only while scan_en is 1, so they are held at the RTL's 0.
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_bank*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the spine flip-flops are swapped in after the floorplan and the nine chains stitched after global placement"
+reason = "the spine flip-flops are swapped in after the floorplan and the nine chains stitched through the banks after global placement"
+
+# ----------------------------------------------------------------------------
+# Crossings between clk and pclk
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.u_apb_regs.irq_enable"]
+to     = ["u_control.u_completion.u_irq_enable_sync.stage1"]
+reason = "CTRL.irq_enable is a single register bit that software sets, and clk reads it only through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.u_settings_cdc.capture_request_n", "u_control.u_settings_cdc.capture_idle"]
+reason = "the request level of the settings capture (pclk) and the idle level that answers it (clk) are single registers, each read on the other clock through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.u_status_cdc.request_toggle", "u_control.u_status_cdc.acknowledge_toggle"]
+reason = "the request toggle of the status handshake (clk) and its acknowledge toggle (pclk) are single registers, each read on the other clock through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.u_settings_cdc.settings_hold"]
+to     = ["u_control.u_settings_cdc.captured_settings"]
+reason = "the hold register is loaded only by a start taken while no capture is pending and stays still until that capture ends, and clk copies it only on the capture that follows the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.u_status_cdc.snapshot"]
+to     = ["u_control.u_status_cdc.received"]
+reason = "the snapshot is loaded only once the previous one is acknowledged and stays still until the next, and pclk copies it only on the synchronized request toggle"
+
+# ----------------------------------------------------------------------------
+# Reset inputs
+# ----------------------------------------------------------------------------
+# Both resets are asserted asynchronously, and presetn is named here since
+# the constraints time it as an APB input.
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n"]
+reason = "asserted asynchronously and released through the clk reset synchronizer, and through a second one on pclk for the pclk side of both handshakes"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["presetn"]
+reason = "asserted asynchronously and released through the pclk reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_n", "presetn"]
+reason = "scan_mode bypasses the three reset synchronizers in test, so both reset ports reach their registers directly and are held inactive while the chains shift"
 
 # ----------------------------------------------------------------------------
 # Macros
