@@ -24,6 +24,10 @@ module zrop_back_address (
   input  logic        tile_take
 );
 
+  logic        fetch_valid;
+  logic [23:0] fetch_tile;
+  logic        fetch_s8;
+
   logic        product_valid;
   logic [15:0] product_low;
   logic [15:0] product_middle;
@@ -41,17 +45,29 @@ module zrop_back_address (
   logic [39:0] depth_offset;
   logic [39:0] stencil_offset;
 
-  assign busy       = product_valid || number_valid || (tile_valid && !tile_take);
+  assign busy       = fetch_valid || product_valid || number_valid || (tile_valid && !tile_take);
   assign setup_take = setup_valid && !busy;
+
+  // Record fetch
+  // The record is registered before the multiply, which keeps the record
+  // queue's read mux out of the product's cycle.
+  always_ff @(posedge clk) begin
+    if (setup_take) begin
+      fetch_tile <= setup_tile;
+      fetch_s8   <= setup_s8;
+    end
+  end
 
   // Row times pitch in three partial products
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
+      fetch_valid   <= 1'b0;
       product_valid <= 1'b0;
       number_valid  <= 1'b0;
       tile_valid    <= 1'b0;
     end else begin
-      product_valid <= setup_take;
+      fetch_valid   <= setup_take;
+      product_valid <= fetch_valid;
       number_valid  <= product_valid;
       if (number_valid) begin
         tile_valid <= 1'b1;
@@ -62,13 +78,13 @@ module zrop_back_address (
   end
 
   always_ff @(posedge clk) begin
-    if (setup_take) begin
-      product_low    <= setup_tile[23:12] * set_dst_pitch[3:0];
-      product_middle <= setup_tile[23:12] * set_dst_pitch[7:4];
-      product_high   <= setup_tile[23:12] * set_dst_pitch[11:8];
-      product_column <= setup_tile[11:0];
-      product_tile   <= setup_tile;
-      product_s8     <= setup_s8;
+    if (fetch_valid) begin
+      product_low    <= fetch_tile[23:12] * set_dst_pitch[3:0];
+      product_middle <= fetch_tile[23:12] * set_dst_pitch[7:4];
+      product_high   <= fetch_tile[23:12] * set_dst_pitch[11:8];
+      product_column <= fetch_tile[11:0];
+      product_tile   <= fetch_tile;
+      product_s8     <= fetch_s8;
     end
   end
 

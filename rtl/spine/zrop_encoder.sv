@@ -156,10 +156,19 @@ module zrop_encoder (
   assign low_beat  = wide ? {word, 1'b0} : (base_word ? 5'd0 : data_beat);
 
   // Deltas against the tile base; the range check keeps them in 16 bits
+  // The high byte is taken with and without the borrow of the low byte, so
+  // that the subtract is one byte deep ahead of the beat muxes.
   for (genvar b = 0; b < 4; b++) begin : g_delta_bank
     for (genvar s = 0; s < 4; s++) begin : g_delta_sample
-      assign delta_half[b][s] = depth[128*b + 32*s +: 16] - base[15:0];
-      assign delta_byte[b][s] = delta_half[b][s][7:0];
+      logic [8:0] low_difference;
+      logic [7:0] high_difference;
+      logic [7:0] high_borrowed;
+
+      assign low_difference   = {1'b0, depth[128*b + 32*s +: 8]} - {1'b0, base[7:0]};
+      assign high_difference  = depth[128*b + 32*s + 8 +: 8] - base[15:8];
+      assign high_borrowed    = depth[128*b + 32*s + 8 +: 8] + ~base[15:8];
+      assign delta_half[b][s] = {low_difference[8] ? high_borrowed : high_difference, low_difference[7:0]};
+      assign delta_byte[b][s] = low_difference[7:0];
     end
   end
 

@@ -54,7 +54,10 @@ module zrop_engine_front
 );
 
   logic         request_valid;
-  logic [95:0]  request_descriptor;
+  logic [23:0]  request_tile;
+  logic         request_mask_full;
+  logic         request_mask_empty;
+  logic [7:0]   request_fields;
   logic         request_advance;
   plan_t        request_plan;
   logic [4:0]   request_slot;
@@ -101,7 +104,10 @@ module zrop_engine_front
     .desc_ready         (desc_ready),
     .desc_data          (desc_data),
     .request_valid      (request_valid),
-    .request_descriptor (request_descriptor),
+    .request_tile       (request_tile),
+    .request_mask_full  (request_mask_full),
+    .request_mask_empty (request_mask_empty),
+    .request_fields     (request_fields),
     .request_advance    (request_advance),
     .request_plan       (request_plan),
     .request_slot       (request_slot),
@@ -121,10 +127,10 @@ module zrop_engine_front
   zrop_front_hold u_hold (
     .clk        (clk),
     .rst_n_sync (rst_n_sync),
-    .query_tile (request_descriptor[87:64]),
+    .query_tile (request_tile),
     .query_busy (hold_busy),
     .start      (hold_start),
-    .start_tile (request_descriptor[87:64]),
+    .start_tile (request_tile),
     .done       (tile_done),
     .done_tile  (tile_done_index)
   );
@@ -145,7 +151,10 @@ module zrop_engine_front
     .set_dst_stencil_base (set_dst_stencil_base),
     .set_resolve          (set_resolve),
     .request_valid        (request_valid),
-    .request_descriptor   (request_descriptor),
+    .request_tile         (request_tile),
+    .request_mask_full    (request_mask_full),
+    .request_mask_empty   (request_mask_empty),
+    .request_fields       (request_fields),
     .request_advance      (request_advance),
     .request_plan         (request_plan),
     .request_slot         (request_slot),

@@ -44,6 +44,8 @@ module zrop_front_issue
   output logic         rec_error
 );
 
+  logic [15:0] base_high_next;
+
   logic        pair;
   logic        blocked;
   logic        spaced;
@@ -119,16 +121,25 @@ module zrop_front_issue
   end
 
   // Samples and stencil bytes
+  // Deltas are at most 16 bits wide and raw samples come with a zero base,
+  // so the upper half only needs the carry added. Each byte of the low half
+  // is added with and without a carry, which keeps the sum one byte deep.
+  assign base_high_next = expand_base[31:16] + 16'd1;
+
   always_comb begin
     for (int i = 0; i < 16; i++) begin
       logic [31:0] sample;
+      logic [8:0]  low_byte;
+      logic [8:0]  high_byte;
+      logic [8:0]  high_byte_carried;
       logic [16:0] low_half;
 
-      // Deltas are at most 16 bits wide and raw samples come with a zero
-      // base, so the upper half only needs the carry added.
-      low_half = {1'b0, expand_base[15:0]} + {1'b0, expand_operand[32*i +: 16]};
+      low_byte          = {1'b0, expand_base[7:0]} + {1'b0, expand_operand[32*i +: 8]};
+      high_byte         = {1'b0, expand_base[15:8]} + {1'b0, expand_operand[32*i + 8 +: 8]};
+      high_byte_carried = {1'b0, expand_base[15:8]} + {1'b0, expand_operand[32*i + 8 +: 8]} + 9'd1;
+      low_half          = {low_byte[8] ? high_byte_carried : high_byte, low_byte[7:0]};
       if (expand_delta) begin
-        sample = {expand_base[31:16] + {15'd0, low_half[16]}, low_half[15:0]};
+        sample = {low_half[16] ? base_high_next : expand_base[31:16], low_half[15:0]};
       end else begin
         sample = {expand_operand[32*i + 16 +: 16], low_half[15:0]};
       end

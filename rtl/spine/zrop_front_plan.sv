@@ -11,7 +11,8 @@ module zrop_front_plan
   input  logic [1:0]  set_dst_format,
   input  logic        set_dst_stencil,
   input  logic [1:0]  set_resolve,
-  input  logic [63:0] mask,
+  input  logic        mask_full,
+  input  logic        mask_empty,
   input  logic [1:0]  src_encoding,
   input  logic [1:0]  dst_encoding,
   input  logic        want_depth,
@@ -20,8 +21,6 @@ module zrop_front_plan
   output plan_t       plan
 );
 
-  logic        mask_full;
-  logic        mask_empty;
   logic        src_s8;
   logic        dst_s8;
   logic        src_separate;
@@ -45,9 +44,6 @@ module zrop_front_plan
     endcase
     return layout;
   endfunction
-
-  assign mask_full  = &mask;
-  assign mask_empty = ~|mask;
 
   // Surface planes
   assign src_s8          = set_src_format == FMT_S8;

@@ -15,7 +15,10 @@ module zrop_front_queue
   input  logic [95:0] desc_data,
 
   output logic        request_valid,
-  output logic [95:0] request_descriptor,
+  output logic [23:0] request_tile,
+  output logic        request_mask_full,
+  output logic        request_mask_empty,
+  output logic [7:0]  request_fields,
   input  logic        request_advance,
   input  plan_t       request_plan,
   input  logic [4:0]  request_slot,
@@ -42,6 +45,7 @@ module zrop_front_queue
   localparam int COUNT_BITS  = INDEX_BITS + 1;
 
   logic [95:0] descriptor_store [ENTRIES];
+  logic [1:0]  mask_store [ENTRIES];
   plan_t       plan_store [ENTRIES];
   logic [4:0]  slot_store [ENTRIES];
   logic [ENTRIES-1:0] entry_clock;
@@ -54,6 +58,14 @@ module zrop_front_queue
   logic [COUNT_BITS-1:0] count;
   logic [COUNT_BITS-1:0] count_next;
   logic                  push;
+  logic [1:0]            push_mask;
+
+  logic [INDEX_BITS-1:0] stay_index;
+  logic [INDEX_BITS-1:0] advance_index;
+  logic [33:0]           stay_view;
+  logic [33:0]           advance_view;
+  logic [33:0]           push_view;
+  logic [33:0]           request_view;
 
   // Pointers
   assign push       = desc_valid & desc_ready;
@@ -89,12 +101,15 @@ module zrop_front_queue
     );
 
     logic [95:0] descriptor_q;
+    logic [1:0]  mask_q;
 
     always_ff @(posedge entry_clock[i]) begin
       descriptor_q <= desc_data;
+      mask_q       <= push_mask;
     end
 
     assign descriptor_store[i] = descriptor_q;
+    assign mask_store[i]       = mask_q;
 
     always_ff @(posedge clk) begin
       if (request_advance && request_pointer[INDEX_BITS-1:0] == INDEX_BITS'(i)) begin
@@ -104,9 +119,42 @@ module zrop_front_queue
     end
   end
 
+  // Request view
+  // The request reader works from a register that holds the next entry's
+  // fields ahead of time, which keeps the queue's read mux out of its slot
+  // allocation and tile number. An entry pushed in the same cycle is taken
+  // from the port.
+  assign push_mask     = {&desc_data[63:0], ~|desc_data[63:0]};
+  assign push_view     = {desc_data[95:88], desc_data[87:64], push_mask};
+  assign stay_index    = request_pointer[INDEX_BITS-1:0];
+  assign advance_index = stay_index + 1'b1;
+
+  always_comb begin
+    stay_view    = {descriptor_store[stay_index][95:64], mask_store[stay_index]};
+    advance_view = {descriptor_store[advance_index][95:64], mask_store[advance_index]};
+    if (push && tail[INDEX_BITS-1:0] == stay_index) begin
+      stay_view = push_view;
+    end
+    if (push && tail[INDEX_BITS-1:0] == advance_index) begin
+      advance_view = push_view;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= request_pointer + COUNT_BITS'(request_advance) != tail + COUNT_BITS'(push);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_view <= request_advance ? advance_view : stay_view;
+  end
+
+  assign {request_fields, request_tile, request_mask_full, request_mask_empty} = request_view;
+
   // Readers
-  assign request_valid      = request_pointer != tail;
-  assign request_descriptor = descriptor_store[request_pointer[INDEX_BITS-1:0]];
   assign step_valid         = step_pointer != request_pointer;
   assign step_plan          = plan_store[step_pointer[INDEX_BITS-1:0]];
   assign close_mask         = descriptor_store[close_pointer[INDEX_BITS-1:0]][63:0];

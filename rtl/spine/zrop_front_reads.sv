@@ -22,7 +22,10 @@ module zrop_front_reads
   input  logic [1:0]  set_resolve,
 
   input  logic        request_valid,
-  input  logic [95:0] request_descriptor,
+  input  logic [23:0] request_tile,
+  input  logic        request_mask_full,
+  input  logic        request_mask_empty,
+  input  logic [7:0]  request_fields,
   output logic        request_advance,
   output plan_t       request_plan,
   output logic [4:0]  request_slot,
@@ -60,11 +63,14 @@ module zrop_front_reads
   logic [11:0] tile_row;
   logic [11:0] tile_column;
 
-  logic [17:0] src_product;
-  logic [17:0] dst_product;
+  logic        low_digit;
   logic [5:0]  row_digit;
-  logic [23:0] src_partial;
-  logic [23:0] dst_partial;
+  logic [17:0] src_partial;
+  logic [17:0] dst_partial;
+  logic [17:0] src_product_high;
+  logic [17:0] dst_product_high;
+  logic [18:0] src_product_low;
+  logic [18:0] dst_product_low;
   logic [23:0] src_tile_number;
   logic [23:0] dst_tile_number;
   logic [39:0] src_address_base;
@@ -113,17 +119,18 @@ module zrop_front_reads
     .set_dst_format  (set_dst_format),
     .set_dst_stencil (set_dst_stencil),
     .set_resolve     (set_resolve),
-    .mask            (request_descriptor[63:0]),
-    .src_encoding    (request_descriptor[89:88]),
-    .dst_encoding    (request_descriptor[91:90]),
-    .want_depth      (request_descriptor[92]),
-    .want_stencil    (request_descriptor[93]),
-    .reserved        (request_descriptor[95:94]),
+    .mask_full       (request_mask_full),
+    .mask_empty      (request_mask_empty),
+    .src_encoding    (request_fields[1:0]),
+    .dst_encoding    (request_fields[3:2]),
+    .want_depth      (request_fields[4]),
+    .want_stencil    (request_fields[5]),
+    .reserved        (request_fields[7:6]),
     .plan            (plan)
   );
 
-  assign tile_column = request_descriptor[75:64];
-  assign tile_row    = request_descriptor[87:76];
+  assign tile_column = request_tile[11:0];
+  assign tile_row    = request_tile[23:12];
 
   // Slot allocation
   assign allocate   = state == SETUP_IDLE & request_valid & ~plan.error & ~hold_busy & slots_in_use != 6'd32;
@@ -194,18 +201,33 @@ module zrop_front_reads
   end
 
   // Tile number, row * pitch + column, six row bits a cycle
-  assign row_digit   = state == SETUP_MULTIPLY_HIGH ? tile_row[11:6] : tile_row[5:0];
-  assign src_partial = {12'd0, set_src_pitch} * {18'd0, row_digit};
-  assign dst_partial = {12'd0, set_dst_pitch} * {18'd0, row_digit};
+  // The high digit is multiplied while the request waits, the low digit
+  // with the column next, and the two are added in a third cycle, so that
+  // no cycle holds both a multiply and a wide add.
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      low_digit <= 1'b0;
+    end else begin
+      low_digit <= allocate;
+    end
+  end
+
+  assign row_digit   = low_digit ? tile_row[5:0] : tile_row[11:6];
+  assign src_partial = set_src_pitch * row_digit;
+  assign dst_partial = set_dst_pitch * row_digit;
 
   always_ff @(posedge clk) begin
+    if (state == SETUP_IDLE) begin
+      src_product_high <= src_partial;
+      dst_product_high <= dst_partial;
+    end
     if (state == SETUP_MULTIPLY_HIGH) begin
-      src_product <= src_partial[17:0];
-      dst_product <= dst_partial[17:0];
+      src_product_low <= 19'(src_partial) + 19'(tile_column);
+      dst_product_low <= 19'(dst_partial) + 19'(tile_column);
     end
     if (state == SETUP_MULTIPLY_LOW) begin
-      src_tile_number <= {src_product, 6'd0} + src_partial + {12'd0, tile_column};
-      dst_tile_number <= {dst_product, 6'd0} + dst_partial + {12'd0, tile_column};
+      src_tile_number <= {src_product_high, 6'd0} + 24'(src_product_low);
+      dst_tile_number <= {dst_product_high, 6'd0} + 24'(dst_product_low);
     end
   end
 
