@@ -42,7 +42,11 @@ module zrop_back_write_queue #(
   localparam int STORE_BEATS = WRITE_BEATS - 1;
   localparam int INDEX_BITS  = $clog2(STORE_BEATS);
   localparam int COUNT_BITS  = $clog2(STORE_BEATS + 1);
-  localparam int BEAT_BITS   = 256 + 35 + 1 + 24;
+  localparam int BEAT_BITS   = 256 + 35 + 1;
+
+  // A tile leaves at least three beats, so no more than four tiles have
+  // their last beat queued at once.
+  localparam int TILE_ENTRIES = 4;
 
   logic [255:0]           partial_beat;
   logic                   partial_load;
@@ -68,7 +72,12 @@ module zrop_back_write_queue #(
 
   logic [34:0]            port_address;
   logic                   port_last;
-  logic [23:0]            port_tile;
+
+  logic [23:0]            tile_store [TILE_ENTRIES];
+  logic [1:0]             tile_tail;
+  logic [1:0]             tile_head;
+  logic [2:0]             tile_count;
+  logic                   tile_push;
 
   store_size : assert property (@(posedge clk) (1 << INDEX_BITS) == STORE_BEATS)
     else $error("the write queue's store must hold a power of two beats");
@@ -95,8 +104,8 @@ module zrop_back_write_queue #(
     partial_beat <= write_high ? data_high : merged_beat;
   end
 
-  assign first_beat  = {merged_beat, address_low[39:5], last_low, tile};
-  assign second_beat = {data_high, address_high[39:5], last_high, tile};
+  assign first_beat  = {merged_beat, address_low[39:5], last_low};
+  assign second_beat = {data_high, address_high[39:5], last_high};
 
   // Store
   // Both beats are written at the tail whatever the port does. A beat that
@@ -165,13 +174,47 @@ module zrop_back_write_queue #(
     port_beat <= port_input;
   end
 
-  assign {fab_wr_data, port_address, port_last, port_tile} = port_beat;
+  assign {fab_wr_data, port_address, port_last} = port_beat;
   assign fab_wr_addr = {port_address, 5'b0};
 
+  // Tiles whose last beat is queued
+  assign tile_push = ((completes != 2'd0) && last_low) || ((completes == 2'd2) && last_high);
+
+  for (genvar t = 0; t < TILE_ENTRIES; t++) begin : g_tile
+    logic tile_clock;
+    logic [23:0] stored_tile;
+
+    zrop_clock_gate u_gate (
+      .clk         (clk),
+      .rst_n       (rst_n_sync),
+      .enable      (tile_push && (tile_tail == 2'(t))),
+      .test_enable (scan_en),
+      .gated_clk   (tile_clock)
+    );
+
+    always_ff @(posedge tile_clock) begin
+      stored_tile <= tile;
+    end
+
+    assign tile_store[t] = stored_tile;
+  end
+
   always_ff @(posedge clk) begin
-    if (pop) begin
-      tile_done_index <= port_tile;
+    if (!rst_n_sync) begin
+      tile_tail  <= '0;
+      tile_head  <= '0;
+      tile_count <= '0;
+    end else begin
+      tile_tail  <= tile_tail + 2'(tile_push);
+      tile_head  <= tile_head + 2'(tile_done);
+      tile_count <= tile_count + 3'(tile_push) - 3'(tile_done);
     end
   end
+
+  assign tile_done_index = tile_store[tile_head];
+
+  tile_room : assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1 || $realtime == 0)
+    tile_push |-> tile_count < 3'(TILE_ENTRIES) || tile_done)
+    else $error("write queue tile list overflow");
 
 endmodule
