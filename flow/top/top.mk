@@ -133,6 +133,12 @@ $(eval $(call top_stage,6_final.odb,5_route.odb,final.tcl,$(TOP_REPORTS) $(RCX_R
 # The SRAMs inside the banks ship without a layout and stay empty cells. The
 # bank's GDS is read as it stands, like the rest of its hand-off, and the
 # placed views have none.
+#
+# The bank's LEF is given with its full path, because the DEF reader looks
+# for a relative one in the DEF's folder and, failing that, only warns and
+# makes an empty macro. That macro has no width, so the mirrored banks kept
+# the placement point as their origin and stood one bank width west of their
+# place. The stage therefore also fails on that warning.
 $(top_DIR)/stamps/6_final_gds: FORCE $(top_DIR)/6_final.odb
 	@test -n "$(BANK_GDS)" || { echo "top: the bank is not routed, so it has no GDS to merge"; exit 1; }
 	@$(call stamp,$(top_DIR)/6_final.def $(BANK_GDS) $(BANK_LEF) flow/common/gds.py,$(GDS_FILES) $(KLAYOUT_TECH))
@@ -140,9 +146,10 @@ $(top_DIR)/stamps/6_final_gds: FORCE $(top_DIR)/6_final.odb
 $(top_DIR)/6_final.gds: $(top_DIR)/stamps/6_final_gds
 	@echo "top: 6_final.gds"
 	@TOP=$(top_TOP) DEF_FILE=$(top_DIR)/6_final.def GDS_OUT=$@ GDS_FILES="$(GDS_FILES) $(BANK_GDS)" \
-	  LEF_FILES="$(LEF_FILES) $(BANK_LEF)" KLAYOUT_TECH=$(KLAYOUT_TECH) EMPTY_CELLS='$(EMPTY_CELLS)' \
+	  LEF_FILES="$(LEF_FILES) $(abspath $(BANK_LEF))" KLAYOUT_TECH=$(KLAYOUT_TECH) EMPTY_CELLS='$(EMPTY_CELLS)' \
 	  $(KLAYOUT) -zz -r flow/common/gds.py > $(top_DIR)/logs/6_final_gds.log 2>&1 \
 	  || { tail -n 20 $(top_DIR)/logs/6_final_gds.log; exit 1; }
+	@! grep "Macro not found in LEF" $(top_DIR)/logs/6_final_gds.log || { rm -f $@; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Pictures
