@@ -50,9 +50,12 @@ ci-flow: bank-gpl top-gpl
 
 ci-equiv: bank-equiv
 
+# The top's early run reads the bank's views that its placement read: the
+# routed hand-off once it exists, else those written from the placed bank,
+# so that paths into the banks are judged on a fresh checkout too.
 ci-early: bank-gpl top-gpl
 	@signoff run signoff/zrop_bank.toml --early $(bank_DIR)/3_1_gpl.def --out $(CI_DIR)/zrop_bank_early
-	@signoff run signoff/zrop.toml --early $(top_DIR)/3_1_gpl.def --out $(CI_DIR)/zrop_early
+	@signoff run signoff/zrop.toml --early $(top_DIR)/3_1_gpl.def -D bank_views=$(BANK_VIEWS) --out $(CI_DIR)/zrop_early
 
 ci-floorplan: bank-gpl top-gpl
 	@$(MAKE) -s check-floorplan-bank CHECK_BANK_DEF=$(bank_DIR)/3_1_gpl.def
