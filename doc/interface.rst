@@ -504,7 +504,9 @@ returns the merged bytes.
 
 The buffer cannot stall the spine, so the spine keeps it from filling: at
 most ``MERGE_ENTRIES - 2`` words of a bank may be partly written (some but
-not all of their bytes sent) at any time. The sequencer's fill and source
+not all of their bytes sent) at any time. A partly written word of a closed
+slot counts until that slot's range message begins, since its entry stays in
+the buffer until then. The sequencer's fill and source
 groups therefore hold ``MERGE_ENTRIES - 2`` quads. A slot closes in the bank
 when its ``last`` reaches the merge stage, and the spine writes one slot at a
 time.

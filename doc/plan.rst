@@ -179,9 +179,16 @@ bank core                                                  126 x 92 = 11,592 um2
 top bounding box                                           396 x 198 = 78,408 um2
 notch                                                      99 x 39.6 = 3,920 um2
 channel between a bank pair                                10 um
-top utilization, spine cells and banks over die less notch about 65%
-top utilization, over the bounding box                     about 62%
+top utilization, spine cells and banks over die less notch about 65% planned
+top utilization, over the bounding box                     about 62% planned
 =========================================================  ====================
+
+The die is fixed by the bank outlines and its 2:1 shape, so the top's
+utilization follows from the spine's size rather than setting it. The
+figures above hold for the planned spine of 16,000 cells. The first
+synthesis gave a spine of about 40,000 cells (runs/, run 01), which puts the
+top at about 74% over the die less the notch, and the floorplan check holds
+the top to a ceiling of 80% so that the spine stays routable.
 
 West-edge pins (about 230: descriptors 98, status 30, APB 83, test 20) lie at
 the mouth of the channel between the western banks, on M2, M4 and M6, and

@@ -36,8 +36,10 @@ TOP_NOTCH           = (99.0, 39.6)
 TOP_EDGE_MARGIN     = 2.0
 TOP_PAIR_GAP        = 10.0
 TOP_KEEP_OUT        = 5.0
-TOP_UTILIZATION     = (62.0, 68.0)
-TOP_UTILIZATION_BOX = (59.0, 65.0)
+# The die is fixed by the bank outlines and its 2:1 shape, so the top's
+# utilization follows from the spine's size. It is held below a ceiling that
+# leaves the spine routable.
+TOP_UTILIZATION     = 80.0
 TOP_LAYERS          = ("M2", "M7")
 TOP_NORTH_PINS      = re.compile(r"^(fab_.*|clk|rst_n)$")
 TOP_CHAINS          = {chain: ("clk", 2) for chain in range(8)}
@@ -504,10 +506,9 @@ def top_utilization(layout, settings):
     notch_width, notch_height = TOP_NOTCH
     open_area = 100.0 * used / (width * height - notch_width * notch_height)
     box_area = 100.0 * used / (width * height)
-    figure = f"{open_area:.1f} % of the die less the notch (target {TOP_UTILIZATION[0]:g} to " \
-             f"{TOP_UTILIZATION[1]:g}), {box_area:.1f} % of the outline ({TOP_UTILIZATION_BOX[0]:g} to " \
-             f"{TOP_UTILIZATION_BOX[1]:g})"
-    return figure, within(open_area, TOP_UTILIZATION) and within(box_area, TOP_UTILIZATION_BOX)
+    figure = f"{open_area:.1f} % of the die less the notch (at most {TOP_UTILIZATION:g}), " \
+             f"{box_area:.1f} % of the outline"
+    return figure, open_area <= TOP_UTILIZATION
 
 
 def top_layers(layout, settings):

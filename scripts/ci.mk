@@ -24,7 +24,7 @@ unit-front:
 
 unit-back:
 	@$(MAKE) -s -C tests/back all > /dev/null
-	@grep -q "PASS" build/back_rtl/sim_1.log
+	@grep -qx "1 passed, 0 failed" build/back_rtl/sim_1.log
 
 # ----------------------------------------------------------------------------
 # Groups of checks
