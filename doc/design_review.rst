@@ -126,6 +126,26 @@ it. Test names refer to the runs of the top-level testbench (tb/README.rst).
        quads.
      - merge pipeline model (``merge_no_limit`` shows the overflow); bench
        run ``partial``
+   * - M3
+     - With the limit of M2 kept, a legal spine never brings the merge buffer
+       to one free entry, so the eviction of its oldest incomplete entry,
+       its last two entries and a second half arriving after its first half
+       was evicted are never reached. The bank's own testbench saw at most
+       eight entries busy.
+     - minor, not changed
+     - None. The two entries held back are the room that the merge pipeline
+       model needs for a read-modify-write in progress, and the eviction
+       path is the bank's defence against a spine that breaks the limit.
+       The mutants that lie there are listed as unreachable.
+     - bank testbench (tb/README.rst, section 5); bank mutant report
+   * - M4
+     - A closed slot's partly written words still hold entries until its
+       range message begins. A spine that stops counting them at the close
+       overflows the buffer on the model's overflow trace.
+     - serious
+     - The limit of M2 counts a closed slot's partly written words until its
+       range message begins.
+     - bank testbench: the model's overflow trace under the limit
    * - R7
      - The locked cell limits are twice the planned sizes, so a size check
        would pass an oversized bank.
