@@ -204,26 +204,26 @@ name = "fakeram7_256x32"
 # ----------------------------------------------------------------------------
 # Feed points on the M9 straps, 50 um apart with VSS half a pitch from VDD,
 # as the grid stage writes them to build/zrop/reports/feed_points.toml. The
-# two VDD points that would fall in the notch stand on the straps just
-# north of its corners.
+# two points of each net that would fall in the notch stand on the straps
+# just north of its corners.
 [power]
 sources.VDD = [
-  ["M9",  27.5,  25.0], ["M9",  27.5,  75.0], ["M9",  27.5, 125.0], ["M9",  27.5, 175.0],
-  ["M9",  77.5,  25.0], ["M9",  77.5,  75.0], ["M9",  77.5, 125.0], ["M9",  77.5, 175.0],
-  ["M9", 127.5,  25.0], ["M9", 127.5,  75.0], ["M9", 127.5, 125.0], ["M9", 127.5, 175.0],
-                        ["M9", 177.5,  75.0], ["M9", 177.5, 125.0], ["M9", 177.5, 175.0],
-                        ["M9", 227.5,  75.0], ["M9", 227.5, 125.0], ["M9", 227.5, 175.0],
-  ["M9", 277.5,  25.0], ["M9", 277.5,  75.0], ["M9", 277.5, 125.0], ["M9", 277.5, 175.0],
-  ["M9", 327.5,  25.0], ["M9", 327.5,  75.0], ["M9", 327.5, 125.0], ["M9", 327.5, 175.0],
-  ["M9", 377.5,  25.0], ["M9", 377.5,  75.0], ["M9", 377.5, 125.0], ["M9", 377.5, 175.0],
-  ["M9", 147.5,  47.7], ["M9", 247.5,  47.7],
+  ["M9",   12.1,  12.5], ["M9",   12.1,  62.5], ["M9",   12.1, 112.5], ["M9",   12.1, 162.5],
+  ["M9",   63.3,  12.5], ["M9",   63.3,  62.5], ["M9",   63.3, 112.5], ["M9",   63.3, 162.5],
+  ["M9",  114.5,  12.5], ["M9",  114.5,  62.5], ["M9",  114.5, 112.5], ["M9",  114.5, 162.5],
+  ["M9",  165.7,  62.5], ["M9",  165.7, 112.5], ["M9",  165.7, 162.5], ["M9",  210.5,  62.5],
+  ["M9",  210.5, 112.5], ["M9",  210.5, 162.5], ["M9",  261.7,  12.5], ["M9",  261.7,  62.5],
+  ["M9",  261.7, 112.5], ["M9",  261.7, 162.5], ["M9",  312.9,  12.5], ["M9",  312.9,  62.5],
+  ["M9",  312.9, 112.5], ["M9",  312.9, 162.5], ["M9",  364.1,  12.5], ["M9",  364.1,  62.5],
+  ["M9",  364.1, 112.5], ["M9",  364.1, 162.5], ["M9",  146.5,  44.1], ["M9",  248.9,  44.1],
 ]
 sources.VSS = [
-  ["M9",  52.5,  50.0], ["M9",  52.5, 100.0], ["M9",  52.5, 150.0],
-  ["M9", 102.5,  50.0], ["M9", 102.5, 100.0], ["M9", 102.5, 150.0],
-  ["M9", 152.5,  50.0], ["M9", 152.5, 100.0], ["M9", 152.5, 150.0],
-  ["M9", 202.5,  50.0], ["M9", 202.5, 100.0], ["M9", 202.5, 150.0],
-  ["M9", 252.5,  50.0], ["M9", 252.5, 100.0], ["M9", 252.5, 150.0],
-  ["M9", 302.5,  50.0], ["M9", 302.5, 100.0], ["M9", 302.5, 150.0],
-  ["M9", 352.5,  50.0], ["M9", 352.5, 100.0], ["M9", 352.5, 150.0],
+  ["M9",   34.5,  37.5], ["M9",   34.5,  87.5], ["M9",   34.5, 137.5], ["M9",   34.5, 187.5],
+  ["M9",   85.7,  37.5], ["M9",   85.7,  87.5], ["M9",   85.7, 137.5], ["M9",   85.7, 187.5],
+  ["M9",  136.9,  37.5], ["M9",  136.9,  87.5], ["M9",  136.9, 137.5], ["M9",  136.9, 187.5],
+  ["M9",  188.1,  87.5], ["M9",  188.1, 137.5], ["M9",  188.1, 187.5], ["M9",  239.3,  87.5],
+  ["M9",  239.3, 137.5], ["M9",  239.3, 187.5], ["M9",  290.5,  37.5], ["M9",  290.5,  87.5],
+  ["M9",  290.5, 137.5], ["M9",  290.5, 187.5], ["M9",  335.3,  37.5], ["M9",  335.3,  87.5],
+  ["M9",  335.3, 137.5], ["M9",  335.3, 187.5], ["M9",  386.5,  37.5], ["M9",  386.5,  87.5],
+  ["M9",  386.5, 137.5], ["M9",  386.5, 187.5], ["M9",  149.7,  47.3], ["M9",  245.7,  47.3],
 ]

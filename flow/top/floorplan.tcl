@@ -21,9 +21,14 @@ proc dbu {value} {
 # ----------------------------------------------------------------------------
 set die_width  396.0
 set die_height 198.0
+
+# The rows stop 1 um short of the north edge. The north pins cut the M5
+# straps 0.6 um below the edge, so the rails of rows under them reached the
+# grid only at the spine's ends, and the topmost VDD rail dropped 75 mV.
+set north_margin 1.0
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height]
+  -core_area [list 0 0 $die_width [expr {$die_height - $north_margin}]]
 source $::env(TRACKS_TCL)
 set_routing_layers -signal $::env(ROUTING_LAYERS)
 

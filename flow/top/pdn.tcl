@@ -27,8 +27,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.0 -offset 2.5
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.0 -offset 2.5
+
+# Each feed point spreads its current through M8 and M9, which have 0.4 ohm
+# a square, so their straps are 2 um wide (M8's widest) every 6.4 um. Straps
+# of 1.6 um every 10 um dropped 3.1% on VSS around its feed points.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 2.5
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 2.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -92,6 +96,11 @@ check_power_grid -net VSS
 # notch, which has no mesh, are dropped. Each corner of the notch gets a
 # point of the dropped net instead, on the strap nearest the corner, at
 # least 2 um north of the notch and 1 um from the strap's end.
+#
+# The lattice starts a quarter pitch in from the south-west corner, so that
+# each net has four rows and eight columns on the die. Started half a pitch
+# in, the VSS points of the edges fell on the die's edge and were lost, and
+# VSS had no point nearer than 43 um to any edge.
 set feed_pitch 50.0
 set die [$block getDieArea]
 set die_width  [expr {[$die xMax] / double($dbu)}]
@@ -143,7 +152,7 @@ proc feed_point {straps x y {move_north 0}} {
 }
 
 set points {}
-foreach {net offset} [list VDD [expr {$feed_pitch / 2.0}] VSS $feed_pitch] {
+foreach {net offset} [list VDD [expr {$feed_pitch / 4.0}] VSS [expr {$feed_pitch * 3.0 / 4.0}]] {
   set straps [m9_straps $net]
   set dropped 0
   for {set x $offset} {$x < $die_width} {set x [expr {$x + $feed_pitch}]} {
