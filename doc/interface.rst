@@ -201,7 +201,7 @@ as it was. An S8 copy reports raw (0). A destination stencil tile is written
 back with every depth copy to a surface that has one, unchanged where its
 plane is not copied.
 
-``stat_irq`` is high for one ``clk`` cycle when the engine becomes idle
+``stat_irq`` is high for one ``clk`` cycle, at most three cycles after the engine becomes idle
 (descriptor queue empty, no copy in flight, all status sent) after it has
 sent at least one status since it was last idle, provided
 ``CTRL.irq_enable`` is 1. ``TILES_DONE`` counts the status transfers with
@@ -262,7 +262,11 @@ scan_out            out    9      scan chain outputs                           w
 The fabric returns the beats of each read request in request order on the
 read data channel, and read requests are answered in the order they were
 accepted. The engine may issue several read requests before their data
-returns. Each write beat carries its own address. The fabric must return the
+returns. It holds the full tile rate (one delta8 tile every 16 cycles, one
+S8 tile every 8) while the fabric returns the first beat of a read at most
+12 cycles after the request is accepted. A longer latency slows S8 copies
+first, since the four-entry descriptor queue then bounds the reads in
+flight. Each write beat carries its own address. The fabric must return the
 data of an accepted write beat to every read of that address that is
 requested after the beat was accepted. ``rst_n`` also resets the fabric port
 that serves the engine, so no read data requested before a ``clk`` reset is
@@ -272,8 +276,9 @@ delivered after it.
 ===============
 
 The registers are 32 bits wide at word addresses. ``apb_pready`` is 1 in the
-access phase of every transfer (no wait states) once ``presetn`` has been
-released, and ``apb_pslverr`` is 1 for an address that is not listed. Reserved
+access phase of every transfer (no wait states) from the second ``pclk``
+edge after ``presetn`` has been released, when its synchronizer has let the
+release through, and ``apb_pslverr`` is 1 for an address that is not listed. Reserved
 bits read 0 and ignore writes.
 
 The register map is listed below.
