@@ -91,7 +91,9 @@
       "+test=reset +seed=11",
       "+test=reset_capture +seed=13",
       "+test=reset_edges",
-      "+test=errors"
+      "+test=errors",
+      "+test=stalls +seed=4",
+      "+test=mixed +seed=8"
     ]
   },
   "spec": "doc/interface.rst",

@@ -465,9 +465,9 @@ module zrop_bank
   end
 
   // Checks
-  // Checks hold only once a reset has acted. Registers start at random in
-  // simulation, so the first edge at time zero is never judged.
-  edge_conflict : assert property (@(posedge clk) disable iff (bank_rst_n !== 1'b1 || $realtime == 0)
+  // Registers start at random in simulation, so the edges before the reset
+  // has reached every register are not judged.
+  edge_conflict : assert property (@(posedge clk) disable iff (bank_rst_n !== 1'b1 || $realtime < 20ns)
     !(in_read && (full_write_depth || full_write_stencil) && resolve_slot[0] == drain_slot[0]))
     else $error("drain read and write on one SRAM edge");
 

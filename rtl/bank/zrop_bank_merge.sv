@@ -335,7 +335,7 @@ module zrop_bank_merge
   end
 
   // Checks
-  room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime == 0) write_valid && !write_hit |-> |(~busy))
+  room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 20ns) write_valid && !write_hit |-> |(~busy))
     else $error("merge buffer overflow");
 
 endmodule

@@ -211,7 +211,7 @@ module zrop_bank_range
   end
 
   // Checks
-  overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime == 0) sample_last |-> !kept_valid[1])
+  overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 20ns) sample_last |-> !kept_valid[1])
     else $error("range queue overflow");
 
 endmodule

@@ -165,8 +165,9 @@ module zrop_back_records #(
   // The front has no stall on records, so it must keep the records whose
   // status is unsent within the queue. This check states that contract.
   // Registers start at random in simulation, so the first edge at time
-  // zero is never judged.
-  record_room : assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1 || $realtime == 0)
+  // zero and the edges after it, before the reset has reached every
+  // register, are not judged.
+  record_room : assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1 || $realtime < 20ns)
     rec_valid |-> stored_count < COUNT_BITS'(ENTRIES) || status_load)
     else $error("tile record queue overflow");
 

@@ -213,7 +213,7 @@ module zrop_back_write_queue #(
 
   assign tile_done_index = tile_store[tile_head];
 
-  tile_room : assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1 || $realtime == 0)
+  tile_room : assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1 || $realtime < 20ns)
     tile_push |-> tile_count < 3'(TILE_ENTRIES) || tile_done)
     else $error("write queue tile list overflow");
 
