@@ -22,7 +22,15 @@ module zrop_reset_sync (
     end
   end
 
-  // Scan mode hands the reset port straight to the registers.
-  assign rst_n_sync = scan_mode ? async_rst_n : stage2;
+  // Scan mode hands the reset port straight to the registers. The bypass is
+  // built as two gated terms rather than a mux, so that a scan_mode of 0
+  // cuts the raw port off by a constant and no synthesized form leaves it
+  // joined to the registers in functional mode.
+  logic synchronized_term;
+  logic bypass_term;
+
+  assign synchronized_term = stage2 | scan_mode;
+  assign bypass_term       = async_rst_n | ~scan_mode;
+  assign rst_n_sync        = synchronized_term & bypass_term;
 
 endmodule
