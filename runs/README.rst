@@ -59,6 +59,33 @@ estimated clocks, so they are estimates.
      - 0
      - 0
      - 11,644
+   * - 05
+     - zrop
+     - routed, GDS
+     - -71.6
+     - -110,700
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 78,408
+   * - 06
+     - zrop_bank
+     - whole sign-off
+     - +24.1
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 11,644
+   * - 07
+     - zrop
+     - routed, GDS
+     - +14.0
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 78,408
 
 2 Records
 =========
@@ -141,3 +168,71 @@ buffers went in, mostly on scan inputs, port registers and SRAM inputs.
 Port registers lie within 8.9 ps of the mean clock latency at every corner.
 The SRAM views are typical only, so the macro paths are derated by 10%.
 No whole sign-off run has been made yet.
+
+2.5 Run 05: first routed top
+----------------------------
+
+The top routed with no overflow and no router violation, but missed setup by
+71.6 ps at SS after extraction. Every failing path started at
+``fab_wr_ready``, which shifted the whole nine-beat write queue (about 2,900
+loads) behind the port's 455 ps budget. A partial sign-off run of the same
+layout also showed the static drop at 8.26% on VDD and 3.13% on VSS against
+the top's 2%, the mirrored banks misplaced in the merged GDS, and the raw
+resets reaching every register of their domain. The causes and fixes were:
+
+- The write queue became a circular store written with complete beats,
+  behind a port register, so ``fab_wr_ready`` now loads only that
+  register's gate and the pointers. The spine fell from 43,671 to 39,150
+  cells.
+- The topmost VDD rail under the north pins had no via to M5, and VSS had
+  lost its edge feed points (21 against 32). The rows now end 1 um short of
+  the north edge, the M8 and M9 mesh is 2 um every 6.4 um, and the feed
+  lattice starts a quarter pitch in. The drop fell to 1.52% on VDD and 1.42%
+  on VSS.
+- The GDS merge could not find the bank's LEF by its relative path and made
+  an empty macro, so the mirrored banks kept their placement point as their
+  origin. The LEF is now named by its full path, and the stage fails on that
+  warning.
+- Synthesis had built the reset synchronizer's scan bypass mux as a
+  redundant OA222, through which the raw reset port stayed joined to the
+  registers with ``scan_mode`` at 0. The bypass is now two gated terms that
+  a constant ``scan_mode`` cuts off.
+
+2.6 Run 06: the bank signed off
+-------------------------------
+
+The bank's whole sign-off run gave SIGNOFF PASS on all 27 checks that apply,
+with the lines below from its report.
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS zrop_bank: 27 passed
+
+Setup slack is 24.1 ps at SS and hold slack 9.8 ps at FF, the static drop
+0.39% (limit 1%), power 39.0 mW on the workload (of which 34.5 mW are the
+SRAMs' assumed 22 mW and their pin power), line coverage 99.3% and branch
+coverage 98.7%. Mutants were caught at 93.3% overall and 85% in control
+logic, with the bank's own testbench counted. The design's own testbench,
+which tests the bank where it stands in the top, catches only 73.3% and 35%,
+because the copy engine never brings the merge buffer to an early leave, so
+a release run, which counts only that testbench, would not pass. The
+merge channels in front of the depth macros hold little logic (see the
+picture of the routed bank), so the floorplan keeps room that the placer
+did not use. The figures are in runs/signoff.csv.
+
+.. image:: zrop_bank_routed.png
+   :width: 400
+
+2.7 Run 07: top routed on the reworked spine
+--------------------------------------------
+
+With the write queue reworked and the grid widened, the top met setup at
+14.0 ps and hold at 7.1 ps (FF) after extraction, with no overflow and no
+router violation. The spine takes 9,987 um2, which puts the top at 75.9%
+over the die less the notch and 72.1% over the bounding box. The
+channels between the bank pairs are 9.978 um.
