@@ -47,7 +47,8 @@ CONTROL = {
 }
 BENCH = {"bank": "reset_xcheck_bank_tb", "top": "reset_xcheck_top_tb"}
 MODULE = {"bank": "zrop_bank", "top": "zrop"}
-RTL_MODELS = ["tb/models/ICGx1_ASAP7_75t_R.sv"] + MACRO_MODELS
+RTL_MODELS = ["tb/models/ICGx1_ASAP7_75t_R.sv", "tb/models/INVx1_ASAP7_75t_R.sv",
+              "tb/models/OR2x2_ASAP7_75t_R.sv", "tb/models/OA21x2_ASAP7_75t_R.sv"] + MACRO_MODELS
 
 RESULT = re.compile(r"^xcheck (.+): (\d+) cycles checked, (\d+) unknown, first unknown in cycle (-?\d+)$")
 SUMMARY = re.compile(r"^reset xcheck: (\d+) passed, (\d+) failed$")

@@ -227,3 +227,11 @@ sources.VSS = [
   ["M9",  335.3, 137.5], ["M9",  335.3, 187.5], ["M9",  386.5,  37.5], ["M9",  386.5,  87.5],
   ["M9",  386.5, 137.5], ["M9",  386.5, 187.5], ["M9",  149.7,  47.3], ["M9",  245.7,  47.3],
 ]
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["fab_wr_addr[0]", "fab_wr_addr[1]", "fab_wr_addr[2]", "fab_wr_addr[3]", "fab_wr_addr[4]"]
+reason = "write beats are 32-byte aligned, so the low five address bits are always 0"

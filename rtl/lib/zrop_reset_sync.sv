@@ -23,14 +23,28 @@ module zrop_reset_sync (
   end
 
   // Scan mode hands the reset port straight to the registers. The bypass is
-  // built as two gated terms rather than a mux, so that a scan_mode of 0
-  // cuts the raw port off by a constant and no synthesized form leaves it
-  // joined to the registers in functional mode.
+  // built from kit cells, so that a scan_mode of 0 cuts the raw port off by
+  // a constant. Left to synthesis, the mux became a form with a redundant
+  // term that kept the raw port joined to every register in functional mode.
+  logic scan_mode_n;
   logic synchronized_term;
-  logic bypass_term;
 
-  assign synchronized_term = stage2 | scan_mode;
-  assign bypass_term       = async_rst_n | ~scan_mode;
-  assign rst_n_sync        = synchronized_term & bypass_term;
+  INVx1_ASAP7_75t_R u_scan_mode_inverter (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  OR2x2_ASAP7_75t_R u_synchronized_term (
+    .A (stage2),
+    .B (scan_mode),
+    .Y (synchronized_term)
+  );
+
+  OA21x2_ASAP7_75t_R u_bypass (
+    .A1 (async_rst_n),
+    .A2 (scan_mode_n),
+    .B  (synchronized_term),
+    .Y  (rst_n_sync)
+  );
 
 endmodule

@@ -1,0 +1,14 @@
+// ============================================================================
+// OA21x2_ASAP7_75t_R.sv : simulation model of the kit's OR-AND cell
+// ============================================================================
+
+module OA21x2_ASAP7_75t_R (
+  input  logic A1,
+  input  logic A2,
+  input  logic B,
+  output logic Y
+);
+
+  assign Y = (A1 | A2) & B;
+
+endmodule
