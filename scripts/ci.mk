@@ -41,7 +41,7 @@ ci-units: unit-bank unit-ctl unit-front unit-back
 
 # Both levels share the top-level bench, which tests every bank copy where
 # it stands.
-CI_BENCH_CHECKS ?= lock,design,bench
+CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 ci-bench:
 	@signoff run signoff/zrop.toml --only $(CI_BENCH_CHECKS) --out $(CI_DIR)/zrop
 	@signoff run signoff/zrop_bank.toml --only $(CI_BENCH_CHECKS) --out $(CI_DIR)/zrop_bank
