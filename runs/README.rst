@@ -86,6 +86,15 @@ estimated clocks, so they are estimates.
      - 0
      - 0
      - 78,408
+   * - 08
+     - both
+     - whole sign-off
+     - +1.6 (top)
+     - 0
+     - +8.8 (top, FF)
+     - 0
+     - 0
+     - 78,408
 
 2 Records
 =========
@@ -236,3 +245,44 @@ With the write queue reworked and the grid widened, the top met setup at
 router violation. The spine takes 9,987 um2, which puts the top at 75.9%
 over the die less the notch and 72.1% over the bounding box. The
 channels between the bank pairs are 9.978 um.
+
+2.8 Run 08: both levels pass sign-off
+-------------------------------------
+
+The top was rebuilt on commit aa05cce, whose reset synchronizer builds its
+scan bypass from kit cells. The earlier run had failed the reset crossings
+because synthesis turned the bypass mux, and then a pair of gated terms,
+into a form with a redundant term that kept the raw reset joined to every
+register with ``scan_mode`` at 0. The bank's run was repeated on the same
+commit. Both whole runs ended as below.
+
+::
+
+    SIGNOFF PASS zrop_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS zrop: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The main figures of both levels are listed below.
+
+=========================  ============  ============
+figure                     zrop_bank     zrop
+=========================  ============  ============
+setup slack (ps)           +24.1         +1.6
+hold slack (ps)            +9.8          +8.8
+static drop                0.39%         1.52%
+power on the workload      39.0 mW       173.5 mW
+mutants, all / control     93% / 85%     90% / 70%
+lines / branches covered   99.3 / 98.7%  98.9 / 98.8%
+placed cells               22,276        58,047
+=========================  ============  ============
+
+The project's own checks then passed on the same layouts: flat timing of
+the top with the four banks' netlists and parasitics (setup +13.3 ps at SS,
+hold +1.9 ps, in func and shift), every bank at 5 cycles of latency in R0
+and MY, no SLVT cell, the drop shared as 0.39% in the bank and 1.52% at the
+top (1.91% together), every scan chain shifting (4 of 761 or 762 flip-flops
+in the bank, 8 of 3,303 to 3,306 and one of 421 at the top), the four-state
+reset checks of both levels and the placed bank, and the floorplan targets
+of both levels. These ran stage by stage in the build folder, not as one
+``make signoff`` from a clean checkout, which has not been run. The top's
+setup slack of 1.6 ps is thin, and the hold slack inside the flat run
+(1.9 ps) is lower than either level's own run shows.

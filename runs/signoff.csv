@@ -1,4 +1,19 @@
 name,figure,value
+zrop,bench_cycles_per_tile,16
+zrop,bench_s8_cycles_per_tile,8
+zrop,cell_area_um2,9721.32
+zrop,core_area_um2,25392.3
+zrop,die_area_um2,78408
+zrop,excepted_endpoints,3024
+zrop,exceptions,10
+zrop,hold_slack_ns,0.008765
+zrop,max_delays_ns,0.909
+zrop,period_ns,0.909
+zrop,power_mw,173.514
+zrop,setup_slack_ns,0.001562
+zrop,synth_cells,40325
+zrop,timed_endpoints,61256
+zrop,wire_length_um,473381
 zrop_bank,bench_cycles_per_tile,16
 zrop_bank,bench_s8_cycles_per_tile,8
 zrop_bank,cell_area_um2,3099.91
