@@ -154,8 +154,9 @@ test              9
 total             369
 ================  =====
 
-At a 0.144 um pitch on M4 and M6 the 369 pins take 53 um, inside the 55 um
-band. The same pin order serves the mirrored copies, since mirroring about
+At a 0.144 um pitch (three M4 tracks) the 369 pins take 53 um, inside the
+55 um band. They all lie on M4, since M6 carries the bank's supply straps
+and pins. The same pin order serves the mirrored copies, since mirroring about
 the vertical axis keeps the order along the edge.
 
 5.2 Top
