@@ -25,3 +25,18 @@ check-floorplan-top:
 # names and no others.
 test-check-floorplan:
 	python3 tests/test_check_floorplan.py
+
+# ----------------------------------------------------------------------------
+# Cell kinds
+# ----------------------------------------------------------------------------
+# Placed cells of both final layouts by kind, beside the synthesized counts.
+# A cell of no known kind fails the target.
+CELL_KINDS_LOG := build/so_scripts/cell_kinds.log
+cell_kinds = python3 scripts/cell_kinds.py $(1) --def $(2)/6_final.def --netlist $(2)/1_synth.v --lef $(3)
+
+.PHONY: cell-kinds
+
+cell-kinds:
+	@mkdir -p $(dir $(CELL_KINDS_LOG))
+	@set -o pipefail; { $(call cell_kinds,zrop_bank,$(bank_DIR),$(CELL_LEFS)) && \
+	  $(call cell_kinds,zrop,$(top_DIR),$(CELL_LEFS) $(BANK_LEF)); } 2>&1 | tee $(CELL_KINDS_LOG)

@@ -129,6 +129,26 @@ def test_ir_share_missing_report():
 
 
 # ----------------------------------------------------------------------------
+# Cell kinds
+# ----------------------------------------------------------------------------
+KIND_CASES = ROOT / "tests" / "cases" / "cell_kinds"
+
+
+def cell_kinds(layout):
+    return run("cell_kinds.py", "zrop_bank", "--def", KIND_CASES / layout, "--netlist", KIND_CASES / "synth.v",
+               "--lef", *KIT_LEFS)
+
+
+def test_cell_kinds_good():
+    expect(cell_kinds("good.def"), 0, "hold buffers                         0        1       +1",
+           "standard cells                       2        5       +3", "cell kinds: PASS")
+
+
+def test_cell_kinds_unknown_instance():
+    expect(cell_kinds("unknown.def"), 1, "spare1 (INVx1_ASAP7_75t_R) is neither synthesized", "cell kinds: FAIL")
+
+
+# ----------------------------------------------------------------------------
 # Plain runner
 # ----------------------------------------------------------------------------
 def main():

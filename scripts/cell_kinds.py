@@ -1,0 +1,207 @@
+#!/usr/bin/env python3
+# ============================================================================
+# cell_kinds.py : placed cells by kind against the synthesized netlist
+# ============================================================================
+
+import argparse
+import collections
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from bank_latency import NetlistError, read_verilog  # noqa: E402
+
+KINDS = [
+    "logic",
+    "logic rebuilt by repair",
+    "tie cells",
+    "flip-flops",
+    "clock gates",
+    "clock tree buffers",
+    "hold buffers",
+    "setup and slew buffers",
+    "port buffers",
+    "taps",
+    "end caps",
+    "fill and decap",
+    "SRAM macros",
+    "bank instances",
+]
+PHYSICAL = {"taps", "end caps", "fill and decap", "SRAM macros", "bank instances"}
+
+# Names that the router gives the cells it inserts, by kind
+INSERTED = [
+    (re.compile(r"^hold\d+$"), "hold buffers"),
+    (re.compile(r"^(clkbuf_\w+|clkload\d+|macro_clock\d*)$"), "clock tree buffers"),
+    (re.compile(r"^(rebuffer|load_slew|max_length|max_cap|wire|split)\d+$"), "setup and slew buffers"),
+    (re.compile(r"^(input|output)\d+$"), "port buffers"),
+    (re.compile(r"^remap\d+$"), "logic rebuilt by repair"),
+]
+BUFFER_KINDS = {"hold buffers", "clock tree buffers", "setup and slew buffers", "port buffers"}
+BUFFER_MASTER = re.compile(r"^(BUF|INV|HB|CKINV)")
+SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
+TIE = re.compile(r"^TIE(HI|LO)")
+
+
+class LayoutError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# LEF sizes
+# ----------------------------------------------------------------------------
+def read_sizes(paths):
+    """Return {master: (area um2, is block)}."""
+    sizes = {}
+    for path in paths:
+        master = None
+        block = False
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    master, block = words[1], False
+                elif master is None:
+                    continue
+                elif words[0] == "CLASS":
+                    block = words[1] == "BLOCK"
+                elif words[0] == "SIZE" and len(words) >= 4 and words[2] == "BY":
+                    sizes[master] = (float(words[1]) * float(words[3]), block)
+                elif words[0] == "END" and len(words) > 1 and words[1] == master:
+                    if master not in sizes:
+                        raise LayoutError(f"{path}: {master} has no SIZE")
+                    sizes[master] = (sizes[master][0], block)
+                    master = None
+    return sizes
+
+
+# ----------------------------------------------------------------------------
+# DEF components
+# ----------------------------------------------------------------------------
+def read_components(path):
+    """Return [(instance, master)] of the DEF's COMPONENTS section."""
+    with open(path) as layout:
+        text = layout.read()
+    match = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not match:
+        raise LayoutError(f"{path}: no COMPONENTS section")
+    components = []
+    for statement in match.group(2).split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] != "-" or len(words) < 3:
+            raise LayoutError(f"{path}: cannot read component '{statement.strip()[:60]}'")
+        components.append((words[1].replace("\\", ""), words[2]))
+    if len(components) != int(match.group(1)):
+        raise LayoutError(f"{path}: {len(components)} components read, {match.group(1)} declared")
+    return components
+
+
+# ----------------------------------------------------------------------------
+# Classification
+# ----------------------------------------------------------------------------
+def master_kind(master, sizes):
+    if sizes[master][1]:
+        return "SRAM macros" if master.startswith("fakeram") else "bank instances"
+    if master.startswith("ICG"):
+        return "clock gates"
+    if SEQUENTIAL.match(master):
+        return "flip-flops"
+    if TIE.match(master):
+        return "tie cells"
+    if master.startswith(("TAPCELL", "FILLER", "DECAP")):
+        raise LayoutError(f"{master} is a physical cell in the synthesized netlist")
+    return "logic"
+
+
+def placed_kind(name, master, synthesized, sizes):
+    if master.startswith(("FILLER", "DECAP")):
+        return "fill and decap"
+    if master.startswith("TAPCELL"):
+        if name.startswith("TAP_"):
+            return "taps"
+        if name.startswith("PHY_EDGE_ROW"):
+            return "end caps"
+        raise LayoutError(f"{name} ({master}) is a tap cell of no known row")
+    if name in synthesized:
+        return master_kind(master, sizes)
+    for pattern, kind in INSERTED:
+        if pattern.match(name):
+            if kind in BUFFER_KINDS and not BUFFER_MASTER.match(master):
+                raise LayoutError(f"{name} is named as {kind} but is a {master}")
+            return kind
+    # Tie cells that repair splits off keep the name of a load with a count
+    stem = re.sub(r"_\d+$", "", name)
+    if TIE.match(master) and stem != name and stem in synthesized:
+        return "tie cells"
+    raise LayoutError(f"{name} ({master}) is neither synthesized nor of a known inserted kind")
+
+
+def count(level, def_path, netlist_path, lef_paths):
+    sizes = read_sizes(lef_paths)
+    modules = read_verilog([netlist_path])
+    if level not in modules:
+        raise NetlistError(f"{netlist_path} defines no {level}")
+
+    synthesized = {}
+    synth_counts = collections.Counter()
+    for master, name, _ in modules[level].instances:
+        if master not in sizes:
+            raise LayoutError(f"{netlist_path}: {name} is of {master}, which no LEF defines")
+        synthesized[name] = master
+        synth_counts[master_kind(master, sizes)] += 1
+
+    placed_counts = collections.Counter()
+    areas = collections.Counter()
+    for name, master in read_components(def_path):
+        if master not in sizes:
+            raise LayoutError(f"{def_path}: {name} is of {master}, which no LEF defines")
+        kind = placed_kind(name, master, synthesized, sizes)
+        placed_counts[kind] += 1
+        areas[kind] += sizes[master][0]
+    return synth_counts, placed_counts, areas
+
+
+# ----------------------------------------------------------------------------
+# Table
+# ----------------------------------------------------------------------------
+def print_table(level, synth_counts, placed_counts, areas):
+    print(f"{level}")
+    print(f"{'kind':<26} {'synthesized':>11} {'placed':>8} {'added':>8} {'area um2':>10}")
+    for kind in KINDS:
+        added = placed_counts[kind] - synth_counts[kind]
+        print(f"{kind:<26} {synth_counts[kind]:>11} {placed_counts[kind]:>8} {added:>+8} {areas[kind]:>10.1f}")
+    cells = [kind for kind in KINDS if kind not in PHYSICAL]
+    synth_total = sum(synth_counts[kind] for kind in cells)
+    placed_total = sum(placed_counts[kind] for kind in cells)
+    area_total = sum(areas[kind] for kind in cells)
+    print(f"{'standard cells':<26} {synth_total:>11} {placed_total:>8} {placed_total - synth_total:>+8} "
+          f"{area_total:>10.1f}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level", help="module name of the level")
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--netlist", required=True, help="synthesized netlist")
+    parser.add_argument("--lef", nargs="+", required=True)
+    arguments = parser.parse_args()
+
+    try:
+        synth_counts, placed_counts, areas = count(arguments.level, arguments.def_path, arguments.netlist,
+                                                   arguments.lef)
+    except (OSError, NetlistError, LayoutError) as error:
+        print(f"cell kinds: FAIL, {error}")
+        return 1
+
+    print_table(arguments.level, synth_counts, placed_counts, areas)
+    print(f"cell kinds: PASS, {arguments.level}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
