@@ -31,58 +31,27 @@
     "sync": false
   },
   "bench": {
-    "top": "zrop_tb",
+    "top": "zrop_bank_tb",
     "files": [
-      "rtl/spine/zrop_front_pkg.sv",
-      "rtl/spine/zrop.sv",
-      "rtl/spine/zrop_apb_regs.sv",
-      "rtl/spine/zrop_back_address.sv",
-      "rtl/spine/zrop_back_drain.sv",
-      "rtl/spine/zrop_back_records.sv",
-      "rtl/spine/zrop_back_write_queue.sv",
-      "rtl/spine/zrop_completion.sv",
-      "rtl/spine/zrop_control.sv",
-      "rtl/spine/zrop_decoder.sv",
-      "rtl/spine/zrop_encoder.sv",
-      "rtl/spine/zrop_encoder_stencil.sv",
-      "rtl/spine/zrop_engine.sv",
-      "rtl/spine/zrop_engine_back.sv",
-      "rtl/spine/zrop_engine_front.sv",
-      "rtl/spine/zrop_front_beats.sv",
-      "rtl/spine/zrop_front_hold.sv",
-      "rtl/spine/zrop_front_issue.sv",
-      "rtl/spine/zrop_front_plan.sv",
-      "rtl/spine/zrop_front_queue.sv",
-      "rtl/spine/zrop_front_reads.sv",
-      "rtl/spine/zrop_front_steps.sv",
-      "rtl/spine/zrop_range_combine.sv",
-      "rtl/spine/zrop_range_deserializer.sv",
-      "rtl/spine/zrop_range_store.sv",
-      "rtl/spine/zrop_reset_ctrl.sv",
-      "rtl/spine/zrop_settings_cdc.sv",
-      "rtl/spine/zrop_status_cdc.sv",
       "tb/zrop_tb_pkg.sv",
-      "tb/zrop_tb.sv",
-      "tb/zrop_tb_apb.sv",
-      "tb/zrop_tb_fabric.sv"
+      "tb/zrop_bank_tb_pkg.sv",
+      "tb/zrop_bank_tb_response.sv",
+      "tb/zrop_bank_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload",
-      "+test=s8",
-      "+test=stalls +seed=3",
-      "+test=convert",
-      "+test=partial +seed=5",
-      "+test=mixed +seed=7",
-      "+test=reset +seed=11",
-      "+test=reset_capture +seed=13",
-      "+test=reset_edges",
-      "+test=errors",
-      "+test=stalls +seed=4",
-      "+test=mixed +seed=8"
+      "+test=formats",
+      "+test=halves +seed=1",
+      "+test=close +seed=2",
+      "+test=limit +seed=3",
+      "+test=lost_byte",
+      "+test=overflow",
+      "+test=s8 +seed=4",
+      "+test=reopen +seed=5",
+      "+test=random +seed=6",
+      "+test=random +seed=7"
     ]
   },
   "spec": "doc/interface.rst",
@@ -99,8 +68,8 @@
     ]
   },
   "goal": {
-    "figure": "bench_cycles_per_tile",
-    "claimed": 16
+    "figure": "die_area_um2",
+    "claimed": null
   },
   "lineage": {
     "kind": "own",

@@ -60,42 +60,3 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "fakeram7_256x32"
-
-# ----------------------------------------------------------------------------
-# Benches
-# ----------------------------------------------------------------------------
-[[extra_bench]]
-top   = "zrop_bank_tb"
-files = [
-  "rtl/zrop_pkg.sv",
-  "rtl/lib/zrop_clock_gate.sv",
-  "rtl/lib/zrop_reset_sync.sv",
-  "rtl/lib/zrop_sram_256x128.sv",
-  "rtl/lib/zrop_sram_256x32.sv",
-  "rtl/lib/zrop_sync.sv",
-  "rtl/bank/zrop_bank.sv",
-  "rtl/bank/zrop_bank_convert.sv",
-  "rtl/bank/zrop_bank_drain.sv",
-  "rtl/bank/zrop_bank_lane.sv",
-  "rtl/bank/zrop_bank_merge.sv",
-  "rtl/bank/zrop_bank_order.sv",
-  "rtl/bank/zrop_bank_range.sv",
-  "rtl/bank/zrop_bank_resolve.sv",
-  "rtl/bank/zrop_bank_sram_pair.sv",
-  "tb/zrop_tb_pkg.sv",
-  "tb/zrop_bank_tb_pkg.sv",
-  "tb/zrop_bank_tb_response.sv",
-  "tb/zrop_bank_tb.sv",
-]
-plusargs = [
-  "+test=formats",
-  "+test=halves +seed=1",
-  "+test=close +seed=2",
-  "+test=limit +seed=3",
-  "+test=lost_byte",
-  "+test=overflow",
-  "+test=s8 +seed=4",
-  "+test=reopen +seed=5",
-  "+test=random +seed=6",
-  "+test=random +seed=7",
-]
