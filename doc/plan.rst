@@ -83,9 +83,19 @@ A copy that keeps part of the destination reads the fill as well, in groups
 of ``MERGE_ENTRIES - 2`` quads: the fill writes of a group come first and the
 source writes of the same quads follow, so the two halves of a partial word
 usually meet in the merge buffer. A partial write costs its SRAM pair one
-extra edge, which the merge buffer uses to write back. The two entries held
-back give the buffer room for a read-modify-write in progress, as the merge
-pipeline model shows.
+extra edge, which the merge buffer uses to write back.
+
+The spine holds back two entries, because the merge pipeline model finds no
+smaller hold-back free of overflow and lost bytes at three and four entries.
+Under that hold-back no more than ``MERGE_ENTRIES - 2`` entries are ever
+busy, so the last two entries and the eviction of the oldest incomplete
+entry are never used by the spine's traffic (interface specification,
+section 8.5). ``MERGE_ENTRIES`` stays at 10, which brings the bank nearest its
+planned size, and the buffer's usable depth is therefore 8 words. The two
+spare entries and the eviction path remain as the bank's protection against
+a requester that breaks the limit. Closing a slot with partly written words
+is legal at the bank's ports and uses the read-modify-write path, which the
+bank's own testbench covers.
 
 4 Clocks, resets and test
 =========================
