@@ -132,12 +132,27 @@ it. Test names refer to the runs of the top-level testbench (tb/README.rst).
        its last two entries and a second half arriving after its first half
        was evicted are never reached. The bank's own testbench saw at most
        eight entries busy.
-     - minor, not changed
-     - None. The two entries held back are the room that the merge pipeline
-       model needs for a read-modify-write in progress, and the eviction
-       path is the bank's defence against a spine that breaks the limit.
-       The mutants that lie there are listed as unreachable.
-     - bank testbench (tb/README.rst, section 5); bank mutant report
+     - minor, superseded by F1
+     - See F1.
+     - See F1.
+   * - F1
+     - Ten merge entries were set for size, but the spine's groups hold
+       eight quads and no legal traffic uses the last two entries or the
+       eviction path. The top testbench, then the bank's design testbench,
+       never reached the read-modify-write path, so a release run failed the
+       bank's mutant bars (73% and 35%).
+     - serious
+     - The merge pipeline model finds no hold-back below two free of
+       overflow and lost bytes (one overflows at three entries and lets a
+       drain find a live entry at four), and under two it never sees more
+       than ``MERGE_ENTRIES - 2`` entries busy. The specification states
+       the bound and its argument (section 8.5), and the plan keeps ten
+       entries with the last two as protection. The bank testbench, which
+       closes slots with partly written words as the bank's ports allow,
+       is now the bank level's design testbench.
+     - ``make model`` (busy bound, ``merge_four_entries``,
+       ``merge_hold_back_one``, ``merge_four_hold_back_one``); bank
+       testbench; bank mutants with that testbench alone
    * - M4
      - A closed slot's partly written words still hold entries until its
        range message begins. A spine that stops counting them at the close

@@ -474,7 +474,10 @@ cycle ``t+3``).
 The spine never issues a drain read and a write whose SRAM edges meet on one
 pair. A partial write's own edge and its reserved edge are kept from drain
 reads only, and the merge buffer may use them. The merge buffer uses no edge
-that a full write or a drain read takes.
+that a full write or a drain read takes. The spine also leaves a gap of one
+cycle after a partial write, in which it issues no write to that pair, so
+that every partial write brings the buffer two free edges. The bank does not
+rely on the gap.
 
 8.5 Merge buffer
 ----------------
@@ -515,6 +518,28 @@ the buffer until then. The sequencer's fill and source
 groups therefore hold ``MERGE_ENTRIES - 2`` quads. A slot closes in the bank
 when its ``last`` reaches the merge stage, and the spine writes one slot at a
 time.
+
+The hold-back of two entries is the smallest that is free of overflow and
+lost bytes. With a hold-back of one, the merge pipeline model overflows the
+buffer at three entries and lets a drain read find a live entry at four. Under
+a hold-back of two, no more than ``MERGE_ENTRIES - 2`` entries are busy at any
+time, for the reason below, and no read-modify-write is started for lack of
+room:
+
+- Every busy entry belongs to a partly written word, a complete word waiting
+  for its SRAM edge, or a word of a closed slot.
+- The partial write that completes a word has an SRAM edge of its own that no
+  full write or drain read takes, and the buffer writes its oldest complete
+  entry on every free edge. A complete entry has therefore left by the edge at
+  which the next partial write can allocate.
+- The words of a closed slot count against the limit until its range message
+  begins, which is after its last entry has left.
+
+The model shows the bound at three and four entries, with and without the
+spine's gap after a partial write (Merge buffer and bank message models,
+section 4.3). The last two entries and the eviction of the oldest incomplete
+entry are therefore never used by a requester that keeps the limit. They
+remain as protection against one that does not.
 
 8.6 Range and drain
 -------------------

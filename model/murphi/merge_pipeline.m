@@ -14,6 +14,14 @@ const
   -- the merge stage. Without it the merged byte leaves with the entry.
   HOLD_WRITE_ON_MERGE: true;
 
+  -- The spine's gap of one cycle after a partial write, in which it writes
+  -- nothing to that pair. The bank does not rely on it.
+  SPINE_GAP: false;
+
+  -- Most entries busy at once. The hold-back of two keeps the buffer below
+  -- the eviction threshold of one free entry.
+  BUSY_BOUND: ENTRY_COUNT - 2;
+
 type
   entry_t: 0..ENTRY_COUNT-1;
   count_t: 0..ENTRY_COUNT;
@@ -189,6 +197,11 @@ begin
   end;
 
   if pair_blocked(pair_of(fill_slot)) then
+    return false;
+  end;
+
+  if SPINE_GAP & write_stage[1].write & write_stage[1].partial
+     & pair_of(write_stage[1].slot) = pair_of(fill_slot) then
     return false;
   end;
 
@@ -666,6 +679,9 @@ invariant "one entry per word"
       | entries[x].slot != entries[y].slot | entries[x].word != entries[y].word
     end
   end;
+
+invariant "busy entries within bound"
+  valid_entries() <= BUSY_BOUND;
 
 invariant "drain reads only ranged slots"
   forall k: stage_t do
