@@ -59,14 +59,173 @@ fabric ports                spine  256-bit read and write channels and their reg
 tile decoder                spine  raw, delta8, delta16 and S8 tiles to one quad a cycle       3,500
 bank buses                  spine  request and response buses to and from the four banks       3,000
 tile encoder                spine  one quad a cycle to raw, delta8 or delta16 beats            3,500
-copy sequencer              spine  descriptor queue, slots, fill interleave, drain schedule   2,500
+copy sequencer              spine  descriptor queue, slots, fill interleave, drain schedule    2,500
 APB registers               spine  surface settings, control, counters, crossings              1,200
 spine rest                  spine  range store, scan, clock gates                              900
 ==========================  =====  ==========================================================  ======
 
 The bank is about 22,000 cells and the spine about 16,000, so the placed
 design is about 104,000 cells with 16 SRAM macros. The first synthesis
-replaces these figures (runs/).
+replaces these figures (runs/), and section 2.1 counts the spine's stores,
+which this estimate left out.
+
+2.1 Spine stores
+----------------
+
+Most of the spine's flip-flops sit in the stores listed below. Each is given
+with its entries and their width, the data flow that sets its depth, and its
+flip-flops counted from the RTL declarations. The last column gives the
+count in the synthesized netlist of run 08 (``build/zrop/1_synth.v``) where
+it differs, because synthesis drops bits that nothing reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 50 9 9
+
+   * - store
+     - entries x bits
+     - depth from
+     - flip-flops
+     - synthesized
+   * - write queue beats
+     - 9 x 292
+     - A beat's room is reserved at its drain read and freed when the fabric
+       takes the beat, about nine cycles later, five of them the bank
+       latency. Nine beats keep raw and S8 tiles at one beat a cycle. An
+       entry is the beat, its address bits 39:5 and a last flag.
+     - 2,628
+     -
+   * - write queue partial beat
+     - 1 x 256
+     - The narrow chunks of delta words gather into one beat.
+     - 256
+     -
+   * - encoder tile queue
+     - 2 x 140
+     - The tile being encoded and the next, whose drain starts before the
+       last beats of the first have left.
+     - 280
+     - 232
+   * - encoder S8 half-tile buffer
+     - 8 x 128
+     - A separate S8 destination tile leaves as four plane beats after every
+       eight drained words (32 pixels), so eight words of stencil bytes are
+       held.
+     - 1,024
+     -
+   * - decoder S8 half-tile planes
+     - 2 x 4 x 256
+     - The 8 quads of a half tile take their stencil from one beat of each of
+       the four sample planes of the separate S8 tile, read ahead of the
+       half's depth beats. The fill and source streams keep one set each.
+     - 2,048
+     -
+   * - decoder hold beats and bases
+     - 2 x 288
+     - For each stream, one beat that serves more than one quad (the first
+       beat of a raw quad, a delta beat) and the tile's delta base.
+     - 576
+     -
+   * - decoder expand register
+     - 1 x 694
+     - One quad a cycle, one stage ahead of the bank request.
+     - 694
+     - 685
+   * - read data buffer
+     - 2 x 256
+     - ``fab_rdat_ready`` comes from a register, so two beats keep the channel
+       streaming while the head waits a cycle.
+     - 512
+     -
+   * - descriptor queue
+     - 4 x 129
+     - Entries stay until their tile closes, so the depth bounds the reads
+       in flight. Four keep S8 copies at the port rate up to 12 cycles of
+       fabric latency (interface specification, section 5.2) and delta8
+       copies at 16 cycles a tile beyond 30. An entry is the descriptor, two
+       mask flags, the copy plan (26 bits) and the slot.
+     - 516
+     -
+   * - tile hold counters
+     - 32 x 6
+     - One bucket of tile indices per slot, each counting up to the 32 copies
+       in flight.
+     - 192
+     -
+   * - bank request register
+     - 4 x 176
+     - One stage at the start of the 5-cycle bank latency (interface
+       specification, section 8.4).
+     - 704
+     -
+   * - bank capture register
+     - 4 x 176
+     - One stage at the end of the same latency.
+     - 704
+     - 701
+   * - range deserializers
+     - 4 x 135
+     - One 70-bit range message per bank, gathered from five 14-bit beats.
+     - 540
+     -
+   * - range combine
+     - 2 x 74 and 133
+     - One accumulator per SRAM pair, because consecutive slots alternate
+       pairs, then one decide and one choose stage.
+     - 281
+     -
+   * - per-slot range store
+     - 32 x 35
+     - One base, encoding and ready flag per slot. The 32 slots fill the two
+       SRAM pairs (256 words at 16 words a tile, twice), and a range must
+       wait out a stalled write port (design review, finding C3).
+     - 1,120
+     -
+   * - tile record and status queue
+     - 36 x 27
+     - A copy keeps its record and its slot until its status is sent, so
+       copies take at most 32 entries. The other 4 match the descriptor
+       queue's depth and serve rejected descriptors, which take no slot.
+     - 972
+     -
+   * - settings capture
+     - 2 x 173
+     - One capture in flight, held still in ``pclk`` and copied into ``clk``.
+     - 346
+     -
+   * - APB registers
+     - 1 x 174
+     - The surface settings, the resolve mode and ``CTRL.irq_enable``.
+     - 174
+     -
+   * - status snapshot
+     - 2 x 66
+     - One snapshot in flight, held in ``clk`` and copied into ``pclk``.
+     - 132
+     -
+   * - other registers
+     -
+     - Read request setup (408 synthesized), tile addresses (216), pointers,
+       counters, the step queue and the synchronizers.
+     -
+     - 1,041
+   * - spine
+     -
+     -
+     -
+     - 14,680
+
+The stores hold 13,699 flip-flops by the RTL count, and the synthesized
+spine has 14,680 flip-flops in 40,325 cells. The unit estimate named only
+the descriptor queue and the range store, and the range store alone takes
+1,120 flip-flops against the 900 cells of the spine rest that held it.
+Nothing stops the descriptor queue when the record queue is full, so a
+stream of rejected descriptors sent while ``stat_ready`` is held low can
+overflow the record queue.
+
+The spine's 16,000 cells in the unit table are therefore an estimate that
+synthesis corrects to about 39,000 cells with these stores (39,150 after
+the write queue rework of run 05 in the run record).
 
 3 Throughput
 ============
