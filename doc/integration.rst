@@ -12,6 +12,10 @@ copies of the hardened partition ``zrop_bank``, with 16 SRAM macros in all.
 Its function, ports and registers are given in the Abaft-ZROP interface
 specification.
 
+The figures in these notes come from run 08 of the Abaft-ZROP run record,
+the layout and sign-off of commit ``aa05cce``. Each table names the report
+that it was read from, so that it can be refreshed from a later build.
+
 1.1 Outline
 -----------
 
@@ -24,328 +28,523 @@ below.
 item                         value
 ===========================  ==========================================
 bounding box                 396 x 198 um = 78,408 um2
-notch                        99 x 39.6 um = 3,920 um2
+notch                        99 x 39.6 um = 3,920.4 um2
 notch position               x = 148.5 to 247.5 um, y = 0 to 39.6 um
-block area less the notch    74,488 um2
+block area less the notch    74,487.6 um2
 ===========================  ==========================================
-
-The notch is kept free of cells, wires and power grid on all layers by a
-placement blockage and an obstruction on each routing layer. It belongs to
-the blend unit from M1 up.
 
 1.2 Banks and spine
 -------------------
 
-The banks stand as two pairs against the west and east edges, and the spine
-fills the space between them. The eastern pair is mirrored about the
-vertical axis, which turns the pins of all four banks toward the spine.
-The notch lies inside the spine, and the southern banks reach the spine
-above it. The bank positions follow from the bank outline of width W and
-height H as listed below.
+The banks stand as two pairs against the west and east edges, 2 um in from
+the edge, and the spine fills the space between them. The eastern pair is
+mirrored about the vertical axis, which turns the pins of all four banks
+toward the spine. The notch lies inside the spine, and the southern banks
+reach the spine above it. The bank positions in the final DEF of run 08
+(``build/zrop/6_final.def``), for a bank of 126.468 um by 92.070 um, are
+listed below.
 
-=========  ========  ===========  ===============================
-instance   corner    orientation  lower left (um)
-=========  ========  ===========  ===============================
-u_bank0    NW        R0           (2, 104)
-u_bank1    SW        R0           (2, 94 - H)
-u_bank2    NE        MY           (394 - W, 104)
-u_bank3    SE        MY           (394 - W, 94 - H)
-=========  ========  ===========  ===============================
+=========  ======  ===========  ==================  ==================
+instance   corner  orientation  lower left (um)     upper right (um)
+=========  ======  ===========  ==================  ==================
+u_bank0    NW      R0           (2.000, 104.016)    (128.468, 196.086)
+u_bank1    SW      R0           (2.000, 1.968)      (128.468, 94.038)
+u_bank2    NE      MY           (267.532, 104.016)  (394.000, 196.086)
+u_bank3    SE      MY           (267.532, 1.968)    (394.000, 94.038)
+=========  ======  ===========  ==================  ==================
 
-Each pair has a channel of 10 um between its banks. Rows are cut 5 um
-around each bank, and this halo fills the channels, which carry wires only.
-The spine runs from x = W + 7 um to x = 389 - W um. The banks are set on
-the placement grid, which moves them by up to a few tens of nm from these
-values.
+Each pair has a channel of 9.978 um between its banks, the planned 10 um
+less the snap of the banks to the rows. Rows are cut 5 um around each bank, so the channels carry wires only.
+The spine's rows run from x = 133.488 to 262.494 um and from the south edge
+to y = 196.83 um, and they stop at the notch edges. The floorplan places
+the banks by rule from the bank's abstract, so these coordinates move with
+the bank outline.
 
-The present top database (``build/zrop/3_place.odb``) was placed with a
-bank abstract of 121.932 um by 92.070 um. Its banks stand at y = 1.968 and
-104.016 um, its channels are 9.978 um wide, and its spine runs from
-x = 128.932 to 267.068 um. The bank floorplan of the current revision is
-126.468 um by 92.070 um, which narrows the spine to x = 133.468 to
-262.532 um when the top is placed again.
+The area figures of run 08 (``build/zrop/reports/6_final_area.txt``) are
+listed below.
+
+==========================================  ==============
+figure                                      value
+==========================================  ==============
+spine cells and taps                        9,815.0 um2
+banks                                       46,575.6 um2
+utilization over the block less the notch   75.7%
+utilization over the bounding box           71.9%
+placed cells of the top                     58,047
+==========================================  ==============
 
 1.3 Layers
 ----------
 
-The use of each layer over the block is listed below.
+The use of each layer over the block is listed below, with the top's signal
+wire on each layer as the sign-off run of run 08 measured it
+(``build/signoff/zrop/report.json``).
 
-=====  =================================  ===================================
-layer  over the spine                     over the banks
-=====  =================================  ===================================
-M1     rails                              bank
-M2     signals, rails                     bank
-M3     signals                            bank
-M4     signals                            bank, SRAM and bank pins
-M5     signals, straps                    bank
-M6     signals, straps                    bank, bank supply pins
-M7     signals, straps                    signals of the top, straps
-M8     power mesh (east-west)             power mesh (east-west)
-M9     power mesh (north-south)           power mesh (north-south)
-=====  =================================  ===================================
+=====  =================================  ===============================  ============
+layer  over the spine                     over the banks                   top wire um
+=====  =================================  ===============================  ============
+M1     rails                              bank                             0
+M2     signals, rails                     bank                             73,588
+M3     signals                            bank                             113,299
+M4     signals                            bank, SRAM and bank pins         114,056
+M5     signals, straps                    bank                             77,155
+M6     signals, straps                    bank, bank supply pins           64,419
+M7     signals, straps                    signals of the top, straps       30,864
+M8     supply mesh (east-west)            supply mesh (east-west)          0
+M9     supply mesh (north-south)          supply mesh (north-south)        0
+Pad    free                               free                             0
+=====  =================================  ===============================  ============
 
-Signals of the top are routed on M2 to M7. The bank abstracts block M1 to
-M6 over each bank, and wires of the top cross the banks on M7 alone.
+The top routes its signals on M2 to M7. The bank's abstract blocks M1 to M6
+over each bank, so wires of the top cross the banks on M7 alone. No layer
+from M1 to M9 is left free over the block. The kit's Pad layer above M9
+holds no shape of the block but the notch's obstruction.
 
-1.4 Routing over the block and halo
------------------------------------
+1.4 Notch, halo and routing over the block
+------------------------------------------
 
-No chip-level wire may be routed over the block below M8, because the block
-uses M1 to M7 for signals and straps over the whole outline. M8 and M9 hold
-the power mesh over the block less the notch, and no tracks are kept free in
-its gaps for chip signals. Chip wires therefore pass around the block. The
-notch is outside the block on all layers.
+The notch belongs to the blend unit on every layer. A placement blockage and
+an obstruction on each routing layer from M1 to Pad keep it free of cells,
+wires, vias and supply, and the final stage of run 08 found it free. The
+supply grid is built with the notch blocked 0.05 um wider on M2 and 0.2 um
+wider from M3 up, so its shapes stand at least that far from the notch.
+Rails on M1 and signal wires may reach the notch edges.
 
-The block keeps no margin inside its outline. The rows with their endcaps
-reach the outline and the notch edges, and the pins stand at the outline.
-The halo around the block, along the notch edges as well, is left to the
-chip floorplan. It must at least meet the spacing rules of the kit between
-the edge shapes of the block and the cells and wires of its neighbours.
+No chip-level wire may be routed over the block below the Pad layer. M1 to
+M7 carry signals and straps over the whole outline, and M8 and M9 hold the
+supply mesh over the block less the notch, with no track kept free in its
+gaps for chip signals. Chip wires therefore pass around the block.
+
+The block keeps no margin inside its outline. The spine's rows reach the
+south edge beside the notch and the notch edges, the M6 and M8 straps reach
+the west edge, and the pins stand at the outline. The halo around the
+block, along the notch edges as well, is left to the chip floorplan. It
+must at least meet the kit's spacing rules between the edge shapes of the
+block and the cells and wires of its neighbours.
 
 2 Pins
 ======
 
-All pins lie on the north and west edges. No pin lies on the east or south
-edge or on the edges of the notch. The pins are listed below by edge.
+All signal pins lie on the north and west edges, 606 on the north edge and
+231 on the west. No pin lies on the east or south edge or on the edges of
+the notch. The pin groups are listed below with their layers, the centres
+of their first and last pins along the edge (x on the north edge, y on the
+west edge) and the mean step between their pins. The table was printed by
+``scripts/pin_map.py`` from ``build/zrop/6_final.def`` of run 08.
 
-================  ==================================  =====  ==========  ============================
-edge              ports                               pins   layers      position
-================  ==================================  =====  ==========  ============================
-north, centre     ``clk``, ``rst_n``                  2      M5          ``clk`` on the M5 track
-                                                                         nearest x = 198 um,
-                                                                         ``rst_n`` 0.5 um east
-north, west half  ``fab_rreq_*``, ``fab_rdat_*``      306    M3, M5      x = W + 8 to 197 um
-north, east half  ``fab_wr_*``                        298    M3, M5      x = 199.5 to 388 - W um
-west              ``desc_*`` (98), ``stat_*`` (30),   231    M2, M4, M6  y = 94.5 to 103.5 um
-                  ``apb_*``, ``pclk`` and
-                  ``presetn`` (83), ``scan_*`` (20)
-================  ==================================  =====  ==========  ============================
+=====  ==============  ====  ==========  =======  =======  =======
+edge   group           pins  layers      from um  to um    step um
+=====  ==============  ====  ==========  =======  =======  =======
+north  ``fab_rreq_*``  48    M3, M5      134.577  144.156  0.204
+north  ``fab_rdat_*``  258   M3, M5      144.369  196.908  0.204
+north  ``clk``         1     M5          198.012  198.012  single
+north  ``rst_n``       1     M5          198.492  198.492  single
+north  ``fab_wr_*``    298   M3, M5      199.593  261.420  0.208
+west   ``stat_*``      30    M2, M4, M6  94.544   95.676   0.039
+west   ``desc_*``      98    M2, M4, M6  95.696   99.477   0.039
+west   ``apb_*``       81    M2, M4, M6  99.516   102.645  0.039
+west   ``presetn``     1     M4          102.684  102.684  single
+west   ``pclk``        1     M2          102.717  102.717  single
+west   ``scan_out``    9     M2, M4, M6  102.736  103.068  0.042
+west   ``scan_in``     9     M2, M4, M6  103.095  103.410  0.039
+west   ``scan_mode``   1     M4          103.452  103.452  single
+west   ``scan_en``     1     M2          103.491  103.491  single
+=====  ==============  ====  ==========  =======  =======  =======
 
-The north pins are spread evenly over the stretch of the edge above the
-spine, on M3 and M5 in turn, with 1 um kept clear at the ends and around the
-clock pin. ``clk`` stays at the middle of the edge whatever the bank width.
-The west pins sit at the mouth of the channel between the western banks,
-0.5 um clear of both, on every second track of M2, M4 and M6. Their wires
-run along the channel into the spine. Each interface keeps its bits
-together, and from south to north the order is ``stat_``, ``desc_``,
-``apb_``, ``presetn``, ``pclk`` and ``scan_``.
+The same script gives the closest pitch between pins of one layer on each
+edge, listed below.
+
+=====  =====  ====  ============
+edge   layer  pins  min pitch um
+=====  =====  ====  ============
+north  M3     302   0.396
+north  M5     304   0.384
+west   M2     97    0.072
+west   M4     77    0.096
+west   M6     57    0.128
+=====  =====  ====  ============
+
+The north pins are spread evenly over the spine's stretch of the north edge,
+on M3 and M5 in turn, with 1 um kept clear at the ends and around the clock
+pins. ``clk`` stands on the M5 track nearest the middle of the spine, which
+is the middle of the edge whatever the bank width, and ``rst_n`` 0.5 um east
+of it. The west pins sit at the mouth of the channel between the western
+banks, 0.5 um clear of both, on every second track of M2, M4 and M6, and
+their wires run along the channel into the spine. Each interface keeps its
+bits together.
 
 Each pin is 0.24 um deep from the edge and as wide as a minimum wire on its
-layer (0.018 um on M2 and M3, 0.024 um on M4 and M5, 0.032 um on M6).
-The budgets of section 3.2 assume a small driver and load at each pin,
-and the chip wire should be buffered close to the block.
+layer (0.018 um on M2 and M3, 0.024 um on M4 and M5, 0.032 um on M6). The
+budgets of section 4.3 assume a small driver and load at each pin, so the
+chip wire should be buffered close to the block.
 
-The pin list with coordinates belongs in the abstract of the top, which the
-Makefile does not yet write (section 6). Until it does, the coordinates are
-read from the DEF of the top placement (``build/zrop/3_place.def``). The
-floorplan places the pins by rule. The west band and the clock pins are
-fixed by the outline, while the north spread moves with the bank width.
+The DEF also gives ``VDD`` and ``VSS`` a pin each, made of the ends of their
+M6 and M8 straps on the west edge (35 shapes on M6 and 31 on M8 for each
+net). These are not the supply entry. The supplies enter at the M9 feed
+points of section 3.2, which are the only sources of the IR analysis.
 
-3 Clocks and resets
-===================
+The floorplan places the pins by rule. The clock pins stay at the middle of
+the north edge, the west band follows the channel between the western
+banks, and the north spread moves with the bank width.
 
-3.1 Clocks
-----------
-
-The clocks are listed below. Each clock is named in the constraints after
-its port.
-
-=======  ============  ======  =======  =====================================
-clock    pin           func    shift    relation
-=======  ============  ======  =======  =====================================
-clk      north centre  909 ps  10 ns    core clock
-pclk     west          10 ns   10 ns    APB clock, asynchronous to ``clk``
-=======  ============  ======  =======  =====================================
-
-``clk`` enters at the north pin and is carried down the spine by a trunk,
-with one branch to the clock pin of each bank. All paths between ``clk`` and
-``pclk`` cross through synchronized handshakes inside the block, and ``pclk``
-may come from any source with no phase relation to ``clk``.
-
-3.2 Port budgets
-----------------
-
-A budget is the share of the period taken outside the block. It is counted
-from the mean clock arrival at the port registers of the block, with a
-``BUFx2_ASAP7_75t_R`` driver on each input and a 4 fF load on each output.
-The minimum outside delay is 0 on all ports. The chip clock tree must
-therefore balance the neighbouring registers against that mean arrival and
-not against the ``clk`` pin. The budgets are listed below. Those set by the
-specification are locked limits.
-
-=================================  ======  ==========  ==========  ===============
-ports                              clock   func        shift       set by
-=================================  ======  ==========  ==========  ===============
-``fab_*``                          clk     455 ps      455 ps      specification
-``desc_*``, ``stat_*``             clk     360 ps      360 ps      specification
-``apb_*``                          pclk    4 ns        4 ns        specification
-``presetn``                        pclk    4 ns        4 ns        project
-``scan_in``, ``scan_out`` 0 to 7   clk     360 ps      4 ns        specification
-                                                                   in shift
-``scan_in``, ``scan_out`` 8        pclk    4 ns        4 ns        specification
-                                                                   in shift
-``scan_en``, ``scan_mode``         clk     held at 0   4 ns        specification
-                                                                   in shift
-``rst_n``                          clk     909 ps      909 ps      project
-                                           maximum     maximum
-=================================  ======  ==========  ==========  ===============
-
-``rst_n`` has no clocked budget. Its paths are bounded by one core period,
-and it has no hold check.
-
-3.3 Resets
-----------
-
-Both resets are active low. Each is asserted asynchronously and released
-through a two-stage synchronizer in the domain that it resets. The resets
-are listed below.
-
-=========  ======  =========================================================
-reset      domain  driven by
-=========  ======  =========================================================
-rst_n      clk     any source, because its release is synchronized inside
-presetn    pclk    the APB system, released with ``pclk`` (timed as an
-                   APB input)
-=========  ======  =========================================================
-
-The minimum length of each reset is given in the Abaft-ZROP interface
-specification, section 7. The handshake outputs (``desc_ready``,
-``fab_rreq_valid``, ``fab_rdat_ready``, ``fab_wr_valid``, ``stat_valid`` and
-``apb_pready``) fall as soon as the reset of their domain is asserted,
-without waiting for a clock edge, and no transfer completes while it is
-held. A valid output can thus fall before it has been taken, and the
-fabric, the descriptor source and the APB bridge must accept that during a
-reset. A ``clk`` reset alone drops the copies in flight without status. The
-descriptor source must then treat each descriptor that has no status as
-lost.
-
-3.4 Rules for the fabric and the descriptor source
---------------------------------------------------
-
-The fabric port that serves the engine must be reset by ``rst_n`` as well,
-so that no read data requested before a ``clk`` reset is delivered after
-it. Beats still owed at the reset would otherwise be decoded as the first
-tiles after it, and all later tiles would be shifted without an error
-(the Abaft-ZROP design review, finding R4).
-
-The fabric must keep the ordering of the interface specification,
-section 5.2. Read data returns in request order, and an accepted write
-beat must be seen by any read of its address requested after the
-acceptance. The engine sends the status of a copy only after its last write
-beat has been accepted, and relies on this ordering when a later copy reads
-the same tile.
-
-The descriptor source must keep the ordering rule for one tile of the
-interface specification, section 4.2. The status of a copy is received
-before a later descriptor for the same tile index is presented, and that
-descriptor gives the encodings that the tile holds at that time.
-
-4 Power
+3 Power
 =======
+
+3.1 Supply mesh
+---------------
 
 The block has one supply domain with the nets ``VDD`` and ``VSS``. Both
 levels use rails on M1 and M2 and straps on M5 and M6. The top joins the M6
 supply pins of the banks from M7 and carries a mesh on M8 and M9 over the
-block less the notch. The mesh is listed below.
+block less the notch. The grid of run 08, read from the special nets of
+``build/zrop/6_final.def``, is listed below.
 
-=====  ===========  =========  ===============  ===============================
-layer  direction    width um   pitch per net    strap centres
-=====  ===========  =========  ===============  ===============================
-M8     east-west    1.6        10 um            VSS at y = 2.5 + 10k um,
-                                                VDD at y = 7.5 + 10k um
-M9     north-south  1.6        10 um            VSS at x = 2.5 + 10k um,
-                                                VDD at x = 7.5 + 10k um
-=====  ===========  =========  ===============  ===============================
+=====  ==================  ===========  ========  ========  ==========================
+layer  extent              direction    width um  pitch um  strap centres of each net
+=====  ==================  ===========  ========  ========  ==========================
+M1     rows of the spine   east-west    0.018     0.54      on the row boundaries
+M2     rows of the spine   east-west    0.018     0.54      on the row boundaries
+M5     outside the banks   north-south  0.12      5.4
+M6     outside the banks   east-west    0.288     5.4
+M7     outside the banks   north-south  0.544     10.8
+M7     over each bank      north-south  0.544     5.4       over the bank's M6 pins
+M8     block less notch    east-west    2.0       6.4       VSS y = 2.5 + 6.4k,
+                                                            VDD y = 5.7 + 6.4k
+M9     block less notch    north-south  2.0       6.4       VSS x = 2.5 + 6.4k,
+                                                            VDD x = 5.7 + 6.4k
+=====  ==================  ===========  ========  ========  ==========================
 
-The supplies enter on M9 at feed points 50 um apart in both directions.
-VDD points lie at (25 + 50i, 25 + 50j) um and VSS points half a pitch away
-at (50 + 50i, 50 + 50j) um, each moved onto the nearest M9 strap of its net.
-The two VDD points that would fall in the notch are replaced by points on
-the straps just north of its corners, at (147.5, 47.7) and (247.5, 47.7) um
-in the present grid. That makes 32 VDD and 21 VSS points. The power grid
-stage writes them to ``build/zrop/reports/feed_points.toml``, and the
-sign-off configuration of the top takes them as the sources of the IR
-analysis. The chip grid must supply each feed point, and the drop in the
-chip grid up to the points lies outside the budget of the block.
+The pitch is that of one net, and the straps of the two nets alternate with
+1.2 um between them on M8 and M9.
 
-The static IR drop limit is 3% per rail, counted from the feed points. It
-is split as 1% inside the bank and 2% at the top, because the drops of
-the two levels add. The analysis assumes the SRAM power listed below.
+3.2 Feed points
+---------------
 
-=====================  ======  ===========  =========
-macro                  count   per macro    total
-=====================  ======  ===========  =========
-``fakeram_256x128``    8       8 mW         64 mW
-``fakeram7_256x32``    8       3 mW         24 mW
-=====================  ======  ===========  =========
+The supplies enter on M9 at feed points 50 um apart in both directions, VSS
+half a pitch from VDD, each moved onto the nearest M9 strap of its net. The
+lattice starts a quarter pitch (12.5 um) in from the south-west corner, so
+that each net has four rows of eight points. The two points of each net that
+would fall in the notch are replaced by points on the straps just north of
+its corners. The points of run 08 are listed below. The grid stage writes
+them to ``build/zrop/reports/feed_points.toml``, and the sign-off
+configuration of the top repeats them as the sources of the IR analysis.
 
-No IR analysis and no power estimate of the standard cells has been run on
-either level yet.
+=====  ==========================================  ==========================  ======  ==========================
+net    columns, x (um)                             rows, y (um)                points  notch replacements
+=====  ==========================================  ==========================  ======  ==========================
+VDD    12.1, 63.3, 114.5, 165.7, 210.5, 261.7,     12.5, 62.5, 112.5, 162.5    32      (146.5, 44.1) and
+       312.9, 364.1                                                                    (248.9, 44.1)
+VSS    34.5, 85.7, 136.9, 188.1, 239.3, 290.5,     37.5, 87.5, 137.5, 187.5    32      (149.7, 47.3) and
+       335.3, 386.5                                                                    (245.7, 47.3)
+=====  ==========================================  ==========================  ======  ==========================
 
-5 Test
+The chip grid must supply every feed point. The drop in the chip grid up to
+the points lies outside the block's budget.
+
+3.3 Static drop
+---------------
+
+The specification allows a static IR drop of 3% on each rail, counted from
+the feed points. It is shared as 1% inside the bank and 2% at the top,
+because the drops of the two levels add. The drops of run 08 are listed
+below, from the ``ir`` check of ``build/signoff/zrop_bank/report.json`` and
+``build/signoff/zrop/report.json``. Both analyses are static at the TT
+corner (0.70 V), with ideal supplies at the bank's M6 supply pins and at the
+top's feed points.
+
+=========  ======  ======  =====  =========================================  =====
+level      net     drop    mV     worst point                                limit
+=========  ======  ======  =====  =========================================  =====
+zrop_bank  VDD     0.389%  2.72   stencil SRAM of pair 0, (61.636, 21.168)   1%
+zrop_bank  VSS     0.392%  2.74   stencil SRAM of pair 0, (61.636, 20.784)   1%
+zrop       VDD     1.517%  10.6   in u_bank2, (283.61, 152.754)              2%
+zrop       VSS     1.422%  9.96   in u_bank1, (110.713, 49.408)              2%
+both       worst   1.91%          bank and top added (``make ir-share``)     3%
+=========  ======  ======  =====  =========================================  =====
+
+The bank's points are in the bank's own coordinates. The bank's sign-off
+configuration sets 8 mW for each ``fakeram_256x128`` and 3 mW for each
+``fakeram7_256x32``, and the power of the macros rests on these figures and
+their Liberty views. The dynamic drop is not measured.
+
+3.4 Power on the workload
+-------------------------
+
+The power of run 08 is measured on the testbench run ``workload``, a stream
+of delta8 X8D24 to delta8 D32F copies over 5,334.6 ns, in ``func`` at the TT
+corner. The figures of the ``power`` check of
+``build/signoff/zrop/report.json`` are listed below. Each bank counts with
+the power of its own sign-off run.
+
+=========================================  ==========
+part                                       power mW
+=========================================  ==========
+spine, internal                            11.80
+spine, switching                           5.74
+spine, leakage                             0.02
+spine, total                               17.56
+four banks, 38.99 mW each                  155.96
+of which the SRAM macros, 34.52 mW a bank  138.09
+block                                      173.5
+=========================================  ==========
+
+Of the spine's power, 4.78 mW is in the clock network, 8.46 mW in the
+registers and 4.32 mW in the logic, and the run uses 925.6 nJ. The
+activity comes from a simulation without cell delays, so glitch power is
+left out. The SRAM power rests on their typical-only views and the assumed
+figures above, so the bank and block figures are estimates. Power at the SS
+and FF corners is not measured.
+
+4 Clocks
+========
+
+4.1 Clocks and entry points
+---------------------------
+
+The clocks are listed below. Each clock is named in the constraints after
+its port.
+
+=======  ======  =====  =================  ======  =======  ===================================
+clock    edge    layer  pin centre (um)    func    shift    relation
+=======  ======  =====  =================  ======  =======  ===================================
+clk      north   M5     (198.012, 197.88)  909 ps  10 ns    core clock
+pclk     west    M2     (0.12, 102.717)    10 ns   10 ns    APB clock, asynchronous to ``clk``
+=======  ======  =====  =================  ======  =======  ===================================
+
+``clk`` enters at the north pin and runs down the spine as a trunk of
+``BUFx12f_ASAP7_75t_R`` cells, with one branch to the clock pin of each bank
+and the rest to the spine's registers. The bank clock pins are sinks whose
+timing view carries the bank's own tree as insertion delay, so the pins are
+clocked early by that much and the banks' registers line up with the
+spine's. ``pclk`` has its own tree to the APB registers and the ``pclk``
+side of the crossings. All paths between ``clk`` and ``pclk`` cross through
+synchronized handshakes inside the block, so ``pclk`` may come from any
+source with no phase relation to ``clk``.
+
+4.2 Insertion delay and skew
+----------------------------
+
+The clock arrivals of run 08 are listed below in ps, measured from the clock
+pin. The sign-off figures come from the ``clocks`` check of
+``build/signoff/zrop/report.json`` on extracted parasitics. The layout
+figures come from the final clock report of the flow
+(``build/zrop/reports/6_final_clock.txt``), and the flat figures from flat
+timing of the top with the four banks' netlists and parasitics
+(``make flat-timing``).
+
+=====================================================  ===============  ===============  ========
+figure                                                 SS               FF               source
+=====================================================  ===============  ===============  ========
+``clk``, mean arrival at the registers                 428.7            237.5            sign-off
+``pclk``, mean arrival at the registers                230.3            117.3            sign-off
+``clk`` port registers, worst offset from the mean     9.8              9.9              sign-off
+``pclk`` port registers, worst offset from the mean    1.0              1.7              sign-off
+``clk``, spine registers, earliest and latest          421.7, 441.5     232.5, 249.5     layout
+``pclk``, spine registers, earliest and latest         228.1, 230.1     113.8, 116.7     layout
+bank clock pins                                        168.9 to 176.9   97.6 to 106.7    layout
+bank's own tree, from its timing view                  244.7 to 247.2   138.5 to 139.8   layout
+bank registers against the spine's mean                -19.1 to -11.6   -2.9 to +5.7     layout
+bank registers                                         401.3 to 408.6   225.2 to 233.7   flat
+spine registers                                        422.9            234.0            flat
+=====================================================  ===============  ===============  ========
+
+The spine's ``clk`` registers thus spread over 19.8 ps at SS and 17.0 ps at
+FF. Sign-off reports a clock skew of 19.0 ps, and a clock slew of 30.3 ps
+at TT against a limit of 60 ps. The flow builds the tree for a skew of 20 ps.
+The skew report of the timer (``6_final_skew.txt``) counts the bank clock
+pins without the bank's own tree, so the bank rows above stand for it.
+
+4.3 Port budgets
+----------------
+
+A budget is the share of the period taken outside the block. It is counted
+from the mean clock arrival at the block's registers (428.7 ps after the
+``clk`` pin at SS in run 08), with a ``BUFx2_ASAP7_75t_R`` driver on each
+input and a 4 fF load on each output. The minimum outside delay is 0 on
+every port. The chip clock tree must therefore balance the neighbouring
+registers against that mean arrival and not against the ``clk`` pin.
+Sign-off holds every port register within 5% of the period of the mean
+(45.5 ps for ``clk`` in ``func``).
+
+The budgets are listed below. Those marked as locked are the specification's
+limits, which sign-off takes from the locked limits file, and the project's
+sign-off configuration adds the rest.
+
+=================================  ======  ==========  ==========  ==============
+ports                              clock   func        shift       locked in
+=================================  ======  ==========  ==========  ==============
+``fab_*``                          clk     455 ps      455 ps      func
+``desc_*``, ``stat_*``             clk     360 ps      360 ps      func
+``apb_*``                          pclk    4 ns        4 ns        func
+``presetn``                        pclk    4 ns        4 ns        none
+``scan_in``, ``scan_out`` 0 to 7   clk     360 ps      4 ns        shift
+``scan_in``, ``scan_out`` 8        pclk    4 ns        4 ns        shift
+``scan_en``, ``scan_mode``         clk     held at 0   4 ns        shift
+``rst_n``                          clk     909 ps      909 ps      none
+                                           maximum     maximum
+=================================  ======  ==========  ==========  ==============
+
+``rst_n`` has no clocked budget. Its paths are bounded by one core period,
+and it has no hold check.
+
+5 Resets
+========
+
+5.1 Reset inputs
+----------------
+
+Both resets are active low. Each is asserted asynchronously and released
+through a two-stage synchronizer in the domain that it resets, and a third
+synchronizer carries ``rst_n`` into the ``pclk`` domain. The resets are
+listed below. Their minimum lengths are those of the interface
+specification, section 7, and count the two synchronizer stages, the clock
+gate's latch and the deepest pipeline that the reset must clear.
+
+=========  ======  =================  =================  =============================================
+reset      domain  pin                minimum length     driven by
+=========  ======  =================  =================  =============================================
+rst_n      clk     north, M5          16 ``clk`` cycles  any source, because its release is
+                                                         synchronized inside
+presetn    pclk    west, M4           8 ``pclk`` cycles  the APB system, released with ``pclk``
+                                                         (timed as an APB input)
+=========  ======  =================  =================  =============================================
+
+The registers have synchronous resets, because the kit's scan flip-flops
+have no reset pin, so each clock must run while its reset is held.
+
+``rst_n`` must also reset the fabric port that serves the engine, so that no
+read data requested before a ``clk`` reset is delivered after it. Beats
+still owed at the reset would otherwise be decoded as the first tiles after
+it, and every later tile would be shifted without an error (the Abaft-ZROP
+design review, finding R4).
+
+5.2 Ports during reset
+----------------------
+
+The outputs behave as listed below while a reset is held and after its
+release.
+
+==========================================  ===========================================  ======================================
+outputs                                     during the reset                             after the release
+==========================================  ===========================================  ======================================
+``desc_ready``, ``stat_valid``,             0 as soon as ``rst_n`` falls, without a      0 until the second ``clk`` edge,
+``fab_rreq_valid``, ``fab_rdat_ready``,     clock edge                                   ``desc_ready`` also until the first
+``fab_wr_valid``                                                                         settings capture
+``apb_pready``                              0 as soon as ``presetn`` falls               1 from the second ``pclk`` edge
+``stat_irq``                                0 from the first ``clk`` edge                pulses as specified
+``fab_rreq_addr``, ``fab_rreq_beats``,      no defined value while their valid is 0      the same
+``fab_wr_addr``, ``fab_wr_data``,
+``stat_tile``, ``stat_encoding``,
+``stat_error``
+``apb_prdata``, ``apb_pslverr``             follow the APB inputs, and no transfer       the same
+                                            completes while ``apb_pready`` is 0
+==========================================  ===========================================  ======================================
+
+A valid output can thus fall before it has been taken, and the fabric, the
+descriptor source and the APB bridge must accept that during a reset. A
+``clk`` reset alone clears every copy in flight, the descriptor queue, the
+captured settings and the counters, and the copies in flight are lost
+without status. The descriptor source must then treat each descriptor that
+has no status as lost. A ``presetn`` reset alone returns the registers to
+their defaults, and a copy in flight keeps its captured settings and
+completes.
+
+6 Interface rules
+=================
+
+The block relies on the rules below from the fabric and the descriptor
+source.
+
+==================  ======================================================================  =============
+party               rule                                                                    specification
+==================  ======================================================================  =============
+fabric              Read data returns in request order, and read requests are answered in   section 5.2
+                    the order they were accepted.
+fabric              The data of an accepted write beat is returned to every read of its     section 5.2
+                    address requested after the acceptance.
+fabric              The port that serves the engine is reset by ``rst_n``.                  section 5.2
+fabric              The first beat of a read returns at most 12 cycles after the request    section 5.2
+                    is accepted, for the full tile rate. A longer latency slows S8 copies
+                    first.
+descriptor source   The status of a copy is received before a later descriptor for the      section 4.2
+                    same tile index is presented, and that descriptor gives the encodings
+                    that the tile holds at that time.
+==================  ======================================================================  =============
+
+The engine sends the status of a copy only after its last write beat has
+been accepted, and relies on the read-after-write order when a later copy
+reads the same tile. If the rule for one tile is broken, the engine still
+holds the later descriptor until the earlier copy's last write beat has been
+accepted, so the two copies never overlap in the banks, but the data of the
+later copy is undefined when its encodings are stale.
+
+7 Test
 ======
 
-5.1 Scan control
+7.1 Scan control
 ----------------
 
 The block has full scan at both levels, and its test ports lie on the west
-edge. The test settings are listed below.
+edge. The test settings are listed below (the Abaft-ZROP implementation
+plan, section 4).
 
-=============  =====  =====
-port           func   shift
-=============  =====  =====
-``scan_mode``  0      1
-``scan_en``    0      1
-=============  =====  =====
+========================  ==================  ==================  =================================================
+port                      func                shift               use
+========================  ==================  ==================  =================================================
+``scan_mode``             0                   1                   bypasses the three reset synchronizers, so
+                                                                  ``rst_n`` and ``presetn`` reach the registers
+``scan_en``               0                   1                   selects the scan inputs and opens every clock
+                                                                  gate as its test enable
+``rst_n``, ``presetn``    as in section 5     held at 1           reach the registers directly while shifting
+``clk``, ``pclk``         909 ps, 10 ns       10 ns each          chains 0 to 7 on ``clk``, chain 8 on ``pclk``
+========================  ==================  ==================  =================================================
 
-In shift both ``clk`` and ``pclk`` run at 10 ns. ``scan_mode`` bypasses the
-reset synchronizers and hands ``rst_n`` and ``presetn`` to the registers
-directly, where the tester controls them. The clock gates take ``scan_en``
-as their test enable. In func both ports are held still at 0.
+In ``func`` both test ports are held still at 0, and the constraints give
+them no time outside the block. The scan shift simulation drives ``clk`` and
+``pclk`` from one 10 ns clock. No constraint mode covers capture
+(``scan_mode`` at 1 with ``scan_en`` at 0), so capture timing is not
+measured. The banks' own scan inputs are tied to 0 in the RTL and joined to
+the chains by the layout.
 
-5.2 Chains
+7.2 Chains
 ----------
 
 The top has nine chains, and none mixes clocks. Each bank has four chains,
-which the top links in pairs. The chains are listed below with their
-lengths in the present layout. A length is the sum of the spine segment
-stitched in the present top placement and the two bank chains of the routed
-bank.
+which the top links in pairs ahead of a spine segment. The chains of run 08
+are listed below with the flip-flops and inversions that the scan shift
+simulation traced in the final netlist (``make scan-shift-top``,
+``build/sim_checks/scan_shift_top.log``), where a walking one passed every
+chain.
 
-======  =====  ======================================================  ============
-chain   clock  path from ``scan_in`` to ``scan_out``                   flip-flops
-======  =====  ======================================================  ============
-0       clk    chain 0 of ``u_bank0`` and of ``u_bank1``, west spine   3,269
-1       clk    chain 1 of ``u_bank0`` and of ``u_bank1``, west spine   3,269
-2       clk    chain 2 of ``u_bank0`` and of ``u_bank1``, west spine   3,269
-3       clk    chain 3 of ``u_bank0`` and of ``u_bank1``, west spine   3,272
-4       clk    chain 0 of ``u_bank2`` and of ``u_bank3``, east spine   3,269
-5       clk    chain 1 of ``u_bank2`` and of ``u_bank3``, east spine   3,270
-6       clk    chain 2 of ``u_bank2`` and of ``u_bank3``, east spine   3,269
-7       clk    chain 3 of ``u_bank2`` and of ``u_bank3``, east spine   3,272
-8       pclk   the ``pclk`` flip-flops of the spine                    419
-======  =====  ======================================================  ============
+=====  =====  ========================================  ==========  ==========  ======  ==========
+chain  clock  path from ``scan_in`` to ``scan_out``     bank flops  spine       length  inversions
+=====  =====  ========================================  ==========  ==========  ======  ==========
+0      clk    chain 0 of u_bank0 and u_bank1, west      2 x 761     1,781       3,303   3,303
+1      clk    chain 1 of u_bank0 and u_bank1, west      2 x 761     1,782       3,304   3,312
+2      clk    chain 2 of u_bank0 and u_bank1, west      2 x 761     1,781       3,303   3,311
+3      clk    chain 3 of u_bank0 and u_bank1, west      2 x 762     1,782       3,306   3,318
+4      clk    chain 0 of u_bank2 and u_bank3, east      2 x 761     1,781       3,303   3,303
+5      clk    chain 1 of u_bank2 and u_bank3, east      2 x 761     1,782       3,304   3,312
+6      clk    chain 2 of u_bank2 and u_bank3, east      2 x 761     1,782       3,304   3,312
+7      clk    chain 3 of u_bank2 and u_bank3, east      2 x 762     1,782       3,306   3,318
+8      pclk   the ``pclk`` flip-flops of the spine      none        421         421     421
+=====  =====  ========================================  ==========  ==========  ======  ==========
 
-The bank chains hold 761, 761, 761 and 762 flip-flops, and the spine
-segments 1,747 or 1,748. The four flip-flops of the two reset synchronizers
-have no scan twin in the kit and stay off the chains.
+The six flip-flops of the three reset synchronizers have no scan twin in the
+kit and stay off the chains, which hold 14,674 of the spine's 14,680
+flip-flops. No chain ends on a synchronizer's first stage. The kit's scan
+flip-flop has an inverted output only, so each stage inverts the shifted
+bit, and inverters on the links add more. A chain with an odd count returns
+its input inverted, which in run 08 makes chains 0, 2, 4 and 8 inverting and
+the others not. The bank chains count 761, 765, 765 and 768 inversions.
 
-The scan flip-flop of the kit (``SDFH``) has an inverted output only. Each
-stage therefore inverts the shifted bit, and inverters on the links between
-stages add more. Whether a chain inverts as a whole follows from the parity
-of its inversions, which must be read from the final netlist. In the routed
-bank the four chains count 761, 765, 765 and 768 inversions, which makes
-bank chains 0 to 2 inverting and chain 3 not. The scan shift simulation of
-the project traces each chain of a netlist and reports its length and
-inversion count. It has not yet been run on the present top placement.
+8 Hand-off views and results
+============================
 
-6 Hand-off views
-================
+8.1 Views
+---------
 
-The views of the bank are built by ``make bank-final`` from the routed
-bank. The flow of the top ends at detailed placement (``make top-place``),
-and apart from its constraints the top has no view with a make target yet.
-The views are listed below.
+The views of both levels are listed below as run 08 left them.
 
 ======================  =====  ===================================================  ==================
 view                    level  path                                                 state
@@ -355,20 +554,20 @@ abstract LEF            bank   ``build/zrop_bank/views/zrop_bank.lef``          
 Liberty SS, TT, FF      bank   ``build/zrop_bank/views/zrop_bank_{ss,tt,ff}.lib``   written, estimate
 netlist                 bank   ``build/zrop_bank/6_final.v``                        written
 SPEF                    bank   ``build/zrop_bank/6_final.spef``                     written
+DEF                     top    ``build/zrop/6_final.def``                           written
+GDS                     top    ``build/zrop/6_final.gds``                           written
+netlist                 top    ``build/zrop/6_final.v``                             written
+SPEF                    top    ``build/zrop/6_final.spef``                          written
 SDC, all modes          bank   ``constraints/zrop_bank.sdc``                        committed
 SDC, all modes          top    ``constraints/zrop.sdc``                             committed
-netlist                 top    ``build/zrop/1_synth.v`` (synthesis only)            no routed netlist
-GDS, LEF, Liberty,      top    none                                                 no make target
-SPEF
+abstract LEF, Liberty   top    none                                                 not written
 ======================  =====  ===================================================  ==================
 
-The kit ships no layout of the SRAM macros, and they stay empty cells in the
-GDS. The Liberty views of the bank rest on the typical-only SRAM views, and
-their timing is an estimate. The final stage writes the netlist without taps
-and fillers. The three corners share one set of extraction rules, and the
-SPEF of each corner in ``build/zrop_bank/views/`` equals the final one. The
-timing views read a copy of the bank constraints without their driving
-cells (``build/zrop_bank/views/zrop_bank_views.sdc``).
+``make bank`` and ``make top`` build these views. The GDS holds the SRAM
+macros as empty cells. The netlists leave out taps and fillers. Each level
+has one SPEF for all corners, because the kit has one set of extraction
+rules. The bank's timing views read a copy of its constraints without their
+driving cells (``build/zrop_bank/views/zrop_bank_views.sdc``).
 
 Each SDC serves both modes. The mode is named by the environment variable
 ``SIGNOFF_MODE`` (``func`` or ``shift``). Without it the file gives the
@@ -377,19 +576,57 @@ dropped, which is not a sign-off mode. The SDC takes the mean clock arrival
 from a script installed with the sign-off command, and it can be read only
 where that command is installed.
 
-The top does not yet read the routed bank. Its placement reads an abstract
-and timing views written from the placed bank (``make top-bank-views``,
-``build/zrop/bank/``). The present figures of both levels are listed below.
-All of them rest on the typical-only SRAM views and are estimates.
+8.2 Sign-off figures
+--------------------
 
-=====  ======================  =================================  ===============================
-level  stage                   figure                             report
-=====  ======================  =================================  ===============================
-bank   final                   setup slack 22.9 ps at SS,         ``reports/6_final_corners.txt``
-                               hold slack 10.8 ps at FF
-top    detailed placement      setup slack -2.2 ps at SS, ideal   ``reports/3_place_timing.txt``
-                               clocks, from ``fab_wr_ready``
-=====  ======================  =================================  ===============================
+Both levels gave SIGNOFF PASS in run 08. The main figures are listed below,
+from the two ``report.json`` files and the flat timing report
+(``build/so_scripts/flat/flat_timing.log``).
 
-The block is not signed off. The clock tree, routing, IR analysis and flat
-timing of the top across both levels have not been run.
+=================  ===============================  ===============================  ===============================
+figure             zrop_bank                        zrop                             flat, both levels
+=================  ===============================  ===============================  ===============================
+setup slack        +24.1 ps at SS, ``req_stencil``  +1.6 ps at SS, from              +13.3 ps at SS, the same path
+                   into its port register           ``fab_rreq_ready`` into the
+                                                    descriptor queue
+hold slack         +9.8 ps at FF, in the merge      +8.8 ps at FF, the removal of    +1.9 ps at SS, from
+                   buffer's age matrix              the ``pclk`` synchronizer        ``desc_data[61]``
+checks passed      27                               29
+=================  ===============================  ===============================  ===============================
+
+The flat hold slack of 1.9 ps on ``desc_data`` rests on the 0 ps minimum
+outside delay, so the descriptor source must not change its outputs ahead
+of the mean clock arrival. The top's setup slack of 1.6 ps leaves little
+room for a later change.
+
+9 Known limits
+==============
+
+The limits of the present figures are listed below.
+
+==========================================  ==========================================================
+limit                                       effect
+==========================================  ==========================================================
+The SRAM macros have typical-only timing    Paths through the macros are derated by 10% and are
+views.                                      estimates, and so are the bank's Liberty views and every
+                                            timing figure that passes through a bank.
+The kit ships no layout of the SRAMs.       They are empty cells in the GDS and black boxes, taken as
+                                            their LEF pins, in DRC and LVS.
+ASAP7 has no LVS deck.                      LVS traces metal and vias to the cell pins and extracts no
+                                            device. The top traces the banks to their pins only.
+The DRC deck runs on sampled windows.       160 of the top's 800 windows and 36 of the bank's 130.
+                                            Markers in rules that stock blocks also break are not
+                                            judged (170,025 in 17 rules at the top, 16,933 in 10
+                                            at the bank).
+The kit has no antenna rules.               Antenna is not checked.
+Power rests on activity without delays      Glitch power is left out, and the power and drop figures
+and on the assumed SRAM power.              are estimates.
+Dynamic drop, power at SS and FF and        Not measured.
+capture timing.
+The sign-off runs were made stage by        The figures of these notes are refreshed by the clean
+stage on the flow's build folder.           rebuild, which has not been run.
+The top has no abstract or Liberty view.    The chip reads the top's DEF and GDS.
+Nothing stops the descriptor queue when     A stream of rejected descriptors sent while ``stat_ready``
+the 36-entry record queue is full.          is held low can overflow it. A descriptor source that
+                                            keeps at most 36 descriptors without status cannot.
+==========================================  ==========================================================
