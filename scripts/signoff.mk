@@ -111,13 +111,17 @@ SIGNOFF_SETTINGS := FINAL_FROM=signoff SIM_BANK_DB=$(bank_DIR)/6_final.odb SIM_T
 # because make -n still runs every line that holds $(MAKE).
 SIGNOFF_FAILURES := $(SO_DIR)/signoff_failures
 
+# RELEASE=1 runs sign-off with the release bars, which count only each
+# level's design testbench and allow nothing open.
+SIGNOFF_FLAGS := $(if $(RELEASE),--release)
+
 signoff:
 	@$(MAKE) --no-print-directory bank
 	@$(MAKE) --no-print-directory top
 	@mkdir -p $(SO_DIR) && rm -f $(SIGNOFF_FAILURES)
-	@signoff run signoff/zrop_bank.toml --out $(SIGNOFF_DIR)/zrop_bank 2>&1 | tee $(SO_DIR)/signoff_zrop_bank.log \
+	@signoff run signoff/zrop_bank.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/zrop_bank 2>&1 | tee $(SO_DIR)/signoff_zrop_bank.log \
 	  || echo "signoff:zrop_bank" >> $(SIGNOFF_FAILURES)
-	@signoff run signoff/zrop.toml --out $(SIGNOFF_DIR)/zrop 2>&1 | tee $(SO_DIR)/signoff_zrop.log \
+	@signoff run signoff/zrop.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/zrop 2>&1 | tee $(SO_DIR)/signoff_zrop.log \
 	  || echo "signoff:zrop" >> $(SIGNOFF_FAILURES)
 	@for check in $(SIGNOFF_CHECKS); do \
 	  echo "== $$check"; \
@@ -125,6 +129,15 @@ signoff:
 	done
 	@if [ -s $(SIGNOFF_FAILURES) ]; then echo "make signoff: FAIL:" $$(cat $(SIGNOFF_FAILURES)); exit 1; fi
 	@echo "make signoff: PASS"
+
+# ----------------------------------------------------------------------------
+# Recorded figures
+# ----------------------------------------------------------------------------
+# runs/signoff.csv holds the figures of the last clean sign-off run, which
+# the release run's record check compares. It is written by this target.
+.PHONY: record
+record:
+	@python3 scripts/record_figures.py $(SIGNOFF_DIR)/zrop_bank/report.json $(SIGNOFF_DIR)/zrop/report.json
 
 # ----------------------------------------------------------------------------
 # Bad inputs

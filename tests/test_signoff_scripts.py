@@ -149,6 +149,20 @@ def test_cell_kinds_unknown_instance():
 
 
 # ----------------------------------------------------------------------------
+# Recorded figures
+# ----------------------------------------------------------------------------
+def test_record_good():
+    WORK.mkdir(parents=True, exist_ok=True)
+    expect(run("record_figures.py", CASES / "report_bank_record.json", CASES / "report_top_record.json",
+               "--out", WORK / "signoff.csv"), 0, "record: 29 figures written")
+
+
+def test_record_missing_figure():
+    expect(run("record_figures.py", CASES / "report_bank_record.json", CASES / "report_top.json",
+               "--out", WORK / "signoff_bad.csv"), 1, "record: FAIL", "lacks", "bench_cycles_per_tile")
+
+
+# ----------------------------------------------------------------------------
 # Plain runner
 # ----------------------------------------------------------------------------
 def main():

@@ -1,0 +1,75 @@
+#!/usr/bin/env python3
+# ============================================================================
+# record_figures.py : sign-off figures of both levels into runs/signoff.csv
+# ============================================================================
+
+import argparse
+import csv
+import json
+import sys
+
+# Figures recorded for every level, and those that only the top's testbench
+# prints.
+COMMON = [
+    "cell_area_um2",
+    "core_area_um2",
+    "die_area_um2",
+    "excepted_endpoints",
+    "exceptions",
+    "hold_slack_ns",
+    "period_ns",
+    "power_mw",
+    "setup_slack_ns",
+    "synth_cells",
+    "timed_endpoints",
+    "wire_length_um",
+]
+TOP_ONLY = [
+    "bench_cycles_per_tile",
+    "bench_s8_cycles_per_tile",
+    "bench_raw_cycles_per_tile",
+    "bench_partial_cycles_per_tile",
+    "max_delays_ns",
+]
+
+
+def figures(path):
+    with open(path) as report:
+        content = json.load(report)
+    if content.get("verdict") is None or "figures" not in content:
+        raise ValueError(f"{path} holds no verdict or no figures")
+    return content["figures"]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("bank_report")
+    parser.add_argument("top_report")
+    parser.add_argument("--out", default="runs/signoff.csv")
+    arguments = parser.parse_args()
+
+    rows = []
+    try:
+        for name, path, wanted in (("zrop", arguments.top_report, COMMON + TOP_ONLY),
+                                   ("zrop_bank", arguments.bank_report, COMMON)):
+            level = figures(path)
+            missing = [figure for figure in wanted if figure not in level]
+            if missing:
+                raise ValueError(f"{path} lacks {', '.join(missing)}")
+            for figure in sorted(wanted):
+                value = level[figure]
+                rows.append((name, figure, f"{value:.6g}" if isinstance(value, float) else value))
+    except (OSError, ValueError) as error:
+        print(f"record: FAIL: {error}")
+        return 1
+
+    with open(arguments.out, "w", newline="") as table:
+        writer = csv.writer(table, lineterminator="\n")
+        writer.writerow(("name", "figure", "value"))
+        writer.writerows(rows)
+    print(f"record: {len(rows)} figures written to {arguments.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
