@@ -161,6 +161,15 @@ it. Test names refer to the runs of the top-level testbench (tb/README.rst).
      - The limit of M2 counts a closed slot's partly written words until its
        range message begins.
      - bank testbench: the model's overflow trace under the limit
+   * - F5
+     - Rejected descriptors take a tile record but no slot, and the
+       sequencer did not count records. With ``stat_ready`` held low, a run
+       of rejected descriptors behind 32 copies overflows the 36-entry
+       record queue, and statuses are lost or repeated.
+     - serious
+     - The sequencer counts the records whose status is unsent and takes
+       no descriptor, copy or rejected, while 36 are kept.
+     - run ``errors``: rejected descriptors with ``stat_ready`` held low
    * - R7
      - The locked cell limits are twice the planned sizes, so a size check
        would pass an oversized bank.

@@ -186,7 +186,11 @@ undefined when its encodings are stale.
 
 One status is sent for each descriptor, in descriptor order, on
 ``stat_valid`` and ``stat_ready``. It is sent only after the copy's last
-write beat has been accepted by the fabric.
+write beat has been accepted by the fabric. The engine keeps a record of at
+most 36 descriptors whose status has not been sent (32 copies in their slots
+and four more), rejected ones included, and takes no further descriptor
+from its queue while 36 are kept, so ``desc_ready`` falls once the queue
+behind it is full.
 
 ===============  ======  =====================================================
 port             width   meaning

@@ -31,6 +31,7 @@ module zrop_back_records #(
   input  logic        stat_ready,
 
   output logic        slot_free,
+  output logic        record_free,
   output logic        idle
 );
 
@@ -142,13 +143,15 @@ module zrop_back_records #(
   // Status register
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
-      stat_valid <= 1'b0;
-      slot_free  <= 1'b0;
+      stat_valid  <= 1'b0;
+      slot_free   <= 1'b0;
+      record_free <= 1'b0;
     end else begin
       if (output_free) begin
         stat_valid <= status_load;
       end
-      slot_free <= copy_status;
+      slot_free   <= copy_status;
+      record_free <= status_load;
     end
   end
 
@@ -162,8 +165,9 @@ module zrop_back_records #(
 
   assign idle = (stored_count == '0) && !stat_valid;
 
-  // The front has no stall on records, so it must keep the records whose
-  // status is unsent within the queue. This check states that contract.
+  // The front counts the records whose status is unsent and takes no
+  // descriptor while the queue could be full. This check states that
+  // contract.
   // Registers start at random in simulation, so the first edge at time
   // zero and the edges after it, before the reset has reached every
   // register, are not judged.

@@ -66,6 +66,7 @@ module zrop_engine
   logic [1:0]   drain_ok;
   logic [1:0]   pair_busy;
   logic         slot_free;
+  logic         record_free;
   logic         tile_done;
   logic [23:0]  tile_done_index;
   logic         front_idle;
@@ -114,6 +115,7 @@ module zrop_engine
     .drain_ok             (drain_ok),
     .pair_busy            (pair_busy),
     .slot_free            (slot_free),
+    .record_free          (record_free),
     .tile_done            (tile_done),
     .tile_done_index      (tile_done_index),
     .front_idle           (front_idle)
@@ -141,6 +143,7 @@ module zrop_engine
     .front_idle           (front_idle),
     .pair_busy            (pair_busy),
     .slot_free            (slot_free),
+    .record_free          (record_free),
     .tile_done            (tile_done),
     .tile_done_index      (tile_done_index),
     .rd_next              (rd_next),

@@ -30,6 +30,7 @@ module zrop_engine_back (
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [1:0]   pair_busy,
   output logic         slot_free,
+  output logic         record_free,
   output logic         tile_done,
   output logic [23:0]  tile_done_index,
 
@@ -135,7 +136,9 @@ module zrop_engine_back (
   assign word_valid = capture_side[zrop_pkg::SIDE_WORD_VALID];
 
   // Records and status
-  zrop_back_records u_records (
+  zrop_back_records #(
+    .ENTRIES (zrop_front_pkg::RECORD_ENTRIES)
+  ) u_records (
     .clk             (clk),
     .rst_n_sync      (rst_n_sync),
     .scan_en         (scan_en),
@@ -157,6 +160,7 @@ module zrop_engine_back (
     .stat_error      (stat_error),
     .stat_ready      (stat_ready),
     .slot_free       (slot_free),
+    .record_free     (record_free),
     .idle            (engine_idle_back)
   );
 

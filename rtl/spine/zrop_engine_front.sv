@@ -48,6 +48,7 @@ module zrop_engine_front
   output logic [1:0]   drain_ok,
   input  logic [1:0]   pair_busy,
   input  logic         slot_free,
+  input  logic         record_free,
   input  logic         tile_done,
   input  logic [23:0]  tile_done_index,
   output logic         front_idle
@@ -161,6 +162,7 @@ module zrop_engine_front
     .hold_start           (hold_start),
     .hold_busy            (hold_busy),
     .slot_free            (slot_free),
+    .record_free          (record_free),
     .fab_rreq_valid       (fab_rreq_valid),
     .fab_rreq_ready       (fab_rreq_ready),
     .fab_rreq_addr        (fab_rreq_addr),

@@ -32,6 +32,9 @@ package zrop_front_pkg;
   // MERGE_ENTRIES - 2 words of a bank are ever partly written
   localparam int GROUP_QUADS = zrop_pkg::MERGE_ENTRIES - 2;
 
+  // Tile records: 32 copies in their slots and four descriptors more
+  localparam int RECORD_ENTRIES = 36;
+
   typedef struct packed {
     logic       error;
     logic       s8_copy;

@@ -33,6 +33,7 @@ module zrop_front_reads
   output logic        hold_start,
   input  logic        hold_busy,
   input  logic        slot_free,
+  input  logic        record_free,
 
   output logic        fab_rreq_valid,
   input  logic        fab_rreq_ready,
@@ -59,7 +60,10 @@ module zrop_front_reads
   logic [4:0]  slot_q;
   logic [4:0]  next_slot;
   logic [5:0]  slots_in_use;
+  logic [5:0]  records_in_use;
+  logic        record_room;
   logic        allocate;
+  logic        reject;
   logic [11:0] tile_row;
   logic [11:0] tile_column;
 
@@ -132,17 +136,23 @@ module zrop_front_reads
   assign tile_column = request_tile[11:0];
   assign tile_row    = request_tile[23:12];
 
-  // Slot allocation
-  assign allocate   = state == SETUP_IDLE & request_valid & ~plan.error & ~hold_busy & slots_in_use != 6'd32;
-  assign hold_start = allocate;
+  // Slot and record allocation
+  // A rejected descriptor takes no slot but does take a record until its
+  // status is sent, so both kinds wait for record room.
+  assign record_room = records_in_use != 6'(RECORD_ENTRIES);
+  assign allocate    = state == SETUP_IDLE & request_valid & ~plan.error & ~hold_busy & slots_in_use != 6'd32 & record_room;
+  assign reject      = state == SETUP_IDLE & request_valid & plan.error & record_room;
+  assign hold_start  = allocate;
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
-      next_slot    <= '0;
-      slots_in_use <= '0;
+      next_slot      <= '0;
+      slots_in_use   <= '0;
+      records_in_use <= '0;
     end else begin
-      next_slot    <= next_slot + {4'd0, allocate};
-      slots_in_use <= slots_in_use + {5'd0, allocate} - {5'd0, slot_free};
+      next_slot      <= next_slot + {4'd0, allocate};
+      slots_in_use   <= slots_in_use + {5'd0, allocate} - {5'd0, slot_free};
+      records_in_use <= records_in_use + {5'd0, allocate | reject} - {5'd0, record_free};
     end
   end
 
@@ -153,7 +163,7 @@ module zrop_front_reads
     end else begin
       case (state)
         SETUP_IDLE: begin
-          if (request_valid && plan.error) begin
+          if (reject) begin
             state <= SETUP_ERROR;
           end else if (allocate) begin
             state <= SETUP_MULTIPLY_HIGH;
