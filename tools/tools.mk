@@ -29,6 +29,12 @@ PNR_RUN       = STAGE_SCRIPT=$(2) $(PNR) --no-guess -no_init -no_splash -exit -t
                 tools/stage.tcl > $(1).log 2>&1 || { tail -n 40 $(1).log; exit 1; }
 PNR_HOOKS     := tools/stage.tcl
 
+# Sessions on the hand-off views run inside tools/view_stage.tcl, which ends
+# them on their timing and lets pass what timing models leave out.
+PNR_VIEW_RUN  = STAGE_SCRIPT=$(2) $(PNR) --no-guess -no_init -no_splash -exit -threads $(THREADS) \
+                tools/view_stage.tcl > $(1).log 2>&1 || { tail -n 40 $(1).log; exit 1; }
+PNR_VIEW_HOOKS := tools/view_stage.tcl $(PNR_HOOKS)
+
 # Equivalence
 # tools/equiv.py writes the reference and the job from tools/equiv_job.yaml,
 # takes its inputs from the environment and passes the checker's exit on, so
