@@ -243,6 +243,7 @@ bank: bank-place bank-equiv bank-final bank-equiv-final
 # Top level zrop
 # ----------------------------------------------------------------------------
 -include flow/top/top.mk
+include flow/views.mk
 
 # ----------------------------------------------------------------------------
 # Checks and models
