@@ -1,5 +1,5 @@
 # ============================================================================
-# views.mk : hand-off views of both levels
+# views.mk : hand-off views of both levels and their read-back
 # ============================================================================
 
 VIEWS_DIR       := build/views
@@ -8,7 +8,7 @@ VIEWS_CHECK_DIR ?= build/views_check
 VIEWS_MODES     := func shift
 VIEWS_CORNERS   := ss tt ff
 
-.PHONY: views
+.PHONY: views views-check views-check-cases
 
 # ----------------------------------------------------------------------------
 # Routed results
@@ -186,3 +186,114 @@ views: $(views_bank)/MANIFEST $(views_top)/MANIFEST
 	    || { echo "views: the routed results of $$level changed during the run, so run make views again"; exit 1; }; \
 	done
 	@echo "views: $(words $(views_bank_files)) views of zrop_bank in $(views_bank), $(words $(views_top_files)) of zrop in $(views_top)"
+
+# ----------------------------------------------------------------------------
+# Read-back
+# ----------------------------------------------------------------------------
+# The views are read as they stand, as an integrator would, each in a fresh
+# session: the LEF files, the Liberty files, the GDS files, and the timing
+# of each level from its netlist, SPEF and constraints with the kit and the
+# bank's hand-off views. A missing or unreadable view fails, and so does a
+# worst slack in func that differs from the flow's final report by more than
+# VIEWS_SLACK_TOLERANCE ps (setup at SS, hold at FF). The hand-off delays
+# lose the clock common-path credit that the reference register gives the
+# paths to output ports, which lowers their slack by up to a few tens of ps.
+# That sets the bank's worst setup 3.6 ps below the flow's, hence 5 ps. Each
+# CHECK_ variable names one view, so that a bad copy can stand in for it.
+VIEWS_SLACK_TOLERANCE ?= 5
+
+CHECK_BANK_LEF  ?= $(views_bank)/zrop_bank.lef
+CHECK_BANK_GDS  ?= $(views_bank)/zrop_bank.gds
+CHECK_BANK_V    ?= $(views_bank)/zrop_bank.v
+CHECK_BANK_FUNC ?= $(views_bank)/zrop_bank_func.sdc
+CHECK_BANK_SHIFT ?= $(views_bank)/zrop_bank_shift.sdc
+CHECK_TOP_LEF   ?= $(views_top)/zrop.lef
+CHECK_TOP_GDS   ?= $(views_top)/zrop.gds
+CHECK_TOP_V     ?= $(views_top)/zrop.v
+CHECK_TOP_FUNC  ?= $(views_top)/zrop_func.sdc
+CHECK_TOP_SHIFT ?= $(views_top)/zrop_shift.sdc
+$(foreach corner,$(VIEWS_CORNERS),\
+  $(eval CHECK_BANK_LIB_$(corner) ?= $(views_bank)/zrop_bank_$(corner).lib)\
+  $(eval CHECK_BANK_SPEF_$(corner) ?= $(views_bank)/zrop_bank_$(corner).spef)\
+  $(eval CHECK_TOP_LIB_$(corner) ?= $(views_top)/zrop_$(corner).lib))
+CHECK_TOP_SPEF_ss ?= $(views_top)/zrop_ss.spef
+CHECK_TOP_SPEF_ff ?= $(views_top)/zrop_ff.spef
+CHECK_TOP_SPEF_tt ?= $(CHECK_TOP_SPEF_ss)
+
+check_libs  := $(foreach corner,$(VIEWS_CORNERS),$(CHECK_BANK_LIB_$(corner)) $(CHECK_TOP_LIB_$(corner)))
+check_views := $(CHECK_BANK_LEF) $(CHECK_BANK_GDS) $(CHECK_BANK_V) $(CHECK_BANK_FUNC) $(CHECK_BANK_SHIFT) \
+               $(CHECK_TOP_LEF) $(CHECK_TOP_GDS) $(CHECK_TOP_V) $(CHECK_TOP_FUNC) $(CHECK_TOP_SHIFT) $(check_libs) \
+               $(foreach corner,$(VIEWS_CORNERS),$(CHECK_BANK_SPEF_$(corner))) $(CHECK_TOP_SPEF_ss) $(CHECK_TOP_SPEF_ff)
+
+check_kit_libs_ss := $(LIB_FILES)
+check_kit_libs_tt := $(call corner_cell_libs,TT) $(MACRO_LIBS)
+check_kit_libs_ff := $(call corner_cell_libs,FF) $(MACRO_LIBS)
+
+# $(call readback,LEVEL,CORNER,MODE,NETLIST,SDC,SPEF,MORE_LEF,MORE_LIB)
+readback = echo "views-check: $(1) timing in $(3) at $(2)" && \
+  TOP=$(1) CORNER=$(2) MODE=$(3) NETLIST=$(4) SDC_FILE=$(5) SPEF_FILE=$(6) REPORTS=$(VIEWS_CHECK_DIR) \
+  LEF_FILES="$(LEF_FILES) $(7)" LIB_FILES="$(check_kit_libs_$(2)) $(8)" STAGE_OUT=$(VIEWS_CHECK_DIR)/$(1)_$(2)_$(3).txt \
+  $(call PNR_VIEW_RUN,$(VIEWS_CHECK_DIR)/logs/$(1)_$(2)_$(3),flow/views/readback.tcl)
+
+readback_bank = $(call readback,zrop_bank,$(1),$(2),$(CHECK_BANK_V),$(3),$(CHECK_BANK_SPEF_$(1)))
+readback_top  = $(call readback,zrop,$(1),$(2),$(CHECK_TOP_V),$(3),$(CHECK_TOP_SPEF_$(1)),$(CHECK_BANK_LEF),$(CHECK_BANK_LIB_$(1)))
+
+views-check:
+	@mkdir -p $(VIEWS_CHECK_DIR)/logs
+	@rm -f $(VIEWS_CHECK_DIR)/*.txt
+	@for file in $(check_views); do \
+	  test -s $$file || { echo "views-check: FAIL: $$file is missing or empty"; exit 1; }; \
+	done
+	@echo "views-check: LEF files"
+	@LEF_FILES="$(TECH_LEF) $(CHECK_BANK_LEF) $(CHECK_TOP_LEF)" STAGE_OUT=$(VIEWS_CHECK_DIR)/lef_shapes.txt \
+	  $(call PNR_VIEW_RUN,$(VIEWS_CHECK_DIR)/logs/lef,flow/views/lef_shapes.tcl)
+	@python3 flow/views/check_views.py lef --shapes $(VIEWS_CHECK_DIR)/lef_shapes.txt --tech-lef $(TECH_LEF) \
+	  --top-layer $(TOP_MESH_LAYER) --bank zrop_bank $(CHECK_BANK_V) $(bank_DIR)/6_final.def --top zrop $(CHECK_TOP_V) $(top_DIR)/6_final.def
+	@echo "views-check: constraints"
+	@$(foreach sdc,$(CHECK_BANK_FUNC) $(CHECK_BANK_SHIFT),\
+	  python3 flow/views/check_views.py sdc --sdc $(sdc) --netlist $(CHECK_BANK_V) --top zrop_bank;)
+	@$(foreach sdc,$(CHECK_TOP_FUNC) $(CHECK_TOP_SHIFT),\
+	  python3 flow/views/check_views.py sdc --sdc $(sdc) --netlist $(CHECK_TOP_V) --top zrop;)
+	@echo "views-check: Liberty files"
+	@$(foreach corner,$(VIEWS_CORNERS),\
+	  LIB_FILES="$(CHECK_BANK_LIB_$(corner)) $(CHECK_TOP_LIB_$(corner))" STAGE_OUT=$(VIEWS_CHECK_DIR)/lib_pins_$(corner).txt \
+	  $(call PNR_VIEW_RUN,$(VIEWS_CHECK_DIR)/logs/libs_$(corner),flow/views/lib_pins.tcl);)
+	@python3 flow/views/check_views.py libs --pins $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK_DIR)/lib_pins_$(corner).txt) \
+	  --level zrop_bank $(CHECK_BANK_V) --level zrop $(CHECK_TOP_V) --files $(check_libs)
+	@echo "views-check: GDS files"
+	@$(or $(PYTHON_EXE),python3) flow/views/check_views.py gds --gds $(CHECK_BANK_GDS) --def $(bank_DIR)/6_final.def \
+	  --lef $(LEF_FILES) $(CHECK_BANK_LEF) --empty '$(EMPTY_CELLS)'
+	@$(or $(PYTHON_EXE),python3) flow/views/check_views.py gds --gds $(CHECK_TOP_GDS) --def $(top_DIR)/6_final.def \
+	  --lef $(LEF_FILES) $(CHECK_BANK_LEF) --empty '$(EMPTY_CELLS)'
+	@$(call readback_bank,ss,func,$(CHECK_BANK_FUNC))
+	@$(call readback_bank,ff,func,$(CHECK_BANK_FUNC))
+	@$(call readback_bank,tt,func,$(CHECK_BANK_FUNC))
+	@$(call readback_bank,ss,shift,$(CHECK_BANK_SHIFT))
+	@$(call readback_top,ss,func,$(CHECK_TOP_FUNC))
+	@$(call readback_top,ff,func,$(CHECK_TOP_FUNC))
+	@$(call readback_top,tt,func,$(CHECK_TOP_FUNC))
+	@$(call readback_top,ss,shift,$(CHECK_TOP_SHIFT))
+	@python3 flow/views/check_views.py timing --dir $(VIEWS_CHECK_DIR) --tolerance $(VIEWS_SLACK_TOLERANCE) \
+	  --flow zrop_bank=$(bank_DIR)/reports/6_final_corners.txt --flow zrop=$(top_DIR)/reports/6_final_corners.txt \
+	  --shown $(foreach level,zrop_bank zrop,$(VIEWS_CHECK_DIR)/$(level)_tt_func.txt $(VIEWS_CHECK_DIR)/$(level)_ss_shift.txt) \
+	  | tee $(VIEWS_CHECK_DIR)/summary.txt
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+# Each case in tests/cases/views makes one bad view from the present one,
+# and the read-back must fail on it with the message that the case names.
+VIEWS_CASES := $(wildcard tests/cases/views/*.json)
+
+views-check-cases:
+	@test -n "$(VIEWS_CASES)" || { echo "views-check-cases: no case in tests/cases/views"; exit 1; }
+	@for case in $(VIEWS_CASES); do \
+	  name=$$(basename $$case .json); dir=$(VIEWS_CHECK_DIR)/cases/$$name; \
+	  settings=$$(python3 flow/views/cases.py $$case --views $(VIEWS_DIR) --out $$dir) || exit 1; \
+	  if $(MAKE) --no-print-directory views-check VIEWS_CHECK_DIR=$$dir $$settings > $$dir/check.log 2>&1; then \
+	    echo "views-check-cases: FAIL: $$name passed the read-back"; exit 1; \
+	  fi; \
+	  expected=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["expect"])' $$case); \
+	  grep -qF "$$expected" $$dir/check.log || { echo "views-check-cases: FAIL: $$name failed without \"$$expected\""; tail -n 5 $$dir/check.log; exit 1; }; \
+	  echo "views-check-cases: $$name fails as expected: $$(grep -F "$$expected" $$dir/check.log | head -n 1)"; \
+	done
