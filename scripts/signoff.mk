@@ -104,7 +104,7 @@ ir-share:
 # that their rules describe. Every check runs even after a failure, so that
 # one run lists them all.
 SIGNOFF_CHECKS   := scan-shift-bank scan-shift-top reset-xcheck check-floorplan-bank check-floorplan-top \
-                    flat-timing bank-latency vt-share ir-share
+                    flat-timing bank-latency vt-share ir-share views-check cell-kinds
 SIGNOFF_SETTINGS := FINAL_FROM=signoff SIM_BANK_DB=$(bank_DIR)/6_final.odb SIM_TOP_DB=$(top_DIR)/6_final.odb
 
 # The sign-off runs and the recursive makes stand on separate recipe lines,
@@ -118,6 +118,7 @@ SIGNOFF_FLAGS := $(if $(RELEASE),--release)
 signoff:
 	@$(MAKE) --no-print-directory bank
 	@$(MAKE) --no-print-directory top
+	@$(MAKE) --no-print-directory views
 	@mkdir -p $(SO_DIR) && rm -f $(SIGNOFF_FAILURES)
 	@signoff run signoff/zrop_bank.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/zrop_bank 2>&1 | tee $(SO_DIR)/signoff_zrop_bank.log \
 	  || echo "signoff:zrop_bank" >> $(SIGNOFF_FAILURES)
