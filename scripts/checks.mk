@@ -40,3 +40,21 @@ cell-kinds:
 	@mkdir -p $(dir $(CELL_KINDS_LOG))
 	@set -o pipefail; { $(call cell_kinds,zrop_bank,$(bank_DIR),$(CELL_LEFS)) && \
 	  $(call cell_kinds,zrop,$(top_DIR),$(CELL_LEFS) $(BANK_LEF)); } 2>&1 | tee $(CELL_KINDS_LOG)
+
+# ----------------------------------------------------------------------------
+# Clock gating
+# ----------------------------------------------------------------------------
+# Share of registers behind a clock gate at each level, from the final
+# netlists. The top counts the spine's own registers and takes the banks as
+# black boxes. A clock pin that reaches no input port fails the target.
+CLOCK_GATING_LOG := build/so_scripts/clock_gating.log
+clock_gating = python3 scripts/clock_gating.py $(1) $(2) --lef $(3)
+
+.PHONY: clock-gating
+
+clock-gating:
+	@mkdir -p $(dir $(CLOCK_GATING_LOG))
+	@set -o pipefail; { status=0; \
+	  $(call clock_gating,zrop_bank,$(FINAL_BANK_NETLIST),$(CELL_LEFS)) || status=1; \
+	  $(call clock_gating,zrop,$(FINAL_TOP_NETLIST),$(CELL_LEFS) $(BANK_LEF)) || status=1; \
+	  exit $$status; } 2>&1 | tee $(CLOCK_GATING_LOG)
