@@ -163,6 +163,27 @@ def test_record_missing_figure():
 
 
 # ----------------------------------------------------------------------------
+# Clock gating
+# ----------------------------------------------------------------------------
+def clock_gating(level, netlist="clock_gating.v"):
+    return run("clock_gating.py", level, CASES / netlist, "--lef", *KIT_LEFS)
+
+
+def test_clock_gating_good():
+    expect(clock_gating("clock_gated"), 0, "behind a gate                2", "share                    66.7%",
+           "clock gating: clock_gated PASS, 4 clock pins traced to a port")
+
+
+def test_clock_gating_undriven_clock():
+    expect(clock_gating("clock_undriven"), 1, "stage$_DFF_P_/CLK: the clock net clock_stub is undriven",
+           "clock gating: FAIL")
+
+
+def test_clock_gating_missing_netlist():
+    expect(clock_gating("clock_gated", netlist="missing.v"), 1, "clock gating: FAIL")
+
+
+# ----------------------------------------------------------------------------
 # Plain runner
 # ----------------------------------------------------------------------------
 def main():
