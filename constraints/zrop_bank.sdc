@@ -54,13 +54,17 @@ set_load 4 [all_outputs]
 # capture registers, which with repeaters and those registers costs about
 # 300 ps. Each bus port therefore gets 600 ps outside the bank, counted from
 # the mean clock arrival at the bank's registers, and the bank keeps 309 ps.
+# For hold, every input comes from a spine register, whose clock-to-output
+# at FF with the early derate is about 34 ps, and a spine port register
+# leads the mean arrival by 9 ps at most, so at least 25 ps lie outside the
+# bank. Flat timing checks the real paths.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 set bus_inputs  [get_ports {rst_n req_* cfg_*}]
 set bus_outputs [get_ports rsp_*]
 set_input_delay  {*}$outside -max 600 $bus_inputs
-set_input_delay  {*}$outside -min 0   $bus_inputs
+set_input_delay  {*}$outside -min 25  $bus_inputs
 set_output_delay {*}$outside -max 600 $bus_outputs
 set_output_delay {*}$outside -min 0   $bus_outputs
 
@@ -84,6 +88,6 @@ set scan_outputs [get_ports scan_out*]
 set_input_delay  {*}$outside -max $enable_budget [get_ports scan_en]
 set_input_delay  {*}$outside -min 0              [get_ports scan_en]
 set_input_delay  {*}$outside -max $scan_budget   $scan_inputs
-set_input_delay  {*}$outside -min 0              $scan_inputs
+set_input_delay  {*}$outside -min 25             $scan_inputs
 set_output_delay {*}$outside -max $scan_budget   $scan_outputs
 set_output_delay {*}$outside -min 0              $scan_outputs

@@ -161,6 +161,25 @@ it. Test names refer to the runs of the top-level testbench (tb/README.rst).
      - The limit of M2 counts a closed slot's partly written words until its
        range message begins.
      - bank testbench: the model's overflow trace under the limit
+   * - F2
+     - The bank grew by 25% and the top by 44% from synthesis to layout,
+       and hold buffers were over half of the growth at both levels (2,429
+       in the bank, 9,602 at the top), with no record of the cause.
+     - minor
+     - Scan chains are reordered by clock leaf once the tree is built, each
+       SRAM is clocked ahead of its pair's data gate, and the bank's inputs
+       take a 25 ps minimum outside delay derived from the spine's
+       registers. The fakeram views' 50 ps hold and the specification's 0 ps
+       minimum at the fabric inputs remain.
+     - ``make cell-kinds``; runs/ (cell growth record)
+   * - F4
+     - The constraints place port delays at the mean clock arrival through
+       the sign-off command's own script, which an integrator cannot read.
+     - serious
+     - ``make views`` writes stand-alone constraints of each level and mode,
+       with every port delay resolved to a number, and ``make views-check``
+       times the top from the hand-off views alone.
+     - ``make views-check``; runs/ (views record)
    * - F5
      - Rejected descriptors take a tile record but no slot, and the
        sequencer did not count records. With ``stat_ready`` held low, a run

@@ -361,7 +361,7 @@ A budget is the share of the period taken outside the block. It is counted
 from the mean clock arrival at the block's registers (428.7 ps after the
 ``clk`` pin at SS in run 08), with a ``BUFx2_ASAP7_75t_R`` driver on each
 input and a 4 fF load on each output. The minimum outside delay is 0 on
-every port. The chip clock tree must therefore balance the neighbouring
+every top port. The chip clock tree must therefore balance the neighbouring
 registers against that mean arrival and not against the ``clk`` pin.
 Sign-off holds every port register within 5% of the period of the mean
 (45.5 ps for ``clk`` in ``func``).

@@ -410,6 +410,12 @@ about 300 ps. Each bank input and output is therefore given 600 ps outside
 the bank, leaving the bank 309 ps, and the spine keeps the rest for its
 register, the bus wire and the capture register.
 
+For hold, every bank input is driven by a spine register. Its clock-to-output
+at FF with the early derate is about 34 ps, and a spine port register leads
+the mean clock arrival by at most 9 ps, so each bank input has a minimum
+outside delay of 25 ps. A minimum of 0 would add about three hold buffers to
+each of 183 inputs. Flat timing across both levels checks the real paths.
+
 8 Proof
 =======
 

@@ -25,12 +25,13 @@ sdc  = ["constraints/zrop_bank.sdc"]
 # Port budgets
 # ----------------------------------------------------------------------------
 # The bank's own budgets, derived from the top floorplan: 600 ps of the
-# 909 ps period lie outside the bank on every port. The scan ports have
-# 4 ns outside the bank in shift.
+# 909 ps period lie outside the bank on every port, and at least 25 ps on
+# every input, a spine register's clock-to-output at FF. The scan ports
+# have 4 ns outside the bank in shift.
 [[timing.port]]
 name      = "*"
 modes     = ["func", "shift"]
-input_ns  = [0.0, 0.600]
+input_ns  = [0.025, 0.600]
 output_ns = [0.0, 0.600]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
@@ -38,7 +39,7 @@ load_ff   = 4.0
 [[timing.port]]
 name      = "scan_*"
 modes     = ["shift"]
-input_ns  = [0.0, 4.0]
+input_ns  = [0.025, 4.0]
 output_ns = [0.0, 4.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0

@@ -31,68 +31,35 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx12f_ASAP7_75t_
 # ----------------------------------------------------------------------------
 # SRAM clocks on the register tree
 # ----------------------------------------------------------------------------
-# Each macro gets a buffer of its own on the net one level above the leaves
-# whose driver is nearest, among the nets that its clock net reaches through
-# tree buffers alone, so that it never lands behind a clock gate. The buffer
-# stands beside that driver and takes the long wire to the macro, which
-# would otherwise make every register of a leaf net late.
-proc drives_registers {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc leaf_parents {root} {
-  set parents {}
-  set level [list $root]
-  while {[llength $level]} {
-    set next {}
-    foreach net $level {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} {
-          continue
-        }
-        set output [[$inst getFirstOutput] getNet]
-        if {[drives_registers $output]} {
-          dict set parents $net 1
-        }
-        lappend next $output
-      }
-    }
-    set level $next
-  }
-  return [dict keys $parents]
-}
-
+# Each macro is clocked from the tree net that feeds its pair's data gate,
+# ahead of that gate, through a buffer of its own beside the net's driver.
+# The registers that write the macro sit behind the gate, so the macro's
+# clock arrives with theirs and hold repair pays for the macro's own hold
+# time alone. A net one level above the leaves would clock it 35 to 50 ps
+# late on a long wire.
 proc centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 set dbu [$block getDbUnitsPerMicron]
 foreach {pin net} $macro_clocks {
-  lassign [$pin getAvgXY] found x y
-  set best ""
-  set nearest inf
-  foreach parent [leaf_parents $net] {
-    lassign [centre [[[$parent getFirstOutput] getInst] getBBox]] driver_x driver_y
-    set gap [expr {hypot($x - $driver_x, $y - $driver_y)}]
-    if {$gap < $nearest} {
-      lassign [list $parent $gap $driver_x $driver_y] best nearest best_x best_y
-    }
+  set macro [[$pin getInst] getName]
+  regsub {u_(depth|stencil)\.u_ram$} $macro {u_data_gate.u_icg} gate_name
+  set gate [$block findInst $gate_name]
+  if {$gate eq "NULL" || $gate eq ""} {
+    error "$macro: no data gate $gate_name to clock it beside"
   }
-  if {$best eq ""} {
-    error "[[$pin getInst] getName]: no tree net of [$net getName] to hang its clock on"
-  }
-  $pin connect $best
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins "[[$pin getInst] getName]/clk"] \
-    -location [list [expr {double($best_x) / $dbu}] [expr {double($best_y) / $dbu}]] \
+  set parent [[$gate findITerm CLK] getNet]
+  lassign [centre [[[$parent getFirstOutput] getInst] getBBox]] driver_x driver_y
+  $pin connect $parent
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins "$macro/clk"] \
+    -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] \
     -buffer_name macro_clock -net_name macro_clock
-  puts [format "%s: clock from %s, %.1f um away" [[$pin getInst] getName] [$best getName] [expr {$nearest / $dbu}]]
+  puts "$macro: clock from [$parent getName], ahead of $gate_name"
 }
+
+# Scan chains by clock leaf
+source flow/common/scan_reorder.tcl
 
 # ----------------------------------------------------------------------------
 # Timing repair

@@ -15,6 +15,9 @@ set_routing_layers -clock M4-M6
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx12f_ASAP7_75t_R} \
   -max_skew 20
 
+# Scan chains by clock leaf
+source flow/common/scan_reorder.tcl
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
