@@ -48,6 +48,7 @@
       "+test=limit +seed=3",
       "+test=lost_byte",
       "+test=overflow",
+      "+test=fullest",
       "+test=s8 +seed=4",
       "+test=reopen +seed=5",
       "+test=random +seed=6",
