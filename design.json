@@ -84,16 +84,16 @@
     "plusargs": [
       "+test=workload",
       "+test=s8",
-      "+test=stalls +seed=3",
+      "+test=raw",
+      "+test=partial_rate",
+      "+test=stalls +seed=3 +passes=2",
       "+test=convert",
       "+test=partial +seed=5",
-      "+test=mixed +seed=7",
+      "+test=mixed +seed=7 +passes=2",
       "+test=reset +seed=11",
       "+test=reset_capture +seed=13",
       "+test=reset_edges",
-      "+test=errors",
-      "+test=stalls +seed=4",
-      "+test=mixed +seed=8"
+      "+test=errors"
     ]
   },
   "spec": "doc/interface.rst",
