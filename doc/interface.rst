@@ -186,11 +186,13 @@ undefined when its encodings are stale.
 
 One status is sent for each descriptor, in descriptor order, on
 ``stat_valid`` and ``stat_ready``. It is sent only after the copy's last
-write beat has been accepted by the fabric. The engine keeps a record of at
-most 36 descriptors whose status has not been sent (32 copies in their slots
-and four more), rejected ones included, and takes no further descriptor
-from its queue while 36 are kept, so ``desc_ready`` falls once the queue
-behind it is full.
+write beat has been accepted by the fabric. The engine keeps at most 36
+tile records (32 copies in their slots and four more), rejected descriptors
+included, and a record leaves when its status enters the status register.
+No descriptor leaves the four-entry descriptor queue while 36 records are
+kept. With ``stat_ready`` held low the engine therefore accepts exactly 41
+descriptors (36 records, one status waiting and four queued) before
+``desc_ready`` falls.
 
 ===============  ======  =====================================================
 port             width   meaning
