@@ -7,6 +7,7 @@ BUILD ?= $(ROOT)/build/back_rtl
 SEED  ?= 1
 
 RTL := $(ROOT)/rtl/zrop_pkg.sv \
+       $(ROOT)/rtl/spine/zrop_front_pkg.sv \
        $(ROOT)/rtl/lib/zrop_clock_gate.sv \
        $(ROOT)/rtl/spine/zrop_range_deserializer.sv \
        $(ROOT)/rtl/spine/zrop_range_combine.sv \

@@ -58,6 +58,7 @@ module zrop_front_tb;
   logic [1:0]   drain_ok;
   logic [1:0]   pair_busy = 2'b00;
   logic         slot_free = 1'b0;
+  logic         record_free = 1'b0;
   logic         tile_done = 1'b0;
   logic [23:0]  tile_done_index = '0;
   logic         front_idle;
@@ -105,15 +106,24 @@ module zrop_front_tb;
     end
   end
 
-  // Slot and tile release some time after each record
+  // Slot, record and tile release some time after each record
   longint slot_due [$];
+  longint record_due [$];
   longint done_due [$];
   logic [23:0] done_tile [$];
   int     release_delay = 30;
 
   always @(posedge clk) begin
-    slot_free <= 1'b0;
-    tile_done <= 1'b0;
+    slot_free   <= 1'b0;
+    record_free <= 1'b0;
+    tile_done   <= 1'b0;
+    if (rec_valid) begin
+      record_due.push_back(cycle + release_delay);
+    end
+    if (record_due.size() > 0 && record_due[0] <= cycle) begin
+      void'(record_due.pop_front());
+      record_free <= 1'b1;
+    end
     if (rec_valid && !rec_error) begin
       slot_due.push_back(cycle + release_delay);
       done_due.push_back(cycle + release_delay + 10);
