@@ -194,11 +194,12 @@ views: $(views_bank)/MANIFEST $(views_top)/MANIFEST
 # session: the LEF files, the Liberty files, the GDS files, and the timing
 # of each level from its netlist, SPEF and constraints with the kit and the
 # bank's hand-off views. A missing or unreadable view fails, and so does a
-# worst slack in func that differs from the flow's final report by more than
-# VIEWS_SLACK_TOLERANCE ps (setup at SS, hold at FF). The hand-off delays
-# lose the clock common-path credit that the reference register gives the
-# paths to output ports, which lowers their slack by up to a few tens of ps.
-# That sets the bank's worst setup 3.6 ps below the flow's, hence 5 ps. Each
+# worst slack in func that is negative or differs from the flow's final
+# report by more than VIEWS_SLACK_TOLERANCE ps (setup at SS, hold at FF).
+# The hand-off delays lose the clock common-path credit that the reference
+# register gives the paths to output ports, which lowers their slack by up
+# to a few tens of ps, so a lower slack into an output port is reported and
+# passes while it stays positive. Each
 # CHECK_ variable names one view, so that a bad copy can stand in for it.
 VIEWS_SLACK_TOLERANCE ?= 5
 

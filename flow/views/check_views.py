@@ -291,6 +291,7 @@ def read_corners(path):
 
 def check_timing(args):
     failures = []
+    notes = []
     rows = []
     for entry in args.flow:
         level, path = entry.split("=", 1)
@@ -299,9 +300,20 @@ def check_timing(args):
             slack, start, end = read_readback(f"{args.dir}/{level}_{corner}_func.txt")[check]
             difference = slack - flow[flow_corner][check]
             rows.append((level, check, corner.upper(), slack, flow[flow_corner][check], difference, start, end))
-            if abs(difference) > args.tolerance:
+
+            # A resolved output delay has no clock common-path credit, so a
+            # path into an output port reads lower than in the flow. That is
+            # the hand-off's known pessimism, and it passes while the slack
+            # stays positive. Any other difference fails.
+            into_port = "/" not in end
+            if slack < 0:
+                failures.append(f"{level} {check} at {corner.upper()}: {slack:.2f} ps read back")
+            elif abs(difference) > args.tolerance and not (into_port and difference < 0):
                 failures.append(f"{level} {check} at {corner.upper()}: {slack:.2f} ps read back, "
                                 f"{flow[flow_corner][check]:.1f} ps in the flow")
+            elif abs(difference) > args.tolerance:
+                notes.append(f"{level} {check} at {corner.upper()}: {difference:+.2f} ps into output port {end}, "
+                             "which loses the clock common-path credit in a resolved delay")
 
     print(f"{'level':<10} {'check':<6} {'corner':<6} {'read ps':>9} {'flow ps':>9} {'diff ps':>8}  worst path")
     for level, check, corner, slack, flow_slack, difference, start, end in rows:
@@ -312,9 +324,13 @@ def check_timing(args):
         readback = read_readback(path)
         print(f"also read: {path}: setup {readback['setup'][0]:.2f} ps, hold {readback['hold'][0]:.2f} ps, "
               "not judged, since the delays are resolved for setup at SS and hold at FF")
+    for note in notes:
+        print(f"note: {note}")
     if failures:
-        raise CheckError(f"worst slack differs by more than {args.tolerance} ps: " + "; ".join(failures))
-    print(f"views-check: PASS, worst setup at SS and hold at FF within {args.tolerance} ps of the flow")
+        raise CheckError("worst slack below zero or more than "
+                         f"{args.tolerance} ps from the flow: " + "; ".join(failures))
+    print(f"views-check: PASS, worst setup at SS and hold at FF positive and within {args.tolerance} ps of the flow, "
+          "paths into output ports aside")
 
 
 def main():
