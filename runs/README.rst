@@ -95,6 +95,24 @@ estimated clocks, so they are estimates.
      - 0
      - 0
      - 78,408
+   * - 09
+     - both
+     - clean ``make signoff``
+     - +1.6 (top)
+     - 0
+     - +8.8 (top, FF)
+     - 0
+     - 0
+     - 78,408
+   * - 10
+     - both
+     - routed, GDS
+     - +27.6 (bank), +29.0 (top)
+     - 0
+     - +12.2 (bank), +9.2 (top, FF)
+     - 0
+     - 0
+     - 78,408
 
 2 Records
 =========
@@ -286,3 +304,69 @@ of both levels. These ran stage by stage in the build folder, not as one
 ``make signoff`` from a clean checkout, which has not been run. The top's
 setup slack of 1.6 ps is thin, and the hold slack inside the flat run
 (1.9 ps) is lower than either level's own run shows.
+
+2.9 Run 09: the first clean run
+-------------------------------
+
+``make signoff`` was run once on a fresh clone of commit ``d742a33`` with an
+empty build folder and eight threads. It rebuilt both levels from RTL to GDS
+in about 15 minutes, ran the sign-off command on each level and then the
+project's own checks. The layouts came out identical to run 08 (setup
++24.1 ps and hold +9.8 ps in the bank, +1.6 ps and +8.8 ps at the top, flat
+timing +13.3 ps and +1.9 ps), so the stage by stage build of run 08 was
+reproduced from committed files. Every project check passed. Both sign-off
+runs failed, as below.
+
+::
+
+    FAIL  record       12 of 14 items passed
+          fail measured: 2 recorded figures were not measured: bench_cycles_per_tile, bench_s8_cycles_per_tile
+    SIGNOFF FAIL zrop_bank (not signed off): 28 passed; failed: record
+    ERROR goals        3 of 4 items passed
+          error bench_raw_cycles_per_tile: this run measured no figure bench_raw_cycles_per_tile
+    SIGNOFF FAIL zrop (not signed off): 27 passed; failed: levels, goals, record
+
+The bank's record still held figures of the top's testbench, which had been
+the bank's design testbench until that commit, and power on the new
+testbench's activity. The top had no raw rate run yet, which the locked
+limits added at RTL freeze ask for, and its ``levels`` check failed on the
+bank's verdict. The raw and partial rate runs were added to the testbench,
+and runs/signoff.csv is now written from the reports by ``make record``.
+
+2.10 Run 10: hold buffers fixed at their causes
+-----------------------------------------------
+
+Hold buffers were over half of the cells added after synthesis at both
+levels in run 08 (runs/, cell growth record). Three changes went into the
+flow and the bank's constraints, and the rebuilt layouts are compared below
+(the flow's own extraction, ps).
+
+==========================  ===========  ===========  ===========  ===========
+figure                      bank, 08     bank, 10     top, 08      top, 10
+==========================  ===========  ===========  ===========  ===========
+hold buffers                2,429        727          9,602        3,337
+placed cells                22,276       20,607       58,047       52,207
+setup slack, SS             +26.4        +27.6        -2.9         +29.0
+hold slack, FF              +10.1        +12.2        +5.1         +9.2
+flat setup, SS              --           --           +13.3        +28.5
+flat hold                   --           --           +1.9         +7.8
+==========================  ===========  ===========  ===========  ===========
+
+- Scan links across clock leaves saw the spread between gated and plain
+  branches, and each needed about three buffers. The chains are now
+  reordered leaf by leaf once the tree is built, which keeps each chain's
+  flip-flops and ends.
+- Each SRAM was clocked from a net one level above the leaves, 35 to 50 ps
+  after its write registers, which sit behind the pair's data gate. It is
+  now clocked ahead of that gate.
+- Every bank input had a minimum outside delay of 0, although each is driven
+  by a spine register with about 34 ps of clock-to-output at FF. The bank's
+  inputs now take 25 ps, and flat timing checks the real paths.
+
+The top also carries the fix of finding F5 (the tile record count). Every
+scan chain still shifts in both levels' final netlists. Part of the rest is
+forced: the fakeram views ask for 50 ps of hold at every corner, which
+costs about one buffer on each of the bank's 360 SRAM inputs even at zero
+skew, and the fabric read data has the specification's minimum input delay
+of 0. The remaining buffers were not traced to their endpoints in this run.
+
