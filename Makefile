@@ -229,6 +229,13 @@ $(bank_DIR)/place.png: $(bank_DIR)/3_place.odb flow/common/image.tcl
 	  $(OPENROAD) -no_init -no_splash -exit flow/common/image.tcl > $(bank_DIR)/logs/place_image.log 2>&1 \
 	  || { tail -n 20 $(bank_DIR)/logs/place_image.log; exit 1; }
 
+# Picture of the routed layout, for the run record
+$(bank_DIR)/final.png: $(bank_DIR)/6_final.odb flow/common/image.tcl
+	@echo "bank: final.png"
+	@DEF_FILE=$(bank_DIR)/6_final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/common/image.tcl > $(bank_DIR)/logs/final_image.log 2>&1 \
+	  || { tail -n 20 $(bank_DIR)/logs/final_image.log; exit 1; }
+
 .PHONY: bank-floorplan bank-gpl bank-place bank-cts bank-grt bank-route bank-final bank
 bank-floorplan: $(bank_DIR)/2_floorplan.odb
 bank-gpl: $(bank_DIR)/3_1_gpl.odb
@@ -236,7 +243,7 @@ bank-place: $(bank_DIR)/3_place.odb $(bank_DIR)/place.png
 bank-cts: $(bank_DIR)/4_cts.odb
 bank-grt: $(bank_DIR)/5_1_grt.odb
 bank-route: $(bank_DIR)/5_route.odb
-bank-final: $(bank_DIR)/6_final.odb $(bank_DIR)/6_final.gds $(bank_VIEW_FILES)
+bank-final: $(bank_DIR)/6_final.odb $(bank_DIR)/6_final.gds $(bank_VIEW_FILES) $(bank_DIR)/final.png
 bank: bank-place bank-equiv bank-final bank-equiv-final
 
 # ----------------------------------------------------------------------------
