@@ -12,9 +12,10 @@ copies of the hardened partition ``zrop_bank``, with 16 SRAM macros in all.
 Its function, ports and registers are given in the Abaft-ZROP interface
 specification.
 
-The figures in these notes come from run 08 of the Abaft-ZROP run record,
-the layout and sign-off of commit ``aa05cce``. Each table names the report
-that it was read from, so that it can be refreshed from a later build.
+The figures in these notes come from run 11 of the Abaft-ZROP run record,
+the layouts of commit ``d414612`` and their whole sign-off runs. Each table
+names the report that it was read from, so that it can be refreshed from a
+later build.
 
 1.1 Outline
 -----------
@@ -40,7 +41,7 @@ The banks stand as two pairs against the west and east edges, 2 um in from
 the edge, and the spine fills the space between them. The eastern pair is
 mirrored about the vertical axis, which turns the pins of all four banks
 toward the spine. The notch lies inside the spine, and the southern banks
-reach the spine above it. The bank positions in the final DEF of run 08
+reach the spine above it. The bank positions in the final DEF of run 11
 (``build/zrop/6_final.def``), for a bank of 126.468 um by 92.070 um, are
 listed below.
 
@@ -60,36 +61,36 @@ to y = 196.83 um, and they stop at the notch edges. The floorplan places
 the banks by rule from the bank's abstract, so these coordinates move with
 the bank outline.
 
-The area figures of run 08 (``build/zrop/reports/6_final_area.txt``) are
+The area figures of run 11 (``build/zrop/reports/6_final_area.txt``) are
 listed below.
 
 ==========================================  ==============
 figure                                      value
 ==========================================  ==============
-spine cells and taps                        9,815.0 um2
+spine cells and taps                        9,350.2 um2
 banks                                       46,575.6 um2
-utilization over the block less the notch   75.7%
-utilization over the bounding box           71.9%
-placed cells of the top                     58,047
+utilization over the block less the notch   75.1%
+utilization over the bounding box           71.3%
+placed cells of the top                     52,207
 ==========================================  ==============
 
 1.3 Layers
 ----------
 
 The use of each layer over the block is listed below, with the top's signal
-wire on each layer as the sign-off run of run 08 measured it
+wire on each layer as the sign-off run of run 11 measured it
 (``build/signoff/zrop/report.json``).
 
 =====  =================================  ===============================  ============
 layer  over the spine                     over the banks                   top wire um
 =====  =================================  ===============================  ============
 M1     rails                              bank                             0
-M2     signals, rails                     bank                             73,588
-M3     signals                            bank                             113,299
-M4     signals                            bank, SRAM and bank pins         114,056
-M5     signals, straps                    bank                             77,155
-M6     signals, straps                    bank, bank supply pins           64,419
-M7     signals, straps                    signals of the top, straps       30,864
+M2     signals, rails                     bank                             74,248
+M3     signals                            bank                             116,532
+M4     signals                            bank, SRAM and bank pins         118,039
+M5     signals, straps                    bank                             78,564
+M6     signals, straps                    bank, bank supply pins           68,080
+M7     signals, straps                    signals of the top, straps       33,919
 M8     supply mesh (east-west)            supply mesh (east-west)          0
 M9     supply mesh (north-south)          supply mesh (north-south)        0
 Pad    free                               free                             0
@@ -105,7 +106,7 @@ holds no shape of the block but the notch's obstruction.
 
 The notch belongs to the blend unit on every layer. A placement blockage and
 an obstruction on each routing layer from M1 to Pad keep it free of cells,
-wires, vias and supply, and the final stage of run 08 found it free. The
+wires, vias and supply, and the final stage of run 11 found it free. The
 supply grid is built with the notch blocked 0.05 um wider on M2 and 0.2 um
 wider from M3 up, so its shapes stand at least that far from the notch.
 Rails on M1 and signal wires may reach the notch edges.
@@ -130,7 +131,8 @@ All signal pins lie on the north and west edges, 606 on the north edge and
 the notch. The pin groups are listed below with their layers, the centres
 of their first and last pins along the edge (x on the north edge, y on the
 west edge) and the mean step between their pins. The table was printed by
-``scripts/pin_map.py`` from ``build/zrop/6_final.def`` of run 08.
+``scripts/pin_map.py`` from ``build/zrop/6_final.def`` of run 11, and it is
+the same as in run 08.
 
 =====  ==============  ====  ==========  =======  =======  =======
 edge   group           pins  layers      from um  to um    step um
@@ -196,7 +198,7 @@ banks, and the north spread moves with the bank width.
 The block has one supply domain with the nets ``VDD`` and ``VSS``. Both
 levels use rails on M1 and M2 and straps on M5 and M6. The top joins the M6
 supply pins of the banks from M7 and carries a mesh on M8 and M9 over the
-block less the notch. The grid of run 08, read from the special nets of
+block less the notch. The grid of run 11, read from the special nets of
 ``build/zrop/6_final.def``, is listed below.
 
 =====  ==================  ===========  ========  ========  ==========================
@@ -225,7 +227,7 @@ half a pitch from VDD, each moved onto the nearest M9 strap of its net. The
 lattice starts a quarter pitch (12.5 um) in from the south-west corner, so
 that each net has four rows of eight points. The two points of each net that
 would fall in the notch are replaced by points on the straps just north of
-its corners. The points of run 08 are listed below. The grid stage writes
+its corners. The points of run 11 are listed below. The grid stage writes
 them to ``build/zrop/reports/feed_points.toml``, and the sign-off
 configuration of the top repeats them as the sources of the IR analysis.
 
@@ -246,7 +248,7 @@ the points lies outside the block's budget.
 
 The specification allows a static IR drop of 3% on each rail, counted from
 the feed points. It is shared as 1% inside the bank and 2% at the top,
-because the drops of the two levels add. The drops of run 08 are listed
+because the drops of the two levels add. The drops of run 11 are listed
 below, from the ``ir`` check of ``build/signoff/zrop_bank/report.json`` and
 ``build/signoff/zrop/report.json``. Both analyses are static at the TT
 corner (0.70 V), with ideal supplies at the bank's M6 supply pins and at the
@@ -256,10 +258,10 @@ top's feed points.
 level      net     drop    mV     worst point                                limit
 =========  ======  ======  =====  =========================================  =====
 zrop_bank  VDD     0.389%  2.72   stencil SRAM of pair 0, (61.636, 21.168)   1%
-zrop_bank  VSS     0.392%  2.74   stencil SRAM of pair 0, (61.636, 20.784)   1%
-zrop       VDD     1.517%  10.6   in u_bank2, (283.61, 152.754)              2%
-zrop       VSS     1.422%  9.96   in u_bank1, (110.713, 49.408)              2%
-both       worst   1.91%          bank and top added (``make ir-share``)     3%
+zrop_bank  VSS     0.392%  2.75   stencil SRAM of pair 0, (61.636, 20.784)   1%
+zrop       VDD     1.567%  11.0   in u_bank2, (283.61, 152.754)              2%
+zrop       VSS     1.469%  10.3   in u_bank1, (110.713, 49.408)              2%
+both       worst   1.96%          bank and top added (``make ir-share``)     3%
 =========  ======  ======  =====  =========================================  =====
 
 The bank's points are in the bank's own coordinates. The bank's sign-off
@@ -270,26 +272,27 @@ their Liberty views. The dynamic drop is not measured.
 3.4 Power on the workload
 -------------------------
 
-The power of run 08 is measured on the testbench run ``workload``, a stream
+The power of run 11 is measured on the testbench run ``workload``, a stream
 of delta8 X8D24 to delta8 D32F copies over 5,334.6 ns, in ``func`` at the TT
 corner. The figures of the ``power`` check of
 ``build/signoff/zrop/report.json`` are listed below. Each bank counts with
-the power of its own sign-off run.
+the power of its own sign-off run, which is measured on the bank
+testbench's run ``formats`` over 5,125.9 ns.
 
 =========================================  ==========
 part                                       power mW
 =========================================  ==========
-spine, internal                            11.80
-spine, switching                           5.74
+spine, internal                            11.43
+spine, switching                           5.59
 spine, leakage                             0.02
-spine, total                               17.56
-four banks, 38.99 mW each                  155.96
-of which the SRAM macros, 34.52 mW a bank  138.09
-block                                      173.5
+spine, total                               17.05
+four banks, 40.31 mW each                  161.24
+of which the SRAM macros, 34.61 mW a bank  138.43
+block                                      178.3
 =========================================  ==========
 
-Of the spine's power, 4.78 mW is in the clock network, 8.46 mW in the
-registers and 4.32 mW in the logic, and the run uses 925.6 nJ. The
+Of the spine's power, 4.40 mW is in the clock network, 8.51 mW in the
+registers and 4.13 mW in the logic, and the run uses 951.1 nJ. The
 activity comes from a simulation without cell delays, so glitch power is
 left out. The SRAM power rests on their typical-only views and the assumed
 figures above, so the bank and block figures are estimates. Power at the SS
@@ -324,47 +327,62 @@ source with no phase relation to ``clk``.
 4.2 Insertion delay and skew
 ----------------------------
 
-The clock arrivals of run 08 are listed below in ps, measured from the clock
+The clock arrivals of run 11 are listed below in ps, measured from the clock
 pin. The sign-off figures come from the ``clocks`` check of
 ``build/signoff/zrop/report.json`` on extracted parasitics. The layout
 figures come from the final clock report of the flow
 (``build/zrop/reports/6_final_clock.txt``), and the flat figures from flat
-timing of the top with the four banks' netlists and parasitics
-(``make flat-timing``).
+timing of the top with the four banks' netlists and parasitics, run on the
+flow's final netlists (``build/flat_f2.log``).
 
 =====================================================  ===============  ===============  ========
 figure                                                 SS               FF               source
 =====================================================  ===============  ===============  ========
-``clk``, mean arrival at the registers                 428.7            237.5            sign-off
-``pclk``, mean arrival at the registers                230.3            117.3            sign-off
-``clk`` port registers, worst offset from the mean     9.8              9.9              sign-off
-``pclk`` port registers, worst offset from the mean    1.0              1.7              sign-off
-``clk``, spine registers, earliest and latest          421.7, 441.5     232.5, 249.5     layout
-``pclk``, spine registers, earliest and latest         228.1, 230.1     113.8, 116.7     layout
-bank clock pins                                        168.9 to 176.9   97.6 to 106.7    layout
-bank's own tree, from its timing view                  244.7 to 247.2   138.5 to 139.8   layout
-bank registers against the spine's mean                -19.1 to -11.6   -2.9 to +5.7     layout
-bank registers                                         401.3 to 408.6   225.2 to 233.7   flat
-spine registers                                        422.9            234.0            flat
+``clk``, mean arrival at the registers                 414.8            231.6            sign-off
+``pclk``, mean arrival at the registers                225.9            121.5            sign-off
+``clk`` port registers, worst offset from the mean     7.2              7.1              sign-off
+``pclk`` port registers, worst offset from the mean    1.0              1.3              sign-off
+``clk``, spine registers, earliest and latest          411.3, 429.2     226.7, 242.0     layout
+``pclk``, spine registers, earliest and latest         229.9, 232.1     118.2, 120.3     layout
+bank clock pins                                        166.1 to 171.5   96.3 to 101.5    layout
+bank's own tree, from its timing view                  202.0 to 203.3   112.4 to 113.2   layout
+bank registers against the spine's mean                -50.3 to -45.6   -23.8 to -19.0   layout
+bank registers                                         401.6 to 406.2   224.8 to 229.4   flat
+spine registers                                        414.0            229.9            flat
 =====================================================  ===============  ===============  ========
 
-The spine's ``clk`` registers thus spread over 19.8 ps at SS and 17.0 ps at
-FF. Sign-off reports a clock skew of 19.0 ps, and a clock slew of 30.3 ps
+The spine's ``clk`` registers thus spread over 17.9 ps at SS and 15.3 ps at
+FF. Sign-off reports a clock skew of 16.9 ps, and a clock slew of 31.6 ps
 at TT against a limit of 60 ps. The flow builds the tree for a skew of 20 ps.
 The skew report of the timer (``6_final_skew.txt``) counts the bank clock
 pins without the bank's own tree, so the bank rows above stand for it.
+
+The layout rows of the bank take the bank's own tree as the midpoint of the
+early and late clock tree tables of its timing view. Each SRAM is now
+clocked ahead of its pair's data gate, so the early table (141.7 ps at SS
+at the smallest slew) ends well before the bank's earliest register (240.7
+ps in the bank's own clock report). These rows therefore read 32 ps low at
+SS and 15 ps low at FF against flat timing, which times every register.
+By flat timing the bank registers lead the spine's mean by 7.8 to 12.4 ps
+at SS and by 0.5 to 5.1 ps at FF.
 
 4.3 Port budgets
 ----------------
 
 A budget is the share of the period taken outside the block. It is counted
-from the mean clock arrival at the block's registers (428.7 ps after the
-``clk`` pin at SS in run 08), with a ``BUFx2_ASAP7_75t_R`` driver on each
+from the mean clock arrival at the block's registers (414.8 ps after the
+``clk`` pin at SS in run 11), with a ``BUFx2_ASAP7_75t_R`` driver on each
 input and a 4 fF load on each output. The minimum outside delay is 0 on
 every top port. The chip clock tree must therefore balance the neighbouring
 registers against that mean arrival and not against the ``clk`` pin.
 Sign-off holds every port register within 5% of the period of the mean
 (45.5 ps for ``clk`` in ``func``).
+
+Inside the block, the bank's own constraints give its bus and scan inputs a
+minimum outside delay of 25 ps, because each is driven by a spine register
+with about 34 ps of clock-to-output at FF. Only the bank's ``scan_en``,
+which is held in ``func``, keeps 0. Flat timing of the top with the banks
+checks the real paths.
 
 The budgets are listed below. Those marked as locked are the specification's
 limits, which sign-off takes from the locked limits file, and the project's
@@ -510,33 +528,37 @@ the chains by the layout.
 ----------
 
 The top has nine chains, and none mixes clocks. Each bank has four chains,
-which the top links in pairs ahead of a spine segment. The chains of run 08
-are listed below with the flip-flops and inversions that the scan shift
-simulation traced in the final netlist (``make scan-shift-top``,
-``build/sim_checks/scan_shift_top.log``), where a walking one passed every
-chain.
+which the top links in pairs ahead of a spine segment. The flow reorders
+each chain by clock leaf once the tree is built, and keeps its flip-flops
+and its ends. The chains of run 11 are listed below with the flip-flops and
+inversions that the scan shift simulation traced in the final netlists
+(``make scan-shift-top``, ``build/sim_checks/scan_shift_top.log``), where a
+walking one passed every chain.
 
 =====  =====  ========================================  ==========  ==========  ======  ==========
 chain  clock  path from ``scan_in`` to ``scan_out``     bank flops  spine       length  inversions
 =====  =====  ========================================  ==========  ==========  ======  ==========
-0      clk    chain 0 of u_bank0 and u_bank1, west      2 x 761     1,781       3,303   3,303
-1      clk    chain 1 of u_bank0 and u_bank1, west      2 x 761     1,782       3,304   3,312
-2      clk    chain 2 of u_bank0 and u_bank1, west      2 x 761     1,781       3,303   3,311
-3      clk    chain 3 of u_bank0 and u_bank1, west      2 x 762     1,782       3,306   3,318
-4      clk    chain 0 of u_bank2 and u_bank3, east      2 x 761     1,781       3,303   3,303
-5      clk    chain 1 of u_bank2 and u_bank3, east      2 x 761     1,782       3,304   3,312
-6      clk    chain 2 of u_bank2 and u_bank3, east      2 x 761     1,782       3,304   3,312
-7      clk    chain 3 of u_bank2 and u_bank3, east      2 x 762     1,782       3,306   3,318
+0      clk    chain 0 of u_bank0 and u_bank1, west      2 x 761     1,782       3,304   3,304
+1      clk    chain 1 of u_bank0 and u_bank1, west      2 x 761     1,783       3,305   3,305
+2      clk    chain 2 of u_bank0 and u_bank1, west      2 x 761     1,782       3,304   3,320
+3      clk    chain 3 of u_bank0 and u_bank1, west      2 x 762     1,783       3,307   3,315
+4      clk    chain 0 of u_bank2 and u_bank3, east      2 x 761     1,782       3,304   3,304
+5      clk    chain 1 of u_bank2 and u_bank3, east      2 x 761     1,783       3,305   3,305
+6      clk    chain 2 of u_bank2 and u_bank3, east      2 x 761     1,782       3,304   3,320
+7      clk    chain 3 of u_bank2 and u_bank3, east      2 x 762     1,783       3,307   3,315
 8      pclk   the ``pclk`` flip-flops of the spine      none        421         421     421
 =====  =====  ========================================  ==========  ==========  ======  ==========
 
 The six flip-flops of the three reset synchronizers have no scan twin in the
-kit and stay off the chains, which hold 14,674 of the spine's 14,680
+kit and stay off the chains, which hold 14,681 of the spine's 14,687
 flip-flops. No chain ends on a synchronizer's first stage. The kit's scan
 flip-flop has an inverted output only, so each stage inverts the shifted
 bit, and inverters on the links add more. A chain with an odd count returns
-its input inverted, which in run 08 makes chains 0, 2, 4 and 8 inverting and
-the others not. The bank chains count 761, 765, 765 and 768 inversions.
+its input inverted, which in run 11 makes chains 1, 3, 5, 7 and 8 inverting
+and the others not. The bank chains count 761, 761, 769 and 766 inversions.
+In run 08 the chains held seven flip-flops fewer and other chains
+inverted, so the test program must take the lengths and inversions from
+the final netlist of the layout that it tests.
 
 8 Hand-off views and results
 ============================
@@ -544,60 +566,104 @@ the others not. The bank chains count 761, 765, 765 and 768 inversions.
 8.1 Views
 ---------
 
-The views of both levels are listed below as run 08 left them.
+``make views`` writes the hand-off views of both levels from the routed
+results to ``build/views/zrop_bank/`` and ``build/views/zrop/``, with a
+``MANIFEST`` of the sums of the results and of the views. The views of run
+11 are listed below.
 
-======================  =====  ===================================================  ==================
-view                    level  path                                                 state
-======================  =====  ===================================================  ==================
-GDS                     bank   ``build/zrop_bank/6_final.gds``                      written
-abstract LEF            bank   ``build/zrop_bank/views/zrop_bank.lef``              written
-Liberty SS, TT, FF      bank   ``build/zrop_bank/views/zrop_bank_{ss,tt,ff}.lib``   written, estimate
-netlist                 bank   ``build/zrop_bank/6_final.v``                        written
-SPEF                    bank   ``build/zrop_bank/6_final.spef``                     written
-DEF                     top    ``build/zrop/6_final.def``                           written
-GDS                     top    ``build/zrop/6_final.gds``                           written
-netlist                 top    ``build/zrop/6_final.v``                             written
-SPEF                    top    ``build/zrop/6_final.spef``                          written
-SDC, all modes          bank   ``constraints/zrop_bank.sdc``                        committed
-SDC, all modes          top    ``constraints/zrop.sdc``                             committed
-abstract LEF, Liberty   top    none                                                 not written
-======================  =====  ===================================================  ==================
+==================  =====  ====================================  ===========================
+view                level  file                                  state
+==================  =====  ====================================  ===========================
+GDS                 bank   ``zrop_bank.gds``                     written
+abstract LEF        bank   ``zrop_bank.lef``                     written
+Liberty SS, TT, FF  bank   ``zrop_bank_{ss,tt,ff}.lib``          written, estimate
+netlist             bank   ``zrop_bank.v``                       written
+SPEF                bank   ``zrop_bank_{ss,tt,ff}.spef``         written
+SDC func, shift     bank   ``zrop_bank_{func,shift}.sdc``        written, stand-alone
+GDS                 top    ``zrop.gds``                          written
+abstract LEF        top    ``zrop.lef``                          written
+Liberty SS, TT, FF  top    ``zrop_{ss,tt,ff}.lib``               written, estimate
+netlist             top    ``zrop.v``                            written
+SPEF                top    ``zrop_{ss,ff}.spef``                 written, one extraction
+SDC func, shift     top    ``zrop_{func,shift}.sdc``             written, stand-alone
+DEF                 top    ``build/zrop/6_final.def``            written by the flow
+==================  =====  ====================================  ===========================
 
-``make bank`` and ``make top`` build these views. The GDS holds the SRAM
-macros as empty cells. The netlists leave out taps and fillers. Each level
-has one SPEF for all corners, because the kit has one set of extraction
-rules. The bank's timing views read a copy of its constraints without their
-driving cells (``build/zrop_bank/views/zrop_bank_views.sdc``).
+The GDS holds the SRAM macros as empty cells, and the netlists leave out
+taps and fillers. The kit has one set of extraction rules, so each level
+has one extraction for all corners. The top's abstract has 837 signal pins
+on M2, M4 and M6 (west) and M3 and M5 (north), blocks M1 to M9 over the
+outline and the notch on every routing layer, and blocks Pad over the notch
+alone. The Liberty views of both levels are written one corner a session
+from the constraints without driving cells. The top's views leave out the
+max-delay and hold exceptions between ``clk`` and ``pclk``, which bound
+crossings inside the block, and the five tied low bits of ``fab_wr_addr``
+have no arc.
 
-Each SDC serves both modes. The mode is named by the environment variable
-``SIGNOFF_MODE`` (``func`` or ``shift``). Without it the file gives the
-setting of the layout flow, with ``scan_en`` free and its setup check
-dropped, which is not a sign-off mode. The SDC takes the mean clock arrival
-from a script installed with the sign-off command, and it can be read only
-where that command is installed.
+The stand-alone constraints resolve every port budget to a delay from the
+clock edge at the port, and need no script of the sign-off command. A -max
+delay takes the SS arrival of the reference register and a -min delay its
+FF arrival, so the files hold for setup at SS and hold at FF only. The
+fabric inputs of the top, for example, take their 455 ps budget plus the
+reference register's late SS arrival of 453.03 ps, 908.03 ps in all, for
+setup.
+
+``make views-check`` reads every view back in fresh sessions and times each
+level from its netlist, SPEF and func constraints. Its results for run 11
+are listed below (``build/views_check/summary.txt``, ps).
+
+=========  ============  =========  ====  ==========  ============================================
+level      check         read back  flow  difference  worst path read back
+=========  ============  =========  ====  ==========  ============================================
+zrop_bank  setup, SS     +12.20     27.6  -15.40      ``rsp_depth[24]`` register to its port
+zrop_bank  hold, FF      +12.15     12.2  -0.05       ``u_merge.slot[8]`` to a scan input
+zrop       setup, SS     +29.01     29.0  +0.01       ``fab_wr_ready`` to ``u_back.u_drain.fits``
+zrop       hold, FF      +9.16      9.2   -0.04       ``desc_data[86]`` to the descriptor queue
+=========  ============  =========  ====  ==========  ============================================
+
+A delay given as a number has no clock common-path credit, so a path into
+an output port reads lower than in the flow, by 15.4 ps on the bank's worst
+path. The check passes such a difference while the slack stays positive,
+and fails on any negative slack (Hand-off views of zrop_bank and zrop,
+section 3).
+
+The committed constraints (``constraints/zrop_bank.sdc`` and
+``constraints/zrop.sdc``) remain the sign-off's. Each serves both modes,
+named by the environment variable ``SIGNOFF_MODE`` (``func`` or
+``shift``). Without it the file gives the setting of the layout flow, with
+``scan_en`` free and its setup check dropped, which is not a sign-off mode.
+These files take the mean clock arrival from a script installed with the
+sign-off command, and can be read only where that command is installed.
 
 8.2 Sign-off figures
 --------------------
 
-Both levels gave SIGNOFF PASS in run 08. The main figures are listed below,
-from the two ``report.json`` files and the flat timing report
-(``build/so_scripts/flat/flat_timing.log``).
+The main figures of run 11 are listed below, from the two ``report.json``
+files and from flat timing of the top with the four banks
+(``build/flat_f2.log``).
 
 =================  ===============================  ===============================  ===============================
 figure             zrop_bank                        zrop                             flat, both levels
 =================  ===============================  ===============================  ===============================
-setup slack        +24.1 ps at SS, ``req_stencil``  +1.6 ps at SS, from              +13.3 ps at SS, the same path
-                   into its port register           ``fab_rreq_ready`` into the
-                                                    descriptor queue
-hold slack         +9.8 ps at FF, in the merge      +8.8 ps at FF, the removal of    +1.9 ps at SS, from
-                   buffer's age matrix              the ``pclk`` synchronizer        ``desc_data[61]``
-checks passed      27                               29
+setup slack        +34.8 ps at SS, ``in_depth``     +31.7 ps at SS, from             +28.5 ps at SS, ``in_depth``
+                   into the conversion lanes        ``fab_wr_ready`` into the        into the conversion lanes of
+                                                    drain's ``fits`` register        u_bank3
+hold slack         +12.0 ps at FF, a scan link      +11.3 ps at FF, a scan link in   +7.8 ps at FF, from
+                   from the merge buffer            the descriptor queue             ``desc_data[86]``
+flow's final       +27.6 ps setup at SS,            +29.0 ps setup at SS,            none
+report             +12.2 ps hold at FF              +9.2 ps hold at FF
+checks passed      28, record failed                28, levels and record failed     func and shift passed
 =================  ===============================  ===============================  ===============================
 
-The flat hold slack of 1.9 ps on ``desc_data`` rests on the 0 ps minimum
+Every check that applies passed at both levels except ``record``, which
+compared each figure with the recorded one, still that of run 08, and the
+top's ``levels``, which fails on the bank's verdict. Both reports therefore end
+in SIGNOFF FAIL. The recorded figures have since been written from run 11's
+reports, and the record check has not been run against them.
+
+The flat hold slack of 7.8 ps on ``desc_data`` rests on the 0 ps minimum
 outside delay, so the descriptor source must not change its outputs ahead
-of the mean clock arrival. The top's setup slack of 1.6 ps leaves little
-room for a later change.
+of the mean clock arrival.
 
 9 Known limits
 ==============
@@ -616,17 +682,18 @@ ASAP7 has no LVS deck.                      LVS traces metal and vias to the cel
                                             device. The top traces the banks to their pins only.
 The DRC deck runs on sampled windows.       160 of the top's 800 windows and 36 of the bank's 130.
                                             Markers in rules that stock blocks also break are not
-                                            judged (170,025 in 17 rules at the top, 16,933 in 10
+                                            judged (171,866 in 17 rules at the top, 16,690 in 10
                                             at the bank).
 The kit has no antenna rules.               Antenna is not checked.
 Power rests on activity without delays      Glitch power is left out, and the power and drop figures
 and on the assumed SRAM power.              are estimates.
 Dynamic drop, power at SS and FF and        Not measured.
 capture timing.
-The sign-off runs were made stage by        The figures of these notes are refreshed by the clean
-stage on the flow's build folder.           rebuild, which has not been run.
-The top has no abstract or Liberty view.    The chip reads the top's DEF and GDS.
-Nothing stops the descriptor queue when     A stream of rejected descriptors sent while ``stat_ready``
-the 36-entry record queue is full.          is held low can overflow it. A descriptor source that
-                                            keeps at most 36 descriptors without status cannot.
+Run 11 was signed off on the flow's         Both reports end in FAIL on the record check alone
+build folder against the recorded figures   (section 8.2). The clean release run rebuilds the same
+of run 08.                                  layouts and refreshes these figures.
+The hand-off constraints are resolved for   Hold at SS and setup at FF read the other corner's
+setup at SS and hold at FF.                 arrival, and would need a file of their own.
+Resolved output delays carry no clock       Paths into output ports read lower in the hand-off views
+common-path credit.                         than in the flow (15.4 ps on the bank's worst path).
 ==========================================  ==========================================================
