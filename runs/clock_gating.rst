@@ -7,15 +7,15 @@ opens the gate while its domain is in reset and in scan shift. Every gate
 in the netlists is a wrapper's, so synthesis added none of its own. The
 clock tree builder then puts buffers and inverters between the gates and
 the flip-flops. Of the bank's registers 64.7% sit behind a gate, and of
-the spine's 74.0%.
+the spine's 73.9%.
 
 The figures were counted by ``make clock-gating`` on the final netlists of
-run 08 that sign-off wrote. The flow's own final netlists give the same
-counts. The top was built from the RTL of commit aa05cce and the bank from
-that of commit 70de4d2, whose bank RTL is the same as today's. The count
-was made at commit 1f207d4. The spine's RTL has changed once since its
-build (finding F5, which adds a few control registers and no gate), so the
-figures will be refreshed from the clean sign-off run.
+run 11 that sign-off wrote, and the flow's own final netlists give the same
+counts. Both levels were built from the RTL of commit d414612, and the
+count was made at commit 5467146. Against run 08 the bank is unchanged, and
+the spine has seven more registers, none gated, from the tile record count
+of finding F5 (``u_front.u_reads.records_in_use`` and
+``u_back.u_records.record_free``).
 
 1 Counting
 ==========
@@ -40,8 +40,8 @@ last row adds the spine and four banks.
 level                 registers  behind a gate  share    clock gates  SRAM clock pins
 ====================  =========  =============  =======  ===========  ================
 zrop_bank             3,045      1,970          64.7%    14           4, none gated
-zrop (spine only)     14,680     10,861         74.0%    110          none
-zrop with 4 banks     26,860     18,741         69.8%    166          16, none gated
+zrop (spine only)     14,687     10,861         73.9%    110          none
+zrop with 4 banks     26,867     18,741         69.8%    166          16, none gated
 ====================  =========  =============  =======  ===========  ================
 
 Every gate hangs on ``clk``. The spine has 425 registers on ``pclk`` (the
@@ -134,9 +134,9 @@ small fields of 45 registers or fewer.
 4.2 zrop
 --------
 
-The spine has 3,819 ungated registers in 205 groups. The 16 groups below
-hold 2,379 of them, and the other 189 groups hold 40 registers or fewer
-each, 88 of them a single bit. Paths are under ``u_engine`` unless they
+The spine has 3,826 ungated registers in 207 groups. The 16 groups below
+hold 2,379 of them, and the other 191 groups hold 40 registers or fewer
+each, 89 of them a single bit. Paths are under ``u_engine`` unless they
 begin with ``u_control``.
 
 .. list-table::
@@ -218,10 +218,10 @@ begin with ``u_control``.
 =============
 
 The groups marked as could be gated would raise the bank's share to at most
-76.2% (2,320 of 3,045) and the spine's to at most 89.3% (13,115 of 14,680).
+76.2% (2,320 of 3,045) and the spine's to at most 89.3% (13,115 of 14,687).
 These are counts only. The power they would save was not estimated, since
 it depends on the workload's activity, and the enable timing of the gates
 they would need was not checked. The RTL is unchanged.
 
-The count is not among the checks that ``make signoff`` runs, so it is
-refreshed by running ``make clock-gating`` after sign-off.
+``make signoff`` runs the count among the project's own checks, on the
+netlists that sign-off wrote, so each clean sign-off run refreshes it.
