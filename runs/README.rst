@@ -113,6 +113,15 @@ estimated clocks, so they are estimates.
      - 0
      - 0
      - 78,408
+   * - 11
+     - both
+     - whole sign-off
+     - +34.8 (bank), +31.7 (top)
+     - 0
+     - +12.0 (bank), +11.3 (top, FF)
+     - 0
+     - 0
+     - 78,408
 
 2 Records
 =========
@@ -369,4 +378,39 @@ forced: the fakeram views ask for 50 ps of hold at every corner, which
 costs about one buffer on each of the bank's 360 SRAM inputs even at zero
 skew, and the fabric read data has the specification's minimum input delay
 of 0. The remaining buffers were not traced to their endpoints in this run.
+
+2.11 Run 11: whole sign-off of the rebuilt layouts
+--------------------------------------------------
+
+The layouts of run 10 were signed off whole in the build folder, the bank
+first, to measure the figures that runs/signoff.csv must hold before a clean
+release run can pass its ``record`` check. Every check that applies passed
+at both levels except the two below, which compared against the figures of
+run 08.
+
+::
+
+    FAIL  record       11 of 14 items passed
+    SIGNOFF FAIL zrop_bank (not signed off): 28 passed; failed: record
+    FAIL  levels       0 of 1 items passed
+    FAIL  record       11 of 17 items passed
+    SIGNOFF FAIL zrop (not signed off): 28 passed; failed: levels, record
+
+The top's ``levels`` check failed only on the bank's verdict. The figures
+are listed below, and ``make record`` wrote them to runs/signoff.csv.
+
+=========================  ============  ============
+figure                     zrop_bank     zrop
+=========================  ============  ============
+setup slack (ps)           +34.8         +31.7
+hold slack (ps)            +12.0         +11.3
+static drop                0.39%         1.57%
+power on the workload      40.3 mW       178.3 mW
+mutants, all / control     93% / 85%     90% / 70%
+lines / branches covered   99.3 / 98.7%  98.9 / 98.8%
+placed cells               20,607        52,207
+=========================  ============  ============
+
+The bank's power now comes from the bank testbench's first run, since that
+testbench became the bank's design testbench, and is not a workload figure.
 
