@@ -172,6 +172,15 @@ it. Test names refer to the runs of the top-level testbench (tb/README.rst).
        registers. The fakeram views' 50 ps hold and the specification's 0 ps
        minimum at the fabric inputs remain.
      - ``make cell-kinds``; runs/ (cell growth record)
+   * - F3
+     - The top met setup by 1.6 ps at sign-off and flat timing met hold by
+       1.9 ps, which left no margin for the re-layout that F5 needed.
+     - minor
+     - No constraint was eased. The fixes of F2 removed the hold buffers
+       that had lengthened the top's paths, and the top then met setup by
+       31.7 ps and hold by 11.3 ps, and flat timing by 28.5 ps and 7.8 ps.
+     - release run (runs/): sign-off of both levels and ``make
+       flat-timing``
    * - F4
      - The constraints place port delays at the mean clock arrival through
        the sign-off command's own script, which an integrator cannot read.

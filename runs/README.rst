@@ -414,3 +414,35 @@ placed cells               20,607        52,207
 The bank's power now comes from the bank testbench's first run, since that
 testbench became the bank's design testbench, and is not a workload figure.
 
+2.12 Merge buffer hold-back and partial copy rate
+------------------------------------------------
+
+The merge pipeline model was run with hold-backs of zero, one and two
+entries at two to four entries (Merge buffer and bank message models,
+section 4.3). One entry of hold-back overflows at three entries and lets a
+drain read find a live entry at four, so two stays, and under two no more
+than ``MERGE_ENTRIES - 2`` entries are ever busy. The spine's groups
+therefore stay at eight quads, and no RTL change followed. The testbench
+gained a sustained run of masked copies (``partial_rate``). It was run on the
+frozen RTL of ``aa05cce`` (before) and on the release commit (after), with
+the testbench of ``cc59dad`` in both.
+
+==============================================  ========  ========
+partial copy rate (cycles a tile)               before    after
+==============================================  ========  ========
+depth-only X8D24 delta8 into D24S8, checkered   63        63
+S8, quads checkered                             16        16
+==============================================  ========  ========
+
+The rate is bound by the spine's gap of one cycle after each partial write,
+so each bank writes a partial word every other cycle and a tile of 16 fill
+and 16 source words takes about 64 cycles whatever the entry count.
+
+On the frozen RTL the same testbench's ``errors`` run fails, as finding F5
+expects:
+
+::
+
+    fail run/test=errors: %Error: zrop_back_records.sv:172: Assertion failed in
+      zrop_tb.dut.u_engine.u_back.u_records.record_room: tile record queue overflow
+
