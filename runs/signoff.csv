@@ -1,6 +1,7 @@
 name,figure,value
 zrop,bench_cycles_per_tile,16
 zrop,bench_partial_cycles_per_tile,63
+zrop,bench_partial_s8_cycles_per_tile,16
 zrop,bench_raw_cycles_per_tile,32
 zrop,bench_s8_cycles_per_tile,8
 zrop,cell_area_um2,9256.56

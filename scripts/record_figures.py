@@ -8,8 +8,9 @@ import csv
 import json
 import sys
 
-# Figures recorded for every level, and those that only the top's testbench
-# prints.
+# Figures recorded for every level, and those that only the top has. Every
+# rate that a testbench prints (bench_NAME, without its min and max over the
+# runs) is recorded as well, since the record check compares each.
 COMMON = [
     "cell_area_um2",
     "core_area_um2",
@@ -31,6 +32,11 @@ TOP_ONLY = [
     "bench_partial_cycles_per_tile",
     "max_delays_ns",
 ]
+
+
+def printed_rates(level):
+    return [figure for figure in level
+            if figure.startswith("bench_") and not figure.startswith(("bench_min_", "bench_max_"))]
 
 
 def figures(path):
@@ -56,7 +62,7 @@ def main():
             missing = [figure for figure in wanted if figure not in level]
             if missing:
                 raise ValueError(f"{path} lacks {', '.join(missing)}")
-            for figure in sorted(wanted):
+            for figure in sorted(set(wanted) | set(printed_rates(level))):
                 value = level[figure]
                 rows.append((name, figure, f"{value:.6g}" if isinstance(value, float) else value))
     except (OSError, ValueError) as error:
