@@ -122,6 +122,15 @@ estimated clocks, so they are estimates.
      - 0
      - 0
      - 78,408
+   * - 12
+     - both
+     - clean ``make signoff RELEASE=1``
+     - +34.8 (bank), +31.7 (top)
+     - 0
+     - +12.0 (bank), +11.3 (top, FF)
+     - 0
+     - 0
+     - 78,408
 
 2 Records
 =========
@@ -445,4 +454,25 @@ expects:
 
     fail run/test=errors: %Error: zrop_back_records.sv:172: Assertion failed in
       zrop_tb.dut.u_engine.u_back.u_records.record_room: tile record queue overflow
+
+2.13 Run 12: the first release run
+----------------------------------
+
+``make signoff RELEASE=1`` was run on a fresh clone of commit ``5467146``
+with an empty build folder. Both levels were rebuilt with the same figures
+as run 11, the bank passed with the release bars, and every project check
+passed, among them flat timing on the sign-off netlists and parasitics
+(setup +34.8 ps at SS, hold +11.3 ps at FF, func and shift). The top failed
+one check:
+
+::
+
+    SIGNOFF PASS zrop_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    FAIL  record       18 of 19 items passed
+          fail listed: 1 figures are not in runs/signoff.csv (--record writes them): bench_partial_s8_cycles_per_tile
+    SIGNOFF FAIL zrop (not signed off): 29 passed; failed: record
+
+The testbench's partial rate run prints a second figure for S8 copies,
+which ``make record`` had left out of runs/signoff.csv. It now records every
+rate that a testbench prints, and the release run was repeated as run 13.
 
