@@ -426,19 +426,19 @@ A depth copy uses index 0 to 15 (the bank pixel). An S8 copy uses index 0 to
 The spine sends one request to each bank every cycle. The fields of
 ``req_ctrl`` are listed below.
 
-=====  ===========  =================================================================
-bit    field        meaning
-=====  ===========  =================================================================
-0      wr           write this word
-1      fill         data is the destination's stored word (no conversion or resolve)
-2      depth_part   the write covers the depth part
-3      stencil_part the write covers the stencil part
-8:4    slot         slot of the write
-12:9   index        word index of the write
-13     last         the slot is complete after this request
-14     rd           drain read of the next word of the oldest closed slot
-15     rd_last      this drain read is the last of its slot
-=====  ===========  =================================================================
+=====  ============  =================================================================
+bit    field         meaning
+=====  ============  =================================================================
+0      wr            write this word
+1      fill          data is the destination's stored word (no conversion or resolve)
+2      depth_part    the write covers the depth part
+3      stencil_part  the write covers the stencil part
+8:4    slot          slot of the write
+12:9   index         word index of the write
+13     last          the slot is complete after this request
+14     rd            drain read of the next word of the oldest closed slot
+15     rd_last       this drain read is the last of its slot
+=====  ============  =================================================================
 
 A source write (``fill`` 0) carries the pixel's four source samples in
 ``req_depth`` in the source format, with their stencil bytes in

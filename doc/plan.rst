@@ -342,16 +342,16 @@ above the notch, between y = 39.6 and 94 um.
 
 The derived areas are listed below.
 
-=========================================================  ====================
-item                                                       value
-=========================================================  ====================
-bank core                                                  126 x 92 = 11,592 um2
-top bounding box                                           396 x 198 = 78,408 um2
-notch                                                      99 x 39.6 = 3,920 um2
-channel between a bank pair                                10 um
-top utilization, spine cells and banks over die less notch about 65% planned
-top utilization, over the bounding box                     about 62% planned
-=========================================================  ====================
+==========================================================  ======================
+item                                                        value
+==========================================================  ======================
+bank core                                                   126 x 92 = 11,592 um2
+top bounding box                                            396 x 198 = 78,408 um2
+notch                                                       99 x 39.6 = 3,920 um2
+channel between a bank pair                                 10 um
+top utilization, spine cells and banks over die less notch  about 65% planned
+top utilization, over the bounding box                      about 62% planned
+==========================================================  ======================
 
 The die is fixed by the bank outlines and its 2:1 shape, so the top's
 utilization follows from the spine's size rather than setting it. The

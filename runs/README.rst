@@ -424,7 +424,7 @@ The bank's power now comes from the bank testbench's first run, since that
 testbench became the bank's design testbench, and is not a workload figure.
 
 2.12 Merge buffer hold-back and partial copy rate
-------------------------------------------------
+-------------------------------------------------
 
 The merge pipeline model was run with hold-backs of zero, one and two
 entries at two to four entries (Merge buffer and bank message models,
