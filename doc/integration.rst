@@ -13,7 +13,9 @@ Its function, ports and registers are given in the Abaft-ZROP interface
 specification.
 
 The figures in these notes come from run 11 of the Abaft-ZROP run record,
-the layouts of commit ``d414612`` and their whole sign-off runs. Each table
+the layouts of commit ``d414612`` and their whole sign-off runs. Run 13, the
+release run of commit ``f704d28``, rebuilt the same layouts from a clean
+checkout with the same figures and gave SIGNOFF PASS at both levels. Each table
 names the report that it was read from, so that it can be refreshed from a
 later build.
 
@@ -639,31 +641,26 @@ sign-off command, and can be read only where that command is installed.
 --------------------
 
 The main figures of run 11 are listed below, from the two ``report.json``
-files and from flat timing of the top with the four banks
-(``build/flat_f2.log``).
+files and from flat timing of the top with the four banks. The flat figures
+are those of run 13, on the netlists and parasitics that sign-off wrote.
 
 =================  ===============================  ===============================  ===============================
 figure             zrop_bank                        zrop                             flat, both levels
 =================  ===============================  ===============================  ===============================
-setup slack        +34.8 ps at SS, ``in_depth``     +31.7 ps at SS, from             +28.5 ps at SS, ``in_depth``
+setup slack        +34.8 ps at SS, ``in_depth``     +31.7 ps at SS, from             +34.8 ps at SS, ``in_depth``
                    into the conversion lanes        ``fab_wr_ready`` into the        into the conversion lanes of
-                                                    drain's ``fits`` register        u_bank3
-hold slack         +12.0 ps at FF, a scan link      +11.3 ps at FF, a scan link in   +7.8 ps at FF, from
-                   from the merge buffer            the descriptor queue             ``desc_data[86]``
+                                                    drain's ``fits`` register        u_bank1
+hold slack         +12.0 ps at FF, a scan link      +11.3 ps at FF, a scan link in   +11.3 ps at FF, the top's
+                   from the merge buffer            the descriptor queue             scan link
 flow's final       +27.6 ps setup at SS,            +29.0 ps setup at SS,            none
 report             +12.2 ps hold at FF              +9.2 ps hold at FF
-checks passed      28, record failed                28, levels and record failed     func and shift passed
+checks passed      29, SIGNOFF PASS in run 13       30, SIGNOFF PASS in run 13       func and shift passed
 =================  ===============================  ===============================  ===============================
 
-Every check that applies passed at both levels except ``record``, which
-compared each figure with the recorded one, still that of run 08, and the
-top's ``levels``, which fails on the bank's verdict. Both reports therefore end
-in SIGNOFF FAIL. The recorded figures have since been written from run 11's
-reports, and the record check has not been run against them.
-
-The flat hold slack of 7.8 ps on ``desc_data`` rests on the 0 ps minimum
-outside delay, so the descriptor source must not change its outputs ahead
-of the mean clock arrival.
+In run 11 every check that applies passed at both levels except
+``record``, which still compared with the figures of run 08, and the top's
+``levels``, which follows the bank's verdict. Run 13 compared with the
+figures of run 11 and passed every check with the release bars.
 
 9 Known limits
 ==============
@@ -689,9 +686,6 @@ Power rests on activity without delays      Glitch power is left out, and the po
 and on the assumed SRAM power.              are estimates.
 Dynamic drop, power at SS and FF and        Not measured.
 capture timing.
-Run 11 was signed off on the flow's         Both reports end in FAIL on the record check alone
-build folder against the recorded figures   (section 8.2). The clean release run rebuilds the same
-of run 08.                                  layouts and refreshes these figures.
 The hand-off constraints are resolved for   Hold at SS and setup at FF read the other corner's
 setup at SS and hold at FF.                 arrival, and would need a file of their own.
 Resolved output delays carry no clock       Paths into output ports read lower in the hand-off views

@@ -131,6 +131,15 @@ estimated clocks, so they are estimates.
      - 0
      - 0
      - 78,408
+   * - 13
+     - both
+     - clean ``make signoff RELEASE=1``
+     - +34.8 (bank), +31.7 (top)
+     - 0
+     - +12.0 (bank), +11.3 (top, FF)
+     - 0
+     - 0
+     - 78,408
 
 2 Records
 =========
@@ -475,4 +484,18 @@ one check:
 The testbench's partial rate run prints a second figure for S8 copies,
 which ``make record`` had left out of runs/signoff.csv. It now records every
 rate that a testbench prints, and the release run was repeated as run 13.
+
+2.14 Run 13: release 1.0
+------------------------
+
+The release run was repeated on a fresh clone of commit ``f704d28``, whose
+runs/signoff.csv holds every figure that the testbenches print. It took 37
+minutes on eight threads and ended as below, with every project check
+passing. runs/release-1.0.rst holds its record.
+
+::
+
+    SIGNOFF PASS zrop_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS zrop: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    make signoff: PASS
 
