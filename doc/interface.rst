@@ -480,10 +480,10 @@ cycle ``t+3``).
 The spine never issues a drain read and a write whose SRAM edges meet on one
 pair. A partial write's own edge and its reserved edge are kept from drain
 reads only, and the merge buffer may use them. The merge buffer uses no edge
-that a full write or a drain read takes. The spine also leaves a gap of one
-cycle after a partial write, in which it issues no write to that pair, so
-that every partial write brings the buffer two free edges. The bank does not
-rely on the gap.
+that a full write or a drain read takes. A write of either kind may follow a
+partial write to the same pair in the next cycle and take its reserved edge.
+The partial write's own edge stays free, because a bank takes one write a
+cycle, so every partial write brings the buffer at least one free edge.
 
 8.5 Merge buffer
 ----------------
@@ -498,17 +498,17 @@ An entry leaves in one of two ways:
   free edge, unless a partial write to its word is in the merge stage in
   that cycle. The write is then merged first and the entry leaves on a later
   free edge, so the merged bytes are not lost.
-- When it must leave early, because no more than one entry is free or its
-  slot has closed, it is read-modify-written: the SRAM word is read on a free
-  edge, the read bytes fill the entry's invalid bytes at the next edge (a
-  partial write merged at that edge wins over them), and the now complete
-  entry is written on a later free edge.
+- When its slot has closed while some of its bytes are invalid, it is
+  read-modify-written: the SRAM word is read on a free edge, the read bytes
+  fill the entry's invalid bytes at the next edge (a partial write merged at
+  that edge wins over them), and the now complete entry is written on a later
+  free edge.
 
 On each free edge of a pair the buffer first writes its oldest complete entry
-of that pair. Otherwise it starts the read-modify-write of an incomplete
-entry of a closed slot, or of its oldest incomplete entry when no more than
-one entry is free. An entry that is written at an edge may be allocated again
-at that edge.
+of that pair. Otherwise it starts the read-modify-write of the oldest
+incomplete entry of a closed slot on that pair. No entry leaves early for
+room. An entry that is written at an edge may be allocated again at that
+edge.
 
 A read, either a drain word or the old word of a read-modify-write, compares
 its address with every entry in the cycle before its SRAM edge, and takes the
@@ -516,36 +516,42 @@ entry's valid bytes over the SRAM data in the cycle after. A partial write may
 be merged into an entry in the cycle between the two, and the read then
 returns the merged bytes.
 
-The buffer cannot stall the spine, so the spine keeps it from filling: at
-most ``MERGE_ENTRIES - 2`` words of a bank may be partly written (some but
-not all of their bytes sent) at any time. A partly written word of a closed
-slot counts until that slot's range message begins, since its entry stays in
-the buffer until then. The sequencer's fill and source
-groups therefore hold ``MERGE_ENTRIES - 2`` quads. A slot closes in the bank
-when its ``last`` reaches the merge stage, and the spine writes one slot at a
-time.
+The buffer cannot stall the spine, so the spine keeps it from overflowing: at
+most ``MERGE_ENTRIES`` words of a bank may be partly written (some but not
+all of their bytes sent) at any time, and each byte of a slot is sent at most
+once between the slot's opening and its ``last``. A partly written word of a closed slot
+counts until that slot's range message begins, since its entry stays in the
+buffer until then. A slot closes in the bank when its ``last`` reaches the
+merge stage, and the spine writes one slot at a time.
 
-The hold-back of two entries is the smallest that is free of overflow and
-lost bytes. With a hold-back of one, the merge pipeline model overflows the
-buffer at three entries and lets a drain read find a live entry at four. Under
-a hold-back of two, no more than ``MERGE_ENTRIES - 2`` entries are busy at any
-time, for the reason below, and no read-modify-write is started for lack of
-room:
+The limit needs no hold-back, because an entry is never busy for longer than
+the spine counts its word, for the reasons below. No more than
+``MERGE_ENTRIES`` entries are therefore busy at any time, and a requester
+that keeps the limit can fill every entry.
 
 - Every busy entry belongs to a partly written word, a complete word waiting
   for its SRAM edge, or a word of a closed slot.
-- The partial write that completes a word has an SRAM edge of its own that no
-  full write or drain read takes, and the buffer writes its oldest complete
-  entry on every free edge. A complete entry has therefore left by the edge at
-  which the next partial write can allocate.
+- The partial write that completes a word has an SRAM edge of its own, the
+  edge after its merge stage, that no full write or drain read takes (8.4).
+  The entry is written there, since an older complete entry of the same pair
+  can only come from a read-modify-write, which happens only while a slot of
+  that pair is closed and the spine sends the pair nothing. A write issued
+  one cycle after the completing write reaches the merge stage at that edge,
+  and may take the entry.
 - The words of a closed slot count against the limit until its range message
   begins, which is after its last entry has left.
 
-The model shows the bound at three and four entries, with and without the
-spine's gap after a partial write (Merge buffer and bank message models,
-section 4.3). The last two entries and the eviction of the oldest incomplete
-entry are therefore never used by a requester that keeps the limit. They
-remain as protection against one that does not.
+The sequencer sends the fill part and the source part of each quad in
+consecutive steps (fill first), so it keeps at most one word of a bank partly
+written, and its traffic uses one entry of each buffer. The walk is chosen
+for the decoder, not for the buffer (the plan derives both), and
+``MERGE_ENTRIES`` sets no rate of the spine's copies. The other entries take
+the traffic of any requester that keeps the limit, such as the bank's own
+testbench, which fills all of them.
+
+The merge pipeline model checks these rules at three and four entries
+(Merge buffer and bank message models, section 4.3), and shows every entry
+busy at once.
 
 8.6 Range and drain
 -------------------

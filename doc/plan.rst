@@ -238,23 +238,91 @@ drains an earlier slot from the other pair, and the drain waits when both
 fall on one pair. Raw tiles (32 beats), delta16 tiles (17 beats) and S8 tiles
 (8 beats) are bound by the 256-bit ports.
 
-A copy that keeps part of the destination reads the fill as well, in groups
-of ``MERGE_ENTRIES - 2`` quads: the fill writes of a group come first and the
-source writes of the same quads follow, so the two halves of a partial word
-usually meet in the merge buffer. A partial write costs its SRAM pair one
-extra edge, which the merge buffer uses to write back.
+3.1 Partial copies
+------------------
 
-The spine holds back two entries, because the merge pipeline model finds no
-smaller hold-back free of overflow and lost bytes at three and four entries.
-Under that hold-back no more than ``MERGE_ENTRIES - 2`` entries are ever
-busy, so the last two entries and the eviction of the oldest incomplete
-entry are never used by the spine's traffic (interface specification,
-section 8.5). ``MERGE_ENTRIES`` stays at 10, which brings the bank nearest its
-planned size, and the buffer's usable depth is therefore 8 words. The two
-spare entries and the eviction path remain as the bank's protection against
-a requester that breaks the limit. Closing a slot with partly written words
-is legal at the bank's ports and uses the read-modify-write path, which the
-bank's own testbench covers.
+A copy that keeps part of the destination reads the fill as well. Each word
+that the copy covers only in part (a D24S8 word of a depth-only or
+stencil-only copy, or an S8 word under a quad mask) gets its fill part and
+its source part as two partial writes, which meet in the bank's merge buffer
+and leave it as one SRAM write. The sequencer sends the fill step and the
+source step of each quad one after the other.
+
+The two partial-copy workloads of the testbench bound the rate as derived
+below. Workload D is a depth-only copy from delta8 X8D24 into a raw D24S8
+destination under a pixel checkerboard, so two banks take a fill part and a
+source part of all 16 words and two banks take 16 full fill writes. Workload
+S is an S8 to S8 copy under a quad checkerboard, so every bank word is
+written in two parts. Each figure is the least number of cycles a tile that
+the resource allows.
+
+=========================================  ===========================================  ======  ======
+resource                                   use per tile (workload D)                    D       S
+=========================================  ===========================================  ======  ======
+read port, one beat a cycle                9 source and 32 fill beats (S: 8 and 8)      41      16
+write port, one beat a cycle               32 raw D24S8 beats (S: 8)                    32      8
+decoder, one quad a cycle                  16 fill and 16 source quads (S: 4 and 4      32      8
+                                           words)
+decoder, one read beat a cycle             the read port's beats                        41      16
+bank request slot, one write a cycle       16 fill and 16 source writes (S: 4 and 4)    32      8
+SRAM pair edges, one a cycle, two tiles    16 buffer or full writes and 16 drain        16      4
+in turn on each pair                       reads (S: 4 and 4)
+merge buffer, E entries                    16 words (S: 4), each busy 2 cycles          32/E    8/E
+=========================================  ===========================================  ======  ======
+
+Consecutive tiles lie on alternate SRAM pairs, so each pair has two tiles'
+time for the edges of one. The merge buffer's row follows from Little's law.
+A bank takes 16 partly written words a tile, and the sequencer's walk keeps
+each one busy for two cycles (the fill part is allocated at the merge stage,
+the source part completes it in the next cycle, and the entry is written at
+the source part's own edge). A tile of T cycles then needs 32/T entries on
+average. The buffer allows 8 cycles a tile at 4 entries and 3.2 at 10, so it
+is never the limit, and the read port sets 41 cycles for workload D and 16
+for workload S at every accepted ``MERGE_ENTRIES``. The buffer stops being
+the limit at one entry, below the accepted range, so the rate does not
+change from 4 to 10 entries. The statement of work expects partial-copy
+throughput to scale with the entry count. Here it does not, because the two
+parts of a word are sent in consecutive cycles and the read port binds at
+any count.
+
+The decoder fixes the walk. It takes one read beat a cycle and may take the
+first beat of the next step early while it sends a step that needs no new
+beat. A delta8 source quad needs half a beat, so a run of G source steps
+leaves about G/2 - 1 cycles without a beat, and a tile in groups of G fill
+quads followed by G source quads loses about 8 - 16/G cycles (G of 2 or
+more). With fill and source steps in turn (G = 1) every source step is
+followed by a fill step whose first beat it takes early, and nothing is lost.
+A larger G would need a larger buffer for nothing, and more read beats held
+ahead of the decoder to win back its losses.
+
+Release 1.0 walked in groups of ``MERGE_ENTRIES - 2`` quads and left a gap of
+one cycle after every partial write, in which the sequencer wrote nothing to
+that pair. A tile's writes all go to one pair, so workload D's 32 partial
+writes took 63 cycles (32 writes and 31 gaps, the last gap overlapping the
+next tile's first write to the other pair). The gap set the rate, not the
+buffer. Workload S took 16, since its 8 partial writes and their gaps fit in
+the read port's 16 beats. The bank never relied on the gap (interface
+specification, section 8.4), and it is gone.
+
+The spine keeps a bank's buffer from overflowing by counting partly written
+words (interface specification, section 8.5). The limit is
+``MERGE_ENTRIES`` words with no hold-back: the entry of a word leaves at the
+SRAM edge of the write that completes it, which is the merge stage of a
+write issued one cycle later, so the spine's count never runs ahead of the
+buffer. Release 1.0 held back two entries because the buffer also evicted
+its oldest incomplete entry by read-modify-write when no more than one entry
+was free. An evicted word whose second part then arrives takes a new entry
+that the spine no longer counts, so any limit above ``MERGE_ENTRIES - 2``
+overflowed. The buffer now evicts only the words of a closed slot, and a
+requester that keeps the limit can fill every entry.
+
+The sequencer's walk keeps one word partly written, so its traffic uses one
+entry of each buffer. ``MERGE_ENTRIES`` stays at 10, which brings the bank
+nearest its planned size. The entries past the first buy no rate in this
+design, since the read port binds first, and they take only the traffic of
+another requester that keeps the limit, as the bank's own testbench does.
+Closing a slot with partly written words is legal at the bank's ports and
+uses the read-modify-write path, which the bank's own testbench covers.
 
 4 Clocks, resets and test
 =========================

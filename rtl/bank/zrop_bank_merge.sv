@@ -105,16 +105,15 @@ module zrop_bank_merge
   // --------------------------------------------------------------------------
   // Leaving entries
   // --------------------------------------------------------------------------
-  // An entry leaves early when its slot has closed, or when at most one entry
-  // is free and it is the oldest entry still waiting for bytes.
+  // An entry still waiting for bytes leaves early only when its slot has
+  // closed. The spine keeps at most ENTRIES words partly written, so no
+  // entry is evicted for room.
 
   logic [ENTRIES-1:0] complete;
   logic [ENTRIES-1:0] closed;
   logic [ENTRIES-1:0] waiting;
   logic [ENTRIES-1:0] must_leave;
   logic [ENTRIES-1:0] head_match;
-  logic [4:0]         free_count;
-  logic               few_free;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
@@ -127,15 +126,7 @@ module zrop_bank_merge
     end
   end
 
-  always_comb begin
-    free_count = 5'd0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      free_count = free_count + {4'd0, ~busy[i]};
-    end
-  end
-
-  assign few_free   = free_count <= 5'd1;
-  assign must_leave = waiting & (closed | (oldest(waiting, precedes) & {ENTRIES{few_free}}));
+  assign must_leave = waiting & closed;
   assign head_busy  = closed_valid[0] & |head_match;
 
   // --------------------------------------------------------------------------

@@ -69,9 +69,8 @@ module zrop_front_issue
 
   assign pair = close_slot[0];
 
-  // Issue rules: back's hold on the pair, the bubble after a partial write
-  // and five cycles between tile closes
-  assign blocked       = pair_busy[pair] | (issued_partial & issued_pair == pair);
+  // Issue rules: back's hold on the pair and five cycles between tile closes
+  assign blocked       = pair_busy[pair];
   assign spaced        = ~expand_step.last | last_age >= 3'd4;
   assign issue         = expand_valid & (expand_step.error | (~blocked & spaced));
   assign expand_ready  = ~expand_valid | issue;

@@ -28,10 +28,6 @@ package zrop_front_pkg;
   localparam logic STREAM_FILL   = 1'b0;
   localparam logic STREAM_SOURCE = 1'b1;
 
-  // Quads of each fill and source group, so that no more than
-  // MERGE_ENTRIES - 2 words of a bank are ever partly written
-  localparam int GROUP_QUADS = zrop_pkg::MERGE_ENTRIES - 2;
-
   // Tile records: 32 copies in their slots and four descriptors more
   localparam int RECORD_ENTRIES = 36;
 

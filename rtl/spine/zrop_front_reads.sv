@@ -282,12 +282,10 @@ module zrop_front_reads
   assign unit_count = plan_q.s8_copy ? 5'd4 : 5'd16;
 
   always_comb begin
-    if (!(plan_q.fill_active && plan_q.source_active)) begin
-      group_size = unit_count;
-    end else if (plan_q.s8_copy) begin
+    if (plan_q.fill_active && plan_q.source_active) begin
       group_size = 5'd1;
     end else begin
-      group_size = 5'(GROUP_QUADS);
+      group_size = unit_count;
     end
   end
 

@@ -48,12 +48,10 @@ module zrop_front_steps
   assign unit_count = copy_plan.s8_copy ? 5'd4 : 5'd16;
 
   always_comb begin
-    if (!(copy_plan.fill_active && copy_plan.source_active)) begin
-      group_size = unit_count;
-    end else if (copy_plan.s8_copy) begin
+    if (copy_plan.fill_active && copy_plan.source_active) begin
       group_size = 5'd1;
     end else begin
-      group_size = 5'(GROUP_QUADS);
+      group_size = unit_count;
     end
   end
 
