@@ -48,10 +48,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 # ============================================================================
 # scan_mode hands the raw reset ports to the registers, so it is 0 in every
 # mode but shift. scan_en selects the scan path in shift and the data path
-# in func, and is left free in the layout flow.
+# in func. It is left free in shift, so that its tree is timed against the
+# shift clock before each capture edge, and the capture paths with it, and
+# free in the layout flow.
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_mode]
-  set_case_analysis 1 [get_ports scan_en]
 } else {
   set_case_analysis 0 [get_ports scan_mode]
 }

@@ -32,11 +32,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
 
 # Test mode
-# scan_en selects the scan path in shift and the data path in func.
+# scan_en selects the scan path in shift and the data path in func. It is
+# left free in shift, so that its tree is timed against the shift clock
+# before each capture edge, and the capture paths with it.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------

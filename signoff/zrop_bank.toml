@@ -27,20 +27,21 @@ sdc  = ["constraints/zrop_bank.sdc"]
 # The bank's own budgets, derived from the top floorplan: 600 ps of the
 # 909 ps period lie outside the bank on every port, and at least 25 ps on
 # every input, a spine register's clock-to-output at FF. The scan ports
-# have 4 ns outside the bank in shift.
-[[timing.port]]
-name      = "*"
-modes     = ["func", "shift"]
-input_ns  = [0.025, 0.600]
-output_ns = [0.0, 0.600]
-driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 4.0
-
+# have 4 ns outside the bank in shift. The first row that matches a port
+# binds, so the scan row comes first.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["shift"]
 input_ns  = [0.025, 4.0]
 output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["func", "shift"]
+input_ns  = [0.025, 0.600]
+output_ns = [0.0, 0.600]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 

@@ -81,8 +81,9 @@ foreach {scene variable} {slow LIB_FILES fast FAST_LIB_FILES} {
 }
 
 # Port registers
-# Registers that an input reaches or that drive an output. scan_en is held
-# in every mode of sign-off, so its paths count for none.
+# Registers that an input reaches or that drive an output at the core
+# clock. scan_en is timed only in shift, against the 10 ns shift clock, and
+# reaches every scan flip-flop, so its paths count for none here.
 set port_registers {}
 set inputs {}
 foreach port [all_inputs -no_clocks] {
