@@ -58,3 +58,18 @@ clock-gating:
 	  $(call clock_gating,zrop_bank,$(FINAL_BANK_NETLIST),$(CELL_LEFS)) || status=1; \
 	  $(call clock_gating,zrop,$(FINAL_TOP_NETLIST),$(CELL_LEFS) $(BANK_LEF)) || status=1; \
 	  exit $$status; } 2>&1 | tee $(CLOCK_GATING_LOG)
+
+# ----------------------------------------------------------------------------
+# Partial-copy rate by entry count
+# ----------------------------------------------------------------------------
+# The locked testbench's partial_rate run on scratch copies of the RTL at
+# several MERGE_ENTRIES. The design itself stays at its own count.
+PARTIAL_RATES_LOG := build/so_scripts/partial_rates.log
+
+.PHONY: partial-rates
+
+partial-rates: SIM_THREADS = 1
+partial-rates:
+	@mkdir -p $(dir $(PARTIAL_RATES_LOG))
+	@set -o pipefail; python3 scripts/partial_rates.py --command "$(SIM_RTL)" \
+	  --build-dir build/partial_rates 2>&1 | tee $(PARTIAL_RATES_LOG)

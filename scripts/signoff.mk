@@ -104,7 +104,7 @@ ir-share:
 # that their rules describe. Every check runs even after a failure, so that
 # one run lists them all.
 SIGNOFF_CHECKS   := scan-shift-bank scan-shift-top reset-xcheck check-floorplan-bank check-floorplan-top \
-                    flat-timing bank-latency vt-share ir-share views-check cell-kinds clock-gating
+                    flat-timing bank-latency vt-share ir-share views-check cell-kinds clock-gating partial-rates
 SIGNOFF_SETTINGS := FINAL_FROM=signoff SIM_BANK_DB=$(bank_DIR)/6_final.odb SIM_TOP_DB=$(top_DIR)/6_final.odb
 
 # The sign-off runs and the recursive makes stand on separate recipe lines,

@@ -184,6 +184,30 @@ def test_clock_gating_missing_netlist():
 
 
 # ----------------------------------------------------------------------------
+# Partial-copy rates
+# ----------------------------------------------------------------------------
+def partial_rates(folder):
+    return run("partial_rates.py", "--logs", CASES / "partial_rates" / folder)
+
+
+def test_partial_rates_good():
+    expect(partial_rates("good"), 0, "           10             41.00   16.00  PASS", "partial rates: PASS")
+
+
+def test_partial_rates_worse_with_entries():
+    expect(partial_rates("worse"), 1, "partial rate worse at 6 entries (45.0) than at 4 (41.0)",
+           "10 entries: depth-only rate 47.0 above 45.0", "partial rates: FAIL")
+
+
+def test_partial_rates_missing_figure():
+    expect(partial_rates("missing"), 1, "10 entries: no partial figure", "partial rates: FAIL")
+
+
+def test_partial_rates_missing_log():
+    expect(partial_rates("absent"), 1, "4 entries: the bench run did not pass", "partial rates: FAIL")
+
+
+# ----------------------------------------------------------------------------
 # Plain runner
 # ----------------------------------------------------------------------------
 def main():
