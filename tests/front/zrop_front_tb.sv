@@ -429,7 +429,7 @@ module zrop_front_tb;
     end
 
     units = s8_copy ? 4 : 16;
-    group = (fill_active && source_active) ? (s8_copy ? 1 : MERGE_ENTRIES - 2) : units;
+    group = (fill_active && source_active) ? 1 : units;
     if (fill_active && source_active) begin
       fill_then_source++;
     end
@@ -518,19 +518,15 @@ module zrop_front_tb;
   // Checks on the request register
   // ==========================================================================
 
-  bit        edge_taken [2][longint];
+  bit        write_edge [2][longint];
+  bit        reserved_edge [2][longint];
   bit [15:0] written [4][int];
+  bit [15:0] sent [4][int];
+  int        written_peak = 0;
+  int        writes_after_partial = 0;
   longint    last_close = -100;
   longint    close_times [$];
   logic      d24s8_target;
-
-  task automatic take_edge(int pair, longint at, string what);
-    if (edge_taken[pair].exists(at)) begin
-      $display("ERROR: cycle %0d: %s meets another access on pair %0d at edge %0d", cycle, what, pair, at);
-      errors++;
-    end
-    edge_taken[pair][at] = 1'b1;
-  endtask
 
   always @(posedge clk) begin
     if (rst_n_sync) begin
@@ -544,8 +540,15 @@ module zrop_front_tb;
       slot = req_ctrl[CTRL_SLOT_LO +: 5];
 
       // Pair rules
+      // Every write whose edge a drain read can meet is already in the
+      // request register's past, so the check is made at the drain read. A
+      // write may take a partial write's reserved edge, and these are counted.
       if (rd_q) begin
-        take_edge(rd_pair_q, cycle + 2, "drain read");
+        if (write_edge[rd_pair_q].exists(cycle + 2) || reserved_edge[rd_pair_q].exists(cycle + 2)) begin
+          $display("ERROR: cycle %0d: drain read meets a write's own or reserved edge on pair %0d at edge %0d", cycle, rd_pair_q,
+                   cycle + 2);
+          errors++;
+        end
       end
       if (wr != 0) begin
         bit partial;
@@ -557,34 +560,65 @@ module zrop_front_tb;
             partial = 1'b1;
           end
         end
-        take_edge(slot[0], cycle + 4, "write");
+        if (reserved_edge[slot[0]].exists(cycle + 4)) begin
+          writes_after_partial++;
+        end
+        write_edge[slot[0]][cycle + 4] = 1'b1;
         if (partial) begin
-          take_edge(slot[0], cycle + 5, "partial write");
+          reserved_edge[slot[0]][cycle + 5] = 1'b1;
         end
       end
 
-      // Words of a bank left partly written
+      // Words of a bank left partly written, and bytes sent twice in a slot
       for (int b = 0; b < 4; b++) begin
-        if (wr[b] && (d24s8_target || set_src_format == FMT_S8)) begin
+        if (wr[b]) begin
           bit [15:0] covered;
           int        word;
           word = 16 * slot + req_ctrl[16*b + CTRL_INDEX_LO +: 4];
-          if (d24s8_target) begin
-            covered = {14'd0, req_ctrl[16*b + CTRL_STENCIL_PART], req_ctrl[16*b + CTRL_DEPTH_PART]};
-          end else begin
+          if (set_src_format == FMT_S8) begin
             covered = req_stencil[32*b +: 16];
-          end
-          if (written[b].exists(word)) begin
-            covered |= written[b][word];
-          end
-          if (covered == (d24s8_target ? 16'h0003 : 16'hffff)) begin
-            written[b].delete(word);
           end else begin
-            written[b][word] = covered;
+            covered = {14'd0, req_ctrl[16*b + CTRL_STENCIL_PART], req_ctrl[16*b + CTRL_DEPTH_PART]};
           end
-          if (written[b].num() > MERGE_ENTRIES - 2) begin
-            $display("ERROR: cycle %0d: bank %0d has %0d words partly written", cycle, b, written[b].num());
-            errors++;
+          if (sent[b].exists(word)) begin
+            if ((sent[b][word] & covered) != 0) begin
+              $display("ERROR: cycle %0d bank %0d: bytes %h of slot %0d index %0d sent again", cycle, b, sent[b][word] & covered,
+                       slot, word % 16);
+              errors++;
+            end
+            sent[b][word] |= covered;
+          end else begin
+            sent[b][word] = covered;
+          end
+
+          if (d24s8_target || set_src_format == FMT_S8) begin
+            if (written[b].exists(word)) begin
+              covered |= written[b][word];
+            end
+            if (covered == (d24s8_target ? 16'h0003 : 16'hffff)) begin
+              written[b].delete(word);
+            end else begin
+              written[b][word] = covered;
+            end
+            if (written[b].num() > written_peak) begin
+              written_peak = written[b].num();
+            end
+            if (written[b].num() > MERGE_ENTRIES) begin
+              $display("ERROR: cycle %0d: bank %0d has %0d words partly written, over the limit of %0d", cycle, b,
+                       written[b].num(), MERGE_ENTRIES);
+              errors++;
+            end else if (written[b].num() > 1) begin
+              $display("ERROR: cycle %0d: bank %0d has %0d words partly written, where the walk keeps one", cycle, b,
+                       written[b].num());
+              errors++;
+            end
+          end
+        end
+      end
+      if (last) begin
+        for (int b = 0; b < 4; b++) begin
+          for (int i = 0; i < 16; i++) begin
+            sent[b].delete(16 * slot + i);
           end
         end
       end
@@ -747,6 +781,22 @@ module zrop_front_tb;
     return {12'(row), 12'(column)};
   endfunction
 
+  // Cycles a tile over the last 30 of a stream of 40 tiles
+  task automatic check_rate(string figure, int first, real bound);
+    real rate;
+    if (close_times.size() < first + 40) begin
+      $display("ERROR: %s: %0d of 40 tiles closed", figure, close_times.size() - first);
+      errors++;
+      return;
+    end
+    rate = real'(close_times[first + 39] - close_times[first + 9]) / 30.0;
+    $display("FIGURE %s %0.2f", figure, rate);
+    if (rate > bound) begin
+      $display("ERROR: %s %0.2f is above %0.2f", figure, rate, bound);
+      errors++;
+    end
+  endtask
+
   int tiles_before;
 
   initial begin
@@ -776,7 +826,7 @@ module zrop_front_tb;
     copy('1, tile_at(11, 30), ENC_DELTA16, ENC_DELTA8, 1, 0);
     settle("delta16 X8D24 copy");
 
-    // Partial copies, fill then source in groups
+    // Partial copies, fill then source quad by quad
     configure(FMT_D24S8, 0, FMT_D24S8, 0, RESOLVE_NONE);
     copy(random_mask(), tile_at(1, 1), ENC_RAW, ENC_DELTA16, 1, 0);
     copy(random_mask(), tile_at(1, 2), ENC_RAW, ENC_DELTA8, 1, 1);
@@ -861,15 +911,7 @@ module zrop_front_tb;
       copy('1, tile_at(12, i), ENC_DELTA8, ENC_RAW, 1, 0);
     end
     settle("sustained delta8");
-    begin
-      longint span;
-      span = close_times[tiles_before + 39] - close_times[tiles_before + 9];
-      $display("FIGURE delta8_cycles_per_tile %0.2f", real'(span) / 30.0);
-      if (span > 30 * 16) begin
-        $display("ERROR: delta8 copies take %0.2f cycles a tile", real'(span) / 30.0);
-        errors++;
-      end
-    end
+    check_rate("delta8_cycles_per_tile", tiles_before, 16.0);
 
     // Sustained S8
     configure(FMT_S8, 0, FMT_S8, 0, RESOLVE_NONE);
@@ -879,20 +921,34 @@ module zrop_front_tb;
       copy('1, tile_at(13, i), ENC_RAW, ENC_RAW, 0, 1);
     end
     settle("sustained S8");
-    begin
-      longint span;
-      span = close_times[tiles_before + 39] - close_times[tiles_before + 9];
-      $display("FIGURE s8_cycles_per_tile %0.2f", real'(span) / 30.0);
-      if (span > 30 * 8) begin
-        $display("ERROR: S8 copies take %0.2f cycles a tile", real'(span) / 30.0);
-        errors++;
-      end
+    check_rate("s8_cycles_per_tile", tiles_before, 8.0);
+
+    // Sustained depth-only delta8 X8D24 into D24S8
+    // Banks 0 and 2 are masked, so they take every word in two parts. The
+    // read port's 9 source and 32 fill beats hold the rate to 41 cycles a
+    // tile, and the run fails half a cycle above that.
+    configure(FMT_X8D24, 0, FMT_D24S8, 0, RESOLVE_NONE);
+    latency = 10;
+    tiles_before = close_times.size();
+    for (int i = 0; i < 40; i++) begin
+      copy(64'h5555_5555_5555_5555, tile_at(14, i), ENC_DELTA8, ENC_RAW, 1, 0);
     end
+    settle("sustained partial");
+    check_rate("partial_cycles_per_tile", tiles_before, 41.5);
 
     if (fill_then_source == 0) begin
       $display("ERROR: no copy had both fill and source");
       errors++;
     end
+    if (writes_after_partial == 0) begin
+      $display("ERROR: no write followed a partial write to its pair in the next cycle");
+      errors++;
+    end
+    if (written_peak != 1) begin
+      $display("ERROR: the peak of partly written words of a bank is %0d, where the walk keeps one", written_peak);
+      errors++;
+    end
+    $display("FIGURE writes_after_partial %0d", writes_after_partial);
     if (errors == 0) begin
       $display("PASS zrop_front_tb");
     end else begin
