@@ -20,7 +20,7 @@ unit-front:
 	@mkdir -p $(CI_DIR)
 	@$(subst {files},tests/front/files.f,$(subst {top},zrop_front_tb,$(SIM_RTL))) --seed 1 \
 	  > $(CI_DIR)/unit_front.log 2>&1 || { tail -n 20 $(CI_DIR)/unit_front.log; exit 1; }
-	@grep -q "PASS" $(CI_DIR)/unit_front.log || { tail -n 20 $(CI_DIR)/unit_front.log; exit 1; }
+	@grep -qx "PASS zrop_front_tb" $(CI_DIR)/unit_front.log || { tail -n 20 $(CI_DIR)/unit_front.log; exit 1; }
 
 unit-back:
 	@$(MAKE) -s -C tests/back all > /dev/null
