@@ -92,10 +92,13 @@ module zrop_bank_merge
 
   assign write_hit = |merge;
 
+  // An entry that is written at this cycle's edge counts as free, so a
+  // partial write can take the place of the complete entry that waited for
+  // that write's own edge.
   always_comb begin
     allocate = '0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (!busy[i]) begin
+      if (!busy[i] || launch_write[i]) begin
         allocate = '0;
         allocate[i] = write_valid & ~write_hit;
       end
@@ -326,7 +329,7 @@ module zrop_bank_merge
   end
 
   // Checks
-  room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 20ns) write_valid && !write_hit |-> |(~busy))
+  room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 20ns) write_valid && !write_hit |-> |(~busy | launch_write))
     else $error("merge buffer overflow");
 
 endmodule
