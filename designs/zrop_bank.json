@@ -48,11 +48,12 @@
       "+test=limit +seed=3",
       "+test=lost_byte",
       "+test=overflow",
-      "+test=fullest",
+      "+test=all_entries",
+      "+test=no_gap +seed=8",
+      "+test=eviction",
       "+test=s8 +seed=4",
       "+test=reopen +seed=5",
-      "+test=random +seed=6",
-      "+test=random +seed=7"
+      "+test=random +seed=6 +passes=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -77,6 +77,7 @@ module zrop_bank_tb;
   int           passed;
   int           failed;
   int           rmw_reads;
+  int           full_cycles;
   logic [69:0]  message;
   int           beats;
 
@@ -135,6 +136,9 @@ module zrop_bank_tb;
   always @(posedge clk) begin
     if (|dut.u_merge.launch_read) begin
       rmw_reads++;
+    end
+    if (&dut.u_merge.busy) begin
+      full_cycles++;
     end
   end
 
@@ -457,9 +461,7 @@ module zrop_bank_tb;
   endtask
 
   // Halves in random order with random gaps, and at most limit words
-  // partly written at once. A word read back early takes a second entry for
-  // its other half, so the buffer holds more entries than the spine counts
-  // open words, and limit is kept two below the entry count.
+  // partly written at once
   task automatic random_halves(input int limit, input int gap_percent);
     logic [15:0] depth_done;
     logic [15:0] stencil_done;
@@ -507,6 +509,7 @@ module zrop_bank_tb;
     checking    = 1'b0;
     beats       = 0;
     rmw_reads   = 0;
+    full_cycles = 0;
     open_slot   = 0;
     drain_slot  = 0;
     drain_index = 0;
@@ -584,43 +587,46 @@ module zrop_bank_tb;
 
     // Groups of the largest size that the spine keeps partly written
     for (int gap = 0; gap < 3; gap++) begin
-      interleaved_halves(MERGE_ENTRIES - 2, gap);
+      interleaved_halves(MERGE_ENTRIES, gap);
       wait_ranges();
       drain(16);
       settle();
     end
 
-    // One word more than the spine keeps open: the oldest entry is read back,
-    // and the rest of its word meets the entry's write on one edge at one of
-    // these delays
+    // Every entry busy, each completed word followed by a new one in the
+    // next cycle, which takes the entry written at that edge
     for (int delay = 0; delay < 5; delay++) begin
-      rmw_reads = 0;
-      for (int index = 0; index < MERGE_ENTRIES - 1; index++) begin
+      rmw_reads   = 0;
+      full_cycles = 0;
+      for (int index = 0; index < MERGE_ENTRIES; index++) begin
         write(1'b1, 1'b0, 1'b1, index, random_words(), $urandom, 1'b0);
       end
       idle(delay);
-      write(1'b0, 1'b1, 1'b0, 0, random_words(), $urandom, 1'b0);
-      for (int index = 1; index < 16; index++) begin
-        if (index < MERGE_ENTRIES - 1) begin
+      for (int index = 0; index < 16; index++) begin
+        if (index < 16 - MERGE_ENTRIES) begin
           write(1'b0, 1'b1, 1'b0, index, random_words(), $urandom, 1'b0);
+          write(1'b1, 1'b0, 1'b1, index + MERGE_ENTRIES, random_words(), $urandom, 1'b0);
         end else begin
-          write(1'b0, 1'b1, 1'b1, index, random_words(), $urandom, index == 15);
+          write(1'b0, 1'b1, 1'b0, index, random_words(), $urandom, index == 15);
         end
       end
       wait_ranges();
       drain(16);
       settle();
-      expect_true(rmw_reads != 0, "a nearly full buffer reads its oldest entry back");
+      expect_true(full_cycles != 0, "every merge entry busy at once");
+      expect_true(rmw_reads == 0, "no entry of an open slot read back");
     end
 
     // Random order and gaps
     for (int tile = 0; tile < 40; tile++) begin
-      random_halves(MERGE_ENTRIES - 2, (tile % 4) * 20);
+      random_halves(MERGE_ENTRIES, (tile % 4) * 20);
     end
 
     // Entries of a closed slot leave by read-modify-write over known bytes
+    // Each byte goes once in a copy of a slot, so the partly written words
+    // get no full write beside them.
     rmw_reads = 0;
-    for (int index = 0; index < 16; index++) begin
+    for (int index = 6; index < 16; index++) begin
       write(1'b0, 1'b1, 1'b1, index, random_words(), $urandom, 1'b0);
     end
     for (int index = 0; index < 6; index++) begin
@@ -631,6 +637,21 @@ module zrop_bank_tb;
     drain(16);
     settle();
     expect_true(rmw_reads >= 6, "a closing slot reads its entries back");
+
+    // A slot closed with every entry partly written
+    rmw_reads   = 0;
+    full_cycles = 0;
+    for (int index = MERGE_ENTRIES; index < 16; index++) begin
+      write(1'b0, 1'b1, 1'b1, index, random_words(), $urandom, 1'b0);
+    end
+    for (int index = 0; index < MERGE_ENTRIES; index++) begin
+      write(index[0], 1'b0, 1'b1, index, random_words(), $urandom, index == MERGE_ENTRIES - 1);
+    end
+    wait_ranges();
+    drain(16);
+    settle();
+    expect_true(full_cycles != 0, "every merge entry busy at the close");
+    expect_true(rmw_reads == MERGE_ENTRIES, "a full buffer of a closed slot reads every entry back");
 
     // S8 words in two halves and whole
     configure(FMT_S8, FMT_S8, RESOLVE_NONE);
