@@ -150,8 +150,18 @@ if {$mode eq "flow"} {
 # phase.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# In shift, scan_en, whose input delay is referenced to clk, also reaches the
+# scan flip-flops of the pclk chain, and both clocks run at 10 ns. It is a
+# test input, not a crossing, so there the bound from clk names the clk
+# registers, and scan_en keeps its setup and hold checks at the shift period.
+if {$mode eq "shift"} {
+  set clk_launch [all_registers -clock clk]
+} else {
+  set clk_launch [get_clocks clk]
+}
+set_max_delay $core_period -ignore_clock_latency -from $clk_launch -to [get_clocks pclk]
+set_false_path -hold -from $clk_launch -to [get_clocks pclk]
 
 # ============================================================================
 # Core reset input
