@@ -141,7 +141,7 @@ it. Test names refer to the runs of the top-level testbench (tb/README.rst).
        eviction path. The top testbench, then the bank's design testbench,
        never reached the read-modify-write path, so a release run failed the
        bank's mutant bars (73% and 35%).
-     - serious
+     - serious, superseded by P1
      - The merge pipeline model finds no hold-back below two free of
        overflow and lost bytes (one overflows at three entries and lets a
        drain find a live entry at four), and under two it never sees more
@@ -198,6 +198,104 @@ it. Test names refer to the runs of the top-level testbench (tb/README.rst).
      - The sequencer counts the records whose status is unsent and takes
        no descriptor, copy or rejected, while 36 are kept.
      - run ``errors``: rejected descriptors with ``stat_ready`` held low
+   * - P1
+     - Release 1.0 took 63 cycles a tile for masked depth-only D24S8 copies
+       from delta8, against the read port's 41 beats, and no legal traffic
+       reached the buffer's last two entries or its eviction for room. The
+       sequencer's gap after each partial write set the rate, and the
+       hold-back of two entries came from that eviction, not from the loop.
+       Removing the gap alone made the rate worse with more entries (41 at
+       4, 47 at 10), because long runs of delta8 source steps leave the
+       decoder without beats.
+     - serious
+     - No gap after a partial write. Fill and source steps of each quad go
+       in turn. The limit on partly written words is ``MERGE_ENTRIES`` with
+       no hold-back, and the buffer evicts incomplete entries only for a
+       closed slot (specification, sections 8.4 and 8.5; plan, section
+       3.1). The rate is 41 at 4 to 10 entries, and a requester that keeps
+       the limit fills every entry. The spine's own walk uses one.
+     - ``make partial-rates``; run ``partial_rate``; ``make model``; bank
+       testbench run that fills every entry
+   * - P2
+     - At the limit of ``MERGE_ENTRIES`` partly written words, ten first
+       parts, a completion and one more first part a cycle later found no
+       free entry: the buffer picks an edge's entry a cycle ahead, so the
+       completed entry was still busy, and a full write after the
+       completion kept it waiting. Word 10 drained without its bytes.
+     - serious
+     - A partial write may take the place of the entry picked for its own
+       edge in the same cycle, as the specification stated. The RTL now
+       does so, and sections 8.4 and 8.5 give the timing and the argument.
+     - bank testbench runs ``all_entries``, ``no_gap``, ``eviction``
+   * - P3
+     - The merge pipeline model and the bank testbench still kept the limit
+       of ``MERGE_ENTRIES - 2`` and the eviction for room, and the model's
+       buffer wrote a completed entry a cycle earlier than the RTL.
+     - serious
+     - The bank testbench keeps the new limit and fills every entry. The
+       model is being moved to the new rules and the RTL's timing (open).
+     - bank testbench; ``make model`` (open)
+   * - P4
+     - Nine of ten entries take no traffic from the spine, and the
+       statement of work expects partial throughput to scale with the
+       entry count.
+     - serious, not changed
+     - ``MERGE_ENTRIES`` stays at 10, which brings the bank nearest its
+       planned size, within the accepted 4 to 10. The plan (section 3.1)
+       states that the entries past the first buy no rate here, since the
+       read port binds at every count.
+     - ``make partial-rates``
+   * - P5
+     - The plan's SRAM edge row left out the edges that partial writes keep
+       from drain reads.
+     - minor
+     - The row counts them (24.5 and 6.5 cycles a tile). Neither binds.
+     - plan, section 3.1
+   * - P6
+     - The plan's decoder row counted an S8 word as one cycle, and the table
+       had no encoder row.
+     - minor
+     - The decoder row counts 32 stencil bytes a cycle (16 cycles a tile),
+       and an encoder row was added.
+     - plan, section 3.1
+   * - P7
+     - The bank's reset and the first cycle in which it takes a request
+       were not specified. A request in the first cycle with ``rst_n`` high
+       is lost.
+     - minor
+     - Section 8.1 states both, and that partly written words are dropped.
+     - none yet (open)
+   * - P8
+     - Section 9 said that a read one cycle after a partial write returns
+       the merged bytes, but a read after a word's first part misses the new
+       entry.
+     - minor
+     - The row states that drain reads never meet an open slot and what the
+       read of a read-modify-write returns.
+     - bank testbench runs ``lost_byte``, ``close``
+   * - P9
+     - The rule that each byte is sent once per copy of a slot depended on
+       a slot's opening, which was not defined.
+     - minor
+     - A copy of a slot opens with its first request after the last drain
+       read of its previous copy (section 8.5).
+     - bank testbench run ``reopen``
+   * - G1
+     - ``scan_en`` was held at 0 in func and at 1 in shift, so its tree to
+       every scan flip-flop (about 1,500 buffers at the top) was never
+       timed before a capture edge.
+     - minor
+     - Shift holds only ``scan_mode``. ``scan_en`` is timed against the
+       10 ns shift clock with its 4 ns outside budget, and the capture paths
+       are timed at the shift clock with it.
+     - sign-off ``slack`` in shift at both levels
+   * - G2
+     - In the bank's sign-off configuration the row ``*`` (func and shift)
+       came before ``scan_*`` (shift). The first match binds, so the scan
+       ports in shift were held to 600 ps outside instead of 4 ns.
+     - minor
+     - The ``scan_*`` row comes first.
+     - sign-off ``sdc`` of ``zrop_bank``
    * - R7
      - The locked cell limits are twice the planned sizes, so a size check
        would pass an oversized bank.

@@ -400,6 +400,14 @@ scan_out        out    4      scan chain outputs
 
 The ``cfg_`` ports are held still while any copy is in flight.
 
+``rst_n`` is registered at the port like every other input, so the bank
+takes requests from the second cycle in which ``rst_n`` is high at its port,
+and a request in the first is lost. The spine sends none that early, since a
+copy takes many cycles to reach the bank request. The reset clears the bank's
+pipelines, its merge buffer (partly written words are dropped and never
+written) and its range tracker, and the slot order restarts at slot 0. The
+SRAM words keep their contents.
+
 8.2 Storage
 -----------
 
@@ -485,6 +493,13 @@ partial write to the same pair in the next cycle and take its reserved edge.
 The partial write's own edge stays free, because a bank takes one write a
 cycle, so every partial write brings the buffer at least one free edge.
 
+The buffer picks the entry for an edge in the cycle before the edge, from
+the entries as they stood at the start of that cycle. A partial write in the
+merge stage in cycle ``m`` changes its entry at the end of ``m``, so an
+entry that it completes can first be written at the edge ending ``m+2``
+(the write's reserved edge). The entry picked in a cycle counts as free to
+the partial write in the merge stage in that cycle, which may take it.
+
 8.5 Merge buffer
 ----------------
 
@@ -507,8 +522,8 @@ An entry leaves in one of two ways:
 On each free edge of a pair the buffer first writes its oldest complete entry
 of that pair. Otherwise it starts the read-modify-write of the oldest
 incomplete entry of a closed slot on that pair. No entry leaves early for
-room. An entry that is written at an edge may be allocated again at that
-edge.
+room. An entry that is picked for an edge may be allocated again in the
+cycle of the pick (8.4).
 
 A read, either a drain word or the old word of a read-modify-write, compares
 its address with every entry in the cycle before its SRAM edge, and takes the
@@ -518,40 +533,46 @@ returns the merged bytes.
 
 The buffer cannot stall the spine, so the spine keeps it from overflowing: at
 most ``MERGE_ENTRIES`` words of a bank may be partly written (some but not
-all of their bytes sent) at any time, and each byte of a slot is sent at most
-once between the slot's opening and its ``last``. A partly written word of a closed slot
-counts until that slot's range message begins, since its entry stays in the
-buffer until then. A slot closes in the bank when its ``last`` reaches the
-merge stage, and the spine writes one slot at a time.
+all of their bytes sent) at any time, and each byte of a slot is sent at
+most once in each copy of the slot. A copy of a slot opens with its first
+request after the spine has issued the last drain read of the slot's
+previous copy, and ends with its ``last``. A partly written word of a closed
+slot counts until that slot's range message begins, since its entry stays in
+the buffer until then. A slot closes in the bank when its ``last`` reaches
+the merge stage, and the spine writes one slot at a time.
 
-The limit needs no hold-back, because an entry is never busy for longer than
-the spine counts its word, for the reasons below. No more than
-``MERGE_ENTRIES`` entries are therefore busy at any time, and a requester
-that keeps the limit can fill every entry.
+The limit needs no hold-back, for the reasons below, and a requester that
+keeps it can fill every entry.
 
 - Every busy entry belongs to a partly written word, a complete word waiting
   for its SRAM edge, or a word of a closed slot.
-- The partial write that completes a word has an SRAM edge of its own, the
-  edge after its merge stage, that no full write or drain read takes (8.4).
-  The entry is written there, since an older complete entry of the same pair
-  can only come from a read-modify-write, which happens only while a slot of
-  that pair is closed and the spine sends the pair nothing. A write issued
-  one cycle after the completing write reaches the merge stage at that edge,
-  and may take the entry.
+- A complete entry is written no sooner than its completing write's
+  reserved edge (8.4), and a full write may take that edge and the ones
+  after it, so it can hold an entry that the spine no longer counts. Only a partial write
+  completes an entry, and every partial write's own edge is free (8.4). In
+  the write's merge stage the buffer picks its oldest complete entry of the
+  pair for that edge, and the write may take the picked entry's place. So at
+  most one complete entry of the pair being written waits at any time, and a
+  partial write that needs an entry finds either a free one or the waiting
+  one.
 - The words of a closed slot count against the limit until its range message
-  begins, which is after its last entry has left.
+  begins, which is after its last entry has left. The spine then neither
+  writes nor drains that pair (8.6), so a complete entry of the closed slot
+  leaves at the pair's next edge.
+
+A bank that could not take the place of an entry in the cycle it is picked
+would overflow at this limit, with ``MERGE_ENTRIES`` partly written words
+after a completion. The merge pipeline model checks these rules at three and
+four entries, and shows every entry busy at once (Merge buffer and bank
+message models, section 4.3).
 
 The sequencer sends the fill part and the source part of each quad in
 consecutive steps (fill first), so it keeps at most one word of a bank partly
-written, and its traffic uses one entry of each buffer. The walk is chosen
-for the decoder, not for the buffer (the plan derives both), and
+written, and its traffic uses one entry of each buffer. The walk
+is chosen for the decoder, not for the buffer (the plan derives both), and
 ``MERGE_ENTRIES`` sets no rate of the spine's copies. The other entries take
 the traffic of any requester that keeps the limit, such as the bank's own
 testbench, which fills all of them.
-
-The merge pipeline model checks these rules at three and four entries
-(Merge buffer and bank message models, section 4.3), and shows every entry
-busy at once.
 
 8.6 Range and drain
 -------------------
@@ -583,8 +604,10 @@ address or resource.
 ================================================  =====================================================
 case                                              outcome
 ================================================  =====================================================
-a read one cycle after a partial write of the     the read returns the merged bytes (8.5)
-same word
+a read one cycle after a partial write of the     excluded for drain reads, which read only ranged
+same word                                         slots (8.6); the old word of a read-modify-write
+                                                  takes the bytes merged into its entry up to its
+                                                  select edge (8.5)
 a drain and a fill or read-modify-write on one    the drain waits; the spine never schedules both on
 SRAM pair                                         one edge, and the merge buffer takes only free edges
 two descriptors for one tile in flight            forbidden to the user (4.2); the later one is held

@@ -261,26 +261,32 @@ resource                                   use per tile (workload D)            
 =========================================  ===========================================  ======  ======
 read port, one beat a cycle                9 source and 32 fill beats (S: 8 and 8)      41      16
 write port, one beat a cycle               32 raw D24S8 beats (S: 8)                    32      8
-decoder, one quad a cycle                  16 fill and 16 source quads (S: 4 and 4      32      8
-                                           words)
 decoder, one read beat a cycle             the read port's beats                        41      16
+decoder, 16 samples or 32 stencil bytes    16 fill and 16 source quads (S: 4 and 4      32      16
+a cycle                                    words of 64 bytes)
+encoder, 16 samples or 32 stencil bytes    16 quads (S: 4 words of 64 bytes)            16      8
+a cycle
 bank request slot, one write a cycle       16 fill and 16 source writes (S: 4 and 4)    32      8
-SRAM pair edges, one a cycle, two tiles    16 buffer or full writes and 16 drain        16      4
-in turn on each pair                       reads (S: 4 and 4)
+SRAM pair edges, one a cycle, two tiles    33 edges kept from drains by 32 partial      24.5    6.5
+in turn on each pair                       writes in a row, and 16 drain reads (S: 9
+                                           and 4)
 merge buffer, E entries                    16 words (S: 4), each busy 2 cycles          32/E    8/E
 =========================================  ===========================================  ======  ======
 
 Consecutive tiles lie on alternate SRAM pairs, so each pair has two tiles'
-time for the edges of one. The merge buffer's row follows from Little's law.
-A bank takes 16 partly written words a tile, and the sequencer's walk keeps
-each one busy for two cycles (the fill part is allocated at the merge stage,
-the source part completes it in the next cycle, and the entry is written at
-the source part's own edge). A tile of T cycles then needs 32/T entries on
-average. The buffer allows 8 cycles a tile at 4 entries and 3.2 at 10, so it
-is never the limit, and the read port sets 41 cycles for workload D and 16
-for workload S at every accepted ``MERGE_ENTRIES``. The buffer stops being
-the limit at one entry, below the accepted range, so the rate does not
-change from 4 to 10 entries. The statement of work expects partial-copy
+time for the edges of one. Drain reads, which go to all four banks at once,
+keep off a partial write's own and reserved edges in every bank. The merge
+buffer's row follows from Little's law. A bank takes 16 partly written words
+a tile, and the sequencer's walk keeps each one busy for two cycles (the
+fill part is allocated at the end of its merge stage, the source part
+completes the entry in the next cycle, the entry is picked for the source
+part's reserved edge in the cycle after, and the next fill part takes its
+place in that cycle). A tile of T cycles then needs 32/T entries on average,
+and one at most. The buffer allows 8 cycles a tile at 4 entries and 3.2 at
+10, so it is never the limit, and the read port sets 41 cycles for workload
+D and 16 for workload S at every accepted ``MERGE_ENTRIES``. The buffer
+stops being the limit at one entry, below the accepted range, so the rate
+does not change from 4 to 10 entries. The statement of work expects partial-copy
 throughput to scale with the entry count. Here it does not, because the two
 parts of a word are sent in consecutive cycles and the read port binds at
 any count.
@@ -306,15 +312,19 @@ specification, section 8.4), and it is gone.
 
 The spine keeps a bank's buffer from overflowing by counting partly written
 words (interface specification, section 8.5). The limit is
-``MERGE_ENTRIES`` words with no hold-back: the entry of a word leaves at the
-SRAM edge of the write that completes it, which is the merge stage of a
-write issued one cycle later, so the spine's count never runs ahead of the
-buffer. Release 1.0 held back two entries because the buffer also evicted
-its oldest incomplete entry by read-modify-write when no more than one entry
-was free. An evicted word whose second part then arrives takes a new entry
-that the spine no longer counts, so any limit above ``MERGE_ENTRIES - 2``
-overflowed. The buffer now evicts only the words of a closed slot, and a
-requester that keeps the limit can fill every entry.
+``MERGE_ENTRIES`` words with no hold-back. The buffer picks an edge's entry
+a cycle ahead, so a completed entry is written no sooner than the completing
+write's reserved edge, and a full write may take that edge, which leaves the
+entry waiting uncounted. The next partial write's own edge is always free,
+the buffer picks the waiting entry for it in that write's merge stage, and
+the write takes the picked entry's place in the same cycle. Release 1.0's
+bank could not do that last step, which its hold-back of two hid. It held
+back two entries because the buffer also evicted its oldest incomplete entry
+by read-modify-write when no more than one entry was free. An evicted word
+whose second part then arrives takes a new entry that the spine no longer
+counts, so any limit above ``MERGE_ENTRIES - 2`` overflowed. The buffer now
+evicts only the words of a closed slot, and a requester that keeps the limit
+can fill every entry.
 
 The sequencer's walk keeps one word partly written, so its traffic uses one
 entry of each buffer. ``MERGE_ENTRIES`` stays at 10, which brings the bank
