@@ -5,43 +5,51 @@
 const
   ENTRY_COUNT: 3;
   SLOT_COUNT: 2;
-  WORD_COUNT: 2;
+  WORD_COUNT: 4;
   BYTE_COUNT: 2;
-  RANGE_BEATS: 5;
-  PARTLY_WRITTEN_LIMIT: ENTRY_COUNT - 2;
+  PARTLY_WRITTEN_LIMIT: ENTRY_COUNT;
 
   -- A complete entry waits one edge when a partial write to its word is in
   -- the merge stage. Without it the merged byte leaves with the entry.
   HOLD_WRITE_ON_MERGE: true;
 
-  -- The spine's gap of one cycle after a partial write, in which it writes
-  -- nothing to that pair. The bank does not rely on it.
-  SPINE_GAP: false;
+  -- An allocation may take an entry whose SRAM write is picked in the same
+  -- cycle. Without it the entry is free only from the next cycle.
+  ALLOCATE_ON_PICK: true;
 
-  -- Most entries busy at once. The hold-back of two keeps the buffer below
-  -- the eviction threshold of one free entry.
-  BUSY_BOUND: ENTRY_COUNT - 2;
+  -- Release 1.0 also read-modify-wrote the oldest incomplete entry when no
+  -- more than one entry was free.
+  EVICT_FOR_ROOM: false;
+
+  -- Makes a full buffer an error, to show that legal traffic reaches it
+  FULL_IS_ERROR: false;
+
+  -- Cycles from a slot's last to the start of its range. The spine sends
+  -- the pair nothing meanwhile, so only the buffer can hold it up.
+  RANGE_WAIT_LIMIT: 2 * ENTRY_COUNT + 10;
 
 type
-  entry_t: 0..ENTRY_COUNT-1;
+  -- Entries, words and bytes are interchangeable, so the verifier checks
+  -- one state of each class of their permutations.
+  entry_t: scalarset(ENTRY_COUNT);
+  word_t: scalarset(WORD_COUNT);
+  byte_t: scalarset(BYTE_COUNT);
+
+  age_t: 0..ENTRY_COUNT-1;
   count_t: 0..ENTRY_COUNT;
   slot_t: 0..SLOT_COUNT-1;
   pair_t: 0..1;
-  word_t: 0..WORD_COUNT-1;
-  byte_t: 0..BYTE_COUNT-1;
+  word_count_t: 0..WORD_COUNT;
+  drain_count_t: 0..WORD_COUNT-1;
   stage_t: 1..4;
-  beat_t: 0..RANGE_BEATS;
+  read_stage_t: 1..3;
 
-  -- 0 is the reset contents, 1 and 2 alternate between copies of a slot
-  value_t: 0..2;
-
-  -- 0 no write, 1 full word, 2 + b byte b alone
-  write_kind_t: 0..BYTE_COUNT+1;
-
+  -- Each copy of a byte holds a flag in place of its value, set while it
+  -- is the byte that the spine wrote last.
   byte_flags: array[byte_t] of boolean;
-  byte_values: array[byte_t] of value_t;
 
   slot_state_t: enum { SLOT_FREE, SLOT_OPEN, SLOT_CLOSED, SLOT_RANGED };
+  bank_slot_t: enum { BANK_OPEN, BANK_CLOSING, BANK_CLOSED };
 
   write_request: record
     write: boolean;
@@ -50,17 +58,12 @@ type
     slot: slot_t;
     word: word_t;
     bytes: byte_flags;
-    value: value_t;
   end;
 
+  -- A drain read carries no word, because no entry is left for it
   read_request: record
     active: boolean;
     slot: slot_t;
-    word: word_t;
-    expected: value_t;
-    hit: boolean;
-    hit_entry: entry_t;
-    data: byte_values;
   end;
 
   entry_record: record
@@ -68,39 +71,38 @@ type
     slot: slot_t;
     word: word_t;
     have: byte_flags;
-    data: byte_values;
-    age: entry_t;
+    data: byte_flags;
+    age: age_t;
     reading: boolean;
   end;
 
   rmw_record: record
     active: boolean;
     entry: entry_t;
-    data: byte_values;
+    data: byte_flags;
   end;
 
-  buffer_op_t: enum { OP_NONE, OP_COMPLETE, OP_RMW_READ };
+  buffer_op_t: enum { OP_NONE, OP_WRITE, OP_READ };
 
 var
   -- bank
-  memory: array[slot_t] of array[word_t] of byte_values;
+  memory: array[slot_t] of array[word_t] of byte_flags;
   write_stage: array[stage_t] of write_request;
-  read_stage: array[stage_t] of read_request;
+  read_stage: array[read_stage_t] of read_request;
   entries: array[entry_t] of entry_record;
-  rmw: array[pair_t] of rmw_record;
-  bank_closed: array[slot_t] of boolean;
+  rmw_first: array[pair_t] of rmw_record;
+  rmw_second: array[pair_t] of rmw_record;
+  bank_slot: array[slot_t] of bank_slot_t;
   range_next: slot_t;
-  range_busy: boolean;
-  range_slot: slot_t;
-  range_left: beat_t;
 
   -- spine
   slot_state: array[slot_t] of slot_state_t;
-  slot_value: array[slot_t] of value_t;
   written: array[word_t] of byte_flags;
+  closed_partly: array[slot_t] of word_count_t;
+  range_wait: array[slot_t] of 0..RANGE_WAIT_LIMIT;
   fill_slot: slot_t;
   drain_slot: slot_t;
-  drain_word: word_t;
+  drained: drain_count_t;
 
 -- ---------------------------------------------------------------------
 -- Helpers
@@ -121,51 +123,48 @@ end;
 
 function complete(h: byte_flags): boolean;
 begin
-  for b: byte_t do
-    if !h[b] then
-      return false;
-    end;
-  end;
-  return true;
+  return forall b: byte_t do h[b] end;
 end;
 
-function free_entries(): count_t;
+function valid_entries(): count_t;
 var
   n: count_t;
 begin
   n := 0;
   for e: entry_t do
-    if !entries[e].valid then
+    if entries[e].valid then
       n := n + 1;
     end;
   end;
   return n;
 end;
 
-function valid_entries(): count_t;
-begin
-  return ENTRY_COUNT - free_entries();
-end;
-
 function word_written(w: word_t): boolean;
 begin
-  for b: byte_t do
-    if written[w][b] then
-      return true;
-    end;
-  end;
-  return false;
+  return exists b: byte_t do written[w][b] end;
 end;
 
-function partly_written(): 0..WORD_COUNT;
+function partly_written(): word_count_t;
 var
-  n: 0..WORD_COUNT;
+  n: word_count_t;
 begin
   n := 0;
   for x: word_t do
     if word_written(x) & !complete(written[x]) then
       n := n + 1;
     end;
+  end;
+  return n;
+end;
+
+-- partly written words that the spine counts against the limit
+function counted_words(): 0..WORD_COUNT*(SLOT_COUNT+1);
+var
+  n: 0..WORD_COUNT*(SLOT_COUNT+1);
+begin
+  n := partly_written();
+  for s: slot_t do
+    n := n + closed_partly[s];
   end;
   return n;
 end;
@@ -177,69 +176,88 @@ begin
   end;
 end;
 
-function request_byte(kind: write_kind_t; b: byte_t): boolean;
+-- ---------------------------------------------------------------------
+-- Spine requests
+-- ---------------------------------------------------------------------
+
+function idle_request(last: boolean): write_request;
+var
+  r: write_request;
 begin
-  return kind = 1 | kind = b + 2;
+  undefine r;
+  r.write := false;
+  r.last := last;
+  if last then
+    r.slot := fill_slot;
+  end;
+  return r;
+end;
+
+function full_request(w: word_t; last: boolean): write_request;
+var
+  r: write_request;
+begin
+  r := idle_request(last);
+  r.write := true;
+  r.partial := false;
+  r.slot := fill_slot;
+  r.word := w;
+  for x: byte_t do
+    r.bytes[x] := true;
+  end;
+  return r;
+end;
+
+function partial_request(w: word_t; b: byte_t; last: boolean): write_request;
+var
+  r: write_request;
+begin
+  r := full_request(w, last);
+  r.partial := true;
+  for x: byte_t do
+    r.bytes[x] := x = b;
+  end;
+  return r;
 end;
 
 -- ---------------------------------------------------------------------
 -- Legal spine requests
 -- ---------------------------------------------------------------------
 
-function spine_may_write(kind: write_kind_t; w: word_t): boolean;
+-- A last may leave words partly written. Without a write it needs an open
+-- slot.
+function may_idle(last: boolean): boolean;
 begin
-  if kind = 0 then
-    return true;
-  end;
+  return !last | slot_state[fill_slot] = SLOT_OPEN;
+end;
 
+function may_write(w: word_t): boolean;
+begin
+  return (slot_state[fill_slot] = SLOT_FREE | slot_state[fill_slot] = SLOT_OPEN)
+    & !pair_blocked(pair_of(fill_slot))
+    & !word_written(w);
+end;
+
+-- every byte of a slot is written once, and the limit leaves the buffer room
+function may_write_byte(w: word_t; b: byte_t): boolean;
+begin
   if slot_state[fill_slot] != SLOT_FREE & slot_state[fill_slot] != SLOT_OPEN then
     return false;
   end;
-
-  if pair_blocked(pair_of(fill_slot)) then
+  if pair_blocked(pair_of(fill_slot)) | written[w][b] then
     return false;
   end;
-
-  if SPINE_GAP & write_stage[1].write & write_stage[1].partial
-     & pair_of(write_stage[1].slot) = pair_of(fill_slot) then
-    return false;
-  end;
-
-  -- every byte of a slot is written once
-  if kind = 1 then
-    return !word_written(w);
-  end;
-  if written[w][kind - 2] then
-    return false;
-  end;
-
-  -- room in the merge buffer
-  if !word_written(w) & partly_written() >= PARTLY_WRITTEN_LIMIT then
-    return false;
-  end;
-  return true;
+  return word_written(w) | counted_words() < PARTLY_WRITTEN_LIMIT;
 end;
 
-function spine_may_close(kind: write_kind_t; w: word_t): boolean;
-begin
-  if kind = 0 & slot_state[fill_slot] != SLOT_OPEN then
-    return false;
-  end;
-
-  for x: word_t do
-    for b: byte_t do
-      if !written[x][b] & !(kind != 0 & x = w & request_byte(kind, b)) then
-        return false;
-      end;
-    end;
-  end;
-  return true;
-end;
-
-function spine_may_drain(): boolean;
+function may_drain(drain: boolean): boolean;
 var
   p: pair_t;
 begin
+  if !drain then
+    return true;
+  end;
+
   if slot_state[drain_slot] != SLOT_RANGED then
     return false;
   end;
@@ -264,90 +282,100 @@ end;
 -- Merge buffer choices
 -- ---------------------------------------------------------------------
 
-function oldest_waiting(): entry_t;
-var
-  best: entry_t;
-  found: boolean;
+function waiting(e: entry_t): boolean;
 begin
-  found := false;
-  for e: entry_t do
-    if entries[e].valid & !entries[e].reading & !complete(entries[e].have) then
-      if !found | entries[e].age < entries[best].age then
-        best := e;
-        found := true;
-      end;
-    end;
-  end;
-  assert found "no waiting entry";
-  return best;
+  return entries[e].valid & !entries[e].reading & !complete(entries[e].have);
 end;
 
-function has_waiting(): boolean;
+function oldest_waiting(e: entry_t): boolean;
 begin
-  return exists e: entry_t do
-    entries[e].valid & !entries[e].reading & !complete(entries[e].have)
+  return forall x: entry_t do
+    !waiting(x) | entries[x].age >= entries[e].age
   end;
 end;
 
 function must_leave(e: entry_t): boolean;
+var
+  free: count_t;
 begin
-  if !entries[e].valid | entries[e].reading | complete(entries[e].have) then
+  if !waiting(e) then
     return false;
   end;
-  if bank_closed[entries[e].slot] then
+  if bank_slot[entries[e].slot] != BANK_OPEN then
     return true;
   end;
-  return free_entries() <= 1 & oldest_waiting() = e;
+  free := ENTRY_COUNT - valid_entries();
+  return EVICT_FOR_ROOM & free <= 1 & oldest_waiting(e);
 end;
 
 -- ---------------------------------------------------------------------
 -- One clock cycle
 -- ---------------------------------------------------------------------
 
-procedure clock(kind: write_kind_t; w: word_t; last: boolean; drain: boolean);
+-- The buffer picks its SRAM access one cycle ahead of the edge, from the
+-- entries of that cycle, as the RTL's access registers do. The model writes
+-- the SRAM at the pick, which no other access on that pair can tell apart.
+procedure clock(request: write_request; drain: boolean);
 var
   old_entries: array[entry_t] of entry_record;
-  old_rmw: array[pair_t] of rmw_record;
-  old_read: array[stage_t] of read_request;
+  old_first: array[pair_t] of rmw_record;
+  old_second: array[pair_t] of rmw_record;
+  old_read: array[read_stage_t] of read_request;
   old_write: array[stage_t] of write_request;
+  old_bank: array[slot_t] of bank_slot_t;
   op: array[pair_t] of buffer_op_t;
   op_entry: array[pair_t] of entry_t;
   merge_hit: boolean;
   merge_entry: entry_t;
   merge_lost: boolean;
-  full_write: boolean;
-  drain_read: boolean;
+  taken: boolean;
   found: boolean;
   e: entry_t;
-  freed_age: entry_t;
+  freed_age: age_t;
   slot_empty: boolean;
-  fresh: write_request;
-  fresh_read: read_request;
+  read: read_request;
 begin
   old_entries := entries;
-  old_rmw := rmw;
+  old_first := rmw_first;
+  old_second := rmw_second;
   old_read := read_stage;
   old_write := write_stage;
+  old_bank := bank_slot;
+
+  alias
+    merging: old_write[3]
+  do
 
   -- merge stage compare
   merge_hit := false;
-  if old_write[3].write & old_write[3].partial then
+  if merging.write & merging.partial then
     for x: entry_t do
-      if old_entries[x].valid & old_entries[x].slot = old_write[3].slot & old_entries[x].word = old_write[3].word then
+      if old_entries[x].valid & old_entries[x].slot = merging.slot & old_entries[x].word = merging.word then
         merge_hit := true;
         merge_entry := x;
       end;
     end;
   end;
 
-  -- edge owner on each pair
+  -- SRAM edge ending this cycle
+  for p: pair_t do
+    assert !(old_write[4].write & pair_of(old_write[4].slot) = p & old_read[2].active & pair_of(old_read[2].slot) = p)
+      "write and drain read on one SRAM edge";
+  end;
+
+  if old_write[4].write then
+    for b: byte_t do
+      memory[old_write[4].slot][old_write[4].word][b] := true;
+    end;
+  end;
+
+  -- buffer pick for the next edge of each pair
   for p: pair_t do
     op[p] := OP_NONE;
-    full_write := old_write[4].write & pair_of(old_write[4].slot) = p;
-    drain_read := old_read[2].active & pair_of(old_read[2].slot) = p;
-    assert !(full_write & drain_read) "write and drain read on one SRAM edge";
+    taken := (merging.write & !merging.partial & pair_of(merging.slot) = p)
+           | (old_read[1].active & pair_of(old_read[1].slot) = p);
 
-    if !full_write & !drain_read then
+    if !taken then
       found := false;
       for x: entry_t do
         if old_entries[x].valid & pair_of(old_entries[x].slot) = p & !old_entries[x].reading & complete(old_entries[x].have) then
@@ -360,7 +388,7 @@ begin
         end;
       end;
       if found then
-        op[p] := OP_COMPLETE;
+        op[p] := OP_WRITE;
       else
         for x: entry_t do
           if must_leave(x) & pair_of(old_entries[x].slot) = p then
@@ -371,41 +399,34 @@ begin
           end;
         end;
         if found then
-          op[p] := OP_RMW_READ;
+          op[p] := OP_READ;
         end;
       end;
     end;
   end;
 
-  -- SRAM edges
-  if old_write[4].write then
-    for b: byte_t do
-      memory[old_write[4].slot][old_write[4].word][b] := old_write[4].value;
-    end;
-  end;
-
   for p: pair_t do
-    rmw[p].active := false;
-    undefine rmw[p].entry;
-    undefine rmw[p].data;
-    if op[p] = OP_COMPLETE then
+    undefine rmw_first[p];
+    rmw_first[p].active := false;
+    if op[p] = OP_WRITE then
       memory[old_entries[op_entry[p]].slot][old_entries[op_entry[p]].word] := old_entries[op_entry[p]].data;
-    elsif op[p] = OP_RMW_READ then
-      rmw[p].active := true;
-      rmw[p].entry := op_entry[p];
-      rmw[p].data := memory[old_entries[op_entry[p]].slot][old_entries[op_entry[p]].word];
+    elsif op[p] = OP_READ then
+      rmw_first[p].active := true;
+      rmw_first[p].entry := op_entry[p];
+      rmw_first[p].data := memory[old_entries[op_entry[p]].slot][old_entries[op_entry[p]].word];
       entries[op_entry[p]].reading := true;
     end;
   end;
+  rmw_second := old_first;
 
-  -- read-modify-write select
+  -- read-modify-write select, two cycles after the pick
   for p: pair_t do
-    if old_rmw[p].active then
-      e := old_rmw[p].entry;
+    if old_second[p].active then
+      e := old_second[p].entry;
       assert old_entries[e].valid & old_entries[e].reading "select without its entry";
       for b: byte_t do
         if !old_entries[e].have[b] then
-          entries[e].data[b] := old_rmw[p].data[b];
+          entries[e].data[b] := old_second[p].data[b];
           entries[e].have[b] := true;
         end;
       end;
@@ -417,23 +438,23 @@ begin
   merge_lost := false;
   if merge_hit then
     for p: pair_t do
-      if op[p] = OP_COMPLETE & op_entry[p] = merge_entry then
+      if op[p] = OP_WRITE & op_entry[p] = merge_entry then
         merge_lost := true;
       end;
     end;
     if !merge_lost then
       for b: byte_t do
-        if old_write[3].bytes[b] then
-          entries[merge_entry].data[b] := old_write[3].value;
+        if merging.bytes[b] then
+          entries[merge_entry].data[b] := true;
           entries[merge_entry].have[b] := true;
         end;
       end;
     end;
   end;
 
-  -- completion writes free their entries
+  -- picked writes free their entries
   for p: pair_t do
-    if op[p] = OP_COMPLETE then
+    if op[p] = OP_WRITE then
       freed_age := entries[op_entry[p]].age;
       undefine entries[op_entry[p]];
       entries[op_entry[p]].valid := false;
@@ -445,11 +466,11 @@ begin
     end;
   end;
 
-  -- allocate on a miss, an entry written on this edge counts as free
-  if old_write[3].write & old_write[3].partial & !merge_hit then
+  -- allocate on a miss
+  if merging.write & merging.partial & !merge_hit then
     found := false;
     for x: entry_t do
-      if !entries[x].valid & !found then
+      if !entries[x].valid & (ALLOCATE_ON_PICK | !old_entries[x].valid) & !found then
         e := x;
         found := true;
       end;
@@ -457,15 +478,33 @@ begin
     assert found "merge buffer overflow";
     entries[e].age := valid_entries();
     entries[e].valid := true;
-    entries[e].slot := old_write[3].slot;
-    entries[e].word := old_write[3].word;
+    entries[e].slot := merging.slot;
+    entries[e].word := merging.word;
     entries[e].reading := false;
+    entries[e].have := merging.bytes;
     for b: byte_t do
-      entries[e].have[b] := old_write[3].bytes[b];
-      if old_write[3].bytes[b] then
-        entries[e].data[b] := old_write[3].value;
+      if merging.bytes[b] then
+        entries[e].data[b] := true;
       else
-        entries[e].data[b] := 0;
+        undefine entries[e].data[b];
+      end;
+    end;
+  end;
+
+  -- Every older copy of a merged byte is stale from the merge stage on.
+  -- Drain reads of the slot's last copy have taken their data by then.
+  if merging.write & merging.partial then
+    for b: byte_t do
+      if merging.bytes[b] then
+        memory[merging.slot][merging.word][b] := false;
+        for p: pair_t do
+          if rmw_first[p].active & entries[rmw_first[p].entry].slot = merging.slot & entries[rmw_first[p].entry].word = merging.word then
+            rmw_first[p].data[b] := false;
+          end;
+          if rmw_second[p].active & entries[rmw_second[p].entry].slot = merging.slot & entries[rmw_second[p].entry].word = merging.word then
+            rmw_second[p].data[b] := false;
+          end;
+        end;
       end;
     end;
   end;
@@ -474,114 +513,78 @@ begin
   assert !merge_lost "partial write merged into an entry written on the same edge";
 
   -- drain read path
-  if old_read[3].active then
-    read_stage[4] := old_read[3];
-    if old_read[3].hit then
-      for b: byte_t do
-        if old_entries[old_read[3].hit_entry].valid & old_entries[old_read[3].hit_entry].have[b] then
-          read_stage[4].data[b] := old_entries[old_read[3].hit_entry].data[b];
-        end;
-      end;
-    end;
-    for b: byte_t do
-      assert read_stage[4].data[b] = read_stage[4].expected "drained byte differs from the byte written";
-    end;
-  else
-    undefine read_stage[4];
-    read_stage[4].active := false;
-  end;
-
-  if old_read[2].active then
-    read_stage[3] := old_read[2];
-    read_stage[3].hit := false;
-    for x: entry_t do
-      if old_entries[x].valid & old_entries[x].slot = old_read[2].slot & old_entries[x].word = old_read[2].word then
-        read_stage[3].hit := true;
-        read_stage[3].hit_entry := x;
-      end;
-    end;
-    read_stage[3].data := memory[old_read[2].slot][old_read[2].word];
-  else
-    undefine read_stage[3];
-    read_stage[3].active := false;
-  end;
-
+  read_stage[3] := old_read[2];
   read_stage[2] := old_read[1];
-
-  undefine fresh_read;
-  fresh_read.active := drain;
+  undefine read;
+  read.active := drain;
   if drain then
-    fresh_read.slot := drain_slot;
-    fresh_read.word := drain_word;
-    fresh_read.expected := slot_value[drain_slot];
+    read.slot := drain_slot;
   end;
-  read_stage[1] := fresh_read;
+  read_stage[1] := read;
 
   -- write pipeline
-  if old_write[3].last then
-    bank_closed[old_write[3].slot] := true;
-  end;
-
   undefine write_stage[4];
   write_stage[4].write := false;
   write_stage[4].last := false;
-  if old_write[3].write & !old_write[3].partial then
-    write_stage[4] := old_write[3];
+  if merging.write & !merging.partial then
+    write_stage[4] := merging;
     write_stage[4].last := false;
   end;
   write_stage[3] := old_write[2];
   write_stage[2] := old_write[1];
+  write_stage[1] := request;
 
-  undefine fresh;
-  fresh.write := kind != 0;
-  fresh.last := last;
-  if kind != 0 | last then
-    fresh.slot := fill_slot;
-  end;
-  if kind != 0 then
-    fresh.partial := kind != 1;
-    fresh.word := w;
-    fresh.value := slot_value[fill_slot];
-    for b: byte_t do
-      fresh.bytes[b] := request_byte(kind, b);
+  -- A slot closes in the cycle after its last leaves the merge stage. Its
+  -- range begins once none of its entries is busy, and the spine sees it at
+  -- once and may drain in the next cycle, which covers every later drain.
+  for s: slot_t do
+    if old_bank[s] = BANK_CLOSING then
+      bank_slot[s] := BANK_CLOSED;
     end;
   end;
-  write_stage[1] := fresh;
+  if merging.last then
+    bank_slot[merging.slot] := BANK_CLOSING;
+  end;
 
-  -- range message
-  if range_busy then
-    range_left := range_left - 1;
-    if range_left = 0 then
-      slot_state[range_slot] := SLOT_RANGED;
-      range_busy := false;
-      undefine range_slot;
-      undefine range_left;
-    end;
-  else
-    slot_empty := forall x: entry_t do
-      !old_entries[x].valid | old_entries[x].slot != range_next
-    end;
-    if bank_closed[range_next] & slot_empty then
-      bank_closed[range_next] := false;
-      range_busy := true;
-      range_slot := range_next;
-      range_left := RANGE_BEATS;
-      range_next := next_slot(range_next);
+  for s: slot_t do
+    if slot_state[s] = SLOT_CLOSED then
+      assert range_wait[s] < RANGE_WAIT_LIMIT "range does not begin in time";
+      range_wait[s] := range_wait[s] + 1;
     end;
   end;
+
+  slot_empty := forall x: entry_t do
+    !old_entries[x].valid | old_entries[x].slot != range_next
+  end;
+  if old_bank[range_next] = BANK_CLOSED & slot_empty then
+    -- drain reads return the SRAM word, as no entry is left for them
+    for x: word_t do
+      for b: byte_t do
+        assert memory[range_next][x][b] "drained byte differs from the byte written";
+      end;
+    end;
+    bank_slot[range_next] := BANK_OPEN;
+    slot_state[range_next] := SLOT_RANGED;
+    closed_partly[range_next] := 0;
+    range_wait[range_next] := 0;
+    range_next := next_slot(range_next);
+  end;
+
+  endalias;
 
   -- spine bookkeeping
-  if kind != 0 then
+  if request.write then
     slot_state[fill_slot] := SLOT_OPEN;
     for b: byte_t do
-      if request_byte(kind, b) then
-        written[w][b] := true;
+      if request.bytes[b] then
+        written[request.word][b] := true;
       end;
     end;
   end;
 
-  if last then
+  if request.last then
     slot_state[fill_slot] := SLOT_CLOSED;
+    closed_partly[fill_slot] := partly_written();
     for x: word_t do
       for b: byte_t do
         written[x][b] := false;
@@ -591,13 +594,12 @@ begin
   end;
 
   if drain then
-    if drain_word = WORD_COUNT-1 then
+    if drained = WORD_COUNT-1 then
       slot_state[drain_slot] := SLOT_FREE;
-      slot_value[drain_slot] := 3 - slot_value[drain_slot];
       drain_slot := next_slot(drain_slot);
-      drain_word := 0;
+      drained := 0;
     else
-      drain_word := drain_word + 1;
+      drained := drained + 1;
     end;
   end;
 end;
@@ -611,18 +613,21 @@ begin
   for s: slot_t do
     for x: word_t do
       for b: byte_t do
-        memory[s][x][b] := 0;
+        memory[s][x][b] := true;
       end;
     end;
-    bank_closed[s] := false;
+    bank_slot[s] := BANK_OPEN;
     slot_state[s] := SLOT_FREE;
-    slot_value[s] := 1;
+    closed_partly[s] := 0;
+    range_wait[s] := 0;
   end;
 
   for k: stage_t do
     undefine write_stage[k];
     write_stage[k].write := false;
     write_stage[k].last := false;
+  end;
+  for k: read_stage_t do
     undefine read_stage[k];
     read_stage[k].active := false;
   end;
@@ -633,14 +638,13 @@ begin
   end;
 
   for p: pair_t do
-    undefine rmw[p];
-    rmw[p].active := false;
+    undefine rmw_first[p];
+    rmw_first[p].active := false;
+    undefine rmw_second[p];
+    rmw_second[p].active := false;
   end;
 
   range_next := 0;
-  range_busy := false;
-  undefine range_slot;
-  undefine range_left;
 
   for x: word_t do
     for b: byte_t do
@@ -649,22 +653,37 @@ begin
   end;
   fill_slot := 0;
   drain_slot := 0;
-  drain_word := 0;
+  drained := 0;
 end;
 
 -- ---------------------------------------------------------------------
 -- Spine request each cycle
 -- ---------------------------------------------------------------------
 
-ruleset kind: write_kind_t; w: word_t; last: boolean; drain: boolean do
-  rule "cycle"
-    (kind != 0 | w = 0)
-    & spine_may_write(kind, w)
-    & (!last | spine_may_close(kind, w))
-    & (!drain | spine_may_drain())
+ruleset last: boolean; drain: boolean do
+  rule "idle"
+    may_idle(last) & may_drain(drain)
   ==>
   begin
-    clock(kind, w, last, drain);
+    clock(idle_request(last), drain);
+  end;
+
+  ruleset w: word_t do
+    rule "full write"
+      may_write(w) & may_drain(drain)
+    ==>
+    begin
+      clock(full_request(w, last), drain);
+    end;
+
+    ruleset b: byte_t do
+      rule "partial write"
+        may_write_byte(w, b) & may_drain(drain)
+      ==>
+      begin
+        clock(partial_request(w, b, last), drain);
+      end;
+    end;
   end;
 end;
 
@@ -680,17 +699,12 @@ invariant "one entry per word"
     end
   end;
 
-invariant "busy entries within bound"
-  valid_entries() <= BUSY_BOUND;
-
 invariant "drain reads only ranged slots"
-  forall k: stage_t do
+  forall k: read_stage_t do
     !read_stage[k].active | forall x: entry_t do
-      !entries[x].valid | entries[x].slot != read_stage[k].slot | entries[x].word != read_stage[k].word
+      !entries[x].valid | entries[x].slot != read_stage[k].slot
     end
   end;
 
-liveness "every closed slot drains"
-  forall s: slot_t do slot_state[s] = SLOT_FREE end
-  & forall x: entry_t do !entries[x].valid end
-  & !range_busy;
+invariant "not every entry busy"
+  !FULL_IS_ERROR | valid_entries() < ENTRY_COUNT;
