@@ -233,8 +233,10 @@ it. Test names refer to the runs of the top-level testbench (tb/README.rst).
        buffer wrote a completed entry a cycle earlier than the RTL.
      - serious
      - The bank testbench keeps the new limit and fills every entry. The
-       model is being moved to the new rules and the RTL's timing (open).
-     - bank testbench; ``make model`` (open)
+       model follows the new rules and the RTL's pick timing, and passes at
+       three and four entries.
+     - bank testbench; ``make model`` (``merge_full``, ``merge_late_free``,
+       ``merge_evict_for_room``, ``merge_over_limit``)
    * - P4
      - Nine of ten entries take no traffic from the spine, and the
        statement of work expects partial throughput to scale with the

@@ -557,8 +557,8 @@ keeps it can fill every entry.
   one.
 - The words of a closed slot count against the limit until its range message
   begins, which is after its last entry has left. The spine then neither
-  writes nor drains that pair (8.6), so a complete entry of the closed slot
-  leaves at the pair's next edge.
+  writes nor drains that pair (8.6), so the complete entries of the closed
+  slot leave on the pair's next edges, one an edge.
 
 A bank that could not take the place of an entry in the cycle it is picked
 would overflow at this limit, with ``MERGE_ENTRIES`` partly written words
