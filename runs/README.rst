@@ -140,6 +140,24 @@ estimated clocks, so they are estimates.
      - 0
      - 0
      - 78,408
+   * - 14
+     - both
+     - RTL simulation, partial-copy rates at 4 to 10 entries
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - 15
+     - both
+     - routed on the release 1.1 RTL; whole sign-off of the bank
+     - +45.8 (bank), top see 2.16
+     - 0
+     - +12.4 (bank, FF)
+     - 0
+     - 0
+     - 11,634 (bank)
 
 2 Records
 =========
@@ -498,4 +516,48 @@ passing. runs/release-1.0.rst holds its record.
     SIGNOFF PASS zrop_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS zrop: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     make signoff: PASS
+
+2.15 Run 14: partial-copy rate and merge entries
+------------------------------------------------
+
+The record is runs/partial_rate.rst. Masked depth-only D24S8 copies took 63
+cycles a tile in release 1.0, set by the sequencer's gap after each partial
+write. Without the gap, and with the fill and source steps of each quad in
+turn, they take 41 cycles a tile, the read port's bound, at 4, 6, 8 and 10
+entries (``make partial-rates``).
+
+2.16 Run 15: both levels on the release 1.1 RTL
+-----------------------------------------------
+
+Both levels were rebuilt from the release 1.1 RTL (commit 38008bf and the
+constraints of commit 187479b). The bank's whole sign-off run passed every
+check but ``record``, which compares with the figures of release 1.0 in
+runs/signoff.csv. The lines below are from its report.
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    FAIL  record       11 of 14 items passed
+            fail synth_cells: 17289, recorded as 17757 (within 355)
+            fail timed_endpoints: 16347, recorded as 13288 (within 266)
+    SIGNOFF FAIL zrop_bank (not signed off): 28 passed; failed: record
+
+Setup slack is 45.8 ps at SS and hold slack 12.4 ps at FF. The outline is
+11,634 um2 (goal 11,650). The timed endpoints grew because ``scan_en`` is
+now timed in shift (design review G1), and the cells fell because the
+buffer no longer counts free entries for eviction.
+
+At the top, only the sign-off checks ``slack``, ``clocks`` and
+``electrical`` were run. Slack passed in every mode and corner. Electrical
+failed on one pin, with the line below, and was not repaired.
+
+::
+
+    fail slew/func/SS: 1 pins over; worst rebuffer131/A 0.3303 ns (at most 0.32)
+
+Not run on this layout: the top's whole sign-off, flat timing, the views
+and the project's other checks, and the release run. runs/signoff.csv still
+holds release 1.0's figures.
 
