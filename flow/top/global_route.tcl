@@ -38,7 +38,10 @@ check_overflow $congestion
 estimate_parasitics -global_routing
 
 global_route -start_incremental
-repair_design
+# Sign-off's extraction read one repeater input 10 ps over the 320 ps slew
+# limit that this repair had met on the global routes, so the repair keeps
+# a margin.
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 global_connect
