@@ -551,11 +551,15 @@ buffer no longer counts free entries for eviction.
 
 At the top, only the sign-off checks ``slack``, ``clocks`` and
 ``electrical`` were run. Slack passed in every mode and corner. Electrical
-failed on one pin, with the line below, and was not repaired.
+failed on one pin, with the line below.
 
 ::
 
     fail slew/func/SS: 1 pins over; worst rebuffer131/A 0.3303 ns (at most 0.32)
+
+The repair at global route now keeps a slew margin of 10 ps. The top,
+rebuilt from global route, then passed ``slack`` (48 of 48) and
+``electrical`` (13 of 13).
 
 Not run on this layout: the top's whole sign-off, flat timing, the views
 and the project's other checks, and the release run. runs/signoff.csv still
