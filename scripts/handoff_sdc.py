@@ -78,7 +78,7 @@ def read_commands(path):
 
 
 def braced(word, getter):
-    match = re.fullmatch(r"\[%s \{(.*)\}\]" % getter, word)
+    match = re.fullmatch(r"\[%s\s+\{(.*)\}\]" % getter, word)
     if not match:
         raise SdcError(f"expected [{getter} {{...}}], found {word}")
     return match.group(1).split()
@@ -168,7 +168,21 @@ def clock_edges(commands):
     return edges
 
 
+def joined_list(word):
+    """[list [get_X {a}] [get_X {b}] ..] as one [get_X {a b ..}]."""
+    items = split_words(word[len("[list "):-1])
+    getters = {re.sub(r"^\[(\w+) .*", r"\1", item) for item in items}
+    if len(getters) != 1 or not getters <= GETTERS or "all_" in next(iter(getters)):
+        raise SdcError(f"a list of other than one kind of object query: {word[:200]}")
+    getter = getters.pop()
+    names = [name for item in items for name in braced(item, getter)]
+    return f"[{getter} {{{' '.join(names)}}}]"
+
+
 def rewrite(words):
+    # The timer writes an object query that it expanded, such as
+    # all_registers, as a list of one query an object.
+    words = [joined_list(word) if word.startswith("[list ") else word for word in words]
     text = " ".join(words)
     # Library cells are named by cell alone, because the libraries' names
     # differ between corners and between the flow and an integrator.
