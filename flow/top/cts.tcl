@@ -28,10 +28,12 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Hold is repaired with 10 ps in hand, because the bank's timing view reads
-# hold at its pins a few ps better than flat timing of both levels does.
+# Hold is repaired with 20 ps in hand. The bank's timing view reads hold at
+# its pins a few ps better than flat timing of both levels does, and flat
+# timing counts the port budgets from a mean that takes in the banks'
+# registers, about 5 ps ahead of the spine's at SS.
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 20
 global_connect
 
 # Detailed placement

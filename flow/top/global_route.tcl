@@ -43,7 +43,11 @@ global_route -start_incremental
 # a margin.
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+
+# Extraction reads the west input nets lighter than the global routes do,
+# which took 9 ps of hold from the descriptor port registers, so the margin
+# of the tree stage is kept here too.
+repair_timing -hold -hold_margin 20
 global_connect
 detailed_placement
 check_placement -verbose
