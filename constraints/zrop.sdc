@@ -87,12 +87,12 @@ set west_inputs  [get_ports {desc_valid desc_data* stat_ready}]
 set west_outputs [get_ports {desc_ready stat_valid stat_tile* stat_encoding* stat_error stat_irq}]
 
 # The west input nets cross a bank on the upper layers to the spine, about
-# 136 um, and the global routes' estimate reads them up to 36 ps slower than
-# extraction does. The layout flow therefore repairs their hold against an
-# arrival 40 ps earlier.
+# 136 um, and the estimates before routing read them up to 38 ps slower than
+# extraction does. The layout flow's hold repair therefore names a margin
+# that moves their minimum arrival earlier while it runs.
 set west_input_min 0
-if {$mode eq "flow"} {
-  set west_input_min -40
+if {$mode eq "flow" && [info exists ::west_hold_margin]} {
+  set west_input_min [expr {-$::west_hold_margin}]
 }
 set_input_delay  {*}$core_outside -max 360             $west_inputs
 set_input_delay  {*}$core_outside -min $west_input_min $west_inputs

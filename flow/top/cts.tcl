@@ -28,12 +28,20 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+repair_timing -setup -setup_margin 10
+
 # Hold is repaired with 20 ps in hand. The bank's timing view reads hold at
 # its pins a few ps better than flat timing of both levels does, and flat
 # timing counts the port budgets from a mean that takes in the banks'
-# registers, about 5 ps ahead of the spine's at SS.
-repair_timing -setup -setup_margin 10
+# registers, about 5 ps ahead of the spine's at SS. The west inputs take 40
+# ps more, which their constraints add while the repair runs.
+set ::west_hold_margin 40
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin 20
+unset ::west_hold_margin
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 global_connect
 
 # Detailed placement

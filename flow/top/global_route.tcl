@@ -44,10 +44,14 @@ global_route -start_incremental
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 10
 
-# Extraction reads the west input nets lighter than the global routes do,
-# which took 9 ps of hold from the descriptor port registers, so the margin
-# of the tree stage is kept here too.
+# The margins of the tree stage are kept here, the west inputs' among them.
+set ::west_hold_margin 40
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin 20
+unset ::west_hold_margin
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 global_connect
 detailed_placement
 check_placement -verbose
