@@ -266,7 +266,7 @@ it. Test names refer to the runs of the top-level testbench (tb/README.rst).
        is lost.
      - minor
      - Section 8.1 states both, and that partly written words are dropped.
-     - none yet (open)
+     - bank testbench run ``reopen``
    * - P8
      - Section 9 said that a read one cycle after a partial write returns
        the merged bytes, but a read after a word's first part misses the new

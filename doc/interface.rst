@@ -405,8 +405,29 @@ takes requests from the second cycle in which ``rst_n`` is high at its port,
 and a request in the first is lost. The spine sends none that early, since a
 copy takes many cycles to reach the bank request. The reset clears the bank's
 pipelines, its merge buffer (partly written words are dropped and never
-written) and its range tracker, and the slot order restarts at slot 0. The
-SRAM words keep their contents.
+written) and its range tracker, and the slot order restarts at slot 0, both
+in the bank and in the ``req_ctrl`` slots that the spine sends. The SRAM
+words keep their contents.
+
+The timing of a reset that falls in mid-traffic is listed below. Cycle r is
+the first in which ``rst_n`` is low at the port. The bank clears its
+pipelines at the edge that ends cycle r+1.
+
+=========================================  ==========================================
+request or output                          outcome
+=========================================  ==========================================
+requests up to cycle r-3                   complete: writes reach the SRAM and drain
+                                           words come out
+requests from cycle r-2 on                 lost, until the bank takes requests again
+outputs in cycles r and r+1                as without the reset
+outputs from cycle r+2 on                  idle (``rsp_side`` valid bits at 0), so a
+                                           range message under way is cut, and one
+                                           not yet begun is never sent
+partly written word of an open slot        dropped, the word keeps its old contents
+partly written words of a closed slot      each leaves on a free edge, in an order that
+                                           the ports do not show, so each of them holds
+                                           either its old or its merged contents
+=========================================  ==========================================
 
 8.2 Storage
 -----------
