@@ -513,17 +513,18 @@ port                      func                shift               use
 ========================  ==================  ==================  =================================================
 ``scan_mode``             0                   1                   bypasses the three reset synchronizers, so
                                                                   ``rst_n`` and ``presetn`` reach the registers
-``scan_en``               0                   1                   selects the scan inputs and opens every clock
-                                                                  gate as its test enable
+``scan_en``               0                   1, and 0 for a      selects the scan inputs and opens every clock
+                                              capture cycle       gate as its test enable
 ``rst_n``, ``presetn``    as in section 5     held at 1           reach the registers directly while shifting
 ``clk``, ``pclk``         909 ps, 10 ns       10 ns each          chains 0 to 7 on ``clk``, chain 8 on ``pclk``
 ========================  ==================  ==================  =================================================
 
 In ``func`` both test ports are held still at 0, and the constraints give
-them no time outside the block. The scan shift simulation drives ``clk`` and
-``pclk`` from one 10 ns clock. No constraint mode covers capture
-(``scan_mode`` at 1 with ``scan_en`` at 0), so capture timing is not
-measured. The banks' own scan inputs are tied to 0 in the RTL and joined to
+them no time outside the block. In ``shift`` only ``scan_mode`` is held.
+``scan_en`` is timed against the 10 ns clocks with 4 ns outside, so its tree
+reaches every scan flip-flop before the next edge, and capture paths are
+timed at the shift clock. The scan shift simulation drives ``clk`` and
+``pclk`` from one 10 ns clock. The banks' own scan inputs are tied to 0 in the RTL and joined to
 the chains by the layout.
 
 7.2 Chains

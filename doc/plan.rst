@@ -363,9 +363,11 @@ top chains 0 to 7               clk     two bank chains and a spine segment
 top chain 8                     pclk    the APB registers and synchronizers
 ==============================  ======  =====================================
 
-In ``shift`` both clocks run at 10 ns, ``scan_en`` and ``scan_mode`` are 1,
-and ``scan_mode`` bypasses the reset synchronizers. Clock gates take
-``scan_en`` as their test enable.
+In ``shift`` both clocks run at 10 ns, ``scan_mode`` is held at 1 and
+bypasses the reset synchronizers, and ``scan_en`` is left free with an
+outside budget of 4 ns. Its tree is therefore timed to every scan flip-flop
+before each capture edge, and the capture paths are timed at the shift
+clock with it. Clock gates take ``scan_en`` as their test enable.
 
 5 Floorplan
 ===========
