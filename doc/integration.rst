@@ -12,12 +12,13 @@ copies of the hardened partition ``zrop_bank``, with 16 SRAM macros in all.
 Its function, ports and registers are given in the Abaft-ZROP interface
 specification.
 
-The figures in these notes come from run 11 of the Abaft-ZROP run record,
-the layouts of commit ``d414612`` and their whole sign-off runs. Run 13, the
-release run of commit ``f704d28``, rebuilt the same layouts from a clean
-checkout with the same figures and gave SIGNOFF PASS at both levels. Each table
-names the report that it was read from, so that it can be refreshed from a
-later build.
+The figures in these notes come from the release 1.1 layouts and their
+whole sign-off runs. Run 16 of the Abaft-ZROP run record built them from the
+RTL and constraints of commit ``5274bdc``, and run 17, the release run of
+commit ``63b0888``, rebuilt them from a clean checkout with the same
+figures and gave SIGNOFF PASS at both levels. Each table names the
+report that it was read from, so that it can be refreshed from a later
+build.
 
 1.1 Outline
 -----------
@@ -43,56 +44,56 @@ The banks stand as two pairs against the west and east edges, 2 um in from
 the edge, and the spine fills the space between them. The eastern pair is
 mirrored about the vertical axis, which turns the pins of all four banks
 toward the spine. The notch lies inside the spine, and the southern banks
-reach the spine above it. The bank positions in the final DEF of run 11
-(``build/zrop/6_final.def``), for a bank of 126.468 um by 92.070 um, are
+reach the spine above it. The bank positions in the final DEF of run 16
+(``build/zrop/6_final.def``), for a bank of 126.360 um by 92.070 um, are
 listed below.
 
 =========  ======  ===========  ==================  ==================
 instance   corner  orientation  lower left (um)     upper right (um)
 =========  ======  ===========  ==================  ==================
-u_bank0    NW      R0           (2.000, 104.016)    (128.468, 196.086)
-u_bank1    SW      R0           (2.000, 1.968)      (128.468, 94.038)
-u_bank2    NE      MY           (267.532, 104.016)  (394.000, 196.086)
-u_bank3    SE      MY           (267.532, 1.968)    (394.000, 94.038)
+u_bank0    NW      R0           (2.000, 104.016)    (128.360, 196.086)
+u_bank1    SW      R0           (2.000, 1.968)      (128.360, 94.038)
+u_bank2    NE      MY           (267.640, 104.016)  (394.000, 196.086)
+u_bank3    SE      MY           (267.640, 1.968)    (394.000, 94.038)
 =========  ======  ===========  ==================  ==================
 
 Each pair has a channel of 9.978 um between its banks, the planned 10 um
 less the snap of the banks to the rows. Rows are cut 5 um around each bank, so the channels carry wires only.
-The spine's rows run from x = 133.488 to 262.494 um and from the south edge
+The spine's rows run from x = 133.380 to 262.602 um and from the south edge
 to y = 196.83 um, and they stop at the notch edges. The floorplan places
 the banks by rule from the bank's abstract, so these coordinates move with
 the bank outline.
 
-The area figures of run 11 (``build/zrop/reports/6_final_area.txt``) are
+The area figures of run 16 (``build/zrop/reports/6_final_area.txt``) are
 listed below.
 
 ==========================================  ==============
 figure                                      value
 ==========================================  ==============
-spine cells and taps                        9,350.2 um2
-banks                                       46,575.6 um2
+spine cells and taps                        9,375.2 um2
+banks                                       46,535.9 um2
 utilization over the block less the notch   75.1%
 utilization over the bounding box           71.3%
-placed cells of the top                     52,207
+placed cells of the top                     51,060
 ==========================================  ==============
 
 1.3 Layers
 ----------
 
 The use of each layer over the block is listed below, with the top's signal
-wire on each layer as the sign-off run of run 11 measured it
+wire on each layer as the sign-off run of run 16 measured it
 (``build/signoff/zrop/report.json``).
 
 =====  =================================  ===============================  ============
 layer  over the spine                     over the banks                   top wire um
 =====  =================================  ===============================  ============
 M1     rails                              bank                             0
-M2     signals, rails                     bank                             74,248
-M3     signals                            bank                             116,532
-M4     signals                            bank, SRAM and bank pins         118,039
-M5     signals, straps                    bank                             78,564
-M6     signals, straps                    bank, bank supply pins           68,080
-M7     signals, straps                    signals of the top, straps       33,919
+M2     signals, rails                     bank                             71,423
+M3     signals                            bank                             119,227
+M4     signals                            bank, SRAM and bank pins         122,821
+M5     signals, straps                    bank                             81,570
+M6     signals, straps                    bank, bank supply pins           64,087
+M7     signals, straps                    signals of the top, straps       25,895
 M8     supply mesh (east-west)            supply mesh (east-west)          0
 M9     supply mesh (north-south)          supply mesh (north-south)        0
 Pad    free                               free                             0
@@ -108,7 +109,7 @@ holds no shape of the block but the notch's obstruction.
 
 The notch belongs to the blend unit on every layer. A placement blockage and
 an obstruction on each routing layer from M1 to Pad keep it free of cells,
-wires, vias and supply, and the final stage of run 11 found it free. The
+wires, vias and supply, and the final stage of run 16 found it free. The
 supply grid is built with the notch blocked 0.05 um wider on M2 and 0.2 um
 wider from M3 up, so its shapes stand at least that far from the notch.
 Rails on M1 and signal wires may reach the notch edges.
@@ -133,17 +134,18 @@ All signal pins lie on the north and west edges, 606 on the north edge and
 the notch. The pin groups are listed below with their layers, the centres
 of their first and last pins along the edge (x on the north edge, y on the
 west edge) and the mean step between their pins. The table was printed by
-``scripts/pin_map.py`` from ``build/zrop/6_final.def`` of run 11, and it is
-the same as in run 08.
+``scripts/pin_map.py`` from ``build/zrop/6_final.def`` of run 16. Against
+run 11 the north groups moved with the narrower banks, and the west groups
+stayed in place.
 
 =====  ==============  ====  ==========  =======  =======  =======
 edge   group           pins  layers      from um  to um    step um
 =====  ==============  ====  ==========  =======  =======  =======
-north  ``fab_rreq_*``  48    M3, M5      134.577  144.156  0.204
-north  ``fab_rdat_*``  258   M3, M5      144.369  196.908  0.204
+north  ``fab_rreq_*``  48    M3, M5      134.469  144.060  0.204
+north  ``fab_rdat_*``  258   M3, M5      144.297  196.908  0.205
 north  ``clk``         1     M5          198.012  198.012  single
 north  ``rst_n``       1     M5          198.492  198.492  single
-north  ``fab_wr_*``    298   M3, M5      199.593  261.420  0.208
+north  ``fab_wr_*``    298   M3, M5      199.593  261.516  0.208
 west   ``stat_*``      30    M2, M4, M6  94.544   95.676   0.039
 west   ``desc_*``      98    M2, M4, M6  95.696   99.477   0.039
 west   ``apb_*``       81    M2, M4, M6  99.516   102.645  0.039
@@ -200,7 +202,7 @@ banks, and the north spread moves with the bank width.
 The block has one supply domain with the nets ``VDD`` and ``VSS``. Both
 levels use rails on M1 and M2 and straps on M5 and M6. The top joins the M6
 supply pins of the banks from M7 and carries a mesh on M8 and M9 over the
-block less the notch. The grid of run 11, read from the special nets of
+block less the notch. The grid of run 16, read from the special nets of
 ``build/zrop/6_final.def``, is listed below.
 
 =====  ==================  ===========  ========  ========  ==========================
@@ -229,7 +231,7 @@ half a pitch from VDD, each moved onto the nearest M9 strap of its net. The
 lattice starts a quarter pitch (12.5 um) in from the south-west corner, so
 that each net has four rows of eight points. The two points of each net that
 would fall in the notch are replaced by points on the straps just north of
-its corners. The points of run 11 are listed below. The grid stage writes
+its corners. The points of run 16 are listed below. The grid stage writes
 them to ``build/zrop/reports/feed_points.toml``, and the sign-off
 configuration of the top repeats them as the sources of the IR analysis.
 
@@ -250,7 +252,7 @@ the points lies outside the block's budget.
 
 The specification allows a static IR drop of 3% on each rail, counted from
 the feed points. It is shared as 1% inside the bank and 2% at the top,
-because the drops of the two levels add. The drops of run 11 are listed
+because the drops of the two levels add. The drops of run 16 are listed
 below, from the ``ir`` check of ``build/signoff/zrop_bank/report.json`` and
 ``build/signoff/zrop/report.json``. Both analyses are static at the TT
 corner (0.70 V), with ideal supplies at the bank's M6 supply pins and at the
@@ -260,9 +262,9 @@ top's feed points.
 level      net     drop    mV     worst point                                limit
 =========  ======  ======  =====  =========================================  =====
 zrop_bank  VDD     0.389%  2.72   stencil SRAM of pair 0, (61.636, 21.168)   1%
-zrop_bank  VSS     0.392%  2.75   stencil SRAM of pair 0, (61.636, 20.784)   1%
-zrop       VDD     1.567%  11.0   in u_bank2, (283.61, 152.754)              2%
-zrop       VSS     1.469%  10.3   in u_bank1, (110.713, 49.408)              2%
+zrop_bank  VSS     0.393%  2.75   stencil SRAM of pair 0, (61.636, 20.784)   1%
+zrop       VDD     1.570%  11.0   in u_bank2, (283.704, 152.754)             2%
+zrop       VSS     1.455%  10.2   in u_bank1, (110.621, 49.408)              2%
 both       worst   1.96%          bank and top added (``make ir-share``)     3%
 =========  ======  ======  =====  =========================================  =====
 
@@ -274,27 +276,27 @@ their Liberty views. The dynamic drop is not measured.
 3.4 Power on the workload
 -------------------------
 
-The power of run 11 is measured on the testbench run ``workload``, a stream
+The power of run 16 is measured on the testbench run ``workload``, a stream
 of delta8 X8D24 to delta8 D32F copies over 5,334.6 ns, in ``func`` at the TT
 corner. The figures of the ``power`` check of
 ``build/signoff/zrop/report.json`` are listed below. Each bank counts with
 the power of its own sign-off run, which is measured on the bank
-testbench's run ``formats`` over 5,125.9 ns.
+testbench's run ``formats`` over 5,146.8 ns.
 
 =========================================  ==========
 part                                       power mW
 =========================================  ==========
-spine, internal                            11.43
-spine, switching                           5.59
+spine, internal                            11.60
+spine, switching                           5.68
 spine, leakage                             0.02
-spine, total                               17.05
-four banks, 40.31 mW each                  161.24
-of which the SRAM macros, 34.61 mW a bank  138.43
-block                                      178.3
+spine, total                               17.30
+four banks, 40.30 mW each                  161.20
+of which the SRAM macros, 34.59 mW a bank  138.36
+block                                      178.5
 =========================================  ==========
 
-Of the spine's power, 4.40 mW is in the clock network, 8.51 mW in the
-registers and 4.13 mW in the logic, and the run uses 951.1 nJ. The
+Of the spine's power, 4.56 mW is in the clock network, 8.61 mW in the
+registers and 4.14 mW in the logic, and the run uses 952.2 nJ. The
 activity comes from a simulation without cell delays, so glitch power is
 left out. The SRAM power rests on their typical-only views and the assumed
 figures above, so the bank and block figures are estimates. Power at the SS
@@ -329,56 +331,62 @@ source with no phase relation to ``clk``.
 4.2 Insertion delay and skew
 ----------------------------
 
-The clock arrivals of run 11 are listed below in ps, measured from the clock
+The clock arrivals of run 16 are listed below in ps, measured from the clock
 pin. The sign-off figures come from the ``clocks`` check of
 ``build/signoff/zrop/report.json`` on extracted parasitics. The layout
 figures come from the final clock report of the flow
 (``build/zrop/reports/6_final_clock.txt``), and the flat figures from flat
-timing of the top with the four banks' netlists and parasitics, run on the
-flow's final netlists (``build/flat_f2.log``).
+timing of the top with the four banks, run on the netlists and parasitics
+that sign-off wrote (``build/so_scripts/flat/flat_timing.log``).
 
 =====================================================  ===============  ===============  ========
 figure                                                 SS               FF               source
 =====================================================  ===============  ===============  ========
-``clk``, mean arrival at the registers                 414.8            231.6            sign-off
-``pclk``, mean arrival at the registers                225.9            121.5            sign-off
-``clk`` port registers, worst offset from the mean     7.2              7.1              sign-off
-``pclk`` port registers, worst offset from the mean    1.0              1.3              sign-off
-``clk``, spine registers, earliest and latest          411.3, 429.2     226.7, 242.0     layout
-``pclk``, spine registers, earliest and latest         229.9, 232.1     118.2, 120.3     layout
-bank clock pins                                        166.1 to 171.5   96.3 to 101.5    layout
-bank's own tree, from its timing view                  202.0 to 203.3   112.4 to 113.2   layout
-bank registers against the spine's mean                -50.3 to -45.6   -23.8 to -19.0   layout
-bank registers                                         401.6 to 406.2   224.8 to 229.4   flat
-spine registers                                        414.0            229.9            flat
+``clk``, mean arrival at the registers                 422.4            232.8            sign-off
+``pclk``, mean arrival at the registers                243.6            123.5            sign-off
+``clk`` port registers, worst offset from the mean     12.2             6.5              sign-off
+``pclk`` port registers, worst offset from the mean    1.6              1.6              sign-off
+``clk``, spine registers, earliest and latest          417.0, 437.1     227.9, 241.6     layout
+``pclk``, spine registers, earliest and latest         232.8, 236.5     116.3, 119.6     layout
+bank clock pins                                        163.4 to 166.6   94.3 to 97.7     layout
+bank's own tree, from its timing view                  201.2 to 201.8   111.7 to 112.0   layout
+bank registers against the spine's mean                -61.7 to -58.0   -28.6 to -25.0   layout
+bank registers                                         404.3 to 407.7   226.1 to 229.3   flat
+spine registers                                        417.2            229.7            flat
 =====================================================  ===============  ===============  ========
 
-The spine's ``clk`` registers thus spread over 17.9 ps at SS and 15.3 ps at
-FF. Sign-off reports a clock skew of 16.9 ps, and a clock slew of 31.6 ps
+The spine's ``clk`` registers thus spread over 20.1 ps at SS and 13.7 ps at
+FF. Sign-off reports a clock skew of 21.7 ps, and a clock slew of 27.3 ps
 at TT against a limit of 60 ps. The flow builds the tree for a skew of 20 ps.
 The skew report of the timer (``6_final_skew.txt``) counts the bank clock
 pins without the bank's own tree, so the bank rows above stand for it.
 
 The layout rows of the bank take the bank's own tree as the midpoint of the
 early and late clock tree tables of its timing view. Each SRAM is now
-clocked ahead of its pair's data gate, so the early table (141.7 ps at SS
-at the smallest slew) ends well before the bank's earliest register (240.7
-ps in the bank's own clock report). These rows therefore read 32 ps low at
-SS and 15 ps low at FF against flat timing, which times every register.
-By flat timing the bank registers lead the spine's mean by 7.8 to 12.4 ps
-at SS and by 0.5 to 5.1 ps at FF.
+clocked ahead of its pair's data gate, so the early table (128.9 ps at SS
+at the smallest slew) ends well before the bank's earliest register (247.5
+ps in the bank's own clock report). These rows therefore read 38.3 to 39.7
+ps low at SS and 19.7 to 20.5 ps low at FF against flat timing, which times
+every register. By flat timing the bank registers lead the spine's mean by
+9.5 to 12.9 ps at SS and by 0.4 to 3.6 ps at FF.
 
 4.3 Port budgets
 ----------------
 
 A budget is the share of the period taken outside the block. It is counted
-from the mean clock arrival at the block's registers (414.8 ps after the
-``clk`` pin at SS in run 11), with a ``BUFx2_ASAP7_75t_R`` driver on each
+from the mean clock arrival at the block's registers (422.4 ps after the
+``clk`` pin at SS in run 16), with a ``BUFx2_ASAP7_75t_R`` driver on each
 input and a 4 fF load on each output. The minimum outside delay is 0 on
-every top port. The chip clock tree must therefore balance the neighbouring
-registers against that mean arrival and not against the ``clk`` pin.
-Sign-off holds every port register within 5% of the period of the mean
-(45.5 ps for ``clk`` in ``func``).
+every top port in every sign-off mode. The chip clock tree must therefore
+balance the neighbouring registers against that mean arrival and not
+against the ``clk`` pin. Sign-off holds every port register within 5% of
+the period of the mean (45.5 ps for ``clk`` in ``func``).
+
+The layout flow repairs hold with 20 ps in hand at the tree and at global
+route, and while it does so the west inputs (``desc_valid``, ``desc_data``,
+``stat_ready``) arrive 40 ps earlier. Their port nets cross a west bank to
+the spine, and the wire estimates before routing read them slower than
+extraction does.
 
 Inside the block, the bank's own constraints give its bus and scan inputs a
 minimum outside delay of 25 ps, because each is driven by a spine register
@@ -533,7 +541,7 @@ the chains by the layout.
 The top has nine chains, and none mixes clocks. Each bank has four chains,
 which the top links in pairs ahead of a spine segment. The flow reorders
 each chain by clock leaf once the tree is built, and keeps its flip-flops
-and its ends. The chains of run 11 are listed below with the flip-flops and
+and its ends. The chains of run 16 are listed below with the flip-flops and
 inversions that the scan shift simulation traced in the final netlists
 (``make scan-shift-top``, ``build/sim_checks/scan_shift_top.log``), where a
 walking one passed every chain.
@@ -541,14 +549,14 @@ walking one passed every chain.
 =====  =====  ========================================  ==========  ==========  ======  ==========
 chain  clock  path from ``scan_in`` to ``scan_out``     bank flops  spine       length  inversions
 =====  =====  ========================================  ==========  ==========  ======  ==========
-0      clk    chain 0 of u_bank0 and u_bank1, west      2 x 761     1,782       3,304   3,304
+0      clk    chain 0 of u_bank0 and u_bank1, west      2 x 761     1,782       3,304   3,308
 1      clk    chain 1 of u_bank0 and u_bank1, west      2 x 761     1,783       3,305   3,305
-2      clk    chain 2 of u_bank0 and u_bank1, west      2 x 761     1,782       3,304   3,320
-3      clk    chain 3 of u_bank0 and u_bank1, west      2 x 762     1,783       3,307   3,315
-4      clk    chain 0 of u_bank2 and u_bank3, east      2 x 761     1,782       3,304   3,304
+2      clk    chain 2 of u_bank0 and u_bank1, west      2 x 761     1,782       3,304   3,308
+3      clk    chain 3 of u_bank0 and u_bank1, west      2 x 762     1,783       3,307   3,323
+4      clk    chain 0 of u_bank2 and u_bank3, east      2 x 761     1,782       3,304   3,308
 5      clk    chain 1 of u_bank2 and u_bank3, east      2 x 761     1,783       3,305   3,305
-6      clk    chain 2 of u_bank2 and u_bank3, east      2 x 761     1,782       3,304   3,320
-7      clk    chain 3 of u_bank2 and u_bank3, east      2 x 762     1,783       3,307   3,315
+6      clk    chain 2 of u_bank2 and u_bank3, east      2 x 761     1,782       3,304   3,308
+7      clk    chain 3 of u_bank2 and u_bank3, east      2 x 762     1,783       3,307   3,323
 8      pclk   the ``pclk`` flip-flops of the spine      none        421         421     421
 =====  =====  ========================================  ==========  ==========  ======  ==========
 
@@ -557,11 +565,12 @@ kit and stay off the chains, which hold 14,681 of the spine's 14,687
 flip-flops. No chain ends on a synchronizer's first stage. The kit's scan
 flip-flop has an inverted output only, so each stage inverts the shifted
 bit, and inverters on the links add more. A chain with an odd count returns
-its input inverted, which in run 11 makes chains 1, 3, 5, 7 and 8 inverting
-and the others not. The bank chains count 761, 761, 769 and 766 inversions.
-In run 08 the chains held seven flip-flops fewer and other chains
-inverted, so the test program must take the lengths and inversions from
-the final netlist of the layout that it tests.
+its input inverted, which in run 16 makes chains 1, 3, 5, 7 and 8 inverting
+and the others not. The bank chains count 763, 761, 763 and 770 inversions.
+Run 11 gave the same lengths with other inversion counts on chains 0, 2,
+3, 4, 6 and 7, and in run 08 the chains held seven flip-flops fewer and
+other chains inverted, so the test program must take the lengths and
+inversions from the final netlist of the layout that it tests.
 
 8 Hand-off views and results
 ============================
@@ -572,7 +581,7 @@ the final netlist of the layout that it tests.
 ``make views`` writes the hand-off views of both levels from the routed
 results to ``build/views/zrop_bank/`` and ``build/views/zrop/``, with a
 ``MANIFEST`` of the sums of the results and of the views. The views of run
-11 are listed below.
+16 are listed below.
 
 ==================  =====  ====================================  ===========================
 view                level  file                                  state
@@ -608,24 +617,24 @@ clock edge at the port, and need no script of the sign-off command. A -max
 delay takes the SS arrival of the reference register and a -min delay its
 FF arrival, so the files hold for setup at SS and hold at FF only. The
 fabric inputs of the top, for example, take their 455 ps budget plus the
-reference register's late SS arrival of 453.03 ps, 908.03 ps in all, for
+reference register's late SS arrival of 461.63 ps, 916.63 ps in all, for
 setup.
 
 ``make views-check`` reads every view back in fresh sessions and times each
-level from its netlist, SPEF and func constraints. Its results for run 11
+level from its netlist, SPEF and func constraints. Its results for run 16
 are listed below (``build/views_check/summary.txt``, ps).
 
 =========  ============  =========  ====  ==========  ============================================
 level      check         read back  flow  difference  worst path read back
 =========  ============  =========  ====  ==========  ============================================
-zrop_bank  setup, SS     +12.20     27.6  -15.40      ``rsp_depth[24]`` register to its port
-zrop_bank  hold, FF      +12.15     12.2  -0.05       ``u_merge.slot[8]`` to a scan input
-zrop       setup, SS     +29.01     29.0  +0.01       ``fab_wr_ready`` to ``u_back.u_drain.fits``
-zrop       hold, FF      +9.16      9.2   -0.04       ``desc_data[86]`` to the descriptor queue
+zrop_bank  setup, SS     +22.85     30.3  -7.45       a merge buffer register to ``scan_out[0]``
+zrop_bank  hold, FF      +11.68     11.7  -0.02       ``req_depth[15]`` to its input register
+zrop       setup, SS     +21.56     21.6  -0.04       ``fab_rreq_ready`` to the descriptor queue
+zrop       hold, FF      +16.86     16.9  -0.04       a scan link in the range combine
 =========  ============  =========  ====  ==========  ============================================
 
 A delay given as a number has no clock common-path credit, so a path into
-an output port reads lower than in the flow, by 15.4 ps on the bank's worst
+an output port reads lower than in the flow, by 7.45 ps on the bank's worst
 path. The check passes such a difference while the slack stays positive,
 and fails on any negative slack (Hand-off views of zrop_bank and zrop,
 section 3).
@@ -641,27 +650,34 @@ sign-off command, and can be read only where that command is installed.
 8.2 Sign-off figures
 --------------------
 
-The main figures of run 11 are listed below, from the two ``report.json``
-files and from flat timing of the top with the four banks. The flat figures
-are those of run 13, on the netlists and parasitics that sign-off wrote.
+The main figures of run 16 are listed below, from the two ``report.json``
+files and from flat timing of the top with the four banks on the netlists
+and parasitics that sign-off wrote (``build/so_scripts/flat/flat_timing.log``).
 
 =================  ===============================  ===============================  ===============================
 figure             zrop_bank                        zrop                             flat, both levels
 =================  ===============================  ===============================  ===============================
-setup slack        +34.8 ps at SS, ``in_depth``     +31.7 ps at SS, from             +34.8 ps at SS, ``in_depth``
-                   into the conversion lanes        ``fab_wr_ready`` into the        into the conversion lanes of
-                                                    drain's ``fits`` register        u_bank1
-hold slack         +12.0 ps at FF, a scan link      +11.3 ps at FF, a scan link in   +11.3 ps at FF, the top's
-                   from the merge buffer            the descriptor queue             scan link
-flow's final       +27.6 ps setup at SS,            +29.0 ps setup at SS,            none
-report             +12.2 ps hold at FF              +9.2 ps hold at FF
-checks passed      29, SIGNOFF PASS in run 13       30, SIGNOFF PASS in run 13       func and shift passed
+setup slack        +45.8 ps at SS, ``in_depth``     +6.3 ps at SS in shift, from     +6.3 ps at SS in shift, from
+                   into the conversion lanes        ``rst_n`` to ``fab_wr_valid``,   ``rst_n`` to ``fab_wr_valid``,
+                                                    +23.8 ps in func, from           +30.7 ps in func, from
+                                                    ``fab_rreq_ready`` into the      ``fab_rreq_ready`` into the
+                                                    descriptor queue                 descriptor queue
+hold slack         +12.4 ps at FF, a scan link      +16.8 ps at FF, a scan link in   +12.4 ps at FF, the scan link
+                   between the input registers      the range combine                of u_bank0's input registers
+flow's final       +30.3 ps setup at SS,            +21.6 ps setup at SS,            none
+report             +11.7 ps hold at FF              +16.9 ps hold at FF
+checks passed      29 of 29 in run 17,              30 of 30 in run 17,              func and shift passed
+                   SIGNOFF PASS                     SIGNOFF PASS
 =================  ===============================  ===============================  ===============================
 
-In run 11 every check that applies passed at both levels except
-``record``, which still compared with the figures of run 08, and the top's
-``levels``, which follows the bank's verdict. Run 13 compared with the
-figures of run 11 and passed every check with the release bars.
+In run 16 every check that applies passed at both levels except
+``record``, which still compared with the figures of release 1.0, and the
+top's ``levels``, which follows the bank's verdict. Commit ``63b0888``
+records the figures of run 16, and run 17, the release run of that commit,
+rebuilt the same layouts with the same figures and gave SIGNOFF PASS at
+both levels. The top's worst setup path runs in ``shift`` from ``rst_n`` to
+``fab_wr_valid``, where ``scan_mode`` takes the reset round its
+synchronizer.
 
 9 Known limits
 ==============
@@ -680,15 +696,14 @@ ASAP7 has no LVS deck.                      LVS traces metal and vias to the cel
                                             device. The top traces the banks to their pins only.
 The DRC deck runs on sampled windows.       160 of the top's 800 windows and 36 of the bank's 130.
                                             Markers in rules that stock blocks also break are not
-                                            judged (171,866 in 17 rules at the top, 16,690 in 10
+                                            judged (170,471 in 16 rules at the top, 16,659 in 12
                                             at the bank).
 The kit has no antenna rules.               Antenna is not checked.
 Power rests on activity without delays      Glitch power is left out, and the power and drop figures
 and on the assumed SRAM power.              are estimates.
-Dynamic drop, power at SS and FF and        Not measured.
-capture timing.
+Dynamic drop and power at SS and FF.        Not measured.
 The hand-off constraints are resolved for   Hold at SS and setup at FF read the other corner's
 setup at SS and hold at FF.                 arrival, and would need a file of their own.
 Resolved output delays carry no clock       Paths into output ports read lower in the hand-off views
-common-path credit.                         than in the flow (15.4 ps on the bank's worst path).
+common-path credit.                         than in the flow (7.45 ps on the bank's worst path).
 ==========================================  ==========================================================

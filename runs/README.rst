@@ -158,6 +158,24 @@ estimated clocks, so they are estimates.
      - 0
      - 0
      - 11,634 (bank)
+   * - 16
+     - both
+     - whole sign-off of both levels on the release 1.1 RTL
+     - +45.8 (bank), +6.3 (top)
+     - 0
+     - +12.4 (bank), +16.8 (top, FF)
+     - 0
+     - 0
+     - 78,408
+   * - 17
+     - both
+     - clean ``make signoff RELEASE=1``, release 1.1
+     - +45.8 (bank), +6.3 (top)
+     - 0
+     - +12.4 (bank), +16.8 (top, FF)
+     - 0
+     - 0
+     - 78,408
 
 2 Records
 =========
@@ -564,4 +582,85 @@ rebuilt from global route, then passed ``slack`` (48 of 48) and
 Not run on this layout: the top's whole sign-off, flat timing, the views
 and the project's other checks, and the release run. runs/signoff.csv still
 holds release 1.0's figures.
+
+2.17 Run 16: whole sign-off of release 1.1
+------------------------------------------
+
+``make signoff RELEASE=1`` was run on a clone of commit ``e661921`` with an
+empty build folder. Both levels were rebuilt, and three faults came to
+light one after the other.
+
+First, ``make views`` stopped at the top's hand-off constraints for shift.
+In that mode the bound from ``clk`` to ``pclk`` starts at ``[all_registers
+-clock clk]``, which the timer writes back as a list of one ``get_cells``
+query a register, and the hand-off script refused the list as a nested
+command. It now joins such a list into one query of its kind (commit
+``1899c19``), and still refuses a list that mixes kinds.
+
+The bank's whole sign-off then failed only ``record``, as in run 15, and
+the top's only ``levels`` (the bank's report said FAIL) and ``record``. Flat
+timing failed hold at SS in func and shift, with the lines below.
+
+::
+
+    func  SS  setup WNS    25.2 ps  hold WNS    -4.3 ps TNS    -13.3 ps
+              (desc_data[65] -> u_engine.u_front.u_queue.g_entry[2].descriptor_q[65]$_DFF_P_/D)  FAIL
+
+The port net of each west input crosses a west bank on the upper layers for
+about 136 um to a buffer in the spine. The global routes' estimate put
+22.6 fF and 41 ps of wire on ``desc_data[71]``, and extraction 16.1 fF and
+13 ps, so the repair at global route saw 32 ps of hold where the final
+database had none. The descriptor queue's registers sit behind two gated
+levels of the tree, about 90 ps after the reference register, so these
+paths hold only through the wire and one buffer. Flat timing also counts
+the port budgets from a mean that takes in the banks' registers, about
+5 ps ahead of the spine's at SS.
+
+A hold margin of 20 ps in place of 10 at both repairs was not enough: the
+final database then missed hold by 3.6 ps at SS on ``desc_data[71]``. The
+west inputs now take 40 ps more while the tree and global route stages
+repair hold, which the constraints add only while a margin is set, so that
+every report and sign-off mode keeps a minimum input delay of 0 (commits
+``c2de103`` and ``5274bdc``). The top's figures are listed below (ps).
+
+=========================  ===========  ===========  ===========
+figure                     margin 10    margin 20    20, west 40
+=========================  ===========  ===========  ===========
+flow setup SS              16.8         21.1         21.6
+flow hold SS               4.7          -3.6         41.8
+flow hold FF               2.1          -1.6         16.9
+sign-off setup             10.2         --           6.3
+sign-off hold              1.6          --           16.8
+flat hold, SS and FF       -4.3, 4.1    --           35.2, 12.4
+hold buffers               4,154        --           4,526
+=========================  ===========  ===========  ===========
+
+The top's sign-off then passed every check but ``levels`` and ``record``,
+and every project check passed on the final layouts, among them flat
+timing (setup +30.7 ps in func and +6.3 ps in shift at SS, hold +12.4 ps at
+FF), the views check and the partial rates at 4 to 10 entries. The worst
+setup path of the top is ``rst_n`` to ``fab_wr_valid`` in shift, where
+``scan_mode`` takes the reset round its synchronizer. ``make record`` wrote
+these figures into runs/signoff.csv.
+
+In a CI trial on the same RTL, the bank's mutation check stopped once with
+``prlimit: failed to execute .../mutants/bench0/test=lost_byte.sh: Text
+file busy``. The same check passed when run again on the same checkout,
+and it has not recurred. It is a fault of the sign-off command's mutant
+runner and changes no figure.
+
+2.18 Run 17: release 1.1
+------------------------
+
+The release run was made on a fresh clone of commit ``63b0888``, whose
+runs/signoff.csv holds the figures of run 16. It took 50 minutes on eight
+threads and ended as below, with every project check passing. Both levels
+came out exactly as in run 16 (equal final DEFs and figures).
+runs/release-1.1.rst holds its record.
+
+::
+
+    SIGNOFF PASS zrop_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS zrop: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    make signoff: PASS
 
