@@ -241,12 +241,15 @@ it. Test names refer to the runs of the top-level testbench (tb/README.rst).
      - Nine of ten entries take no traffic from the spine, and the
        statement of work expects partial throughput to scale with the
        entry count.
-     - serious, not changed
-     - ``MERGE_ENTRIES`` stays at 10, which brings the bank nearest its
-       planned size, within the accepted 4 to 10. The plan (section 3.1)
-       states that the entries past the first buy no rate here, since the
-       read port binds at every count.
-     - ``make partial-rates``
+     - serious
+     - ``MERGE_ENTRIES`` is 4, the least accepted value, which takes about
+       6,400 cells from each bank that no traffic of the spine reached. The
+       plan (section 3.1) states that the entries past the first buy no
+       rate here, since the read port binds at every count, and that they
+       serve the bank's port rules. The floorplans of both levels are
+       derived again from the smaller bank (plan, section 5).
+     - ``make partial-rates``; bank testbench runs ``all_entries`` and
+       the closed-slot read-modify-write count; floorplan check
    * - P5
      - The plan's SRAM edge row left out the edges that partial writes keep
        from drain reads.

@@ -524,8 +524,9 @@ the partial write in the merge stage in that cycle, which may take it.
 8.5 Merge buffer
 ----------------
 
-The buffer holds ``MERGE_ENTRIES`` entries (4 to 10), each a word address
-(slot and index), 128 data bits and 16 byte-valid bits. A partial write to a
+The buffer holds ``MERGE_ENTRIES`` entries (4 to 10, and 4 in this
+design), each a word address (slot and index), 128 data bits and 16
+byte-valid bits. A partial write to a
 word that has an entry is merged into it. Otherwise it takes a free entry.
 
 An entry leaves in one of two ways:
@@ -591,9 +592,17 @@ The sequencer sends the fill part and the source part of each quad in
 consecutive steps (fill first), so it keeps at most one word of a bank partly
 written, and its traffic uses one entry of each buffer. The walk
 is chosen for the decoder, not for the buffer (the plan derives both), and
-``MERGE_ENTRIES`` sets no rate of the spine's copies. The other entries take
-the traffic of any requester that keeps the limit, such as the bank's own
-testbench, which fills all of them.
+``MERGE_ENTRIES`` sets no rate of the spine's copies. The limit follows
+the parameter, so at four entries a requester may hold four words of a
+bank partly written. The spine needs no count of its own, since its walk
+holds at most one at every accepted value.
+
+The three entries past the first serve the bank's port rules, not the
+spine's traffic. Any requester that keeps the limit may fill all four, and
+may close a slot with words partly written, which then leave by
+read-modify-write. The bank's own testbench does both:
+it fills all four entries at once, and it closes slots whose entries read
+the SRAM word and write the merged word back.
 
 8.6 Range and drain
 -------------------

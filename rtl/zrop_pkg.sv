@@ -5,7 +5,7 @@
 package zrop_pkg;
 
   // Sizing
-  localparam int MERGE_ENTRIES = 10;
+  localparam int MERGE_ENTRIES = 4;
   localparam int BANK_LATENCY  = 5;
   localparam int SLOTS         = 32;
 

@@ -626,17 +626,17 @@ module zrop_bank_tb;
     // Each byte goes once in a copy of a slot, so the partly written words
     // get no full write beside them.
     rmw_reads = 0;
-    for (int index = 6; index < 16; index++) begin
+    for (int index = MERGE_ENTRIES - 1; index < 16; index++) begin
       write(1'b0, 1'b1, 1'b1, index, random_words(), $urandom, 1'b0);
     end
-    for (int index = 0; index < 6; index++) begin
+    for (int index = 0; index < MERGE_ENTRIES - 1; index++) begin
       write(1'b0, 1'b1, 1'b0, index, random_words(), $urandom, 1'b0);
     end
     close_without_write();
     wait_ranges();
     drain(16);
     settle();
-    expect_true(rmw_reads >= 6, "a closing slot reads its entries back");
+    expect_true(rmw_reads == MERGE_ENTRIES - 1, "a closing slot reads its entries back");
 
     // A slot closed with every entry partly written
     rmw_reads   = 0;
