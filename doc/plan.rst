@@ -28,7 +28,7 @@ resets                   ``rst_n`` for ``clk``, ``presetn`` for ``pclk``, active
 modes                    ``func``; ``shift`` with both clocks at 10 ns
 top port prefixes        ``fab_``, ``desc_``, ``stat_``, ``apb_``, ``scan_``
 bank port prefixes       ``req_``, ``rsp_``, ``cfg_``, ``scan_``
-sizing parameter         ``MERGE_ENTRIES`` (4 to 10), first value 8
+sizing parameter         ``MERGE_ENTRIES`` (4 to 10), 4 (first value 8, 10 in release 1.1)
 =======================  ==============================================================
 
 2 Data flow
@@ -52,7 +52,7 @@ unit                        level  function                                     
 conversion lanes (4)        bank   unorm24 and D32F both ways, round to nearest even, clamp    4,000
 resolve compare             bank   min, max or sample zero of four converted samples           800
 stencil steering            bank   stencil bytes between interleaved and separate words        1,500
-merge buffer                bank   ``MERGE_ENTRIES`` partial words, read-modify-write          5,500
+merge buffer                bank   four partial words, read-modify-write, forward select       4,000
 bank control                bank   port registers, slot addressing, drain, range tracker       4,500
 bank rest                   bank   scan, clock gates, buffers                                  5,700
 fabric ports                spine  256-bit read and write channels and their registers         1,400
@@ -64,10 +64,18 @@ APB registers               spine  surface settings, control, counters, crossing
 spine rest                  spine  range store, scan, clock gates                              900
 ==========================  =====  ==========================================================  ======
 
-The bank is about 22,000 cells and the spine about 16,000, so the placed
-design is about 104,000 cells with 16 SRAM macros. The first synthesis
-replaces these figures (runs/), and section 2.1 counts the spine's stores,
-which this estimate left out.
+The first estimate put the bank at about 22,000 cells with eight merge
+entries and the spine at about 16,000. The merge buffer's row is given at
+four entries, from a synthesis of the unit alone (3,982 cells, 646 of them
+flip-flops). Each entry adds about 1,000 cells, so the six entries that
+release 1.1 carried above four took about 6,400 cells of each bank.
+
+The first synthesis at four entries (run 18 in the run record) corrects the
+bank to 10,864 cells synthesized and 12,348 placed, which is the planned
+size of the bank. Section 2.1 counts the spine's stores, which the first
+estimate left out, and puts the spine at about 39,000 cells synthesized and
+55,000 placed. The placed design is therefore about
+4 x 12,400 + 55,000 = 104,600 cells with 16 SRAM macros.
 
 2.1 Spine stores
 ----------------
@@ -310,8 +318,9 @@ buffer. Workload S took 16, since its 8 partial writes and their gaps fit in
 the read port's 16 beats. The bank never relied on the gap (interface
 specification, section 8.4), and it is gone.
 
-The spine keeps a bank's buffer from overflowing by counting partly written
-words (interface specification, section 8.5). The limit is
+A requester keeps a bank's buffer from overflowing by holding no more
+partly written words than the limit (interface specification, section 8.5),
+and the spine's walk holds one. The limit is
 ``MERGE_ENTRIES`` words with no hold-back. The buffer picks an edge's entry
 a cycle ahead, so a completed entry is written no sooner than the completing
 write's reserved edge, and a full write may take that edge, which leaves the
@@ -327,12 +336,20 @@ evicts only the words of a closed slot, and a requester that keeps the limit
 can fill every entry.
 
 The sequencer's walk keeps one word partly written, so its traffic uses one
-entry of each buffer. ``MERGE_ENTRIES`` stays at 10, which brings the bank
-nearest its planned size. The entries past the first buy no rate in this
-design, since the read port binds first, and they take only the traffic of
-another requester that keeps the limit, as the bank's own testbench does.
-Closing a slot with partly written words is legal at the bank's ports and
-uses the read-modify-write path, which the bank's own testbench covers.
+entry of each buffer. ``MERGE_ENTRIES`` is therefore 4, the least accepted
+value. Release 1.1 kept 10 entries only to bring the bank near the first
+estimate of its size, and the six entries above four took about 6,400 cells
+a bank that no traffic of the spine reached (section 2).
+
+The entries past the first buy no rate in this design, since the read port
+binds first. They serve the bank's own port rules. The interface
+specification lets any requester hold up to ``MERGE_ENTRIES`` words of a
+bank partly written and close a slot with partly written words, and the
+bank must then merge every word without a stall. A requester that keeps
+these rules, such as the bank's own testbench, fills all four entries and
+drives the read-modify-write path of a closed slot, and the testbench
+checks both. The partial rates of workloads D and S are 41 and 16 cycles a
+tile at 4, 6, 8 and 10 entries (``make partial-rates``).
 
 4 Clocks, resets and test
 =========================
@@ -376,18 +393,30 @@ clock with it. Clock gates take ``scan_en`` as their test enable.
 --------
 
 The bank outline follows from a starting utilization of 53%, counted as
-standard cells plus macros over the core. The macros take
-2 x 1,404.5 + 2 x 351.1 = 3,511 um2, and 22,000 cells take about 2,640 um2,
-so the core is (3,511 + 2,640) / 0.53 = 11,600 um2, which is 126 um wide by
-92 um tall in R0.
+standard cells plus macros over the core. At four merge entries the
+synthesized cells take 1,656.7 um2, each flip-flop counted at the area of
+its scan twin, and the macros take 2 x 1,404.5 + 2 x 351.1 = 3,511 um2, so
+the core is (3,511 + 1,656.7) / 0.53 = 9,750 um2. The depth macros are
+84 um tall and the core keeps a band of at least 8 um of rows above them,
+so the height is 92.07 um on the 0.27 um rows and the width is 105.9 um in
+R0. The first estimate of 22,000 cells had given 126 by 92 um, and release
+1.1 at ten entries 126.36 by 92.07 um.
 
-The macros fill the western half, away from the spine, with their pin edges
-(M4) facing east. The two depth macros (16.72 x 84 um) stand side by side,
-each with a channel of about 12 um in front of its pins for its merge and
-forward datapath, because the read-modify-write loop runs from the macro's
-outputs back to its inputs. The stencil macros (8.36 x 42 um) are stacked in
-a third column. Conversion lanes, port registers and control fill the
-eastern half next to the pins. Signals route on M2 to M6.
+The macros stand against the western edge, away from the spine, with their
+pin edges (M4) facing east. The two depth macros (16.72 x 84 um) stand side
+by side and the stencil macros (8.36 x 42 um) are stacked in a third column.
+Each depth macro has a channel of 4.32 um in front of its pins. The
+read-modify-write loop runs from the macro's outputs through the merge
+buffer's forward select back to its inputs, but the buffer is placed with
+the lanes east of the stencil column, where its entries meet the write data
+of both pairs. The 12 um channels of release 1.1 held about 11 um2 of cells
+each, and the merge buffer at four entries is 543 um2 in all (synthesized
+alone, section 2), against 1,408 um2 at ten. The channel is therefore sized
+for what must stand at the pins: the macro's 1.08 um halo, 3.24 um of rows
+for buffers on its 139 inputs, and the M5 jogs that lift its 267 pin wires
+to M6 over the next column. The columns then end 50.5 um from the western
+edge, and conversion lanes, merge buffer, port registers and control fill
+the 55 um next to the pins. Signals route on M2 to M6.
 
 All bank pins lie on the east edge in its upper 55 um. The pin count is
 listed below.
@@ -413,9 +442,9 @@ the vertical axis keeps the order along the edge.
 
 The top outline is 396 um by 198 um (2:1). The western banks stand at
 x = 2 um, and the eastern ones, mirrored (MY), end 2 um from the east edge.
-Each pair stands 10 um apart north to south (92 + 10 + 92 + 2 x 2 = 198 um).
-With a 5 um halo on each side, the spine is 396 - 2 x (2 + 126 + 5) = 130 um
-wide. The notch for the blend unit, 99 um by 39.6 um, is centred on the south
+Each pair stands 10 um apart north to south (92.07 + 10 + 92.07 + 2 x 2 =
+198 um). With a 5 um halo on each side, the spine is
+396 - 2 x (2 + 105.9 + 5) = 170.2 um wide. The notch for the blend unit, 99 um by 39.6 um, is centred on the south
 edge (x = 148.5 to 247.5 um) inside the spine and is kept free of cells,
 wires and grid on every layer. The southern banks' bus pins face the spine
 above the notch, between y = 39.6 and 94 um.
@@ -425,7 +454,7 @@ The derived areas are listed below.
 ==========================================================  ======================
 item                                                        value
 ==========================================================  ======================
-bank core                                                   126 x 92 = 11,592 um2
+bank core                                                   105.9 x 92.07 = 9,750 um2
 top bounding box                                            396 x 198 = 78,408 um2
 notch                                                       99 x 39.6 = 3,920 um2
 channel between a bank pair                                 10 um
@@ -433,12 +462,25 @@ top utilization, spine cells and banks over die less notch  about 65% planned
 top utilization, over the bounding box                      about 62% planned
 ==========================================================  ======================
 
-The die is fixed by the bank outlines and its 2:1 shape, so the top's
-utilization follows from the spine's size rather than setting it. The
-figures above hold for the planned spine of 16,000 cells. The first
-synthesis gave a spine of about 40,000 cells (runs/, run 01), which puts the
-top at about 74% over the die less the notch, and the floorplan check holds
-the top to a ceiling of 80% so that the spine stays routable.
+The spine's area follows from its placed cells at a local density of at
+most 44%. Release 1.1 placed 9,375 um2 of spine cells and taps on about
+21,500 um2 of spine rows (44%, run 17). It routed without overflow, but its
+tightest gcells stood at 113% of what detailed routing fills, and any
+further cut of M6 left one gcell edge of the write queue a track over, so
+44% is taken as the most at which the spine's buses and stores route. At
+four entries the spine places 9,591 um2 (run 18), which needs 21,800 um2 of
+rows, a spine about 131 um wide. The die would then be
+2 x (2 + 105.9 + 5) + 131 = 357 um wide at 198 um, 1.8 to 1.
+
+The rules allow no die that small. Its height is set by the banks, since
+the depth macros fix a bank at 92.07 um and the 10 um channel between a
+pair holds the 231 west pins at its mouth (on every second track of M2, M4
+and M6 they need about 8 um). At that height the 2:1 shape gives 396 um, so
+the die stays 396 by 198 um and the width that the smaller banks free goes
+to the spine. The spine is 170.2 um wide at a local density of 32%, and the
+top utilization is 65.2% over the die less the notch against the plan's
+65%, and 62.0% over the bounding box (run 18). The floorplan check holds
+the top between 62% and 68% of the die less the notch.
 
 West-edge pins (about 230: descriptors 98, status 30, APB 83, test 20) lie at
 the mouth of the channel between the western banks, on M2, M4 and M6, and

@@ -15,12 +15,12 @@ from openroad import Design, Tech
 # ----------------------------------------------------------------------------
 # Bank
 # The core follows from the synthesized area at the starting utilization,
-# so its sides are held only loosely to the planned outline.
-BANK_CORE           = (126.0, 92.0)
-BANK_CORE_TOLERANCE = 0.10
+# and the depth macro column with a band of rows above it sets the height.
+BANK_CORE           = (105.9, 92.07)
+BANK_CORE_TOLERANCE = 0.03
 BANK_START          = 53.0
 BANK_UTILIZATION    = (50.0, 58.0)
-BANK_MACRO_SHARE    = 0.60
+BANK_MACRO_SHARE    = 0.50
 BANK_MACROS         = {"fakeram_256x128": 2, "fakeram7_256x32": 2}
 BANK_STENCIL_MACRO  = "fakeram7_256x32"
 BANK_MACRO_PIN_EDGE = 1.0
@@ -37,9 +37,9 @@ TOP_EDGE_MARGIN     = 2.0
 TOP_PAIR_GAP        = 10.0
 TOP_KEEP_OUT        = 5.0
 # The die is fixed by the bank outlines and its 2:1 shape, so the top's
-# utilization follows from the spine's size. It is held below a ceiling that
-# leaves the spine routable.
-TOP_UTILIZATION     = 80.0
+# utilization follows from the spine's size. The plan starts it at 65% of the
+# die less the notch, and repair may add up to 3 points.
+TOP_UTILIZATION     = (62.0, 68.0)
 TOP_LAYERS          = ("M2", "M7")
 TOP_NORTH_PINS      = re.compile(r"^(fab_.*|clk|rst_n)$")
 TOP_CHAINS          = {chain: ("clk", 2) for chain in range(8)}
@@ -266,7 +266,8 @@ def bank_core(layout, settings):
     core = layout.box(layout.block.getCoreArea())
     width, height = size(core)
     ok = all(abs(value / target - 1.0) <= BANK_CORE_TOLERANCE for value, target in zip((width, height), BANK_CORE))
-    return f"{width:.3f} x {height:.3f} um (target {BANK_CORE[0]:g} x {BANK_CORE[1]:g}, within 10%)", ok
+    return f"{width:.3f} x {height:.3f} um (target {BANK_CORE[0]:g} x {BANK_CORE[1]:g}, " \
+           f"within {BANK_CORE_TOLERANCE:.0%})", ok
 
 
 def bank_utilization(layout, settings):
@@ -294,7 +295,7 @@ def bank_macros(layout, settings):
 
 
 def macro_side(layout, settings):
-    """The three macro columns with their channels are a little wider than half the core."""
+    """The three macro columns with their channels take under half the core width."""
     core = layout.box(layout.block.getCoreArea())
     limit = core[0] + BANK_MACRO_SHARE * (core[2] - core[0])
     edges = [layout.box(inst.getBBox())[2] for inst in layout.macros]
@@ -501,14 +502,17 @@ def west_pins(layout, settings):
 
 def top_utilization(layout, settings):
     """Banks count whole, as macros, over the die less the notch and over the outline."""
-    used = sum(layout.area(inst) for inst in layout.insts)
+    # Filler and decap cells are left out, so that a routed DEF gives the
+    # figure of its placement and repair.
+    used = sum(layout.area(inst) for inst in layout.insts
+               if not inst.getMaster().getName().startswith(("FILLER", "DECAP")))
     width, height = size(layout.die)
     notch_width, notch_height = TOP_NOTCH
     open_area = 100.0 * used / (width * height - notch_width * notch_height)
     box_area = 100.0 * used / (width * height)
-    figure = f"{open_area:.1f} % of the die less the notch (at most {TOP_UTILIZATION:g}), " \
-             f"{box_area:.1f} % of the outline"
-    return figure, open_area <= TOP_UTILIZATION
+    figure = f"{open_area:.1f} % of the die less the notch (band {TOP_UTILIZATION[0]:g} to " \
+             f"{TOP_UTILIZATION[1]:g}), {box_area:.1f} % of the outline"
+    return figure, within(open_area, TOP_UTILIZATION)
 
 
 def top_layers(layout, settings):

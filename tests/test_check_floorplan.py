@@ -33,7 +33,7 @@ GATE          = ("ICGx1_ASAP7_75t_R", 972)
 CELL_AREA     = {name: width * ROW for name, width in (FILL, FLOP, BUFFER, GATE)}
 DEPTH_MACRO   = ("fakeram_256x128", 16720, 84000)
 STENCIL_MACRO = ("fakeram7_256x32", 8360, 42000)
-BANK_SIZE     = (2334 * SITE, 341 * ROW)
+BANK_SIZE     = (1961 * SITE, 341 * ROW)
 
 
 # ----------------------------------------------------------------------------
@@ -132,9 +132,9 @@ def good_bank():
     # Macros
     keep_outs = []
     for name, (master, macro_width, macro_height), x, y in (("depth_0", DEPTH_MACRO, 0, 0),
-                                                            ("depth_1", DEPTH_MACRO, 28728, 0),
-                                                            ("stencil_0", STENCIL_MACRO, 57456, 0),
-                                                            ("stencil_1", STENCIL_MACRO, 57456, 42120)):
+                                                            ("depth_1", DEPTH_MACRO, 21060, 0),
+                                                            ("stencil_0", STENCIL_MACRO, 42120, 0),
+                                                            ("stencil_1", STENCIL_MACRO, 42120, 42120)):
         layout.component(name, master, x, y, "FN", "FIXED")
         layout.area += macro_width * macro_height
         keep_outs.append((x - 1080, y - 540, x + macro_width + 1080, y + macro_height + 540))
@@ -196,7 +196,8 @@ def bank_abstract():
 # ----------------------------------------------------------------------------
 # Two bank pairs 10 um apart stand 2 um in from the west and east edges,
 # the notch is blocked on every layer and the M9 straps stop short of it,
-# and spine inverters bring the die less the notch to 65%.
+# and spine inverters bring the die less the notch to 65%. The spine rows
+# beside the notch stop short of it on both sides.
 
 def good_top():
     width, height = 396000, 198000
@@ -232,7 +233,13 @@ def good_top():
     # Scan chains
     # Chains 0 to 3 pass a clock gate, to be traced through it.
     west, east_end = -(-(2000 + bank_width + 5000) // SITE) * SITE, (east - 5000) // SITE * SITE
-    spans = [(west, east_end, y) for y in range(150 * ROW, height - ROW, ROW)]
+    notch_west, notch_east = 148500 // SITE * SITE, -(-247500 // SITE) * SITE
+    spans = []
+    for y in range(0, height - ROW, ROW):
+        if y < 39600:
+            spans += [(west, notch_west, y), (notch_east, east_end, y)]
+        else:
+            spans.append((west, east_end, y))
     layout.rows += [f"ROW row_{i} asap7sc7p5t {west} {y} N DO {(east_end - west) // SITE} BY 1 STEP {SITE} 0 ;"
                     for i, (west, east_end, y) in enumerate(spans)]
     slots = Slots(spans)

@@ -18,11 +18,12 @@ proc snap {value step} {
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The core holds the cells and the macros at the starting utilization, with the
-# plan's shape of 126 um by 92 um. Each flip-flop counts at the area of the
-# scan twin that replaces it in the next stage, so that the starting
-# utilization is that of the scan design. The core is never shorter than the
-# tallest macro plus an 8 um band of rows above it.
+# The core holds the cells and the macros at the starting utilization. Each
+# flip-flop counts at the area of the scan twin that replaces it in the next
+# stage, so that the starting utilization is that of the scan design. The
+# core is never shorter than the tallest macro plus an 8 um band of rows
+# above it, and that band sets the height at four merge entries. The shape
+# of 126 um by 92 um applies only to a core too large for it.
 set utilization $::env(UTILIZATION)
 set shape       [expr {92.0 / 126.0}]
 set site_width  0.054
@@ -58,11 +59,14 @@ set_routing_layers -signal $::env(ROUTING_LAYERS)
 # SRAM columns
 # ----------------------------------------------------------------------------
 # The depth macros stand side by side against the west edge, mirrored so that
-# their pins face east. Each has a channel in front of its pins for its merge
-# and forward datapath. The stencil macros are stacked in a third column.
+# their pins face east. The channel in front of each macro's pins holds the
+# halo, one band of rows for the buffers on the macro's inputs and the M5
+# jogs of its pin wires. The merge entries and forward select sit east of
+# the stencil column with the lanes. The stencil macros are stacked in a
+# third column.
 # Pair p is the depth and stencil macro whose names sort p-th. place_macro
 # refuses a macro outside the core or over another, which stops the stage.
-set channel 12.0
+set channel 4.32
 set depth_macros   {}
 set stencil_macros {}
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros] {
