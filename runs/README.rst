@@ -176,6 +176,16 @@ estimated clocks, so they are estimates.
      - 0
      - 0
      - 78,408
+   * - 18
+     - both
+     - four merge entries, both floorplans derived again; whole sign-off
+       of both levels
+     - +54.3 (bank), +36.4 (top)
+     - 0
+     - +14.4 (bank), +6.6 (top, FF)
+     - 0
+     - 0
+     - 9,750 (bank), 78,408
 
 2 Records
 =========
@@ -663,4 +673,65 @@ runs/release-1.1.rst holds its record.
     SIGNOFF PASS zrop_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS zrop: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     make signoff: PASS
+
+2.19 Run 18: four merge entries and both floorplans derived again
+-----------------------------------------------------------------
+
+``MERGE_ENTRIES`` was set to 4 (commit ``65bef27``), since the spine's walk
+keeps one word a bank partly written and runs 01 and 14 showed that the
+entries above the first buy no rate (design review P4). The first synthesis
+at four entries gave 10,864 bank cells against 17,289 at ten, and the merge
+buffer synthesized alone gave 3,982 cells at four entries and 10,014 at
+ten. The bank's floorplan then took a core of 105.894 um by 92.07 um from
+its 53% starting utilization, the height still set by the depth macros.
+
+A first layout kept the 12 um channels in front of the depth macros. A
+count of the placed cells in 4 um columns showed that both releases put
+about 11 um2 of cells in each channel and the merge buffer east of the
+stencil column, so the channels held only the macros' pin wires. The
+channel was cut to 4.32 um (commit ``84c77bc``), which shortens the loop
+from the macros' outputs to the lanes. The figures of the bank are listed
+below (ps, flow reports at SS unless named).
+
+=========================  ===========  ===========
+figure                     12 um        4.32 um
+=========================  ===========  ===========
+setup, global route        20.4         28.6
+setup, final               25.9         39.6
+hold, final, FF            11.2         14.7
+router violations          0            0
+easternmost macro edge     65.8 um      50.5 um
+=========================  ===========  ===========
+
+The top kept its die of 396 um by 198 um (plan, section 5.2), so the
+spine grew from 129.06 um to 170.21 um wide. Global routing of the
+four-entry top used 14.2% of the routing resource against 16.6% in release
+1.1, and its tightest gcell stood at 112% of what detailed routing fills
+against 113%. The top's utilization fell from 75.1% to 65.3% of the die
+less the notch.
+
+``make signoff`` then passed every check of both levels except ``record``,
+since runs/signoff.csv still held release 1.1's figures, and the top's
+``levels``, which read the bank's report. Every project check passed. The
+lines below are from its log.
+
+::
+
+    SIGNOFF FAIL zrop_bank (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL zrop (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
+    func  SS  setup WNS    40.9 ps TNS      0.0 ps (fab_rreq_ready -> u_engine.u_front.u_queue.request_view[16]$_DFF_P_/D)  hold WNS    25.2 ps TNS      0.0 ps (presetn -> u_control.u_reset_ctrl.u_pclk_reset_sync.stage2$_DFF_PN0_/RESETN)  pass
+    func  FF  setup WNS   216.1 ps TNS      0.0 ps (fab_wr_ready -> u_engine.u_back.u_drain.fits$_SDFF_PP0_/D)  hold WNS     6.6 ps TNS      0.0 ps (presetn -> u_control.u_reset_ctrl.u_pclk_reset_sync.stage2$_DFF_PN0_/RESETN)  pass
+    bank latency: PASS, every bank 5 cycles (limit 8)
+    level           drop   limit
+    zrop_bank      0.40%   1.00%  pass
+    zrop           1.67%   2.00%  pass
+    bank + top     2.07%   3.00%  pass
+    ir share: PASS
+
+The worst setup path of the top moved from the shift path ``rst_n`` to
+``fab_wr_valid`` (+6.3 ps in release 1.1, now +109.2 ps) to the fabric read
+request queue in func (+36.4 ps). The worst hold is now the removal check
+of ``presetn`` at the ``pclk`` reset synchronizer at FF (+6.6 ps), against
++16.8 ps on another path in release 1.1. ``make record`` then wrote these
+figures into runs/signoff.csv.
 
