@@ -12,21 +12,22 @@ copies of the hardened partition ``zrop_bank``, with 16 SRAM macros in all.
 Its function, ports and registers are given in the Abaft-ZROP interface
 specification.
 
-The figures in these notes come from the release 1.1 layouts and their
-whole sign-off runs. Run 16 of the Abaft-ZROP run record built them from the
-RTL and constraints of commit ``5274bdc``, and run 17, the release run of
-commit ``63b0888``, rebuilt them from a clean checkout with the same
-figures and gave SIGNOFF PASS at both levels. Each table names the
-report that it was read from, so that it can be refreshed from a later
-build.
+The figures in these notes come from the release 1.2 layouts, which set
+the merge buffer of each bank to four entries, and from their whole sign-off
+runs. Run 18 of the Abaft-ZROP run record built them from the RTL and
+constraints of commit ``84c77bc``, and run 19, the release run of release
+1.2, rebuilt them from a clean checkout. Each table names the report that it
+was read from, so that it can be refreshed from a later build.
 
 1.1 Outline
 -----------
 
 The block is a rectangle of 396 um by 198 um with a notch for the blend
-unit cut from the middle of the south edge. Coordinates in these notes are
-measured from the south-west corner of the rectangle. The outline is listed
-below.
+unit cut from the middle of the south edge. The outline is the same as in
+release 1.1, because the banks and the west pins in the channel between
+them set the height, and the 2:1 shape then sets the width. Coordinates in
+these notes are measured from the south-west corner of the rectangle. The
+outline is listed below.
 
 ===========================  ==========================================
 item                         value
@@ -44,56 +45,86 @@ The banks stand as two pairs against the west and east edges, 2 um in from
 the edge, and the spine fills the space between them. The eastern pair is
 mirrored about the vertical axis, which turns the pins of all four banks
 toward the spine. The notch lies inside the spine, and the southern banks
-reach the spine above it. The bank positions in the final DEF of run 16
-(``build/zrop/6_final.def``), for a bank of 126.360 um by 92.070 um, are
+reach the spine above it. The bank positions in the final DEF of run 18
+(``build/zrop/6_final.def``), for a bank of 105.894 um by 92.070 um, are
 listed below.
 
 =========  ======  ===========  ==================  ==================
 instance   corner  orientation  lower left (um)     upper right (um)
 =========  ======  ===========  ==================  ==================
-u_bank0    NW      R0           (2.000, 104.016)    (128.360, 196.086)
-u_bank1    SW      R0           (2.000, 1.968)      (128.360, 94.038)
-u_bank2    NE      MY           (267.640, 104.016)  (394.000, 196.086)
-u_bank3    SE      MY           (267.640, 1.968)    (394.000, 94.038)
+u_bank0    NW      R0           (2.000, 104.016)    (107.894, 196.086)
+u_bank1    SW      R0           (2.000, 1.968)      (107.894, 94.038)
+u_bank2    NE      MY           (288.106, 104.016)  (394.000, 196.086)
+u_bank3    SE      MY           (288.106, 1.968)    (394.000, 94.038)
 =========  ======  ===========  ==================  ==================
 
 Each pair has a channel of 9.978 um between its banks, the planned 10 um
 less the snap of the banks to the rows. Rows are cut 5 um around each bank, so the channels carry wires only.
-The spine's rows run from x = 133.380 to 262.602 um and from the south edge
-to y = 196.83 um, and they stop at the notch edges. The floorplan places
-the banks by rule from the bank's abstract, so these coordinates move with
-the bank outline.
+The spine's rows run from x = 112.914 to 283.068 um (170.154 um) and from
+the south edge to y = 196.83 um, and they stop at the notch edges. The
+spine takes the whole width that the narrower banks leave. The floorplan
+places the banks by rule from the bank's abstract, so these coordinates
+move with the bank outline.
 
-The area figures of run 16 (``build/zrop/reports/6_final_area.txt``) are
+The bank's abstract of run 18 (``build/views/zrop_bank/zrop_bank.lef``) is
+listed below, in the bank's own coordinates.
+
+=====================  ===================================================
+item                   value
+=====================  ===================================================
+outline                105.894 x 92.070 um = 9,749.7 um2
+signal pins            369 on M4, all on the east edge (189 inputs, 180
+                       outputs)
+pin centres            y = 38.076 to 91.068 um, 0.144 um apart
+pin shape              0.24 um deep, 0.024 um wide
+supply pins            17 straps of each net on M6 across the outline
+                       (east-west, 0.288 um wide, 5.4 um pitch), the M1
+                       and M2 rails, and for VSS nine M5 strap ends on
+                       the south edge
+routing obstruction    M1 to M6 over the outline, M7 to Pad free
+=====================  ===================================================
+
+The pins fill the upper 55 um of the east edge, and the lowest pin edge
+stands 54.006 um below the north edge. From the north down the column holds
+the depth request and response bits in turn, then the stencil bits, the
+control and side bits, ``clk``, ``rst_n``, the settings and the scan ports.
+Mirroring about the vertical axis keeps this order along the edge, so one
+pin order serves both orientations. Inside the bank the two depth macros
+stand side by side against the west edge, each with a channel set to
+4.32 um in front of its pins (4.34 um once the macros stand on the sites),
+and the stencil macros form a third column. The macro columns end 50.48 um
+from the west edge.
+
+The area figures of run 18 (``build/zrop/reports/6_final_area.txt``) are
 listed below.
 
 ==========================================  ==============
 figure                                      value
 ==========================================  ==============
-spine cells and taps                        9,375.2 um2
-banks                                       46,535.9 um2
-utilization over the block less the notch   75.1%
-utilization over the bounding box           71.3%
-placed cells of the top                     51,060
+spine cells and taps                        9,619.0 um2
+banks                                       38,998.6 um2
+utilization over the block less the notch   65.3%
+utilization over the bounding box           62.0%
+placed cells of the top                     55,117
 ==========================================  ==============
 
 1.3 Layers
 ----------
 
 The use of each layer over the block is listed below, with the top's signal
-wire on each layer as the sign-off run of run 16 measured it
+wire on each layer as the sign-off run of run 18 measured it
 (``build/signoff/zrop/report.json``).
 
 =====  =================================  ===============================  ============
 layer  over the spine                     over the banks                   top wire um
 =====  =================================  ===============================  ============
 M1     rails                              bank                             0
-M2     signals, rails                     bank                             71,423
-M3     signals                            bank                             119,227
-M4     signals                            bank, SRAM and bank pins         122,821
-M5     signals, straps                    bank                             81,570
-M6     signals, straps                    bank, bank supply pins           64,087
-M7     signals, straps                    signals of the top, straps       25,895
+M2     signals, rails                     bank                             74,112
+M3     signals                            bank                             125,175
+M4     signals                            bank, SRAM and bank pins         149,222
+M5     signals, straps                    bank                             79,174
+M6     signals, straps                    bank, bank supply pins           67,144
+M7     signals, straps                    signals of the top, straps       19,545
 M8     supply mesh (east-west)            supply mesh (east-west)          0
 M9     supply mesh (north-south)          supply mesh (north-south)        0
 Pad    free                               free                             0
@@ -109,7 +140,7 @@ holds no shape of the block but the notch's obstruction.
 
 The notch belongs to the blend unit on every layer. A placement blockage and
 an obstruction on each routing layer from M1 to Pad keep it free of cells,
-wires, vias and supply, and the final stage of run 16 found it free. The
+wires, vias and supply, and the final stage of run 18 found it free. The
 supply grid is built with the notch blocked 0.05 um wider on M2 and 0.2 um
 wider from M3 up, so its shapes stand at least that far from the notch.
 Rails on M1 and signal wires may reach the notch edges.
@@ -134,18 +165,18 @@ All signal pins lie on the north and west edges, 606 on the north edge and
 the notch. The pin groups are listed below with their layers, the centres
 of their first and last pins along the edge (x on the north edge, y on the
 west edge) and the mean step between their pins. The table was printed by
-``scripts/pin_map.py`` from ``build/zrop/6_final.def`` of run 16. Against
-run 11 the north groups moved with the narrower banks, and the west groups
+``scripts/pin_map.py`` from ``build/zrop/6_final.def`` of run 18. Against
+run 16 the north groups spread over the wider spine, and the west groups
 stayed in place.
 
 =====  ==============  ====  ==========  =======  =======  =======
 edge   group           pins  layers      from um  to um    step um
 =====  ==============  ====  ==========  =======  =======  =======
-north  ``fab_rreq_*``  48    M3, M5      134.469  144.060  0.204
-north  ``fab_rdat_*``  258   M3, M5      144.297  196.908  0.205
+north  ``fab_rreq_*``  48    M3, M5      114.021  126.780  0.271
+north  ``fab_rdat_*``  258   M3, M5      127.053  196.860  0.272
 north  ``clk``         1     M5          198.012  198.012  single
 north  ``rst_n``       1     M5          198.492  198.492  single
-north  ``fab_wr_*``    298   M3, M5      199.593  261.516  0.208
+north  ``fab_wr_*``    298   M3, M5      199.629  281.964  0.277
 west   ``stat_*``      30    M2, M4, M6  94.544   95.676   0.039
 west   ``desc_*``      98    M2, M4, M6  95.696   99.477   0.039
 west   ``apb_*``       81    M2, M4, M6  99.516   102.645  0.039
@@ -163,8 +194,8 @@ edge, listed below.
 =====  =====  ====  ============
 edge   layer  pins  min pitch um
 =====  =====  ====  ============
-north  M3     302   0.396
-north  M5     304   0.384
+north  M3     302   0.540
+north  M5     304   0.480
 west   M2     97    0.072
 west   M4     77    0.096
 west   M6     57    0.128
@@ -202,7 +233,7 @@ banks, and the north spread moves with the bank width.
 The block has one supply domain with the nets ``VDD`` and ``VSS``. Both
 levels use rails on M1 and M2 and straps on M5 and M6. The top joins the M6
 supply pins of the banks from M7 and carries a mesh on M8 and M9 over the
-block less the notch. The grid of run 16, read from the special nets of
+block less the notch. The grid of run 18, read from the special nets of
 ``build/zrop/6_final.def``, is listed below.
 
 =====  ==================  ===========  ========  ========  ==========================
@@ -231,9 +262,10 @@ half a pitch from VDD, each moved onto the nearest M9 strap of its net. The
 lattice starts a quarter pitch (12.5 um) in from the south-west corner, so
 that each net has four rows of eight points. The two points of each net that
 would fall in the notch are replaced by points on the straps just north of
-its corners. The points of run 16 are listed below. The grid stage writes
-them to ``build/zrop/reports/feed_points.toml``, and the sign-off
-configuration of the top repeats them as the sources of the IR analysis.
+its corners. The points of run 18, the same as in run 16, are listed below.
+The grid stage writes them to ``build/zrop/reports/feed_points.toml``, and
+the sign-off configuration of the top repeats them as the sources of the IR
+analysis.
 
 =====  ==========================================  ==========================  ======  ==========================
 net    columns, x (um)                             rows, y (um)                points  notch replacements
@@ -252,7 +284,7 @@ the points lies outside the block's budget.
 
 The specification allows a static IR drop of 3% on each rail, counted from
 the feed points. It is shared as 1% inside the bank and 2% at the top,
-because the drops of the two levels add. The drops of run 16 are listed
+because the drops of the two levels add. The drops of run 18 are listed
 below, from the ``ir`` check of ``build/signoff/zrop_bank/report.json`` and
 ``build/signoff/zrop/report.json``. Both analyses are static at the TT
 corner (0.70 V), with ideal supplies at the bank's M6 supply pins and at the
@@ -261,11 +293,11 @@ top's feed points.
 =========  ======  ======  =====  =========================================  =====
 level      net     drop    mV     worst point                                limit
 =========  ======  ======  =====  =========================================  =====
-zrop_bank  VDD     0.389%  2.72   stencil SRAM of pair 0, (61.636, 21.168)   1%
-zrop_bank  VSS     0.393%  2.75   stencil SRAM of pair 0, (61.636, 20.784)   1%
-zrop       VDD     1.570%  11.0   in u_bank2, (283.704, 152.754)             2%
-zrop       VSS     1.455%  10.2   in u_bank1, (110.621, 49.408)              2%
-both       worst   1.96%          bank and top added (``make ir-share``)     3%
+zrop_bank  VDD     0.398%  2.79   stencil SRAM of pair 0, (46.300, 21.168)   1%
+zrop_bank  VSS     0.398%  2.79   stencil SRAM of pair 0, (46.300, 20.784)   1%
+zrop       VDD     1.670%  11.7   in u_bank2, (301.569, 152.754)             2%
+zrop       VSS     1.663%  11.6   in u_bank1, (92.979, 49.408)               2%
+both       worst   2.07%          bank and top added (``make ir-share``)     3%
 =========  ======  ======  =====  =========================================  =====
 
 The bank's points are in the bank's own coordinates. The bank's sign-off
@@ -276,31 +308,31 @@ their Liberty views. The dynamic drop is not measured.
 3.4 Power on the workload
 -------------------------
 
-The power of run 16 is measured on the testbench run ``workload``, a stream
+The power of run 18 is measured on the testbench run ``workload``, a stream
 of delta8 X8D24 to delta8 D32F copies over 5,334.6 ns, in ``func`` at the TT
 corner. The figures of the ``power`` check of
 ``build/signoff/zrop/report.json`` are listed below. Each bank counts with
 the power of its own sign-off run, which is measured on the bank
-testbench's run ``formats`` over 5,146.8 ns.
+testbench's run ``formats`` over 5,119.5 ns.
 
 =========================================  ==========
 part                                       power mW
 =========================================  ==========
-spine, internal                            11.60
-spine, switching                           5.68
+spine, internal                            11.64
+spine, switching                           5.77
 spine, leakage                             0.02
-spine, total                               17.30
-four banks, 40.30 mW each                  161.20
-of which the SRAM macros, 34.59 mW a bank  138.36
-block                                      178.5
+spine, total                               17.43
+four banks, 39.46 mW each                  157.84
+of which the SRAM macros, 34.52 mW a bank  138.07
+block                                      175.3
 =========================================  ==========
 
-Of the spine's power, 4.56 mW is in the clock network, 8.61 mW in the
-registers and 4.14 mW in the logic, and the run uses 952.2 nJ. The
-activity comes from a simulation without cell delays, so glitch power is
-left out. The SRAM power rests on their typical-only views and the assumed
-figures above, so the bank and block figures are estimates. Power at the SS
-and FF corners is not measured.
+Of the spine's power, 4.45 mW is in the clock network, 8.49 mW in the
+registers and 4.48 mW in the logic, and the block uses 935.0 nJ over the
+run. The activity comes from a simulation without cell delays, so glitch
+power is left out. The SRAM power rests on their typical-only views and the
+assumed figures above, so the bank and block figures are estimates. Power
+at the SS and FF corners is not measured.
 
 4 Clocks
 ========
@@ -331,7 +363,7 @@ source with no phase relation to ``clk``.
 4.2 Insertion delay and skew
 ----------------------------
 
-The clock arrivals of run 16 are listed below in ps, measured from the clock
+The clock arrivals of run 18 are listed below in ps, measured from the clock
 pin. The sign-off figures come from the ``clocks`` check of
 ``build/signoff/zrop/report.json`` on extracted parasitics. The layout
 figures come from the final clock report of the flow
@@ -342,40 +374,42 @@ that sign-off wrote (``build/so_scripts/flat/flat_timing.log``).
 =====================================================  ===============  ===============  ========
 figure                                                 SS               FF               source
 =====================================================  ===============  ===============  ========
-``clk``, mean arrival at the registers                 422.4            232.8            sign-off
-``pclk``, mean arrival at the registers                243.6            123.5            sign-off
-``clk`` port registers, worst offset from the mean     12.2             6.5              sign-off
-``pclk`` port registers, worst offset from the mean    1.6              1.6              sign-off
-``clk``, spine registers, earliest and latest          417.0, 437.1     227.9, 241.6     layout
-``pclk``, spine registers, earliest and latest         232.8, 236.5     116.3, 119.6     layout
-bank clock pins                                        163.4 to 166.6   94.3 to 97.7     layout
-bank's own tree, from its timing view                  201.2 to 201.8   111.7 to 112.0   layout
-bank registers against the spine's mean                -61.7 to -58.0   -28.6 to -25.0   layout
-bank registers                                         404.3 to 407.7   226.1 to 229.3   flat
-spine registers                                        417.2            229.7            flat
+``clk``, mean arrival at the registers                 426.1            238.8            sign-off
+``pclk``, mean arrival at the registers                201.8            100.3            sign-off
+``clk`` port registers, worst offset from the mean     11.3             7.3              sign-off
+``pclk`` port registers, worst offset from the mean    2.8              2.8              sign-off
+``clk``, spine registers, earliest and latest          415.9, 436.1     230.5, 246.8     layout
+``pclk``, spine registers, earliest and latest         189.5, 194.7     92.2, 97.5       layout
+bank clock pins                                        201.3 to 210.2   118.2 to 123.8   layout
+bank's own tree, from its timing view                  179.3 to 180.1   98.6 to 99.1     layout
+bank registers against the spine's mean                -47.1 to -37.4   -21.9 to -15.8   layout
+bank registers                                         409.4 to 417.8   232.2 to 237.8   flat
+spine registers                                        419.6            234.8            flat
 =====================================================  ===============  ===============  ========
 
-The spine's ``clk`` registers thus spread over 20.1 ps at SS and 13.7 ps at
-FF. Sign-off reports a clock skew of 21.7 ps, and a clock slew of 27.3 ps
+The spine's ``clk`` registers thus spread over 20.2 ps at SS and 16.3 ps at
+FF. Sign-off reports a clock skew of 19.9 ps, and a clock slew of 31.5 ps
 at TT against a limit of 60 ps. The flow builds the tree for a skew of 20 ps.
 The skew report of the timer (``6_final_skew.txt``) counts the bank clock
 pins without the bank's own tree, so the bank rows above stand for it.
 
 The layout rows of the bank take the bank's own tree as the midpoint of the
-early and late clock tree tables of its timing view. Each SRAM is now
-clocked ahead of its pair's data gate, so the early table (128.9 ps at SS
-at the smallest slew) ends well before the bank's earliest register (247.5
-ps in the bank's own clock report). These rows therefore read 38.3 to 39.7
-ps low at SS and 19.7 to 20.5 ps low at FF against flat timing, which times
-every register. By flat timing the bank registers lead the spine's mean by
-9.5 to 12.9 ps at SS and by 0.4 to 3.6 ps at FF.
+early and late clock tree tables of its timing view. Each SRAM is
+clocked ahead of its pair's data gate, so the early table (123.9 ps for a
+rising clock at SS at the smallest slew) ends well before the bank's
+earliest register (212.3 ps in the bank's own clock report). These rows
+therefore read 27.5 to 29.2 ps low at SS and 14.9 to 15.6 ps low at FF
+against flat timing, which times every register. By flat timing the bank
+registers lead the spine's mean by 1.8 to 10.2 ps at SS. At FF they stand
+within 3.0 ps of it, u_bank0 and u_bank2 ahead and u_bank1 and u_bank3
+behind.
 
 4.3 Port budgets
 ----------------
 
 A budget is the share of the period taken outside the block. It is counted
-from the mean clock arrival at the block's registers (422.4 ps after the
-``clk`` pin at SS in run 16), with a ``BUFx2_ASAP7_75t_R`` driver on each
+from the mean clock arrival at the block's registers (426.1 ps after the
+``clk`` pin at SS in run 18), with a ``BUFx2_ASAP7_75t_R`` driver on each
 input and a 4 fF load on each output. The minimum outside delay is 0 on
 every top port in every sign-off mode. The chip clock tree must therefore
 balance the neighbouring registers against that mean arrival and not
@@ -541,7 +575,7 @@ the chains by the layout.
 The top has nine chains, and none mixes clocks. Each bank has four chains,
 which the top links in pairs ahead of a spine segment. The flow reorders
 each chain by clock leaf once the tree is built, and keeps its flip-flops
-and its ends. The chains of run 16 are listed below with the flip-flops and
+and its ends. The chains of run 18 are listed below with the flip-flops and
 inversions that the scan shift simulation traced in the final netlists
 (``make scan-shift-top``, ``build/sim_checks/scan_shift_top.log``), where a
 walking one passed every chain.
@@ -549,14 +583,14 @@ walking one passed every chain.
 =====  =====  ========================================  ==========  ==========  ======  ==========
 chain  clock  path from ``scan_in`` to ``scan_out``     bank flops  spine       length  inversions
 =====  =====  ========================================  ==========  ==========  ======  ==========
-0      clk    chain 0 of u_bank0 and u_bank1, west      2 x 761     1,782       3,304   3,308
-1      clk    chain 1 of u_bank0 and u_bank1, west      2 x 761     1,783       3,305   3,305
-2      clk    chain 2 of u_bank0 and u_bank1, west      2 x 761     1,782       3,304   3,308
-3      clk    chain 3 of u_bank0 and u_bank1, west      2 x 762     1,783       3,307   3,323
-4      clk    chain 0 of u_bank2 and u_bank3, east      2 x 761     1,782       3,304   3,308
-5      clk    chain 1 of u_bank2 and u_bank3, east      2 x 761     1,783       3,305   3,305
-6      clk    chain 2 of u_bank2 and u_bank3, east      2 x 761     1,782       3,304   3,308
-7      clk    chain 3 of u_bank2 and u_bank3, east      2 x 762     1,783       3,307   3,323
+0      clk    chain 0 of u_bank0 and u_bank1, west      2 x 511     1,782       2,804   2,828
+1      clk    chain 1 of u_bank0 and u_bank1, west      2 x 512     1,783       2,807   2,883
+2      clk    chain 2 of u_bank0 and u_bank1, west      2 x 511     1,782       2,804   2,904
+3      clk    chain 3 of u_bank0 and u_bank1, west      2 x 512     1,783       2,807   2,843
+4      clk    chain 0 of u_bank2 and u_bank3, east      2 x 511     1,782       2,804   2,828
+5      clk    chain 1 of u_bank2 and u_bank3, east      2 x 512     1,783       2,807   2,883
+6      clk    chain 2 of u_bank2 and u_bank3, east      2 x 511     1,782       2,804   2,904
+7      clk    chain 3 of u_bank2 and u_bank3, east      2 x 512     1,783       2,807   2,843
 8      pclk   the ``pclk`` flip-flops of the spine      none        421         421     421
 =====  =====  ========================================  ==========  ==========  ======  ==========
 
@@ -565,12 +599,13 @@ kit and stay off the chains, which hold 14,681 of the spine's 14,687
 flip-flops. No chain ends on a synchronizer's first stage. The kit's scan
 flip-flop has an inverted output only, so each stage inverts the shifted
 bit, and inverters on the links add more. A chain with an odd count returns
-its input inverted, which in run 16 makes chains 1, 3, 5, 7 and 8 inverting
-and the others not. The bank chains count 763, 761, 763 and 770 inversions.
-Run 11 gave the same lengths with other inversion counts on chains 0, 2,
-3, 4, 6 and 7, and in run 08 the chains held seven flip-flops fewer and
-other chains inverted, so the test program must take the lengths and
-inversions from the final netlist of the layout that it tests.
+its input inverted, which in run 18 makes chains 1, 3, 5, 7 and 8 inverting
+and the others not. The bank chains count 511, 512, 511 and 512 flip-flops
+with 523, 550, 561 and 530 inversions (``make scan-shift-bank``). With the
+smaller merge buffer each bank chain is 250 flip-flops shorter than in
+release 1.1, and earlier runs inverted on other chains, so the test program
+must take the lengths and inversions from the final netlist of the layout
+that it tests.
 
 8 Hand-off views and results
 ============================
@@ -581,7 +616,7 @@ inversions from the final netlist of the layout that it tests.
 ``make views`` writes the hand-off views of both levels from the routed
 results to ``build/views/zrop_bank/`` and ``build/views/zrop/``, with a
 ``MANIFEST`` of the sums of the results and of the views. The views of run
-16 are listed below.
+18 are listed below.
 
 ==================  =====  ====================================  ===========================
 view                level  file                                  state
@@ -617,27 +652,27 @@ clock edge at the port, and need no script of the sign-off command. A -max
 delay takes the SS arrival of the reference register and a -min delay its
 FF arrival, so the files hold for setup at SS and hold at FF only. The
 fabric inputs of the top, for example, take their 455 ps budget plus the
-reference register's late SS arrival of 461.63 ps, 916.63 ps in all, for
+reference register's late SS arrival of 470.22 ps, 925.22 ps in all, for
 setup.
 
 ``make views-check`` reads every view back in fresh sessions and times each
-level from its netlist, SPEF and func constraints. Its results for run 16
+level from its netlist, SPEF and func constraints. Its results for run 18
 are listed below (``build/views_check/summary.txt``, ps).
 
 =========  ============  =========  ====  ==========  ============================================
 level      check         read back  flow  difference  worst path read back
 =========  ============  =========  ====  ==========  ============================================
-zrop_bank  setup, SS     +22.85     30.3  -7.45       a merge buffer register to ``scan_out[0]``
-zrop_bank  hold, FF      +11.68     11.7  -0.02       ``req_depth[15]`` to its input register
-zrop       setup, SS     +21.56     21.6  -0.04       ``fab_rreq_ready`` to the descriptor queue
-zrop       hold, FF      +16.86     16.9  -0.04       a scan link in the range combine
+zrop_bank  setup, SS     +27.23     39.6  -12.37      a conversion register to ``scan_out[2]``
+zrop_bank  hold, FF      +14.75     14.7  +0.05       a conversion register into the resolve stage
+zrop       setup, SS     +29.53     29.5  +0.03       ``fab_wr_ready`` into the drain
+zrop       hold, FF      +7.32      7.3   +0.02       removal of ``presetn`` at its synchronizer
 =========  ============  =========  ====  ==========  ============================================
 
 A delay given as a number has no clock common-path credit, so a path into
-an output port reads lower than in the flow, by 7.45 ps on the bank's worst
-path. The check passes such a difference while the slack stays positive,
-and fails on any negative slack (Hand-off views of zrop_bank and zrop,
-section 3).
+an output port reads lower than in the flow, by 12.37 ps on the bank's
+worst path. The check passes such a difference while the slack stays
+positive, and fails on any negative slack (Hand-off views of zrop_bank and
+zrop, section 3).
 
 The committed constraints (``constraints/zrop_bank.sdc`` and
 ``constraints/zrop.sdc``) remain the sign-off's. Each serves both modes,
@@ -650,34 +685,38 @@ sign-off command, and can be read only where that command is installed.
 8.2 Sign-off figures
 --------------------
 
-The main figures of run 16 are listed below, from the two ``report.json``
+The main figures of run 18 are listed below, from the two ``report.json``
 files and from flat timing of the top with the four banks on the netlists
 and parasitics that sign-off wrote (``build/so_scripts/flat/flat_timing.log``).
 
 =================  ===============================  ===============================  ===============================
 figure             zrop_bank                        zrop                             flat, both levels
 =================  ===============================  ===============================  ===============================
-setup slack        +45.8 ps at SS, ``in_depth``     +6.3 ps at SS in shift, from     +6.3 ps at SS in shift, from
-                   into the conversion lanes        ``rst_n`` to ``fab_wr_valid``,   ``rst_n`` to ``fab_wr_valid``,
-                                                    +23.8 ps in func, from           +30.7 ps in func, from
-                                                    ``fab_rreq_ready`` into the      ``fab_rreq_ready`` into the
-                                                    descriptor queue                 descriptor queue
-hold slack         +12.4 ps at FF, a scan link      +16.8 ps at FF, a scan link in   +12.4 ps at FF, the scan link
-                   between the input registers      the range combine                of u_bank0's input registers
-flow's final       +30.3 ps setup at SS,            +21.6 ps setup at SS,            none
-report             +11.7 ps hold at FF              +16.9 ps hold at FF
-checks passed      29 of 29 in run 17,              30 of 30 in run 17,              func and shift passed
-                   SIGNOFF PASS                     SIGNOFF PASS
+setup slack        +54.3 ps at SS, ``in_depth``     +36.4 ps at SS in func, from     +40.9 ps at SS in func, from
+                   into the conversion lanes        ``fab_rreq_ready`` into the      ``fab_rreq_ready`` into the
+                                                    descriptor queue, +109.2 ps      descriptor queue, +109.2 ps
+                                                    in shift, from ``rst_n`` to      in shift, from ``rst_n`` to
+                                                    ``fab_rreq_valid``               ``fab_rreq_valid``
+hold slack         +14.4 ps at FF, a scan link      +6.6 ps at FF, removal of        +6.6 ps at FF, removal of
+                   between merge buffer entries     ``presetn`` at its               ``presetn`` at its
+                                                    synchronizer, +18.2 ps on a      synchronizer
+                                                    scan link into the range store
+flow's final       +39.6 ps setup at SS,            +29.5 ps setup at SS,            none
+report             +14.7 ps hold at FF              +7.3 ps hold at FF
+checks passed      28 of 29 in run 18, all but      28 of 30 in run 18, all but      func and shift passed
+                   ``record``                       ``levels`` and ``record``
 =================  ===============================  ===============================  ===============================
 
-In run 16 every check that applies passed at both levels except
-``record``, which still compared with the figures of release 1.0, and the
-top's ``levels``, which follows the bank's verdict. Commit ``63b0888``
-records the figures of run 16, and run 17, the release run of that commit,
-rebuilt the same layouts with the same figures and gave SIGNOFF PASS at
-both levels. The top's worst setup path runs in ``shift`` from ``rst_n`` to
-``fab_wr_valid``, where ``scan_mode`` takes the reset round its
-synchronizer.
+In run 18 every check that applies passed at both levels except
+``record``, which still compared with the figures of release 1.1, and the
+top's ``levels``, which follows the bank's verdict. Every project check of
+the run passed as well. Commit ``3e6ffa4`` records the figures of run 18,
+and run 19, the release run of release 1.2, rebuilt the layouts from a clean
+checkout. The top's worst setup path now runs in ``func`` from
+``fab_rreq_ready`` into the descriptor queue. In ``shift``, where
+``scan_mode`` takes ``rst_n`` round its synchronizer, the path from
+``rst_n`` now ends at ``fab_rreq_valid`` with +109.2 ps. The top's worst
+hold figure is the removal check of ``presetn`` at its synchronizer at FF.
 
 9 Known limits
 ==============
@@ -694,9 +733,9 @@ The kit ships no layout of the SRAMs.       They are empty cells in the GDS and 
                                             their LEF pins, in DRC and LVS.
 ASAP7 has no LVS deck.                      LVS traces metal and vias to the cell pins and extracts no
                                             device. The top traces the banks to their pins only.
-The DRC deck runs on sampled windows.       160 of the top's 800 windows and 36 of the bank's 130.
+The DRC deck runs on sampled windows.       160 of the top's 800 windows and 36 of the bank's 110.
                                             Markers in rules that stock blocks also break are not
-                                            judged (170,471 in 16 rules at the top, 16,659 in 12
+                                            judged (165,984 in 17 rules at the top, 14,402 in 10
                                             at the bank).
 The kit has no antenna rules.               Antenna is not checked.
 Power rests on activity without delays      Glitch power is left out, and the power and drop figures
@@ -705,5 +744,5 @@ Dynamic drop and power at SS and FF.        Not measured.
 The hand-off constraints are resolved for   Hold at SS and setup at FF read the other corner's
 setup at SS and hold at FF.                 arrival, and would need a file of their own.
 Resolved output delays carry no clock       Paths into output ports read lower in the hand-off views
-common-path credit.                         than in the flow (7.45 ps on the bank's worst path).
+common-path credit.                         than in the flow (12.37 ps on the bank's worst path).
 ==========================================  ==========================================================

@@ -468,17 +468,17 @@ most 44%. Release 1.1 placed 9,375 um2 of spine cells and taps on about
 tightest gcells stood at 113% of what detailed routing fills, and any
 further cut of M6 left one gcell edge of the write queue a track over, so
 44% is taken as the most at which the spine's buses and stores route. At
-four entries the spine places 9,591 um2 (run 18), which needs 21,800 um2 of
+four entries the spine places 9,619 um2 (run 18), which needs 21,900 um2 of
 rows, a spine about 131 um wide. The die would then be
 2 x (2 + 105.9 + 5) + 131 = 357 um wide at 198 um, 1.8 to 1.
 
 The rules allow no die that small. Its height is set by the banks, since
 the depth macros fix a bank at 92.07 um and the 10 um channel between a
-pair holds the 231 west pins at its mouth (on every second track of M2, M4
-and M6 they need about 8 um). At that height the 2:1 shape gives 396 um, so
+pair holds the 231 west pins at its mouth, which they fill from y = 94.0
+to 104.0 um on every second track of M2, M4 and M6. At that height the 2:1 shape gives 396 um, so
 the die stays 396 by 198 um and the width that the smaller banks free goes
 to the spine. The spine is 170.2 um wide at a local density of 32%, and the
-top utilization is 65.2% over the die less the notch against the plan's
+top utilization is 65.3% over the die less the notch against the plan's
 65%, and 62.0% over the bounding box (run 18). The floorplan check holds
 the top between 62% and 68% of the die less the notch.
 

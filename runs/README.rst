@@ -704,7 +704,7 @@ easternmost macro edge     65.8 um      50.5 um
 =========================  ===========  ===========
 
 The top kept its die of 396 um by 198 um (plan, section 5.2), so the
-spine grew from 129.06 um to 170.21 um wide. Global routing of the
+spine rows grew from 129.22 um to 170.15 um wide. Global routing of the
 four-entry top used 14.2% of the routing resource against 16.6% in release
 1.1, and its tightest gcell stood at 112% of what detailed routing fills
 against 113%. The top's utilization fell from 75.1% to 65.3% of the die
