@@ -301,6 +301,23 @@ it. Test names refer to the runs of the top-level testbench (tb/README.rst).
      - minor
      - The ``scan_*`` row comes first.
      - sign-off ``sdc`` of ``zrop_bank``
+   * - H1
+     - The release 1.1 record listed nine survivors of the top's mutant
+       draw and none was examined, so a gap in the tests or a fault could
+       stand behind any of them.
+     - minor
+     - Every survivor was examined, and the four-entry draw leaves the same
+       sites. The five in the bank are caught by the bank testbench. The
+       wrong merging pair in the range combine is caught by the engine back
+       testbench, which now requires at least 20 range messages that end
+       out of step between neighbouring banks. The range beat count, the
+       reset term of one tile's clock gate in the write queue and the hold
+       count change no output for any legal input, and each argument rests
+       on a property proved by induction, with a weakened variant that must
+       fail.
+     - bank testbench; ``make unit-back``; ``make unit-formal`` (proofs
+       ``front_hold``, ``range_beats``, ``tile_list``); tb/README.rst,
+       sections 3.1 and 5.8
    * - R7
      - The locked cell limits are twice the planned sizes, so a size check
        would pass an oversized bank.

@@ -5,7 +5,7 @@
 CI_DIR := build/ci
 
 .PHONY: ci ci-lock ci-model ci-units ci-bench ci-flow ci-equiv ci-early ci-floorplan
-.PHONY: unit-bank unit-ctl unit-front unit-back
+.PHONY: unit-bank unit-ctl unit-front unit-back unit-formal
 
 # ----------------------------------------------------------------------------
 # Unit benches
@@ -26,6 +26,9 @@ unit-back:
 	@$(MAKE) -s -C tests/back all > /dev/null
 	@grep -qx "1 passed, 0 failed" build/back_rtl/sim_1.log
 
+unit-formal:
+	@bash tests/formal/run.sh
+
 # ----------------------------------------------------------------------------
 # Groups of checks
 # ----------------------------------------------------------------------------
@@ -35,7 +38,7 @@ ci-lock:
 ci-model:
 	@python3 tests/test_model.py
 
-ci-units: unit-bank unit-ctl unit-front unit-back
+ci-units: unit-bank unit-ctl unit-front unit-back unit-formal
 	@python3 tests/test_check_floorplan.py
 	@python3 tests/test_signoff_scripts.py
 

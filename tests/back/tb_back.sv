@@ -238,6 +238,8 @@ module tb_back;
   int begun_on_pair  [2][4];
   int messages_begun [4] = '{0, 0, 0, 0};
   int message_beat   [4] = '{0, 0, 0, 0};
+  int messages_ended [4] = '{0, 0, 0, 0};
+  int out_of_step = 0;
 
   initial begin
     for (int p = 0; p < 2; p++) begin
@@ -268,6 +270,16 @@ module tb_back;
             messages_begun[b]++;
           end
           message_beat[b] = (message_beat[b] + 1) % RANGE_BEATS;
+          if (message_beat[b] == 0) messages_ended[b]++;
+        end
+      end
+
+      // Messages that an odd bank ends while its even neighbour has ended
+      // a slot of the other pair
+      for (int b = 1; b < 4; b += 2) begin
+        if (rsp_side[16*b + SIDE_RANGE_VALID] && message_beat[b] == 0
+            && (messages_ended[b] - messages_ended[b-1]) % 2 != 0) begin
+          out_of_step++;
         end
       end
     end
@@ -787,6 +799,8 @@ module tb_back;
     measure("raw", first);
 
     if (copies_pushed != slots_freed) fail($sformatf("%0d copies, %0d slots freed", copies_pushed, slots_freed));
+    $display("%0d range messages ended out of step", out_of_step);
+    if (out_of_step < 20) fail("fewer than 20 range messages ended out of step");
     if (checks == 0) fail("nothing was checked");
     $display("%0d copies, %0d checks", copies_pushed, checks);
     if (errors == 0) begin
