@@ -16,7 +16,8 @@ The figures in these notes come from the release 1.2 layouts, which set
 the merge buffer of each bank to four entries, and from their whole sign-off
 runs. Run 18 of the Abaft-ZROP run record built them from the RTL and
 constraints of commit ``84c77bc``, and run 19, the release run of release
-1.2, rebuilt them from a clean checkout. Each table names the report that it
+1.2 (commit ``c402870``), rebuilt them from a clean checkout with the same
+figures and gave SIGNOFF PASS at both levels. Each table names the report that it
 was read from, so that it can be refreshed from a later build.
 
 1.1 Outline

@@ -186,6 +186,15 @@ estimated clocks, so they are estimates.
      - 0
      - 0
      - 9,750 (bank), 78,408
+   * - 19
+     - both
+     - clean ``make signoff RELEASE=1``, release 1.2
+     - +54.3 (bank), +36.4 (top)
+     - 0
+     - +14.4 (bank), +6.6 (top, FF)
+     - 0
+     - 0
+     - 9,750 (bank), 78,408
 
 2 Records
 =========
@@ -735,3 +744,19 @@ of ``presetn`` at the ``pclk`` reset synchronizer at FF (+6.6 ps), against
 +16.8 ps on another path in release 1.1. ``make record`` then wrote these
 figures into runs/signoff.csv.
 
+2.20 Run 19: release 1.2
+------------------------
+
+The release run was made on a fresh clone of commit ``c402870``, whose
+runs/signoff.csv holds the figures of run 18. It took 37 minutes on eight
+threads and ended as below, with every project check passing. Both levels
+came out exactly as in run 18 (equal final DEFs, and equal figures but the
+simulation time). runs/release-1.2.rst holds its record, with the figures
+of release 1.1 and release 1.2 side by side. CI passed its 8 groups on a
+clean clone of the same commit in 16 minutes.
+
+::
+
+    SIGNOFF PASS zrop_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS zrop: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    make signoff: PASS
