@@ -210,8 +210,36 @@ plane is not copied.
 ``stat_irq`` is high for one ``clk`` cycle, at most three cycles after the engine becomes idle
 (descriptor queue empty, no copy in flight, all status sent) after it has
 sent at least one status since it was last idle, provided
-``CTRL.irq_enable`` is 1. ``TILES_DONE`` counts the status transfers with
-``stat_error`` 0 and ``TILES_ERROR`` those with ``stat_error`` 1.
+``CTRL.irq_enable`` is 1 in the ``clk`` domain. ``TILES_DONE`` counts the
+status transfers with ``stat_error`` 0 and ``TILES_ERROR`` those with
+``stat_error`` 1. Both counters wrap at 2\ :sup:`32`.
+
+From release 1.3 on, ``stat_irq`` also signals rejected descriptors, because
+under a steady stream of descriptors the engine never becomes idle. While
+``CTRL.error_irq_enable`` is 1 in the ``clk`` domain, ``stat_irq`` is high in
+the ``clk`` cycle after each status transfer with ``stat_error`` 1. In
+each cycle ``stat_irq`` is the OR of the idle pulse and the error pulse, so
+error statuses on consecutive cycles keep it high for as many cycles, two
+pulses due in one cycle give one high cycle, and pulses in adjacent cycles
+merge into one longer one. On every rising edge of ``stat_irq`` software
+therefore reads ``STATUS.busy`` and ``TILES_ERROR``. A read that starts six
+``pclk`` cycles plus four ``clk`` cycles or more after a pulse sees its
+error counted (6). The outcomes are listed below, for a status transfer in
+cycle t.
+
+=========================  =========================  ===============================
+status in cycle t          error_irq_enable (clk)     ``stat_irq`` in cycle t+1
+=========================  =========================  ===============================
+``stat_error`` 1           1                          1
+``stat_error`` 1           0                          idle interrupt alone
+``stat_error`` 0           either                     idle interrupt alone
+no transfer                either                     idle interrupt alone
+=========================  =========================  ===============================
+
+``stat_irq`` stays a register output. With ``CTRL.error_irq_enable`` at 0
+every functional port and register behaves as in release 1.2. Release 1.2
+ignored writes to bit 2 of ``CTRL``, so a driver written for it must write
+that bit as 0. The three added registers lengthen two scan chains (5.1).
 
 5 Ports
 =======
@@ -245,7 +273,7 @@ stat_ready          in     1      status ready                                 w
 stat_tile           out    24     status tile index                            west
 stat_encoding       out    2      status encoding                              west
 stat_error          out    1      status error                                 west
-stat_irq            out    1      idle interrupt                               west
+stat_irq            out    1      idle and error interrupt                     west
 pclk                in     1      APB clock                                    west
 presetn             in     1      APB reset, active low                        west
 apb_psel            in     1      APB select                                   west
@@ -292,7 +320,7 @@ The register map is listed below.
 =======  ====================  ====  ======================================================
 offset   name                  type  fields
 =======  ====================  ====  ======================================================
-0x000    CTRL                  RW    0 start (write 1, reads 0), 1 irq_enable
+0x000    CTRL                  RW    0 start (write 1, reads 0), 1 irq_enable, 2 error_irq_enable
 0x004    STATUS                RO    0 busy, 1 capture pending, 2 settings captured
 0x008    TILES_DONE            RO    copies completed since the ``clk`` reset
 0x00C    TILES_ERROR           RO    copies completed with an error
@@ -320,13 +348,22 @@ domain. The capture waits until the core is idle, so a copy in flight keeps
 the settings that it started with. ``STATUS.capture_pending`` is 1 from the
 write until the capture is done, and ``STATUS.settings captured`` already
 reads 1 when it falls after a completed capture. A start written while a
-capture is pending is ignored. Register writes while the core is busy change the
-registers at once and take effect at the next start. ``desc_ready`` is 0
+capture is pending is ignored, while the same write still sets
+``CTRL.irq_enable`` and ``CTRL.error_irq_enable``. Writes of the surface
+registers while the core is busy change the registers at once and take
+effect at the next start. The two interrupt enables take effect through
+their synchronizers, without a start. ``desc_ready`` is 0
 until the first capture after a ``clk`` reset, and while a capture waits in
 the ``clk`` domain for the core to become idle, so that a steady stream of
-descriptors cannot hold the capture off. ``CTRL.irq_enable`` reaches the
-``clk`` domain through a synchronizer of its own. An address whose two low
-bits are not zero gives ``apb_pslverr``.
+descriptors cannot hold the capture off. ``CTRL.irq_enable`` and
+``CTRL.error_irq_enable`` (release 1.3) each reach the ``clk`` domain
+through a two-stage synchronizer of their own. Counted from the ``pclk``
+edge that ends a write of ``CTRL``, ``stat_irq`` as set on the first or
+second ``clk`` edge follows each bit's old value, on the third edge either
+value, and from the fourth edge on the new value. The two bits cross
+separately, so a write that changes both may take effect in one on the
+third edge and in the other on the fourth. An address whose two low bits
+are not zero gives ``apb_pslverr``.
 
 ``STATUS.busy``, ``TILES_DONE`` and ``TILES_ERROR`` are snapshots taken in
 the ``clk`` domain and moved to ``pclk`` through a handshake. They are at
@@ -346,7 +383,16 @@ A ``clk`` reset alone clears every copy in flight, the descriptor queue, the
 captured settings and the counters, and holds those handshakes low. Copies
 in flight are lost without status. A ``presetn`` reset alone returns the
 registers to their defaults and holds ``apb_pready`` low. A copy in flight
-keeps its captured settings and completes. A capture handshake cut by either
+keeps its captured settings and completes. The reset clears
+``CTRL.irq_enable`` and ``CTRL.error_irq_enable`` by the second ``pclk``
+edge after ``presetn`` falls, since the clear passes the reset's own
+synchronizer first, and each enable synchronizer then passes the 0 as it
+passes a write. From the fourth ``clk`` edge after that ``pclk`` edge,
+``stat_irq`` shows neither an error nor an idle pulse. A ``clk`` reset alone
+clears both enable synchronizers, and ``stat_irq`` is 0 from the second
+``clk`` edge after ``rst_n`` falls. The register bits, which it leaves alone, reach the
+``clk`` domain again two ``clk`` edges after the release has passed the
+reset's own synchronizer. A capture handshake cut by either
 reset is abandoned, and ``STATUS.settings captured`` then shows whether the
 ``clk`` domain holds settings. A start written while ``rst_n`` is asserted
 stays pending and is captured after the release, while a start already
@@ -643,8 +689,13 @@ SRAM pair                                         one edge, and the merge buffer
 two descriptors for one tile in flight            forbidden to the user (4.2); the later one is held
                                                   until the earlier one's last write beat is accepted
 APB write while the core is busy                  the register changes at once; the core keeps its
-                                                  captured settings until the next start
-``CTRL.start`` while a capture is pending         ignored
+                                                  captured settings until the next start, and the
+                                                  interrupt enables act after their synchronizers (6)
+``CTRL.start`` while a capture is pending         the start is ignored; the enable bits are written
+a ``CTRL`` write and a status transfer            the transfer follows the old or the new enable by
+                                                  the edge count of 6
+an error pulse and an idle pulse                  one high cycle when due in one cycle, one longer
+                                                  pulse when in adjacent cycles (4.3)
 a reset of one domain during a capture            the capture is abandoned (7)
 a read of an address after a write beat to it     the fabric returns the written data (5.2)
 status and the last write beat of a copy          status follows the beat's acceptance

@@ -548,3 +548,63 @@ stream of delta8 X8D24 to delta8 D32F copies with depths in [0.5, 1), which
 prints the cycles per tile over the steady state (16 or less). Another run
 streams S8 copies (8 cycles a tile expected). Two Murphi models check the
 merge buffer's pipeline and the spine-to-bank messages.
+
+9 Release 1.3
+=============
+
+Release 1.3 adds the error interrupt of the interface specification (4.3, 6
+and 7). It is made as a functional ECO on release 1.2's routed top level, as
+a late change is made to a frozen block. The released design is release
+1.2's RTL with the ECO's RTL patch, and the released layout is release 1.2's
+top with the ECO's cells. The RTL and the flow of release 1.2 stay as they
+are, so that they rebuild the frozen databases of both levels, and the bank
+is unchanged. The patch, the testbench patch and the ECO script are kept
+under ``eco/error_irq``, and the build applies the patches to a copy.
+
+9.1 Cells
+---------
+
+The change joins logic that the frozen top already holds: the write strobe
+and pclk reset of ``CTRL.irq_enable``, the buffered ``apb_pwdata[2]``, the
+two halves of the CTRL address decode, the read strobe, the read data bit 2
+ahead of its output buffer, the clk reset of the ``irq_enable``
+synchronizer, the error transfer at the input of ``error_event`` and the
+idle pulse at the input of ``stat_irq``. The cells
+that it needs are listed below. ASAP7's scan flip-flop has only an inverted
+output, so each register whose true value is read needs an inverter.
+
+======================================  ======================  =====
+function                                cells                   count
+======================================  ======================  =====
+``CTRL.error_irq_enable`` register      SDFHx1, AO33 load, INV  3
+synchronizer, two stages                2 SDFHx1, 2 NOR2 clear  4
+``stat_irq`` input                      INV, AO21               2
+``CTRL`` read of bit 2                  NOR3 decode, AO21       2
+total                                                           11
+======================================  ======================  =====
+
+The sign-off goal allows twice this count (22), so that hold buffers on the
+new paths, if extraction asks for them, stay within it. No start cell may be
+moved or removed.
+
+9.2 Nets
+--------
+
+The change makes 11 nets. It also changes the pins of the start nets that it
+joins: the eleven logic nets named in 9.1 (the write strobe and its
+complement count apart), two clock leaves, three scan enable leaves and the
+two scan outputs after which the new registers enter their chains, which is
+18 nets in all. The detailed router reroutes these 29
+nets and may push aside at most one neighbour of each, so the sign-off goal
+bounds the rerouted nets at 58.
+
+9.3 Clocks and scan
+-------------------
+
+The new register of ``CTRL`` hangs on the pclk leaf of ``irq_enable``, and
+the synchronizer's stages on the clk leaves of the ``irq_enable``
+synchronizer, so that no tree is rebuilt. The new register follows
+``irq_enable`` in the pclk scan chain (chain 8), and the two stages follow
+the ``irq_enable`` synchronizer in its clk chain, which keeps every chain
+within one clock and ends no chain on a synchronizer's first stage. Chain 8
+becomes one flip-flop longer and that clk chain two.
