@@ -250,6 +250,21 @@ bank: bank-place bank-equiv bank-final bank-equiv-final
 # Top level zrop
 # ----------------------------------------------------------------------------
 -include flow/top/top.mk
+
+# ----------------------------------------------------------------------------
+# Released top level
+# ----------------------------------------------------------------------------
+# Release 1.3 is release 1.2's routed top with the error_irq ECO. The frozen
+# top still rebuilds from its own stages as the ECO's start, and the views,
+# the sign-off of the top and the project's final checks take the released
+# top's results, RTL and sign-off configuration.
+include eco/error_irq/eco.mk
+
+RELEASED_DIR     := $(eco_DIR)
+RELEASED_SIGNOFF := $(eco_NAME)
+RELEASED_RTL      = $(eco_RTL)
+RELEASED_DESIGN  := $(eco_DIR)/design.json
+
 include flow/views.mk
 
 # ----------------------------------------------------------------------------
