@@ -23,7 +23,7 @@ views_top  := $(VIEWS_DIR)/zrop
 
 views_bank_routed := $(addprefix $(bank_DIR)/6_final.,odb def v spef gds) $(bank_VIEWS)/zrop_bank.lef \
                      $(foreach corner,$(VIEWS_CORNERS),$(bank_VIEWS)/zrop_bank_$(corner).lib $(bank_VIEWS)/zrop_bank_$(corner).spef)
-views_top_routed  := $(addprefix $(top_DIR)/6_final.,odb def v spef gds)
+views_top_routed  := $(addprefix $(RELEASED_DIR)/6_final.,odb def v spef gds)
 
 # $(call routed_stamp,LEVEL,FILES,MORE) checks that FILES and MORE exist and
 # that none of FILES is older than the first, the level's routed database,
@@ -48,7 +48,7 @@ $(eval $(call routed_stamp,zrop,$(views_top_routed)))
 $(VIEWS_WORK)/stamps/zrop: $(VIEWS_WORK)/stamps/zrop.bank
 $(VIEWS_WORK)/stamps/zrop.bank: FORCE
 	@mkdir -p $(@D)
-	@grep -E '^[0-9a-f]{64}  $(bank_VIEWS)/' $(top_DIR)/stamps/6_final.odb > $@.next \
+	@grep -E '^[0-9a-f]{64}  $(bank_VIEWS)/' $(RELEASED_DIR)/stamps/6_final.odb > $@.next \
 	  || { echo "views: the top's final stamp names no bank view"; exit 1; }
 	@sha256sum --quiet -c $@.next || { echo "views: the top was routed against other bank views, so run make top first"; rm $@.next; exit 1; }
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
@@ -70,9 +70,9 @@ $(foreach corner,$(VIEWS_CORNERS),\
   $(eval $(call copy_view,$(views_bank)/zrop_bank_$(corner).lib,$(bank_VIEWS)/zrop_bank_$(corner).lib,zrop_bank))\
   $(eval $(call copy_view,$(views_bank)/zrop_bank_$(corner).spef,$(bank_VIEWS)/zrop_bank_$(corner).spef,zrop_bank)))
 
-$(eval $(call copy_view,$(views_top)/zrop.gds,$(top_DIR)/6_final.gds,zrop))
-$(eval $(call copy_view,$(views_top)/zrop.v,$(top_DIR)/6_final.v,zrop))
-$(eval $(call copy_view,$(views_top)/zrop_ss.spef,$(top_DIR)/6_final.spef,zrop))
+$(eval $(call copy_view,$(views_top)/zrop.gds,$(RELEASED_DIR)/6_final.gds,zrop))
+$(eval $(call copy_view,$(views_top)/zrop.v,$(RELEASED_DIR)/6_final.v,zrop))
+$(eval $(call copy_view,$(views_top)/zrop_ss.spef,$(RELEASED_DIR)/6_final.spef,zrop))
 
 # The kit has one set of extraction rules, so the top's single extraction
 # serves every corner, and the fast corner's file is the same file.
@@ -118,8 +118,16 @@ $(VIEWS_DIR)/$(1)/$(1)_%.sdc: $(VIEWS_WORK)/stamps/$(1) $($(2)_SDC) scripts/hand
 	  --source $($(2)_SDC) --database $($(2)_DIR)/6_final.odb --out $$@
 endef
 
+# The released top level is the top's design in the released results.
+released_TOP    := $(top_TOP)
+released_SDC    := $(top_SDC)
+released_LAYERS := $(top_LAYERS)
+released_DIR    := $(RELEASED_DIR)
+views_released_libs_ss := $(views_top_libs_ss)
+views_released_fast    := $(views_top_fast)
+
 $(eval $(call handoff_sdc,zrop_bank,bank))
-$(eval $(call handoff_sdc,zrop,top))
+$(eval $(call handoff_sdc,zrop,released))
 
 # ----------------------------------------------------------------------------
 # Top abstract
@@ -134,9 +142,9 @@ $(views_top)/zrop.lef: $(VIEWS_WORK)/stamps/zrop flow/views/abstract.tcl flow/vi
     flow/views/layout_files.py $(PNR_HOOKS)
 	@mkdir -p $(VIEWS_WORK)/zrop $(VIEWS_WORK)/logs $(@D)
 	@echo "views: zrop abstract"
-	@STAGE_IN=$(top_DIR)/6_final.odb STAGE_OUT=$(VIEWS_WORK)/zrop/zrop_abstract.lef \
+	@STAGE_IN=$(RELEASED_DIR)/6_final.odb STAGE_OUT=$(VIEWS_WORK)/zrop/zrop_abstract.lef \
 	  $(call PNR_RUN,$(VIEWS_WORK)/logs/zrop_lef,flow/views/abstract.tcl)
-	@python3 flow/views/abstract_obs.py --def $(top_DIR)/6_final.def --tech-lef $(TECH_LEF) \
+	@python3 flow/views/abstract_obs.py --def $(RELEASED_DIR)/6_final.def --tech-lef $(TECH_LEF) \
 	  --lef $(VIEWS_WORK)/zrop/zrop_abstract.lef --highest-layer $(TOP_MESH_LAYER) --out $@
 
 # ----------------------------------------------------------------------------
@@ -155,7 +163,7 @@ $(views_top)/zrop_%.lib: $(VIEWS_WORK)/stamps/zrop $(VIEWS_WORK)/zrop/zrop_views
 	@mkdir -p $(VIEWS_WORK)/logs
 	@echo "views: zrop timing view $*"
 	@TOP=$(top_TOP) SDC_FILE=$(VIEWS_WORK)/zrop/zrop_views.sdc ROUTING_LAYERS=$(top_LAYERS) \
-	  STAGE_IN=$(top_DIR)/6_final.odb STAGE_OUT=$@ SPEF_FILE=$(views_top)/zrop_ss.spef CORNER=$* \
+	  STAGE_IN=$(RELEASED_DIR)/6_final.odb STAGE_OUT=$@ SPEF_FILE=$(views_top)/zrop_ss.spef CORNER=$* \
 	  LIB_FILES="$(views_top_libs_$*)" \
 	  $(call PNR_VIEW_RUN,$(VIEWS_WORK)/logs/zrop_$*_lib,flow/views/timing_view.tcl)
 
@@ -249,7 +257,7 @@ views-check:
 	@LEF_FILES="$(TECH_LEF) $(CHECK_BANK_LEF) $(CHECK_TOP_LEF)" STAGE_OUT=$(VIEWS_CHECK_DIR)/lef_shapes.txt \
 	  $(call PNR_VIEW_RUN,$(VIEWS_CHECK_DIR)/logs/lef,flow/views/lef_shapes.tcl)
 	@python3 flow/views/check_views.py lef --shapes $(VIEWS_CHECK_DIR)/lef_shapes.txt --tech-lef $(TECH_LEF) \
-	  --top-layer $(TOP_MESH_LAYER) --bank zrop_bank $(CHECK_BANK_V) $(bank_DIR)/6_final.def --top zrop $(CHECK_TOP_V) $(top_DIR)/6_final.def
+	  --top-layer $(TOP_MESH_LAYER) --bank zrop_bank $(CHECK_BANK_V) $(bank_DIR)/6_final.def --top zrop $(CHECK_TOP_V) $(RELEASED_DIR)/6_final.def
 	@echo "views-check: constraints"
 	@$(foreach sdc,$(CHECK_BANK_FUNC) $(CHECK_BANK_SHIFT),\
 	  python3 flow/views/check_views.py sdc --sdc $(sdc) --netlist $(CHECK_BANK_V) --top zrop_bank;)
@@ -264,7 +272,7 @@ views-check:
 	@echo "views-check: GDS files"
 	@$(or $(PYTHON_EXE),python3) flow/views/check_views.py gds --gds $(CHECK_BANK_GDS) --def $(bank_DIR)/6_final.def \
 	  --lef $(LEF_FILES) $(CHECK_BANK_LEF) --empty '$(EMPTY_CELLS)'
-	@$(or $(PYTHON_EXE),python3) flow/views/check_views.py gds --gds $(CHECK_TOP_GDS) --def $(top_DIR)/6_final.def \
+	@$(or $(PYTHON_EXE),python3) flow/views/check_views.py gds --gds $(CHECK_TOP_GDS) --def $(RELEASED_DIR)/6_final.def \
 	  --lef $(LEF_FILES) $(CHECK_BANK_LEF) --empty '$(EMPTY_CELLS)'
 	@$(call readback_bank,ss,func,$(CHECK_BANK_FUNC))
 	@$(call readback_bank,ff,func,$(CHECK_BANK_FUNC))
@@ -275,7 +283,7 @@ views-check:
 	@$(call readback_top,tt,func,$(CHECK_TOP_FUNC))
 	@$(call readback_top,ss,shift,$(CHECK_TOP_SHIFT))
 	@python3 flow/views/check_views.py timing --dir $(VIEWS_CHECK_DIR) --tolerance $(VIEWS_SLACK_TOLERANCE) \
-	  --flow zrop_bank=$(bank_DIR)/reports/6_final_corners.txt --flow zrop=$(top_DIR)/reports/6_final_corners.txt \
+	  --flow zrop_bank=$(bank_DIR)/reports/6_final_corners.txt --flow zrop=$(RELEASED_DIR)/reports/6_final_corners.txt \
 	  --shown $(foreach level,zrop_bank zrop,$(VIEWS_CHECK_DIR)/$(level)_tt_func.txt $(VIEWS_CHECK_DIR)/$(level)_ss_shift.txt) \
 	  | tee $(VIEWS_CHECK_DIR)/summary.txt
 

@@ -27,6 +27,7 @@ KINDS = [
     "fill and decap",
     "SRAM macros",
     "bank instances",
+    "ECO cells",
 ]
 PHYSICAL = {"taps", "end caps", "fill and decap", "SRAM macros", "bank instances"}
 
@@ -118,7 +119,11 @@ def master_kind(master, sizes):
     return "logic"
 
 
-def placed_kind(name, master, synthesized, sizes):
+def placed_kind(name, master, synthesized, sizes, eco_cells):
+    if name in eco_cells:
+        if eco_cells[name] != master:
+            raise LayoutError(f"{name} is placed as {master}, but the ECO added it as {eco_cells[name]}")
+        return "ECO cells"
     if master.startswith(("FILLER", "DECAP")):
         return "fill and decap"
     if master.startswith("TAPCELL"):
@@ -141,7 +146,25 @@ def placed_kind(name, master, synthesized, sizes):
     raise LayoutError(f"{name} ({master}) is neither synthesized nor of a known inserted kind")
 
 
-def count(level, def_path, netlist_path, lef_paths):
+# The ECO stage lists the cells that it added, one a line after a header,
+# with the instance first and its cell second.
+def read_eco_cells(path):
+    cells = {}
+    with open(path) as report:
+        lines = report.read().splitlines()
+    if not lines or not lines[0].startswith("instance"):
+        raise LayoutError(f"{path}: no header line of the ECO's cells")
+    for line in lines[1:]:
+        words = line.split()
+        if len(words) != 4:
+            raise LayoutError(f"{path}: unreadable line: {line}")
+        cells[words[0]] = words[1]
+    if not cells:
+        raise LayoutError(f"{path}: the ECO lists no cell")
+    return cells
+
+
+def count(level, def_path, netlist_path, lef_paths, eco_cells):
     sizes = read_sizes(lef_paths)
     modules = read_verilog([netlist_path])
     if level not in modules:
@@ -160,9 +183,11 @@ def count(level, def_path, netlist_path, lef_paths):
     for name, master in read_components(def_path):
         if master not in sizes:
             raise LayoutError(f"{def_path}: {name} is of {master}, which no LEF defines")
-        kind = placed_kind(name, master, synthesized, sizes)
+        kind = placed_kind(name, master, synthesized, sizes, eco_cells)
         placed_counts[kind] += 1
         areas[kind] += sizes[master][0]
+    if placed_counts["ECO cells"] != len(eco_cells):
+        raise LayoutError(f"{def_path} holds {placed_counts['ECO cells']} of the ECO's {len(eco_cells)} cells")
     return synth_counts, placed_counts, areas
 
 
@@ -189,11 +214,13 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--eco-cells", help="the ECO stage's list of added cells")
     arguments = parser.parse_args()
 
     try:
+        eco_cells = read_eco_cells(arguments.eco_cells) if arguments.eco_cells else {}
         synth_counts, placed_counts, areas = count(arguments.level, arguments.def_path, arguments.netlist,
-                                                   arguments.lef)
+                                                   arguments.lef, eco_cells)
     except (OSError, NetlistError, LayoutError) as error:
         print(f"cell kinds: FAIL, {error}")
         return 1

@@ -30,7 +30,9 @@ test-check-floorplan:
 # Cell kinds
 # ----------------------------------------------------------------------------
 # Placed cells of both final layouts by kind, beside the synthesized counts.
-# A cell of no known kind fails the target.
+# The released top is counted against the frozen top's synthesis, from which
+# its cells come, with the ECO's own cells apart. A cell of no known kind
+# fails the target.
 CELL_KINDS_LOG := build/so_scripts/cell_kinds.log
 cell_kinds = python3 scripts/cell_kinds.py $(1) --def $(2)/6_final.def --netlist $(2)/1_synth.v --lef $(3)
 
@@ -39,7 +41,8 @@ cell_kinds = python3 scripts/cell_kinds.py $(1) --def $(2)/6_final.def --netlist
 cell-kinds:
 	@mkdir -p $(dir $(CELL_KINDS_LOG))
 	@set -o pipefail; { $(call cell_kinds,zrop_bank,$(bank_DIR),$(CELL_LEFS)) && \
-	  $(call cell_kinds,zrop,$(top_DIR),$(CELL_LEFS) $(BANK_LEF)); } 2>&1 | tee $(CELL_KINDS_LOG)
+	  python3 scripts/cell_kinds.py zrop --def $(RELEASED_DIR)/6_final.def --netlist $(top_DIR)/1_synth.v \
+	    --eco-cells $(RELEASED_DIR)/reports/eco_cells.txt --lef $(CELL_LEFS) $(BANK_LEF); } 2>&1 | tee $(CELL_KINDS_LOG)
 
 # ----------------------------------------------------------------------------
 # Clock gating
@@ -69,7 +72,7 @@ PARTIAL_RATES_LOG := build/so_scripts/partial_rates.log
 .PHONY: partial-rates
 
 partial-rates: SIM_THREADS = 1
-partial-rates:
+partial-rates: $(RELEASED_DESIGN)
 	@mkdir -p $(dir $(PARTIAL_RATES_LOG))
-	@set -o pipefail; python3 scripts/partial_rates.py --command "$(SIM_RTL)" \
+	@set -o pipefail; python3 scripts/partial_rates.py --command "$(SIM_RTL)" --design $(RELEASED_DESIGN) \
 	  --build-dir build/partial_rates 2>&1 | tee $(PARTIAL_RATES_LOG)

@@ -95,6 +95,8 @@ def main():
     parser.add_argument("--entries", type=int, nargs="+", default=[4, 6, 8, 10])
     parser.add_argument("--build-dir", type=Path, default=ROOT / "build" / "partial_rates")
     parser.add_argument("--command", help="simulator command with {files} and {top}")
+    parser.add_argument("--design", type=Path, default=ROOT / "design.json",
+                        help="design description whose RTL and bench files are copied")
     parser.add_argument("--logs", type=Path, help="judge the logs in this folder without simulating")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--max-partial", type=float, default=45.0)
@@ -106,7 +108,7 @@ def main():
     else:
         if not arguments.command:
             raise SystemExit("no simulator command")
-        design = json.loads((ROOT / "design.json").read_text())
+        design = json.loads(arguments.design.read_text())
         arguments.build_dir.mkdir(parents=True, exist_ok=True)
         with ThreadPoolExecutor(arguments.jobs) as pool:
             jobs = {entries: pool.submit(simulate, entries, design, arguments.build_dir, arguments.command)

@@ -13,22 +13,23 @@ SIGNOFF_DIR := build/signoff
 # After whole sign-off runs of both levels the checks read the netlists and
 # SPEF that sign-off wrote, since those match its own verdict. Otherwise
 # they read the flow's. FINAL_FROM=flow or FINAL_FROM=signoff chooses.
-SIGNOFF_FINALS := $(SIGNOFF_DIR)/zrop/layout/final.v $(SIGNOFF_DIR)/zrop_bank/layout/final.v
+# The top's are those of the released top (RELEASED_DIR and RELEASED_SIGNOFF).
+SIGNOFF_FINALS := $(SIGNOFF_DIR)/$(RELEASED_SIGNOFF)/layout/final.v $(SIGNOFF_DIR)/zrop_bank/layout/final.v
 FINAL_FROM ?= $(if $(filter 2,$(words $(wildcard $(SIGNOFF_FINALS)))),signoff,flow)
 
 ifeq ($(FINAL_FROM),signoff)
-FINAL_TOP_NETLIST  = $(SIGNOFF_DIR)/zrop/layout/final.v
-FINAL_TOP_DEF      = $(SIGNOFF_DIR)/zrop/layout/final.def
-FINAL_TOP_SPEF_SS  = $(SIGNOFF_DIR)/zrop/parasitics/SS.spef
-FINAL_TOP_SPEF_FF  = $(SIGNOFF_DIR)/zrop/parasitics/FF.spef
+FINAL_TOP_NETLIST  = $(SIGNOFF_DIR)/$(RELEASED_SIGNOFF)/layout/final.v
+FINAL_TOP_DEF      = $(SIGNOFF_DIR)/$(RELEASED_SIGNOFF)/layout/final.def
+FINAL_TOP_SPEF_SS  = $(SIGNOFF_DIR)/$(RELEASED_SIGNOFF)/parasitics/SS.spef
+FINAL_TOP_SPEF_FF  = $(SIGNOFF_DIR)/$(RELEASED_SIGNOFF)/parasitics/FF.spef
 FINAL_BANK_NETLIST = $(SIGNOFF_DIR)/zrop_bank/layout/final.v
 FINAL_BANK_SPEF_SS = $(SIGNOFF_DIR)/zrop_bank/parasitics/SS.spef
 FINAL_BANK_SPEF_FF = $(SIGNOFF_DIR)/zrop_bank/parasitics/FF.spef
 else
-FINAL_TOP_NETLIST  = $(top_DIR)/6_final.v
-FINAL_TOP_DEF      = $(top_DIR)/6_final.def
-FINAL_TOP_SPEF_SS  = $(top_DIR)/6_final.spef
-FINAL_TOP_SPEF_FF  = $(top_DIR)/6_final.spef
+FINAL_TOP_NETLIST  = $(RELEASED_DIR)/6_final.v
+FINAL_TOP_DEF      = $(RELEASED_DIR)/6_final.def
+FINAL_TOP_SPEF_SS  = $(RELEASED_DIR)/6_final.spef
+FINAL_TOP_SPEF_FF  = $(RELEASED_DIR)/6_final.spef
 FINAL_BANK_NETLIST = $(bank_DIR)/6_final.v
 FINAL_BANK_SPEF_SS = $(bank_DIR)/views/zrop_bank_ss.spef
 FINAL_BANK_SPEF_FF = $(bank_DIR)/views/zrop_bank_ff.spef
@@ -90,7 +91,7 @@ vt-share:
 
 ir-share:
 	@mkdir -p $(SO_DIR)
-	@python3 scripts/ir_share.py $(SIGNOFF_DIR)/zrop_bank/report.json $(SIGNOFF_DIR)/zrop/report.json \
+	@python3 scripts/ir_share.py $(SIGNOFF_DIR)/zrop_bank/report.json $(SIGNOFF_DIR)/$(RELEASED_SIGNOFF)/report.json \
 	  2>&1 | tee $(SO_DIR)/ir_share.log
 
 # ----------------------------------------------------------------------------
@@ -98,14 +99,17 @@ ir-share:
 # ----------------------------------------------------------------------------
 # The top is built by a make of its own once the bank is done, because the
 # top reads the bank's routed hand-off only where it exists when make
-# starts. Sign-off then runs whole on each level in turn, and the project's
-# checks read its netlists and parasitics. The scan and reset simulations
-# run on the final databases, and the floorplan checks on the placed ones
-# that their rules describe. Every check runs even after a failure, so that
-# one run lists them all.
+# starts. The ECO then runs on the frozen top's final database, and the
+# views are written from the released top. Sign-off runs whole on the bank
+# and on the released top in turn, and the project's checks read their
+# netlists and parasitics. The scan and reset simulations run on the final
+# databases, the bank's floorplan check on its placed database, and the
+# top's on the released layout, which the ECO changed after placement.
+# Every check runs even after a failure, so that one run lists them all.
 SIGNOFF_CHECKS   := scan-shift-bank scan-shift-top reset-xcheck check-floorplan-bank check-floorplan-top \
                     flat-timing bank-latency vt-share ir-share views-check cell-kinds clock-gating partial-rates
-SIGNOFF_SETTINGS := FINAL_FROM=signoff SIM_BANK_DB=$(bank_DIR)/6_final.odb SIM_TOP_DB=$(top_DIR)/6_final.odb
+SIGNOFF_SETTINGS := FINAL_FROM=signoff SIM_BANK_DB=$(bank_DIR)/6_final.odb SIM_TOP_DB=$(RELEASED_DIR)/6_final.odb \
+                    CHECK_TOP_DEF=$(RELEASED_DIR)/6_final.def
 
 # The sign-off runs and the recursive makes stand on separate recipe lines,
 # because make -n still runs every line that holds $(MAKE).
@@ -118,12 +122,13 @@ SIGNOFF_FLAGS := $(if $(RELEASE),--release)
 signoff:
 	@$(MAKE) --no-print-directory bank
 	@$(MAKE) --no-print-directory top
+	@$(MAKE) --no-print-directory eco
 	@$(MAKE) --no-print-directory views
 	@mkdir -p $(SO_DIR) && rm -f $(SIGNOFF_FAILURES)
 	@signoff run signoff/zrop_bank.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/zrop_bank 2>&1 | tee $(SO_DIR)/signoff_zrop_bank.log \
 	  || echo "signoff:zrop_bank" >> $(SIGNOFF_FAILURES)
-	@signoff run signoff/zrop.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/zrop 2>&1 | tee $(SO_DIR)/signoff_zrop.log \
-	  || echo "signoff:zrop" >> $(SIGNOFF_FAILURES)
+	@signoff run signoff/$(RELEASED_SIGNOFF).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(RELEASED_SIGNOFF) 2>&1 \
+	  | tee $(SO_DIR)/signoff_$(RELEASED_SIGNOFF).log || echo "signoff:$(RELEASED_SIGNOFF)" >> $(SIGNOFF_FAILURES)
 	@for check in $(SIGNOFF_CHECKS); do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check $(SIGNOFF_SETTINGS) || echo "$$check" >> $(SIGNOFF_FAILURES); \
@@ -138,7 +143,8 @@ signoff:
 # the release run's record check compares. It is written by this target.
 .PHONY: record
 record:
-	@python3 scripts/record_figures.py $(SIGNOFF_DIR)/zrop_bank/report.json $(SIGNOFF_DIR)/zrop/report.json
+	@python3 scripts/record_figures.py $(SIGNOFF_DIR)/zrop_bank/report.json $(SIGNOFF_DIR)/$(RELEASED_SIGNOFF)/report.json \
+	  --top-name $(RELEASED_SIGNOFF)
 
 # ----------------------------------------------------------------------------
 # Bad inputs

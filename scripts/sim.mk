@@ -39,10 +39,10 @@ scan-shift-top:
 # Four-state reset
 # ----------------------------------------------------------------------------
 # Both levels run from their RTL, and the bank also from its placed netlist.
-reset-xcheck:
+reset-xcheck: $(RELEASED_DESIGN)
 	@mkdir -p $(SIM_DIR)
 	@SIM_RTL="$(SIM_RTL)" python3 scripts/reset_xcheck.py bank --rtl $(bank_RTL) --build-dir $(SIM_DIR)
-	@SIM_RTL="$(SIM_RTL)" python3 scripts/reset_xcheck.py top --rtl $(top_RTL) --build-dir $(SIM_DIR)
+	@SIM_RTL="$(SIM_RTL)" python3 scripts/reset_xcheck.py top --rtl $(RELEASED_RTL) --build-dir $(SIM_DIR)
 	@$(call write_netlist,$(SIM_BANK_DB),$(SIM_DIR)/zrop_bank_place.v)
 	@SIM_GATE="$(SIM_GATE)" python3 scripts/reset_xcheck.py bank --netlist $(SIM_DIR)/zrop_bank_place.v \
 	  --build-dir $(SIM_DIR) --kit-models $(KIT_MODELS)

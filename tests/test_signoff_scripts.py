@@ -134,9 +134,9 @@ def test_ir_share_missing_report():
 KIND_CASES = ROOT / "tests" / "cases" / "cell_kinds"
 
 
-def cell_kinds(layout):
+def cell_kinds(layout, *more):
     return run("cell_kinds.py", "zrop_bank", "--def", KIND_CASES / layout, "--netlist", KIND_CASES / "synth.v",
-               "--lef", *KIT_LEFS)
+               "--lef", *KIT_LEFS, *more)
 
 
 def test_cell_kinds_good():
@@ -146,6 +146,16 @@ def test_cell_kinds_good():
 
 def test_cell_kinds_unknown_instance():
     expect(cell_kinds("unknown.def"), 1, "spare1 (INVx1_ASAP7_75t_R) is neither synthesized", "cell kinds: FAIL")
+
+
+def test_cell_kinds_eco_cell():
+    expect(cell_kinds("unknown.def", "--eco-cells", KIND_CASES / "eco_cells.txt"), 0,
+           "ECO cells                            0        1       +1", "cell kinds: PASS")
+
+
+def test_cell_kinds_eco_cell_missing():
+    expect(cell_kinds("unknown.def", "--eco-cells", KIND_CASES / "eco_cells_missing.txt"), 1,
+           "holds 1 of the ECO's 2 cells", "cell kinds: FAIL")
 
 
 # ----------------------------------------------------------------------------
