@@ -7,7 +7,12 @@ Abaft-ZROP design review
 
 The plan was reviewed against the statement of work before design work
 began, by working concrete cases through it. A second set of cases was later
-worked through the plan and the specification. The findings are listed
+worked through the plan and the specification. The error interrupt of release 1.3 was
+reviewed against the statement of work, the specification and the RTL patch
+alone, with cases at limits, resets and mode changes (rows E1 to E7). The
+review ran beside the first draft of the ECO script and found no fault in
+the RTL, so the patch and the script stood as drafted, and every fix is in
+the specification. The findings are listed
 below, serious ones first, each with its fix and the test or run that covers
 it. Test names refer to the runs of the top-level testbench (tb/README.rst).
 
@@ -318,6 +323,78 @@ it. Test names refer to the runs of the top-level testbench (tb/README.rst).
      - bank testbench; ``make unit-back``; ``make unit-formal`` (proofs
        ``front_hold``, ``range_beats``, ``tile_list``); tb/README.rst,
        sections 3.1 and 5.8
+   * - E1
+     - The error interrupt (release 1.3) gave the crossing's timing only
+       for status transfers, so a write of ``CTRL.irq_enable`` had no rule
+       for the idle pulse that the third edge after it may set.
+     - minor
+     - The rule counts the ``clk`` edge that sets ``stat_irq`` for both
+       enables, and section 4.3 says the idle rule reads the bit in the
+       ``clk`` domain (specification, 4.3 and 6).
+     - patched testbench, runs ``errors`` and ``reset``: edge counting of
+       both enables
+   * - E2
+     - The rule that register writes take effect at the next start, and the
+       ignored start while a capture is pending, contradicted enables that
+       act through their synchronizers and are written by that same write.
+     - minor
+     - Those rules are limited to the surface registers, and an ignored
+       start still writes both enables (specification, 6 and 9).
+     - patched testbench, run ``errors``: a start with bit 2 alone reads 4,
+       an ignored start reads 6
+   * - E3
+     - ``presetn`` falling just before a ``pclk`` edge reaches the
+       registers only at the next edge, so an error pulse can follow on
+       the fifth ``clk`` edge after the first, where the rule allowed none.
+     - minor
+     - The bits clear by the second ``pclk`` edge after ``presetn`` falls,
+       and the four ``clk`` edges count from there. ``stat_irq`` is 0 from
+       the second ``clk`` edge after ``rst_n`` falls (specification, 7).
+     - patched testbench, run ``reset``: ``presetn`` in a stream of errors.
+       The ``rst_n`` bound is not checked by the testbench.
+   * - E4
+     - An error pulse and an idle pulse in adjacent cycles merge into one
+       high period, so software that counts rising edges loses an
+       interrupt.
+     - minor
+     - ``stat_irq`` is the OR of the two pulses in each cycle, and software
+       reads ``STATUS.busy`` and ``TILES_ERROR`` on every rising edge
+       (specification, 4.3).
+     - patched testbench, run ``errors``: twelve errors on consecutive
+       cycles keep ``stat_irq`` high
+   * - E5
+     - A read of ``TILES_ERROR`` right after a pulse can return the old
+       count, because the snapshot can be six ``pclk`` and four ``clk``
+       cycles old, and the counter's wrap was not stated.
+     - minor
+     - The specification gives the delay after which a read includes the
+       error, and says that both counters wrap (4.3).
+     - not checked by the testbench (tb/README.rst, section 6.5)
+   * - E6
+     - A release 1.2 driver that wrote 1 to the reserved bit 2 of ``CTRL``
+       now enables error pulses, and the claim that every port behaves as
+       before covered ``scan_out``, whose chains grow.
+     - editorial
+     - The specification tells drivers to write bit 2 as 0 and limits the
+       claim to functional ports (4.3).
+     - patched testbench, run ``errors``: read-back after 0xFFFFFFFA and
+       0xFFFFFFFC; ``make scan-shift-top`` at the new chain lengths
+   * - E7
+     - The two enables of one ``CTRL`` write cross separately, so for one
+       edge either may already hold its new value while the other does not.
+     - editorial
+     - Harmless, since each term of ``stat_irq`` reads only its own bit. The
+       specification says the bits may take effect on different edges (6).
+     - sign-off ``crossings`` (each enable through its own synchronizer);
+       patched testbench, run ``errors``: writes that change both bits
+   * - E8
+     - The testbench found that when the last status before idle is an
+       error, the error pulse and the idle pulse come two cycles apart, so
+       the case of one high cycle for both is not reached from the ports.
+     - editorial
+     - The specification states the two pulses of that case (4.3).
+     - patched testbench, run ``errors``: an error as the last status, with
+       the idle interrupt off and on
    * - R7
      - The locked cell limits are twice the planned sizes, so a size check
        would pass an oversized bank.

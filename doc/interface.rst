@@ -221,7 +221,10 @@ the ``clk`` cycle after each status transfer with ``stat_error`` 1. In
 each cycle ``stat_irq`` is the OR of the idle pulse and the error pulse, so
 error statuses on consecutive cycles keep it high for as many cycles, two
 pulses due in one cycle give one high cycle, and pulses in adjacent cycles
-merge into one longer one. On every rising edge of ``stat_irq`` software
+merge into one longer one. No status is sent in the two cycles after the
+engine becomes idle, so the two pulses never fall in one cycle from the
+ports. When the last status before idle is an error, its error pulse comes
+in the cycle after it and the idle pulse two cycles later, as two pulses. On every rising edge of ``stat_irq`` software
 therefore reads ``STATUS.busy`` and ``TILES_ERROR``. A read that starts six
 ``pclk`` cycles plus four ``clk`` cycles or more after a pulse sees its
 error counted (6). The outcomes are listed below, for a status transfer in
