@@ -29,3 +29,21 @@ zrop_bank,setup_slack_ns,0.054281
 zrop_bank,synth_cells,10864
 zrop_bank,timed_endpoints,11334
 zrop_bank,wire_length_um,121063
+zrop_error_irq,bench_cycles_per_tile,16
+zrop_error_irq,bench_partial_cycles_per_tile,41
+zrop_error_irq,bench_partial_s8_cycles_per_tile,16
+zrop_error_irq,bench_raw_cycles_per_tile,32
+zrop_error_irq,bench_s8_cycles_per_tile,8
+zrop_error_irq,cell_area_um2,9514.32
+zrop_error_irq,core_area_um2,33491.4
+zrop_error_irq,die_area_um2,78408
+zrop_error_irq,excepted_endpoints,3030
+zrop_error_irq,exceptions,9
+zrop_error_irq,hold_slack_ns,0.006538
+zrop_error_irq,max_delays_ns,0.909
+zrop_error_irq,period_ns,0.909
+zrop_error_irq,power_mw,175.273
+zrop_error_irq,setup_slack_ns,0.036193
+zrop_error_irq,synth_cells,40258
+zrop_error_irq,timed_endpoints,76094
+zrop_error_irq,wire_length_um,514460

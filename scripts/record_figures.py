@@ -47,6 +47,10 @@ def figures(path):
     return content["figures"]
 
 
+def kept_rows(rows, written):
+    return [row for row in rows if row[0] not in written]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("bank_report")
@@ -70,11 +74,22 @@ def main():
         print(f"record: FAIL: {error}")
         return 1
 
+    # Rows of other levels, such as the frozen top of an ECO, are kept.
+    written = {row[0] for row in rows}
+    try:
+        with open(arguments.out, newline="") as table:
+            kept = [tuple(row) for row in csv.reader(table)][1:]
+    except FileNotFoundError:
+        kept = []
+    rows = [row for row in kept if row[0] not in written] + rows
+    rows.sort(key=lambda row: (row[0], row[1]))
+
     with open(arguments.out, "w", newline="") as table:
         writer = csv.writer(table, lineterminator="\n")
         writer.writerow(("name", "figure", "value"))
         writer.writerows(rows)
-    print(f"record: {len(rows)} figures written to {arguments.out}")
+    print(f"record: {len(rows) - len(kept_rows(rows, written))} figures written to {arguments.out}, "
+          f"{len(kept_rows(rows, written))} of other levels kept")
     return 0
 
 
