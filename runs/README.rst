@@ -195,6 +195,24 @@ estimated clocks, so they are estimates.
      - 0
      - 0
      - 9,750 (bank), 78,408
+   * - 20
+     - zrop_error_irq
+     - error_irq ECO on run 18's top; sign-off of all but the testbench
+     - +36.2
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 78,408
+   * - 21
+     - zrop_error_irq
+     - whole sign-off of the ECO'd top and the project's checks
+     - +36.2
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 78,408
 
 2 Records
 =========
@@ -760,3 +778,77 @@ clean clone of the same commit in 16 minutes.
     SIGNOFF PASS zrop_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS zrop: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     make signoff: PASS
+
+2.21 Run 20: the error_irq ECO
+------------------------------
+
+Release 1.3's error interrupt was made as a functional ECO on run 18's
+routed top (plan, section 9). ``make eco`` applied the RTL patch to a copy,
+synthesized it with the top's script (40,258 cells, the equivalence
+reference), and ran the ECO stage on the frozen top's final database. The
+stage found every net it joins by query, added the 11 cells that the plan
+derives, and legalized them with every start cell locked. The largest move
+from the cell each one joins was 1.6 um, and the detailed router finished
+the 29 changed nets in 2.5 s with no violation left. The whole stage took
+16 s and the final stage 43 s. The first tries stopped on a name that the
+script shared with a tool script (``net``), and then on a net and a cell
+that had one name, which the netlist reader refused, so the cells now take
+names of their own.
+
+The clock arrivals at every register of the two leaves that the new
+registers joined were read before and after, at SS, as below.
+
+=====================  =============  ============  ======
+leaf                   spread before  spread after  added
+=====================  =============  ============  ======
+clknet_leaf_3_pclk     33.7 ps        34.0 ps       0.4 ps
+clknet_leaf_90_clk     70.5 ps        70.6 ps       0.2 ps
+=====================  =============  ============  ======
+
+Sign-off of ``zrop_error_irq`` without the testbench checks passed 24
+checks. ``goals`` failed only for the tile rates, which come from the
+testbench, and ``record`` for want of a row. The frozen figures were 11
+cells added and 0 moved, removed or resized, and 34 nets rerouted against
+the plan's 58. Slack moved by less than a picosecond, as below (ps).
+
+=====================  ===========  ===========
+figure                 run 18       run 20
+=====================  ===========  ===========
+setup, SS, func        +36.4        +36.2
+hold, FF               +6.6         +6.5
+flow's hold, FF        +7.3         +3.6
+power                  175.27 mW    175.27 mW
+IR drop, top           1.67%        1.67%
+=====================  ===========  ===========
+
+The flow's hold figure fell because the port budgets refer to the ``pclk``
+register nearest the mean arrival, and the new register moved that choice
+to one whose early arrival at FF is 3.7 ps less. The ``presetn`` removal
+check is timed against that reference, and sign-off, which chooses again
+on the final layout, reads 6.5 ps. ``make eco-bad-names`` showed that a
+missing instance, a missing port and an input gate of another kind each
+stop the stage before anything is saved.
+
+2.22 Run 21: whole sign-off of the released top
+-----------------------------------------------
+
+With the testbench patch in place, the whole sign-off of
+``zrop_error_irq`` passed 30 checks and failed only ``record``, since
+runs/signoff.csv had no row for it. Its testbench passed all twelve runs on
+the patched RTL, with lines at 98.75%, branches at 98.48%, and mutants 27
+of 30 and 14 of 20. Every project check passed on the released top with
+the sign-off netlists and parasitics, as below. ``make record`` then wrote
+its figures and kept those of the frozen top.
+
+::
+
+    SIGNOFF FAIL zrop_error_irq (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+    func  SS  setup WNS    40.9 ps TNS      0.0 ps (fab_rreq_ready -> u_engine.u_front.u_queue.request_view[16]$_DFF_P_/D)
+    func  FF  hold WNS     6.5 ps TNS      0.0 ps (presetn -> u_control.u_reset_ctrl.u_pclk_reset_sync.stage2$_DFF_PN0_/RESETN)
+    top chain 3: 2809 flip-flops, 2845 inversions, walking one after 2809 cycles, 5682 bits checked, 0 wrong: pass
+    top chain 8: 422 flip-flops, 422 inversions, walking one after 422 cycles, 908 bits checked, 0 wrong: pass
+    top stat_irq: 716 cycles checked, 0 unknown: pass
+    zrop           1.67%   2.00%  pass
+    cell kinds: PASS, zrop
+    partial rates: PASS
+
