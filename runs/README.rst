@@ -213,6 +213,15 @@ estimated clocks, so they are estimates.
      - 0
      - 0
      - 78,408
+   * - 22
+     - both
+     - clean ``make signoff RELEASE=1``, release 1.3
+     - +54.3 (bank), +36.2 (top)
+     - 0
+     - +14.4 (bank), +6.5 (top, FF)
+     - 0
+     - 0
+     - 9,750 (bank), 78,408
 
 2 Records
 =========
@@ -851,4 +860,23 @@ its figures and kept those of the frozen top.
     zrop           1.67%   2.00%  pass
     cell kinds: PASS, zrop
     partial rates: PASS
+
+2.23 Run 22: release 1.3
+------------------------
+
+The release run was made on a fresh clone of commit ``8a885d4``, whose
+runs/signoff.csv holds the figures of run 21. It took 39 minutes on eight
+threads and ended as below, with every project check passing. The frozen
+top and the bank came out with release 1.2's final DEFs, and the ECO'd top
+with run 21's, byte for byte. runs/release-1.3.rst holds its record. CI
+passed its 9 groups on a clean clone of commit ``7acd285``, which differs
+from the release only in the record script and documents, in 22 minutes
+beside the sign-off of run 21, the patched testbench group taking 5
+minutes of it.
+
+::
+
+    SIGNOFF PASS zrop_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS zrop_error_irq: 31 passed; not applicable: antenna, rebuilt, faults
+    make signoff: PASS
 
