@@ -49,7 +49,10 @@ outline, placement
 largest move while legalizing  1.6 um    --
 =============================  ========  ====================================
 
-The equivalence checks ``equiv`` and ``rtl`` proved the final netlist equal
+The stage repaired nothing: after extraction no added path missed setup or
+hold at either corner and no added net broke a slew, capacitance or fanout
+limit (sign-off ``slack`` and ``electrical``), so the 11 cells of the plan
+are all that was added. The equivalence checks ``equiv`` and ``rtl`` proved the final netlist equal
 to the patched RTL's synthesis and to the patched RTL. The crossing of
 ``CTRL.error_irq_enable`` into ``clk`` passed ``crossings`` as a two-stage
 synchronizer.
