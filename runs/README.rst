@@ -869,10 +869,8 @@ runs/signoff.csv holds the figures of run 21. It took 39 minutes on eight
 threads and ended as below, with every project check passing. The frozen
 top and the bank came out with release 1.2's final DEFs, and the ECO'd top
 with run 21's, byte for byte. runs/release-1.3.rst holds its record. CI
-passed its 9 groups on a clean clone of commit ``7acd285``, which differs
-from the release only in the record script and documents, in 22 minutes
-beside the sign-off of run 21, the patched testbench group taking 5
-minutes of it.
+passed its 9 groups on a clean clone of commit ``a53f4dd``, which adds only
+the release records to it, in 17 minutes on eight threads.
 
 ::
 

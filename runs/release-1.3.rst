@@ -163,7 +163,8 @@ bad names                   a missing instance, a missing port and an input gate
 =========
 
 The release run does not run ``make ci`` or ``make model``. CI ran apart
-on a clean clone (runs/README.rst, section 2.23), and ``make model`` was not
+on a clean clone of commit ``a53f4dd`` and passed its 9 groups in 17
+minutes (runs/README.rst, section 2.23), and ``make model`` was not
 run for this release, since neither Murphi model covers the registers or
 the interrupt. The frozen top of release 1.2 was rebuilt but not signed off
 again in this run; it equals run 18's byte for byte. DRC ran on sampled
