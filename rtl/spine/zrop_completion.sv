@@ -9,6 +9,7 @@ module zrop_completion (
   input  logic        stat_error,
   input  logic        engine_idle_registered,
   input  logic        irq_enable,
+  input  logic        error_irq_enable,
   output logic [31:0] tiles_done,
   output logic [31:0] tiles_error,
   output logic        stat_irq
@@ -20,6 +21,7 @@ module zrop_completion (
   logic idle_rise;
   logic copy_completed;
   logic irq_enable_synced;
+  logic error_irq_enable_synced;
 
   // Counters
   always_ff @(posedge clk) begin
@@ -72,11 +74,21 @@ module zrop_completion (
     end
   end
 
+  // Error interrupt
+  zrop_sync u_error_irq_enable_sync (
+    .clk      (clk),
+    .rst_n    (rst_n_sync),
+    .async_in (error_irq_enable),
+    .sync_out (error_irq_enable_synced)
+  );
+
+  // An idle pulse and an error pulse in one cycle give one high cycle.
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       stat_irq <= 1'b0;
     end else begin
-      stat_irq <= idle_rise & copy_completed & irq_enable_synced;
+      stat_irq <= (idle_rise & copy_completed & irq_enable_synced)
+                | (stat_transfer & stat_error & error_irq_enable_synced);
     end
   end
 

@@ -65,6 +65,7 @@ module zrop_control (
 
   logic        start;
   logic        irq_enable;
+  logic        error_irq_enable;
   logic        pclk_busy;
   logic        pclk_set_valid;
   logic [31:0] pclk_tiles_done;
@@ -124,6 +125,7 @@ module zrop_control (
     .apb_pslverr       (apb_pslverr),
     .start             (start),
     .irq_enable        (irq_enable),
+    .error_irq_enable  (error_irq_enable),
     .busy              (pclk_busy),
     .capture_pending   (capture_pending),
     .settings_captured (pclk_set_valid),
@@ -204,6 +206,7 @@ module zrop_control (
     .stat_error             (stat_error),
     .engine_idle_registered (engine_idle_registered),
     .irq_enable             (irq_enable),
+    .error_irq_enable       (error_irq_enable),
     .tiles_done             (tiles_done),
     .tiles_error            (tiles_error),
     .stat_irq               (stat_irq)
