@@ -254,17 +254,16 @@ bank: bank-place bank-equiv bank-final bank-equiv-final
 # ----------------------------------------------------------------------------
 # Released top level
 # ----------------------------------------------------------------------------
-# Release 1.3 is release 1.2's routed top with the error_irq ECO. The frozen
-# top still rebuilds from its own stages as the ECO's start, and the views,
-# the sign-off of the top and the project's final checks take the released
-# top's results, RTL and sign-off configuration.
-include eco/error_irq/eco.mk
+# The views, the sign-off of the top and the project's final checks take the
+# released top's results, RTL, design description and sign-off
+# configuration. Release 1.4 releases the top as its own stages build it. A
+# functional ECO on it would name its own results here, as release 1.3 did.
+RELEASED_DIR     := $(top_DIR)
+RELEASED_SIGNOFF := zrop
+RELEASED_RTL      = $(top_RTL)
+RELEASED_DESIGN  := design.json
 
-RELEASED_DIR     := $(eco_DIR)
-RELEASED_SIGNOFF := $(eco_NAME)
-RELEASED_RTL      = $(eco_RTL)
-RELEASED_DESIGN  := $(eco_DIR)/design.json
-
+include eco/lib/eco.mk
 include flow/views.mk
 
 # ----------------------------------------------------------------------------

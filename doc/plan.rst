@@ -549,28 +549,27 @@ prints the cycles per tile over the steady state (16 or less). Another run
 streams S8 copies (8 cycles a tile expected). Two Murphi models check the
 merge buffer's pipeline and the spine-to-bank messages.
 
-9 Release 1.3
-=============
+9 Error interrupt
+=================
 
-Release 1.3 adds the error interrupt of the interface specification (4.3, 6
-and 7). It is made as a functional ECO on release 1.2's routed top level, as
-a late change is made to a frozen block. The released design is release
-1.2's RTL with the ECO's RTL patch, and the released layout is release 1.2's
-top with the ECO's cells. The RTL and the flow of release 1.2 stay as they
-are, so that they rebuild the frozen databases of both levels, and the bank
-is unchanged. The patch, the testbench patch and the ECO script are kept
-under ``eco/error_irq``, and the build applies the patches to a copy.
+The error interrupt of the interface specification (4.3, 6 and 7) came with
+release 1.3 as a functional ECO on release 1.2's routed top level. From
+release 1.4 on it is part of the base: the RTL holds it, synthesis maps it
+with the rest of the spine, and the top is laid out again with it. Its logic
+is release 1.3's. Release 1.3 itself rebuilds from its release commit. The
+sections below keep the ECO's own figures, because the spare cells of
+section 10 are sized from them.
 
 9.1 Cells
 ---------
 
-The change joins logic that the frozen top already holds: the write strobe
+The change joined logic that the frozen top already held: the write strobe
 and pclk reset of ``CTRL.irq_enable``, the buffered ``apb_pwdata[2]``, the
 two halves of the CTRL address decode, the read strobe, the read data bit 2
 ahead of its output buffer, the clk reset of the ``irq_enable``
 synchronizer, the error transfer at the input of ``error_event`` and the
 idle pulse at the input of ``stat_irq``. The cells
-that it needs are listed below. ASAP7's scan flip-flop has only an inverted
+that it needed are listed below. ASAP7's scan flip-flop has only an inverted
 output, so each register whose true value is read needs an inverter.
 
 ======================================  ======================  =====
@@ -583,28 +582,25 @@ synchronizer, two stages                2 SDFHx1, 2 NOR2 clear  4
 total                                                           11
 ======================================  ======================  =====
 
-The sign-off goal allows twice this count (22), so that hold buffers on the
-new paths, if extraction asks for them, stay within it. No start cell may be
-moved or removed.
+The ECO's sign-off goal allowed twice this count (22). It added 11 cells and
+moved or removed none.
 
 9.2 Nets
 --------
 
-The change makes 11 nets. It also changes the pins of the start nets that it
-joins: the eleven logic nets named in 9.1 (the write strobe and its
+The change made 11 nets. It also changed the pins of the start nets that it
+joined: the eleven logic nets named in 9.1 (the write strobe and its
 complement count apart), two clock leaves, three scan enable leaves and the
 two scan outputs after which the new registers enter their chains, which is
-18 nets in all. The detailed router reroutes these 29
-nets and may push aside at most one neighbour of each, so the sign-off goal
-bounds the rerouted nets at 58.
+18 nets in all. The ECO's goal bounded the rerouted nets at 58, for these 29
+and one pushed-aside neighbour of each, and the router rerouted 34.
 
 9.3 Clocks and scan
 -------------------
 
-The new register of ``CTRL`` hangs on the pclk leaf of ``irq_enable``, and
-the synchronizer's stages on the clk leaves of the ``irq_enable``
-synchronizer, so that no tree is rebuilt. The new register follows
-``irq_enable`` in the pclk scan chain (chain 8), and the two stages follow
-the ``irq_enable`` synchronizer in its clk chain, which keeps every chain
-within one clock and ends no chain on a synchronizer's first stage. Chain 8
-becomes one flip-flop longer and that clk chain two.
+In the ECO the new register of ``CTRL`` hung on the pclk leaf of
+``irq_enable``, and the synchronizer's stages on the clk leaves of the
+``irq_enable`` synchronizer, so that no tree was rebuilt. The new register followed
+``irq_enable`` in the pclk scan chain (chain 8), and the two stages followed
+the ``irq_enable`` synchronizer in its clk chain. In the base the chains are
+stitched with these registers like any other.

@@ -30,9 +30,7 @@ test-check-floorplan:
 # Cell kinds
 # ----------------------------------------------------------------------------
 # Placed cells of both final layouts by kind, beside the synthesized counts.
-# The released top is counted against the frozen top's synthesis, from which
-# its cells come, with the ECO's own cells apart. A cell of no known kind
-# fails the target.
+# A cell of no known kind fails the target.
 CELL_KINDS_LOG := build/so_scripts/cell_kinds.log
 cell_kinds = python3 scripts/cell_kinds.py $(1) --def $(2)/6_final.def --netlist $(2)/1_synth.v --lef $(3)
 
@@ -41,8 +39,7 @@ cell_kinds = python3 scripts/cell_kinds.py $(1) --def $(2)/6_final.def --netlist
 cell-kinds:
 	@mkdir -p $(dir $(CELL_KINDS_LOG))
 	@set -o pipefail; { $(call cell_kinds,zrop_bank,$(bank_DIR),$(CELL_LEFS)) && \
-	  python3 scripts/cell_kinds.py zrop --def $(RELEASED_DIR)/6_final.def --netlist $(top_DIR)/1_synth.v \
-	    --eco-cells $(RELEASED_DIR)/reports/eco_cells.txt --lef $(CELL_LEFS) $(BANK_LEF); } 2>&1 | tee $(CELL_KINDS_LOG)
+	  $(call cell_kinds,zrop,$(RELEASED_DIR),$(CELL_LEFS) $(BANK_LEF)); } 2>&1 | tee $(CELL_KINDS_LOG)
 
 # ----------------------------------------------------------------------------
 # Clock gating

@@ -4,7 +4,7 @@
 
 CI_DIR := build/ci
 
-.PHONY: ci ci-lock ci-model ci-units ci-bench ci-eco ci-flow ci-equiv ci-early ci-floorplan
+.PHONY: ci ci-lock ci-model ci-units ci-bench ci-flow ci-equiv ci-early ci-floorplan
 .PHONY: unit-bank unit-ctl unit-front unit-back unit-formal
 
 # ----------------------------------------------------------------------------
@@ -49,11 +49,6 @@ ci-bench:
 	@signoff run signoff/zrop.toml --only $(CI_BENCH_CHECKS) --out $(CI_DIR)/zrop
 	@signoff run signoff/zrop_bank.toml --only $(CI_BENCH_CHECKS) --out $(CI_DIR)/zrop_bank
 
-# The ECO's patches are applied to a copy, and the patched testbench runs on
-# the patched RTL with the same checks.
-ci-eco: $(eco_DIR)/design.json
-	@signoff run signoff/$(eco_NAME).toml --only $(CI_BENCH_CHECKS) --out $(CI_DIR)/$(eco_NAME)
-
 ci-flow: bank-gpl top-gpl
 
 ci-equiv: bank-equiv
@@ -74,7 +69,7 @@ ci-floorplan: bank-gpl top-gpl
 # ----------------------------------------------------------------------------
 # Every group runs even when an earlier one fails, and the closing line
 # counts them.
-CI_GROUPS := ci-lock ci-model ci-units ci-bench ci-eco ci-flow ci-equiv ci-early ci-floorplan
+CI_GROUPS := ci-lock ci-model ci-units ci-bench ci-flow ci-equiv ci-early ci-floorplan
 
 ci:
 	@passed=0; failed=0; \

@@ -137,6 +137,12 @@ reason = "CTRL.irq_enable is a single register bit that software sets, and clk r
 
 [[crossing]]
 scheme = "synchroniser"
+from   = ["u_control.u_apb_regs.error_irq_enable"]
+to     = ["u_control.u_completion.u_error_irq_enable_sync.stage1"]
+reason = "CTRL.error_irq_enable is a single register bit that software sets, and clk reads it only through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
 from   = ["u_control.u_settings_cdc.capture_request_n", "u_control.u_settings_cdc.capture_idle"]
 reason = "the request level of the settings capture (pclk) and the idle level that answers it (clk) are single registers, each read on the other clock through a two-stage synchronizer"
 

@@ -1,0 +1,156 @@
+# ============================================================================
+# queries.tcl : ECO lookups by name that stop on a wrong name
+# ============================================================================
+
+# Every query stops the stage when what it looks for is missing, has another
+# kind of cell than expected, or is not unique, so that nothing is saved
+# from a script that names the wrong object.
+proc instance_named {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  return $inst
+}
+
+proc pin_of {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: [$inst getName] has no pin $pin"
+  }
+  return $iterm
+}
+
+proc net_on {inst pin} {
+  set net [[pin_of $inst $pin] getNet]
+  if {$net eq "NULL"} {
+    error "eco: [$inst getName]/$pin is not connected"
+  }
+  return $net
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "eco: net [$net getName] has no driving cell"
+}
+
+proc expect_master {inst pattern} {
+  set master [[$inst getMaster] getName]
+  if {![string match $pattern $master]} {
+    error "eco: [$inst getName] is $master, not $pattern"
+  }
+  return $inst
+}
+
+# The single load of a net on pins of one name, such as the next scan input.
+proc load_on {net pin} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq $pin} {
+      lappend found $iterm
+    }
+  }
+  if {[llength $found] != 1} {
+    error "eco: net [$net getName] has [llength $found] loads on $pin pins, not one"
+  }
+  return [lindex $found 0]
+}
+
+# The net that an input port's buffer drives.
+proc buffered_port {port} {
+  set bterm [$::block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "eco: no port $port"
+  }
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1} {
+    error "eco: port $port has [llength $loads] loads, not one buffer"
+  }
+  set buffer [expect_master [[lindex $loads 0] getInst] BUF*]
+  return [net_on $buffer Y]
+}
+
+# ----------------------------------------------------------------------------
+# Added cells and nets
+# ----------------------------------------------------------------------------
+# A new cell starts on the cell that it joins and is noted in ::added for
+# the placement and routing procs.
+set ::added {}
+
+proc add_cell {master name near connections} {
+  set master_cell [$::db findMaster $master]
+  if {$master_cell eq "NULL"} {
+    error "eco: no cell $master"
+  }
+  set inst [odb::dbInst_create $::block $master_cell $name]
+  if {$inst eq "NULL"} {
+    error "eco: cannot create $name"
+  }
+  foreach {pin net} $connections {
+    [pin_of $inst $pin] connect $net
+  }
+  $inst setLocation {*}[$near getLocation]
+  $inst setPlacementStatus PLACED
+  lappend ::added $inst
+  return $inst
+}
+
+proc add_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  if {$net eq "NULL"} {
+    error "eco: cannot create net $name"
+  }
+  return $net
+}
+
+# ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+# Spare cells are named spare_MODULE_KIND_K, and their tie cells
+# spare_MODULE_tiehi and spare_MODULE_tielo. A spare gate is unused while
+# its output drives nothing, and a spare flip-flop while its D input is on
+# its module's tie net.
+set spare_kinds {inv nand2 nor2 aoi21 oai21 aoi22 xor2 dff}
+
+proc spare_unused {inst kind} {
+  if {$kind eq "dff"} {
+    set net [[pin_of $inst D] getNet]
+    return [expr {$net ne "NULL" && [string match spare_*_tielo [[driver_of $net] getName]]}]
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The nearest unused spare of a kind to a cell, and its distance in um
+# between the cells' centres.
+proc spare_near {near kind} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set box [$near getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set best ""
+  set best_distance Inf
+  foreach inst [$::block getInsts] {
+    if {![string match "spare_*_${kind}_*" [$inst getName]] || ![spare_unused $inst $kind]} {
+      continue
+    }
+    set other [$inst getBBox]
+    set distance [expr {hypot(([$other xMin] + [$other xMax]) / 2.0 - $x, ([$other yMin] + [$other yMax]) / 2.0 - $y) / $dbu}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no unused spare $kind"
+  }
+  return [list $best $best_distance]
+}
