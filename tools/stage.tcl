@@ -9,6 +9,7 @@
 # widths on an unbuilt clock net mean nothing yet.
 switch [file tail $::env(STAGE_OUT)] {
   3_1_gpl.odb  { check_run {clocked timed} }
+  3_2_dpl.odb  { check_run {placement power_grid clocked timed} }
   3_place.odb  { check_run {placement power_grid clocked timed} }
   4_cts.odb    { check_run {placement power_grid clocked timed} }
   5_1_grt.odb  { check_run {placement power_grid clocked timed} }
