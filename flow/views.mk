@@ -306,3 +306,22 @@ views-check-cases:
 	  grep -qF "$$expected" $$dir/check.log || { echo "views-check-cases: FAIL: $$name failed without \"$$expected\""; tail -n 5 $$dir/check.log; exit 1; }; \
 	  echo "views-check-cases: $$name fails as expected: $$(grep -F "$$expected" $$dir/check.log | head -n 1)"; \
 	done
+
+# ----------------------------------------------------------------------------
+# Release floorplan
+# ----------------------------------------------------------------------------
+# The outlines, pins, pin order, SRAM places and bank placements in the views
+# must stay as in release 1.3. The reference was extracted once from the
+# views of release 1.3, since a fresh checkout has none to compare with.
+FLOORPLAN_REFERENCE := tests/cases/release_floorplan/release_1_3_floorplan.json
+FLOORPLAN_LOG       := $(VIEWS_CHECK_DIR)/release_floorplan.log
+
+.PHONY: views-floorplan test-release-floorplan
+
+views-floorplan:
+	@mkdir -p $(dir $(FLOORPLAN_LOG))
+	@set -o pipefail; $(or $(PYTHON_EXE),python3) flow/views/release_floorplan.py compare --views $(VIEWS_DIR) \
+	  --reference $(FLOORPLAN_REFERENCE) --lef $(LEF_FILES) 2>&1 | tee $(FLOORPLAN_LOG)
+
+test-release-floorplan:
+	@python3 tests/test_release_floorplan.py

@@ -41,6 +41,7 @@ ci-model:
 ci-units: unit-bank unit-ctl unit-front unit-back unit-formal
 	@python3 tests/test_check_floorplan.py
 	@python3 tests/test_signoff_scripts.py
+	@python3 tests/test_release_floorplan.py
 
 # Both levels share the top-level bench, which tests every bank copy where
 # it stands.

@@ -106,8 +106,8 @@ ir-share:
 # and the top's on its final layout.
 # Every check runs even after a failure, so that one run lists them all.
 SIGNOFF_CHECKS   := scan-shift-bank scan-shift-top reset-xcheck check-floorplan-bank check-floorplan-top \
-                    flat-timing bank-latency vt-share ir-share views-check cell-kinds clock-gating partial-rates \
-                    eco-bad-names
+                    flat-timing bank-latency vt-share ir-share views-check views-floorplan cell-kinds clock-gating \
+                    partial-rates eco-bad-names
 SIGNOFF_SETTINGS := FINAL_FROM=signoff SIM_BANK_DB=$(bank_DIR)/6_final.odb SIM_TOP_DB=$(RELEASED_DIR)/6_final.odb \
                     CHECK_TOP_DEF=$(RELEASED_DIR)/6_final.def
 
