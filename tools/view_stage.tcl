@@ -6,7 +6,7 @@
 # The sessions that time end on their timing having run, since the
 # read-back judges slack against the flow's own report. Those that only
 # read views keep the router's own.
-if {[file tail $::env(STAGE_SCRIPT)] in {handoff_sdc.tcl timing_view.tcl readback.tcl}} {
+if {[file tail $::env(STAGE_SCRIPT)] in {handoff_sdc.tcl timing_view.tcl readback.tcl signoff_corner.tcl}} {
   check_run {timed}
 }
 
