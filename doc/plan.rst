@@ -604,3 +604,174 @@ In the ECO the new register of ``CTRL`` hung on the pclk leaf of
 ``irq_enable`` in the pclk scan chain (chain 8), and the two stages followed
 the ``irq_enable`` synchronizer in its clk chain. In the base the chains are
 stitched with these registers like any other.
+
+10 Spare cells
+==============
+
+Both levels carry spare cells in their base layers, so that a late logic
+change costs a metal change only. Spares serve no function of the base and
+are kept out of the RTL and the synthesized netlist. They are counted apart
+from the logic in every cell figure. The spares are sized from the one
+change that this design has taken after layout, release 1.3's error
+interrupt (section 9): 8 gates and 3 flip-flops on the spine, joined to APB
+register logic on ``pclk`` and to the completion unit on ``clk``. The spine
+must take a change of that size anywhere in its logic, and the bank a change
+of half that size (4 gates and 2 flip-flops) anywhere in its logic.
+
+10.1 Kinds and modules
+----------------------
+
+Spares come in modules, each a group of gates, scan flip-flops and two tie
+cells, placed together. Every kind is one that the design already uses, in
+its RVT flavour. Gates are x1 but for the XOR2 and the buffer, whose x2 the
+design uses. The flip-flop is the chains' own SDFHx1. The module contents are
+listed below.
+
+=========  ===========  ===========  ==========
+kind       cell         spine count  bank count
+=========  ===========  ===========  ==========
+inverter   INVx1        3            3
+NAND2      NAND2x1      2            1
+NOR2       NOR2x1       3            3
+AOI21      AOI21x1      1            2
+OAI21      OAI21x1      1            0
+AOI22      AOI22x1      1            1
+XOR2       XOR2x2       1            1
+buffer     BUFx2        1            0
+gates                   13           11
+flip-flop  SDFHx1       3            2
+tie high   TIEHIx1      1            1
+tie low    TIELOx1      1            1
+cells                   18           15
+=========  ===========  ===========  ==========
+
+Release 1.3's AO33, AO21 and NOR3 gates are not spare kinds. Written in the
+spare kinds, its change takes 14 gates and 3 flip-flops, listed below by
+part. A spine module alone holds 13 gates, so the spine's rule asks for two
+modules within reach, which give 26 gates in the right mix.
+
+===============================  =====================================  =====
+part                             spare gates                            count
+===============================  =====================================  =====
+``CTRL.error_irq_enable``        INV (q), INV (reset), AOI22, NOR2      4
+synchronizer clears              NOR2, NOR2                             2
+``stat_irq`` input               INV, AOI21, INV                        3
+``CTRL`` read of bit 2           NOR2, INV, NOR2, AOI21, INV            5
+total (INV 6, NOR2 5, AOI21 2,                                          14
+AOI22 1)
+===============================  =====================================  =====
+
+A bank module must hold either half of such a change. The ``pclk`` half (a
+register with load and reset, read back into a read data bit) has seven
+inputs to combine, so it needs gates whose inputs less one sum to at least
+7. It fits as INV (q), AOI22 (load), NOR2 (reset), NOR2 and NOR2 (decode),
+AOI21 and INV (read), which is INV 2, NOR2 3, AOI21 1 and AOI22 1. The
+``clk`` half (two synchronizer clears, INV, AO21) fits as NOR2 2, INV 2 and
+AOI21 1. The bank module holds both mixes, and its XOR2 and NAND2 serve a
+change of another shape.
+
+A spine module is of one clock domain: its flip-flops are clocked by ``clk``
+or by ``pclk``. The bank has ``clk`` alone.
+
+10.2 Reach and count
+--------------------
+
+Reach is the straight distance between cell centres, from every logic cell
+of a level to the spare cells. A route between them is at most the
+Manhattan distance, 1.41 times the reach (42 um in the spine, 28 um in the
+bank), unless it must go round a macro or the notch. Logic cells are all
+standard cells but taps, fillers, clock tree cells and the spares. A cell's
+clock domain is that of the registers whose data inputs it reaches (for a
+register, its own clock, and for a cell that drives an output port, the
+port's clock). Scan inputs, scan enables and asynchronous resets are not
+data, so the scan enable tree and the raw reset nets take no domain from
+them. The rules are listed below. A module is within reach when all its
+cells are.
+
+=====  ======  ===========================================================
+level  reach   within reach of every logic cell
+=====  ======  ===========================================================
+spine  30 um   two spine modules, of which one is of each of the cell's
+               domains, so at least 26 gates and 3 flip-flops of its domain
+bank   20 um   one bank module, so at least 11 gates and 2 flip-flops
+=====  ======  ===========================================================
+
+The modules are placed where these rules need them, by a greedy cover of the
+logic cells, with the reach shortened by 3 um for the spread of a module's
+cells. Each step puts the next module on the logic, where it serves the most
+cells still short of their rule, at least half the shortened reach from
+every module before it. The bank's narrow channels in front of the depth
+macros hold logic (the macros' input buffers) that no module east of the
+stencil column reaches, so they take modules of their own. The placed counts
+of the stage are listed below against the limit of 2% of each level's placed
+cells (spares included).
+
+=====  =======  =====  ==================================
+level  modules  cells  share of placed cells
+=====  =======  =====  ==================================
+spine  50       900    1.9% at the stage, 1.6% when final
+bank   15       225    1.9% at the stage, 1.8% when final
+=====  =======  =====  ==================================
+
+Every bank placement carries the bank's spares, since the four are one
+netlist. A change inside the bank therefore changes all four copies alike.
+The mirrored banks (MY) mirror their spares with their logic, and reach is
+the same in both orientations.
+
+10.3 Stage
+----------
+
+The spares are placed by a stage of their own between detailed placement and
+the clock tree. The logic and its repair buffers then have their places, so
+the modules go where the logic is. Each spare takes the free sites nearest
+its module's target, so no placed cell moves, and is then fixed. The clock
+tree, built next, takes the spare flip-flops as sinks, and hold repair after
+it sees their scan paths. Every spare and every spare tie net is kept from
+resizing, buffering and removal. The chain links into and out of the spare
+flip-flops stay open to hold repair.
+
+The stage checks its own result against the rules of 10.2, with the exact
+places of the spare cells, and adds a module where a cell falls short. It
+fails, with the count and the first short cells, when the spares would
+exceed 2% of the placed cells or when cells are still short after four
+rounds. The cover is deterministic: bins are taken in a fixed order and a
+tie goes to the first. Cells that later stages add (clock tree, hold and
+repair buffers) are checked by the spare report on the final layout.
+
+10.4 Connections
+----------------
+
+Every spare input is tied to a tie cell of its own module. The inputs of
+INV, NOR2, XOR2 and BUF and the flip-flops' D inputs are tied low. The
+inputs of NAND2, AOI21, OAI21 and AOI22 are tied high. The loads on each tie
+cell are listed below. A change takes its constant from the same tie cells.
+Gate outputs are unconnected.
+
+=====  ========  =========
+level  tie low   tie high
+=====  ========  =========
+spine  15        14
+bank   13        12
+=====  ========  =========
+
+A spare flip-flop is clocked from its domain's clock tree, as any other
+register is: its clock pin is on the domain's root net when the tree is
+built, so it ends on an ungated leaf of that tree. Its scan enable is that of
+the chain flip-flop that it follows. It enters the chain of its domain after
+the nearest chain flip-flop whose output drives a single scan input, and the
+tree's scan reorder then walks it with its leaf. No chain ends on a spare,
+whose fixed x1 cell would drive the scan output's wire. A used spare
+flip-flop keeps its clock, its scan enable and its place in the chain, and
+only its D input and its output loads change, so the design stays full scan.
+A change that needs a register on a gated leaf takes a hold mux from the
+spare gates. The spine has 150 spare flip-flops and each bank 30, about 1% of
+the registers, which adds less than 1% to their clock power.
+
+10.5 Timing of a used spare
+---------------------------
+
+A used spare is a small fixed cell that drives up to 42 um of wire to the
+logic that it joins, and each of its inputs taps a net that its own driver,
+which a metal change cannot resize, must then carry as well. A change on a
+path with less slack than that stage's delay cannot close in metal alone.
+The spine's BUFx2 lets a tap on such a net cost one input pin.

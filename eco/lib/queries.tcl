@@ -114,7 +114,7 @@ proc add_net {name} {
 # spare_MODULE_tiehi and spare_MODULE_tielo. A spare gate is unused while
 # its output drives nothing, and a spare flip-flop while its D input is on
 # its module's tie net.
-set spare_kinds {inv nand2 nor2 aoi21 oai21 aoi22 xor2 dff}
+set spare_kinds {inv nand2 nor2 aoi21 oai21 aoi22 xor2 buf dff}
 
 proc spare_unused {inst kind} {
   if {$kind eq "dff"} {

@@ -59,7 +59,19 @@ foreach {pin net} $macro_clocks {
 }
 
 # Scan chains by clock leaf
+# The spare flip-flops are kept from optimization, which also bars their
+# pins from a new connection, so they are freed while the chains are walked.
+set spare_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_*_dff_* [$inst getName]]} {
+    lappend spare_flops $inst
+    $inst setDoNotTouch 0
+  }
+}
 source flow/common/scan_reorder.tcl
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
+}
 
 # ----------------------------------------------------------------------------
 # Timing repair

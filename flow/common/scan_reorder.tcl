@@ -99,10 +99,16 @@ foreach port [$block getBTerms] {
   }
 
   # A chain never ends on a synchronizer's first stage, whose value may be
-  # caught mid-change in capture.
-  while {[string match *_sync.stage1* [[lindex $order end] getName]]} {
-    set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+  # caught mid-change in capture, nor on a spare, whose small fixed cell
+  # would drive the scan output's wire.
+  set last [expr {[llength $order] - 1}]
+  while {$last >= 0 && [regexp {_sync\.stage1|^spare_} [[lindex $order $last] getName]]} {
+    incr last -1
   }
+  if {$last < 0} {
+    error "scan chain $chain holds only synchronizer first stages and spares"
+  }
+  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
   # Stitch
   set previous $head

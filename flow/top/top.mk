@@ -112,7 +112,8 @@ $(eval $(call top_stage,2_1_floorplan.odb,1_synth.v,floorplan.tcl,$(TRACKS_TCL))
 $(eval $(call top_stage,2_2_scan_swap.odb,2_1_floorplan.odb,scan_swap.tcl))
 $(eval $(call top_stage,2_floorplan.odb,2_2_scan_swap.odb,pdn.tcl))
 $(eval $(call top_stage,3_1_gpl.odb,2_floorplan.odb,global_place.tcl,flow/top/scan_stitch.tcl flow/top/reports.tcl $(RC_TCL)))
-$(eval $(call top_stage,3_place.odb,3_1_gpl.odb,detail_place.tcl,flow/top/reports.tcl $(RC_TCL)))
+$(eval $(call top_stage,3_2_dpl.odb,3_1_gpl.odb,detail_place.tcl,flow/top/reports.tcl $(RC_TCL)))
+$(eval $(call top_stage,3_place.odb,3_2_dpl.odb,spares.tcl,flow/spares/spares.tcl flow/top/reports.tcl $(RC_TCL)))
 
 # From the clock tree on, every stage times and repairs the slow and the
 # fast corner together. The top has no SRAM of its own, so the fast corner
