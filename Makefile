@@ -245,7 +245,7 @@ bank-cts: $(bank_DIR)/4_cts.odb
 bank-grt: $(bank_DIR)/5_1_grt.odb
 bank-route: $(bank_DIR)/5_route.odb
 bank-final: $(bank_DIR)/6_final.odb $(bank_DIR)/6_final.gds $(bank_VIEW_FILES) $(bank_DIR)/final.png
-bank: bank-place bank-equiv bank-final bank-equiv-final
+bank: bank-place bank-equiv bank-final bank-equiv-final bank-final-timing
 
 # ----------------------------------------------------------------------------
 # Top level zrop
@@ -265,6 +265,7 @@ RELEASED_RTL      = $(top_RTL)
 RELEASED_DESIGN  := design.json
 
 include eco/lib/eco.mk
+include flow/timing/timing.mk
 include flow/views.mk
 
 # ----------------------------------------------------------------------------

@@ -283,7 +283,7 @@ views-check:
 	@$(call readback_top,tt,func,$(CHECK_TOP_FUNC))
 	@$(call readback_top,ss,shift,$(CHECK_TOP_SHIFT))
 	@python3 flow/views/check_views.py timing --dir $(VIEWS_CHECK_DIR) --tolerance $(VIEWS_SLACK_TOLERANCE) \
-	  --flow zrop_bank=$(bank_DIR)/reports/6_final_corners.txt --flow zrop=$(RELEASED_DIR)/reports/6_final_corners.txt \
+	  --flow zrop_bank=$(bank_DIR)/reports/6_final_signoff.txt --flow zrop=$(RELEASED_DIR)/reports/6_final_signoff.txt \
 	  --shown $(foreach level,zrop_bank zrop,$(VIEWS_CHECK_DIR)/$(level)_tt_func.txt $(VIEWS_CHECK_DIR)/$(level)_ss_shift.txt) \
 	  | tee $(VIEWS_CHECK_DIR)/summary.txt
 

@@ -181,4 +181,4 @@ top-cts: $(top_DIR)/4_cts.odb
 top-grt: $(top_DIR)/5_1_grt.odb
 top-route: $(top_DIR)/5_route.odb
 top-final: $(top_DIR)/6_final.odb $(top_DIR)/6_final.gds $(top_DIR)/final.png
-top: top-place top-final
+top: top-place top-final top-final-timing

@@ -271,16 +271,22 @@ def read_readback(path):
 
 
 def read_corners(path):
+    """Functional-mode slack by corner from the final timing table."""
+    names = {"ss": "slow", "ff": "fast"}
     result = {}
     try:
         with open(path) as source:
             header = source.readline().split()
-            if header[:1] != ["corner"]:
-                raise CheckError(f"{path}: no corner table")
+            if header[:2] != ["mode", "corner"]:
+                raise CheckError(f"{path}: no mode and corner table")
             for line in source:
                 words = line.split()
-                if words:
-                    result[words[0]] = {"setup": float(words[1]), "hold": float(words[3])}
+                if not words:
+                    continue
+                if len(words) != 6:
+                    raise CheckError(f"{path}: unparsed line: {line.strip()}")
+                if words[0] == "func" and words[1] in names:
+                    result[names[words[1]]] = {"setup": float(words[2]), "hold": float(words[4])}
     except (OSError, ValueError, IndexError) as error:
         raise CheckError(f"{path}: {error}")
     for corner in ("slow", "fast"):
