@@ -42,6 +42,7 @@ ci-units: unit-bank unit-ctl unit-front unit-back unit-formal
 	@python3 tests/test_check_floorplan.py
 	@python3 tests/test_signoff_scripts.py
 	@python3 tests/test_release_floorplan.py
+	@python3 tests/test_base_digest.py
 
 # Both levels share the top-level bench, which tests every bank copy where
 # it stands.

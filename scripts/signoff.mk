@@ -107,7 +107,7 @@ ir-share:
 # Every check runs even after a failure, so that one run lists them all.
 SIGNOFF_CHECKS   := scan-shift-bank scan-shift-top reset-xcheck check-floorplan-bank check-floorplan-top \
                     flat-timing bank-latency vt-share ir-share views-check views-floorplan cell-kinds clock-gating \
-                    partial-rates eco-bad-names
+                    partial-rates eco-bad-names base-digest
 SIGNOFF_SETTINGS := FINAL_FROM=signoff SIM_BANK_DB=$(bank_DIR)/6_final.odb SIM_TOP_DB=$(RELEASED_DIR)/6_final.odb \
                     CHECK_TOP_DEF=$(RELEASED_DIR)/6_final.def
 
@@ -152,3 +152,24 @@ record:
 .PHONY: test-signoff-scripts
 test-signoff-scripts:
 	@python3 tests/test_signoff_scripts.py
+
+# ----------------------------------------------------------------------------
+# Base digest
+# ----------------------------------------------------------------------------
+# A metal-only change is valid only on the base whose layers were made. The
+# digest holds every placed cell of both final layouts (cell, place and
+# orientation, spares and fill included). make base-digest writes it for the
+# layouts at hand, and a later ECO compares its rebuilt base with the
+# digest that the release committed (BASE_REFERENCE) before it starts.
+BASE_DIGEST    := $(SO_DIR)/base_digest.json
+BASE_REFERENCE ?=
+base_levels     = --level zrop_bank=$(bank_DIR)/6_final.def --level zrop=$(RELEASED_DIR)/6_final.def
+
+.PHONY: base-digest base-digest-check
+base-digest:
+	@mkdir -p $(SO_DIR)
+	@python3 scripts/base_digest.py write $(base_levels) --out $(BASE_DIGEST) --commit $$(git rev-parse --short HEAD)
+
+base-digest-check:
+	@test -n "$(BASE_REFERENCE)" || { echo "base-digest-check: name the release's digest in BASE_REFERENCE"; exit 1; }
+	@python3 scripts/base_digest.py compare $(base_levels) --reference $(BASE_REFERENCE)
