@@ -12,7 +12,10 @@ reviewed against the statement of work, the specification and the RTL patch
 alone, with cases at limits, resets and mode changes (rows E1 to E7). The
 review ran beside the first draft of the ECO script and found no fault in
 the RTL, so the patch and the script stood as drafted, and every fix is in
-the specification. The findings are listed
+the specification. The spare cells of release 1.4 were reviewed against the
+statement of work, the specification and the spare plan alone, before the
+layout, for the ways in which a metal-only change on the base would fail
+(rows S1 to S11). The findings are listed
 below, serious ones first, each with its fix and the test or run that covers
 it. Test names refer to the runs of the top-level testbench (tb/README.rst).
 
@@ -395,6 +398,97 @@ it. Test names refer to the runs of the top-level testbench (tb/README.rst).
      - The specification states the two pulses of that case (4.3).
      - patched testbench, run ``errors``: an error as the last status, with
        the idle interrupt off and on
+   * - S1
+     - A bank module of 7 gates cannot build the ``pclk`` half of release
+       1.3's change (a register with load and reset read back into a read
+       data bit), whose seven inputs need gates with a fan-in sum, less one
+       a gate, of at least 7. The module offered 6.
+     - serious
+     - The bank module holds INV 3, NAND2 1, NOR2 3, AOI21 2, AOI22 1 and
+       XOR2 1, which builds either half of the change (plan, 10.1).
+     - spare report on the final bank: one module within 20 um of every
+       logic cell. No change has been built from the spares yet.
+   * - S2
+     - The greedy cover needs more modules than the plan estimated (45 and
+       12), since the bank's macro channels and the spine's strips beside
+       the notch need modules of their own, which puts both levels near or
+       over the 2% limit.
+     - serious
+     - The plan gives the stage's own counts (spine 50 modules of 18 cells,
+       bank 15 of 15), which hold 1.6% and 1.8% of the final placed cells.
+       The channels take modules of their own (plan, 10.2).
+     - spare stage report; spare report share
+   * - S3
+     - Reach named no metric, and a straight 30 um allows 42 um of wire,
+       more around the notch.
+     - serious
+     - Reach is the straight distance between cell centres, and the plan
+       bounds the wire at 1.41 times the reach (plan, 10.2 and 10.5).
+     - spare report (distances as defined)
+   * - S4
+     - The stage was to stop at 2%, which would leave short cells with no
+       report and a base over its limit.
+     - serious
+     - The stage fails, with the count and the first short cells, above 2%
+       or when cells are still short after four rounds (plan, 10.3).
+     - the stage's own check; spare report on a layout with spares removed
+       or moved away (``make spare-report-bad``)
+   * - S5
+     - A used x1 spare and its taps on a tight path (``stat_ready`` into
+       ``error_event``, the bank's merge loop) have no timing figure, and a
+       metal-only change has no other plan.
+     - serious
+     - Each spine module carries a BUFx2, so a tap costs one input pin, and
+       the plan states the limit (10.5). A trial change built from the
+       spares and timed at both corners was not made.
+     - open: no trial ECO on the base (README, open items)
+   * - S6
+     - A rebuilt base can differ from the made one, and an ECO on it would
+       then bind to spares at other places with no check noticing.
+     - serious
+     - ``make base-digest`` writes the cell, place and orientation of every
+       placed cell of both levels, and ``base-digest-check`` compares a
+       rebuilt base with the release's digest. Thread counts are pinned and
+       the cover is deterministic.
+     - ``tests/test_base_digest.py`` (moved and removed spares fail); the
+       release run's digest
+   * - S7
+     - Cells added after the spare stage (clock tree, hold and repair
+       buffers) were never checked for reach.
+     - minor
+     - The spare report checks every logic cell of the final layout.
+     - spare report on both final layouts
+   * - S8
+     - The domain rule gave the scan enable tree and the raw reset nets
+       both domains, asking for ``pclk`` modules far from the APB registers.
+     - minor
+     - Scan inputs, scan enables and asynchronous resets are not data and
+       give no domain (plan, 10.2).
+     - spare stage report: the ``pclk`` modules lie by the ``pclk`` logic
+   * - S9
+     - No early run sees the spares: equivalence with unmatched registers,
+       the longer chains and hold on their scan links are first met in
+       make signoff, and dont_touch on their nets would bar hold repair.
+     - minor
+     - Only the spare cells and their tie nets are kept from optimization.
+       The chain links stay open to hold repair. The equivalence of both
+       final netlists, shift timing and the scan shift run on the layouts
+       with spares.
+     - ``make bank-equiv-final``; sign-off ``equiv``, ``rtl`` and
+       ``slack``; ``make scan-shift-bank scan-shift-top``
+   * - S10
+     - The bank area, the only x2 kind and the split of tie loads
+       disagreed with the text.
+     - editorial
+     - Corrected in the plan (10.1, 10.2 and 10.4).
+     - --
+   * - S11
+     - The statement of work asks that every cell serve the function, and
+       spares serve none in the base.
+     - minor
+     - The plan gives the reason, the spares stay out of the RTL and the
+       synthesized netlist, and every cell figure counts them apart.
+     - ``make cell-kinds``; README results
    * - R7
      - The locked cell limits are twice the planned sizes, so a size check
        would pass an oversized bank.
