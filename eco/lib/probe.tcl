@@ -23,6 +23,10 @@ foreach kind $spare_kinds {
   lassign [spare_near $enable $kind] spare distance
   lappend lines [format "%-12s %-28s %8.1f um from %s" $kind [$spare getName] $distance [$enable getName]]
 }
+foreach domain {clk pclk} {
+  lassign [spare_near $enable dff $domain] spare distance
+  lappend lines [format "%-12s %-28s %8.1f um from %s" "dff $domain" [$spare getName] $distance [$enable getName]]
+}
 set out [open $::env(STAGE_OUT) w]
 puts $out [join $lines \n]
 close $out

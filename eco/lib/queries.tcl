@@ -129,9 +129,9 @@ proc spare_unused {inst kind} {
   return 1
 }
 
-# The nearest unused spare of a kind to a cell, and its distance in um
-# between the cells' centres.
-proc spare_near {near kind} {
+# The nearest unused spare of a kind to a cell, of one clock domain if one
+# is named, and its distance in um between the cells' centres.
+proc spare_near {near kind {domain *}} {
   set dbu [$::block getDbUnitsPerMicron]
   set box [$near getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
@@ -139,7 +139,7 @@ proc spare_near {near kind} {
   set best ""
   set best_distance Inf
   foreach inst [$::block getInsts] {
-    if {![string match "spare_*_${kind}_*" [$inst getName]] || ![spare_unused $inst $kind]} {
+    if {![string match "spare_${domain}_*_${kind}_*" [$inst getName]] || ![spare_unused $inst $kind]} {
       continue
     }
     set other [$inst getBBox]
@@ -150,7 +150,7 @@ proc spare_near {near kind} {
     }
   }
   if {$best eq ""} {
-    error "eco: no unused spare $kind"
+    error "eco: no unused spare $kind of domain $domain"
   }
   return [list $best $best_distance]
 }
