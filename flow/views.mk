@@ -74,6 +74,15 @@ $(eval $(call copy_view,$(views_top)/zrop.gds,$(RELEASED_DIR)/6_final.gds,zrop))
 $(eval $(call copy_view,$(views_top)/zrop.v,$(RELEASED_DIR)/6_final.v,zrop))
 $(eval $(call copy_view,$(views_top)/zrop_ss.spef,$(RELEASED_DIR)/6_final.spef,zrop))
 
+# Spare cells, one line a cell with its module, place and orientation
+$(views_bank)/zrop_bank_spares.txt: $(VIEWS_WORK)/stamps/zrop_bank flow/views/spare_list.py
+	@mkdir -p $(@D)
+	@python3 flow/views/spare_list.py --def $(bank_DIR)/6_final.def --level zrop_bank --out $@
+
+$(views_top)/zrop_spares.txt: $(VIEWS_WORK)/stamps/zrop flow/views/spare_list.py
+	@mkdir -p $(@D)
+	@python3 flow/views/spare_list.py --def $(RELEASED_DIR)/6_final.def --level zrop --out $@
+
 # The kit has one set of extraction rules, so the top's single extraction
 # serves every corner, and the fast corner's file is the same file.
 $(views_top)/zrop_ff.spef: $(views_top)/zrop_ss.spef
@@ -170,10 +179,10 @@ $(views_top)/zrop_%.lib: $(VIEWS_WORK)/stamps/zrop $(VIEWS_WORK)/zrop/zrop_views
 # ----------------------------------------------------------------------------
 # All views
 # ----------------------------------------------------------------------------
-views_bank_files := $(addprefix $(views_bank)/zrop_bank,.gds .lef .v) \
+views_bank_files := $(addprefix $(views_bank)/zrop_bank,.gds .lef .v _spares.txt) \
                     $(foreach corner,$(VIEWS_CORNERS),$(views_bank)/zrop_bank_$(corner).lib $(views_bank)/zrop_bank_$(corner).spef) \
                     $(foreach mode,$(VIEWS_MODES),$(views_bank)/zrop_bank_$(mode).sdc)
-views_top_files  := $(addprefix $(views_top)/zrop,.gds .lef .v _ss.spef _ff.spef) \
+views_top_files  := $(addprefix $(views_top)/zrop,.gds .lef .v _ss.spef _ff.spef _spares.txt) \
                     $(foreach corner,$(VIEWS_CORNERS),$(views_top)/zrop_$(corner).lib) \
                     $(foreach mode,$(VIEWS_MODES),$(views_top)/zrop_$(mode).sdc)
 
