@@ -29,10 +29,11 @@ test-check-floorplan:
 # ----------------------------------------------------------------------------
 # Cell kinds
 # ----------------------------------------------------------------------------
-# Placed cells of both final layouts by kind, beside the synthesized counts.
-# A cell of no known kind fails the target.
+# Placed cells of both final layouts by kind, beside the synthesized counts,
+# with the repair buffers split by what they serve. A cell of no known kind
+# fails the target.
 CELL_KINDS_LOG := build/so_scripts/cell_kinds.log
-cell_kinds = python3 scripts/cell_kinds.py $(1) --def $(2)/6_final.def --netlist $(2)/1_synth.v --lef $(3)
+cell_kinds = python3 scripts/cell_kinds.py $(1) --def $(2)/6_final.def --netlist $(2)/1_synth.v --lef $(3) --split
 
 .PHONY: cell-kinds
 
@@ -73,3 +74,41 @@ partial-rates: $(RELEASED_DESIGN)
 	@mkdir -p $(dir $(PARTIAL_RATES_LOG))
 	@set -o pipefail; python3 scripts/partial_rates.py --command "$(SIM_RTL)" --design $(RELEASED_DESIGN) \
 	  --build-dir build/partial_rates 2>&1 | tee $(PARTIAL_RATES_LOG)
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Spare modules of both final layouts, their connections and their reach
+# from the logic. The bad layouts are copies of the final DEFs with the spares
+# removed or moved to a corner of the die, and each must fail.
+SPARE_REPORT_LOG := build/so_scripts/spare_report.log
+SPARE_BAD_DIR    := build/spare_report/bad
+spare_report = $(OPENROAD) -no_init -no_splash -python -exit scripts/spare_report.py $(1) $(2) --lef $(3)
+
+# $(call spare_bad,DESIGN,CASE,LEFS,"FAIL LINE PATTERN" ...)
+spare_bad = code=0; \
+  $(call spare_report,$(1),$(SPARE_BAD_DIR)/$(1)_$(2).def,$(3)) > $(SPARE_BAD_DIR)/$(1)_$(2).log 2>&1 || code=$$?; \
+  for pattern in $(4); do \
+    line=$$(grep -E -m1 "^FAIL  .*$$pattern" $(SPARE_BAD_DIR)/$(1)_$(2).log || true); \
+    if [ $$code -eq 1 ] && [ -n "$$line" ]; then echo "$(1) $(2): exit 1, $$line"; \
+    else echo "$(1) $(2): exit $$code without a FAIL line matching \"$$pattern\""; status=1; fi; done
+
+.PHONY: spare-report spare-report-bad
+
+spare-report:
+	@mkdir -p $(dir $(SPARE_REPORT_LOG))
+	@set -o pipefail; { status=0; \
+	  $(call spare_report,zrop_bank,$(bank_DIR)/6_final.def,$(LEF_FILES)) || status=1; \
+	  $(call spare_report,zrop,$(RELEASED_DIR)/6_final.def,$(LEF_FILES) $(BANK_LEF)) || status=1; \
+	  exit $$status; } 2>&1 | tee $(SPARE_REPORT_LOG)
+
+spare-report-bad:
+	@mkdir -p $(SPARE_BAD_DIR)
+	@set -o pipefail; { status=0; \
+	  python3 tests/spares/bad_layouts.py $(bank_DIR)/6_final.def $(SPARE_BAD_DIR) || exit 1; \
+	  python3 tests/spares/bad_layouts.py $(RELEASED_DIR)/6_final.def $(SPARE_BAD_DIR) || exit 1; \
+	  $(call spare_bad,zrop_bank,removed,$(LEF_FILES),"no spare cells"); \
+	  $(call spare_bad,zrop_bank,moved,$(LEF_FILES),"miss the statement of work" "miss the plan"); \
+	  $(call spare_bad,zrop,removed,$(LEF_FILES) $(BANK_LEF),"no spare cells"); \
+	  $(call spare_bad,zrop,moved,$(LEF_FILES) $(BANK_LEF),"miss the statement of work" "miss the plan"); \
+	  exit $$status; } 2>&1 | tee $(SPARE_BAD_DIR)/spare_report_bad.log

@@ -158,6 +158,26 @@ def test_cell_kinds_eco_cell_missing():
            "holds 1 of the ECO's 2 cells", "cell kinds: FAIL")
 
 
+def test_cell_kinds_spares():
+    expect(cell_kinds("spares.def"), 0, "spare cells                          0        3       +3",
+           "logic                                1        1       +0",
+           "standard cells                       2       10       +8", "cell kinds: PASS")
+
+
+def test_cell_kinds_split():
+    expect(cell_kinds("spares.def", "--split"), 0,
+           "hold buffers                         0        1       +1",
+           "  for ports                          0        1       +1",
+           "setup and slew buffers               0        2       +2",
+           "  for scan                           0        1       +1",
+           "  for other logic                    0        1       +1",
+           "standard cells                       2       10       +8", "cell kinds: PASS")
+
+
+def test_cell_kinds_split_without_nets():
+    expect(cell_kinds("good.def", "--split"), 1, "good.def: no PINS section", "cell kinds: FAIL")
+
+
 # ----------------------------------------------------------------------------
 # Recorded figures
 # ----------------------------------------------------------------------------
