@@ -39,7 +39,8 @@ proc eco_place {reports} {
 # its wires go and it is routed again with the new nets, whose names start
 # with PREFIX. The router must have been started with
 # global_route -start_incremental before the edits. Fillers return after the
-# detailed route, as in the flow. The rerouted start nets are listed in
+# detailed route, as in the flow, and a change made of spares alone names
+# none, since it moved no cell. The rerouted start nets are listed in
 # REPORTS/eco_nets.txt.
 proc eco_route {reports prefix bottom top fillers} {
   set touched {}
@@ -64,7 +65,9 @@ proc eco_route {reports prefix bottom top fillers} {
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
   detailed_route -output_drc $reports/eco_route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top
 
-  filler_placement $fillers
+  if {[llength $fillers]} {
+    filler_placement $fillers
+  }
   global_connect
   check_placement -verbose
 }

@@ -154,3 +154,24 @@ proc spare_near {near kind {domain *}} {
   }
   return [list $best $best_distance]
 }
+
+# use_spare takes the nearest unused spare of a kind and domain to a cell
+# and joins it to the change: each named input leaves its tie net for the
+# given net, and a named output drives the given net. A flip-flop keeps its
+# clock, scan enable and chain, and only D and new loads on QN change. The
+# spare is noted in ::added for the routing procs.
+proc use_spare {near kind domain connections} {
+  lassign [spare_near $near $kind $domain] spare distance
+  foreach {pin net} $connections {
+    set iterm [pin_of $spare $pin]
+    $spare setDoNotTouch 0
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $net
+    $spare setDoNotTouch 1
+  }
+  lappend ::added $spare
+  lappend ::used_spares [list $spare $distance [$near getName]]
+  return $spare
+}

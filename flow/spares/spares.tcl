@@ -210,6 +210,43 @@ foreach inst $logic_cells {
   }
 }
 
+# Rows of the logic's bounding box that hold no logic yet count as one clk
+# cell a bin where the level asks for it (spare_rows), since the repair
+# after the clock tree puts buffers on long nets there.
+if {[info exists spare_rows] && $spare_rows} {
+  set box_x {Inf -Inf}
+  set box_y {Inf -Inf}
+  dict for {inst place} $place_of {
+    lassign $place x y
+    set box_x [list [expr {min([lindex $box_x 0], $x)}] [expr {max([lindex $box_x 1], $x)}]]
+    set box_y [list [expr {min([lindex $box_y 0], $y)}] [expr {max([lindex $box_y 1], $y)}]]
+  }
+  set empty 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {$y < [lindex $box_y 0] || $y > [lindex $box_y 1]} {
+      continue
+    }
+    for {set x [expr {[$box xMin] / double($dbu) + $spare_bin / 2.0}]} {$x < [$box xMax] / double($dbu)} {set x [expr {$x + $spare_bin}]} {
+      if {$x < [lindex $box_x 0] || $x > [lindex $box_x 1]} {
+        continue
+      }
+      set key [join [bin_of $x $y] ,]
+      if {[info exists bin_total($key)]} {
+        continue
+      }
+      set bin_total($key) 1
+      set bin_sum($key) [list $x $y]
+      foreach domain $spare_domains {
+        set bin_domain($key,$domain) [expr {$domain eq "clk"}]
+      }
+      incr empty
+    }
+  }
+  puts "spares: $empty bins of rows without logic count as one clk cell each"
+}
+
 set planning_reach [expr {$spare_reach - $spare_margin}]
 set span [expr {int(ceil($planning_reach / $spare_bin))}]
 set offsets {}
