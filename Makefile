@@ -266,6 +266,7 @@ RELEASED_DESIGN  := design.json
 
 include eco/lib/eco.mk
 include flow/timing/timing.mk
+include eco/spare_trial/trial.mk
 include flow/views.mk
 
 # ----------------------------------------------------------------------------

@@ -112,7 +112,7 @@ proc add_net {name} {
 # ----------------------------------------------------------------------------
 # Spare cells are named spare_MODULE_KIND_K, and their tie cells
 # spare_MODULE_tiehi and spare_MODULE_tielo. A spare gate is unused while
-# its output drives nothing, and a spare flip-flop while its D input is on
+# its output is on no net, and a spare flip-flop while its D input is on
 # its module's tie net.
 set spare_kinds {inv nand2 nor2 aoi21 oai21 aoi22 xor2 buf dff}
 
@@ -122,7 +122,7 @@ proc spare_unused {inst kind} {
     return [expr {$net ne "NULL" && [string match spare_*_tielo [[driver_of $net] getName]]}]
   }
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       return 0
     }
   }
@@ -157,18 +157,38 @@ proc spare_near {near kind {domain *}} {
 
 # use_spare takes the nearest unused spare of a kind and domain to a cell
 # and joins it to the change: each named input leaves its tie net for the
-# given net, and a named output drives the given net. A flip-flop keeps its
+# given net, and a named output drives the given net. The spare, its tie
+# net and the spares already on the given net are freed from dont_touch
+# while they are rewired. A flip-flop keeps its
 # clock, scan enable and chain, and only D and new loads on QN change. The
 # spare is noted in ::added for the routing procs.
 proc use_spare {near kind domain connections} {
   lassign [spare_near $near $kind $domain] spare distance
   foreach {pin net} $connections {
     set iterm [pin_of $spare $pin]
+    set tie [$iterm getNet]
     $spare setDoNotTouch 0
-    if {[$iterm getNet] ne "NULL"} {
+    if {$tie ne "NULL"} {
+      $tie setDoNotTouch 0
       $iterm disconnect
+      if {[string match spare_* [$tie getName]]} {
+        $tie setDoNotTouch 1
+      }
     }
+    set held {}
+    foreach other [$net getITerms] {
+      if {[[$other getInst] isDoNotTouch]} {
+        lappend held [$other getInst]
+        [$other getInst] setDoNotTouch 0
+      }
+    }
+    set held_net [$net isDoNotTouch]
+    $net setDoNotTouch 0
     $iterm connect $net
+    $net setDoNotTouch $held_net
+    foreach inst $held {
+      $inst setDoNotTouch 1
+    }
     $spare setDoNotTouch 1
   }
   lappend ::added $spare
