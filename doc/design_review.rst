@@ -414,7 +414,7 @@ it. Test names refer to the runs of the top-level testbench (tb/README.rst).
        the notch need modules of their own, which puts both levels near or
        over the 2% limit.
      - serious
-     - The plan gives the stage's own counts (spine 50 modules of 18 cells,
+     - The plan gives the stage's own counts (spine 49 modules of 18 cells,
        bank 15 of 15), which hold 1.6% and 1.8% of the final placed cells.
        The channels take modules of their own (plan, 10.2).
      - spare stage report; spare report share

@@ -173,34 +173,60 @@ block, along the notch edges as well, is left to the chip floorplan. It
 must at least meet the kit's spacing rules between the edge shapes of the
 block and the cells and wires of its neighbours.
 
-1.5 The error_irq ECO
----------------------
+1.5 Spare cells
+---------------
 
-The ECO placed the 11 cells of the Abaft-ZROP implementation plan, section
-9.1, in free sites of the spine at x = 114.4 to 124.9 um and y = 92.3 to
-101.0 um, next to the APB registers and the ``irq_enable`` synchronizer
-(``build/zrop_error_irq/reports/eco_cells.txt``).
-Their new wire, and that of the nets that the router rerouted around them,
-lies within x = 113 to 142 um and y = 88 to 102 um, as a comparison of the
-final DEF of run 20 with that of run 18 shows. The ``frozen`` and
-``goals`` checks of run 20 compared the released top with release 1.2's
-final DEF, and their results are listed below.
+Both levels carry spare cells in their base layers, so that a late logic
+change can be made in metal only (Abaft-ZROP implementation plan, section
+10). Spares come in modules of gates, scan flip-flops and two tie cells,
+placed together in free sites and fixed. Their kinds are listed below. Every
+cell is RVT.
 
-================================================  ================  ===============
-figure                                            run 20            limit
-================================================  ================  ===============
-ports, pins, pin order and outline                0 changes         0
-placed cells moved, removed or resized            0, 0 and 0        0 moved or
-                                                                    removed
-cells added                                       11                22
-nets rerouted                                     34                58
-================================================  ================  ===============
+=========  ===========  =====  ====
+kind       cell         spine  bank
+=========  ===========  =====  ====
+inverter   INVx1        3      3
+NAND2      NAND2x1      2      1
+NOR2       NOR2x1       3      3
+AOI21      AOI21x1      1      2
+OAI21      OAI21x1      1      0
+AOI22      AOI22x1      1      1
+XOR2       XOR2x2       1      1
+buffer     BUFx2        1      0
+flip-flop  SDFHx1       3      2
+tie high   TIEHIx1      1      1
+tie low    TIELOx1      1      1
+=========  ===========  =====  ====
 
-The banks, the pins, the supply grid and the feed points are those of
-release 1.2, so a chip floorplan made for release 1.2 takes the release 1.3
-top unchanged. The equivalence checks of run 20 proved the released top's
-409 outputs and 14,690 registers equal to the RTL of release 1.2 with the
-ECO's patch, with ``scan_en`` at 0.
+The spine holds 49 modules of 18 cells (882 cells), 43 on ``clk`` and 6 on
+``pclk``, spread over the spine from x = 114.7 to 278.9 um and y = 40.4 to
+190.3 um, with the ``pclk`` modules by the APB registers and the ``pclk``
+side of the crossings. Every bank holds 15 modules of 15 cells (225 cells):
+three in the channel in front of the western depth macro (x = 19 um in the
+bank's own coordinates), five in the channel in front of the eastern one
+(x = 40 um) and seven among the lanes and port registers east of the
+stencil column. The mirrored banks (MY) carry their spares mirrored. Every
+logic cell of the spine has two spine modules within 30 um, one of each of
+its clock domains, and every logic cell of a bank one bank module within
+20 um, as the project's spare report measures on the final layouts.
+
+Spares follow one tie convention. The inputs of INV, NOR2, XOR2 and BUF and
+the D inputs of the flip-flops are tied to the module's TIELO cell, and the
+inputs of NAND2, AOI21, OAI21 and AOI22 to its TIEHI cell. Gate outputs are
+unconnected. A spare flip-flop is clocked from an ungated leaf of its
+domain's tree, takes its scan enable from the chain, and stands in a chain
+of its domain, so it is a scan cell like any other and the chains of
+section 7.2 count it. Spares and their tie nets are kept from resizing,
+buffering and removal, and no chain ends on a spare. Instances are named
+``spare_DOMAIN_NN_KIND_K``, and tie cells ``spare_DOMAIN_NN_tielo`` and
+``spare_DOMAIN_NN_tiehi``.
+
+The hand-off views list every spare of each level with its module, domain,
+kind, cell, place and orientation (``zrop_spares.txt`` and
+``zrop_bank_spares.txt``, section 8.1). A change inside a bank changes all
+four copies alike, since they are one netlist. The spares take 1.6% of the
+spine's placed cells and 1.8% of each bank's, and their leakage and clock
+load are part of the power figures of section 3.4.
 
 2 Pins
 ======

@@ -698,7 +698,9 @@ bank   20 um   one bank module, so at least 11 gates and 2 flip-flops
 
 The modules are placed where these rules need them, by a greedy cover of the
 logic cells, with the reach shortened by 3 um for the spread of a module's
-cells. Each step puts the next module on the logic, where it serves the most
+cells. In the spine, rows inside the logic's bounding box that hold no logic
+at the stage count as one cell a 4 um bin, because repair after the clock
+tree puts buffers on long nets there. Each step puts the next module on the logic, where it serves the most
 cells still short of their rule, at least half the shortened reach from
 every module before it. The bank's narrow channels in front of the depth
 macros hold logic (the macros' input buffers) that no module east of the
@@ -709,7 +711,7 @@ cells (spares included).
 =====  =======  =====  ==================================
 level  modules  cells  share of placed cells
 =====  =======  =====  ==================================
-spine  50       900    1.9% at the stage, 1.6% when final
+spine  49       882    1.9% at the stage, 1.6% when final
 bank   15       225    1.9% at the stage, 1.8% when final
 =====  =======  =====  ==================================
 
@@ -764,7 +766,7 @@ whose fixed x1 cell would drive the scan output's wire. A used spare
 flip-flop keeps its clock, its scan enable and its place in the chain, and
 only its D input and its output loads change, so the design stays full scan.
 A change that needs a register on a gated leaf takes a hold mux from the
-spare gates. The spine has 150 spare flip-flops and each bank 30, about 1% of
+spare gates. The spine has 147 spare flip-flops and each bank 30, about 1% of
 the registers, which adds less than 1% to their clock power.
 
 10.5 Timing of a used spare

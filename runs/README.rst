@@ -878,3 +878,53 @@ the release records to it, in 17 minutes on eight threads.
     SIGNOFF PASS zrop_error_irq: 31 passed; not applicable: antenna, rebuilt, faults
     make signoff: PASS
 
+
+2.24 Run 23: first layouts with spare cells
+-------------------------------------------
+
+Release 1.4 folds release 1.3's patches into rtl/ and tb/ and lays both
+levels out again with spare cells (plan, section 10). The spare stage runs
+between detailed placement and the clock tree. Its first attempts failed
+in the ways below, and each fix went into the next run.
+
+- The first stage legalized the spares with every placed cell locked, and
+  in the bank's dense rows beside its pins the legalizer took modules 20 to
+  51 um from their targets, which left 746 logic cells short of a module.
+  Each spare now takes the free sites nearest its target, so no placed cell
+  moves and no module moved more than 1.2 um.
+- The clock tree stage stopped on ``Attempt to disconnect term SI of
+  dont_touch instance``, because the scan reorder rewires the spare
+  flip-flops. The reorder now frees them while it walks the chains.
+- The first routed bank had +21.2 ps of setup slack, on a path from
+  ``spare_clk_07_dff_0`` to ``scan_out[0]``. The reorder had made the spare,
+  86 um from the bank's pins in the western macro channel, the last cell of
+  chain 0. No chain now ends on a spare, and the bank read +27.4 ps.
+- The bank's global route then left one gcell edge over the stencil column
+  one track over its derated M6 capacity, with free tracks left, once the
+  spares' scan links and clock leaves crossed there. M6 keeps its whole
+  capacity in the bank, as it already did at the top.
+- The domain rule gave the scan enable tree both clocks, so the top
+  planned ``pclk`` modules all over the spine. Scan inputs, scan enables
+  and asynchronous resets now give no domain (finding S8).
+- On the first whole top the spare report found 8 repair buffers, added
+  after the clock tree near the notch's north-east corner, with one spine
+  module within 30 um in place of two. Empty rows inside the logic's
+  bounding box now count as one clk cell a bin, which took the spine from
+  46 to 49 modules.
+
+The spare review (findings S1 to S11) came back before the first whole
+layout and changed the modules: the bank module grew from 11 to 15 cells so
+that it holds either half of release 1.3's change, and the spine module
+took a BUFx2. The counts of the stage on the last layouts of the run are
+listed below.
+
+=====  =======  =====  =========================  ========================
+level  modules  cells  share at the stage         spare flip-flops
+=====  =======  =====  =========================  ========================
+bank   15       225    1.86% of 12,100 cells      30 in the four chains
+spine  49       882    1.90% of 46,381 cells      129 clk, 18 pclk
+=====  =======  =====  =========================  ========================
+
+The equivalence of the bank's final netlist with its RTL (``make
+bank-equiv-final``) passed with the 30 spare flip-flops unmatched and
+unobservable, as did the whole sign-off of both levels that followed.
