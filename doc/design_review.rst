@@ -439,9 +439,12 @@ it. Test names refer to the runs of the top-level testbench (tb/README.rst).
        metal-only change has no other plan.
      - serious
      - Each spine module carries a BUFx2, so a tap costs one input pin, and
-       the plan states the limit (10.5). A trial change built from the
-       spares and timed at both corners was not made.
-     - open: no trial ECO on the base (README, open items)
+       the plan states the limit (10.5). A trial change of release 1.3's
+       size (``CTRL`` bit 3 with its copy into ``clk``) is built from the
+       spares in metal only on a copy of the top and timed at both corners.
+     - ``make eco-spare-trial`` (run 26): sign-off's ``frozen``, ``slack``
+       and ``routing`` pass and the base digest matches. The trial has no
+       RTL, so its function is not checked (README, open items).
    * - S6
      - A rebuilt base can differ from the made one, and an ECO on it would
        then bind to spares at other places with no check noticing.

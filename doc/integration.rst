@@ -12,24 +12,20 @@ copies of the hardened partition ``zrop_bank``, with 16 SRAM macros in all.
 Its function, ports and registers are given in the Abaft-ZROP interface
 specification.
 
-The figures in these notes come from the release 1.3 top and the release 1.2
-bank. Release 1.3 is release 1.2's routed top with the error_irq ECO, a
-functional change that adds bit 2 of ``CTRL`` (``error_irq_enable``), so
-that ``stat_irq`` also signals rejected descriptors (section 6). The ECO
-added 11 cells in free sites and kept every pin, the outline and every
-placed cell of release 1.2, and the bank is unchanged (section 1.5).
+The figures in these notes come from release 1.4, a new base of both levels
+with release 1.3's logic, error interrupt included (section 6), and spare
+cells for metal-only changes (section 1.5). The outlines, pins, pin order,
+SRAM places and bank placements are those of release 1.3, which the
+project's floorplan check compares with views built from release 1.3's
+commit.
 
-Run 18 of the Abaft-ZROP run record built the release 1.2 layouts of both
-levels, with four merge buffer entries in each bank, from the RTL and
-constraints of commit ``84c77bc``. Run 19, the release run of release 1.2
-(commit ``c402870``), rebuilt them from a clean checkout with the same
-figures and gave SIGNOFF PASS at both levels. Run 20, a development run,
-signed off the release 1.3 top, built by the ECO on run 18's top, with
-every check but those of the testbench. The bank's figures are those of
-run 18. The top's figures are those of run 20 wherever the ECO can change
-them, and those that it leaves alone are marked as unchanged since run 18.
-Each table names the run and the report that it was read from, so that it
-can be refreshed from a later build.
+Run 24 of the Abaft-ZROP run record built both levels from commit
+``7e81a39`` and signed them off with every check passing but the top's
+record. Run 25, the release run of release 1.4 (the same commit), rebuilt
+them from a clean checkout with the same layouts and gave SIGNOFF PASS at
+both levels. Figures below come from run 24 and hold for run 25. Each table
+names the report that it was read from, so that it can be refreshed from a
+later build.
 
 1.1 Outline
 -----------
@@ -57,9 +53,9 @@ The banks stand as two pairs against the west and east edges, 2 um in from
 the edge, and the spine fills the space between them. The eastern pair is
 mirrored about the vertical axis, which turns the pins of all four banks
 toward the spine. The notch lies inside the spine, and the southern banks
-reach the spine above it. The bank positions in the final DEF of run 18
+reach the spine above it. The bank positions in the final DEF of run 24
 (``build/zrop/6_final.def``), for a bank of 105.894 um by 92.070 um, are
-listed below. The released top keeps them.
+listed below. They are those of release 1.3.
 
 =========  ======  ===========  ==================  ==================
 instance   corner  orientation  lower left (um)     upper right (um)
@@ -78,7 +74,7 @@ spine takes the whole width that the narrower banks leave. The floorplan
 places the banks by rule from the bank's abstract, so these coordinates
 move with the bank outline.
 
-The bank's abstract of run 18 (``build/views/zrop_bank/zrop_bank.lef``) is
+The bank's abstract of run 24 (``build/views/zrop_bank/zrop_bank.lef``) is
 listed below, in the bank's own coordinates.
 
 =====================  ===================================================
@@ -107,39 +103,39 @@ stand side by side against the west edge, each with a channel set to
 and the stencil macros form a third column. The macro columns end 50.48 um
 from the west edge.
 
-The area figures of the release 1.3 top, from the final area report of the
-layout that run 20 signed off (``build/zrop_error_irq/reports/6_final_area.txt``),
-are listed below with those of run 18.
+The area figures of the top, from the final area report of run 24
+(``build/zrop/reports/6_final_area.txt``), are listed below with those of
+release 1.3 (run 20).
 
 ==========================================  ==============  ==============
-figure                                      run 20          run 18
+figure                                      run 24          run 20
 ==========================================  ==============  ==============
-spine cells and taps                        9,620.8 um2     9,619.0 um2
+spine cells and taps                        9,727.9 um2     9,620.8 um2
 banks                                       38,998.6 um2    38,998.6 um2
-utilization over the block less the notch   65.3%           65.3%
-utilization over the bounding box           62.0%           62.0%
-placed cells of the top                     55,128          55,117
-flip-flops of the spine                     14,690          14,687
+utilization over the block less the notch   65.4%           65.3%
+utilization over the bounding box           62.1%           62.0%
+placed cells of the top, spares included    56,164          55,128
+spare cells of the top                      882             none
+flip-flops of the spine, spares included    14,837          14,690
 ==========================================  ==============  ==============
 
 1.3 Layers
 ----------
 
 The use of each layer over the block is listed below, with the top's signal
-wire on each layer as run 20 measured it (``build/so_eco_dev/report.json``).
-The ECO added 88 um of wire to the 514,372 um of run 18, all of it in
-the spine, and M7 is unchanged.
+wire on each layer as run 24 measured it (``build/signoff/zrop/report.json``),
+517,651 um in all.
 
 =====  =================================  ===============================  ============
 layer  over the spine                     over the banks                   top wire um
 =====  =================================  ===============================  ============
 M1     rails                              bank                             0
-M2     signals, rails                     bank                             74,117
-M3     signals                            bank                             125,192
-M4     signals                            bank, SRAM and bank pins         149,276
-M5     signals, straps                    bank                             79,180
-M6     signals, straps                    bank, bank supply pins           67,150
-M7     signals, straps                    signals of the top, straps       19,545
+M2     signals, rails                     bank                             81,218
+M3     signals                            bank                             121,011
+M4     signals                            bank, SRAM and bank pins         136,305
+M5     signals, straps                    bank                             75,628
+M6     signals, straps                    bank, bank supply pins           74,017
+M7     signals, straps                    signals of the top, straps       29,473
 M8     supply mesh (east-west)            supply mesh (east-west)          0
 M9     supply mesh (north-south)          supply mesh (north-south)        0
 Pad    free                               free                             0
@@ -155,11 +151,11 @@ holds no shape of the block but the notch's obstruction.
 
 The notch belongs to the blend unit on every layer. A placement blockage and
 an obstruction on each routing layer from M1 to Pad keep it free of cells,
-wires, vias and supply, and the final stage of run 18 found it free. The
+wires, vias and supply, and the final stage of run 24 found it free. The
 supply grid is built with the notch blocked 0.05 um wider on M2 and 0.2 um
 wider from M3 up, so its shapes stand at least that far from the notch.
-Rails on M1 and signal wires may reach the notch edges. The ECO's cells and
-wires stand more than 45 um north of the notch (section 1.5).
+Rails on M1 and signal wires may reach the notch edges. The spine's lowest
+spare modules stand just north of the notch, at y = 40.4 um.
 
 No chip-level wire may be routed over the block below the Pad layer. M1 to
 M7 carry signals and straps over the whole outline, and M8 and M9 hold the
@@ -236,10 +232,9 @@ All signal pins lie on the north and west edges, 606 on the north edge and
 the notch. The pin groups are listed below with their layers, the centres
 of their first and last pins along the edge (x on the north edge, y on the
 west edge) and the mean step between their pins. The table was printed by
-``scripts/pin_map.py`` from ``build/zrop/6_final.def`` of run 18, and the
-script prints the same table from the released top's DEF
-(``build/zrop_error_irq/6_final.def``). Against run 16 the north groups
-spread over the wider spine, and the west groups stayed in place.
+``scripts/pin_map.py`` from ``build/zrop/6_final.def`` of release 1.2, and
+the pins of release 1.4 are the same, as the floorplan check against release
+1.3's views shows (section 8.1).
 
 =====  ==============  ====  ==========  =======  =======  =======
 edge   group           pins  layers      from um  to um    step um
@@ -305,7 +300,7 @@ banks, and the north spread moves with the bank width.
 The block has one supply domain with the nets ``VDD`` and ``VSS``. Both
 levels use rails on M1 and M2 and straps on M5 and M6. The top joins the M6
 supply pins of the banks from M7 and carries a mesh on M8 and M9 over the
-block less the notch. The grid of run 18, read from the special nets of
+block less the notch. The grid of run 18, which release 1.4 keeps, read from the special nets of
 ``build/zrop/6_final.def``, is listed below. The special nets of the
 released top are the same.
 
@@ -335,7 +330,7 @@ half a pitch from VDD, each moved onto the nearest M9 strap of its net. The
 lattice starts a quarter pitch (12.5 um) in from the south-west corner, so
 that each net has four rows of eight points. The two points of each net that
 would fall in the notch are replaced by points on the straps just north of
-its corners. The points of run 18, the same as in run 16, are listed below.
+its corners. The points of run 18, the same as in runs 16 and 24, are listed below.
 The grid stage writes them to ``build/zrop/reports/feed_points.toml``, and
 the sign-off configurations of both tops, release 1.2's and the released
 one, repeat them as the sources of the IR analysis.
@@ -357,24 +352,22 @@ the points lies outside the block's budget.
 
 The specification allows a static IR drop of 3% on each rail, counted from
 the feed points. It is shared as 1% inside the bank and 2% at the top,
-because the drops of the two levels add. The drops of the bank in run 18
-and of the top in run 20 are listed below, from the ``ir`` checks of
-``build/signoff/zrop_bank/report.json`` and ``build/so_eco_dev/report.json``.
-The top's drops are unchanged since run 18. Both analyses are static at the
-TT corner (0.70 V), with ideal supplies at the bank's M6 supply pins and at
-the top's feed points.
+because the drops of the two levels add. The drops of run 24 are listed
+below, from the ``ir`` checks of ``build/signoff/zrop_bank/report.json`` and
+``build/signoff/zrop/report.json``. Both analyses are static at the TT
+corner (0.70 V), with ideal supplies at the bank's M6 supply pins and at the
+top's feed points.
 
-=========  ======  ======  =====  =========================================  =====
-level      net     drop    mV     worst point                                limit
-=========  ======  ======  =====  =========================================  =====
-zrop_bank  VDD     0.398%  2.79   stencil SRAM of pair 0, (46.300, 21.168)   1%
-zrop_bank  VSS     0.398%  2.79   stencil SRAM of pair 0, (46.300, 20.784)   1%
-zrop       VDD     1.670%  11.7   in u_bank2, (301.569, 152.754)             2%
-zrop       VSS     1.663%  11.6   in u_bank1, (92.979, 49.408)               2%
-both       worst   2.07%          bank and top added (``ir_share.py``)       3%
-=========  ======  ======  =====  =========================================  =====
+=========  ======  =====  =========================================  =====
+level      drop    mV     source                                     limit
+=========  ======  =====  =========================================  =====
+zrop_bank  0.49%   3.40   worst rail, ``ir`` check of the bank       1%
+zrop       1.67%   11.67  worst rail, ``ir`` check of the top        2%
+both       2.15%          bank and top added (``ir_share.py``)       3%
+=========  ======  =====  =========================================  =====
 
-The bank's points are in the bank's own coordinates. The bank's sign-off
+Release 1.3 gave 0.40% in the bank and the same 1.67% at the top. The bank's
+worst point lies by the stencil SRAM of pair 0, as in release 1.3. The bank's points are in the bank's own coordinates. The bank's sign-off
 configuration sets 8 mW for each ``fakeram_256x128`` and 3 mW for each
 ``fakeram7_256x32``, and the power of the macros rests on these figures and
 their Liberty views. The dynamic drop is not measured.
@@ -382,32 +375,30 @@ their Liberty views. The dynamic drop is not measured.
 3.4 Power on the workload
 -------------------------
 
-The power of run 20 is measured on the testbench run ``workload``, a stream
+The power of run 24 is measured on the testbench run ``workload``, a stream
 of delta8 X8D24 to delta8 D32F copies over 5,334.6 ns, in ``func`` at the TT
-corner. The figures of the ``power`` check of
-``build/so_eco_dev/report.json`` are listed below. Each bank counts with
-the power of its own sign-off run (run 18), which is measured on the bank
-testbench's run ``formats`` over 5,119.5 ns. The figures in the table are
-unchanged since run 18 at the precision shown.
+corner. The figures of the ``power`` check of ``build/signoff/zrop/report.json``
+are listed below. Each bank counts with the power of its own sign-off run,
+which is measured on the bank testbench's run ``formats`` over 5,119.5 ns.
 
-=========================================  ==========
-part                                       power mW
-=========================================  ==========
-spine, internal                            11.64
-spine, switching                           5.77
-spine, leakage                             0.02
-spine, total                               17.43
-four banks, 39.46 mW each                  157.84
-of which the SRAM macros, 34.52 mW a bank  138.07
-block                                      175.3
-=========================================  ==========
+=========================================  ==========  ==========
+part                                       run 24 mW   release 1.3
+=========================================  ==========  ==========
+spine, internal                            12.07       11.64
+spine, switching                           5.94        5.77
+spine, leakage                             0.02        0.02
+four banks, 39.40 mW each                  157.61      157.84
+of which the SRAM macros, 34.51 mW a bank  138.06      138.07
+block                                      175.65      175.27
+=========================================  ==========  ==========
 
-Of the spine's power, 4.46 mW is in the clock network, 8.50 mW in the
-registers and 4.48 mW in the logic (4.45, 8.49 and 4.48 mW in run 18), and
-the block uses 935.0 nJ over the run. The activity comes from a simulation
-without cell delays, so glitch power is left out. The SRAM power rests on their typical-only views and the
-assumed figures above, so the bank and block figures are estimates. Power
-at the SS and FF corners is not measured.
+Of the spine's power, 4.89 mW is in the clock network, 8.65 mW in the
+registers and 4.50 mW in the logic, and the block uses 937.0 nJ over the
+run. The spare flip-flops add their clock pins to the clock network. The
+activity comes from a simulation without cell delays, so glitch power is
+left out. The SRAM power rests on their typical-only views and the assumed
+figures above, so the bank and block figures are estimates. Power at the SS
+and FF corners is not measured.
 
 4 Clocks
 ========
@@ -436,96 +427,60 @@ the block, through the synchronized handshakes of the settings and the
 status and through the two-stage synchronizers of the interrupt enables, so
 ``pclk`` may come from any source with no phase relation to ``clk``.
 
-Release 1.3 adds one crossing. ``CTRL.error_irq_enable`` is a single
+``CTRL.error_irq_enable``, which came with release 1.3, is a single
 register bit on ``pclk``, and the ``clk`` domain reads it only through a
 two-stage synchronizer of its own
 (``u_control.u_completion.u_error_irq_enable_sync``), built like that of
-``CTRL.irq_enable``. The sign-off configuration of the released top
-(``signoff/zrop_error_irq.toml``) lists it as a synchronizer crossing, and
-the ``crossings`` check of run 20 found it there and no crossing unlisted.
-Run 20 counted 1,508 crossings against 1,504 in run 18, the other three
-being reset paths of the new registers in ``shift``. The constraints are
-those of release 1.2, and their 909 ps bound between the two clocks covers
-the new path.
+``CTRL.irq_enable``. ``signoff/zrop.toml`` lists it as a synchronizer
+crossing, and the ``crossings`` check of run 24 counted 1,508 crossings and
+none unlisted. The spare flip-flops cross no clock: each is clocked, scanned
+and tied within its own domain.
 
 4.2 Insertion delay and skew
 ----------------------------
 
-The clock arrivals of the release 1.3 top are listed below in ps, measured
-from the clock pin. The sign-off figures come from the ``clocks`` check of
-run 20 (``build/so_eco_dev/report.json``) on extracted parasitics. The
-layout figures come from the final clock report of the released top
-(``build/zrop_error_irq/reports/6_final_clock.txt``), whose bank rows are
-unchanged since run 18. The flat figures are those of run 18, from flat
-timing of release 1.2's top with the four banks, run on the netlists and
-parasitics that sign-off wrote (``build/so_scripts/flat/flat_timing.log``).
-Flat timing was not repeated on the released top.
+The clock arrivals of the top are listed below in ps, measured from the
+clock pin. The sign-off figures come from the ``clocks`` check of run 24
+(``build/signoff/zrop/report.json``) on extracted parasitics, the layout
+figures from the final clock report (``build/zrop/reports/6_final_clock.txt``)
+and the flat figures from flat timing of the top with the four banks
+(``build/so_scripts/flat/flat_timing.log``), on the netlists and parasitics
+that sign-off wrote.
 
 =====================================================  ===============  ===============  ==============
 figure                                                 SS               FF               source
 =====================================================  ===============  ===============  ==============
-``clk``, mean arrival at the registers                 426.1            238.8            sign-off, 20
-``pclk``, mean arrival at the registers                201.8            100.3            sign-off, 20
-``clk`` port registers, worst offset from the mean     11.3             7.2              sign-off, 20
-``pclk`` port registers, worst offset from the mean    2.8              2.8              sign-off, 20
-``clk``, spine registers, earliest and latest          415.9, 436.2     230.5, 246.8     layout, 20
-``pclk``, spine registers, earliest and latest         189.5, 194.7     92.2, 97.5       layout, 20
-bank clock pins                                        201.3 to 210.2   118.2 to 123.8   layout, 20
-bank's own tree, from its timing view                  179.3 to 180.1   98.6 to 99.1     layout, 20
-bank registers against the spine's mean                -47.1 to -37.4   -21.9 to -15.8   layout, 20
-bank registers                                         409.4 to 417.8   232.2 to 237.8   flat, 18
-spine registers                                        419.6            234.8            flat, 18
+``clk``, mean arrival at the registers                 426.2            240.5            sign-off
+``pclk``, mean arrival at the registers                231.6            118.8            sign-off
+port registers, worst offset from the mean             12.0             --               sign-off
+``clk``, spine registers, earliest and latest          415.6, 435.7     231.7, 248.2     layout
+``pclk``, spine registers, earliest and latest         228.5, 234.4     115.5, 122.1     layout
+bank clock pins                                        210.8 to 222.1   124.5 to 132.1   layout
+bank's own tree, from its timing view                  166.4 to 166.6   91.7 to 91.9     layout
+bank registers against the spine's mean                -49.9 to -38.4   -24.0 to -16.3   layout
+bank registers                                         409.8 to 420.6   232.6 to 240.5   flat
+spine registers                                        420.4            236.9            flat
 =====================================================  ===============  ===============  ==============
 
-Against run 18 the latest ``clk`` spine register at SS is 0.1 ps later, and
-the worst ``clk`` port offset at FF fell by 0.004 ps, so that it rounds to
-7.2 ps instead of 7.3 ps. The other figures are unchanged. The spine's ``clk``
-registers thus spread over 20.3 ps at SS and 16.3 ps at FF. Sign-off
-reports a clock skew of 19.9 ps, and a clock slew of 31.5 ps at TT against
-a limit of 60 ps, both unchanged since run 18. The flow builds the tree for
-a skew of 20 ps. The skew report of the timer (``6_final_skew.txt``) counts
-the bank clock pins without the bank's own tree, so the bank rows above
-stand for it.
+Sign-off reports a clock skew of 20.3 ps and a clock slew of 30.4 ps at TT
+against a limit of 60 ps. The flow builds the tree for a skew of 20 ps. The
+layout rows of the bank take the bank's own tree as the midpoint of the
+early and late clock tree tables of its timing view. Each SRAM is clocked
+ahead of its pair's data gate, so the early table ends well before the
+bank's earliest register, and these rows read low against flat timing,
+which times every register. By flat timing the bank registers stand within
+10.6 ps of the spine's mean at SS and within 4.3 ps at FF.
 
-The layout rows of the bank take the bank's own tree as the midpoint of the
-early and late clock tree tables of its timing view. Each SRAM is
-clocked ahead of its pair's data gate, so the early table (123.9 ps for a
-rising clock at SS at the smallest slew) ends well before the bank's
-earliest register (212.3 ps in the bank's own clock report). These rows
-therefore read 27.5 to 29.2 ps low at SS and 14.9 to 15.6 ps low at FF
-against flat timing, which times every register. By flat timing the bank
-registers lead the spine's mean by 1.8 to 10.2 ps at SS. At FF they stand
-within 3.0 ps of it, u_bank0 and u_bank2 ahead and u_bank1 and u_bank3
-behind.
-
-The ECO rebuilt no part of either tree. The new ``CTRL`` register hangs on
-the ``pclk`` leaf of ``CTRL.irq_enable`` (``clknet_leaf_3_pclk``), and the
-two stages of its synchronizer on the ``clk`` leaf of the ``irq_enable``
-synchronizer (``clknet_leaf_90_clk``). The late arrivals at SS on these
-leaves before and after the ECO
-(``build/zrop_error_irq/reports/eco_clock_skew.txt``) are listed below in
-ps. They carry the timer's derate, so they read higher than the rows above.
-The spread is the latest late arrival less the earliest early arrival on
-the leaf.
-
-======================  =========  ===============  ===============  ============  ==========  ==========
-leaf                    registers  before           after            new           spread SS   spread FF
-======================  =========  ===============  ===============  ============  ==========  ==========
-``clknet_leaf_3_pclk``  36 + 1     207.1 to 209.0   206.5 to 208.9   207.0         33.7, 34.0  16.8, 17.2
-``clknet_leaf_90_clk``  33 + 2     466.4 to 467.8   467.2 to 468.6   468.1, 467.9  70.5, 70.6  38.2, 38.2
-======================  =========  ===============  ===============  ============  ==========  ==========
-
-The new loads moved the late arrivals of the registers already on these
-leaves by -0.8 to +1.4 ps on the ``pclk`` leaf and by +0.4 to +1.3 ps on
-the ``clk`` leaf, and the new registers arrive within the range of their
-leaf. The spread of each leaf grew by 0.4 ps at most.
+The spare flip-flops are sinks of the tree like any register: their clock
+pins were on the root net of their domain when the tree was built, so they
+hang on ungated leaves among the registers near them.
 
 4.3 Port budgets
 ----------------
 
 A budget is the share of the period taken outside the block. It is counted
-from the mean clock arrival at the block's registers (426.1 ps after the
-``clk`` pin at SS in run 18 and in run 20), with a ``BUFx2_ASAP7_75t_R``
+from the mean clock arrival at the block's registers (426.2 ps after the
+``clk`` pin at SS in run 24), with a ``BUFx2_ASAP7_75t_R``
 driver on each input and a 4 fF load on each output. The minimum outside delay is 0 on
 every top port in every sign-off mode. The chip clock tree must therefore
 balance the neighbouring registers against that mean arrival and not
@@ -546,8 +501,7 @@ checks the real paths.
 
 The budgets are listed below. Those marked as locked are the specification's
 limits, which sign-off takes from the locked limits file, and the project's
-sign-off configuration adds the rest. The ECO moved no budget, and the
-sign-off configuration of the released top repeats those of release 1.2.
+sign-off configuration adds the rest. They are those of release 1.3, and
 ``stat_irq`` keeps the budget of the ``stat_*`` outputs.
 
 =================================  ======  ==========  ==========  ==============
@@ -712,45 +666,39 @@ the chains by the layout.
 The top has nine chains, and none mixes clocks. Each bank has four chains,
 which the top links in pairs ahead of a spine segment. The flow reorders
 each chain by clock leaf once the tree is built, and keeps its flip-flops
-and its ends. The chains of the release 1.3 top are listed below with the
+and its ends. The chains of release 1.4 are listed below with the
 flip-flops and inversions that the scan shift simulation traced in the
-final netlists of the layout of run 20 and of the run 18 bank (``make
-scan-shift-top`` with ``SIM_TOP_DB=build/zrop_error_irq/6_final.odb``),
-where a walking one passed every chain.
+final netlists of run 24 (``make scan-shift-top`` and ``make
+scan-shift-bank``), where a walking one passed every chain.
 
 =====  =====  ========================================  ==========  ==========  ======  ==========
 chain  clock  path from ``scan_in`` to ``scan_out``     bank flops  spine       length  inversions
 =====  =====  ========================================  ==========  ==========  ======  ==========
-0      clk    chain 0 of u_bank0 and u_bank1, west      2 x 511     1,782       2,804   2,828
-1      clk    chain 1 of u_bank0 and u_bank1, west      2 x 512     1,783       2,807   2,883
-2      clk    chain 2 of u_bank0 and u_bank1, west      2 x 511     1,782       2,804   2,904
-3      clk    chain 3 of u_bank0 and u_bank1, west      2 x 512     1,785       2,809   2,845
-4      clk    chain 0 of u_bank2 and u_bank3, east      2 x 511     1,782       2,804   2,828
-5      clk    chain 1 of u_bank2 and u_bank3, east      2 x 512     1,783       2,807   2,883
-6      clk    chain 2 of u_bank2 and u_bank3, east      2 x 511     1,782       2,804   2,904
-7      clk    chain 3 of u_bank2 and u_bank3, east      2 x 512     1,783       2,807   2,843
-8      pclk   the ``pclk`` flip-flops of the spine      none        422         422     422
+0      clk    chain 0 of u_bank0 and u_bank1, west      2 x 519     1,794       2,832   2,832
+1      clk    chain 1 of u_bank0 and u_bank1, west      2 x 520     1,791       2,831   2,831
+2      clk    chain 2 of u_bank0 and u_bank1, west      2 x 513     1,793       2,819   2,819
+3      clk    chain 3 of u_bank0 and u_bank1, west      2 x 524     1,807       2,855   2,855
+4      clk    chain 0 of u_bank2 and u_bank3, east      2 x 519     1,797       2,835   2,835
+5      clk    chain 1 of u_bank2 and u_bank3, east      2 x 520     1,792       2,832   2,832
+6      clk    chain 2 of u_bank2 and u_bank3, east      2 x 513     1,795       2,821   2,821
+7      clk    chain 3 of u_bank2 and u_bank3, east      2 x 524     1,822       2,870   2,870
+8      pclk   the ``pclk`` flip-flops of the spine      none        440         440     440
 =====  =====  ========================================  ==========  ==========  ======  ==========
 
-The ECO put the new ``CTRL`` register into chain 8 after ``CTRL.irq_enable``,
-and the two stages of its synchronizer into chain 3 after the
-``irq_enable`` synchronizer (Abaft-ZROP implementation plan, section 9.3).
-Against run 18, chain 3 is thus two flip-flops and two inversions longer,
-and chain 8 one of each. The six flip-flops of the three reset
-synchronizers have no scan twin in the kit and stay off the chains, which
-hold 14,684 of the spine's 14,690 flip-flops. No chain ends on a
-synchronizer's first stage. The kit's scan flip-flop has an inverted output
-only, so each stage inverts the shifted bit, and inverters on the links add
-more. A chain with an odd count returns its input inverted, which in the
-release 1.3 top makes chains 1, 3, 5 and 7 inverting and the others not.
-Chain 8, which inverted in release 1.2, no longer does. The bank chains
-count 511, 512, 511 and 512 flip-flops with 523, 550, 561 and 530
-inversions (``make scan-shift-bank``, run 18). With the smaller merge
-buffer each bank chain is 250 flip-flops shorter than in release 1.1, and
-earlier runs inverted on other chains, so the test program must take the
-lengths and inversions from the final netlist of the layout that it tests.
-A test program made for release 1.2 fails on chains 3 and 8 of release
-1.3.
+The spare flip-flops are scan cells of their domain's chains: the bank
+chains hold 30 of them, and the spine's segments 129 on ``clk`` and 18 on
+``pclk`` (chain 8). Each entered its chain after the nearest chain
+flip-flop of its domain, and the tree's reorder walked it with its leaf, so
+the chains are longer than in release 1.3. The six flip-flops of the three
+reset synchronizers have no scan twin in the kit and stay off the chains,
+which hold 14,831 of the spine's 14,837 flip-flops. No chain ends on a
+synchronizer's first stage or on a spare. The kit's scan flip-flop has an
+inverted output only, so each stage inverts the shifted bit, and a chain
+with an odd count returns its input inverted, which in release 1.4 makes
+chains 1, 2, 3, 4 and 6 inverting and the others not. The lengths and
+inversions move with every layout, so the test program must take them from
+the final netlist of the layout that it tests. A test program made for
+release 1.3 fails on every chain of release 1.4.
 
 8 Hand-off views and results
 ============================
@@ -760,14 +708,9 @@ A test program made for release 1.2 fails on chains 3 and 8 of release
 
 ``make views`` writes the hand-off views of both levels from the routed
 results to ``build/views/zrop_bank/`` and ``build/views/zrop/``, with a
-``MANIFEST`` of the sums of the results and of the views. The bank's views
-come from the run 18 bank (``build/zrop_bank``). The top's views now come
-from the released top (``build/zrop_error_irq``), the layout of run 20,
-and no longer from release 1.2's top (``build/zrop``), so they hold the
-ECO's cells. Their ``MANIFEST`` names the released top's final database,
-DEF, netlist, SPEF and GDS, and commit ``3593059`` at writing. A view set
-written from ``build/zrop`` lacks the error interrupt. The views of release
-1.3 are listed below.
+``MANIFEST`` of the sums of the results and of the views. The views of
+release 1.4 come from the layouts of ``build/zrop_bank`` and ``build/zrop``
+and are listed below.
 
 ==================  =====  ====================================  ===========================
 view                level  file                                  state
@@ -778,14 +721,20 @@ Liberty SS, TT, FF  bank   ``zrop_bank_{ss,tt,ff}.lib``          written, estima
 netlist             bank   ``zrop_bank.v``                       written
 SPEF                bank   ``zrop_bank_{ss,tt,ff}.spef``         written
 SDC func, shift     bank   ``zrop_bank_{func,shift}.sdc``        written, stand-alone
+spare list          bank   ``zrop_bank_spares.txt``              written
 GDS                 top    ``zrop.gds``                          written
 abstract LEF        top    ``zrop.lef``                          written
 Liberty SS, TT, FF  top    ``zrop_{ss,tt,ff}.lib``               written, estimate
 netlist             top    ``zrop.v``                            written
 SPEF                top    ``zrop_{ss,ff}.spef``                 written, one extraction
 SDC func, shift     top    ``zrop_{func,shift}.sdc``             written, stand-alone
-DEF                 top    ``build/zrop_error_irq/6_final.def``  written by the ECO stage
+spare list          top    ``zrop_spares.txt``                   written
 ==================  =====  ====================================  ===========================
+
+The spare lists give one line a spare cell: its module, clock domain, kind,
+instance, cell, the lower left corner of its place in um in the level's own
+coordinates, its orientation and its placement status (section 1.5). The
+bank's list holds 225 cells in 15 modules and the top's 882 in 49.
 
 The GDS holds the SRAM macros as empty cells, and the netlists leave out
 taps and fillers. The kit has one set of extraction rules, so each level
@@ -807,21 +756,19 @@ reference register's late SS arrival of 470.23 ps, 925.23 ps in all, for
 setup.
 
 ``make views-check`` reads every view back in fresh sessions and times each
-level from its netlist, SPEF and func constraints, against the final
-reports of the bank of run 18 and of the released top. It passed on the
-views of release 1.3, read the 837 pins of the top in its abstract and its
-three Liberty views, and found the four banks placed in its GDS as in the
-DEF. Its results are listed below (``summary.txt``, ps), with those of run
-18's views for the top.
+level from its netlist, SPEF and func constraints, against the flow's final
+timing of each level, taken one mode and corner a session
+(``reports/6_final_signoff.txt``). It passed on the views of release 1.4.
+Its results are listed below (``build/views_check/summary.txt``, ps).
 
-=========  ============  =========  ====  ==========  ============================================  ========
-level      check         read back  flow  difference  worst path read back                          run 18
-=========  ============  =========  ====  ==========  ============================================  ========
-zrop_bank  setup, SS     +27.23     39.6  -12.37      a conversion register to ``scan_out[2]``      +27.23
-zrop_bank  hold, FF      +14.75     14.7  +0.05       a conversion register into the resolve stage  +14.75
-zrop       setup, SS     +29.52     29.5  +0.02       ``fab_wr_ready`` into the drain               +29.53
-zrop       hold, FF      +3.63      3.6   +0.03       removal of ``presetn`` at its synchronizer    +7.32
-=========  ============  =========  ====  ==========  ============================================  ========
+=========  ============  =========  ====  ==========  ============================================
+level      check         read back  flow  difference  worst path read back
+=========  ============  =========  ====  ==========  ============================================
+zrop_bank  setup, SS     +30.42     30.4  +0.02       an input register into the conversion lanes
+zrop_bank  hold, FF      +11.30     11.3  +0.00       a scan link into the range store
+zrop       setup, SS     +26.38     27.7  -1.32       ``fab_rreq_ready`` into the descriptor queue
+zrop       hold, FF      +1.28      2.6   -1.32       removal of ``presetn`` at its synchronizer
+=========  ============  =========  ====  ==========  ============================================
 
 The check printed the summary line below.
 
@@ -829,22 +776,22 @@ The check printed the summary line below.
 
     views-check: PASS, worst setup at SS and hold at FF positive and within 5.0 ps of the flow, paths into output ports aside
 
-A delay given as a number has no clock common-path credit, so a path into
-an output port reads lower than in the flow, by 12.37 ps on the bank's
-worst path. The check passes such a difference while the slack stays
-positive, and fails on any negative slack (Hand-off views of zrop_bank and
-zrop, section 3).
+``make views-floorplan`` compares the outlines, the pins and their order,
+the SRAM places and the bank placements in these views with a reference
+extracted once from the views of release 1.3 (commit ``8a885d4``), and
+found them all unchanged: 371 pins of the bank and 839 of the top, 4 SRAMs,
+and the banks at R0, R0, MY and MY.
 
-The top's hold figure fell from +7.32 to +3.63 ps on the same path, and the
-flow's final report of the released top gives +3.6 ps where run 18 gave
-+7.3 ps. The path itself did not change. The layout flow and the hand-off
-constraints count the ``pclk`` budgets from a reference register near the
-mean arrival. After the ECO this is ``u_control.u_apb_regs.dst_base[12]``,
-whose early FF arrival of 85.04 ps is 3.7 ps earlier than that of the
-register used in run 18. The -min delay of
-``presetn`` and the other ``pclk`` inputs fell by as much. Sign-off, which
-does not count from that register, gives +6.6 ps in run 18 and +6.5 ps in
-run 20 on the same path.
+The flow's final timing and sign-off take the port budgets' reference
+register by the same rule, one corner a session, but on different
+parasitics. The flow has one extraction for both corners, while sign-off
+extracts each corner with its own RC, so the two choose other registers
+near the mean and read other slack. On the top the flow reads +27.7 ps of
+setup at SS and +2.6 ps of hold at FF where sign-off reads +32.6 ps and
++11.9 ps, hold on the same ``presetn`` removal check, and the hand-off
+constraints, which resolve the flow's reference, read 1.3 ps lower still.
+On the bank the flow reads +30.4 ps and +11.3 ps where sign-off reads
++39.9 ps and +11.1 ps.
 
 The committed constraints (``constraints/zrop_bank.sdc`` and
 ``constraints/zrop.sdc``) remain the sign-off's. Each serves both modes,
@@ -857,60 +804,37 @@ sign-off command, and can be read only where that command is installed.
 8.2 Sign-off figures
 --------------------
 
-The main figures are listed below, for the bank from its ``report.json``
-of run 18 (``build/signoff/zrop_bank/report.json``), for the released top
-from that of run 20 (``build/so_eco_dev/report.json``), and from flat
-timing of release 1.2's top with the four banks in run 18, on the netlists
-and parasitics that sign-off wrote (``build/so_scripts/flat/flat_timing.log``).
+The main figures of run 24 are listed below, for the bank from its
+``report.json`` (``build/signoff/zrop_bank/report.json``), for the top from
+its own (``build/signoff/zrop/report.json``), and from flat timing of the
+top with the four banks on the netlists and parasitics that sign-off wrote
+(``build/so_scripts/flat/flat_timing.log``).
 
 =================  ===============================  ===============================  ===============================
-figure             zrop_bank, run 18                zrop, run 20                     flat, both levels, run 18
+figure             zrop_bank                        zrop                             flat, both levels
 =================  ===============================  ===============================  ===============================
-setup slack        +54.3 ps at SS, ``in_depth``     +36.2 ps at SS in func, from     +40.9 ps at SS in func, from
+setup slack        +39.9 ps at SS, ``in_depth``     +32.6 ps at SS in func, from     +35.5 ps at SS in func, from
                    into the conversion lanes        ``fab_rreq_ready`` into the      ``fab_rreq_ready`` into the
-                                                    descriptor queue, +109.2 ps      descriptor queue, +109.2 ps
+                                                    descriptor queue, +95.8 ps       descriptor queue, +95.8 ps
                                                     in shift, from ``rst_n`` to      in shift, from ``rst_n`` to
-                                                    ``fab_rreq_valid``               ``fab_rreq_valid``
-hold slack         +14.4 ps at FF, a scan link      +6.5 ps at FF, removal of        +6.6 ps at FF, removal of
-                   between merge buffer entries     ``presetn`` at its               ``presetn`` at its
-                                                    synchronizer, +18.2 ps on a      synchronizer
-                                                    scan link into the range store
-flow's final       +39.6 ps setup at SS,            +29.5 ps setup at SS,            none
-report             +14.7 ps hold at FF              +3.6 ps hold at FF
-checks passed      28 of 29, all but ``record``     24 of the 26 that ran, all but   func and shift passed
-                                                    ``goals`` and ``record``, and
-                                                    the 5 testbench checks not run
+                                                    ``fab_wr_valid``                 ``fab_wr_valid``
+hold slack         +11.1 ps at FF, a scan link      +11.9 ps at FF, removal of       +11.1 ps at FF, a scan link
+                   into the range store             ``presetn`` at its               into a bank's range store
+                                                    synchronizer
+flow's final       +30.4 ps setup at SS,            +27.7 ps setup at SS,            none
+timing             +11.3 ps hold at FF              +2.6 ps hold at FF
+power              39.40 mW                         175.65 mW                        --
+checks passed      29, all that apply               29, all that apply but           func and shift passed
+                                                    ``record``
 =================  ===============================  ===============================  ===============================
 
-In run 18 every check that applies passed at both levels except
-``record``, which still compared with the figures of release 1.1, and the
-top's ``levels``, which follows the bank's verdict. Every project check of
-the run passed as well. Commit ``3e6ffa4`` records the figures of run 18,
-and run 19, the release run of release 1.2, rebuilt the layouts from a clean
-checkout and passed.
-
-Run 20 ran every check of the sign-off command on the released top except
-the five testbench checks (``design``, ``bench``, ``coverage``, ``mutants``
-and ``gatesim``), and its verdict is therefore FAIL. Of the 26 checks that
-ran and apply, 24 passed, ``frozen`` and ``levels`` among them. ``goals``
-ended in an error because three of the design's goals are tile rates that
-only the testbench measures, while the die area and the four goals of the
-ECO passed (section 1.5). ``record`` ended in an error because
-``runs/signoff.csv`` has no figures of the released top yet. The
-testbench checks of the released top, its tile rates among them, were not
-part of run 20 and come with the release run of release 1.3, so no figure
-of them is given here. Flat timing and the other project checks that
-``make signoff`` adds are not part of run 20 either and come with that run.
-The view read-back, the scan shift simulation and the IR share quoted in
-these notes were run separately on the layout of run 20.
-
-The top's worst paths are those of run 18. Its worst setup slack at SS
-fell by 0.2 ps to +36.2 ps, from ``fab_rreq_ready`` into the descriptor
-queue in ``func``. In ``shift``, where ``scan_mode`` takes ``rst_n`` round
-its synchronizer, the path from ``rst_n`` to ``fab_rreq_valid`` keeps
-+109.2 ps. The worst hold figure is still the removal check of ``presetn``
-at its synchronizer at FF, at +6.5 ps against +6.6 ps. Flow and sign-off
-differ on this path as section 8.1 explains.
+In run 24 the top's ``record`` check still compared with the figures of
+release 1.3, and ``make record`` then wrote those of run 24. Run 25, the
+release run, rebuilt both levels from a clean checkout of the same commit
+and passed every check at both levels with the release bars. Against
+release 1.3 the top's setup slack fell from +36.2 to +32.6 ps, on paths
+from ``fab_rreq_ready`` into the descriptor queue in both, and its hold
+slack rose from +6.5 to +11.9 ps on the same check.
 
 9 Known limits
 ==============
@@ -929,8 +853,8 @@ ASAP7 has no LVS deck.                      LVS traces metal and vias to the cel
                                             device. The top traces the banks to their pins only.
 The DRC deck runs on sampled windows.       160 of the top's 800 windows and 36 of the bank's 110.
                                             Markers in rules that stock blocks also break are not
-                                            judged (165,985 in 17 rules at the top in run 20,
-                                            14,402 in 10 at the bank in run 18).
+                                            judged (166,912 at the top and 13,963 at the bank in
+                                            run 24).
 The kit has no antenna rules.               Antenna is not checked.
 Power rests on activity without delays      Glitch power is left out, and the power and drop figures
 and on the assumed SRAM power.              are estimates.
@@ -939,10 +863,10 @@ The hand-off constraints are resolved for   Hold at SS and setup at FF read the 
 setup at SS and hold at FF.                 arrival, and would need a file of their own.
 Resolved output delays carry no clock       Paths into output ports read lower in the hand-off views
 common-path credit.                         than in the flow (12.37 ps on the bank's worst path).
-The hand-off constraints count from one     A port delay moves when another register becomes the
-reference register near the mean arrival.   reference, as the ``pclk`` inputs' -min delay did by 3.7 ps
-                                            with the ECO (section 8.1).
-The released top's testbench checks and     Not run in run 20. They come with the release run of
-flat timing.                                release 1.3, and until then the function of the ECO rests
-                                            on equivalence with the patched RTL.
+The flow's final timing reads one           The flow reads the top's hold at +2.6 ps where sign-off
+extraction for both corners.                reads +11.9 ps (section 8.1). Closure reads sign-off's
+                                            figures.
+No change has been built from the spares    A trial change of release 1.3's size (run 26) passed
+and released.                               sign-off's frozen, slack and routing checks on a copy of
+                                            the top, but its function was not checked.
 ==========================================  ==========================================================

@@ -777,3 +777,14 @@ logic that it joins, and each of its inputs taps a net that its own driver,
 which a metal change cannot resize, must then carry as well. A change on a
 path with less slack than that stage's delay cannot close in metal alone.
 The spine's BUFx2 lets a tap on such a net cost one input pin.
+
+A trial change of release 1.3's size was built from the spares on a copy of
+the release 1.4 top (``make eco-spare-trial``): ``CTRL`` bit 3 as a
+register loaded from ``apb_pwdata[3]``, from an AOI22, a NOR2, two
+inverters and a ``pclk`` flip-flop of one module, with a two-stage copy into
+``clk`` from two NOR2 and two flip-flops of a module 14 um away. At SS the
+used AOI22x1 took 34.7 ps and the NOR2x1 23.1 ps inside their module, and the
+spare flip-flop drove 4.6 fF across to the other module in 120 ps. The nets
+that the change tapped lost at most 61 ps of setup slack, on paths with
+microseconds in hand, and the ``clk`` reset net 18 ps (from 359 to 341 ps).
+Sign-off's frozen check passed with the base layers kept.

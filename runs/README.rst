@@ -222,6 +222,42 @@ estimated clocks, so they are estimates.
      - 0
      - 0
      - 9,750 (bank), 78,408
+   * - 23
+     - both
+     - routed, GDS, with spares
+     - +30.4 (bank), +27.7 (top), flow
+     - 0
+     - +11.3 (bank), +2.6 (top, FF), flow
+     - 0
+     - 0
+     - 9,750 (bank), 78,408
+   * - 24
+     - both
+     - whole sign-off, ``make signoff``
+     - +39.9 (bank), +32.6 (top)
+     - 0
+     - +11.1 (bank), +11.9 (top, FF)
+     - 0
+     - 0
+     - 9,750 (bank), 78,408
+   * - 25
+     - both
+     - clean ``make signoff RELEASE=1``, release 1.4
+     - +39.9 (bank), +32.6 (top)
+     - 0
+     - +11.1 (bank), +11.9 (top, FF)
+     - 0
+     - 0
+     - 9,750 (bank), 78,408
+   * - 26
+     - zrop
+     - spare trial, routed, sign-off frozen, slack, routing
+     - +32.6
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0
+     - 78,408
 
 2 Records
 =========
@@ -928,3 +964,130 @@ spine  49       882    1.90% of 46,381 cells      129 clk, 18 pclk
 The equivalence of the bank's final netlist with its RTL (``make
 bank-equiv-final``) passed with the 30 spare flip-flops unmatched and
 unobservable, as did the whole sign-off of both levels that followed.
+
+2.25 Run 24: development sign-off of release 1.4
+------------------------------------------------
+
+``make signoff`` on the development build of commit ``a847ca2`` and its
+document commits rebuilt the bank at eight threads, with the same final DEF
+as at four, and signed off both levels. The bank passed every check that
+applies. The top passed 29 checks and failed only ``record``, which still
+compared with release 1.3's figures, and every project check passed, the
+spare report and the floorplan check against release 1.3 among them.
+``make record`` then wrote runs/signoff.csv, and the rows of release 1.3's
+ECO top were taken out. The sign-off lines and the spare report's rules are
+below.
+
+::
+
+    SIGNOFF PASS zrop_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL zrop (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+    statement of work's rule, 4 spare gates and 2 spare flip-flops of own domain within 20 um  12504 of  12504  100.0 %
+    plan's rule, 1 bank module within 20 um                                                   12504 of  12504  100.0 %
+    statement of work's rule, 8 spare gates and 3 spare flip-flops of own domain within 30 um  54336 of  54336  100.0 %
+    plan's rule, 2 spine modules within 30 um, one of each own domain                         54336 of  54336  100.0 %
+    release-floorplan: PASS, the floorplan is as in release 1.3
+
+The figures against release 1.3 are listed below (ps, mW).
+
+==========================  ===========  ===========
+figure                      release 1.3  run 24
+==========================  ===========  ===========
+bank setup, SS              +54.3        +39.9
+bank hold, FF               +14.4        +11.1
+top setup, SS, func         +36.2        +32.6
+top setup, SS, shift        +109.2       +95.8
+top hold, FF                +6.5         +11.9
+flat setup, SS, func        +40.9        +35.5
+flat hold, FF               +6.5         +11.1
+bank power                  39.46        39.40
+top power                   175.27       175.65
+IR drop, bank and top       2.07%        2.15%
+==========================  ===========  ===========
+
+The bank lost 14.4 ps of setup. Its worst path is of the same kind as in
+release 1.3, from an ``in_depth`` input register into the conversion lanes
+(``in_depth[33]`` to ``convert_depth[49]``, against ``in_depth[119]`` to
+``convert_depth[117]``), and its clock ends differ by the same 42 ps. Its
+logic takes 11 ps longer: repair after the clock tree, which now holds the
+30 spare flip-flops, rebuilt the cone (cells named ``remap``) in another way
+than in release 1.3. The cause was not traced further. The top kept the
+kind of its worst paths, and its hold check on ``presetn`` gained 5.4 ps.
+The flow's own final timing, now one mode and corner a session as sign-off
+times, read +27.7 ps and +2.6 ps on the top, since the flow has one
+extraction for both corners where sign-off extracts each corner with its
+own RC.
+
+The top's placed cells against its synthesis, from ``make cell-kinds``, are
+listed below. Of the 16,002 cells that the layout adds, hold buffers (4,547)
+and setup and slew buffers (8,770) are most, and each kind is split by what
+it serves.
+
+======================  =====  ==========  =====  =====  ===========  =====
+kind                    scan   bank buses  ports  clock  other logic  all
+======================  =====  ==========  =====  =====  ===========  =====
+hold buffers            1,132  136         1,763  0      1,516        4,547
+setup and slew buffers  1,827  1,652       190    0      5,101        8,770
+======================  =====  ==========  =====  =====  ===========  =====
+
+The other added cells are 852 gates rebuilt by repair (against 567 fewer
+synthesized gates), 836 clock tree buffers, 678 port buffers, 4 tie cells
+and the 882 spares. Scan accounts for 2,959 buffers (the scan enable tree
+and the links between chains and banks), the ports for 1,953, and the bank
+buses for 1,788.
+
+2.27 Run 26: a metal-only change built from the spares
+------------------------------------------------------
+
+``make eco-spare-trial`` built a change of release 1.3's size from the
+spares of the development top of run 24, whose layout the release runs
+rebuilt byte for byte, on a copy of its final database. It makes ``CTRL``
+bit 3 a register loaded from ``apb_pwdata[3]`` under the write strobe and
+the ``pclk`` reset, as bit 2 is, with a two-stage copy into ``clk``
+cleared by the ``clk`` reset. The lookups of eco/lib found the logic that it
+joins by name, and ``use_spare`` took the nearest unused spares, as below
+(``reports/trial_spares.txt``).
+
+::
+
+    spare_pclk_02_dff_0           SDFHx1_ASAP7_75t_R          13.9  u_control.u_apb_regs.irq_enable$_SDFFE_PP0P_
+    spare_pclk_02_inv_1           INVx1_ASAP7_75t_R            0.8  spare_pclk_02_dff_0
+    spare_pclk_02_inv_2           INVx1_ASAP7_75t_R            1.1  spare_pclk_02_dff_0
+    spare_pclk_02_aoi22_0         AOI22x1_ASAP7_75t_R          1.4  spare_pclk_02_dff_0
+    spare_pclk_02_nor2_1          NOR2x1_ASAP7_75t_R           0.6  spare_pclk_02_dff_0
+    spare_clk_14_dff_1            SDFHx1_ASAP7_75t_R          10.3  u_control.u_completion.u_irq_enable_sync.stage2$_SDFF_PP0_
+    spare_clk_14_nor2_1           NOR2x1_ASAP7_75t_R           0.7  spare_clk_14_dff_1
+    spare_clk_14_dff_0            SDFHx1_ASAP7_75t_R           0.5  spare_clk_14_dff_1
+    spare_clk_14_nor2_0           NOR2x1_ASAP7_75t_R           1.4  spare_clk_14_dff_0
+
+The change was routed incrementally and extracted. Its first attempts
+stopped on the dont_touch marks of the spares, their tie nets and the spare
+flip-flops' output nets, and on a gate taken twice, since a gate whose
+output net had no load yet still counted as unused. ``use_spare`` now frees
+those marks while it rewires, and a gate counts as used once its output is
+on a net. The base digest of the trial's final layout equals the release
+top's, and sign-off's checks gave the lines below.
+
+::
+
+    PASS  frozen       5 of 5 items passed, 207 s
+    PASS  slack        48 of 48 items passed, 355 s
+    PASS  routing      6 of 6 items passed, 629 s
+    SIGNOFF PARTIAL zrop_spare_trial (not signed off): 3 passed; not run: lock, design, ...
+
+The slack of the nets that the change taps, before and after it, is listed
+below (ps, worst at either corner, ``reports/trial_taps.txt``).
+
+========================  =========  =========  ========  ========
+net                       setup was  setup now  hold was  hold now
+========================  =========  =========  ========  ========
+``presetn`` synchronized  9,253.7    9,244.7    133.7     133.5
+``CTRL`` not written      4,567.2    4,549.7    94.3      101.3
+``CTRL`` written          5,465.1    5,404.7    94.3      114.9
+``apb_pwdata[3]``         5,679.8    5,659.4    62.0      67.8
+``clk`` reset             359.4      341.5      137.4     143.5
+========================  =========  =========  ========  ========
+
+The new register meets setup by 5.4 ns and hold by 61.7 ps at FF, and the
+first synchronizer stage setup by 729.7 ps at SS. The trial has no RTL, so
+sign-off's function, equivalence and crossing checks were not run on it.
