@@ -19,11 +19,12 @@ SRAM places and bank placements are those of release 1.3, which the
 project's floorplan check compares with views built from release 1.3's
 commit.
 
-Run 24 of the Abaft-ZROP run record built both levels from commit
-``7e81a39`` and signed them off with every check passing but the top's
-record. Run 25, the release run of release 1.4 (the same commit), rebuilt
-them from a clean checkout with the same layouts and gave SIGNOFF PASS at
-both levels. Figures below come from run 24 and hold for run 25. Each table
+Run 24 of the Abaft-ZROP run record built both levels from the RTL and
+flow of commit ``7e81a39`` and signed them off with every check passing but
+the top's record. Run 27, the release run of release 1.4 (commit
+``aa20100``, which changes a unit test and documents), rebuilt them from a
+clean checkout with the same layouts and gave SIGNOFF PASS at both levels.
+Figures below come from run 24 and hold for run 27. Each table
 names the report that it was read from, so that it can be refreshed from a
 later build.
 
@@ -829,9 +830,9 @@ checks passed      29, all that apply               29, all that apply but      
 =================  ===============================  ===============================  ===============================
 
 In run 24 the top's ``record`` check still compared with the figures of
-release 1.3, and ``make record`` then wrote those of run 24. Run 25, the
-release run, rebuilt both levels from a clean checkout of the same commit
-and passed every check at both levels with the release bars. Against
+release 1.3, and ``make record`` then wrote those of run 24. Run 27, the
+release run, rebuilt both levels from a clean checkout and passed every
+check at both levels with the release bars. Against
 release 1.3 the top's setup slack fell from +36.2 to +32.6 ps, on paths
 from ``fab_rreq_ready`` into the descriptor queue in both, and its hold
 slack rose from +6.5 to +11.9 ps on the same check.

@@ -242,7 +242,7 @@ estimated clocks, so they are estimates.
      - 9,750 (bank), 78,408
    * - 25
      - both
-     - clean ``make signoff RELEASE=1``, release 1.4
+     - clean ``make signoff RELEASE=1``, commit ``7e81a39``
      - +39.9 (bank), +32.6 (top)
      - 0
      - +11.1 (bank), +11.9 (top, FF)
@@ -258,6 +258,15 @@ estimated clocks, so they are estimates.
      - 0
      - 0
      - 78,408
+   * - 27
+     - both
+     - clean ``make signoff RELEASE=1``, release 1.4
+     - +39.9 (bank), +32.6 (top)
+     - 0
+     - +11.1 (bank), +11.9 (top, FF)
+     - 0
+     - 0
+     - 9,750 (bank), 78,408
 
 2 Records
 =========
@@ -1036,6 +1045,24 @@ and the 882 spares. Scan accounts for 2,959 buffers (the scan enable tree
 and the links between chains and banks), the ports for 1,953, and the bank
 buses for 1,788.
 
+2.26 Run 25: release run of commit 7e81a39
+------------------------------------------
+
+``make signoff RELEASE=1`` on a fresh clone of commit ``7e81a39`` took 37
+minutes on eight threads and ended as below, with every project check
+passing. Both final DEFs equal run 24's byte for byte, and the top's
+figures equal run 24's. CI on a clean clone of the same commit then failed
+its unit group: the control unit test still expected release 1.2's
+``CTRL`` map and read bit 2, now ``error_irq_enable``, as an error. Commit
+``26e2f79`` updated the test to the specification (4.3), and the release was
+taken again on a later commit (run 27).
+
+::
+
+    SIGNOFF PASS zrop_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS zrop: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    make signoff: PASS
+
 2.27 Run 26: a metal-only change built from the spares
 ------------------------------------------------------
 
@@ -1091,3 +1118,19 @@ net                       setup was  setup now  hold was  hold now
 The new register meets setup by 5.4 ns and hold by 61.7 ps at FF, and the
 first synchronizer stage setup by 729.7 ps at SS. The trial has no RTL, so
 sign-off's function, equivalence and crossing checks were not run on it.
+
+2.28 Run 27: release 1.4
+------------------------
+
+The release run was made on a fresh clone of commit ``aa20100``, whose
+runs/signoff.csv holds the figures of run 24. It took 34 minutes on
+eight threads and ended as below, with every project check passing. Both
+final DEFs equal those of runs 24 and 25 byte for byte. runs/release-1.4.rst
+holds its record. CI passed its 8 groups on a clean clone of the same
+commit in 14 minutes on four threads, beside the release run.
+
+::
+
+    SIGNOFF PASS zrop_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS zrop: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    make signoff: PASS
