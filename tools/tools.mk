@@ -29,6 +29,10 @@ PNR_RUN       = STAGE_SCRIPT=$(2) $(PNR) --no-guess -no_init -no_splash -exit -t
                 tools/stage.tcl > $(1).log 2>&1 || { tail -n 40 $(1).log; exit 1; }
 PNR_HOOKS     := tools/stage.tcl
 
+# A metal-only change ends its session with the router's own commands for
+# held layers and untimed routes, which tools/eco_route.tcl holds.
+PNR_ECO_ROUTE := tools/eco_route.tcl
+
 # Sessions on the hand-off views run inside tools/view_stage.tcl, which ends
 # them on their timing and lets pass what timing models leave out.
 PNR_VIEW_RUN  = STAGE_SCRIPT=$(2) $(PNR) --no-guess -no_init -no_splash -exit -threads $(THREADS) \
