@@ -9,7 +9,7 @@
 # a copy, whose design description eco/lib/design.py writes.
 ECO_LIB     := eco/lib/queries.tcl eco/lib/place_route.tcl eco/lib/leaf_arrivals.tcl
 ECO_PROBE   := build/eco_probe
-eco_START   := $(RELEASED_DIR)/6_final.odb
+eco_START   := $(top_DIR)/6_final.odb
 eco_ENV      = TOP=$(top_TOP) SDC_FILE=$(top_SDC) ROUTING_LAYERS=$(top_LAYERS) \
                LEF_FILES="$(LEF_FILES) $(BANK_LEF)" LIB_FILES="$(LIB_FILES) $(call bank_lib,ss)"
 

@@ -80,6 +80,8 @@ proc buffered_port {port} {
 # A new cell starts on the cell that it joins and is noted in ::added for
 # the placement and routing procs.
 set ::added {}
+set ::rewired {}
+set ::used_spares {}
 
 proc add_cell {master name near connections} {
   set master_cell [$::db findMaster $master]
@@ -119,7 +121,15 @@ set spare_kinds {inv nand2 nor2 aoi21 oai21 aoi22 xor2 buf dff}
 proc spare_unused {inst kind} {
   if {$kind eq "dff"} {
     set net [[pin_of $inst D] getNet]
-    return [expr {$net ne "NULL" && [string match spare_*_tielo [[driver_of $net] getName]]}]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [string match spare_*_tielo [[$iterm getInst] getName]]
+      }
+    }
+    return 0
   }
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -129,8 +139,9 @@ proc spare_unused {inst kind} {
   return 1
 }
 
-# The nearest unused spare of a kind to a cell, of one clock domain if one
-# is named, and its distance in um between the cells' centres.
+# The nearest unused spare of a kind to a cell, of one clock domain or one
+# module (such as clk or clk_14) if one is named, and its distance in um
+# between the cells' centres.
 proc spare_near {near kind {domain *}} {
   set dbu [$::block getDbUnitsPerMicron]
   set box [$near getBBox]
@@ -139,7 +150,7 @@ proc spare_near {near kind {domain *}} {
   set best ""
   set best_distance Inf
   foreach inst [$::block getInsts] {
-    if {![string match "spare_${domain}_*_${kind}_*" [$inst getName]] || ![spare_unused $inst $kind]} {
+    if {![string match "spare_${domain}_*${kind}_*" [$inst getName]] || ![spare_unused $inst $kind]} {
       continue
     }
     set other [$inst getBBox]
@@ -162,7 +173,7 @@ proc spare_near {near kind {domain *}} {
 # while they are rewired. A flip-flop keeps its
 # clock, scan enable and chain, and only D and new loads on QN change. The
 # spare is noted in ::added for the routing procs.
-proc use_spare {near kind domain connections} {
+proc use_spare {near kind domain connections {role ""}} {
   lassign [spare_near $near $kind $domain] spare distance
   foreach {pin net} $connections {
     set iterm [pin_of $spare $pin]
@@ -185,6 +196,7 @@ proc use_spare {near kind domain connections} {
     set held_net [$net isDoNotTouch]
     $net setDoNotTouch 0
     $iterm connect $net
+    lappend ::rewired $net $tie
     $net setDoNotTouch $held_net
     foreach inst $held {
       $inst setDoNotTouch 1
@@ -192,6 +204,86 @@ proc use_spare {near kind domain connections} {
     $spare setDoNotTouch 1
   }
   lappend ::added $spare
-  lappend ::used_spares [list $spare $distance [$near getName]]
+  lappend ::used_spares [list $spare $distance [$near getName] $role]
   return $spare
+}
+
+# The module of a domain nearest to a cell that still holds the unused
+# spares that NEEDS lists (kind and count), as DOMAIN_NN. The distance is
+# taken to the module's unused flip-flop or, without one, to its first
+# unused spare of the kinds needed.
+proc spare_module_near {near domain needs} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set box [$near getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  array set free {}
+  array set anchor {}
+  foreach inst [$::block getInsts] {
+    if {![regexp "^spare_(${domain}_\\d\\d)_(\\w+)_\\d+\$" [$inst getName] -> module kind]} {
+      continue
+    }
+    if {![dict exists $needs $kind] || ![spare_unused $inst $kind]} {
+      continue
+    }
+    incr free($module,$kind)
+    if {![info exists anchor($module)] || $kind eq "dff"} {
+      set anchor($module) $inst
+    }
+  }
+  set best ""
+  set best_distance Inf
+  foreach module [array names anchor] {
+    set enough 1
+    dict for {kind count} $needs {
+      if {![info exists free($module,$kind)] || $free($module,$kind) < $count} {
+        set enough 0
+      }
+    }
+    if {!$enough} {
+      continue
+    }
+    set other [$anchor($module) getBBox]
+    set distance [expr {hypot(([$other xMin] + [$other xMax]) / 2.0 - $x, ([$other yMin] + [$other yMax]) / 2.0 - $y) / $dbu}]
+    if {$distance < $best_distance} {
+      set best $module
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no $domain module holds the unused spares $needs"
+  }
+  return $best
+}
+
+# The first cell before a net that is not a buffer or an inverter pair's
+# buffer, through any number of buffers.
+proc source_through_buffers {net} {
+  set inst [driver_of $net]
+  while {[string match BUF* [[$inst getMaster] getName]]} {
+    set inst [driver_of [net_on $inst A]]
+  }
+  return $inst
+}
+
+# move_pin connects a cell's pin to another net, as use_spare does for a
+# spare, with dont_touch held off while it is rewired.
+proc move_pin {inst pin net} {
+  set iterm [pin_of $inst $pin]
+  set old [$iterm getNet]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  foreach touched [list $old $net] {
+    if {$touched ne "NULL"} {
+      set was($touched) [$touched isDoNotTouch]
+      $touched setDoNotTouch 0
+    }
+  }
+  $iterm disconnect
+  $iterm connect $net
+  lappend ::rewired $old $net
+  foreach touched [array names was] {
+    $touched setDoNotTouch $was($touched)
+  }
+  $inst setDoNotTouch $held
 }
