@@ -257,14 +257,17 @@ bank: bank-place bank-equiv bank-final bank-equiv-final bank-final-timing
 # ----------------------------------------------------------------------------
 # The views, the sign-off of the top and the project's final checks take the
 # released top's results, RTL, design description and sign-off
-# configuration. Release 1.4 releases the top as its own stages build it. A
-# functional ECO on it would name its own results here, as release 1.3 did.
-RELEASED_DIR     := $(top_DIR)
-RELEASED_SIGNOFF := zrop
-RELEASED_RTL      = $(top_RTL)
-RELEASED_DESIGN  := design.json
-
+# configuration. Release 1.5 is release 1.4's routed top with the stretched
+# interrupt built from its spares, so the top still rebuilds from its own
+# stages as the base of the change.
 include eco/lib/eco.mk
+include eco/irq_stretch/eco.mk
+
+RELEASED_DIR     := $(STRETCH_DIR)
+RELEASED_SIGNOFF := $(STRETCH_NAME)
+RELEASED_RTL      = $(stretch_RTL)
+RELEASED_DESIGN  := $(STRETCH_DIR)/design.json
+
 include flow/timing/timing.mk
 include eco/spare_trial/trial.mk
 include flow/views.mk

@@ -4,7 +4,7 @@
 
 CI_DIR := build/ci
 
-.PHONY: ci ci-lock ci-model ci-units ci-bench ci-flow ci-equiv ci-early ci-floorplan
+.PHONY: ci ci-lock ci-model ci-units ci-bench ci-stretch ci-flow ci-equiv ci-early ci-floorplan
 .PHONY: unit-bank unit-ctl unit-front unit-back unit-formal
 
 # ----------------------------------------------------------------------------
@@ -51,6 +51,12 @@ ci-bench:
 	@signoff run signoff/zrop.toml --only $(CI_BENCH_CHECKS) --out $(CI_DIR)/zrop
 	@signoff run signoff/zrop_bank.toml --only $(CI_BENCH_CHECKS) --out $(CI_DIR)/zrop_bank
 
+# The stretched interrupt's patches are applied to a copy, and the patched
+# testbench runs on the patched RTL with the same checks.
+ci-stretch: $(STRETCH_DIR)/design.json
+	@signoff run signoff/$(STRETCH_NAME).toml -D stretch_dir=$(STRETCH_DIR) --only $(CI_BENCH_CHECKS) \
+	  --out $(CI_DIR)/$(STRETCH_NAME)
+
 ci-flow: bank-gpl top-gpl
 
 ci-equiv: bank-equiv
@@ -71,7 +77,7 @@ ci-floorplan: bank-gpl top-gpl
 # ----------------------------------------------------------------------------
 # Every group runs even when an earlier one fails, and the closing line
 # counts them.
-CI_GROUPS := ci-lock ci-model ci-units ci-bench ci-flow ci-equiv ci-early ci-floorplan
+CI_GROUPS := ci-lock ci-model ci-units ci-bench ci-stretch ci-flow ci-equiv ci-early ci-floorplan
 
 ci:
 	@passed=0; failed=0; \

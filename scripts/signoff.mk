@@ -99,15 +99,17 @@ ir-share:
 # ----------------------------------------------------------------------------
 # The top is built by a make of its own once the bank is done, because the
 # top reads the bank's routed hand-off only where it exists when make
-# starts. The views are written from the released top. Sign-off runs whole
-# on the bank and on the released top in turn, and the project's checks
-# read their netlists and parasitics. The scan and reset simulations run on
-# the final databases, the bank's floorplan check on its placed database,
-# and the top's on its final layout.
+# starts. The stretched interrupt is then built from the spares of the
+# rebuilt top, once its base digest matches release 1.4's, and the views
+# are written from the released top. Sign-off runs whole on the bank and on
+# the released top in turn, and the project's checks read their netlists
+# and parasitics. The scan and reset simulations run on the final
+# databases, the bank's floorplan check on its placed database, and the
+# top's on its final layout.
 # Every check runs even after a failure, so that one run lists them all.
 SIGNOFF_CHECKS   := scan-shift-bank scan-shift-top reset-xcheck check-floorplan-bank check-floorplan-top \
                     flat-timing bank-latency vt-share ir-share views-check views-floorplan cell-kinds clock-gating \
-                    partial-rates eco-bad-names base-digest spare-report spare-report-bad
+                    partial-rates eco-bad-names stretch-bad-names stretch-layers base-digest spare-report spare-report-bad
 SIGNOFF_SETTINGS := FINAL_FROM=signoff SIM_BANK_DB=$(bank_DIR)/6_final.odb SIM_TOP_DB=$(RELEASED_DIR)/6_final.odb \
                     CHECK_TOP_DEF=$(RELEASED_DIR)/6_final.def
 
@@ -122,6 +124,7 @@ SIGNOFF_FLAGS := $(if $(RELEASE),--release)
 signoff:
 	@$(MAKE) --no-print-directory bank
 	@$(MAKE) --no-print-directory top
+	@$(MAKE) --no-print-directory stretch
 	@$(MAKE) --no-print-directory views
 	@mkdir -p $(SO_DIR) && rm -f $(SIGNOFF_FAILURES)
 	@signoff run signoff/zrop_bank.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/zrop_bank 2>&1 | tee $(SO_DIR)/signoff_zrop_bank.log \

@@ -28,8 +28,9 @@ $(2)/reports/6_final_signoff.txt: $(foreach mode,$(FINAL_MODES),$(foreach corner
 endef
 
 $(eval $(call final_timing,bank,$(bank_DIR)))
-$(eval $(call final_timing,top,$(RELEASED_DIR)))
+$(eval $(call final_timing,top,$(top_DIR)))
+$(eval $(call final_timing,top,$(STRETCH_DIR)))
 
 .PHONY: bank-final-timing top-final-timing
 bank-final-timing: $(bank_DIR)/reports/6_final_signoff.txt
-top-final-timing: $(RELEASED_DIR)/reports/6_final_signoff.txt
+top-final-timing: $(top_DIR)/reports/6_final_signoff.txt
