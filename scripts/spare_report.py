@@ -64,6 +64,8 @@ SHARE_LIMIT = 0.02
 PCLK_PORTS  = re.compile(r"^(apb_.*|scan_out\[8\])$")
 SCAN_ENABLE = "scan_en"
 WORST       = 10
+SHORT_NAMES = 20
+ROLE_FIELDS = ("spare", "cell", "role", "distance_um", "joins")
 
 # ----------------------------------------------------------------------------
 # Cells
@@ -378,8 +380,12 @@ def chain_members(layout, level, faults):
     return members
 
 
-def check_connections(layout, level, modules, clock_of, faults):
-    """Return the positions of used spares, and add a fault for each bad connection."""
+def check_connections(layout, level, modules, clock_of, faults, eco=False):
+    """Return the positions of used spares, and add a fault for each bad connection.
+
+    On an ECO'd layout a spare is also used when an input leaves its module's
+    tie nets, and then takes any constant from those nets alone.
+    """
     used = set()
     ties = tie_nets(layout)
     flops = [position for module in modules.values() for position in module.members.get("dff", {}).values()]
@@ -392,6 +398,7 @@ def check_connections(layout, level, modules, clock_of, faults):
             if net is None:
                 faults.append(f"{layout.nodes[position].name} drives no net")
             tie[kind] = net
+        own = {net for net in tie.values() if net is not None}
 
         for kind, members in module.members.items():
             for position in members.values():
@@ -399,16 +406,19 @@ def check_connections(layout, level, modules, clock_of, faults):
                 pins = layout.pins_of(node)
                 expected = tie.get("tielo" if kind in TIE_LOW else "tiehi")
                 if kind == "dff":
-                    used |= check_flop(layout, module, node, position, pins, tie.get("tielo"), ties, clock_of,
-                                       chained, faults)
+                    used |= check_flop(layout, module, node, position, pins, tie, ties, clock_of, chained, faults,
+                                       eco)
                     continue
                 outputs = [net for direction, net in pins.values() if direction == "output" and net is not None]
-                if any(layout.nets[net].ports or len(layout.nets[net].loads) for net in outputs):
+                inputs = [(pin, net) for pin, (direction, net) in sorted(pins.items()) if direction == "input"]
+                if any(layout.nets[net].ports or len(layout.nets[net].loads) for net in outputs) or \
+                        eco and any(net is not None and net not in own for _, net in inputs):
                     used.add(position)
+                    if eco:
+                        for pin, net in inputs:
+                            check_held(layout, module, f"{node.name}/{pin}", net, own, ties, faults)
                     continue
-                for pin, (direction, net) in sorted(pins.items()):
-                    if direction != "input":
-                        continue
+                for pin, net in inputs:
                     if net is None:
                         faults.append(f"{node.name}/{pin} floats")
                     elif expected is None or net != expected:
@@ -417,12 +427,27 @@ def check_connections(layout, level, modules, clock_of, faults):
     return used
 
 
-def check_flop(layout, module, node, position, pins, low, ties, clock_of, chained, faults):
+def check_held(layout, module, pin, net, own, ties, faults):
+    if net is None:
+        faults.append(f"{pin} floats")
+    elif net in ties and net not in own:
+        faults.append(f"{pin} is held at {layout.nets[net].name}, not at a tie of {module.name}")
+
+
+def check_flop(layout, module, node, position, pins, tie, ties, clock_of, chained, faults, eco):
     used = set()
     name = node.name
+    low = tie.get("tielo")
+    own = {net for net in tie.values() if net is not None}
     _, data = pins.get("D", (None, None))
+    _, output = pins.get("QN", (None, None))
+    # QN carries the scan path in every case, so only a second load uses it.
+    fanout = 0 if output is None else len(layout.nets[output].loads) + len(layout.nets[output].ports)
     if data is None:
         faults.append(f"{name}/D floats")
+    elif eco and (data not in own or fanout > 1):
+        used.add(position)
+        check_held(layout, module, f"{name}/D", data, own, ties, faults)
     elif data != low:
         if data in ties:
             faults.append(f"{name}/D is tied to {layout.nets[data].name}, not to {module.name}_tielo")
@@ -454,6 +479,88 @@ def check_flop(layout, module, node, position, pins, low, ties, clock_of, chaine
     elif any(kind == "port" for kind, _ in scan_loads(node.inst.findITerm("QN").getNet())):
         faults.append(f"{name} ends scan chain {chained[name][0]}")
     return used
+
+
+# ----------------------------------------------------------------------------
+# Roles of used spares
+# ----------------------------------------------------------------------------
+class Role:
+    __slots__ = ("spare", "cell", "role", "distance", "joins", "line")
+
+    def __init__(self, spare, cell, role, distance, joins, line):
+        self.spare = spare
+        self.cell = cell
+        self.role = role
+        self.distance = distance
+        self.joins = joins
+        self.line = line
+
+
+def read_roles(path):
+    lines = path.read_text().splitlines()
+    if not lines:
+        raise ReadError(f"{path} is empty")
+    if tuple(lines[0].split("\t")) != ROLE_FIELDS:
+        raise ReadError(f"{path}:1 is not the header {' '.join(ROLE_FIELDS)}, tab-separated")
+    roles = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = [field.strip() for field in line.split("\t")]
+        if len(fields) != len(ROLE_FIELDS) or not all(fields):
+            raise ReadError(f"{path}:{number} does not hold {len(ROLE_FIELDS)} tab-separated fields")
+        spare, cell, role, distance, joins = fields
+        try:
+            distance = float(distance)
+        except ValueError:
+            raise ReadError(f"{path}:{number} gives distance {distance}, not a number") from None
+        if not math.isfinite(distance) or distance < 0:
+            raise ReadError(f"{path}:{number} gives distance {distance}")
+        if spare in roles:
+            raise ReadError(f"{path}:{number} repeats {spare} of line {roles[spare].line}")
+        roles[spare] = Role(spare, cell, role, distance, joins, number)
+    return roles
+
+
+def check_roles(layout, spares, used, roles, roles_file, faults):
+    names = {layout.nodes[position].name: position for position in spares}
+    for position in sorted(used, key=lambda position: layout.nodes[position].name):
+        name = layout.nodes[position].name
+        if name not in roles:
+            faults.append(f"{name} is used and has no row in {roles_file}")
+    for role in roles.values():
+        where = f"{roles_file}:{role.line}"
+        position = names.get(role.spare)
+        if position is None:
+            faults.append(f"{where} names {role.spare}, no spare cell of {layout.name}")
+            continue
+        if role.cell != layout.nodes[position].master:
+            faults.append(f"{where} gives {role.spare} as {role.cell}, the layout has {layout.nodes[position].master}")
+        if position not in used:
+            faults.append(f"{where} names {role.spare}, which is not used")
+
+
+def print_roles(layout, modules, used, roles):
+    module_of = {position: module.name for module in modules.values() for position in module.cells()}
+    rows = []
+    for position in sorted(used, key=lambda position: layout.nodes[position].name):
+        node = layout.nodes[position]
+        role = roles.get(node.name)
+        joined = layout.block.findInst(role.joins) if role else None
+        away = math.inf
+        if joined is not None:
+            box = joined.getBBox()
+            away = math.hypot((box.xMin() + box.xMax()) / 2 / layout.dbu - node.x,
+                              (box.yMin() + box.yMax()) / 2 / layout.dbu - node.y)
+        rows.append((node.name, node.master, module_of.get(position, "none"),
+                     figure(role.distance) if role else "none", figure(away),
+                     role.role if role else "no row", role.joins if role else ""))
+    width = max([len("role")] + [len(row[5]) for row in rows])
+    print()
+    print("Used spare cells and their roles (away um from the roles file and from the layout)")
+    print(f"  {'spare':<28} {'cell':<22} {'module':<14} {'roles':>7} {'layout':>7}  {'role':<{width}}  joins")
+    for name, master, module, given, measured, role, joins in rows:
+        print(f"  {name:<28} {master:<22} {module:<14} {given:>7} {measured:>7}  {role:<{width}}  {joins}")
+    if not rows:
+        print("  none")
 
 
 # ----------------------------------------------------------------------------
@@ -609,7 +716,44 @@ def print_worst(layout, level, rule, failing, results, masks):
               f"{figure(result['module_distance']):>9} {figure(result['flop_distance']):>7}")
 
 
-def report(layout, level):
+def print_budget(layout, level, rules, logic, results, free, masks, short_list):
+    names = {1 << number: domain for number, domain in enumerate(level.domains)}
+    rows = []
+    print()
+    print(f"Logic cells short of a rule through the used spares, every one in {short_list}")
+    for name, _, meets, shortfall in rules:
+        short = sorted((position for position in logic if meets(free[position]) and not meets(results[position])),
+                       key=lambda position: layout.nodes[position].name)
+        short.sort(key=lambda position: shortfall(results[position]), reverse=True)
+        rows += [(name, position) for position in short]
+        print(f"  {name:<34} {len(short):>7}")
+        if not short:
+            continue
+        width = max(len(layout.nodes[position].name) for position in short[:SHORT_NAMES])
+        print(f"    {'cell':<{width}} {'gates':>5} {'flops':>5} {'modules':>7}")
+        for position in short[:SHORT_NAMES]:
+            result = results[position]
+            print(f"    {layout.nodes[position].name:<{width}} {result['gates']:>5} {result['flops']:>5} "
+                  f"{result['modules']:>7}")
+        if len(short) > SHORT_NAMES:
+            print(f"    and {len(short) - SHORT_NAMES} more")
+
+    # Short list
+    lines = ["\t".join(("rule", "cell", "master", "x_um", "y_um", "domain", "gates", "flops", "modules",
+                        "module_um", "flop_um"))]
+    for name, position in rows:
+        node = layout.nodes[position]
+        result = results[position]
+        domains = "+".join(names[bit] for bit in names if masks[position] & bit)
+        lines.append("\t".join((name, node.name, node.master, f"{node.x:.2f}", f"{node.y:.2f}", domains,
+                                str(result["gates"]), str(result["flops"]), str(result["modules"]),
+                                figure(result["module_distance"]), figure(result["flop_distance"]))))
+    short_list.parent.mkdir(parents=True, exist_ok=True)
+    short_list.write_text("\n".join(lines) + "\n")
+
+
+def report(layout, level, roles=None, roles_file=None, short_list=None):
+    eco = roles is not None
     faults = []
     print(f"{layout.name} ({level.name}), reach {level.reach:g} um")
 
@@ -621,7 +765,7 @@ def report(layout, level):
                       f"first {unplaced[0]}")
     clock_of, tree = clock_trees(layout, level.domains, faults)
     modules, spares = find_modules(layout, level, faults)
-    used = check_connections(layout, level, modules, clock_of, faults) if modules else set()
+    used = check_connections(layout, level, modules, clock_of, faults, eco) if modules else set()
     logic = [position for position in standard if position not in tree and position not in spares]
     masks = clock_domains(layout, level, clock_of, tree, faults)
     unreached = 0
@@ -657,7 +801,10 @@ def report(layout, level):
     if share > SHARE_LIMIT:
         faults.append(f"{len(spares)} spare cells are {100 * share:.2f} % of {len(standard)} standard cells, "
                       f"over {100 * SHARE_LIMIT:g} %")
-    if used:
+    if eco:
+        print_roles(layout, modules, used, roles)
+        check_roles(layout, spares, used, roles, roles_file, faults)
+    elif used:
         print()
         print("Used spare cells")
         for position in sorted(used, key=lambda position: layout.nodes[position].name):
@@ -667,6 +814,10 @@ def report(layout, level):
 
     # Reach
     results, _, _ = measure_reach(layout, level, logic, masks, modules, used)
+
+    # An ECO'd layout must meet the rules with every spare free. What the
+    # used spares take from them is the budget of the next change, not a fault.
+    free = measure_reach(layout, level, logic, masks, modules, set())[0] if eco else results
     print()
     print(f"Distance from the logic cells, um {'min':>7} {'median':>7} {'95th':>7} {'max':>7}")
     for label, key in (("nearest spare module", "module_distance"),
@@ -689,17 +840,20 @@ def report(layout, level):
                          result["module_distance"])),
     ]
     print()
-    print("Rules")
+    print("Rules, spares that remain unused" if eco else "Rules")
     for name, text, meets, shortfall in rules:
         passing = sum(meets(results[position]) for position in logic)
         percent = 100 * passing / len(logic) if logic else 0.0
         print(f"  {name + ', ' + text:<88} {passing:>6} of {len(logic):>6}  {percent:5.1f} %")
     for name, text, meets, shortfall in rules:
-        failing = [position for position in logic if not meets(results[position])]
+        failing = [position for position in logic if not meets(free[position])]
         if failing:
-            failing.sort(key=lambda position: shortfall(results[position]), reverse=True)
-            faults.append(f"{len(failing)} of {len(logic)} logic cells miss the {name} ({text})")
-            print_worst(layout, level, name, failing, results, masks)
+            failing.sort(key=lambda position: shortfall(free[position]), reverse=True)
+            faults.append(f"{len(failing)} of {len(logic)} logic cells miss the {name} ({text})"
+                          + (" with every spare free" if eco else ""))
+            print_worst(layout, level, name, failing, free, masks)
+    if eco:
+        print_budget(layout, level, rules, logic, results, free, masks, short_list)
     return faults
 
 
@@ -708,8 +862,25 @@ def main():
     parser.add_argument("level", choices=LEVELS, help="module name of the level")
     parser.add_argument("def_file", type=Path)
     parser.add_argument("--lef", nargs="+", required=True, type=Path)
+    parser.add_argument("--roles", type=Path, help="roles of the used spares of an ECO'd layout, tab-separated")
+    parser.add_argument("--short-list", type=Path, help="file for the logic cells short of a rule through the "
+                        "used spares")
     arguments = parser.parse_args()
+    if (arguments.roles is None) != (arguments.short_list is None):
+        parser.error("--roles and --short-list go together")
     level = LEVELS[arguments.level]
+
+    # Roles
+    roles = None
+    if arguments.short_list:
+        arguments.short_list.unlink(missing_ok=True)
+    if arguments.roles:
+        try:
+            roles = read_roles(arguments.roles)
+        except (OSError, UnicodeError, ReadError) as error:
+            print(f"FAIL  could not read the roles file: {error}")
+            print(f"spare report: FAIL, {arguments.level}")
+            return 1
 
     missing = [str(path) for path in [arguments.def_file, *arguments.lef] if not path.is_file()]
     try:
@@ -723,9 +894,11 @@ def main():
         print(f"spare report: FAIL, {arguments.level}")
         return 1
     print(f"{arguments.def_file}")
+    if roles is not None:
+        print(f"{arguments.roles}, {len(roles)} row{'' if len(roles) == 1 else 's'}")
 
     try:
-        faults = report(layout, level)
+        faults = report(layout, level, roles, arguments.roles, arguments.short_list)
     except Exception as error:
         faults = [f"could not measure: {type(error).__name__}: {error}"]
     print()
