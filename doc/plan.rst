@@ -788,3 +788,160 @@ spare flip-flop drove 4.6 fF across to the other module in 120 ps. The nets
 that the change tapped lost at most 61 ps of setup slack, on paths with
 microseconds in hand, and the ``clk`` reset net 18 ps (from 359 to 341 ps).
 Sign-off's frozen check passed with the base layers kept.
+
+11 Stretched interrupt
+======================
+
+Release 1.5 adds ``CTRL.irq_stretch`` (interface specification, 4.3, 6 and
+7): while it is 1 in the ``clk`` domain, each cycle in which release 1.4
+drives ``stat_irq`` high is followed by one more high cycle, so that a
+collector that samples ``stat_irq`` at half the rate of ``clk`` sees every
+pulse. It is the first change built from the spares of section 10. The top's
+base layers stay those of release 1.4, the change is made in metal and vias
+from spine spares alone, and the bank is not changed.
+
+11.1 Logic
+----------
+
+The RTL change is a patch on release 1.4 (``eco/irq_stretch``). The APB
+register file gains bit 3 of ``CTRL``, written and reset as bits 1 and 2 and
+read back at bit 3. The completion unit gains a two-stage synchronizer of
+its own for the bit and a register ``irq_pulse_previous`` that holds release
+1.4's interrupt value of the cycle before. The interrupt register then
+takes ``pulse | (irq_stretch_synced & irq_pulse_previous)``, where ``pulse``
+is release 1.4's next value, and every new register is cleared by its
+domain's synchronized reset.
+
+In the layout, release 1.4's ``stat_irq`` register keeps its name, its place
+and the port, and takes the stretched value at its D input. Its old input,
+release 1.4's next value behind a hold buffer, goes to a spare flip-flop,
+which becomes ``irq_pulse_previous``. Written in the spare kinds, the change
+takes the cells listed below by part. The scan flip-flop has only an
+inverted output, so a register whose true value is read needs an inverter.
+
+===========================  ============================================  =====  =====
+part                         spare cells                                   gates  flops
+===========================  ============================================  =====  =====
+``CTRL.irq_stretch``         SDFH, INV (true value), INV (reset, active    4      1
+                             high), AOI22 (load), NOR2 (reset)
+``CTRL`` read of bit 3       OAI21 (decode and bit), INV                   2      0
+synchronizer                 2 SDFH, 2 NOR2 (``clk`` reset clears)         2      2
+stretch                      SDFH (previous pulse), NOR2 (both),           3      1
+                             AOI21 (pulse or both, reset), INV
+total                        INV 4, NOR2 4, AOI22, OAI21, AOI21, 4 SDFH    11     4
+===========================  ============================================  =====  =====
+
+The read path follows release 1.4's netlist: ``apb_prdata[3]`` is a NOR2 of
+the read strobe's complement and of ``read_data[3]``'s complement, so the
+OAI21 ORs the complement of the ``CTRL`` address decode with the register's
+QN and ANDs the result with ``read_data[3]``'s complement, and the inverter
+gives the NOR2 its new input. The ``pclk`` part fits one ``pclk`` module (7
+of its 18 cells, all three of its inverters), and the ``clk`` part one
+``clk`` module (8 of its 18 cells, all three flip-flops and all three NOR2).
+
+11.2 Spares
+-----------
+
+The stage takes the ``pclk`` module nearest to ``CTRL.irq_enable`` and the
+``clk`` module nearest to the interrupt register that still hold the
+spares of their part, and within a module the spare nearest to the cell
+that it joins. The spares of the run of release 1.5 are listed below, with
+the distance between cell centres to that cell.
+
+=========================  ========================================  ================================  ========
+spare                      role                                      joins                             distance
+=========================  ========================================  ================================  ========
+``spare_pclk_02_dff_0``    ``CTRL.irq_stretch`` register             ``irq_enable`` register           13.9 um
+``spare_pclk_02_inv_1``    true value                                the register                      0.8 um
+``spare_pclk_02_inv_2``    APB reset, active high                    the register                      1.1 um
+``spare_pclk_02_aoi22_0``  load, complement                          the register                      1.4 um
+``spare_pclk_02_nor2_1``   next state                                the register                      0.6 um
+``spare_pclk_02_oai21_0``  read of bit 3                             ``apb_prdata[3]`` NOR2            18.5 um
+``spare_pclk_02_inv_0``    ``read_data[3]``, complement              ``apb_prdata[3]`` NOR2            19.4 um
+``spare_clk_14_dff_1``     synchronizer, first stage                 ``stat_irq`` register             18.8 um
+``spare_clk_14_dff_0``     synchronizer, second stage                first stage                       0.5 um
+``spare_clk_14_nor2_1``    first stage input, clk reset clear        first stage                       0.7 um
+``spare_clk_14_nor2_0``    second stage input, clk reset clear       second stage                      1.4 um
+``spare_clk_14_dff_2``     ``irq_pulse_previous``                    ``stat_irq`` register             20.5 um
+``spare_clk_14_nor2_2``    stretch and previous pulse                ``stat_irq`` register             18.9 um
+``spare_clk_14_aoi21_0``   stretched value, complement               ``stat_irq`` register             18.6 um
+``spare_clk_14_inv_0``     ``stat_irq`` register input               ``stat_irq`` register             18.1 um
+=========================  ========================================  ================================  ========
+
+Constants come from each module's own tie cells only, and no used gate keeps
+a tied input. Every used flip-flop keeps its clock leaf, its scan enable and
+its place in its chain, and only its D input and its output loads change.
+The ``pclk`` register sits on an ungated ``pclk`` leaf and the three others
+on ungated ``clk`` leaves, so the clock tree is unchanged.
+
+11.3 Taps and their timing
+--------------------------
+
+The change taps the nets listed below. Each one's driver, which a metal
+change cannot resize, carries the added pins and wire. The release 1.4
+interrupt value is tapped ahead of its hold buffer for the AOI21: behind
+the buffer, with the two added gates and their wire, the path from
+``stat_ready`` missed setup by 5.3 ps in the stage's first run, and ahead of
+it the gates' own delay gives back the hold that the buffer gave. The
+figures are the stage's worst slack through each net before and after the
+change, from both corners timed in one session with the stage's own
+extraction, so they are estimates until sign-off times the layout.
+
+==========================================  ================  ==============  ===========
+net (signal)                                setup ps          hold ps         joins
+==========================================  ================  ==============  ===========
+``net16471`` (pulse, behind buffer)         86.5 to 32.7      51.5 to 68.2    previous D
+``_41261_`` (pulse, ahead of buffer)        86.5 to 25.2      51.5 to 68.2    AOI21 B
+``net4822`` (``rst_n`` synchronized)        371.4 to 298.2    125.0 to 129.2  AOI21 A2
+``net6712`` (``clk`` reset, high)           359.4 to 341.3    137.4 to 143.6  both NOR2 B
+``net12287`` (``presetn`` synchronized)     9253.7 to 9244.1  133.7 to 135.2  INV
+``_20601_`` (``CTRL`` not written)          4567.2 to 4530.3  94.3 to 111.0   AOI22 A1
+``_41032_`` (``CTRL`` written)              5465.1 to 5385.7  94.3 to 125.5   AOI22 B1
+``net34`` (``apb_pwdata[3]``)               5679.8 to 5660.6  62.0 to 68.0    AOI22 B2
+``net6953`` (``read_data[3]``, complement)  1301.0 to 1179.8  102.1 to 139.8  OAI21 B
+``_15569_`` (not the ``CTRL`` address)      1412.1 to 1392.6  94.3 to 111.0   OAI21 A1
+==========================================  ================  ==============  ===========
+
+The new registers' D inputs have the slack listed below in the same run.
+The worst setup is the interrupt register's, from ``stat_ready`` through
+release 1.4's interrupt logic and the AOI21 and inverter, and the worst
+hold is the second synchronizer stage's, fed from the first through one
+NOR2.
+
+=============================  ==========  ==========  =========  =========
+register                       setup SS    setup FF    hold SS    hold FF
+=============================  ==========  ==========  =========  =========
+``CTRL.irq_stretch``           5389.5      5683.2      131.8      67.1
+synchronizer, first stage      451.2       652.2       285.1      144.6
+synchronizer, second stage     446.8       649.9       89.8       36.5
+``irq_pulse_previous``         32.7        279.3       146.0      68.2
+``stat_irq`` register          25.2        277.3       117.3      52.9
+=============================  ==========  ==========  =========  =========
+
+The first stage's setup from the ``pclk`` register (720.7 ps) is the
+crossing's and is not a timing requirement. The resets reach the new
+registers as data: the ``clk`` reset clears both stages through their NOR2,
+the synchronized ``rst_n`` gates the stretch term in the AOI21, and the
+synchronized ``presetn`` clears the ``pclk`` register through its inverter
+and NOR2, each with the slack of the table above. ``stat_irq`` itself keeps
+release 1.4's register and output path (293.6 ps of setup and 56.3 ps of
+hold at the port).
+
+11.4 Layers and nets
+--------------------
+
+The change is planned on metal 1 to metal 4 and the vias between them.
+Every touched net is routed without timing and held to those layers, since
+the routers otherwise raise a net to the layers that its slack asks for (a
+first run put new nets on metal 5 to metal 7). One tapped net cannot stay
+there: ``apb_pwdata[3]`` already runs on metal 5 from its west pin, and the
+incremental route takes off the wire of every net whose pins change, so its
+new route may use metal 5 again. That net alone is held to metal 2 to
+metal 5, and the frozen layers are metal 6 to metal 9 and the vias from V5
+up. No other touched net had wire above metal 4 in the base.
+
+The change makes 11 nets and changes the pins of 18 base nets: the ten taps
+of 11.3, the QN nets of the four used flip-flops, which are also scan nets,
+and the two tie nets of each module, which lose pins. Its sign-off goal
+bounds the rerouted nets at twice these 29 (58), and no cell may be added,
+removed, moved or resized.
