@@ -267,6 +267,7 @@ RELEASED_DIR     := $(STRETCH_DIR)
 RELEASED_SIGNOFF := $(STRETCH_NAME)
 RELEASED_RTL      = $(stretch_RTL)
 RELEASED_DESIGN  := $(STRETCH_DIR)/design.json
+RELEASED_SPARE_ROLES := $(STRETCH_DIR)/reports/eco_spares.tsv
 
 include flow/timing/timing.mk
 include eco/spare_trial/trial.mk

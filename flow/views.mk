@@ -79,9 +79,12 @@ $(views_bank)/zrop_bank_spares.txt: $(VIEWS_WORK)/stamps/zrop_bank flow/views/sp
 	@mkdir -p $(@D)
 	@python3 flow/views/spare_list.py --def $(bank_DIR)/6_final.def --level zrop_bank --out $@
 
-$(views_top)/zrop_spares.txt: $(VIEWS_WORK)/stamps/zrop flow/views/spare_list.py
+# The released top's list gives each spare that its change used the role
+# that the change's stage wrote.
+$(views_top)/zrop_spares.txt: $(VIEWS_WORK)/stamps/zrop flow/views/spare_list.py $(RELEASED_SPARE_ROLES)
 	@mkdir -p $(@D)
-	@python3 flow/views/spare_list.py --def $(RELEASED_DIR)/6_final.def --level zrop --out $@
+	@python3 flow/views/spare_list.py --def $(RELEASED_DIR)/6_final.def --level zrop \
+	  $(if $(RELEASED_SPARE_ROLES),--roles $(RELEASED_SPARE_ROLES)) --out $@
 
 # The kit has one set of extraction rules, so the top's single extraction
 # serves every corner, and the fast corner's file is the same file.
