@@ -239,10 +239,70 @@ status in cycle t          error_irq_enable (clk)     ``stat_irq`` in cycle t+1
 no transfer                either                     idle interrupt alone
 =========================  =========================  ===============================
 
-``stat_irq`` stays a register output. With ``CTRL.error_irq_enable`` at 0
-every functional port and register behaves as in release 1.2. Release 1.2
-ignored writes to bit 2 of ``CTRL``, so a driver written for it must write
-that bit as 0. The three added registers lengthen two scan chains (5.1).
+``stat_irq`` stays a register output. With ``CTRL.error_irq_enable`` at 0,
+and from release 1.5 on ``CTRL.irq_stretch`` at 0 as well, every functional
+port and register behaves as in release 1.2. Release 1.2 ignored writes to
+bit 2 of ``CTRL``, so a driver written for it must write that bit as 0. The
+three added registers lengthen two scan chains (5.1).
+
+From release 1.5 on, ``CTRL.irq_stretch`` lengthens each pulse of
+``stat_irq`` by one cycle, so that an interrupt collector that samples
+``stat_irq`` at half the rate of ``clk`` cannot miss a pulse. The pulse value
+of a cycle is the value that the rules above give ``stat_irq`` in that cycle,
+which is ``stat_irq`` as release 1.4 drives it. While ``CTRL.irq_stretch`` is
+1 in the ``clk`` domain in cycle t, ``stat_irq`` in cycle t+1 is the OR of the
+pulse values of cycles t+1 and t. The bit is taken in cycle t, the cycle of
+the pulse being stretched, and the ``clk`` edge that ends cycle t sets
+``stat_irq`` for cycle t+1, so a write of the bit takes effect by the edge
+count of 6 for that edge. The outcomes are listed below.
+
+==========================  =====================  =====================  =========================
+irq_stretch (clk) in t      pulse value in t       pulse value in t+1     ``stat_irq`` in cycle t+1
+==========================  =====================  =====================  =========================
+either                      either                 1                      1
+0                           either                 0                      0
+1                           0                      0                      0
+1                           1                      0                      1
+==========================  =====================  =====================  =========================
+
+A pulse whose last cycle has the bit at 1 in the ``clk`` domain is then at
+least two cycles long, and an isolated pulse of one cycle becomes two. A
+pulse whose last cycle has the bit at 0, as when a write clears the bit so
+that it takes effect on the edge that ends the pulse, is not lengthened. Pulses that touch (in adjacent cycles) merge as before,
+and pulses one cycle apart now merge too, since the stretch fills the low
+cycle between them. Pulses with two or more low cycles between them stay
+apart, with one low cycle less between them. The cases named above become
+the pulses listed below, with every error status sent while
+``CTRL.error_irq_enable`` and ``CTRL.irq_stretch`` are 1 in the ``clk``
+domain and the idle pulse enabled.
+
+=======================================  ======================  =================================
+case                                     pulse values            ``stat_irq`` with the stretch
+=======================================  ======================  =================================
+one error status in cycle t              t+1                     t+1 and t+2, one pulse
+n error statuses in cycles t to t+n-1    t+1 to t+n              t+1 to t+n+1, n+1 cycles
+error statuses in cycles t and t+2       t+1 and t+3             t+1 to t+4, one pulse
+last status before idle an error, in t   t+1 (error) and t+3     t+1 to t+4, one pulse
+                                         (idle)
+idle pulse with no error pulse near it   one cycle c             c and c+1, one pulse
+=======================================  ======================  =================================
+
+A merged pulse has one rising edge for several errors, or for errors and an
+idle, so software learns of them from the counters and not by counting
+edges. On every rising edge of ``stat_irq`` it reads ``STATUS.busy``,
+``TILES_ERROR`` and ``TILES_DONE``, and compares each counter with the value
+of its previous read. The differences are the errors and the completed
+copies since that read, and ``STATUS.busy`` at 0 shows that the engine has
+gone idle. Each pulse value comes after the status that it signals, and the
+snapshots are at most six ``pclk`` cycles plus four ``clk`` cycles old (6),
+so reads that start that long or longer after the last high cycle of a pulse
+see every status counted that the pulse signals, and ``STATUS.busy`` at 0
+when the pulse holds the idle pulse. No error and no idle is then lost when
+pulses merge.
+
+With ``CTRL.irq_stretch`` at 0 every port and register behaves exactly as in
+release 1.4. Release 1.4 ignored writes to bit 3 of ``CTRL``, so a driver
+written for it must write that bit as 0.
 
 5 Ports
 =======
@@ -323,7 +383,8 @@ The register map is listed below.
 =======  ====================  ====  ======================================================
 offset   name                  type  fields
 =======  ====================  ====  ======================================================
-0x000    CTRL                  RW    0 start (write 1, reads 0), 1 irq_enable, 2 error_irq_enable
+0x000    CTRL                  RW    0 start (write 1, reads 0), 1 irq_enable, 2 error_irq_enable,
+                                     3 irq_stretch
 0x004    STATUS                RO    0 busy, 1 capture pending, 2 settings captured
 0x008    TILES_DONE            RO    copies completed since the ``clk`` reset
 0x00C    TILES_ERROR           RO    copies completed with an error
@@ -351,22 +412,25 @@ domain. The capture waits until the core is idle, so a copy in flight keeps
 the settings that it started with. ``STATUS.capture_pending`` is 1 from the
 write until the capture is done, and ``STATUS.settings captured`` already
 reads 1 when it falls after a completed capture. A start written while a
-capture is pending is ignored, while the same write still sets
-``CTRL.irq_enable`` and ``CTRL.error_irq_enable``. Writes of the surface
-registers while the core is busy change the registers at once and take
-effect at the next start. The two interrupt enables take effect through
-their synchronizers, without a start. ``desc_ready`` is 0
+capture is pending is ignored, while the same write still sets bits 1 to 3
+of ``CTRL`` (``CTRL.irq_enable``, ``CTRL.error_irq_enable`` and
+``CTRL.irq_stretch``). Writes of the surface registers while the core is
+busy change the registers at once and take effect at the next start. The
+two interrupt enables and ``CTRL.irq_stretch`` take effect through their
+synchronizers, without a start. ``desc_ready`` is 0
 until the first capture after a ``clk`` reset, and while a capture waits in
 the ``clk`` domain for the core to become idle, so that a steady stream of
-descriptors cannot hold the capture off. ``CTRL.irq_enable`` and
-``CTRL.error_irq_enable`` (release 1.3) each reach the ``clk`` domain
-through a two-stage synchronizer of their own. Counted from the ``pclk``
-edge that ends a write of ``CTRL``, ``stat_irq`` as set on the first or
-second ``clk`` edge follows each bit's old value, on the third edge either
-value, and from the fourth edge on the new value. The two bits cross
-separately, so a write that changes both may take effect in one on the
-third edge and in the other on the fourth. An address whose two low bits
-are not zero gives ``apb_pslverr``.
+descriptors cannot hold the capture off. ``CTRL.irq_enable``,
+``CTRL.error_irq_enable`` (release 1.3) and ``CTRL.irq_stretch`` (release
+1.5) each reach the ``clk`` domain through a two-stage synchronizer of their
+own. Counted from the ``pclk`` edge that ends a write of ``CTRL``,
+``stat_irq`` as set on the first or second ``clk`` edge follows each bit's
+old value, on the third edge either value, and from the fourth edge on the
+new value. For ``CTRL.irq_stretch`` this is the edge that ends the cycle of
+the pulse being stretched (4.3). The three bits cross separately, so a
+write that changes more than one may take effect in one on the third edge
+and in another on the fourth. An address whose two low bits are not zero
+gives ``apb_pslverr``.
 
 ``STATUS.busy``, ``TILES_DONE`` and ``TILES_ERROR`` are snapshots taken in
 the ``clk`` domain and moved to ``pclk`` through a handshake. They are at
@@ -387,15 +451,18 @@ captured settings and the counters, and holds those handshakes low. Copies
 in flight are lost without status. A ``presetn`` reset alone returns the
 registers to their defaults and holds ``apb_pready`` low. A copy in flight
 keeps its captured settings and completes. The reset clears
-``CTRL.irq_enable`` and ``CTRL.error_irq_enable`` by the second ``pclk``
-edge after ``presetn`` falls, since the clear passes the reset's own
-synchronizer first, and each enable synchronizer then passes the 0 as it
-passes a write. From the fourth ``clk`` edge after that ``pclk`` edge,
-``stat_irq`` shows neither an error nor an idle pulse. A ``clk`` reset alone
-clears both enable synchronizers, and ``stat_irq`` is 0 from the second
-``clk`` edge after ``rst_n`` falls. The register bits, which it leaves alone, reach the
-``clk`` domain again two ``clk`` edges after the release has passed the
-reset's own synchronizer. A capture handshake cut by either
+``CTRL.irq_enable``, ``CTRL.error_irq_enable`` and ``CTRL.irq_stretch`` by
+the second ``pclk`` edge after ``presetn`` falls, since the clear passes the
+reset's own synchronizer first, and each synchronizer then passes the 0 as
+it passes a write. From the fourth ``clk`` edge after that second ``pclk``
+edge, ``stat_irq`` shows neither an error nor an idle pulse, and no pulse is
+stretched. A ``clk`` reset alone clears the three synchronizers
+and the register that holds the previous cycle's pulse value for the
+stretch, and ``stat_irq`` is 0 from the second ``clk`` edge after ``rst_n``
+falls, in the middle of a stretched pulse too. After the release no pulse
+from before the reset is stretched. The register bits, which the ``clk``
+reset leaves alone, reach the ``clk`` domain again two ``clk`` edges after
+the release has passed the reset's own synchronizer. A capture handshake cut by either
 reset is abandoned, and ``STATUS.settings captured`` then shows whether the
 ``clk`` domain holds settings. A start written while ``rst_n`` is asserted
 stays pending and is captured after the release, while a start already
@@ -692,13 +759,15 @@ SRAM pair                                         one edge, and the merge buffer
 two descriptors for one tile in flight            forbidden to the user (4.2); the later one is held
                                                   until the earlier one's last write beat is accepted
 APB write while the core is busy                  the register changes at once; the core keeps its
-                                                  captured settings until the next start, and the
-                                                  interrupt enables act after their synchronizers (6)
-``CTRL.start`` while a capture is pending         the start is ignored; the enable bits are written
+                                                  captured settings until the next start, and
+                                                  bits 1 to 3 of ``CTRL`` act after their
+                                                  synchronizers (6)
+``CTRL.start`` while a capture is pending         the start is ignored; bits 1 to 3 are written
 a ``CTRL`` write and a status transfer            the transfer follows the old or the new enable by
                                                   the edge count of 6
 an error pulse and an idle pulse                  one high cycle when due in one cycle, one longer
-                                                  pulse when in adjacent cycles (4.3)
+                                                  pulse when in adjacent cycles, or one cycle apart
+                                                  while ``CTRL.irq_stretch`` is 1 (4.3)
 a reset of one domain during a capture            the capture is abandoned (7)
 a read of an address after a write beat to it     the fabric returns the written data (5.2)
 status and the last write beat of a copy          status follows the beat's acceptance
