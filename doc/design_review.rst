@@ -15,7 +15,11 @@ the RTL, so the patch and the script stood as drafted, and every fix is in
 the specification. The spare cells of release 1.4 were reviewed against the
 statement of work, the specification and the spare plan alone, before the
 layout, for the ways in which a metal-only change on the base would fail
-(rows S1 to S11). The findings are listed
+(rows S1 to S11). The stretched interrupt of release 1.5 was reviewed
+against the statement of work, the specification change and the ECO plan
+alone (plan, section 11), after a first routed run of the change and before
+its sign-off, by working each pulse pattern, reset and crossing case through
+the planned gates (rows T1 to T6). The findings are listed
 below, serious ones first, each with its fix and the test or run that covers
 it. Test names refer to the runs of the top-level testbench (tb/README.rst).
 
@@ -492,6 +496,62 @@ it. Test names refer to the runs of the top-level testbench (tb/README.rst).
      - The plan gives the reason, the spares stay out of the RTL and the
        synthesized netlist, and every cell figure counts them apart.
      - ``make cell-kinds``; README results
+   * - T1
+     - The plan wrote the interrupt register's next value as ``pulse |
+       (irq_stretch_synced & irq_pulse_previous)`` with no reset term, while
+       its gates AND the stretch term with the synchronized ``rst_n``. With
+       ``rst_n`` falling in a pulse's cycle, that formula gives 1 on the next
+       edge and the gates give 0, so a patch written from the formula would
+       fail equivalence.
+     - major (text)
+     - The RTL clears both registers on the synchronized reset, as the gates
+       do: release 1.4's next value carries the reset, which also clears
+       ``irq_pulse_previous``, and the AOI21 gates the stretch term. The plan
+       (11.1) now says so.
+     - sign-off ``equiv`` and ``rtl`` on the changed top; bench case
+       ``rst_n`` in mid-pulse
+   * - T2
+     - The plan's setup figures (25.2 and 32.7 ps) did not say whether they
+       held the 27 ps uncertainty and 5% OCV, so the interrupt path could
+       have been negative at sign-off.
+     - minor
+     - They hold the uncertainty and come from the stage's own extraction.
+       The plan (11.3) adds sign-off's figure, +23.2 ps of setup on that path
+       and +12.5 ps of hold.
+     - sign-off ``slack`` on the changed top
+   * - T3
+     - The frozen list leaves metal 5 and V4 open to every net, though only
+       the write data bit may change there, and the plan named metal 1 as a
+       routing layer where the statement of work routes on M2 and above.
+     - minor
+     - The touched nets route on M2 to M4 with pin access on M1, and the
+       write data bit on M2 to M5. A project check compares both layouts
+       net by net and fails where any other net changed on metal 5 or V4.
+     - ``make stretch-layers`` and its bad case
+   * - T4
+     - The crossing net and the new flip-flops' QN nets had no load or slew
+       figure, and a metal-only change cannot buffer them.
+     - editorial
+     - The plan (11.3) gives the crossing net's 16 um, four loads, 5.2 fF
+       and 80 ps slew at SS, and the other QN nets' figures.
+     - sign-off ``electrical`` on the changed top
+   * - T5
+     - The specification counted the end of a ``presetn`` clear from the
+       ``pclk`` edge where the clear lands, which is the first or the
+       second edge after ``presetn`` falls, so a testbench counting from the
+       first edge could fail a correct netlist.
+     - minor
+     - The specification (7) counts from the second ``pclk`` edge after
+       ``presetn`` falls.
+     - bench case ``presetn`` in mid-pulse
+   * - T6
+     - The specification said that every pulse is at least two cycles long
+       while the bit is 1, which fails when a write clears the bit so that
+       it takes effect on the edge that ends a pulse.
+     - editorial
+     - The rule is stated for a bit that is 1 in the ``clk`` domain in the
+       pulse's last cycle, and the outcome tables stand.
+     - bench case enable written in each cycle of its crossing
    * - R7
      - The locked cell limits are twice the planned sizes, so a size check
        would pass an oversized bank.

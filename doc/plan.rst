@@ -810,7 +810,11 @@ its own for the bit and a register ``irq_pulse_previous`` that holds release
 1.4's interrupt value of the cycle before. The interrupt register then
 takes ``pulse | (irq_stretch_synced & irq_pulse_previous)``, where ``pulse``
 is release 1.4's next value, and every new register is cleared by its
-domain's synchronized reset.
+domain's synchronized reset. In gates the clear of a register is a term of
+its D input: release 1.4's next value already carries the ``clk`` reset in
+its AO32, which clears ``irq_pulse_previous`` too, and the stretch term is
+gated by the synchronized ``rst_n`` in the AOI21, so that both registers
+take 0 on an edge in reset as the RTL does.
 
 In the layout, release 1.4's ``stat_irq`` register keeps its name, its place
 and the port, and takes the stretched value at its D input. Its old input,
@@ -918,8 +922,19 @@ synchronizer, second stage     446.8       649.9       89.8       36.5
 ``stat_irq`` register          25.2        277.3       117.3      52.9
 =============================  ==========  ==========  =========  =========
 
+The figures include the 27 ps setup and 8 ps hold uncertainty. Sign-off
+times the routed change with each corner's own extraction and 5% OCV, and a
+partial sign-off run (run 28) read +23.2 ps of setup at SS for the path from
+``stat_ready`` to the interrupt register, now the top's worst setup path
+(release 1.4: +32.6 ps elsewhere), and +12.5 ps of hold.
+
 The first stage's setup from the ``pclk`` register (720.7 ps) is the
-crossing's and is not a timing requirement. The resets reach the new
+crossing's and is not a timing requirement. The crossing net, the
+``pclk`` register's QN, runs 16 um from one module to the other and has
+four loads (the chain's next scan input, the true value's inverter, the
+read's OAI21 and the first stage's NOR2): 5.2 fF with a slew of 80 ps at
+SS. The QN nets of the three ``clk`` flip-flops carry 1.4 to 1.9 fF with
+slews under 40 ps. The resets reach the new
 registers as data: the ``clk`` reset clears both stages through their NOR2,
 the synchronized ``rst_n`` gates the stretch term in the AOI21, and the
 synchronized ``presetn`` clears the ``pclk`` register through its inverter
@@ -930,15 +945,20 @@ hold at the port).
 11.4 Layers and nets
 --------------------
 
-The change is planned on metal 1 to metal 4 and the vias between them.
-Every touched net is routed without timing and held to those layers, since
-the routers otherwise raise a net to the layers that its slack asks for (a
-first run put new nets on metal 5 to metal 7). One tapped net cannot stay
+The change is planned on metal 1 to metal 4 and the vias between them:
+the touched nets are routed on metal 2 to metal 4, and metal 1 and V1 to
+V3 carry their ways into pins. Every touched net is routed without timing
+and held to those layers, since the routers otherwise raise a net to the
+layers that its slack asks for (a first run put new nets on metal 5 to
+metal 7). One tapped net cannot stay
 there: ``apb_pwdata[3]`` already runs on metal 5 from its west pin, and the
 incremental route takes off the wire of every net whose pins change, so its
 new route may use metal 5 again. That net alone is held to metal 2 to
 metal 5, and the frozen layers are metal 6 to metal 9 and the vias from V5
-up. No other touched net had wire above metal 4 in the base.
+up. No other touched net had wire above metal 4 in the base. Since the
+frozen check leaves metal 5 and V4 open to every net, ``make
+stretch-layers`` compares the routes of both layouts net by net and fails
+where any other net changed there.
 
 The change makes 11 nets and changes the pins of 18 base nets: the ten taps
 of 11.3, the QN nets of the four used flip-flops, which are also scan nets,
