@@ -29,3 +29,21 @@ zrop_bank,setup_slack_ns,0.039854
 zrop_bank,synth_cells,10864
 zrop_bank,timed_endpoints,11424
 zrop_bank,wire_length_um,121667
+zrop_irq_stretch,bench_cycles_per_tile,16
+zrop_irq_stretch,bench_partial_cycles_per_tile,41
+zrop_irq_stretch,bench_partial_s8_cycles_per_tile,16
+zrop_irq_stretch,bench_raw_cycles_per_tile,32
+zrop_irq_stretch,bench_s8_cycles_per_tile,8
+zrop_irq_stretch,cell_area_um2,9621.4
+zrop_irq_stretch,core_area_um2,33491.4
+zrop_irq_stretch,die_area_um2,78408
+zrop_irq_stretch,excepted_endpoints,3040
+zrop_irq_stretch,exceptions,9
+zrop_irq_stretch,hold_slack_ns,0.012464
+zrop_irq_stretch,max_delays_ns,0.909
+zrop_irq_stretch,period_ns,0.909
+zrop_irq_stretch,power_mw,175.65
+zrop_irq_stretch,setup_slack_ns,0.023236
+zrop_irq_stretch,synth_cells,40310
+zrop_irq_stretch,timed_endpoints,76543
+zrop_irq_stretch,wire_length_um,517927

@@ -31,16 +31,18 @@ test-check-floorplan:
 # ----------------------------------------------------------------------------
 # Placed cells of both final layouts by kind, beside the synthesized counts,
 # with the repair buffers split by what they serve. A cell of no known kind
-# fails the target.
+# fails the target. The released top is compared with the synthesis that
+# its layout was built from, the base's, since a metal-only change keeps
+# the base's cells.
 CELL_KINDS_LOG := build/so_scripts/cell_kinds.log
-cell_kinds = python3 scripts/cell_kinds.py $(1) --def $(2)/6_final.def --netlist $(2)/1_synth.v --lef $(3) --split
+cell_kinds = python3 scripts/cell_kinds.py $(1) --def $(2)/6_final.def --netlist $(or $(4),$(2))/1_synth.v --lef $(3) --split
 
 .PHONY: cell-kinds
 
 cell-kinds:
 	@mkdir -p $(dir $(CELL_KINDS_LOG))
 	@set -o pipefail; { $(call cell_kinds,zrop_bank,$(bank_DIR),$(CELL_LEFS)) && \
-	  $(call cell_kinds,zrop,$(RELEASED_DIR),$(CELL_LEFS) $(BANK_LEF)); } 2>&1 | tee $(CELL_KINDS_LOG)
+	  $(call cell_kinds,zrop,$(RELEASED_DIR),$(CELL_LEFS) $(BANK_LEF),$(top_DIR)); } 2>&1 | tee $(CELL_KINDS_LOG)
 
 # ----------------------------------------------------------------------------
 # Clock gating
