@@ -14,19 +14,23 @@ specification.
 
 The figures in these notes come from release 1.4, a new base of both levels
 with release 1.3's logic, error interrupt included (section 6), and spare
-cells for metal-only changes (section 1.5). The outlines, pins, pin order,
-SRAM places and bank placements are those of release 1.3, which the
-project's floorplan check compares with views built from release 1.3's
-commit.
+cells for metal-only changes (section 1.5), and from release 1.5, which is
+release 1.4's top with ``CTRL.irq_stretch`` made in metal and vias from its
+spares (section 1.6). The bank of release 1.5 is release 1.4's. The
+outlines, pins, pin order, SRAM places and bank placements are those of
+release 1.3, which the project's floorplan check compares with views built
+from release 1.3's commit.
 
 Run 24 of the Abaft-ZROP run record built both levels from the RTL and
 flow of commit ``7e81a39`` and signed them off with every check passing but
 the top's record. Run 27, the release run of release 1.4 (commit
 ``aa20100``, which changes a unit test and documents), rebuilt them from a
 clean checkout with the same layouts and gave SIGNOFF PASS at both levels.
-Figures below come from run 24 and hold for run 27. Each table
-names the report that it was read from, so that it can be refreshed from a
-later build.
+Figures below come from run 24 and hold for run 27. Run 29 built release
+1.5's change on a rebuild of the same base and signed off the bank and the
+changed top, and its figures are named as such where the change moved
+them. Each table names the report that it was read from, so that it can be
+refreshed from a later build.
 
 1.1 Outline
 -----------
@@ -224,6 +228,47 @@ kind, cell, place and orientation (``zrop_spares.txt`` and
 four copies alike, since they are one netlist. The spares take 1.6% of the
 spine's placed cells and 1.8% of each bank's, and their leakage and clock
 load are part of the power figures of section 3.4.
+
+1.6 Release 1.5 change
+----------------------
+
+Release 1.5 is release 1.4's routed top with ``CTRL.irq_stretch`` (section
+6) built from 15 spares of two spine modules, in metal and vias only
+(Abaft-ZROP implementation plan, section 11). Every cell, tap and fill
+cell stands where release 1.4 put it, with the same master, and sign-off's
+frozen check of run 29 held the base layers, the placement, the clock tree,
+the ports, the pins, their order, the outline and the layers from V5 up,
+with no cell added, removed, moved or resized. The spares used are listed
+below by module.
+
+=================  ======  ==============================================  ==================
+module             domain  spares used                                     part
+=================  ======  ==============================================  ==================
+``spare_pclk_02``  pclk    ``dff_0``, ``inv_0``, ``inv_1``, ``inv_2``,     ``CTRL`` bit 3 and
+                           ``aoi22_0``, ``nor2_1``, ``oai21_0``            its read-back
+``spare_clk_14``   clk     ``dff_0``, ``dff_1``, ``dff_2``, ``nor2_0``,    synchronizer and
+                           ``nor2_1``, ``nor2_2``, ``aoi21_0``, ``inv_0``  stretch
+=================  ======  ==============================================  ==================
+
+The change's nets are routed on M2 to M4, with their ways into pins on M1
+and vias V1 to V3. The buffered net of ``apb_pwdata[3]``, whose route ran on
+M5 from its west pin, was routed again on M2 to M5. The router changed the
+routes of 30 nets: the 11 that the change made, the 18 whose pins it
+changed and one neighbour, and a net-by-net comparison of both layouts
+(``make stretch-layers``) found metal 5 and V4 changed on the
+``apb_pwdata[3]`` net alone. The changed layers are therefore M1 to M5 and
+V1 to V4.
+
+The 15 used spares keep their clocks, scan enables and places in the
+chains, so the chains of section 7.2 are unchanged in length and
+inversion. The 867 unused spares still give every logic cell of the spine
+the plan's reach (two modules within 30 um, one of each of its domains),
+but 183 logic cells by the two used modules, all next to the APB registers
+and the completion unit, no longer have three spare flip-flops of their
+domain within 30 um, which the statement of work's rule asks. The spare
+report of the released top lists them (``build/so_scripts/spare_short_list.tsv``),
+and a later change near those registers must take its flip-flops from
+modules farther away. The bank's spares are unused.
 
 2 Pins
 ======
@@ -434,6 +479,11 @@ two-stage synchronizer of its own
 (``u_control.u_completion.u_error_irq_enable_sync``), built like that of
 ``CTRL.irq_enable``. ``signoff/zrop.toml`` lists it as a synchronizer
 crossing, and the ``crossings`` check of run 24 counted 1,508 crossings and
+none unlisted. ``CTRL.irq_stretch`` of release 1.5 is built the same way
+from spare flip-flops: the register is ``spare_pclk_02_dff_0`` and its
+synchronizer ``spare_clk_14_dff_1`` and ``spare_clk_14_dff_0``, each stage
+cleared through a NOR2 by the ``clk`` reset. ``signoff/zrop_irq_stretch.toml``
+lists it, and the ``crossings`` check of run 29 counted 1,513 crossings and
 none unlisted. The spare flip-flops cross no clock: each is clocked, scanned
 and tied within its own domain.
 
@@ -610,8 +660,8 @@ descriptor source   The status of a copy is received before a later descriptor f
 software            ``stat_irq`` is an idle and an error interrupt whose pulses can merge,  section 4.3
                     so the handler reads ``STATUS.busy`` and ``TILES_ERROR`` on every
                     rising edge.
-software            A driver written for release 1.2 writes bit 2 of ``CTRL`` as 0.         sections 4.3
-                                                                                            and 6
+software            A driver written for release 1.2 writes bit 2 of ``CTRL`` as 0, and     sections 4.3
+                    one written for release 1.4 writes bit 3 as 0.                          and 6
 ==================  ======================================================================  =============
 
 The engine sends the status of a copy only after its last write beat has
@@ -631,6 +681,16 @@ behaves as in release 1.2. ``stat_irq`` keeps its pin, its budget and its
 place as a register output of ``clk``. The chip's interrupt controller must
 therefore still catch a pulse of one ``clk`` cycle, and must take each
 rising edge as one interrupt, because pulses in adjacent cycles merge.
+
+Release 1.5 adds bit 3 of ``CTRL``, ``irq_stretch``, which resets to 0
+(sections 4.3, 6 and 7). While it is 1 in the ``clk`` domain, each high
+cycle of ``stat_irq`` as release 1.4 drives it is followed by one more, so
+every pulse lasts at least two ``clk`` cycles and an interrupt controller
+that samples ``stat_irq`` at half the rate of ``clk`` catches it. Pulses one
+cycle apart then merge as well, so the handler still takes each rising edge
+as one interrupt and reads the counters. The bit crosses as the other two
+do. ``stat_irq`` is still the output of the same register, on the same pin
+and budget. A driver written for release 1.4 writes bit 3 as 0.
 
 7 Test
 ======
@@ -710,8 +770,10 @@ release 1.3 fails on every chain of release 1.4.
 ``make views`` writes the hand-off views of both levels from the routed
 results to ``build/views/zrop_bank/`` and ``build/views/zrop/``, with a
 ``MANIFEST`` of the sums of the results and of the views. The views of
-release 1.4 come from the layouts of ``build/zrop_bank`` and ``build/zrop``
-and are listed below.
+release 1.4 come from the layouts of ``build/zrop_bank`` and ``build/zrop``,
+and those of release 1.5 from the bank's and the changed top's
+(``build/zrop_irq_stretch``), with every top view written again from the
+changed top. They are listed below.
 
 ==================  =====  ====================================  ===========================
 view                level  file                                  state
@@ -734,8 +796,10 @@ spare list          top    ``zrop_spares.txt``                   written
 
 The spare lists give one line a spare cell: its module, clock domain, kind,
 instance, cell, the lower left corner of its place in um in the level's own
-coordinates, its orientation and its placement status (section 1.5). The
-bank's list holds 225 cells in 15 modules and the top's 882 in 49.
+coordinates, its orientation, its placement status and its role (section
+1.5). The bank's list holds 225 cells in 15 modules and the top's 882 in
+49. In release 1.5 the top's list gives each of the 15 spares that the
+change used its role, and every other spare reads ``unused``.
 
 The GDS holds the SRAM macros as empty cells, and the netlists leave out
 taps and fillers. The kit has one set of extraction rules, so each level
@@ -837,6 +901,33 @@ release 1.3 the top's setup slack fell from +36.2 to +32.6 ps, on paths
 from ``fab_rreq_ready`` into the descriptor queue in both, and its hold
 slack rose from +6.5 to +11.9 ps on the same check.
 
+The figures of the changed top of release 1.5 (run 29,
+``build/signoff/zrop_irq_stretch/report.json``, and flat timing on its
+netlists) are listed below beside those of release 1.4. The bank's are
+unchanged.
+
+=======================  =====================================  =====================================
+figure                   release 1.4 (run 24)                   release 1.5 (run 29)
+=======================  =====================================  =====================================
+setup, SS, func          +32.6 ps, ``fab_rreq_ready`` into the  +23.2 ps, ``stat_ready`` into the
+                         descriptor queue                       interrupt register
+setup, SS, shift         +95.8 ps                               +95.8 ps
+hold, FF                 +11.9 ps, removal of ``presetn``       +12.5 ps, the same check
+flat setup, SS, func     +35.5 ps                               +26.0 ps, ``stat_ready`` into the
+                                                                interrupt register
+flat hold, FF            +11.1 ps                               +11.1 ps
+power                    175.65 mW                              175.65 mW
+static drop, top         1.67%                                  1.67%
+checks passed            29, all that apply but ``record``      30, all that apply but ``record``
+=======================  =====================================  =====================================
+
+The path from ``stat_ready`` now passes release 1.4's interrupt logic and
+then the change's AOI21 and inverter, 19 um away in the spare module and
+back, on its way into the interrupt register. Its ``stat_ready`` budget is
+the specification's 360 ps, unchanged. The ``record`` check of run 29 had
+no figures of the changed top to compare with, and ``make record`` then
+wrote them.
+
 9 Known limits
 ==============
 
@@ -867,7 +958,8 @@ common-path credit.                         than in the flow (12.37 ps on the ba
 The flow's final timing reads one           The flow reads the top's hold at +2.6 ps where sign-off
 extraction for both corners.                reads +11.9 ps (section 8.1). Closure reads sign-off's
                                             figures.
-No change has been built from the spares    A trial change of release 1.3's size (run 26) passed
-and released.                               sign-off's frozen, slack and routing checks on a copy of
-                                            the top, but its function was not checked.
+Release 1.5 used 15 spares of two           183 logic cells by the APB registers and the completion
+spine modules.                              unit no longer have three spare flip-flops of their domain
+                                            within 30 um (section 1.6). The plan's reach of two
+                                            modules still holds for every cell.
 ==========================================  ==========================================================

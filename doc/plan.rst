@@ -789,6 +789,32 @@ that the change tapped lost at most 61 ps of setup slack, on paths with
 microseconds in hand, and the ``clk`` reset net 18 ps (from 359 to 341 ps).
 Sign-off's frozen check passed with the base layers kept.
 
+10.6 Bank slack for the next base
+---------------------------------
+
+Release 1.4's bank closed setup at +39.9 ps against release 1.3's +54.3 ps,
+with the same netlist and placement up to the spare stage. The reports of
+both releases show where the margin went. Release 1.3's timing repair on
+the global routes started a bank-wide sizing pass, which upsized the
+``in_depth`` and ``convert_depth`` registers and the gates between them
+(2,141 cells resized, 33 of the 128 ``in_depth`` registers to SDFHx4). In
+release 1.4 the same repair found no endpoint within its margin, changed no
+cell and was taken back, so that cone reached sign-off with the sizes that
+the clock tree stage left: 11 ps more logic and 2.3 ps more setup time on
+the worst path. The 30 spare flip-flops on the bank's clock root gave the
+tree builder 2,076 sinks in place of 2,046, and it built another tree
+(depth 5 in place of 6 to 7, skew 19.6 ps in place of 8.3 ps), after which
+the worst endpoint at the global-route repair stood at 21.5 ps in place of
+14.9 ps. Release 1.3's margin on the cone was therefore a side effect of
+that pass, not a sizing made for it.
+
+A later base should size the cone on purpose: a global-route setup repair
+margin that covers the difference between estimated and routed timing (25
+ps in place of 10), or a tree built over the registers alone with the spare
+flip-flops hung on its leaves afterwards, as the SRAM clock pins are.
+Neither was tried. Why release 1.3's pass started at 14.9 ps, above the 10
+ps margin, is not shown by its log.
+
 11 Stretched interrupt
 ======================
 
