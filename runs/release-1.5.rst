@@ -14,13 +14,15 @@ patches of ``eco/irq_stretch`` to a copy, synthesized the patched RTL as the
 equivalence reference, built the change from the top's spares, wrote the
 hand-off views of the bank and of the changed top, ran the sign-off command
 with the release bars on the bank and on the changed top, and ran every
-check of the project's own. It took RELTIME minutes.
+check of the project's own. It took 46 minutes, the first 19 of them beside a CI run on four threads.
 
 The last lines of both sign-off reports and of the run are listed below.
 
 ::
 
-    RELLINES
+    SIGNOFF PASS zrop_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS zrop_irq_stretch: 31 passed; not applicable: antenna, rebuilt, faults
+    make signoff: PASS
 
 The final DEFs of both levels and of the changed top equal those of the
 development build (run 29) byte for byte, and the rebuilt base's digest
