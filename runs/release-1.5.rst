@@ -196,7 +196,11 @@ within 30 um, which the statement of work asks (``make spare-report``,
 ``make spare-report-bad`` showed the report failing on a roles file that
 leaves out a used spare, names an unused or absent one, gives a wrong cell
 or cannot be read, and on a layout with a used spare held at another
-module's tie.
+module's tie. The report has known gaps: it counts a partly used module as
+a whole module for the plan's rule, so that rule shows no budget; it
+displays the roles file's distances and joined cells without judging them;
+it accepts a used gate that taps a net and drives nothing; and no bad case
+holds a flip-flop's D input at another module's tie.
 
 6 Bank slack of release 1.4
 ===========================
