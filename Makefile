@@ -17,6 +17,13 @@ KIT     := $(FLOW_HOME)/platforms/asap7
 KIT_LIB := $(KIT)/lib/NLDM
 KIT_LEF := $(KIT)/lef
 
+# Speed grade
+# The layout closes the 1.2 GHz grade (833 ps), and the same layout is also
+# signed off at 1.1 GHz (909 ps). The constraints read the period from
+# CORE_PERIOD.
+CORE_PERIOD ?= 833
+export CORE_PERIOD
+
 # Threshold flavours, RVT first. SLVT stays out until timing needs it, since
 # its share of cells must stay at 35% or less.
 VT_FLAVOURS ?= R L
@@ -257,20 +264,15 @@ bank: bank-place bank-equiv bank-final bank-equiv-final bank-final-timing
 # ----------------------------------------------------------------------------
 # The views, the sign-off of the top and the project's final checks take the
 # released top's results, RTL, design description and sign-off
-# configuration. Release 1.5 is release 1.4's routed top with the stretched
-# interrupt built from its spares, so the top still rebuilds from its own
-# stages as the base of the change.
+# configurations. Release 2.0 releases the top as its own stages build it,
+# with release 1.5's stretched interrupt in its RTL. A metal-only change on
+# it would name its own results here, as release 1.5 did.
+RELEASED_DIR     := $(top_DIR)
+RELEASED_RTL      = $(top_RTL)
+RELEASED_DESIGN  := design.json
+
 include eco/lib/eco.mk
-include eco/irq_stretch/eco.mk
-
-RELEASED_DIR     := $(STRETCH_DIR)
-RELEASED_SIGNOFF := $(STRETCH_NAME)
-RELEASED_RTL      = $(stretch_RTL)
-RELEASED_DESIGN  := $(STRETCH_DIR)/design.json
-RELEASED_SPARE_ROLES := $(STRETCH_DIR)/reports/eco_spares.tsv
-
 include flow/timing/timing.mk
-include eco/spare_trial/trial.mk
 include flow/views.mk
 
 # ----------------------------------------------------------------------------

@@ -12,7 +12,16 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
 
+# Speed grade
+# The core period is the grade's: 909 ps (1.1 GHz) unless CORE_PERIOD names
+# another, such as 833 ps for 1.2 GHz. The fabric and west edge budgets keep
+# the shares of the period that 455 ps and 360 ps are of 909 ps.
 set core_period 909
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
+set fabric_budget [expr {$core_period * 455.0 / 909.0}]
+set west_budget   [expr {$core_period * 360.0 / 909.0}]
 set apb_period  10000
 set clk_period  $core_period
 if {$mode eq "shift"} {
@@ -75,10 +84,10 @@ set apb_outside  [at_mean_arrival pclk]
 # ============================================================================
 set fabric_inputs  [get_ports {fab_rreq_ready fab_rdat_valid fab_rdat_data* fab_wr_ready}]
 set fabric_outputs [get_ports {fab_rreq_valid fab_rreq_addr* fab_rreq_beats* fab_rdat_ready fab_wr_valid fab_wr_addr* fab_wr_data*}]
-set_input_delay  {*}$core_outside -max 455 $fabric_inputs
-set_input_delay  {*}$core_outside -min 0   $fabric_inputs
-set_output_delay {*}$core_outside -max 455 $fabric_outputs
-set_output_delay {*}$core_outside -min 0   $fabric_outputs
+set_input_delay  {*}$core_outside -max $fabric_budget $fabric_inputs
+set_input_delay  {*}$core_outside -min 0              $fabric_inputs
+set_output_delay {*}$core_outside -max $fabric_budget $fabric_outputs
+set_output_delay {*}$core_outside -min 0              $fabric_outputs
 
 # ============================================================================
 # Descriptor and status ports, west edge, clk
@@ -94,10 +103,10 @@ set west_input_min 0
 if {$mode eq "flow" && [info exists ::west_hold_margin]} {
   set west_input_min [expr {-$::west_hold_margin}]
 }
-set_input_delay  {*}$core_outside -max 360             $west_inputs
+set_input_delay  {*}$core_outside -max $west_budget    $west_inputs
 set_input_delay  {*}$core_outside -min $west_input_min $west_inputs
-set_output_delay {*}$core_outside -max 360 $west_outputs
-set_output_delay {*}$core_outside -min 0   $west_outputs
+set_output_delay {*}$core_outside -max $west_budget    $west_outputs
+set_output_delay {*}$core_outside -min 0               $west_outputs
 
 # ============================================================================
 # APB ports, west edge, pclk
@@ -120,7 +129,7 @@ set_output_delay {*}$apb_outside -min 0    $apb_outputs
 # they then run at the core clock, and chain 8 takes the APB budget.
 # scan_en and scan_mode hold still outside shift, so there they take no
 # time outside and their buffer trees get the whole period.
-set scan_budget   360
+set scan_budget   $west_budget
 set enable_budget 0
 if {$mode eq "shift"} {
   set scan_budget   4000

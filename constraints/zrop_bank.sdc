@@ -15,7 +15,14 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # ----------------------------------------------------------------------------
 # Clock clk
 # ----------------------------------------------------------------------------
-set period 909
+# Speed grade
+# The core period is the grade's: 909 ps (1.1 GHz) unless CORE_PERIOD names
+# another, such as 833 ps for 1.2 GHz.
+set core_period 909
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
+set period $core_period
 if {$mode eq "shift"} {
   set period 10000
 }
@@ -54,6 +61,8 @@ set_load 4 [all_outputs]
 # capture registers, which with repeaters and those registers costs about
 # 300 ps. Each bus port therefore gets 600 ps outside the bank, counted from
 # the mean clock arrival at the bank's registers, and the bank keeps 309 ps.
+# The bank's share is a register and its pin wire at every grade, so at
+# 833 ps the outside gets 524 ps.
 # For hold, every input comes from a spine register, whose clock-to-output
 # at FF with the early derate is about 34 ps, and a spine port register
 # leads the mean arrival by 9 ps at most, so at least 25 ps lie outside the
@@ -61,12 +70,14 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+set bank_share 309
+set bus_budget [expr {$core_period - $bank_share}]
 set bus_inputs  [get_ports {rst_n req_* cfg_*}]
 set bus_outputs [get_ports rsp_*]
-set_input_delay  {*}$outside -max 600 $bus_inputs
-set_input_delay  {*}$outside -min 25  $bus_inputs
-set_output_delay {*}$outside -max 600 $bus_outputs
-set_output_delay {*}$outside -min 0   $bus_outputs
+set_input_delay  {*}$outside -max $bus_budget $bus_inputs
+set_input_delay  {*}$outside -min 25          $bus_inputs
+set_output_delay {*}$outside -max $bus_budget $bus_outputs
+set_output_delay {*}$outside -min 0           $bus_outputs
 
 # ----------------------------------------------------------------------------
 # Scan ports
@@ -75,8 +86,8 @@ set_output_delay {*}$outside -min 0   $bus_outputs
 # ports the bus budget. The layout flow lets scan_en take the whole period:
 # it settles long before any capture edge, and its buffer tree should not
 # draw repair away from the data paths.
-set scan_budget 600
-set enable_budget 600
+set scan_budget $bus_budget
+set enable_budget $bus_budget
 if {$mode eq "shift"} {
   set scan_budget 4000
   set enable_budget 4000

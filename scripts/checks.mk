@@ -31,9 +31,7 @@ test-check-floorplan:
 # ----------------------------------------------------------------------------
 # Placed cells of both final layouts by kind, beside the synthesized counts,
 # with the repair buffers split by what they serve. A cell of no known kind
-# fails the target. The released top is compared with the synthesis that
-# its layout was built from, the base's, since a metal-only change keeps
-# the base's cells.
+# fails the target.
 CELL_KINDS_LOG := build/so_scripts/cell_kinds.log
 cell_kinds = python3 scripts/cell_kinds.py $(1) --def $(2)/6_final.def --netlist $(or $(4),$(2))/1_synth.v --lef $(3) --split
 
@@ -42,7 +40,7 @@ cell_kinds = python3 scripts/cell_kinds.py $(1) --def $(2)/6_final.def --netlist
 cell-kinds:
 	@mkdir -p $(dir $(CELL_KINDS_LOG))
 	@set -o pipefail; { $(call cell_kinds,zrop_bank,$(bank_DIR),$(CELL_LEFS)) && \
-	  $(call cell_kinds,zrop,$(RELEASED_DIR),$(CELL_LEFS) $(BANK_LEF),$(top_DIR)); } 2>&1 | tee $(CELL_KINDS_LOG)
+	  $(call cell_kinds,zrop,$(RELEASED_DIR),$(CELL_LEFS) $(BANK_LEF)); } 2>&1 | tee $(CELL_KINDS_LOG)
 
 # ----------------------------------------------------------------------------
 # Clock gating
@@ -82,18 +80,10 @@ partial-rates: $(RELEASED_DESIGN)
 # ----------------------------------------------------------------------------
 # Spare modules of both final layouts, their connections and their reach
 # from the logic. The bad layouts are copies of the final DEFs with the spares
-# removed or moved to a corner of the die, and each must fail. The released
-# top is read with the roles of the spares that its change used, and the
-# logic cells that those spares leave short of a rule go to the short list.
-# The bad roles are copies of the roles file with a row taken out, added or
-# changed, and a copy of the released top with a used spare held at another
-# module's tie.
+# removed or moved to a corner of the die, and each must fail.
 SPARE_REPORT_LOG := build/so_scripts/spare_report.log
 SPARE_BAD_DIR    := build/spare_report/bad
-SPARE_ROLES      ?= $(RELEASED_DIR)/reports/eco_spares.tsv
-SPARE_SHORT_LIST := build/so_scripts/spare_short_list.tsv
 spare_report = $(OPENROAD) -no_init -no_splash -python -exit scripts/spare_report.py $(1) $(2) --lef $(3)
-spare_roles  = --roles $(1) --short-list $(2)
 
 # $(call spare_bad,DESIGN,CASE,LEFS,"FAIL LINE PATTERN" ...)
 spare_bad = code=0; \
@@ -103,24 +93,13 @@ spare_bad = code=0; \
     if [ $$code -eq 1 ] && [ -n "$$line" ]; then echo "$(1) $(2): exit 1, $$line"; \
     else echo "$(1) $(2): exit $$code without a FAIL line matching \"$$pattern\""; status=1; fi; done
 
-# $(call spare_bad_roles,CASE,DEF,ROLES,"FAIL LINE PATTERN" ...)
-spare_bad_roles = code=0; \
-  $(call spare_report,zrop,$(2),$(LEF_FILES) $(BANK_LEF)) $(call spare_roles,$(3),$(SPARE_BAD_DIR)/zrop_$(1)_short.tsv) \
-    > $(SPARE_BAD_DIR)/zrop_$(1).log 2>&1 || code=$$?; \
-  for pattern in $(4); do \
-    line=$$(grep -E -m1 "^FAIL  .*$$pattern" $(SPARE_BAD_DIR)/zrop_$(1).log || true); \
-    if [ $$code -eq 1 ] && [ -n "$$line" ]; then echo "zrop $(1): exit 1, $$line"; \
-    else echo "zrop $(1): exit $$code without a FAIL line matching \"$$pattern\""; status=1; fi; done
-
 .PHONY: spare-report spare-report-bad
 
 spare-report:
 	@mkdir -p $(dir $(SPARE_REPORT_LOG))
 	@set -o pipefail; { status=0; \
 	  $(call spare_report,zrop_bank,$(bank_DIR)/6_final.def,$(LEF_FILES)) || status=1; \
-	  $(call spare_report,zrop,$(top_DIR)/6_final.def,$(LEF_FILES) $(BANK_LEF)) || status=1; \
-	  $(call spare_report,zrop,$(RELEASED_DIR)/6_final.def,$(LEF_FILES) $(BANK_LEF)) \
-	    $(call spare_roles,$(SPARE_ROLES),$(SPARE_SHORT_LIST)) || status=1; \
+	  $(call spare_report,zrop,$(RELEASED_DIR)/6_final.def,$(LEF_FILES) $(BANK_LEF)) || status=1; \
 	  exit $$status; } 2>&1 | tee $(SPARE_REPORT_LOG)
 
 spare-report-bad:
@@ -132,11 +111,4 @@ spare-report-bad:
 	  $(call spare_bad,zrop_bank,moved,$(LEF_FILES),"miss the statement of work" "miss the plan"); \
 	  $(call spare_bad,zrop,removed,$(LEF_FILES) $(BANK_LEF),"no spare cells"); \
 	  $(call spare_bad,zrop,moved,$(LEF_FILES) $(BANK_LEF),"miss the statement of work" "miss the plan"); \
-	  python3 tests/spares/bad_roles.py $(SPARE_ROLES) $(RELEASED_DIR)/6_final.def $(SPARE_BAD_DIR) || exit 1; \
-	  $(call spare_bad_roles,roles_missing,$(RELEASED_DIR)/6_final.def,$(SPARE_BAD_DIR)/zrop_roles_missing.tsv,"is used and has no row"); \
-	  $(call spare_bad_roles,roles_unused,$(RELEASED_DIR)/6_final.def,$(SPARE_BAD_DIR)/zrop_roles_unused.tsv,"which is not used"); \
-	  $(call spare_bad_roles,roles_absent,$(RELEASED_DIR)/6_final.def,$(SPARE_BAD_DIR)/zrop_roles_absent.tsv,"no spare cell of zrop"); \
-	  $(call spare_bad_roles,roles_cell,$(RELEASED_DIR)/6_final.def,$(SPARE_BAD_DIR)/zrop_roles_cell.tsv,"the layout has"); \
-	  $(call spare_bad_roles,roles_malformed,$(RELEASED_DIR)/6_final.def,$(SPARE_BAD_DIR)/zrop_roles_malformed.tsv,"could not read the roles file"); \
-	  $(call spare_bad_roles,foreign_tie,$(SPARE_BAD_DIR)/zrop_foreign_tie.def,$(SPARE_ROLES),"not at a tie of spare_pclk_02"); \
 	  exit $$status; } 2>&1 | tee $(SPARE_BAD_DIR)/spare_report_bad.log

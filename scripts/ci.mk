@@ -4,7 +4,7 @@
 
 CI_DIR := build/ci
 
-.PHONY: ci ci-lock ci-model ci-units ci-bench ci-stretch ci-flow ci-equiv ci-early ci-floorplan
+.PHONY: ci ci-lock ci-model ci-units ci-bench ci-flow ci-equiv ci-early ci-floorplan
 .PHONY: unit-bank unit-ctl unit-front unit-back unit-formal
 
 # ----------------------------------------------------------------------------
@@ -45,17 +45,12 @@ ci-units: unit-bank unit-ctl unit-front unit-back unit-formal
 	@python3 tests/test_base_digest.py
 
 # Both levels share the top-level bench, which tests every bank copy where
-# it stands.
+# it stands. The bench does not depend on the grade, so it runs under the
+# 1.1 GHz configurations alone.
 CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 ci-bench:
 	@signoff run signoff/zrop.toml --only $(CI_BENCH_CHECKS) --out $(CI_DIR)/zrop
 	@signoff run signoff/zrop_bank.toml --only $(CI_BENCH_CHECKS) --out $(CI_DIR)/zrop_bank
-
-# The stretched interrupt's patches are applied to a copy, and the patched
-# testbench runs on the patched RTL with the same checks.
-ci-stretch: $(STRETCH_DIR)/design.json
-	@signoff run signoff/$(STRETCH_NAME).toml -D stretch_dir=$(STRETCH_DIR) --only $(CI_BENCH_CHECKS) \
-	  --out $(CI_DIR)/$(STRETCH_NAME)
 
 ci-flow: bank-gpl top-gpl
 
@@ -64,9 +59,14 @@ ci-equiv: bank-equiv
 # The top's early run reads the bank's views that its placement read: the
 # routed hand-off once it exists, else those written from the placed bank,
 # so that paths into the banks are judged on a fresh checkout too.
+# Each configuration that CI places gets its early run, both grades.
 ci-early: bank-gpl top-gpl
-	@signoff run signoff/zrop_bank.toml --early $(bank_DIR)/3_1_gpl.def --out $(CI_DIR)/zrop_bank_early
-	@signoff run signoff/zrop.toml --early $(top_DIR)/3_1_gpl.def -D bank_views=$(BANK_VIEWS) --out $(CI_DIR)/zrop_early
+	@for config in zrop_bank_1200 zrop_bank; do \
+	  signoff run signoff/$$config.toml --early $(bank_DIR)/3_1_gpl.def --out $(CI_DIR)/$${config}_early || exit 1; \
+	done
+	@for config in zrop_1200 zrop; do \
+	  signoff run signoff/$$config.toml --early $(top_DIR)/3_1_gpl.def -D bank_views=$(BANK_VIEWS) --out $(CI_DIR)/$${config}_early || exit 1; \
+	done
 
 ci-floorplan: bank-gpl top-gpl
 	@$(MAKE) -s check-floorplan-bank CHECK_BANK_DEF=$(bank_DIR)/3_1_gpl.def
@@ -77,7 +77,7 @@ ci-floorplan: bank-gpl top-gpl
 # ----------------------------------------------------------------------------
 # Every group runs even when an earlier one fails, and the closing line
 # counts them.
-CI_GROUPS := ci-lock ci-model ci-units ci-bench ci-stretch ci-flow ci-equiv ci-early ci-floorplan
+CI_GROUPS := ci-lock ci-model ci-units ci-bench ci-flow ci-equiv ci-early ci-floorplan
 
 ci:
 	@passed=0; failed=0; \

@@ -56,13 +56,14 @@ def main():
     parser.add_argument("bank_report")
     parser.add_argument("top_report")
     parser.add_argument("--top-name", default="zrop")
+    parser.add_argument("--bank-name", default="zrop_bank")
     parser.add_argument("--out", default="runs/signoff.csv")
     arguments = parser.parse_args()
 
     rows = []
     try:
         for name, path, wanted in ((arguments.top_name, arguments.top_report, COMMON + TOP_ONLY),
-                                   ("zrop_bank", arguments.bank_report, COMMON)):
+                                   (arguments.bank_name, arguments.bank_report, COMMON)):
             level = figures(path)
             missing = [figure for figure in wanted if figure not in level]
             if missing:

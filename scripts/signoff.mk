@@ -13,18 +13,21 @@ SIGNOFF_DIR := build/signoff
 # After whole sign-off runs of both levels the checks read the netlists and
 # SPEF that sign-off wrote, since those match its own verdict. Otherwise
 # they read the flow's. FINAL_FROM=flow or FINAL_FROM=signoff chooses.
-# The top's are those of the released top (RELEASED_DIR and RELEASED_SIGNOFF).
-SIGNOFF_FINALS := $(SIGNOFF_DIR)/$(RELEASED_SIGNOFF)/layout/final.v $(SIGNOFF_DIR)/zrop_bank/layout/final.v
+# Both grades sign off the same layouts, and the checks read the 1.2 GHz
+# runs. The top's are those of the released top (RELEASED_DIR).
+TOP_SIGNOFF    := zrop_1200
+BANK_SIGNOFF   := zrop_bank_1200
+SIGNOFF_FINALS := $(SIGNOFF_DIR)/$(TOP_SIGNOFF)/layout/final.v $(SIGNOFF_DIR)/$(BANK_SIGNOFF)/layout/final.v
 FINAL_FROM ?= $(if $(filter 2,$(words $(wildcard $(SIGNOFF_FINALS)))),signoff,flow)
 
 ifeq ($(FINAL_FROM),signoff)
-FINAL_TOP_NETLIST  = $(SIGNOFF_DIR)/$(RELEASED_SIGNOFF)/layout/final.v
-FINAL_TOP_DEF      = $(SIGNOFF_DIR)/$(RELEASED_SIGNOFF)/layout/final.def
-FINAL_TOP_SPEF_SS  = $(SIGNOFF_DIR)/$(RELEASED_SIGNOFF)/parasitics/SS.spef
-FINAL_TOP_SPEF_FF  = $(SIGNOFF_DIR)/$(RELEASED_SIGNOFF)/parasitics/FF.spef
-FINAL_BANK_NETLIST = $(SIGNOFF_DIR)/zrop_bank/layout/final.v
-FINAL_BANK_SPEF_SS = $(SIGNOFF_DIR)/zrop_bank/parasitics/SS.spef
-FINAL_BANK_SPEF_FF = $(SIGNOFF_DIR)/zrop_bank/parasitics/FF.spef
+FINAL_TOP_NETLIST  = $(SIGNOFF_DIR)/$(TOP_SIGNOFF)/layout/final.v
+FINAL_TOP_DEF      = $(SIGNOFF_DIR)/$(TOP_SIGNOFF)/layout/final.def
+FINAL_TOP_SPEF_SS  = $(SIGNOFF_DIR)/$(TOP_SIGNOFF)/parasitics/SS.spef
+FINAL_TOP_SPEF_FF  = $(SIGNOFF_DIR)/$(TOP_SIGNOFF)/parasitics/FF.spef
+FINAL_BANK_NETLIST = $(SIGNOFF_DIR)/$(BANK_SIGNOFF)/layout/final.v
+FINAL_BANK_SPEF_SS = $(SIGNOFF_DIR)/$(BANK_SIGNOFF)/parasitics/SS.spef
+FINAL_BANK_SPEF_FF = $(SIGNOFF_DIR)/$(BANK_SIGNOFF)/parasitics/FF.spef
 else
 FINAL_TOP_NETLIST  = $(RELEASED_DIR)/6_final.v
 FINAL_TOP_DEF      = $(RELEASED_DIR)/6_final.def
@@ -62,9 +65,14 @@ flat_timing = python3 scripts/flat_timing.py --build-dir $(1) --jobs $(FLAT_JOBS
   --bank-netlist $(FINAL_BANK_NETLIST) --bank-spef-slow $(FINAL_BANK_SPEF_SS) --bank-spef-fast $(FINAL_BANK_SPEF_FF) \
   --top-netlist $(FINAL_TOP_NETLIST) --top-spef-slow $(FINAL_TOP_SPEF_SS) --top-spef-fast $(FINAL_TOP_SPEF_FF)
 
+# Each grade is timed in its own run, with its period in CORE_PERIOD.
+FLAT_GRADES := 833 909
 flat-timing: $(FLAT_COPIES)
-	@mkdir -p $(FLAT_DIR)
-	@$(call flat_timing,$(FLAT_DIR)) --source "the $(FINAL_FROM) netlists" 2>&1 | tee $(FLAT_DIR)/flat_timing.log
+	@set -o pipefail; status=0; for grade in $(FLAT_GRADES); do \
+	  mkdir -p $(FLAT_DIR)/$$grade; \
+	  CORE_PERIOD=$$grade $(call flat_timing,$(FLAT_DIR)/$$grade) --source "the $(FINAL_FROM) netlists at $$grade ps" \
+	    2>&1 | tee $(FLAT_DIR)/$$grade/flat_timing.log || status=1; \
+	done; exit $$status
 
 # Until the top is routed, its placed DEF with estimated parasitics stands
 # in for development. Every line of the result says so, and the sign-off
@@ -89,27 +97,31 @@ vt-share:
 	@mkdir -p $(SO_DIR)
 	@python3 scripts/vt_share.py $(FINAL_TOP_NETLIST) $(FINAL_BANK_NETLIST) 2>&1 | tee $(SO_DIR)/vt_share.log
 
+# Each grade's IR drop is at its own power.
 ir-share:
 	@mkdir -p $(SO_DIR)
-	@python3 scripts/ir_share.py $(SIGNOFF_DIR)/zrop_bank/report.json $(SIGNOFF_DIR)/$(RELEASED_SIGNOFF)/report.json \
-	  2>&1 | tee $(SO_DIR)/ir_share.log
+	@set -o pipefail; status=0; \
+	for grade in "zrop_bank zrop" "zrop_bank_1200 zrop_1200"; do set -- $$grade; \
+	  echo "$$1 and $$2"; \
+	  python3 scripts/ir_share.py $(SIGNOFF_DIR)/$$1/report.json $(SIGNOFF_DIR)/$$2/report.json || status=1; \
+	done 2>&1 | tee $(SO_DIR)/ir_share.log; exit $$status
 
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
 # The top is built by a make of its own once the bank is done, because the
 # top reads the bank's routed hand-off only where it exists when make
-# starts. The stretched interrupt is then built from the spares of the
-# rebuilt top, once its base digest matches release 1.4's, and the views
-# are written from the released top. Sign-off runs whole on the bank and on
-# the released top in turn, and the project's checks read their netlists
-# and parasitics. The scan and reset simulations run on the final
-# databases, the bank's floorplan check on its placed database, and the
-# top's on its final layout.
+# starts. The views are then written from the released top. Sign-off runs
+# whole on each configuration in turn, the bank's and the top's at both
+# grades, and the project's checks read the netlists and parasitics of the
+# 1.2 GHz runs. The scan and reset simulations run on the final databases,
+# the bank's floorplan check on its placed database, and the top's on its
+# final layout.
 # Every check runs even after a failure, so that one run lists them all.
+SIGNOFF_CONFIGS  := $(BANK_SIGNOFF) zrop_bank $(TOP_SIGNOFF) zrop
 SIGNOFF_CHECKS   := scan-shift-bank scan-shift-top reset-xcheck check-floorplan-bank check-floorplan-top \
                     flat-timing bank-latency vt-share ir-share views-check views-floorplan cell-kinds clock-gating \
-                    partial-rates eco-bad-names stretch-bad-names stretch-layers base-digest spare-report spare-report-bad
+                    partial-rates eco-bad-names base-digest spare-report spare-report-bad
 SIGNOFF_SETTINGS := FINAL_FROM=signoff SIM_BANK_DB=$(bank_DIR)/6_final.odb SIM_TOP_DB=$(RELEASED_DIR)/6_final.odb \
                     CHECK_TOP_DEF=$(RELEASED_DIR)/6_final.def
 
@@ -124,13 +136,12 @@ SIGNOFF_FLAGS := $(if $(RELEASE),--release)
 signoff:
 	@$(MAKE) --no-print-directory bank
 	@$(MAKE) --no-print-directory top
-	@$(MAKE) --no-print-directory stretch
 	@$(MAKE) --no-print-directory views
 	@mkdir -p $(SO_DIR) && rm -f $(SIGNOFF_FAILURES)
-	@signoff run signoff/zrop_bank.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/zrop_bank 2>&1 | tee $(SO_DIR)/signoff_zrop_bank.log \
-	  || echo "signoff:zrop_bank" >> $(SIGNOFF_FAILURES)
-	@signoff run signoff/$(RELEASED_SIGNOFF).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(RELEASED_SIGNOFF) 2>&1 \
-	  | tee $(SO_DIR)/signoff_$(RELEASED_SIGNOFF).log || echo "signoff:$(RELEASED_SIGNOFF)" >> $(SIGNOFF_FAILURES)
+	@for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$$config 2>&1 | tee $(SO_DIR)/signoff_$$config.log \
+	    || echo "signoff:$$config" >> $(SIGNOFF_FAILURES); \
+	done
 	@for check in $(SIGNOFF_CHECKS); do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check $(SIGNOFF_SETTINGS) || echo "$$check" >> $(SIGNOFF_FAILURES); \
@@ -145,8 +156,10 @@ signoff:
 # the release run's record check compares. It is written by this target.
 .PHONY: record
 record:
-	@python3 scripts/record_figures.py $(SIGNOFF_DIR)/zrop_bank/report.json $(SIGNOFF_DIR)/$(RELEASED_SIGNOFF)/report.json \
-	  --top-name $(RELEASED_SIGNOFF)
+	@python3 scripts/record_figures.py $(SIGNOFF_DIR)/$(BANK_SIGNOFF)/report.json $(SIGNOFF_DIR)/$(TOP_SIGNOFF)/report.json \
+	  --bank-name $(BANK_SIGNOFF) --top-name $(TOP_SIGNOFF)
+	@python3 scripts/record_figures.py $(SIGNOFF_DIR)/zrop_bank/report.json $(SIGNOFF_DIR)/zrop/report.json \
+	  --bank-name zrop_bank --top-name zrop
 
 # ----------------------------------------------------------------------------
 # Bad inputs

@@ -1,8 +1,8 @@
 # ============================================================================
-# zrop_bank.toml : sign-off configuration of the bank partition
+# zrop_bank.toml : sign-off configuration of the bank partition, 1.1 GHz
 # ============================================================================
 
-include = "signoff/zrop_bank.limits.toml"
+include = ["signoff/zrop_bank.limits.toml", "signoff/parts/zrop_bank.toml"]
 design  = "designs/zrop_bank.json"
 
 [files]
@@ -16,10 +16,12 @@ gds   = "build/zrop_bank/6_final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/zrop_bank.sdc"]
+vars = { CORE_PERIOD = "909" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/zrop_bank.sdc"]
+vars = { CORE_PERIOD = "909" }
 
 # ----------------------------------------------------------------------------
 # Port budgets
@@ -44,21 +46,3 @@ input_ns  = [0.025, 0.600]
 output_ns = [0.0, 0.600]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "the scan flip-flops are swapped in after the floorplan and stitched after global placement"
-
-# ----------------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------------
-[[macro]]
-name = "fakeram_256x128"
-
-[[macro]]
-name = "fakeram7_256x32"

@@ -29,7 +29,6 @@ endef
 
 $(eval $(call final_timing,bank,$(bank_DIR)))
 $(eval $(call final_timing,top,$(top_DIR)))
-$(eval $(call final_timing,top,$(STRETCH_DIR)))
 
 .PHONY: bank-final-timing top-final-timing
 bank-final-timing: $(bank_DIR)/reports/6_final_signoff.txt

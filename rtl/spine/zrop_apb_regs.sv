@@ -19,6 +19,7 @@ module zrop_apb_regs (
   output logic        start,
   output logic        irq_enable,
   output logic        error_irq_enable,
+  output logic        irq_stretch,
 
   // Status from the crossings
   input  logic        busy,
@@ -78,6 +79,7 @@ module zrop_apb_regs (
     if (!presetn_sync) begin
       irq_enable       <= 1'b0;
       error_irq_enable <= 1'b0;
+      irq_stretch      <= 1'b0;
       src_format       <= 2'd0;
       src_stencil      <= 1'b0;
       src_base         <= '0;
@@ -92,7 +94,7 @@ module zrop_apb_regs (
       resolve          <= 2'd0;
     end else if (write_access) begin
       case (apb_paddr)
-        ADDR_CTRL:                {error_irq_enable, irq_enable} <= apb_pwdata[2:1];
+        ADDR_CTRL:                {irq_stretch, error_irq_enable, irq_enable} <= apb_pwdata[3:1];
         ADDR_SRC_FORMAT:          {src_stencil, src_format} <= apb_pwdata[2:0];
         ADDR_SRC_BASE_LO:         src_base[31:5]           <= apb_pwdata[31:5];
         ADDR_SRC_BASE_HI:         src_base[39:32]          <= apb_pwdata[7:0];
@@ -120,7 +122,7 @@ module zrop_apb_regs (
     address_listed = 1'b1;
     read_data      = 32'd0;
     case (apb_paddr)
-      ADDR_CTRL:                read_data = {29'd0, error_irq_enable, irq_enable, 1'b0};
+      ADDR_CTRL:                read_data = {28'd0, irq_stretch, error_irq_enable, irq_enable, 1'b0};
       ADDR_STATUS:              read_data = {29'd0, settings_captured, capture_pending, busy};
       ADDR_TILES_DONE:          read_data = tiles_done;
       ADDR_TILES_ERROR:         read_data = tiles_error;

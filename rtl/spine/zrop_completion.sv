@@ -10,6 +10,7 @@ module zrop_completion (
   input  logic        engine_idle_registered,
   input  logic        irq_enable,
   input  logic        error_irq_enable,
+  input  logic        irq_stretch,
   output logic [31:0] tiles_done,
   output logic [31:0] tiles_error,
   output logic        stat_irq
@@ -22,6 +23,9 @@ module zrop_completion (
   logic copy_completed;
   logic irq_enable_synced;
   logic error_irq_enable_synced;
+  logic irq_stretch_synced;
+  logic irq_pulse;
+  logic irq_pulse_previous;
 
   // Counters
   always_ff @(posedge clk) begin
@@ -83,12 +87,26 @@ module zrop_completion (
   );
 
   // An idle pulse and an error pulse in one cycle give one high cycle.
+  assign irq_pulse = (idle_rise & copy_completed & irq_enable_synced)
+                   | (stat_transfer & stat_error & error_irq_enable_synced);
+
+  // Stretched interrupt
+  zrop_sync u_irq_stretch_sync (
+    .clk      (clk),
+    .rst_n    (rst_n_sync),
+    .async_in (irq_stretch),
+    .sync_out (irq_stretch_synced)
+  );
+
+  // irq_pulse_previous holds the pulse of the cycle before, so that each
+  // pulse is followed by one more high cycle while the stretch is on.
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
-      stat_irq <= 1'b0;
+      irq_pulse_previous <= 1'b0;
+      stat_irq           <= 1'b0;
     end else begin
-      stat_irq <= (idle_rise & copy_completed & irq_enable_synced)
-                | (stat_transfer & stat_error & error_irq_enable_synced);
+      irq_pulse_previous <= irq_pulse;
+      stat_irq           <= irq_pulse | (irq_stretch_synced & irq_pulse_previous);
     end
   end
 

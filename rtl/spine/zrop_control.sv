@@ -66,6 +66,7 @@ module zrop_control (
   logic        start;
   logic        irq_enable;
   logic        error_irq_enable;
+  logic        irq_stretch;
   logic        pclk_busy;
   logic        pclk_set_valid;
   logic [31:0] pclk_tiles_done;
@@ -126,6 +127,7 @@ module zrop_control (
     .start             (start),
     .irq_enable        (irq_enable),
     .error_irq_enable  (error_irq_enable),
+    .irq_stretch       (irq_stretch),
     .busy              (pclk_busy),
     .capture_pending   (capture_pending),
     .settings_captured (pclk_set_valid),
@@ -207,6 +209,7 @@ module zrop_control (
     .engine_idle_registered (engine_idle_registered),
     .irq_enable             (irq_enable),
     .error_irq_enable       (error_irq_enable),
+    .irq_stretch            (irq_stretch),
     .tiles_done             (tiles_done),
     .tiles_error            (tiles_error),
     .stat_irq               (stat_irq)

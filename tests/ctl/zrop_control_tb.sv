@@ -500,7 +500,7 @@ module zrop_control_tb;
       expect_read(rw_address[i], 32'hA5A5_5A5A & rw_mask[i], "pattern");
     end
     apb_write(CTRL, 32'hFFFF_FFFE);
-    expect_read(CTRL, 32'h0000_0006, "CTRL without start");
+    expect_read(CTRL, 32'h0000_000E, "CTRL without start");
     apb_write(CTRL, 32'd0);
     expect_read(CTRL, 32'd0, "CTRL cleared");
     apb_write(STATUS, 32'hFFFF_FFFF);

@@ -1,121 +1,6 @@
 # ============================================================================
-# zrop_irq_stretch.toml : sign-off of the top with the stretched interrupt
+# zrop.toml : top level sign-off settings of both speed grades
 # ============================================================================
-
-include = "signoff/zrop.limits.toml"
-design  = "$stretch_dir/design.json"
-
-[vars]
-bank_views  = "build/zrop_bank/views"
-stretch_dir = "build/zrop_irq_stretch"
-
-# The patched RTL's synthesis is the reference of equivalence, and the
-# change's final database is the layout.
-[files]
-synth = "$stretch_dir/1_synth.v"
-def   = "$stretch_dir/6_final.def"
-gds   = "$stretch_dir/6_final.gds"
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/zrop.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/zrop.sdc"]
-
-# ----------------------------------------------------------------------------
-# Port budgets
-# ----------------------------------------------------------------------------
-# The specification's budgets hold the functional ports in func and the
-# scan ports in shift. The constraints keep the same budgets for the
-# functional ports in shift, give the clk scan chains the west edge budget
-# and chain 8 the APB budget in func, and count presetn as an APB input.
-# rst_n is bounded by set_max_delay alone, and scan_en and scan_mode hold
-# still outside shift.
-[[timing.port]]
-name      = "fab_*"
-modes     = ["shift"]
-input_ns  = [0.0, 0.455]
-output_ns = [0.0, 0.455]
-driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 4.0
-
-[[timing.port]]
-name      = "desc_*"
-modes     = ["shift"]
-input_ns  = [0.0, 0.360]
-output_ns = [0.0, 0.360]
-driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 4.0
-
-[[timing.port]]
-name      = "stat_*"
-modes     = ["shift"]
-input_ns  = [0.0, 0.360]
-output_ns = [0.0, 0.360]
-driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 4.0
-
-[[timing.port]]
-name      = "apb_*"
-modes     = ["shift"]
-input_ns  = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 4.0
-
-[[timing.port]]
-name      = "presetn"
-modes     = ["func", "shift"]
-input_ns  = [0.0, 4.0]
-driver    = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name      = "rst_n"
-modes     = ["func", "shift"]
-input_ns  = [0.0, 0.0]
-driver    = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name      = "scan_en"
-modes     = ["func"]
-input_ns  = [0.0, 0.0]
-driver    = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name      = "scan_mode"
-modes     = ["func"]
-input_ns  = [0.0, 0.0]
-driver    = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name      = "scan_in[8]"
-modes     = ["func"]
-input_ns  = [0.0, 4.0]
-driver    = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name      = "scan_out[8]"
-modes     = ["func"]
-output_ns = [0.0, 4.0]
-load_ff   = 4.0
-
-[[timing.port]]
-name      = "scan_*"
-modes     = ["func"]
-input_ns  = [0.0, 0.360]
-output_ns = [0.0, 0.360]
-driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 4.0
-
-[[timing.port]]
-name      = "*clk"
-modes     = ["func", "shift"]
-driver    = "BUFx2_ASAP7_75t_R"
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -146,9 +31,9 @@ reason = "CTRL.error_irq_enable is a single register bit that software sets, and
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["spare_pclk_02_dff_0"]
-to     = ["spare_clk_14_dff_1"]
-reason = "CTRL.irq_stretch is a single register bit that software sets (the spare flip-flop spare_pclk_02_dff_0), and clk reads it only through its own two-stage synchronizer, the spare flip-flops spare_clk_14_dff_1 and spare_clk_14_dff_0"
+from   = ["u_control.u_apb_regs.irq_stretch"]
+to     = ["u_control.u_completion.u_irq_stretch_sync.stage1"]
+reason = "CTRL.irq_stretch is a single register bit that software sets, and clk reads it only through its own two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -250,38 +135,3 @@ sources.VSS = [
 what   = "constant_output"
 names  = ["fab_wr_addr[0]", "fab_wr_addr[1]", "fab_wr_addr[2]", "fab_wr_addr[3]", "fab_wr_addr[4]"]
 reason = "write beats are 32-byte aligned, so the low five address bits are always 0"
-
-# ----------------------------------------------------------------------------
-# Metal-only change
-# ----------------------------------------------------------------------------
-# The change is planned on metal 1 to metal 4 and the vias between them,
-# and the write data bit that it taps keeps its route on metal 5 and its
-# vias to metal 4. Every layer above stays as release 1.4 made it.
-[frozen]
-start  = "build/zrop/6_final.def"
-keep   = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "a metal-only change from the base's spares: every cell, tap and fill cell stays where release 1.4 put it, and only metal 1 to metal 5 and their vias change"
-
-# Goals of the change, derived in the plan: no cell added, removed, moved or
-# resized, and at most twice the 29 nets that the change makes or joins
-# (11 new nets and 18 of the base whose pins change).
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 58

@@ -1,0 +1,118 @@
+# ============================================================================
+# zrop_1200.toml : sign-off configuration of the top level, 1.2 GHz
+# ============================================================================
+
+include = ["signoff/zrop_1200.limits.toml", "signoff/parts/zrop.toml"]
+design  = "design.json"
+
+[vars]
+bank_views = "build/zrop_bank/views"
+
+[files]
+synth = "build/zrop/1_synth.v"
+def   = "build/zrop/6_final.def"
+gds   = "build/zrop/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/zrop.sdc"]
+vars = { CORE_PERIOD = "833" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/zrop.sdc"]
+vars = { CORE_PERIOD = "833" }
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# The specification's budgets hold the functional ports in func and the
+# scan ports in shift. The constraints keep the same budgets for the
+# functional ports in shift, give the clk scan chains the west edge budget
+# and chain 8 the APB budget in func, and count presetn as an APB input.
+# rst_n is bounded by set_max_delay alone, and scan_en and scan_mode hold
+# still outside shift. At 833 ps the shares of 455 ps and 360 ps in 909 ps
+# are 416.9 ps and 329.9 ps.
+[[timing.port]]
+name      = "fab_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.4169]
+output_ns = [0.0, 0.4169]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "desc_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.3299]
+output_ns = [0.0, 0.3299]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "stat_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.3299]
+output_ns = [0.0, 0.3299]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "presetn"
+modes     = ["func", "shift"]
+input_ns  = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func", "shift"]
+input_ns  = [0.0, 0.0]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_en"
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_mode"
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_in[8]"
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_out[8]"
+modes     = ["func"]
+output_ns = [0.0, 4.0]
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.3299]
+output_ns = [0.0, 0.3299]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "*clk"
+modes     = ["func", "shift"]
+driver    = "BUFx2_ASAP7_75t_R"

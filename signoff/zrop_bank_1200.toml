@@ -1,0 +1,48 @@
+# ============================================================================
+# zrop_bank_1200.toml : sign-off configuration of the bank partition, 1.2 GHz
+# ============================================================================
+
+include = ["signoff/zrop_bank_1200.limits.toml", "signoff/parts/zrop_bank.toml"]
+design  = "designs/zrop_bank.json"
+
+[files]
+synth = "build/zrop_bank/1_synth.v"
+def   = "build/zrop_bank/6_final.def"
+gds   = "build/zrop_bank/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/zrop_bank.sdc"]
+vars = { CORE_PERIOD = "833" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/zrop_bank.sdc"]
+vars = { CORE_PERIOD = "833" }
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# The bank's own budgets, derived from the top floorplan: the bank keeps
+# 309 ps of the period, so 524 ps of 833 ps lie outside it on every port,
+# and at least 25 ps on every input, a spine register's clock-to-output at
+# FF. The scan ports have 4 ns outside the bank in shift. The first row
+# that matches a port binds, so the scan row comes first.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.025, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["func", "shift"]
+input_ns  = [0.025, 0.524]
+output_ns = [0.0, 0.524]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
