@@ -24,9 +24,11 @@ KIT_LEF := $(KIT)/lef
 CORE_PERIOD ?= 833
 export CORE_PERIOD
 
-# Threshold flavours, RVT first. SLVT stays out until timing needs it, since
-# its share of cells must stay at 35% or less.
-VT_FLAVOURS ?= R L
+# Threshold flavours, RVT first, which gives the flip-flops and the clock
+# buffers. SLVT cells must stay at 35% of the cells or less. SYNTH_SLVT=0
+# keeps them out of synthesis, so that only timing repair places them.
+VT_FLAVOURS ?= R L SL
+SYNTH_SLVT  ?= 0
 
 slow_libs = $(foreach vt,$(1),\
   $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
@@ -61,7 +63,7 @@ corner_cell_libs = $(subst _SS_,_$(1)_,$(call slow_libs,$(VT_FLAVOURS)))
 # other than the wrapper's, and flip-flops that have no scan twin. Synthesis
 # also bars the scan flip-flops, which the layout swaps in.
 DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*
-SYNTH_DONT_USE := $(DONT_USE) SDF*
+SYNTH_DONT_USE := $(DONT_USE) SDF* $(if $(filter 0,$(SYNTH_SLVT)),*_ASAP7_75t_SL)
 export DONT_USE
 
 include tools/tools.mk
@@ -147,7 +149,7 @@ endef
 bank_TOP := zrop_bank
 bank_RTL  = rtl/zrop_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/bank/*.sv))
 bank_SDC := constraints/zrop_bank.sdc
-bank_DIR := build/zrop_bank
+bank_DIR ?= build/zrop_bank
 
 # Signals route on M2 to M6, which leaves M7 over the bank to the top.
 bank_LAYERS := M2-M6

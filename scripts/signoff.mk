@@ -31,11 +31,11 @@ FINAL_BANK_SPEF_FF = $(SIGNOFF_DIR)/$(BANK_SIGNOFF)/parasitics/FF.spef
 else
 FINAL_TOP_NETLIST  = $(RELEASED_DIR)/6_final.v
 FINAL_TOP_DEF      = $(RELEASED_DIR)/6_final.def
-FINAL_TOP_SPEF_SS  = $(RELEASED_DIR)/6_final.spef
-FINAL_TOP_SPEF_FF  = $(RELEASED_DIR)/6_final.spef
+FINAL_TOP_SPEF_SS  = $(RELEASED_DIR)/6_final_rcx.spef
+FINAL_TOP_SPEF_FF  = $(RELEASED_DIR)/6_final_rcx.spef
 FINAL_BANK_NETLIST = $(bank_DIR)/6_final.v
-FINAL_BANK_SPEF_SS = $(bank_DIR)/views/zrop_bank_ss.spef
-FINAL_BANK_SPEF_FF = $(bank_DIR)/views/zrop_bank_ff.spef
+FINAL_BANK_SPEF_SS = $(bank_DIR)/6_final_rcx.spef
+FINAL_BANK_SPEF_FF = $(bank_DIR)/6_final_rcx.spef
 endif
 
 # ----------------------------------------------------------------------------

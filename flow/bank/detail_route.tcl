@@ -14,7 +14,7 @@ detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer M2 -to
 # Filler cells
 # Plain fillers only, since decap cells placed after routing can break
 # spacing to the wires. Each gap takes the flavour of its neighbours.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 

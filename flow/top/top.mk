@@ -8,7 +8,7 @@ top_TOP := zrop
 top_RTL  = rtl/zrop_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/spine/*.sv)) \
            $(sort $(wildcard rtl/bank/*.sv))
 top_SDC := constraints/zrop.sdc
-top_DIR := build/zrop
+top_DIR ?= build/zrop
 
 # Signals route on M2 to M7, and over the banks on M7 alone, since the
 # banks' abstracts block M1 to M6. M8 and M9 carry power.
