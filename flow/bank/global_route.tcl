@@ -34,11 +34,15 @@ check_overflow $congestion
 # ----------------------------------------------------------------------------
 # Timing repair on the global routes
 # ----------------------------------------------------------------------------
+# The conversion cone (in_depth through the lanes to convert_depth and
+# resolve_depth) holds the bank's worst paths. The setup margin of 25 ps
+# makes this repair size it on the global routes, instead of leaving it
+# with the sizes that the clock tree stage gave it.
 estimate_parasitics -global_routing
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 25
 repair_timing -hold -hold_margin 10
 global_connect
 detailed_placement
