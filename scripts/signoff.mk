@@ -84,6 +84,24 @@ flat-timing-placed: $(FLAT_COPIES)
 	  2>&1 | tee $(FLAT_DIR)_placed/flat_timing.log
 
 # ----------------------------------------------------------------------------
+# Failing setup paths by class
+# ----------------------------------------------------------------------------
+# The final layouts of both levels, and flat, timed at GRADE_PERIOD, with
+# every failing endpoint in a class of the design. The inputs are those of
+# flat timing, so that another release's layouts can be named instead.
+GRADE_PERIOD ?= 833
+GRADE_DIR    ?= $(SO_DIR)/grade_paths
+GRADE_SPARES ?=
+
+.PHONY: grade-paths
+grade-paths:
+	@mkdir -p $(GRADE_DIR)
+	@set -o pipefail; python3 scripts/grade_paths.py --period $(GRADE_PERIOD) --build-dir $(GRADE_DIR) \
+	  --bank-netlist $(FINAL_BANK_NETLIST) --bank-spef $(FINAL_BANK_SPEF_SS) --bank-view $(call bank_lib,ss) \
+	  --bank-sdc $(bank_SDC) --top-netlist $(FINAL_TOP_NETLIST) --top-spef $(FINAL_TOP_SPEF_SS) --top-sdc $(top_SDC) \
+	  --libs $(LIB_FILES) $(if $(GRADE_SPARES),--spares $(GRADE_SPARES)) 2>&1 | tee $(GRADE_DIR)/grade_paths.log
+
+# ----------------------------------------------------------------------------
 # Bank latency, SLVT share and IR share
 # ----------------------------------------------------------------------------
 CELL_LEFS := $(wildcard $(KIT_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) $(foreach m,$(MACROS),$(KIT_LEF)/$(m).lef)
