@@ -116,3 +116,11 @@ load_ff   = 4.0
 name      = "*clk"
 modes     = ["func", "shift"]
 driver    = "BUFx2_ASAP7_75t_R"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The activity comes from the sustained workload, clocked at the grade's
+# period.
+[power]
+workload = "test=workload +period_ns=0.833"

@@ -46,3 +46,11 @@ input_ns  = [0.025, 0.524]
 output_ns = [0.0, 0.524]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The activity comes from the bank testbench's first run, clocked at the
+# grade's period.
+[power]
+workload = "test=formats +period_ns=0.833"
