@@ -15,8 +15,11 @@ interleaved and separate planes, re-encodes the tile and writes it back. A
 copy may cover part of a tile under a pixel mask, in which case the rest of
 the destination tile is read first and kept (the fill).
 
-The core runs on ``clk`` (1.1 GHz, period 909 ps). The APB registers run on
-``pclk`` (100 MHz), asynchronous to ``clk``. All data ports are valid/ready
+The core runs on ``clk`` at 1.1 GHz (period 909 ps), or at 1.2 GHz (833 ps)
+in the faster speed grade, which release 2.0 adds on the same design. Every
+latency and rate in this specification is given in ``clk`` cycles and holds
+at both grades. The APB registers run on ``pclk`` (100 MHz), asynchronous
+to ``clk``. All data ports are valid/ready
 channels: a transfer takes place on a rising ``clk`` edge where both valid
 and ready are 1. A valid output is held with its payload until it is taken.
 

@@ -991,3 +991,140 @@ of 11.3, the QN nets of the four used flip-flops, which are also scan nets,
 and the two tie nets of each module, which lose pins. Its sign-off goal
 bounds the rerouted nets at twice these 29 (58), and no cell may be added,
 removed, moved or resized.
+
+12 1.2 GHz speed grade
+======================
+
+Release 2.0 adds a speed grade at 1.2 GHz: ``clk`` at 833 ps at the same SS
+corner, with the same uncertainty, derates, modes and names. One design and
+one layout of each level serve both grades, so the layout is closed at
+833 ps and signed off at 833 ps and at 909 ps. The RTL is release 1.5's,
+with the stretched interrupt of section 11 written into it. Outlines, pins,
+pin order, SRAM places and bank placements stay those of release 1.4.
+
+12.1 Budgets
+------------
+
+The budgets of both grades are listed below. The fabric, descriptor and
+status budgets keep the shares of the period that 455 ps and 360 ps are of
+909 ps, so each grade's constraints compute them from the period as
+455/909 and 360/909 of it. APB and scan keep their 4 ns.
+
+==============================  ==========  ==========
+boundary                        909 ps      833 ps
+==============================  ==========  ==========
+``fab_`` outside the top        455.0 ps    416.9 ps
+``desc_``, ``stat_`` outside    360.0 ps    329.9 ps
+``apb_``, ``scan_`` in shift    4 ns        4 ns
+bank port, inside the bank      309 ps      309 ps
+bank port, outside the bank     600 ps      524 ps
+==============================  ==========  ==========
+
+The bank's share is a port register's setup or clock-to-output and its pin
+wire, which does not shrink with the period, so the bank keeps 309 ps and
+the spine's side of every bus path loses the 76 ps. Release 1.5's layout,
+timed flat at 833 ps, meets every bus path in both directions with at
+least 99.4 ps to spare (the ``clk`` reset synchronizer into ``u_bank3``'s
+reset register), so no bus stage is needed and the bus paths keep their
+cycle count.
+
+12.2 Release 1.5 at 833 ps
+--------------------------
+
+Release 1.5's routed bank and changed top, timed at 833 ps with the grade's
+constraints (run 31), miss setup in the classes listed below. The figures
+are OpenSTA's, as sign-off times: the bank misses by 36.1 ps at 93
+endpoints, the top alone by 34.2 ps at 52 and the flat design by 36.1 ps at
+410, the bank's counted once for each copy. Depth counts the logic cells of
+each class's worst path and, after the plus sign, its buffers and
+inverters. Wire is the net delay's share of the path.
+
+============================  ======  =====  ======  =====  =====  =========================
+class                         level   ends   worst   depth  wire   cause
+============================  ======  =====  ======  =====  =====  =========================
+conversion lanes              bank    51     -36.1   16+1   0.3%   gate delay
+resolve                       bank    23     -29.7   12+3   0.7%   gate delay
+range tracker                 bank    14     -17.3   13+1   0.5%   gate delay
+merge loop                    bank    5      -5.5    12+3   1.4%   gate delay
+front end                     top     16     -34.2   17+4   0.8%   tile address product
+back end                      top     13     -27.8   14+4   0.8%   encoder into write queue
+control, APB, completion      top     2      -24.7   3+6    1.3%   spare gates, 53% buffers
+descriptor and status ports   top     2      -11.4   6+4    1.4%   budget 30 ps shorter
+request register              top     3      -10.7   14+5   1.5%   decoder into request
+fabric ports                  top     16     -5.8    6+4    3.1%   budget 38 ps shorter
+============================  ======  =====  ======  =====  =====  =========================
+
+No bank bus, SRAM read or write path, bank port register or drain path
+misses. Every miss but one runs through 6 to 17 gates with at most 3.1% of
+its delay in the nets (a figure that leaves the wire load's share of each
+driver's delay in the gates), so each needs faster gates, not fewer wire
+stages. The exception is release 1.5's metal-only change, whose path from
+``stat_ready`` into the interrupt register runs through the spare gates
+19 um away and through hold buffers. The port classes miss by less than
+their budgets shrank.
+
+12.3 Fixes
+----------
+
+Each class is fixed at its cause as listed below. None needs a pipeline
+stage, so no cycle count of the design changes.
+
+============================  ===========================================================
+class                         fix
+============================  ===========================================================
+conversion lanes, resolve,    timing repair swaps the cells of the late paths to their
+range tracker                 SLVT twins; the bank's repair on the global routes sizes
+                              the conversion cone with a 25 ps margin (section 10.6)
+merge loop                    the same swap; the compare and forward select stay in one
+                              cycle
+front end, back end,          the same swap at the top
+request register
+control, APB, completion      the stretched interrupt is written in the RTL and
+                              synthesized with the rest, so the spare gates and their
+                              detour are gone
+descriptor, status and        the same swap on the port register paths, under the
+fabric ports                  grade's shorter budgets
+============================  ===========================================================
+
+Synthesis keeps to RVT and LVT cells, and the layout reads the SLVT
+libraries as well, so SLVT cells come only from timing repair on a late
+path. The limit is 35% of the cells. A conversion lane runs 16 gates in
+about 780 ps, so the 36 ps it misses are 5% of its gate delay, and the
+swap of the gates on the worst paths recovers that.
+
+A stage in the conversion lanes was considered and not taken. It would
+move the write's SRAM edge one cycle later while the read count stayed 5
+(design review, V4), so the sequencer's drain slots and the partial write's
+reserved edge would move with it. The swap closes the lanes without that.
+
+12.4 Latency and schedule
+-------------------------
+
+Since no stage is added, every figure that the sequencer schedules on
+stays as in the interface specification (8.3 and 8.4): a read returns from
+the spine's request register to its capture register in 5 cycles in every
+bank and both orientations, every write reaches its SRAM edge at the same
+offset from its request, the merge buffer's compare and forward select fits
+in one cycle, and the four-entry descriptor queue still covers a fabric
+latency of 12 cycles at the S8 rate. The bank-latency check and the rate
+runs of the testbench measure these on the release's layout.
+
+12.5 Flow and sign-off
+----------------------
+
+The flow's final extraction and timing now run as sign-off runs them
+(tools, section 3): parasitics from the DEF and the LEFs with the kit's via
+resistances, in OpenROAD, and one session for each period, mode and corner.
+On release 1.5's bank this extraction equals sign-off's SPEF net for net
+and gives its slack. The router's stages still repair on the router's own
+estimates, which read the setup of the bank's worst paths a few ps lower.
+The goal is the flow's final slack within 5 ps of sign-off's, setup and
+hold, at both levels.
+
+12.6 Spares and base digest
+---------------------------
+
+The spares are placed again by the stage of section 10 with the same kinds,
+modules and rules, and release 2.0's base digest is
+``tests/cases/base/release_2_0.json``, the base of the next metal-only
+change.
