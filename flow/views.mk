@@ -2,11 +2,16 @@
 # views.mk : hand-off views of both levels and their read-back
 # ============================================================================
 
-VIEWS_DIR       := build/views
+VIEWS_DIR       ?= build/views
 VIEWS_WORK      := $(VIEWS_DIR)/work
 VIEWS_CHECK_DIR ?= build/views_check
 VIEWS_MODES     := func shift
 VIEWS_CORNERS   := ss tt ff
+
+# Speed grades by name, with the core period of each in ps
+VIEWS_GRADES      := 1200 1100
+VIEWS_PERIOD_1200 := 833
+VIEWS_PERIOD_1100 := 909
 
 .PHONY: views views-check views-check-cases
 
@@ -21,9 +26,9 @@ VIEWS_CORNERS   := ss tt ff
 views_bank := $(VIEWS_DIR)/zrop_bank
 views_top  := $(VIEWS_DIR)/zrop
 
-views_bank_routed := $(addprefix $(bank_DIR)/6_final.,odb def v spef gds) $(bank_VIEWS)/zrop_bank.lef \
-                     $(foreach corner,$(VIEWS_CORNERS),$(bank_VIEWS)/zrop_bank_$(corner).lib $(bank_VIEWS)/zrop_bank_$(corner).spef)
-views_top_routed  := $(addprefix $(RELEASED_DIR)/6_final.,odb def v spef gds)
+views_bank_routed := $(addprefix $(bank_DIR)/6_final.,odb def v gds) $(bank_DIR)/6_final_rcx.spef $(bank_VIEWS)/zrop_bank.lef \
+                     $(foreach corner,$(VIEWS_CORNERS),$(bank_VIEWS)/zrop_bank_$(corner).lib)
+views_top_routed  := $(addprefix $(RELEASED_DIR)/6_final.,odb def v gds) $(RELEASED_DIR)/6_final_rcx.spef
 
 # $(call routed_stamp,LEVEL,FILES,MORE) checks that FILES and MORE exist and
 # that none of FILES is older than the first, the level's routed database,
@@ -67,12 +72,26 @@ $(eval $(call copy_view,$(views_bank)/zrop_bank.gds,$(bank_DIR)/6_final.gds,zrop
 $(eval $(call copy_view,$(views_bank)/zrop_bank.lef,$(bank_VIEWS)/zrop_bank.lef,zrop_bank))
 $(eval $(call copy_view,$(views_bank)/zrop_bank.v,$(bank_DIR)/6_final.v,zrop_bank))
 $(foreach corner,$(VIEWS_CORNERS),\
-  $(eval $(call copy_view,$(views_bank)/zrop_bank_$(corner).lib,$(bank_VIEWS)/zrop_bank_$(corner).lib,zrop_bank))\
-  $(eval $(call copy_view,$(views_bank)/zrop_bank_$(corner).spef,$(bank_VIEWS)/zrop_bank_$(corner).spef,zrop_bank)))
+  $(eval $(call copy_view,$(views_bank)/zrop_bank_$(corner).lib,$(bank_VIEWS)/zrop_bank_$(corner).lib,zrop_bank)))
 
 $(eval $(call copy_view,$(views_top)/zrop.gds,$(RELEASED_DIR)/6_final.gds,zrop))
 $(eval $(call copy_view,$(views_top)/zrop.v,$(RELEASED_DIR)/6_final.v,zrop))
-$(eval $(call copy_view,$(views_top)/zrop_ss.spef,$(RELEASED_DIR)/6_final.spef,zrop))
+
+# Parasitics
+# Both levels hand off the extraction that their final timing reads, made
+# from the DEF as sign-off makes it. The kit has one set of extraction
+# rules, so one extraction serves every corner, and the other corners'
+# files are links to the SS file. The bank's Liberty views are written in
+# its final stage on the router's own extraction, which has more
+# capacitance, so they stay a little slower than this SPEF would make them.
+$(eval $(call copy_view,$(views_bank)/zrop_bank_ss.spef,$(bank_DIR)/6_final_rcx.spef,zrop_bank))
+$(eval $(call copy_view,$(views_top)/zrop_ss.spef,$(RELEASED_DIR)/6_final_rcx.spef,zrop))
+
+$(views_bank)/zrop_bank_tt.spef $(views_bank)/zrop_bank_ff.spef: $(views_bank)/zrop_bank_ss.spef
+	@ln -f $< $@
+
+$(views_top)/zrop_ff.spef: $(views_top)/zrop_ss.spef
+	@ln -f $< $@
 
 # Spare cells, one line a cell with its module, place and orientation
 $(views_bank)/zrop_bank_spares.txt: $(VIEWS_WORK)/stamps/zrop_bank flow/views/spare_list.py
@@ -85,11 +104,6 @@ $(views_top)/zrop_spares.txt: $(VIEWS_WORK)/stamps/zrop flow/views/spare_list.py
 	@mkdir -p $(@D)
 	@python3 flow/views/spare_list.py --def $(RELEASED_DIR)/6_final.def --level zrop \
 	  $(if $(RELEASED_SPARE_ROLES),--roles $(RELEASED_SPARE_ROLES)) --out $@
-
-# The kit has one set of extraction rules, so the top's single extraction
-# serves every corner, and the fast corner's file is the same file.
-$(views_top)/zrop_ff.spef: $(views_top)/zrop_ss.spef
-	@ln -f $< $@
 
 # ----------------------------------------------------------------------------
 # Libraries of each session
@@ -109,24 +123,25 @@ views_top_fast    := $(call corner_cell_libs,FF) $(views_bank)/zrop_bank_ff.lib
 # ----------------------------------------------------------------------------
 # Hand-off constraints
 # ----------------------------------------------------------------------------
-# $(call handoff_sdc,LEVEL,L) writes LEVEL_func.sdc and LEVEL_shift.sdc. The
-# router opens the routed database with both corners, as the final stage
-# does, and reads the level's constraints in the mode. Its plain SDC and the
-# clock arrivals at the reference registers then give the stand-alone file.
+# $(call handoff_sdc,LEVEL,L,GRADE) writes LEVEL_GRADE_func.sdc and
+# LEVEL_GRADE_shift.sdc. The router opens the routed database with both
+# corners, as the final stage does, and reads the level's constraints in the
+# mode with the grade's core period. Its plain SDC and the clock arrivals at
+# the reference registers then give the stand-alone file.
 define handoff_sdc
-$(VIEWS_DIR)/$(1)/$(1)_%.sdc: $(VIEWS_WORK)/stamps/$(1) $($(2)_SDC) scripts/handoff_sdc.tcl scripts/handoff_sdc.py \
+$(VIEWS_DIR)/$(1)/$(1)_$(3)_%.sdc: $(VIEWS_WORK)/stamps/$(1) $($(2)_SDC) scripts/handoff_sdc.tcl scripts/handoff_sdc.py \
     $(COMMON_TCL) $(PNR_VIEW_HOOKS) $(filter $(VIEWS_DIR)/%,$(views_$(2)_libs_ss) $(views_$(2)_fast))
 	@mkdir -p $(VIEWS_WORK)/$(1) $(VIEWS_WORK)/logs $$(@D)
-	@echo "views: $(1) constraints, $$*"
-	@SIGNOFF_MODE=$$* TOP=$($(2)_TOP) SDC_FILE=$($(2)_SDC) ROUTING_LAYERS=$($(2)_LAYERS) \
-	  STAGE_IN=$($(2)_DIR)/6_final.odb STAGE_OUT=$(VIEWS_WORK)/$(1)/$(1)_$$*_raw.sdc \
-	  ARRIVALS=$(VIEWS_WORK)/$(1)/$(1)_$$*_arrivals.tsv PORTS=$(VIEWS_WORK)/$(1)/$(1)_$$*_ports.txt \
-	  SPEF_FILE=$($(2)_DIR)/6_final.spef \
+	@echo "views: $(1) constraints, $(3) grade ($(VIEWS_PERIOD_$(3)) ps), $$*"
+	@SIGNOFF_MODE=$$* CORE_PERIOD=$(VIEWS_PERIOD_$(3)) TOP=$($(2)_TOP) SDC_FILE=$($(2)_SDC) ROUTING_LAYERS=$($(2)_LAYERS) \
+	  STAGE_IN=$($(2)_DIR)/6_final.odb STAGE_OUT=$(VIEWS_WORK)/$(1)/$(1)_$(3)_$$*_raw.sdc \
+	  ARRIVALS=$(VIEWS_WORK)/$(1)/$(1)_$(3)_$$*_arrivals.tsv PORTS=$(VIEWS_WORK)/$(1)/$(1)_$(3)_$$*_ports.txt \
+	  SPEF_FILE=$($(2)_DIR)/6_final_rcx.spef \
 	  LIB_FILES="$(views_$(2)_libs_ss)" FAST_LIB_FILES="$(views_$(2)_fast)" \
-	  $$(call PNR_VIEW_RUN,$(VIEWS_WORK)/logs/$(1)_$$*_sdc,scripts/handoff_sdc.tcl)
-	@python3 scripts/handoff_sdc.py --raw $(VIEWS_WORK)/$(1)/$(1)_$$*_raw.sdc \
-	  --arrivals $(VIEWS_WORK)/$(1)/$(1)_$$*_arrivals.tsv --ports $(VIEWS_WORK)/$(1)/$(1)_$$*_ports.txt \
-	  --level $(1) --mode $$* \
+	  $$(call PNR_VIEW_RUN,$(VIEWS_WORK)/logs/$(1)_$(3)_$$*_sdc,scripts/handoff_sdc.tcl)
+	@python3 scripts/handoff_sdc.py --raw $(VIEWS_WORK)/$(1)/$(1)_$(3)_$$*_raw.sdc \
+	  --arrivals $(VIEWS_WORK)/$(1)/$(1)_$(3)_$$*_arrivals.tsv --ports $(VIEWS_WORK)/$(1)/$(1)_$(3)_$$*_ports.txt \
+	  --level $(1) --mode $$* --grade $(3) --period $(VIEWS_PERIOD_$(3)) \
 	  --source $($(2)_SDC) --database $($(2)_DIR)/6_final.odb --out $$@
 endef
 
@@ -138,8 +153,9 @@ released_DIR    := $(RELEASED_DIR)
 views_released_libs_ss := $(views_top_libs_ss)
 views_released_fast    := $(views_top_fast)
 
-$(eval $(call handoff_sdc,zrop_bank,bank))
-$(eval $(call handoff_sdc,zrop,released))
+$(foreach grade,$(VIEWS_GRADES),\
+  $(eval $(call handoff_sdc,zrop_bank,bank,$(grade)))\
+  $(eval $(call handoff_sdc,zrop,released,$(grade))))
 
 # ----------------------------------------------------------------------------
 # Top abstract
@@ -182,12 +198,13 @@ $(views_top)/zrop_%.lib: $(VIEWS_WORK)/stamps/zrop $(VIEWS_WORK)/zrop/zrop_views
 # ----------------------------------------------------------------------------
 # All views
 # ----------------------------------------------------------------------------
+views_sdc_names   = $(foreach grade,$(VIEWS_GRADES),$(foreach mode,$(VIEWS_MODES),$(1)_$(grade)_$(mode).sdc))
 views_bank_files := $(addprefix $(views_bank)/zrop_bank,.gds .lef .v _spares.txt) \
                     $(foreach corner,$(VIEWS_CORNERS),$(views_bank)/zrop_bank_$(corner).lib $(views_bank)/zrop_bank_$(corner).spef) \
-                    $(foreach mode,$(VIEWS_MODES),$(views_bank)/zrop_bank_$(mode).sdc)
+                    $(addprefix $(views_bank)/,$(call views_sdc_names,zrop_bank))
 views_top_files  := $(addprefix $(views_top)/zrop,.gds .lef .v _ss.spef _ff.spef _spares.txt) \
                     $(foreach corner,$(VIEWS_CORNERS),$(views_top)/zrop_$(corner).lib) \
-                    $(foreach mode,$(VIEWS_MODES),$(views_top)/zrop_$(mode).sdc)
+                    $(addprefix $(views_top)/,$(call views_sdc_names,zrop))
 
 # $(call manifest,LEVEL,FILES) lists the routed results and the views by sum.
 define manifest
@@ -212,27 +229,30 @@ views: $(views_bank)/MANIFEST $(views_top)/MANIFEST
 # ----------------------------------------------------------------------------
 # The views are read as they stand, as an integrator would, each in a fresh
 # session: the LEF files, the Liberty files, the GDS files, and the timing
-# of each level from its netlist, SPEF and constraints with the kit and the
-# bank's hand-off views. A missing or unreadable view fails, and so does a
-# worst slack in func that is negative or differs from the flow's final
-# report by more than VIEWS_SLACK_TOLERANCE ps (setup at SS, hold at FF).
-# The hand-off delays lose the clock common-path credit that the reference
-# register gives the paths to output ports, which lowers their slack by up
-# to a few tens of ps, so a lower slack into an output port is reported and
-# passes while it stays positive. Each
-# CHECK_ variable names one view, so that a bad copy can stand in for it.
+# of each level at each grade from its netlist, SPEF and constraints with
+# the kit and the bank's hand-off views. A missing or unreadable view fails,
+# and so does a worst slack in func that is negative or differs from the
+# grade's row of the flow's final table by more than VIEWS_SLACK_TOLERANCE
+# ps (setup at SS, hold at FF). Shift setup at SS is shown beside the
+# flow's figure and not judged, because a max delay that ignores clock
+# latency drops the reference register's arrival from a port delay in the
+# flow but cannot drop it from a resolved one. The hand-off delays
+# lose the clock common-path credit that the reference register gives the
+# paths to output ports, which lowers their slack by up to a few tens of
+# ps, so a lower slack into an output port is reported and passes while it
+# stays positive. Each CHECK_ variable names one view, so that a bad copy
+# can stand in for it.
 VIEWS_SLACK_TOLERANCE ?= 5
 
 CHECK_BANK_LEF  ?= $(views_bank)/zrop_bank.lef
 CHECK_BANK_GDS  ?= $(views_bank)/zrop_bank.gds
 CHECK_BANK_V    ?= $(views_bank)/zrop_bank.v
-CHECK_BANK_FUNC ?= $(views_bank)/zrop_bank_func.sdc
-CHECK_BANK_SHIFT ?= $(views_bank)/zrop_bank_shift.sdc
 CHECK_TOP_LEF   ?= $(views_top)/zrop.lef
 CHECK_TOP_GDS   ?= $(views_top)/zrop.gds
 CHECK_TOP_V     ?= $(views_top)/zrop.v
-CHECK_TOP_FUNC  ?= $(views_top)/zrop_func.sdc
-CHECK_TOP_SHIFT ?= $(views_top)/zrop_shift.sdc
+$(foreach grade,$(VIEWS_GRADES),$(foreach mode,$(VIEWS_MODES),\
+  $(eval CHECK_BANK_SDC_$(grade)_$(mode) ?= $(views_bank)/zrop_bank_$(grade)_$(mode).sdc)\
+  $(eval CHECK_TOP_SDC_$(grade)_$(mode) ?= $(views_top)/zrop_$(grade)_$(mode).sdc)))
 $(foreach corner,$(VIEWS_CORNERS),\
   $(eval CHECK_BANK_LIB_$(corner) ?= $(views_bank)/zrop_bank_$(corner).lib)\
   $(eval CHECK_BANK_SPEF_$(corner) ?= $(views_bank)/zrop_bank_$(corner).spef)\
@@ -242,22 +262,34 @@ CHECK_TOP_SPEF_ff ?= $(views_top)/zrop_ff.spef
 CHECK_TOP_SPEF_tt ?= $(CHECK_TOP_SPEF_ss)
 
 check_libs  := $(foreach corner,$(VIEWS_CORNERS),$(CHECK_BANK_LIB_$(corner)) $(CHECK_TOP_LIB_$(corner)))
-check_views := $(CHECK_BANK_LEF) $(CHECK_BANK_GDS) $(CHECK_BANK_V) $(CHECK_BANK_FUNC) $(CHECK_BANK_SHIFT) \
-               $(CHECK_TOP_LEF) $(CHECK_TOP_GDS) $(CHECK_TOP_V) $(CHECK_TOP_FUNC) $(CHECK_TOP_SHIFT) $(check_libs) \
+check_sdcs  := $(foreach grade,$(VIEWS_GRADES),$(foreach mode,$(VIEWS_MODES),\
+                 $(CHECK_BANK_SDC_$(grade)_$(mode)) $(CHECK_TOP_SDC_$(grade)_$(mode))))
+check_views := $(CHECK_BANK_LEF) $(CHECK_BANK_GDS) $(CHECK_BANK_V) $(CHECK_TOP_LEF) $(CHECK_TOP_GDS) $(CHECK_TOP_V) \
+               $(check_sdcs) $(check_libs) \
                $(foreach corner,$(VIEWS_CORNERS),$(CHECK_BANK_SPEF_$(corner))) $(CHECK_TOP_SPEF_ss) $(CHECK_TOP_SPEF_ff)
+
+# The flow's final timing tables
+CHECK_BANK_TABLE ?= $(bank_DIR)/reports/6_final_signoff.txt
+CHECK_TOP_TABLE  ?= $(RELEASED_DIR)/reports/6_final_signoff.txt
 
 check_kit_libs_ss := $(LIB_FILES)
 check_kit_libs_tt := $(call corner_cell_libs,TT) $(MACRO_LIBS)
 check_kit_libs_ff := $(call corner_cell_libs,FF) $(MACRO_LIBS)
 
-# $(call readback,LEVEL,CORNER,MODE,NETLIST,SDC,SPEF,MORE_LEF,MORE_LIB)
-readback = echo "views-check: $(1) timing in $(3) at $(2)" && \
-  TOP=$(1) CORNER=$(2) MODE=$(3) NETLIST=$(4) SDC_FILE=$(5) SPEF_FILE=$(6) REPORTS=$(VIEWS_CHECK_DIR) \
-  LEF_FILES="$(LEF_FILES) $(7)" LIB_FILES="$(check_kit_libs_$(2)) $(8)" STAGE_OUT=$(VIEWS_CHECK_DIR)/$(1)_$(2)_$(3).txt \
-  $(call PNR_VIEW_RUN,$(VIEWS_CHECK_DIR)/logs/$(1)_$(2)_$(3),flow/views/readback.tcl)
+# $(call check_sdc,SDC,NETLIST,LEVEL,GRADE,MODE) checks one hand-off SDC, in
+# func with the core clock at the grade's period.
+check_sdc = python3 flow/views/check_views.py sdc --sdc $(1) --netlist $(2) --top $(3) \
+  $(if $(filter func,$(5)),--clock clk=$(VIEWS_PERIOD_$(4)))
 
-readback_bank = $(call readback,zrop_bank,$(1),$(2),$(CHECK_BANK_V),$(3),$(CHECK_BANK_SPEF_$(1)))
-readback_top  = $(call readback,zrop,$(1),$(2),$(CHECK_TOP_V),$(3),$(CHECK_TOP_SPEF_$(1)),$(CHECK_BANK_LEF),$(CHECK_BANK_LIB_$(1)))
+# $(call readback,LEVEL,GRADE,CORNER,MODE,NETLIST,SDC,SPEF,MORE_LEF,MORE_LIB)
+readback = echo "views-check: $(1) timing at grade $(2) in $(4) at $(3)" && \
+  TOP=$(1) NETLIST=$(5) SDC_FILE=$(6) SPEF_FILE=$(7) \
+  LEF_FILES="$(LEF_FILES) $(8)" LIB_FILES="$(check_kit_libs_$(3)) $(9)" STAGE_OUT=$(VIEWS_CHECK_DIR)/$(1)_$(2)_$(3)_$(4).txt \
+  $(call PNR_VIEW_RUN,$(VIEWS_CHECK_DIR)/logs/$(1)_$(2)_$(3)_$(4),flow/views/readback.tcl)
+
+# $(call readback_bank,GRADE,CORNER,MODE), and readback_top for the top
+readback_bank = $(call readback,zrop_bank,$(1),$(2),$(3),$(CHECK_BANK_V),$(CHECK_BANK_SDC_$(1)_$(3)),$(CHECK_BANK_SPEF_$(2)))
+readback_top  = $(call readback,zrop,$(1),$(2),$(3),$(CHECK_TOP_V),$(CHECK_TOP_SDC_$(1)_$(3)),$(CHECK_TOP_SPEF_$(2)),$(CHECK_BANK_LEF),$(CHECK_BANK_LIB_$(2)))
 
 views-check:
 	@mkdir -p $(VIEWS_CHECK_DIR)/logs
@@ -271,10 +303,9 @@ views-check:
 	@python3 flow/views/check_views.py lef --shapes $(VIEWS_CHECK_DIR)/lef_shapes.txt --tech-lef $(TECH_LEF) \
 	  --top-layer $(TOP_MESH_LAYER) --bank zrop_bank $(CHECK_BANK_V) $(bank_DIR)/6_final.def --top zrop $(CHECK_TOP_V) $(RELEASED_DIR)/6_final.def
 	@echo "views-check: constraints"
-	@$(foreach sdc,$(CHECK_BANK_FUNC) $(CHECK_BANK_SHIFT),\
-	  python3 flow/views/check_views.py sdc --sdc $(sdc) --netlist $(CHECK_BANK_V) --top zrop_bank;)
-	@$(foreach sdc,$(CHECK_TOP_FUNC) $(CHECK_TOP_SHIFT),\
-	  python3 flow/views/check_views.py sdc --sdc $(sdc) --netlist $(CHECK_TOP_V) --top zrop;)
+	@$(foreach grade,$(VIEWS_GRADES),$(foreach mode,$(VIEWS_MODES),\
+	  $(call check_sdc,$(CHECK_BANK_SDC_$(grade)_$(mode)),$(CHECK_BANK_V),zrop_bank,$(grade),$(mode));\
+	  $(call check_sdc,$(CHECK_TOP_SDC_$(grade)_$(mode)),$(CHECK_TOP_V),zrop,$(grade),$(mode));))
 	@echo "views-check: Liberty files"
 	@$(foreach corner,$(VIEWS_CORNERS),\
 	  LIB_FILES="$(CHECK_BANK_LIB_$(corner)) $(CHECK_TOP_LIB_$(corner))" STAGE_OUT=$(VIEWS_CHECK_DIR)/lib_pins_$(corner).txt \
@@ -286,31 +317,31 @@ views-check:
 	  --lef $(LEF_FILES) $(CHECK_BANK_LEF) --empty '$(EMPTY_CELLS)'
 	@$(or $(PYTHON_EXE),python3) flow/views/check_views.py gds --gds $(CHECK_TOP_GDS) --def $(RELEASED_DIR)/6_final.def \
 	  --lef $(LEF_FILES) $(CHECK_BANK_LEF) --empty '$(EMPTY_CELLS)'
-	@$(call readback_bank,ss,func,$(CHECK_BANK_FUNC))
-	@$(call readback_bank,ff,func,$(CHECK_BANK_FUNC))
-	@$(call readback_bank,tt,func,$(CHECK_BANK_FUNC))
-	@$(call readback_bank,ss,shift,$(CHECK_BANK_SHIFT))
-	@$(call readback_top,ss,func,$(CHECK_TOP_FUNC))
-	@$(call readback_top,ff,func,$(CHECK_TOP_FUNC))
-	@$(call readback_top,tt,func,$(CHECK_TOP_FUNC))
-	@$(call readback_top,ss,shift,$(CHECK_TOP_SHIFT))
+	@$(foreach grade,$(VIEWS_GRADES),\
+	  $(call readback_bank,$(grade),ss,func); $(call readback_bank,$(grade),ff,func); \
+	  $(call readback_bank,$(grade),tt,func); $(call readback_bank,$(grade),ss,shift);)
+	@$(foreach grade,$(VIEWS_GRADES),\
+	  $(call readback_top,$(grade),ss,func); $(call readback_top,$(grade),ff,func); \
+	  $(call readback_top,$(grade),tt,func); $(call readback_top,$(grade),ss,shift);)
 	@python3 flow/views/check_views.py timing --dir $(VIEWS_CHECK_DIR) --tolerance $(VIEWS_SLACK_TOLERANCE) \
-	  --flow zrop_bank=$(bank_DIR)/reports/6_final_signoff.txt --flow zrop=$(RELEASED_DIR)/reports/6_final_signoff.txt \
-	  --shown $(foreach level,zrop_bank zrop,$(VIEWS_CHECK_DIR)/$(level)_tt_func.txt $(VIEWS_CHECK_DIR)/$(level)_ss_shift.txt) \
+	  --flow zrop_bank=$(CHECK_BANK_TABLE) --flow zrop=$(CHECK_TOP_TABLE) \
+	  $(foreach grade,$(VIEWS_GRADES),--grade $(grade)=$(VIEWS_PERIOD_$(grade))) \
 	  | tee $(VIEWS_CHECK_DIR)/summary.txt
 
 # ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
-# Each case in tests/cases/views makes one bad view from the present one,
-# and the read-back must fail on it with the message that the case names.
+# Each case in tests/cases/views makes one bad view, or a bad copy of a
+# flow table, from the present one, and the read-back must fail on it with
+# the message that the case names.
 VIEWS_CASES := $(wildcard tests/cases/views/*.json)
 
 views-check-cases:
 	@test -n "$(VIEWS_CASES)" || { echo "views-check-cases: no case in tests/cases/views"; exit 1; }
 	@for case in $(VIEWS_CASES); do \
 	  name=$$(basename $$case .json); dir=$(VIEWS_CHECK_DIR)/cases/$$name; \
-	  settings=$$(python3 flow/views/cases.py $$case --views $(VIEWS_DIR) --out $$dir) || exit 1; \
+	  settings=$$(python3 flow/views/cases.py $$case --views $(VIEWS_DIR) \
+	    --file bank_table=$(CHECK_BANK_TABLE) --file top_table=$(CHECK_TOP_TABLE) --out $$dir) || exit 1; \
 	  if $(MAKE) --no-print-directory views-check VIEWS_CHECK_DIR=$$dir $$settings > $$dir/check.log 2>&1; then \
 	    echo "views-check-cases: FAIL: $$name passed the read-back"; exit 1; \
 	  fi; \

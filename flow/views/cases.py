@@ -48,6 +48,15 @@ def shift_port(text, case):
     return drop_port(text, case) + "\n" + "\n".join(shifted) + "\n"
 
 
+def drop_line(text, case):
+    """Take out the one line that starts with the words given."""
+    lines = text.split("\n")
+    kept = [line for line in lines if line.split()[:len(case["words"])] != case["words"]]
+    if len(lines) - len(kept) != 1:
+        sys.exit(f"cases: {len(lines) - len(kept)} lines start with {' '.join(case['words'])}, not one")
+    return "\n".join(kept)
+
+
 def drop_obstruction(text, case):
     """Take the rectangles of one layer out of the abstract's OBS."""
     lines = text.split("\n")
@@ -64,14 +73,25 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("case")
     parser.add_argument("--views", required=True)
+    parser.add_argument("--file", action="append", default=[], metavar="NAME=PATH",
+                        help="an input of the read-back outside the views, which a case names as file")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    files = dict(entry.split("=", 1) for entry in args.file)
 
     with open(args.case) as source:
         case = json.load(source)
-    os.makedirs(args.out, exist_ok=True)
-    view = os.path.join(args.views, case["view"])
-    bad = os.path.join(args.out, os.path.basename(view))
+    # The bad copy stands in a folder of its own, because the read-back
+    # clears the text files of its folder before it starts.
+    bad_dir = os.path.join(args.out, "bad")
+    os.makedirs(bad_dir, exist_ok=True)
+    if "file" in case:
+        if case["file"] not in files:
+            sys.exit(f"cases: no file {case['file']} given")
+        view = files[case["file"]]
+    else:
+        view = os.path.join(args.views, case["view"])
+    bad = os.path.join(bad_dir, os.path.basename(view))
 
     # A missing view is named but never written
     if case["change"] == "missing":
@@ -85,7 +105,8 @@ def main():
     else:
         with open(view) as source:
             text = source.read()
-        change = {"drop_port": drop_port, "shift_port": shift_port, "drop_obstruction": drop_obstruction}
+        change = {"drop_port": drop_port, "shift_port": shift_port, "drop_obstruction": drop_obstruction,
+                  "drop_line": drop_line}
         with open(bad, "w") as out:
             out.write(change[case["change"]](text, case))
     print(f"{case['setting']}={bad}")

@@ -131,11 +131,20 @@ def check_sdc(args):
     ports = netlist_ports(args.netlist, args.top)
     with open(args.sdc) as source:
         text = source.read().replace("\\\n", " ")
-    clocks, delays = set(), defaultdict(set)
+    expected = {}
+    for entry in args.clock:
+        name, period = entry.split("=", 1)
+        expected[name] = float(period)
+    clocks, delays, periods = set(), defaultdict(set), {}
     for line in text.splitlines():
         words = line.split()
         if not words or words[0].startswith("#"):
             continue
+        if words[0] == "create_clock" and "-name" in words and "-period" in words:
+            try:
+                periods[words[words.index("-name") + 1]] = float(words[words.index("-period") + 1])
+            except (IndexError, ValueError):
+                raise CheckError(f"{args.sdc}: unparsed clock: {line.strip()}")
         if words[0] in ("source", "read_sdc") or "-reference_pin" in words:
             raise CheckError(f"{args.sdc}: {words[0]} {'with a reference pin ' if '-reference_pin' in words else ''}"
                              "has no place in a stand-alone SDC")
@@ -160,7 +169,14 @@ def check_sdc(args):
         for side in ("-max", "-min"):
             if (kind, side) not in delays[port]:
                 raise CheckError(f"{args.sdc}: {port} has no {side} {kind.split('_')[1]} delay")
-    print(f"{args.sdc}: {len(clocks)} clocks, a -max and a -min delay on each of {len(ports - clocks)} ports")
+    for name, period in expected.items():
+        if name not in periods:
+            raise CheckError(f"{args.sdc}: no clock {name}")
+        if periods[name] != period:
+            raise CheckError(f"{args.sdc}: {name} has a period of {periods[name]:g} ps, expected {period:g} ps")
+    shown = ", ".join(f"{name} at {period:g} ps" for name, period in expected.items())
+    print(f"{args.sdc}: {len(clocks)} clocks{' (' + shown + ')' if shown else ''}, "
+          f"a -max and a -min delay on each of {len(ports - clocks)} ports")
 
 
 # ----------------------------------------------------------------------------
@@ -270,73 +286,107 @@ def read_readback(path):
     return result
 
 
-def read_corners(path):
-    """Functional-mode slack by corner from the final timing table."""
-    names = {"ss": "slow", "ff": "fast"}
+TABLE_HEADER = ["period", "mode", "corner", "setup", "ps", "setup", "tns", "hold", "ps", "hold", "tns"]
+
+
+def read_table(path):
+    """Worst slack by period, mode and corner from the flow's final timing table."""
     result = {}
     try:
         with open(path) as source:
-            header = source.readline().split()
-            if header[:2] != ["mode", "corner"]:
-                raise CheckError(f"{path}: no mode and corner table")
+            if source.readline().split() != TABLE_HEADER:
+                raise CheckError(f"{path}: no table by period, mode and corner")
             for line in source:
                 words = line.split()
                 if not words:
                     continue
-                if len(words) != 6:
+                try:
+                    if len(words) != 7:
+                        raise ValueError
+                    key = (float(words[0]), words[1], words[2])
+                    setup, setup_tns, hold, hold_tns = (float(word) for word in words[3:])
+                    row = {"setup": setup, "setup_tns": setup_tns, "hold": hold, "hold_tns": hold_tns}
+                except ValueError:
                     raise CheckError(f"{path}: unparsed line: {line.strip()}")
-                if words[0] == "func" and words[1] in names:
-                    result[names[words[1]]] = {"setup": float(words[2]), "hold": float(words[4])}
-    except (OSError, ValueError, IndexError) as error:
+                if key in result:
+                    raise CheckError(f"{path}: two lines for period {words[0]}, {words[1]} at {words[2]}")
+                result[key] = row
+    except OSError as error:
         raise CheckError(f"{path}: {error}")
-    for corner in ("slow", "fast"):
-        if corner not in result:
-            raise CheckError(f"{path}: no {corner} corner")
     return result
+
+
+def flow_row(flow, path, period, mode, corner):
+    if (period, mode, corner) not in flow:
+        raise CheckError(f"{path}: no line for period {period:g}, {mode} at {corner}")
+    return flow[(period, mode, corner)]
+
+
+# Checks judged against the flow, as (mode, corner, check), and sessions
+# shown alone, as (mode, corner, beside the flow's setup slack). The delays
+# are resolved for setup at SS and hold at FF, so TT is only shown. In shift
+# the flow's worst paths can run from port to port under a max delay that
+# ignores clock latency, which drops the reference register's arrival from
+# the port delay in the flow but not from a resolved delay, so shift is
+# only shown as well.
+JUDGED = [("func", "ss", "setup"), ("func", "ff", "hold")]
+SHOWN = [("func", "tt", False), ("shift", "ss", True)]
 
 
 def check_timing(args):
     failures = []
     notes = []
     rows = []
+    shown = []
+    grades = []
+    for entry in args.grade:
+        grade, period = entry.split("=", 1)
+        grades.append((grade, float(period)))
     for entry in args.flow:
         level, path = entry.split("=", 1)
-        flow = read_corners(path)
-        for check, corner, flow_corner in (("setup", "ss", "slow"), ("hold", "ff", "fast")):
-            slack, start, end = read_readback(f"{args.dir}/{level}_{corner}_func.txt")[check]
-            difference = slack - flow[flow_corner][check]
-            rows.append((level, check, corner.upper(), slack, flow[flow_corner][check], difference, start, end))
+        flow = read_table(path)
+        for grade, period in grades:
+            for mode, corner, check in JUDGED:
+                flow_slack = flow_row(flow, path, period, mode, corner)[check]
+                slack, start, end = read_readback(f"{args.dir}/{level}_{grade}_{corner}_{mode}.txt")[check]
+                difference = slack - flow_slack
+                rows.append((level, grade, mode, check, corner.upper(), slack, flow_slack, difference, start, end))
 
-            # A resolved output delay has no clock common-path credit, so a
-            # path into an output port reads lower than in the flow. That is
-            # the hand-off's known pessimism, and it passes while the slack
-            # stays positive. Any other difference fails.
-            into_port = "/" not in end
-            if slack < 0:
-                failures.append(f"{level} {check} at {corner.upper()}: {slack:.2f} ps read back")
-            elif abs(difference) > args.tolerance and not (into_port and difference < 0):
-                failures.append(f"{level} {check} at {corner.upper()}: {slack:.2f} ps read back, "
-                                f"{flow[flow_corner][check]:.1f} ps in the flow")
-            elif abs(difference) > args.tolerance:
-                notes.append(f"{level} {check} at {corner.upper()}: {difference:+.2f} ps into output port {end}, "
-                             "which loses the clock common-path credit in a resolved delay")
+                # A resolved output delay has no clock common-path credit, so a
+                # path into an output port reads lower than in the flow. That is
+                # the hand-off's known pessimism, and it passes while the slack
+                # stays positive. Any other difference fails.
+                into_port = "/" not in end
+                where = f"{level} {grade} {mode} {check} at {corner.upper()}"
+                if slack < 0:
+                    failures.append(f"{where}: {slack:.2f} ps read back")
+                elif abs(difference) > args.tolerance and not (into_port and difference < 0):
+                    failures.append(f"{where}: {slack:.2f} ps read back, {flow_slack:.1f} ps in the flow")
+                elif abs(difference) > args.tolerance:
+                    notes.append(f"{where}: {difference:+.2f} ps into output port {end}, "
+                                 "which loses the clock common-path credit in a resolved delay")
+            for mode, corner, beside_flow in SHOWN:
+                readback = read_readback(f"{args.dir}/{level}_{grade}_{corner}_{mode}.txt")
+                setup = f"setup {readback['setup'][0]:.2f} ps"
+                if beside_flow:
+                    setup += f" (flow {flow_row(flow, path, period, mode, corner)['setup']:.1f} ps)"
+                shown.append(f"{level} {grade} {mode} at {corner.upper()}: {setup}, hold {readback['hold'][0]:.2f} ps, "
+                             f"worst setup {readback['setup'][1]} -> {readback['setup'][2]}")
 
-    print(f"{'level':<10} {'check':<6} {'corner':<6} {'read ps':>9} {'flow ps':>9} {'diff ps':>8}  worst path")
-    for level, check, corner, slack, flow_slack, difference, start, end in rows:
-        print(f"{level:<10} {check:<6} {corner:<6} {slack:9.2f} {flow_slack:9.1f} {difference:8.2f}  {start} -> {end}")
-
-    # Sessions that read the other views, whose slack the flow does not report
-    for path in args.shown:
-        readback = read_readback(path)
-        print(f"also read: {path}: setup {readback['setup'][0]:.2f} ps, hold {readback['hold'][0]:.2f} ps, "
-              "not judged, since the delays are resolved for setup at SS and hold at FF")
+    print(f"{'level':<10} {'grade':<5} {'mode':<5} {'check':<5} {'corner':<6} {'read ps':>9} {'flow ps':>9} "
+          f"{'diff ps':>8}  worst path")
+    for level, grade, mode, check, corner, slack, flow_slack, difference, start, end in rows:
+        print(f"{level:<10} {grade:<5} {mode:<5} {check:<5} {corner:<6} {slack:9.2f} {flow_slack:9.1f} "
+              f"{difference:8.2f}  {start} -> {end}")
+    for line in shown:
+        print(f"also read: {line}, not judged")
     for note in notes:
         print(f"note: {note}")
     if failures:
         raise CheckError("worst slack below zero or more than "
                          f"{args.tolerance} ps from the flow: " + "; ".join(failures))
-    print(f"views-check: PASS, worst setup at SS and hold at FF positive and within {args.tolerance} ps of the flow, "
-          "paths into output ports aside")
+    print(f"views-check: PASS at grades {' and '.join(grade for grade, _ in grades)}, worst setup at SS and hold "
+          f"at FF in func positive and within {args.tolerance} ps of the flow, paths into output ports aside")
 
 
 def main():
@@ -357,6 +407,7 @@ def main():
     sdc.add_argument("--sdc", required=True)
     sdc.add_argument("--netlist", required=True)
     sdc.add_argument("--top", required=True)
+    sdc.add_argument("--clock", action="append", default=[], metavar="NAME=PERIOD", help="a clock and its period in ps")
     libs = commands.add_parser("libs")
     libs.add_argument("--pins", nargs="+", required=True)
     libs.add_argument("--level", nargs=2, action="append", required=True, metavar=("NAME", "NETLIST"))
@@ -364,8 +415,8 @@ def main():
     timing = commands.add_parser("timing")
     timing.add_argument("--dir", required=True)
     timing.add_argument("--tolerance", type=float, required=True)
-    timing.add_argument("--flow", action="append", required=True, metavar="LEVEL=CORNERS")
-    timing.add_argument("--shown", nargs="*", default=[])
+    timing.add_argument("--flow", action="append", required=True, metavar="LEVEL=TABLE")
+    timing.add_argument("--grade", action="append", required=True, metavar="GRADE=PERIOD")
     args = parser.parse_args()
 
     try:

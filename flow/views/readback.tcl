@@ -2,7 +2,7 @@
 # readback.tcl : time a level from its hand-off views alone
 # ============================================================================
 
-set stem $::env(REPORTS)/$::env(TOP)_$::env(CORNER)_$::env(MODE)
+set stem [file rootname $::env(STAGE_OUT)]
 
 # Views
 foreach lef $::env(LEF_FILES) {
@@ -33,11 +33,13 @@ if {[file size ${stem}_constraints.txt]} {
 # Summary
 set out [open $::env(STAGE_OUT) w]
 foreach {check side} {setup max hold min} {
-  set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
-  if {$path eq ""} {
+  set slack [worst_slack -$side]
+  set path_end [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+  if {$path_end eq ""} {
     error "no $check path to report"
   }
-  puts $out [join [list $check [format %.2f [worst_slack -$side]] \
-    [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]] "\t"]
+  set start [get_full_name [get_property $path_end startpoint]]
+  set end [get_full_name [get_property $path_end endpoint]]
+  puts $out [join [list $check [format %.2f $slack] $start $end] "\t"]
 }
 close $out
