@@ -165,7 +165,13 @@ bank_SCAN_OUTPUTS := scan_out
 # and the macros over the core.
 bank_UTILIZATION := 0.53
 
-$(eval $(call layout_stage,bank,2_1_floorplan.odb,1_synth.v,floorplan.tcl,$(TRACKS_TCL),UTILIZATION=$(bank_UTILIZATION)))
+# The core keeps release 1.4's outline, so that both speed grades drop into
+# the hole of the 1.1 GHz releases. The first synthesis at 833 ps gave a core
+# one site wider at 53% (105.948 um), which would move the mirrored banks'
+# places at the top.
+bank_OUTLINE := 105.894x92.07
+
+$(eval $(call layout_stage,bank,2_1_floorplan.odb,1_synth.v,floorplan.tcl,$(TRACKS_TCL),UTILIZATION=$(bank_UTILIZATION) CORE_OUTLINE=$(bank_OUTLINE)))
 $(eval $(call layout_stage,bank,2_2_scan_swap.odb,2_1_floorplan.odb,scan_swap.tcl))
 $(eval $(call layout_stage,bank,2_floorplan.odb,2_2_scan_swap.odb,pdn.tcl))
 $(eval $(call layout_stage,bank,3_1_gpl.odb,2_floorplan.odb,global_place.tcl,flow/bank/scan_stitch.tcl flow/bank/reports.tcl $(RC_TCL)))

@@ -129,7 +129,7 @@ ir-share:
 # ----------------------------------------------------------------------------
 # The top is built by a make of its own once the bank is done, because the
 # top reads the bank's routed hand-off only where it exists when make
-# starts. The views are then written from the released top. Sign-off runs
+# starts. The final timing sessions of each level run four at a time. The views are then written from the released top. Sign-off runs
 # whole on each configuration in turn, the bank's and the top's at both
 # grades, and the project's checks read the netlists and parasitics of the
 # 1.2 GHz runs. The scan and reset simulations run on the final databases,
@@ -152,8 +152,10 @@ SIGNOFF_FAILURES := $(SO_DIR)/signoff_failures
 SIGNOFF_FLAGS := $(if $(RELEASE),--release)
 
 signoff:
-	@$(MAKE) --no-print-directory bank
-	@$(MAKE) --no-print-directory top
+	@$(MAKE) --no-print-directory bank-place bank-equiv bank-final bank-equiv-final
+	@$(MAKE) --no-print-directory -j4 bank-final-timing
+	@$(MAKE) --no-print-directory top-place top-final
+	@$(MAKE) --no-print-directory -j4 top-final-timing
 	@$(MAKE) --no-print-directory views
 	@mkdir -p $(SO_DIR) && rm -f $(SIGNOFF_FAILURES)
 	@for config in $(SIGNOFF_CONFIGS); do \

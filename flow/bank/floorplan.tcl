@@ -47,7 +47,16 @@ set core_area [expr {$cell_area / $utilization}]
 set height    [expr {max(sqrt($core_area * $shape), $column + 8.0)}]
 set height    [snap $height $row_height]
 set width     [snap [expr {$core_area / $height}] $site_width]
-puts [format "outline: cells and macros %.1f um2, core %.3f x %.3f um" $cell_area $width $height]
+puts [format "outline: cells and macros %.1f um2, core %.3f x %.3f um at %.1f%%" $cell_area $width $height \
+  [expr {100.0 * $utilization}]]
+
+# A released outline, given as WIDTHxHEIGHT in um, replaces the derived one,
+# so that a new layout drops into the hole of the release that it replaces.
+if {[info exists ::env(CORE_OUTLINE)] && $::env(CORE_OUTLINE) ne ""} {
+  lassign [split $::env(CORE_OUTLINE) x] width height
+  puts [format "outline: released core %.3f x %.3f um, starting utilization %.2f%%" $width $height \
+    [expr {100.0 * $cell_area / ($width * $height)}]]
+}
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $width $height] \
