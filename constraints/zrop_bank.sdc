@@ -72,12 +72,24 @@ set outside [at_mean_arrival clk]
 
 set bank_share 309
 set bus_budget [expr {$core_period - $bank_share}]
-set bus_inputs  [get_ports {rst_n req_* cfg_*}]
+set bus_inputs  [get_ports req_*]
 set bus_outputs [get_ports rsp_*]
 set_input_delay  {*}$outside -max $bus_budget $bus_inputs
 set_input_delay  {*}$outside -min 25          $bus_inputs
 set_output_delay {*}$outside -max $bus_budget $bus_outputs
 set_output_delay {*}$outside -min 0           $bus_outputs
+
+# The settings and the synchronized reset come from one spine register each,
+# which fans out to all four banks, so the wire outside reaches the farthest
+# bank as well. Inside, each goes through its port buffer straight to its
+# port register, so the bank keeps 250 ps of the period there (583 ps
+# outside at 833 ps, 659 ps at 909 ps). At 833 ps the spine took 529.6 ps to
+# the settings pins of the south-east bank, and the bank took at most 188 ps.
+set fanout_share 250
+set fanout_budget [expr {$core_period - $fanout_share}]
+set fanout_inputs [get_ports {rst_n cfg_*}]
+set_input_delay  {*}$outside -max $fanout_budget $fanout_inputs
+set_input_delay  {*}$outside -min 25             $fanout_inputs
 
 # ----------------------------------------------------------------------------
 # Scan ports

@@ -27,7 +27,8 @@ vars = { CORE_PERIOD = "909" }
 # Port budgets
 # ----------------------------------------------------------------------------
 # The bank's own budgets, derived from the top floorplan: 600 ps of the
-# 909 ps period lie outside the bank on every port, and at least 25 ps on
+# 909 ps period lie outside the bank on the request and response buses and
+# 659 ps on the settings and reset inputs, and at least 25 ps on
 # every input, a spine register's clock-to-output at FF. The scan ports
 # have 4 ns outside the bank in shift. The first row that matches a port
 # binds, so the scan row comes first.
@@ -38,6 +39,18 @@ input_ns  = [0.025, 4.0]
 output_ns = [0.0, 4.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
+
+[[timing.port]]
+name      = "cfg_*"
+modes     = ["func", "shift"]
+input_ns  = [0.025, 0.659]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func", "shift"]
+input_ns  = [0.025, 0.659]
+driver    = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name      = "*"

@@ -27,7 +27,8 @@ vars = { CORE_PERIOD = "833" }
 # Port budgets
 # ----------------------------------------------------------------------------
 # The bank's own budgets, derived from the top floorplan: the bank keeps
-# 309 ps of the period, so 524 ps of 833 ps lie outside it on every port,
+# 309 ps of the period on the request and response buses and 250 ps on the
+# settings and reset inputs, so 524 ps and 583 ps of 833 ps lie outside it,
 # and at least 25 ps on every input, a spine register's clock-to-output at
 # FF. The scan ports have 4 ns outside the bank in shift. The first row
 # that matches a port binds, so the scan row comes first.
@@ -38,6 +39,18 @@ input_ns  = [0.025, 4.0]
 output_ns = [0.0, 4.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
+
+[[timing.port]]
+name      = "cfg_*"
+modes     = ["func", "shift"]
+input_ns  = [0.025, 0.583]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func", "shift"]
+input_ns  = [0.025, 0.583]
+driver    = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name      = "*"
