@@ -100,6 +100,8 @@ def session(arguments, mode, corner, files):
         RESULT_DIR=folder,
         CLOCK_TREE_BUILT="0" if arguments.placed_def else "1",
     )
+    if arguments.bank_share:
+        environment["BUS_UNCERTAINTY"] = f"{arguments.bus_uncertainty:g}"
     log = os.path.join(folder, "sta.log")
     problem = run([arguments.sta, "-no_init", "-no_splash", "-threads", "1", "-exit", SESSION],
                   log, environment)
@@ -122,12 +124,22 @@ def session(arguments, mode, corner, files):
                     if words[0] == "latency":
                         results.setdefault("latency", []).append((words[1], float(words[2])))
                         continue
+                    if words[0] == "period":
+                        results["period"] = float(words[1])
+                        continue
+                    if words[0] == "bus":
+                        bank, direction, outside, pin = words[1:]
+                        results.setdefault("bus", []).append((bank, direction, float(outside), pin))
+                        continue
                     check, worst, total, start, end = words
                     results[check] = (float(worst), float(total), start, end)
         except (OSError, ValueError) as error:
             problem = f"unreadable summary: {error}"
         if not {"setup", "hold"} <= set(results):
             problem = problem or "the summary lacks setup or hold"
+        if arguments.bank_share and mode == "func" and corner == "SS" and not arguments.placed_def \
+                and (len(results.get("bus", [])) != 3 * len(BANKS) or "period" not in results):
+            problem = problem or "the summary lacks the time outside the banks"
     return mode, corner, problem, results, log
 
 
@@ -148,6 +160,11 @@ def main():
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--source", default="", help="where the files come from, for the log")
+    parser.add_argument("--bank-share", type=float, default=0.0,
+                        help="the bank's share of the period on its bus ports, ps; 0 leaves the time outside unchecked")
+    parser.add_argument("--fanout-share", type=float, default=0.0,
+                        help="the bank's share on its settings and reset inputs, ps")
+    parser.add_argument("--bus-uncertainty", type=float, default=27.0, help="setup uncertainty of clk, ps")
     estimate_group = parser.add_argument_group("placed top with estimated parasitics, for development")
     estimate_group.add_argument("--placed-def")
     estimate_group.add_argument("--lef", nargs="+", default=[])
@@ -217,6 +234,14 @@ def main():
         if "latency" in results:
             means = "  ".join(f"{level} {mean:.1f}" for level, mean in results["latency"])
             print(f"{'':<6}{corner}  clock latency, ps: {means}")
+        if "bus" in results and corner == "SS":
+            for bank, direction, outside, pin in results["bus"]:
+                share = arguments.fanout_share if direction == "fanout" else arguments.bank_share
+                budget = results["period"] - share
+                within = outside <= budget
+                failed |= not within
+                print(f"{'':<6}{corner}  outside {bank} {direction:<7} {outside:6.1f} ps of {budget:.1f} "
+                      f"({pin})  {'pass' if within else 'FAIL'}")
 
     print(f"{label}flat timing: {'FAIL' if failed else 'PASS'}")
     return 1 if failed else 0

@@ -83,7 +83,59 @@ if {$::clock_tree_built} {
       error "no clock arrives at the registers of $level"
     }
     set times [dict get $arrivals $level]
-    puts $summary [format "latency %s %.1f" $level [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+    dict set means $level [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $summary [format "latency %s %.1f" $level [dict get $means $level]]
+  }
+}
+
+# Time outside each bank
+# The bank's constraints give every bus port a share of the period outside
+# the bank, counted from the mean clock arrival at the bank's registers. In
+# func at the slow corner, the time that the spine takes on the worst path
+# through each bank input (the request bus, and apart from it the settings
+# and the reset, which have a share of their own) is the late arrival at the
+# pin's loads inside the bank less that mean, and on the worst path through each output it is the
+# mean plus the period, less the setup uncertainty and the required time of
+# the pin's driver inside the bank. A block pin itself carries no arrival,
+# so the port buffer on the bank's own net of the pin stands for it.
+if {$::clock_tree_built && $::env(SIGNOFF_MODE) eq "func" && [info exists ::env(BUS_UNCERTAINTY)]} {
+  set period [get_property [get_clocks clk] period]
+  puts $summary [format "period %.1f" $period]
+  foreach bank $banks {
+    set mean [dict get $means $bank]
+    foreach {direction pattern} {inputs {req_*} fanout {cfg_* rst_n} outputs {rsp_*}} {
+      set worst -1e9
+      set worst_pin ""
+      foreach port_pin [get_pins -quiet [lmap name $pattern {string cat $bank/ $name}]] {
+        set wanted [expr {$direction eq "outputs" ? "output" : "input"}]
+        foreach pin [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port_pin]]] {
+          if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne $wanted} {
+            continue
+          }
+          set arrival [tcl::mathfunc::max [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]
+          if {![string is double -strict $arrival] || $arrival < -1e6} {
+            continue
+          }
+          if {$direction ne "outputs"} {
+            set outside [expr {$arrival - $mean}]
+          } else {
+            set slack [get_property $pin slack_max]
+            if {![string is double -strict $slack] || $slack > 1e6} {
+              continue
+            }
+            set outside [expr {$mean + $period - $::env(BUS_UNCERTAINTY) - ($arrival + $slack)}]
+          }
+          if {$outside > $worst} {
+            set worst $outside
+            set worst_pin [get_full_name $port_pin]
+          }
+        }
+      }
+      if {$worst_pin eq ""} {
+        error "no $direction of $bank were timed"
+      }
+      puts $summary [format "bus %s %s %.1f %s" $bank $direction $worst $worst_pin]
+    }
   }
 }
 close $summary

@@ -59,8 +59,14 @@ $(FLAT_LIB_DIR)/%.lib: $(KIT_LIB)/%.lib
 	@grep -q '$(ICG_WHEN)' $< || { echo "$<: no clock gate condition to remove"; exit 1; }
 	@sed '/$(ICG_WHEN)/d' $< > $@
 
-FLAT_JOBS ?= 4
+# The bank keeps 309 ps of every grade's period on its bus ports and 250 ps
+# on its settings and reset inputs (its constraints), and flat timing holds
+# the spine's side of each bus path to the rest.
+FLAT_JOBS         ?= 4
+FLAT_BANK_SHARE   := 309
+FLAT_FANOUT_SHARE := 250
 flat_timing = python3 scripts/flat_timing.py --build-dir $(1) --jobs $(FLAT_JOBS) --sdc $(top_SDC) \
+  --bank-share $(FLAT_BANK_SHARE) --fanout-share $(FLAT_FANOUT_SHARE) \
   --libs-slow $(FLAT_LIBS_SS) --libs-fast $(FLAT_LIBS_FF) \
   --bank-netlist $(FINAL_BANK_NETLIST) --bank-spef-slow $(FINAL_BANK_SPEF_SS) --bank-spef-fast $(FINAL_BANK_SPEF_FF) \
   --top-netlist $(FINAL_TOP_NETLIST) --top-spef-slow $(FINAL_TOP_SPEF_SS) --top-spef-fast $(FINAL_TOP_SPEF_FF)
