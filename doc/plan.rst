@@ -10,7 +10,8 @@ render backend. It copies depth-stencil tiles between surface layouts,
 converting the depth format, optionally resolving each pixel to one sample,
 moving stencil between interleaved and separate planes, and re-encoding the
 tile. It is built in ASAP7 and runs its core clock at 1.1 GHz (909 ps) at the
-SS corner (0.63 V, 100 C). The ports, registers and tile formats are
+SS corner (0.63 V, 100 C), and from release 2.0 also at 1.2 GHz (833 ps) on
+the same layout (section 12). The ports, registers and tile formats are
 specified in the Abaft-ZROP interface specification.
 
 The design has two levels. The top level ``zrop`` holds the spine and four
@@ -23,7 +24,7 @@ item                     names
 levels                   ``zrop``, ``zrop_bank``
 bank instances           ``u_bank0`` NW and ``u_bank1`` SW (R0), ``u_bank2`` NE and
                          ``u_bank3`` SE (MY)
-clocks                   ``clk`` core, 909 ps; ``pclk`` APB, 10 ns, asynchronous
+clocks                   ``clk`` core, 909 ps or 833 ps; ``pclk`` APB, 10 ns, asynchronous
 resets                   ``rst_n`` for ``clk``, ``presetn`` for ``pclk``, active low
 modes                    ``func``; ``shift`` with both clocks at 10 ns
 top port prefixes        ``fab_``, ``desc_``, ``stat_``, ``apb_``, ``scan_``
@@ -508,7 +509,8 @@ each 256x128 macro and 3 mW for each 256x32 macro.
 
 The top's port budgets are the specification's, counted from the mean clock
 arrival at the port registers, with driver BUFx2_ASAP7_75t_R and a 4 fF
-load. They are listed below.
+load. They are listed below for the 1.1 GHz grade. Section 12.1 gives those
+of the 1.2 GHz grade.
 
 ================  ======  ===============
 ports             clock   budget outside
@@ -1015,18 +1017,23 @@ boundary                        909 ps      833 ps
 ==============================  ==========  ==========
 ``fab_`` outside the top        455.0 ps    416.9 ps
 ``desc_``, ``stat_`` outside    360.0 ps    329.9 ps
-``apb_``, ``scan_`` in shift    4 ns        4 ns
+``apb_`` on ``pclk``            4 ns        4 ns
+``scan_`` in shift              4 ns        4 ns
 bank port, inside the bank      309 ps      309 ps
 bank port, outside the bank     600 ps      524 ps
 ==============================  ==========  ==========
 
 The bank's share is a port register's setup or clock-to-output and its pin
 wire, which does not shrink with the period, so the bank keeps 309 ps and
-the spine's side of every bus path loses the 76 ps. Release 1.5's layout,
-timed flat at 833 ps, meets every bus path in both directions with at
-least 99.4 ps to spare (the ``clk`` reset synchronizer into ``u_bank3``'s
-reset register), so no bus stage is needed and the bus paths keep their
-cycle count.
+the spine's side of every bus path loses the 76 ps. A flat slack alone
+cannot show that split, since a short bank side hides a long spine side,
+so flat timing also measures the spine's side of the worst path through
+the inputs and through the outputs of each bank, against the outside
+budget of the grade: the late arrival at the bank pin less the mean clock
+arrival at the bank's registers, and for an output the mean arrival plus
+the period, less the setup uncertainty and the pin's required time. Every
+bus path keeps its cycle count, and a miss of that check would call for a
+bus stage on all four banks' buses alike (design review, V3).
 
 12.2 Release 1.5 at 833 ps
 --------------------------
@@ -1035,7 +1042,9 @@ Release 1.5's routed bank and changed top, timed at 833 ps with the grade's
 constraints (run 31), miss setup in the classes listed below. The figures
 are OpenSTA's, as sign-off times: the bank misses by 36.1 ps at 93
 endpoints, the top alone by 34.2 ps at 52 and the flat design by 36.1 ps at
-410, the bank's counted once for each copy. Depth counts the logic cells of
+410, of which 372 are the bank's 93 in each copy and 38 the spine's. The
+spine has 14 fewer flat than alone, because the port budgets count from
+another reference register there (section 2.32 of the run record). Depth counts the logic cells of
 each class's worst path and, after the plus sign, its buffers and
 inverters. Wire is the net delay's share of the path.
 
@@ -1049,9 +1058,9 @@ merge loop                    bank    5      -5.5    12+3   1.4%   gate delay
 front end                     top     16     -34.2   17+4   0.8%   tile address product
 back end                      top     13     -27.8   14+4   0.8%   encoder into write queue
 control, APB, completion      top     2      -24.7   3+6    1.3%   spare gates, 53% buffers
-descriptor and status ports   top     2      -11.4   6+4    1.4%   budget 30 ps shorter
+descriptor and status ports   top     2      -11.4   6+4    1.4%   45.9 ps less inside
 request register              top     3      -10.7   14+5   1.5%   decoder into request
-fabric ports                  top     16     -5.8    6+4    3.1%   budget 38 ps shorter
+fabric ports                  top     16     -5.8    6+4    3.1%   38.0 ps less inside
 ============================  ======  =====  ======  =====  =====  =========================
 
 No bank bus, SRAM read or write path, bank port register or drain path
@@ -1060,8 +1069,12 @@ its delay in the nets (a figure that leaves the wire load's share of each
 driver's delay in the gates), so each needs faster gates, not fewer wire
 stages. The exception is release 1.5's metal-only change, whose path from
 ``stat_ready`` into the interrupt register runs through the spare gates
-19 um away and through hold buffers. The port classes miss by less than
-their budgets shrank.
+19 um away and through hold buffers. The time inside the design on a port
+path shrinks with the period, by 45.9 ps on the west edge (549 to 503.1 ps)
+and by 38.0 ps on the fabric ports (454 to 416.0 ps), and the port classes
+miss by less than that. The merge loop's worst path runs from an entry's
+valid register to an entry's word register, in one cycle; no path from an
+SRAM output misses.
 
 12.3 Fixes
 ----------
