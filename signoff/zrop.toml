@@ -6,7 +6,8 @@ include = ["signoff/zrop.limits.toml", "signoff/parts/zrop.toml"]
 design  = "design.json"
 
 [vars]
-bank_views = "build/zrop_bank/views"
+bank_views  = "build/zrop_bank/views"
+bank_report = "build/signoff/zrop_bank/report.json"
 
 [files]
 synth = "build/zrop/1_synth.v"

@@ -87,11 +87,13 @@ reason = "scan_mode bypasses the three reset synchronizers in test, so both rese
 # corner, each written in a session of that corner alone, without the
 # driving cell of its clock. Before the bank is routed, -D bank_views=
 # build/zrop/bank names the views that the top writes from the placed bank.
+# The bank's sign-off of the same grade stands for it (bank_report).
 [[macro]]
-name = "zrop_bank"
-lef  = "$bank_views/zrop_bank.lef"
-gds  = "build/zrop_bank/6_final.gds"
-lib  = { slow = "$bank_views/zrop_bank_ss.lib", typical = "$bank_views/zrop_bank_tt.lib", fast = "$bank_views/zrop_bank_ff.lib" }
+name   = "zrop_bank"
+lef    = "$bank_views/zrop_bank.lef"
+gds    = "build/zrop_bank/6_final.gds"
+lib    = { slow = "$bank_views/zrop_bank_ss.lib", typical = "$bank_views/zrop_bank_tt.lib", fast = "$bank_views/zrop_bank_ff.lib" }
+report = "$bank_report"
 
 [[macro]]
 name = "fakeram_256x128"
