@@ -19,7 +19,12 @@ layout, for the ways in which a metal-only change on the base would fail
 against the statement of work, the specification change and the ECO plan
 alone (plan, section 11), after a first routed run of the change and before
 its sign-off, by working each pulse pattern, reset and crossing case through
-the planned gates (rows T1 to T6). The findings are listed
+the planned gates (rows T1 to T6). The 1.2 GHz grade's locked limits were
+reviewed against the statement of work and the released plan (rows V1 to
+V6), and release 2.0's plan for the grade (plan, section 12) against the
+statement of work, the specification change and that plan alone, for the
+ways in which one layout would fail either grade (rows W1 to W8). The
+findings are listed
 below, serious ones first, each with its fix and the test or run that covers
 it. Test names refer to the runs of the top-level testbench (tb/README.rst).
 
@@ -552,6 +557,117 @@ it. Test names refer to the runs of the top-level testbench (tb/README.rst).
      - The rule is stated for a bit that is 1 in the ``clk`` domain in the
        pulse's last cycle, and the outcome tables stand.
      - bench case enable written in each cycle of its crossing
+   * - V1
+     - Port shares locked as 50% and 39.6% of the period: a constraint
+       written as 50% of 909 ps gives 454.5 ps and fails the 1.1 GHz limit
+       of 455 ps, which the same layout must pass.
+     - serious
+     - The limits lock 50.05% and 39.60%, the exact shares rounded down,
+       and each grade's constraints compute the budgets as 455/909 and
+       360/909 of their period (plan, 12.1).
+     - sign-off ``sdc`` of ``zrop`` and ``zrop_1200``
+   * - V2
+     - The partial-copy goals quoted as the measured 41 and 16 cycles leave
+       no margin for a decoder stage that costs a cycle a tile.
+     - serious
+     - The goals stay release 1.1's: at most 45 and 16 cycles a tile, no
+       worse with more entries.
+     - ``make partial-rates``
+   * - V3
+     - Bus stages on the two southern banks' buses alone give read latencies
+       of 5, 7, 5 and 7 cycles, and the encoder mixes words of different
+       cycles.
+     - serious
+     - Any bus stage is placed by distance but equal in number on all four
+       banks' buses. Release 2.0 needs none (plan, 12.1 and 12.4).
+     - ``make bank-latency`` in R0 and MY
+   * - V4
+     - A stage in the conversion lanes moves a write's SRAM edge one cycle
+       later while the read count stays 5, so the unchanged sequencer puts a
+       drain on the write's own edge or on the partial write's reserved edge.
+     - serious
+     - The write offset must stay equal in all banks; a change of either
+       timing moves the specification and the sequencer with it. Release 2.0
+       adds no lane stage, so both stay (plan, 12.3).
+     - ``make bank-latency``; the testbench's partial and mixed runs
+   * - V5
+     - A stage between a read request and the tile's close shortens the
+       fabric latency that the four-entry descriptor queue covers at the S8
+       rate.
+     - minor
+     - No stage is added, so the queue still covers 12 cycles (plan, 12.4).
+     - run ``s8``: 8 cycles a tile
+   * - V6
+     - 3 mW x 1200/1100 is 3.273 mW, and 3.27 mW rounds down.
+     - minor
+     - The grade's limits assume 3.28 mW.
+     - sign-off ``ir`` of ``zrop_bank_1200``
+   * - W1
+     - The plan took the bus paths as met at 833 ps from a flat slack of
+       +99.4 ps, which cannot show the split of the period: with the bank
+       at about 150 ps the spine's side of that path would take 556.6 ps,
+       over the 524 ps budget, while a long bank side would hide it.
+     - serious
+     - Flat timing measures the spine's side of the worst path through each
+       bank's inputs and outputs against the grade's outside budget and
+       fails above it. That check found the settings into the south-east
+       bank at 529.6 ps; the settings and the reset, each fanned out from
+       one spine register to all four banks, keep 250 ps inside the bank in
+       place of 309 ps (plan, 12.1).
+     - ``make flat-timing`` at 833 and 909 ps; sign-off of both bank
+       configurations with the new budgets
+   * - W2
+     - At 833 ps the spares cannot carry a change of release 1.5's size on
+       a tight path: its gates 19 um away cost that path about 61 ps, and
+       the base closes with less.
+     - serious
+     - The plan states the least setup slack at 833 ps on which a change
+       from the spares can close (about 61 ps), and that such a change is
+       signed off at both grades, each with a [frozen] configuration of its
+       own (plan, 12.6). Faster spare kinds were not tried.
+     - none yet: no change has been built from release 2.0's spares
+   * - W3
+     - Power and IR drop were not derived for the new grade: the macro power
+       rises from 22.0 to 24.0 mW a bank and the switching power by 9.1%,
+       and SLVT cells add leakage, so a bank above 0.917% or a top above
+       1.833% at 909 ps would fail at 833 ps.
+     - minor
+     - The plan gives the grade's macro power and the drops of both grades
+       from sign-off (plan, 12.7).
+     - sign-off ``power`` and ``ir`` of all four configurations, ``make
+       ir-share``
+   * - W4
+     - The merge loop's miss at 833 ps was not placed: if its worst path
+       began at an SRAM output, its figure would rest on a typical-only view
+       that the SLVT swap cannot speed up.
+     - minor
+     - The plan names the worst path, from an entry's valid register to an
+       entry's word register, with no SRAM path missing (plan, 12.2).
+     - run 31 (``make grade-paths``)
+   * - W5
+     - The port classes were said to have budgets 30 ps and 38 ps shorter,
+       which are the outside budgets; the time inside shrinks by 45.9 ps and
+       38.0 ps.
+     - editorial
+     - The plan gives the time inside (12.2).
+     - --
+   * - W6
+     - The budget table put the APB ports in shift.
+     - editorial
+     - The APB row names ``pclk``, and the scan row shift.
+     - --
+   * - W7
+     - The flat count of 410 failing endpoints did not add up to four banks
+       of 93 and the top's 52.
+     - editorial
+     - The plan splits it: 372 in the banks and 38 in the spine, whose port
+       budgets count from another reference register flat.
+     - run 31
+   * - W8
+     - Sections 1 and 7 of the plan named only the 1.1 GHz figures.
+     - editorial
+     - Both name the 1.2 GHz grade and point to section 12.
+     - --
    * - R7
      - The locked cell limits are twice the planned sizes, so a size check
        would pass an oversized bank.

@@ -1141,3 +1141,14 @@ The spares are placed again by the stage of section 10 with the same kinds,
 modules and rules, and release 2.0's base digest is
 ``tests/cases/base/release_2_0.json``, the base of the next metal-only
 change.
+
+The spares are RVT gates of the smallest size, and a change made from them
+costs the paths that it joins more than one in the base would. Release
+1.5's change took the path from ``stat_ready`` into the interrupt register
+from +86.5 ps to +25.2 ps by the stage's estimate (+23.2 ps at sign-off),
+about 61 ps, through gates 19 um from the logic. At 833 ps the base keeps
+less, so a later change can close only on paths that hold about 61 ps of
+setup slack at 833 ps before it, or it needs new base layers. Such a change
+is signed off at both grades, each with a [frozen] configuration of its own
+on release 2.0's base. Faster spare kinds (LVT, or twice the drive) were
+not tried.
