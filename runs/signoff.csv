@@ -30,7 +30,7 @@ zrop_1200,exceptions,9
 zrop_1200,hold_slack_ns,0.010506
 zrop_1200,max_delays_ns,0.833
 zrop_1200,period_ns,0.833
-zrop_1200,power_mw,178.076
+zrop_1200,power_mw,192.348
 zrop_1200,setup_slack_ns,0.008379
 zrop_1200,synth_cells,40454
 zrop_1200,timed_endpoints,76573
