@@ -6,31 +6,32 @@ Abaft-ZROP integration notes
 =======================
 
 Abaft-ZROP is the depth format conversion and resolve engine of one render
-backend. The hard block ``zrop`` is built in ASAP7 for a core clock of
-1.1 GHz at the SS corner (0.63 V, 100 C). It holds the spine logic and four
-copies of the hardened partition ``zrop_bank``, with 16 SRAM macros in all.
-Its function, ports and registers are given in the Abaft-ZROP interface
-specification.
+backend. The hard block ``zrop`` is built in ASAP7 at the SS corner
+(0.63 V, 100 C) in two speed grades, with a core clock of 1.2 GHz (833 ps)
+or of 1.1 GHz (909 ps). One layout of each level serves both grades. It is
+closed at 833 ps and signed off at 833 ps and at 909 ps. The block holds
+the spine logic and four copies of the hardened partition ``zrop_bank``,
+with 16 SRAM macros in all. Its function, ports and registers are given in
+the Abaft-ZROP interface specification.
 
-The figures in these notes come from release 1.4, a new base of both levels
-with release 1.3's logic, error interrupt included (section 6), and spare
-cells for metal-only changes (section 1.5), and from release 1.5, which is
-release 1.4's top with ``CTRL.irq_stretch`` made in metal and vias from its
-spares (section 1.6). The bank of release 1.5 is release 1.4's. The
-outlines, pins, pin order, SRAM places and bank placements are those of
-release 1.3, which the project's floorplan check compares with views built
-from release 1.3's commit.
+These notes describe release 2.0, a new base of both levels. Its logic is
+release 1.5's, with the stretched interrupt of ``CTRL.irq_stretch`` now
+written in the RTL (section 1.6), and it carries spare cells for metal-only
+changes (section 1.5). Synthesis maps to RVT and LVT cells, and SLVT cells
+are placed only by timing repair. The outlines, pins, pin order, SRAM
+places and bank placements are those of release 1.3, which release 1.4
+kept, and the project's floorplan check compares them with views built from
+release 1.3's commit.
 
-Run 24 of the Abaft-ZROP run record built both levels from the RTL and
-flow of commit ``7e81a39`` and signed them off with every check passing but
-the top's record. Run 27, the release run of release 1.4 (commit
-``aa20100``, which changes a unit test and documents), rebuilt them from a
-clean checkout with the same layouts and gave SIGNOFF PASS at both levels.
-Figures below come from run 24 and hold for run 27. Run 29 built release
-1.5's change on a rebuild of the same base and signed off the bank and the
-changed top, and its figures are named as such where the change moved
-them. Each table names the report that it was read from, so that it can be
-refreshed from a later build.
+The figures were read from the development sign-off, run 35 of the
+Abaft-ZROP run record. It built both levels from RTL to GDS and signed off
+the same layouts in four configurations: the bank and the top at 833 ps
+(``zrop_bank_1200`` and ``zrop_1200``) and at 909 ps (``zrop_bank`` and
+``zrop``). The release run will follow, so every figure below is that of a
+development run. Figures of earlier releases are named by their run, run 24
+for release 1.4 and run 29 for release 1.5's changed top. Each table names
+the report that it was read from, so that it can be refreshed from a later
+build.
 
 1.1 Outline
 -----------
@@ -58,7 +59,7 @@ The banks stand as two pairs against the west and east edges, 2 um in from
 the edge, and the spine fills the space between them. The eastern pair is
 mirrored about the vertical axis, which turns the pins of all four banks
 toward the spine. The notch lies inside the spine, and the southern banks
-reach the spine above it. The bank positions in the final DEF of run 24
+reach the spine above it. The bank positions in the final DEF of run 35
 (``build/zrop/6_final.def``), for a bank of 105.894 um by 92.070 um, are
 listed below. They are those of release 1.3.
 
@@ -72,14 +73,16 @@ u_bank3    SE      MY           (288.106, 1.968)    (394.000, 94.038)
 =========  ======  ===========  ==================  ==================
 
 Each pair has a channel of 9.978 um between its banks, the planned 10 um
-less the snap of the banks to the rows. Rows are cut 5 um around each bank, so the channels carry wires only.
-The spine's rows run from x = 112.914 to 283.068 um (170.154 um) and from
-the south edge to y = 196.83 um, and they stop at the notch edges. The
-spine takes the whole width that the narrower banks leave. The floorplan
-places the banks by rule from the bank's abstract, so these coordinates
-move with the bank outline.
+less the snap of the banks to the rows. Rows are cut 5 um around each bank,
+so the channels carry wires only. The spine's rows run from x = 112.914 to
+283.068 um (170.154 um) and from the south edge to y = 196.83 um, and they
+stop at the notch edges. The spine takes the whole width that the narrower
+banks leave. The floorplan places the banks by rule from the bank's
+abstract, so these coordinates would move with the bank outline. Release
+2.0 keeps release 1.4's outline of the bank, which the rule would otherwise
+have made one site wider from the larger synthesized area at 833 ps.
 
-The bank's abstract of run 24 (``build/views/zrop_bank/zrop_bank.lef``) is
+The bank's abstract of run 35 (``build/views/zrop_bank/zrop_bank.lef``) is
 listed below, in the bank's own coordinates.
 
 =====================  ===================================================
@@ -108,39 +111,47 @@ stand side by side against the west edge, each with a channel set to
 and the stencil macros form a third column. The macro columns end 50.48 um
 from the west edge.
 
-The area figures of the top, from the final area report of run 24
+The area figures of the top, from the final area report of run 35
 (``build/zrop/reports/6_final_area.txt``), are listed below with those of
-release 1.3 (run 20).
+release 1.4 (run 24).
 
 ==========================================  ==============  ==============
-figure                                      run 24          run 20
+figure                                      run 35          run 24
 ==========================================  ==============  ==============
-spine cells and taps                        9,727.9 um2     9,620.8 um2
+spine cells and taps                        9,755.1 um2     9,727.9 um2
 banks                                       38,998.6 um2    38,998.6 um2
-utilization over the block less the notch   65.4%           65.3%
-utilization over the bounding box           62.1%           62.0%
-placed cells of the top, spares included    56,164          55,128
-spare cells of the top                      882             none
-flip-flops of the spine, spares included    14,837          14,690
+utilization over the block less the notch   65.5%           65.4%
+utilization over the bounding box           62.2%           62.1%
+placed cells of the top, spares included    55,627          56,164
+spare cells of the top                      918             882
+SLVT cells of the top                       4,567 (8.2%)    none
+flip-flops of the spine, spares included    14,847          14,837
 ==========================================  ==============  ==============
+
+The bank's final area report of run 35
+(``build/zrop_bank/reports/6_final_area.txt``) gives 12,760 placed cells,
+781 of them SLVT (6.1%), and a utilization of 55.6%. The SLVT share check
+of run 35 (``build/so_scripts/vt_share.log``) found 7.2% over the top with
+its four banks, against the project's limit of 35% for each level and for
+both together.
 
 1.3 Layers
 ----------
 
 The use of each layer over the block is listed below, with the top's signal
-wire on each layer as run 24 measured it (``build/signoff/zrop/report.json``),
-517,651 um in all.
+wire on each layer as run 35 measured it (the ``routing`` check of
+``build/signoff/zrop_1200/report.json``), 517,526 um in all.
 
 =====  =================================  ===============================  ============
 layer  over the spine                     over the banks                   top wire um
 =====  =================================  ===============================  ============
 M1     rails                              bank                             0
-M2     signals, rails                     bank                             81,218
-M3     signals                            bank                             121,011
-M4     signals                            bank, SRAM and bank pins         136,305
-M5     signals, straps                    bank                             75,628
-M6     signals, straps                    bank, bank supply pins           74,017
-M7     signals, straps                    signals of the top, straps       29,473
+M2     signals, rails                     bank                             75,575
+M3     signals                            bank                             124,864
+M4     signals                            bank, SRAM and bank pins         148,448
+M5     signals, straps                    bank                             78,664
+M6     signals, straps                    bank, bank supply pins           67,923
+M7     signals, straps                    signals of the top, straps       22,052
 M8     supply mesh (east-west)            supply mesh (east-west)          0
 M9     supply mesh (north-south)          supply mesh (north-south)        0
 Pad    free                               free                             0
@@ -156,7 +167,7 @@ holds no shape of the block but the notch's obstruction.
 
 The notch belongs to the blend unit on every layer. A placement blockage and
 an obstruction on each routing layer from M1 to Pad keep it free of cells,
-wires, vias and supply, and the final stage of run 24 found it free. The
+wires, vias and supply, and the final stage of run 35 found it free. The
 supply grid is built with the notch blocked 0.05 um wider on M2 and 0.2 um
 wider from M3 up, so its shapes stand at least that far from the notch.
 Rails on M1 and signal wires may reach the notch edges. The spine's lowest
@@ -199,17 +210,26 @@ tie high   TIEHIx1      1      1
 tie low    TIELOx1      1      1
 =========  ===========  =====  ====
 
-The spine holds 49 modules of 18 cells (882 cells), 43 on ``clk`` and 6 on
-``pclk``, spread over the spine from x = 114.7 to 278.9 um and y = 40.4 to
-190.3 um, with the ``pclk`` modules by the APB registers and the ``pclk``
-side of the crossings. Every bank holds 15 modules of 15 cells (225 cells):
-three in the channel in front of the western depth macro (x = 19 um in the
-bank's own coordinates), five in the channel in front of the eastern one
-(x = 40 um) and seven among the lanes and port registers east of the
-stencil column. The mirrored banks (MY) carry their spares mirrored. Every
-logic cell of the spine has two spine modules within 30 um, one of each of
-its clock domains, and every logic cell of a bank one bank module within
-20 um, as the project's spare report measures on the final layouts.
+The spare stage placed them again for release 2.0 with the same kinds and
+rules (Abaft-ZROP implementation plan, section 12.6), so their number and
+places follow the new layout. The spine holds 51 modules of 18 cells (918
+cells), 46 on ``clk`` and 5 on ``pclk``, whose centres stand from x = 113.9
+to 278.9 um and from y = 40.4 to 194.1 um
+(``build/zrop/reports/spares.txt`` of run 35). Every bank holds 16 modules
+of 15 cells (240 cells): three in the channel in front of the western depth
+macro (x = 19 um in the bank's own coordinates), two in the channel in
+front of the eastern one (x = 40 um), one north of the depth macros, and
+ten among the lanes and port registers east of the stencil column
+(``build/zrop_bank/reports/spares.txt``). The mirrored banks (MY) carry
+their spares mirrored.
+
+The spare report of run 35 (``build/so_scripts/spare_report.log``) measured
+the reach of the spares on the final layouts. Every one of the spine's
+53,711 logic cells has two spine modules within 30 um, one of each of its
+clock domains, and 8 spare gates and 3 spare flip-flops of its own domain
+within 30 um, as the statement of work asks. Every one of a bank's 12,383
+logic cells has one bank module, 4 spare gates and 2 spare flip-flops of
+its own domain within 20 um.
 
 Spares follow one tie convention. The inputs of INV, NOR2, XOR2 and BUF and
 the D inputs of the flip-flops are tied to the module's TIELO cell, and the
@@ -225,50 +245,30 @@ buffering and removal, and no chain ends on a spare. Instances are named
 The hand-off views list every spare of each level with its module, domain,
 kind, cell, place and orientation (``zrop_spares.txt`` and
 ``zrop_bank_spares.txt``, section 8.1). A change inside a bank changes all
-four copies alike, since they are one netlist. The spares take 1.6% of the
-spine's placed cells and 1.8% of each bank's, and their leakage and clock
-load are part of the power figures of section 3.4.
+four copies alike, since they are one netlist. No spare of release 2.0 is
+used, and every one reads ``unused`` in the lists. A later metal-only
+change is made on release 2.0's base layers and signed off at both grades
+(Abaft-ZROP implementation plan, section 12.6). The spares take 1.65% of
+the top's standard cells (918 of 55,627) and 1.88% of each bank's (240 of
+12,760), below the limit of 2%, and their leakage and clock load are part
+of the power figures of section 3.4.
 
-1.6 Release 1.5 change
-----------------------
+1.6 Stretched interrupt of release 1.5
+--------------------------------------
 
-Release 1.5 is release 1.4's routed top with ``CTRL.irq_stretch`` (section
-6) built from 15 spares of two spine modules, in metal and vias only
-(Abaft-ZROP implementation plan, section 11). Every cell, tap and fill
-cell stands where release 1.4 put it, with the same master, and sign-off's
-frozen check of run 29 held the base layers, the placement, the clock tree,
-the ports, the pins, their order, the outline and the layers from V5 up,
-with no cell added, removed, moved or resized. The spares used are listed
-below by module.
-
-=================  ======  ==============================================  ==================
-module             domain  spares used                                     part
-=================  ======  ==============================================  ==================
-``spare_pclk_02``  pclk    ``dff_0``, ``inv_0``, ``inv_1``, ``inv_2``,     ``CTRL`` bit 3 and
-                           ``aoi22_0``, ``nor2_1``, ``oai21_0``            its read-back
-``spare_clk_14``   clk     ``dff_0``, ``dff_1``, ``dff_2``, ``nor2_0``,    synchronizer and
-                           ``nor2_1``, ``nor2_2``, ``aoi21_0``, ``inv_0``  stretch
-=================  ======  ==============================================  ==================
-
-The change's nets are routed on M2 to M4, with their ways into pins on M1
-and vias V1 to V3. The buffered net of ``apb_pwdata[3]``, whose route ran on
-M5 from its west pin, was routed again on M2 to M5. The router changed the
-routes of 30 nets: the 11 that the change made, the 18 whose pins it
-changed and one neighbour, and a net-by-net comparison of both layouts
-(``make stretch-layers``) found metal 5 and V4 changed on the
-``apb_pwdata[3]`` net alone. The changed layers are therefore M1 to M5 and
-V1 to V4.
-
-The 15 used spares keep their clocks, scan enables and places in the
-chains, so the chains of section 7.2 are unchanged in length and
-inversion. The 867 unused spares still give every logic cell of the spine
-the plan's reach (two modules within 30 um, one of each of its domains),
-but 183 logic cells by the two used modules, all next to the APB registers
-and the completion unit, no longer have three spare flip-flops of their
-domain within 30 um, which the statement of work's rule asks. The spare
-report of the released top lists them (``build/so_scripts/spare_short_list.tsv``),
-and a later change near those registers must take its flip-flops from
-modules farther away. The bank's spares are unused.
+Release 1.5 added ``CTRL.irq_stretch`` (section 6) to release 1.4's routed
+top in metal and vias, from spare cells. From release 2.0 on the bit is
+part of the RTL, and it is synthesized, placed and timed with the rest of
+the spine, so it takes no spare and its paths no longer detour through a
+spare module. Its function and reset value are those of release 1.5. The
+register is ``u_control.u_apb_regs.irq_stretch`` on ``pclk``, and the
+``clk`` domain reads it only through its own two-stage synchronizer,
+``u_control.u_completion.u_irq_stretch_sync``. The top's sign-off
+configurations of both grades list it as a synchronizer crossing (section
+4.1). ``stat_irq`` is still the output of one ``clk`` register, on the same
+pin and budget. The spares, routes and layers of release 1.5's change are
+given in release 1.5's integration notes and in the Abaft-ZROP
+implementation plan, section 11.
 
 2 Pins
 ======
@@ -279,8 +279,8 @@ the notch. The pin groups are listed below with their layers, the centres
 of their first and last pins along the edge (x on the north edge, y on the
 west edge) and the mean step between their pins. The table was printed by
 ``scripts/pin_map.py`` from ``build/zrop/6_final.def`` of release 1.2, and
-the pins of release 1.4 are the same, as the floorplan check against release
-1.3's views shows (section 8.1).
+the pins of release 2.0 are the same, as the floorplan check of run 35
+against release 1.3's views shows (section 8.1).
 
 =====  ==============  ====  ==========  =======  =======  =======
 edge   group           pins  layers      from um  to um    step um
@@ -328,10 +328,11 @@ layer (0.018 um on M2 and M3, 0.024 um on M4 and M5, 0.032 um on M6). The
 budgets of section 4.3 assume a small driver and load at each pin, so the
 chip wire should be buffered close to the block.
 
-The DEF also gives ``VDD`` and ``VSS`` a pin each, made of the ends of their
-M6 and M8 straps on the west edge (35 shapes on M6 and 31 on M8 for each
-net). These are not the supply entry. The supplies enter at the M9 feed
-points of section 3.2, which are the only sources of the IR analysis.
+The DEF of run 35 also gives ``VDD`` and ``VSS`` a pin each, made of the
+ends of their M6 and M8 straps on the west edge (35 shapes on M6 and 31 on
+M8 for each net). These are not the supply entry. The supplies enter at the
+M9 feed points of section 3.2, which are the only sources of the IR
+analysis.
 
 The floorplan places the pins by rule. The clock pins stay at the middle of
 the north edge, the west band follows the channel between the western
@@ -346,9 +347,9 @@ banks, and the north spread moves with the bank width.
 The block has one supply domain with the nets ``VDD`` and ``VSS``. Both
 levels use rails on M1 and M2 and straps on M5 and M6. The top joins the M6
 supply pins of the banks from M7 and carries a mesh on M8 and M9 over the
-block less the notch. The grid of run 18, which release 1.4 keeps, read from the special nets of
-``build/zrop/6_final.def``, is listed below. The special nets of the
-released top are the same.
+block less the notch. The grid is that of run 18, which releases 1.4 and
+2.0 keep, and it is listed below as read from the special nets of
+``build/zrop/6_final.def`` of run 35.
 
 =====  ==================  ===========  ========  ========  ==========================
 layer  extent              direction    width um  pitch um  strap centres of each net
@@ -376,10 +377,11 @@ half a pitch from VDD, each moved onto the nearest M9 strap of its net. The
 lattice starts a quarter pitch (12.5 um) in from the south-west corner, so
 that each net has four rows of eight points. The two points of each net that
 would fall in the notch are replaced by points on the straps just north of
-its corners. The points of run 18, the same as in runs 16 and 24, are listed below.
-The grid stage writes them to ``build/zrop/reports/feed_points.toml``, and
-the sign-off configurations of both tops, release 1.2's and the released
-one, repeat them as the sources of the IR analysis.
+its corners. The points of run 35, the same as in runs 16, 18 and 24, are
+listed below. The grid stage writes them to
+``build/zrop/reports/feed_points.toml``, and the top's sign-off
+configurations of both grades repeat them from their shared part as the
+sources of the IR analysis.
 
 =====  ==========================================  ==========================  ======  ==========================
 net    columns, x (um)                             rows, y (um)                points  notch replacements
@@ -398,53 +400,70 @@ the points lies outside the block's budget.
 
 The specification allows a static IR drop of 3% on each rail, counted from
 the feed points. It is shared as 1% inside the bank and 2% at the top,
-because the drops of the two levels add. The drops of run 24 are listed
-below, from the ``ir`` checks of ``build/signoff/zrop_bank/report.json`` and
-``build/signoff/zrop/report.json``. Both analyses are static at the TT
-corner (0.70 V), with ideal supplies at the bank's M6 supply pins and at the
-top's feed points.
+because the drops of the two levels add. The drops of run 35 at both grades
+are listed below, from the ``ir`` checks of the four configurations
+(``report.json`` in ``build/signoff/zrop_bank_1200``, ``zrop_bank``,
+``zrop_1200`` and ``zrop``) and from the project's IR share check
+(``build/so_scripts/ir_share.log``). Both analyses are static at the TT
+corner (0.70 V), with ideal supplies at the bank's M6 supply pins and at
+the top's feed points, and each at the power that its configuration's
+``power`` check found (section 3.4).
 
-=========  ======  =====  =========================================  =====
-level      drop    mV     source                                     limit
-=========  ======  =====  =========================================  =====
-zrop_bank  0.49%   3.40   worst rail, ``ir`` check of the bank       1%
-zrop       1.67%   11.67  worst rail, ``ir`` check of the top        2%
-both       2.15%          bank and top added (``ir_share.py``)       3%
-=========  ======  =====  =========================================  =====
+=========  ======  ======  =====  =================================  =====
+level      grade   drop    mV     source                             limit
+=========  ======  ======  =====  =================================  =====
+zrop_bank  833 ps  0.43%   3.04   worst rail, ``zrop_bank_1200``     1%
+zrop_bank  909 ps  0.40%   2.79   worst rail, ``zrop_bank``          1%
+zrop       833 ps  1.82%   12.77  worst rail, ``zrop_1200``          2%
+zrop       909 ps  1.67%   11.71  worst rail, ``zrop``               2%
+both       833 ps  2.26%          bank and top added                 3%
+both       909 ps  2.07%          bank and top added                 3%
+=========  ======  ======  =====  =================================  =====
 
-Release 1.3 gave 0.40% in the bank and the same 1.67% at the top. The bank's
-worst point lies by the stencil SRAM of pair 0, as in release 1.3. The bank's points are in the bank's own coordinates. The bank's sign-off
-configuration sets 8 mW for each ``fakeram_256x128`` and 3 mW for each
-``fakeram7_256x32``, and the power of the macros rests on these figures and
-their Liberty views. The dynamic drop is not measured.
+Release 1.4 (run 24) gave 0.49% in the bank and 1.67% at the top. The
+bank's worst point lies by the stencil SRAM of pair 0, as in release 1.4,
+in the bank's own coordinates, and the top's by ``u_bank2`` on ``VDD`` and
+by ``u_bank1`` on ``VSS``. The bank's sign-off configurations set 8 mW for
+each ``fakeram_256x128`` and 3 mW for each ``fakeram7_256x32`` at 909 ps,
+and 8.73 mW and 3.28 mW at 833 ps, and the power of the macros rests on
+these figures and their Liberty views. The dynamic drop is not measured.
 
 3.4 Power on the workload
 -------------------------
 
-The power of run 24 is measured on the testbench run ``workload``, a stream
-of delta8 X8D24 to delta8 D32F copies over 5,334.6 ns, in ``func`` at the TT
-corner. The figures of the ``power`` check of ``build/signoff/zrop/report.json``
-are listed below. Each bank counts with the power of its own sign-off run,
-which is measured on the bank testbench's run ``formats`` over 5,119.5 ns.
+The power of run 35 is measured on the testbench run ``workload``, a stream
+of delta8 X8D24 to delta8 D32F copies, in ``func`` at the TT corner, with
+``clk`` at the grade's period: over 4,964.6 ns at 833 ps and over
+5,334.6 ns at 909 ps. The figures of the ``power`` checks of
+``build/signoff/zrop_1200/report.json`` and
+``build/signoff/zrop/report.json`` are listed below with those of release
+1.4 (run 24). Each bank counts with the power of the bank's sign-off run of
+the same grade, measured on the bank testbench's run ``formats``: 43.06 mW
+at 833 ps (``build/signoff/zrop_bank_1200/report.json``, over 4,691.5 ns)
+and 39.49 mW at 909 ps (``build/signoff/zrop_bank/report.json``, over
+5,119.5 ns), as the top's ``power`` check notes. The top's sign-off at
+833 ps was run again for this, after a first run that took the 909 ps bank
+run as the bank's report (178.08 mW, 1.68% of drop).
 
-=========================================  ==========  ==========
-part                                       run 24 mW   release 1.3
-=========================================  ==========  ==========
-spine, internal                            12.07       11.64
-spine, switching                           5.94        5.77
-spine, leakage                             0.02        0.02
-four banks, 39.40 mW each                  157.61      157.84
-of which the SRAM macros, 34.51 mW a bank  138.06      138.07
-block                                      175.65      175.27
-=========================================  ==========  ==========
+=========================================  ==========  ==========  ==========
+part                                       833 ps mW   909 ps mW   run 24 mW
+=========================================  ==========  ==========  ==========
+spine, internal                            13.52       12.45       12.07
+spine, switching                           6.51        5.99        5.94
+spine, leakage                             0.08        0.08        0.02
+four banks (43.06 and 39.49 mW each)       172.24      157.97      157.61
+of which the SRAM macros                   150.47      138.02      138.06
+block                                      192.35      176.50      175.65
+=========================================  ==========  ==========  ==========
 
-Of the spine's power, 4.89 mW is in the clock network, 8.65 mW in the
-registers and 4.50 mW in the logic, and the block uses 937.0 nJ over the
-run. The spare flip-flops add their clock pins to the clock network. The
-activity comes from a simulation without cell delays, so glitch power is
-left out. The SRAM power rests on their typical-only views and the assumed
-figures above, so the bank and block figures are estimates. Power at the SS
-and FF corners is not measured.
+Of the spine's power at 833 ps, 5.70 mW is in the clock network, 9.60 mW in
+the registers and 4.80 mW in the logic, and the block uses 954.9 nJ over
+the run. At 909 ps the same parts take 5.25, 8.85 and 4.43 mW, and the
+block 941.6 nJ. The spare flip-flops add their clock pins to the clock
+network. The activity comes from a simulation without cell delays, so
+glitch power is left out. The SRAM power rests on their typical-only views
+and the assumed figures above, so the bank and block figures are estimates.
+Power at the SS and FF corners is not measured.
 
 4 Clocks
 ========
@@ -452,15 +471,16 @@ and FF corners is not measured.
 4.1 Clocks and entry points
 ---------------------------
 
-The clocks are listed below. Each clock is named in the constraints after
-its port.
+The clocks are listed below with their periods in each mode. Each clock is
+named in the constraints after its port, and the constraints take the core
+period of the grade from ``CORE_PERIOD`` (909 ps unless it names another).
 
-=======  ======  =====  =================  ======  =======  ===================================
-clock    edge    layer  pin centre (um)    func    shift    relation
-=======  ======  =====  =================  ======  =======  ===================================
-clk      north   M5     (198.012, 197.88)  909 ps  10 ns    core clock
-pclk     west    M2     (0.12, 102.717)    10 ns   10 ns    APB clock, asynchronous to ``clk``
-=======  ======  =====  =================  ======  =======  ===================================
+=======  ======  =====  =================  =============  =============  =======  ===================================
+clock    edge    layer  pin centre (um)    func, 1.2 GHz  func, 1.1 GHz  shift    relation
+=======  ======  =====  =================  =============  =============  =======  ===================================
+clk      north   M5     (198.012, 197.88)  833 ps         909 ps         10 ns    core clock
+pclk     west    M2     (0.12, 102.717)    10 ns          10 ns          10 ns    APB clock, asynchronous to ``clk``
+=======  ======  =====  =================  =============  =============  =======  ===================================
 
 ``clk`` enters at the north pin and runs down the spine as a trunk of
 ``BUFx12f_ASAP7_75t_R`` cells, with one branch to the clock pin of each bank
@@ -473,54 +493,59 @@ the block, through the synchronized handshakes of the settings and the
 status and through the two-stage synchronizers of the interrupt enables, so
 ``pclk`` may come from any source with no phase relation to ``clk``.
 
-``CTRL.error_irq_enable``, which came with release 1.3, is a single
-register bit on ``pclk``, and the ``clk`` domain reads it only through a
-two-stage synchronizer of its own
-(``u_control.u_completion.u_error_irq_enable_sync``), built like that of
-``CTRL.irq_enable``. ``signoff/zrop.toml`` lists it as a synchronizer
-crossing, and the ``crossings`` check of run 24 counted 1,508 crossings and
-none unlisted. ``CTRL.irq_stretch`` of release 1.5 is built the same way
-from spare flip-flops: the register is ``spare_pclk_02_dff_0`` and its
-synchronizer ``spare_clk_14_dff_1`` and ``spare_clk_14_dff_0``, each stage
-cleared through a NOR2 by the ``clk`` reset. ``signoff/zrop_irq_stretch.toml``
-lists it, and the ``crossings`` check of run 29 counted 1,513 crossings and
-none unlisted. The spare flip-flops cross no clock: each is clocked, scanned
-and tied within its own domain.
+The three interrupt bits of ``CTRL`` (``irq_enable``, ``error_irq_enable``
+of release 1.3 and ``irq_stretch`` of release 1.5) are single register bits
+on ``pclk``, and the ``clk`` domain reads each only through a two-stage
+synchronizer of its own in the completion unit
+(``u_control.u_completion.u_irq_enable_sync``,
+``u_error_irq_enable_sync`` and ``u_irq_stretch_sync``). In release 2.0 the
+crossing of ``CTRL.irq_stretch`` uses the registers that the RTL gives it,
+the bit ``u_control.u_apb_regs.irq_stretch`` and the two stages of its
+synchronizer, and no spare cell. The top's sign-off configurations of both
+grades (``zrop_1200`` and ``zrop``) list all three as synchronizer
+crossings, and the ``crossings`` check of run 35 counted 1,513 crossings and
+none unlisted at each grade, one of them that of ``CTRL.irq_stretch``
+(``build/signoff/zrop_1200/report.json``). The spare flip-flops cross no
+clock: each is clocked, scanned and tied within its own domain.
 
 4.2 Insertion delay and skew
 ----------------------------
 
 The clock arrivals of the top are listed below in ps, measured from the
-clock pin. The sign-off figures come from the ``clocks`` check of run 24
-(``build/signoff/zrop/report.json``) on extracted parasitics, the layout
-figures from the final clock report (``build/zrop/reports/6_final_clock.txt``)
-and the flat figures from flat timing of the top with the four banks
-(``build/so_scripts/flat/flat_timing.log``), on the netlists and parasitics
-that sign-off wrote.
+clock pin. The sign-off figures come from the ``clocks`` check of run 35
+(``build/signoff/zrop_1200/report.json``) on extracted parasitics, the
+layout figures from the final clock report
+(``build/zrop/reports/6_final_clock.txt``) and the flat figures from flat
+timing of the top with the four banks
+(``build/so_scripts/flat/833/flat_timing.log``), on the netlists and
+parasitics that sign-off wrote. The period moves no clock arrival, and the
+sign-off configuration at 909 ps and flat timing at 909 ps
+(``build/so_scripts/flat/909/flat_timing.log``) give the same figures.
 
 =====================================================  ===============  ===============  ==============
 figure                                                 SS               FF               source
 =====================================================  ===============  ===============  ==============
-``clk``, mean arrival at the registers                 426.2            240.5            sign-off
-``pclk``, mean arrival at the registers                231.6            118.8            sign-off
-port registers, worst offset from the mean             12.0             --               sign-off
-``clk``, spine registers, earliest and latest          415.6, 435.7     231.7, 248.2     layout
-``pclk``, spine registers, earliest and latest         228.5, 234.4     115.5, 122.1     layout
-bank clock pins                                        210.8 to 222.1   124.5 to 132.1   layout
-bank's own tree, from its timing view                  166.4 to 166.6   91.7 to 91.9     layout
-bank registers against the spine's mean                -49.9 to -38.4   -24.0 to -16.3   layout
-bank registers                                         409.8 to 420.6   232.6 to 240.5   flat
-spine registers                                        420.4            236.9            flat
+``clk``, mean arrival at the registers                 372.4            204.9            sign-off
+``pclk``, mean arrival at the registers                238.9            121.8            sign-off
+port registers, worst offset from the mean             8.3              7.1              sign-off
+``clk``, spine registers, earliest and latest          364.6, 384.4     198.5, 215.6     layout
+``pclk``, spine registers, earliest and latest         238.1, 241.6     119.3, 122.8     layout
+bank clock pins                                        170.8 to 179.3   97.3 to 105.2    layout
+bank's own tree, from its timing view                  158.1 to 159.4   92.4 to 93.1     layout
+bank registers against the spine's mean                -45.9 to -37.1   -16.2 to -8.1    layout
+bank registers                                         364.0 to 372.1   203.7 to 211.5   flat
+spine registers                                        368.4            202.4            flat
 =====================================================  ===============  ===============  ==============
 
-Sign-off reports a clock skew of 20.3 ps and a clock slew of 30.4 ps at TT
+Sign-off reports a clock skew of 20.4 ps and a clock slew of 30.4 ps at TT
 against a limit of 60 ps. The flow builds the tree for a skew of 20 ps. The
 layout rows of the bank take the bank's own tree as the midpoint of the
 early and late clock tree tables of its timing view. Each SRAM is clocked
 ahead of its pair's data gate, so the early table ends well before the
 bank's earliest register, and these rows read low against flat timing,
 which times every register. By flat timing the bank registers stand within
-10.6 ps of the spine's mean at SS and within 4.3 ps at FF.
+4.4 ps of the spine's mean at SS and within 9.1 ps at FF. The clock arrives
+about 54 ps earlier at SS than in release 1.4 (426.2 ps in run 24).
 
 The spare flip-flops are sinks of the tree like any register: their clock
 pins were on the root net of their domain when the tree was built, so they
@@ -530,13 +555,40 @@ hang on ungated leaves among the registers near them.
 ----------------
 
 A budget is the share of the period taken outside the block. It is counted
-from the mean clock arrival at the block's registers (426.2 ps after the
-``clk`` pin at SS in run 24), with a ``BUFx2_ASAP7_75t_R``
-driver on each input and a 4 fF load on each output. The minimum outside delay is 0 on
+from the mean clock arrival at the block's registers (372.4 ps after the
+``clk`` pin at SS in run 35), with a ``BUFx2_ASAP7_75t_R`` driver on each
+input and a 4 fF load on each output. The minimum outside delay is 0 on
 every top port in every sign-off mode. The chip clock tree must therefore
 balance the neighbouring registers against that mean arrival and not
 against the ``clk`` pin. Sign-off holds every port register within 5% of
-the period of the mean (45.5 ps for ``clk`` in ``func``).
+the period of the mean, 41.65 ps at 833 ps and 45.45 ps at 909 ps for
+``clk`` in ``func``, and run 35 found the worst 8.3 ps from it.
+
+The fabric, descriptor and status budgets keep the shares of the period
+that 455 ps and 360 ps are of 909 ps, so the constraints compute them as
+455/909 and 360/909 of the grade's period, which gives 416.9 ps and
+329.9 ps at 833 ps. The APB and scan budgets keep their 4 ns at both
+grades. The budgets are listed below. Those marked as locked are the
+specification's limits, which sign-off takes from each grade's locked
+limits file, and the project's sign-off configurations add the rest.
+``stat_irq`` keeps the budget of the ``stat_*`` outputs.
+
+=================================  ======  ============  ============  ===========  ==============
+ports                              clock   func, 833 ps  func, 909 ps  shift        locked in
+=================================  ======  ============  ============  ===========  ==============
+``fab_*``                          clk     416.9 ps      455 ps        as in func   func
+``desc_*``, ``stat_*``             clk     329.9 ps      360 ps        as in func   func
+``apb_*``                          pclk    4 ns          4 ns          4 ns         func
+``presetn``                        pclk    4 ns          4 ns          4 ns         none
+``scan_in``, ``scan_out`` 0 to 7   clk     329.9 ps      360 ps        4 ns         shift
+``scan_in``, ``scan_out`` 8        pclk    4 ns          4 ns          4 ns         shift
+``scan_en``, ``scan_mode``         clk     held at 0     held at 0     4 ns         shift
+``rst_n``                          clk     833 ps        909 ps        as in func   none
+                                           maximum       maximum
+=================================  ======  ============  ============  ===========  ==============
+
+``rst_n`` has no clocked budget. Its paths are bounded by one core period
+of the grade, in ``shift`` as well, and it has no hold check.
 
 The layout flow repairs hold with 20 ps in hand at the tree and at global
 route, and while it does so the west inputs (``desc_valid``, ``desc_data``,
@@ -544,33 +596,54 @@ route, and while it does so the west inputs (``desc_valid``, ``desc_data``,
 the spine, and the wire estimates before routing read them slower than
 extraction does.
 
-Inside the block, the bank's own constraints give its bus and scan inputs a
-minimum outside delay of 25 ps, because each is driven by a spine register
-with about 34 ps of clock-to-output at FF. Only the bank's ``scan_en``,
-which is held in ``func``, keeps 0. Flat timing of the top with the banks
-checks the real paths.
+4.4 Budgets inside the block
+----------------------------
 
-The budgets are listed below. Those marked as locked are the specification's
-limits, which sign-off takes from the locked limits file, and the project's
-sign-off configuration adds the rest. They are those of release 1.3, and
-``stat_irq`` keeps the budget of the ``stat_*`` outputs.
+The bank's own constraints split each period between the bank and the
+spine, counted from the mean clock arrival at the bank's registers. Every
+bank port is registered inside the bank, so the bank's share is a port
+register's setup or clock-to-output and its pin wire, which does not
+shrink with the period, and the spine's side of every bank path takes the
+rest. The settings and the reset come from one spine register each that
+fans out to all four banks, and inside the bank each goes through its port
+buffer straight to its port register, so they keep 250 ps inside and the
+request and response buses 309 ps. The bank's budgets are listed below.
 
-=================================  ======  ==========  ==========  ==============
-ports                              clock   func        shift       locked in
-=================================  ======  ==========  ==========  ==============
-``fab_*``                          clk     455 ps      455 ps      func
-``desc_*``, ``stat_*``             clk     360 ps      360 ps      func
-``apb_*``                          pclk    4 ns        4 ns        func
-``presetn``                        pclk    4 ns        4 ns        none
-``scan_in``, ``scan_out`` 0 to 7   clk     360 ps      4 ns        shift
-``scan_in``, ``scan_out`` 8        pclk    4 ns        4 ns        shift
-``scan_en``, ``scan_mode``         clk     held at 0   4 ns        shift
-``rst_n``                          clk     909 ps      909 ps      none
-                                           maximum     maximum
-=================================  ======  ==========  ==========  ==============
+=============================  =========  ==============  ==============  ==========  ============
+ports of ``zrop_bank``         inside     outside 833 ps  outside 909 ps  shift       min in, out
+=============================  =========  ==============  ==============  ==========  ============
+``req_*`` in, ``rsp_*`` out    309 ps     524 ps          600 ps          as in func  25 ps, 0
+``cfg_*``, ``rst_n``           250 ps     583 ps          659 ps          as in func  25 ps
+``scan_in``, ``scan_out``      309 ps     524 ps          600 ps          4 ns        25 ps, 0
+``scan_en``                    --         held at 0       held at 0       4 ns        0
+=============================  =========  ==============  ==============  ==========  ============
 
-``rst_n`` has no clocked budget. Its paths are bounded by one core period,
-and it has no hold check.
+The minimum outside delay of 25 ps on the inputs stands for the
+clock-to-output of the driving spine register at FF, about 34 ps, less the
+9 ps by which a spine port register may lead the mean arrival, and the
+outputs keep a minimum of 0. Flat timing of the top with the banks checks
+the real paths, and it also measures the spine's side of the worst path
+through each bank's inputs, settings and outputs against the outside budget
+of the grade (``build/so_scripts/flat/833/flat_timing.log`` and
+``build/so_scripts/flat/909/flat_timing.log``). The worst of run 35 are
+listed below.
+
+=========  ============================  ============================  ============================
+bank       request inputs, ps            settings and reset, ps        response outputs, ps
+=========  ============================  ============================  ============================
+u_bank0    235.8, ``req_depth[0]``       388.0, ``cfg_resolve[0]``     256.7, ``rsp_depth[126]``
+u_bank1    373.1, ``req_depth[115]``     402.1, ``rst_n``              325.6, ``rsp_depth[66]``
+u_bank2    398.7, ``req_depth[105]``     463.7, ``rst_n``              177.8, ``rsp_side[3]``
+u_bank3    413.2, ``req_depth[117]``     516.0, ``cfg_src_format[0]``  169.2, ``rsp_side[0]``
+budget     524 at 833 ps, 600 at 909 ps  583 at 833 ps, 659 at 909 ps  524 at 833 ps, 600 at 909 ps
+=========  ============================  ============================  ============================
+
+The spine's side takes the same time at both grades, and every one passed.
+The tightest is the settings path into the south-east bank (``u_bank3``),
+which keeps 67.0 ps of its 583 ps at 833 ps. Every bus path keeps its cycle
+count at both grades, and the bank-latency check of run 35
+(``build/so_scripts/bank_latency.log``) found a read return in 5 cycles in
+every bank and both orientations.
 
 5 Resets
 ========
@@ -689,8 +762,9 @@ every pulse lasts at least two ``clk`` cycles and an interrupt controller
 that samples ``stat_irq`` at half the rate of ``clk`` catches it. Pulses one
 cycle apart then merge as well, so the handler still takes each rising edge
 as one interrupt and reads the counters. The bit crosses as the other two
-do. ``stat_irq`` is still the output of the same register, on the same pin
-and budget. A driver written for release 1.4 writes bit 3 as 0.
+do, and from release 2.0 on it is part of the RTL (section 1.6).
+``stat_irq`` is still the output of the same register, on the same pin and
+budget. A driver written for release 1.4 writes bit 3 as 0.
 
 7 Test
 ======
@@ -710,7 +784,8 @@ port                      func                shift               use
 ``scan_en``               0                   1, and 0 for a      selects the scan inputs and opens every clock
                                               capture cycle       gate as its test enable
 ``rst_n``, ``presetn``    as in section 5     held at 1           reach the registers directly while shifting
-``clk``, ``pclk``         909 ps, 10 ns       10 ns each          chains 0 to 7 on ``clk``, chain 8 on ``pclk``
+``clk``, ``pclk``         833 or 909 ps,      10 ns each          chains 0 to 7 on ``clk``, chain 8 on ``pclk``
+                          and 10 ns
 ========================  ==================  ==================  =================================================
 
 In ``func`` both test ports are held still at 0, and the constraints give
@@ -718,8 +793,8 @@ them no time outside the block. In ``shift`` only ``scan_mode`` is held.
 ``scan_en`` is timed against the 10 ns clocks with 4 ns outside, so its tree
 reaches every scan flip-flop before the next edge, and capture paths are
 timed at the shift clock. The scan shift simulation drives ``clk`` and
-``pclk`` from one 10 ns clock. The banks' own scan inputs are tied to 0 in the RTL and joined to
-the chains by the layout.
+``pclk`` from one 10 ns clock. The banks' own scan inputs are tied to 0 in
+the RTL and joined to the chains by the layout.
 
 7.2 Chains
 ----------
@@ -727,39 +802,40 @@ the chains by the layout.
 The top has nine chains, and none mixes clocks. Each bank has four chains,
 which the top links in pairs ahead of a spine segment. The flow reorders
 each chain by clock leaf once the tree is built, and keeps its flip-flops
-and its ends. The chains of release 1.4 are listed below with the
-flip-flops and inversions that the scan shift simulation traced in the
-final netlists of run 24 (``make scan-shift-top`` and ``make
+and its ends. The chains of release 2.0 are listed below with the
+flip-flops and inversions that the scan shift simulation of run 35 traced
+in the final netlists (``make scan-shift-top`` and ``make
 scan-shift-bank``), where a walking one passed every chain.
 
 =====  =====  ========================================  ==========  ==========  ======  ==========
 chain  clock  path from ``scan_in`` to ``scan_out``     bank flops  spine       length  inversions
 =====  =====  ========================================  ==========  ==========  ======  ==========
-0      clk    chain 0 of u_bank0 and u_bank1, west      2 x 519     1,794       2,832   2,832
-1      clk    chain 1 of u_bank0 and u_bank1, west      2 x 520     1,791       2,831   2,831
-2      clk    chain 2 of u_bank0 and u_bank1, west      2 x 513     1,793       2,819   2,819
-3      clk    chain 3 of u_bank0 and u_bank1, west      2 x 524     1,807       2,855   2,855
-4      clk    chain 0 of u_bank2 and u_bank3, east      2 x 519     1,797       2,835   2,835
-5      clk    chain 1 of u_bank2 and u_bank3, east      2 x 520     1,792       2,832   2,832
-6      clk    chain 2 of u_bank2 and u_bank3, east      2 x 513     1,795       2,821   2,821
-7      clk    chain 3 of u_bank2 and u_bank3, east      2 x 524     1,822       2,870   2,870
-8      pclk   the ``pclk`` flip-flops of the spine      none        440         440     440
+0      clk    chain 0 of u_bank0 and u_bank1, west      2 x 523     1,801       2,847   2,855
+1      clk    chain 1 of u_bank0 and u_bank1, west      2 x 520     1,789       2,829   2,849
+2      clk    chain 2 of u_bank0 and u_bank1, west      2 x 511     1,795       2,817   2,877
+3      clk    chain 3 of u_bank0 and u_bank1, west      2 x 524     1,807       2,855   2,879
+4      clk    chain 0 of u_bank2 and u_bank3, east      2 x 523     1,805       2,851   2,859
+5      clk    chain 1 of u_bank2 and u_bank3, east      2 x 520     1,794       2,834   2,854
+6      clk    chain 2 of u_bank2 and u_bank3, east      2 x 511     1,795       2,817   2,877
+7      clk    chain 3 of u_bank2 and u_bank3, east      2 x 524     1,817       2,865   2,889
+8      pclk   the ``pclk`` flip-flops of the spine      none        438         438     438
 =====  =====  ========================================  ==========  ==========  ======  ==========
 
 The spare flip-flops are scan cells of their domain's chains: the bank
-chains hold 30 of them, and the spine's segments 129 on ``clk`` and 18 on
+chains hold 32 of them, and the spine's segments 138 on ``clk`` and 15 on
 ``pclk`` (chain 8). Each entered its chain after the nearest chain
-flip-flop of its domain, and the tree's reorder walked it with its leaf, so
-the chains are longer than in release 1.3. The six flip-flops of the three
-reset synchronizers have no scan twin in the kit and stay off the chains,
-which hold 14,831 of the spine's 14,837 flip-flops. No chain ends on a
-synchronizer's first stage or on a spare. The kit's scan flip-flop has an
-inverted output only, so each stage inverts the shifted bit, and a chain
-with an odd count returns its input inverted, which in release 1.4 makes
-chains 1, 2, 3, 4 and 6 inverting and the others not. The lengths and
-inversions move with every layout, so the test program must take them from
-the final netlist of the layout that it tests. A test program made for
-release 1.3 fails on every chain of release 1.4.
+flip-flop of its domain, and the tree's reorder walked it with its leaf.
+The six flip-flops of the three reset synchronizers have no scan twin in
+the kit and stay off the chains, which hold 14,841 of the spine's 14,847
+flip-flops. No chain ends on a synchronizer's first stage or on a spare.
+The kit's scan flip-flop has an inverted output only, so each stage
+inverts the shifted bit, and so does each inverter that the layout placed
+on a link between two stages. A chain with an odd count of inversions
+returns its input inverted, which in release 2.0 makes chains 0, 1, 2, 3,
+4, 6 and 7 inverting and chains 5 and 8 not. The lengths and inversions
+move with every layout, so the test program must take them from the final
+netlist of the layout that it tests. A test program made for release 1.4 or
+1.5 does not fit the chains of release 2.0.
 
 8 Hand-off views and results
 ============================
@@ -770,163 +846,216 @@ release 1.3 fails on every chain of release 1.4.
 ``make views`` writes the hand-off views of both levels from the routed
 results to ``build/views/zrop_bank/`` and ``build/views/zrop/``, with a
 ``MANIFEST`` of the sums of the results and of the views. The views of
-release 1.4 come from the layouts of ``build/zrop_bank`` and ``build/zrop``,
-and those of release 1.5 from the bank's and the changed top's
-(``build/zrop_irq_stretch``), with every top view written again from the
-changed top. They are listed below.
+release 2.0 come from the layouts of ``build/zrop_bank`` and ``build/zrop``
+and serve both grades, and the constraints alone are written for each grade
+and mode. They are listed below.
 
-==================  =====  ====================================  ===========================
-view                level  file                                  state
-==================  =====  ====================================  ===========================
-GDS                 bank   ``zrop_bank.gds``                     written
-abstract LEF        bank   ``zrop_bank.lef``                     written
-Liberty SS, TT, FF  bank   ``zrop_bank_{ss,tt,ff}.lib``          written, estimate
-netlist             bank   ``zrop_bank.v``                       written
-SPEF                bank   ``zrop_bank_{ss,tt,ff}.spef``         written
-SDC func, shift     bank   ``zrop_bank_{func,shift}.sdc``        written, stand-alone
-spare list          bank   ``zrop_bank_spares.txt``              written
-GDS                 top    ``zrop.gds``                          written
-abstract LEF        top    ``zrop.lef``                          written
-Liberty SS, TT, FF  top    ``zrop_{ss,tt,ff}.lib``               written, estimate
-netlist             top    ``zrop.v``                            written
-SPEF                top    ``zrop_{ss,ff}.spef``                 written, one extraction
-SDC func, shift     top    ``zrop_{func,shift}.sdc``             written, stand-alone
-spare list          top    ``zrop_spares.txt``                   written
-==================  =====  ====================================  ===========================
+==================  =====  =====================================  ===================================
+view                level  file                                   state
+==================  =====  =====================================  ===================================
+GDS                 bank   ``zrop_bank.gds``                      written
+abstract LEF        bank   ``zrop_bank.lef``                      written
+Liberty SS, TT, FF  bank   ``zrop_bank_{ss,tt,ff}.lib``           written, estimate
+netlist             bank   ``zrop_bank.v``                        written
+SPEF                bank   ``zrop_bank_{ss,tt,ff}.spef``          written, one extraction, tt and ff
+                                                                  linked to ss
+SDC, 1.2 GHz        bank   ``zrop_bank_1200_{func,shift}.sdc``    written, stand-alone, 833 ps
+SDC, 1.1 GHz        bank   ``zrop_bank_1100_{func,shift}.sdc``    written, stand-alone, 909 ps
+spare list          bank   ``zrop_bank_spares.txt``               written
+GDS                 top    ``zrop.gds``                           written
+abstract LEF        top    ``zrop.lef``                           written
+Liberty SS, TT, FF  top    ``zrop_{ss,tt,ff}.lib``                written, estimate
+netlist             top    ``zrop.v``                             written
+SPEF                top    ``zrop_{ss,ff}.spef``                  written, one extraction, ff linked
+                                                                  to ss
+SDC, 1.2 GHz        top    ``zrop_1200_{func,shift}.sdc``         written, stand-alone, 833 ps
+SDC, 1.1 GHz        top    ``zrop_1100_{func,shift}.sdc``         written, stand-alone, 909 ps
+spare list          top    ``zrop_spares.txt``                    written
+==================  =====  =====================================  ===================================
+
+The SPEF files of both levels are the extraction that the flow's final
+timing and sign-off read, made from the DEF and the LEFs with the kit's via
+resistances. The kit has one set of extraction rules, so each level has one
+extraction for every corner. It stands in the SS file, and the other
+corners' files are links to it. The bank's Liberty views are written in its
+final stage on the router's own extraction, which has more capacitance, so
+they stay a little slower than this SPEF would make them.
 
 The spare lists give one line a spare cell: its module, clock domain, kind,
 instance, cell, the lower left corner of its place in um in the level's own
 coordinates, its orientation, its placement status and its role (section
-1.5). The bank's list holds 225 cells in 15 modules and the top's 882 in
-49. In release 1.5 the top's list gives each of the 15 spares that the
-change used its role, and every other spare reads ``unused``.
+1.5). The bank's list holds 240 cells in 16 modules and the top's 918 in
+51, and every spare of release 2.0 reads ``unused``.
 
 The GDS holds the SRAM macros as empty cells, and the netlists leave out
-taps and fillers. The kit has one set of extraction rules, so each level
-has one extraction for all corners. The top's abstract has 837 signal pins
-on M2, M4 and M6 (west) and M3 and M5 (north), blocks M1 to M9 over the
-outline and the notch on every routing layer, and blocks Pad over the notch
-alone. The Liberty views of both levels are written one corner a session
-from the constraints without driving cells. The top's views leave out the
+taps and fillers. The top's abstract has 837 signal pins on M2, M4 and M6
+(west) and M3 and M5 (north), blocks M1 to M9 over the outline and the
+notch on every routing layer, and blocks Pad over the notch alone. The
+Liberty views of both levels are written one corner a session from the
+constraints without driving cells. The top's Liberty views leave out the
 max-delay and hold exceptions between ``clk`` and ``pclk``, which bound
 crossings inside the block, and the five tied low bits of ``fab_wr_addr``
 have no arc.
 
-The stand-alone constraints resolve every port budget to a delay from the
-clock edge at the port, and need no script of the sign-off command. A -max
-delay takes the SS arrival of the reference register and a -min delay its
-FF arrival, so the files hold for setup at SS and hold at FF only. The
-fabric inputs of the top, for example, take their 455 ps budget plus the
-reference register's late SS arrival of 470.23 ps, 925.23 ps in all, for
-setup.
+The stand-alone constraints resolve every port budget of the grade to a
+delay from the clock edge at the port, and need no script of the sign-off
+command. A -max delay takes the SS arrival of the reference register and a
+-min delay its FF arrival, so the files hold for setup at SS and hold at FF
+only. They keep the constraints' exceptions: the bound of one core period
+between ``clk`` and ``pclk`` and from ``rst_n``, set with
+``-ignore_clock_latency``, and the hold cuts. The top's fabric inputs, for
+example, take their budget plus the reference register's late SS arrival
+of 402.53 ps for setup, which gives 819.49 ps at 833 ps
+(``zrop_1200_func.sdc``) and 857.53 ps at 909 ps (``zrop_1100_func.sdc``).
+The bank's settings and reset inputs take their 583 ps or 659 ps plus its
+reference register's 244.80 ps, which gives 827.80 ps at 833 ps and
+903.80 ps at 909 ps.
 
 ``make views-check`` reads every view back in fresh sessions and times each
-level from its netlist, SPEF and func constraints, against the flow's final
-timing of each level, taken one mode and corner a session
-(``reports/6_final_signoff.txt``). It passed on the views of release 1.4.
-Its results are listed below (``build/views_check/summary.txt``, ps).
+level at each grade from its netlist, SPEF and constraints, against the
+flow's final timing of each level, taken one period, mode and corner a
+session (``reports/6_final_signoff.txt``). It judges setup at SS and hold
+at FF in ``func``. It passed on the views of run 35, whose results are
+listed below (``build/views_check/summary.txt``, ps).
 
-=========  ============  =========  ====  ==========  ============================================
-level      check         read back  flow  difference  worst path read back
-=========  ============  =========  ====  ==========  ============================================
-zrop_bank  setup, SS     +30.42     30.4  +0.02       an input register into the conversion lanes
-zrop_bank  hold, FF      +11.30     11.3  +0.00       a scan link into the range store
-zrop       setup, SS     +26.38     27.7  -1.32       ``fab_rreq_ready`` into the descriptor queue
-zrop       hold, FF      +1.28      2.6   -1.32       removal of ``presetn`` at its synchronizer
-=========  ============  =========  ====  ==========  ============================================
+=========  =======  ============  =========  ====  ==========  ============================================
+level      grade    check         read back  flow  difference  worst path read back
+=========  =======  ============  =========  ====  ==========  ============================================
+zrop_bank  both     setup, SS     +41.41     65.7  -24.29      ``convert_depth[119]`` into the output port
+                                                               ``scan_out[3]``
+zrop_bank  both     hold, FF      +12.15     12.2  -0.05       a scan link from a spare flip-flop into the
+                                                               merge buffer
+zrop       1.2 GHz  setup, SS     +12.99     8.4   +4.59       ``fab_wr_ready`` into the drain's ``fits``
+                                                               register
+zrop       1.1 GHz  setup, SS     +50.95     46.3  +4.65       the same path
+zrop       both     hold, FF      +11.54     10.5  +1.04       removal of ``presetn`` at its synchronizer
+=========  =======  ============  =========  ====  ==========  ============================================
 
-The check printed the summary line below.
+The bank's worst setup read back is a path into an output port, which the
+check reports and does not judge, because a resolved output delay loses the
+clock common-path credit (section 9). Sign-off reads the same path at
++90.19 ps at 833 ps, and the flow's worst is a settings input
+(``cfg_resolve[1]`` into ``resolve_mode[1]``). In ``shift`` the top's
+files read +136.04 ps at 833 ps and +212.04 ps at 909 ps, from ``rst_n``
+into the settings capture, against the flow's +74.2 ps and +112.2 ps from
+``rst_n`` to ``fab_wr_valid`` (section 9). The check printed the summary
+line below.
 
 ::
 
-    views-check: PASS, worst setup at SS and hold at FF positive and within 5.0 ps of the flow, paths into output ports aside
+    views-check: PASS at grades 1200 and 1100, worst setup at SS and hold at FF in func positive and within 5.0 ps of the flow, paths into output ports aside
 
 ``make views-floorplan`` compares the outlines, the pins and their order,
 the SRAM places and the bank placements in these views with a reference
-extracted once from the views of release 1.3 (commit ``8a885d4``), and
-found them all unchanged: 371 pins of the bank and 839 of the top, 4 SRAMs,
-and the banks at R0, R0, MY and MY.
+extracted once from the views of release 1.3 (commit ``8a885d4``), and in
+run 35 found them all unchanged: 371 pins of the bank and 839 of the top,
+4 SRAMs, and the banks at R0, R0, MY and MY
+(``build/views_check/release_floorplan.log``).
 
-The flow's final timing and sign-off take the port budgets' reference
-register by the same rule, one corner a session, but on different
-parasitics. The flow has one extraction for both corners, while sign-off
-extracts each corner with its own RC, so the two choose other registers
-near the mean and read other slack. On the top the flow reads +27.7 ps of
-setup at SS and +2.6 ps of hold at FF where sign-off reads +32.6 ps and
-+11.9 ps, hold on the same ``presetn`` removal check, and the hand-off
-constraints, which resolve the flow's reference, read 1.3 ps lower still.
-On the bank the flow reads +30.4 ps and +11.3 ps where sign-off reads
-+39.9 ps and +11.1 ps.
+The flow's final extraction and timing are made as sign-off makes them,
+with one session for each period, mode and corner, and both take the port
+budgets' reference register by the same rule. In run 35 they agree within
+0.1 ps at both levels and both grades: the flow reads +65.7 ps of setup at
+SS and +12.2 ps of hold at FF on the bank, and +8.4 ps (833 ps) and
++46.3 ps (909 ps) of setup and +10.5 ps of hold on the top, as sign-off
+does (section 8.2). The hand-off constraints resolve the same reference and
+read the top's setup 4.6 ps higher and its hold 1.0 ps higher.
 
 The committed constraints (``constraints/zrop_bank.sdc`` and
 ``constraints/zrop.sdc``) remain the sign-off's. Each serves both modes,
-named by the environment variable ``SIGNOFF_MODE`` (``func`` or
-``shift``). Without it the file gives the setting of the layout flow, with
-``scan_en`` free and its setup check dropped, which is not a sign-off mode.
-These files take the mean clock arrival from a script installed with the
-sign-off command, and can be read only where that command is installed.
+named by the environment variable ``SIGNOFF_MODE`` (``func`` or ``shift``),
+and both grades, whose core period in ps the variable ``CORE_PERIOD`` names
+(the files take 909 ps without it, and the project's make sets 833 ps).
+Without ``SIGNOFF_MODE`` the file gives the setting of the layout flow,
+with ``scan_en`` free and its setup check dropped, which is not a sign-off
+mode. These files take the mean clock arrival from a script installed with
+the sign-off command, and can be read only where that command is installed.
 
 8.2 Sign-off figures
 --------------------
 
-The main figures of run 24 are listed below, for the bank from its
-``report.json`` (``build/signoff/zrop_bank/report.json``), for the top from
-its own (``build/signoff/zrop/report.json``), and from flat timing of the
-top with the four banks on the netlists and parasitics that sign-off wrote
-(``build/so_scripts/flat/flat_timing.log``).
+The main figures of run 35 are listed below for both grades, for the bank
+from its reports (``build/signoff/zrop_bank_1200/report.json`` at 833 ps
+and ``build/signoff/zrop_bank/report.json`` at 909 ps), for the top from
+its own (``build/signoff/zrop_1200/report.json`` and
+``build/signoff/zrop/report.json``), and from flat timing of the top with
+the four banks on the netlists and parasitics that sign-off wrote
+(``build/so_scripts/flat/833/flat_timing.log`` and
+``build/so_scripts/flat/909/flat_timing.log``).
 
-=================  ===============================  ===============================  ===============================
-figure             zrop_bank                        zrop                             flat, both levels
-=================  ===============================  ===============================  ===============================
-setup slack        +39.9 ps at SS, ``in_depth``     +32.6 ps at SS in func, from     +35.5 ps at SS in func, from
-                   into the conversion lanes        ``fab_rreq_ready`` into the      ``fab_rreq_ready`` into the
-                                                    descriptor queue, +95.8 ps       descriptor queue, +95.8 ps
-                                                    in shift, from ``rst_n`` to      in shift, from ``rst_n`` to
-                                                    ``fab_wr_valid``                 ``fab_wr_valid``
-hold slack         +11.1 ps at FF, a scan link      +11.9 ps at FF, removal of       +11.1 ps at FF, a scan link
-                   into the range store             ``presetn`` at its               into a bank's range store
-                                                    synchronizer
-flow's final       +30.4 ps setup at SS,            +27.7 ps setup at SS,            none
-timing             +11.3 ps hold at FF              +2.6 ps hold at FF
-power              39.40 mW                         175.65 mW                        --
-checks passed      29, all that apply               29, all that apply but           func and shift passed
-                                                    ``record``
-=================  ===============================  ===============================  ===============================
+=====================  =============================  =============================  =============================
+figure                 zrop_bank                      zrop                           flat, both levels
+=====================  =============================  =============================  =============================
+setup, SS, func,       +65.7 ps, ``cfg_resolve[1]``   +8.4 ps, ``fab_wr_ready``      +11.1 ps, the same path as
+833 ps                 into its port register         into the drain's ``fits``      the top's
+                                                      register
+setup, SS, func,       +65.7 ps, the same path        +46.3 ps, the same path        +49.0 ps, the same path
+909 ps
+setup, SS, shift,      +5,360.1 ps, ``scan_en``       +74.2 ps, ``rst_n`` to         +74.2 ps, the same path
+833 ps                                                ``fab_wr_valid``
+setup, SS, shift,      +5,360.1 ps, the same path     +112.2 ps, the same path       +112.2 ps, the same path
+909 ps
+hold, FF, both         +12.2 ps, a scan link from a   +10.5 ps, removal of           +10.5 ps, the same check
+grades                 spare flip-flop into the       ``presetn`` at its
+                       merge buffer                   synchronizer
+flow's final           +65.7 ps setup at SS and       +8.4 ps (833 ps) and           none
+timing                 +12.2 ps hold at FF, both      +46.3 ps (909 ps) setup at
+                       grades                         SS, +10.5 ps hold at FF
+power                  43.06 mW at 833 ps,            192.35 mW at 833 ps,           --
+                       39.49 mW at 909 ps             176.50 mW at 909 ps
+checks passed          28 at each grade, all that     28 at each grade, all that     func and shift at both
+                       apply but ``record``           apply but ``levels`` and       grades
+                                                      ``record``
+=====================  =============================  =============================  =============================
 
-In run 24 the top's ``record`` check still compared with the figures of
-release 1.3, and ``make record`` then wrote those of run 24. Run 27, the
-release run, rebuilt both levels from a clean checkout and passed every
-check at both levels with the release bars. Against
-release 1.3 the top's setup slack fell from +36.2 to +32.6 ps, on paths
-from ``fab_rreq_ready`` into the descriptor queue in both, and its hold
-slack rose from +6.5 to +11.9 ps on the same check.
+The bank's worst setup path is a settings input, whose 250 ps inside the
+bank do not change with the period, so the bank reads the same slack at
+both grades. The top's worst path at both grades runs from ``fab_wr_ready``
+into the drain's ``fits`` register, and keeps +8.4 ps at 833 ps. Release
+1.5's worst path, from ``stat_ready`` into the interrupt register through
+the spare gates, is now synthesized with the rest of the spine and is not
+the worst at either grade.
 
-The figures of the changed top of release 1.5 (run 29,
-``build/signoff/zrop_irq_stretch/report.json``, and flat timing on its
-netlists) are listed below beside those of release 1.4. The bank's are
-unchanged.
+The ``record`` check of run 35 had no figures of release 2.0 to compare
+with, because the project's recorded figures (``runs/signoff.csv``) held no
+rows of the 833 ps configurations and only release 1.4's rows for
+``zrop_bank`` and ``zrop`` during the run. It failed in every
+configuration, at 909 ps on figures that release 2.0 changed (the bank's
+setup slack and wire length, and the top's 3,040 excepted endpoints against
+3,030). The top's ``levels`` check failed at both grades because it read
+the verdict of the bank's run at 909 ps
+(``build/signoff/zrop_bank/report.json``), which failed on ``record``
+alone. Every project check that ``make signoff`` runs after the four
+configurations passed. The sign-off lines are below.
 
-=======================  =====================================  =====================================
-figure                   release 1.4 (run 24)                   release 1.5 (run 29)
-=======================  =====================================  =====================================
-setup, SS, func          +32.6 ps, ``fab_rreq_ready`` into the  +23.2 ps, ``stat_ready`` into the
-                         descriptor queue                       interrupt register
-setup, SS, shift         +95.8 ps                               +95.8 ps
-hold, FF                 +11.9 ps, removal of ``presetn``       +12.5 ps, the same check
-flat setup, SS, func     +35.5 ps                               +26.0 ps, ``stat_ready`` into the
-                                                                interrupt register
-flat hold, FF            +11.1 ps                               +11.1 ps
-power                    175.65 mW                              175.65 mW
-static drop, top         1.67%                                  1.67%
-checks passed            29, all that apply but ``record``      30, all that apply but ``record``
-=======================  =====================================  =====================================
+::
 
-The path from ``stat_ready`` now passes release 1.4's interrupt logic and
-then the change's AOI21 and inverter, 19 um away in the spare module and
-back, on its way into the interrupt register. Its ``stat_ready`` budget is
-the specification's 360 ps, unchanged. The ``record`` check of run 29 had
-no figures of the changed top to compare with, and ``make record`` then
-wrote them.
+    SIGNOFF FAIL zrop_bank_1200 (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL zrop_bank (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL zrop_1200 (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF FAIL zrop (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
+    make signoff: FAIL: signoff:zrop_bank_1200 signoff:zrop_bank signoff:zrop_1200 signoff:zrop
+
+The figures of release 2.0 are listed below beside those of releases 1.4
+and 1.5 (ps and mW). Release 1.5's bank is release 1.4's, and both earlier
+releases were signed off at 909 ps only.
+
+========================  ===========  ===========  ============  ============
+figure                    release 1.4  release 1.5  2.0, 909 ps   2.0, 833 ps
+                          (run 24)     (run 29)     (run 35)      (run 35)
+========================  ===========  ===========  ============  ============
+bank setup, SS            +39.9        +39.9        +65.7         +65.7
+bank hold, FF             +11.1        +11.1        +12.2         +12.2
+top setup, SS, func       +32.6        +23.2        +46.3         +8.4
+top setup, SS, shift      +95.8        +95.8        +112.2        +74.2
+top hold, FF              +11.9        +12.5        +10.5         +10.5
+flat setup, SS, func      +35.5        +26.0        +49.0         +11.1
+flat hold, FF             +11.1        +11.1        +10.5         +10.5
+bank power                39.40        39.40        39.49         43.06
+top power                 175.65       175.65       176.50        192.35
+static drop, top          1.67%        1.67%        1.67%         1.82%
+crossings                 1,508        1,513        1,513         1,513
+========================  ===========  ===========  ============  ============
 
 9 Known limits
 ==============
@@ -945,21 +1074,24 @@ ASAP7 has no LVS deck.                      LVS traces metal and vias to the cel
                                             device. The top traces the banks to their pins only.
 The DRC deck runs on sampled windows.       160 of the top's 800 windows and 36 of the bank's 110.
                                             Markers in rules that stock blocks also break are not
-                                            judged (166,912 at the top and 13,963 at the bank in
-                                            run 24).
+                                            judged (166,270 at the top and 14,055 at the bank in
+                                            run 35, at both grades).
 The kit has no antenna rules.               Antenna is not checked.
+The kit has one set of extraction rules.    Every corner reads the same wire parasitics, so the
+                                            corners differ in their cells alone.
 Power rests on activity without delays      Glitch power is left out, and the power and drop figures
 and on the assumed SRAM power.              are estimates.
 Dynamic drop and power at SS and FF.        Not measured.
 The hand-off constraints are resolved for   Hold at SS and setup at FF read the other corner's
 setup at SS and hold at FF.                 arrival, and would need a file of their own.
 Resolved output delays carry no clock       Paths into output ports read lower in the hand-off views
-common-path credit.                         than in the flow (12.37 ps on the bank's worst path).
-The flow's final timing reads one           The flow reads the top's hold at +2.6 ps where sign-off
-extraction for both corners.                reads +11.9 ps (section 8.1). Closure reads sign-off's
-                                            figures.
-Release 1.5 used 15 spares of two           183 logic cells by the APB registers and the completion
-spine modules.                              unit no longer have three spare flip-flops of their domain
-                                            within 30 um (section 1.6). The plan's reach of two
-                                            modules still holds for every cell.
+common-path credit.                         than in sign-off (+41.41 ps against +90.19 ps on the
+                                            bank's path into ``scan_out[3]``).
+The hand-off constraints resolve a port's   A port-to-port path bounded by
+delay against the reference register's      ``set_max_delay -ignore_clock_latency`` (``rst_n`` to
+clock arrival.                              the handshake outputs in ``shift``) reads about one clock
+                                            insertion more slack from the hand-off file than in the
+                                            flow, about 367 ps at SS, where the file's reference
+                                            register arrives between 338.07 and 402.53 ps. Sign-off's
+                                            figure (section 8.2) is the one to close on.
 ==========================================  ==========================================================

@@ -1152,3 +1152,29 @@ setup slack at 833 ps before it, or it needs new base layers. Such a change
 is signed off at both grades, each with a [frozen] configuration of its own
 on release 2.0's base. Faster spare kinds (LVT, or twice the drive) were
 not tried.
+
+12.7 Power and static drop
+--------------------------
+
+The grade's limits scale the SRAM power that the bank's drop analysis
+assumes by 1200/1100, to 8.73 mW for each 256x128 macro and 3.28 mW for each
+256x32 macro, and the cells' switching power scales with the clock. Each
+grade is judged at its own power, from the sustained workload clocked at
+its own period, and the top counts each bank at its own grade's bank power.
+The drop limits stay (bank 1%, top 2%, sum 3%). SLVT cells raise leakage,
+but at the typical corner, where sign-off reads power, the leakage of the
+whole top is under 1 mW. The figures of the development sign-off (run 35)
+are listed below.
+
+=======================  ===========  ===========
+figure                   909 ps       833 ps
+=======================  ===========  ===========
+bank power               39.49 mW     43.06 mW
+top power, banks in      176.50 mW    192.35 mW
+bank static drop         0.40%        0.43%
+top static drop          1.67%        1.82%
+sum                      2.07%        2.26%
+=======================  ===========  ===========
+
+The top's drop at 833 ps keeps 0.18 points below its limit, and the sum
+0.74 points.
