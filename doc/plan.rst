@@ -781,7 +781,8 @@ path with less slack than that stage's delay cannot close in metal alone.
 The spine's BUFx2 lets a tap on such a net cost one input pin.
 
 A trial change of release 1.3's size was built from the spares on a copy of
-the release 1.4 top (``make eco-spare-trial``): ``CTRL`` bit 3 as a
+the release 1.4 top (``make eco-spare-trial`` of release 1.4's commit):
+``CTRL`` bit 3 as a
 register loaded from ``apb_pwdata[3]``, from an AOI22, a NOR2, two
 inverters and a ``pclk`` flip-flop of one module, with a two-stage copy into
 ``clk`` from two NOR2 and two flip-flops of a module 14 um away. At SS the
@@ -826,7 +827,9 @@ drives ``stat_irq`` high is followed by one more high cycle, so that a
 collector that samples ``stat_irq`` at half the rate of ``clk`` sees every
 pulse. It is the first change built from the spares of section 10. The top's
 base layers stay those of release 1.4, the change is made in metal and vias
-from spine spares alone, and the bank is not changed.
+from spine spares alone, and the bank is not changed. From release 2.0 on
+the same logic is written in the RTL (section 12), and the sections below
+describe release 1.5's change as it was made.
 
 11.1 Logic
 ----------
