@@ -27,8 +27,9 @@ The figures were read from the development sign-off, run 35 of the
 Abaft-ZROP run record. It built both levels from RTL to GDS and signed off
 the same layouts in four configurations: the bank and the top at 833 ps
 (``zrop_bank_1200`` and ``zrop_1200``) and at 909 ps (``zrop_bank`` and
-``zrop``). The release run will follow, so every figure below is that of a
-development run. Figures of earlier releases are named by their run, run 24
+``zrop``). The release run of release 2.0 (run 36, commit ``a9404dc``)
+rebuilt the same layouts byte for byte from a clean checkout and gave
+SIGNOFF PASS in all four, with the same figures. Figures of earlier releases are named by their run, run 24
 for release 1.4 and run 29 for release 1.5's changed top. Each table names
 the report that it was read from, so that it can be refreshed from a later
 build.
@@ -1017,24 +1018,18 @@ the spare gates, is now synthesized with the rest of the spine and is not
 the worst at either grade.
 
 The ``record`` check of run 35 had no figures of release 2.0 to compare
-with, because the project's recorded figures (``runs/signoff.csv``) held no
-rows of the 833 ps configurations and only release 1.4's rows for
-``zrop_bank`` and ``zrop`` during the run. It failed in every
-configuration, at 909 ps on figures that release 2.0 changed (the bank's
-setup slack and wire length, and the top's 3,040 excepted endpoints against
-3,030). The top's ``levels`` check failed at both grades because it read
-the verdict of the bank's run at 909 ps
-(``build/signoff/zrop_bank/report.json``), which failed on ``record``
-alone. Every project check that ``make signoff`` runs after the four
-configurations passed. The sign-off lines are below.
+with, so it failed in every configuration, and the top's ``levels`` check,
+which follows the bank's verdict, failed with it. Every project check passed.
+Once run 35's figures were recorded, the release run (run 36) rebuilt the
+same layouts and ended as below.
 
 ::
 
-    SIGNOFF FAIL zrop_bank_1200 (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF FAIL zrop_bank (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF FAIL zrop_1200 (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
-    SIGNOFF FAIL zrop (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
-    make signoff: FAIL: signoff:zrop_bank_1200 signoff:zrop_bank signoff:zrop_1200 signoff:zrop
+    SIGNOFF PASS zrop_bank_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS zrop_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS zrop_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS zrop: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    make signoff: PASS
 
 The figures of release 2.0 are listed below beside those of releases 1.4
 and 1.5 (ps and mW). Release 1.5's bank is release 1.4's, and both earlier
