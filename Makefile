@@ -193,7 +193,12 @@ $(bank_DIR)/corners/%_fast.lib: $(KIT_LIB)/%.lib
 $(foreach stage,4_cts 5_1_grt 5_route 6_final,$(bank_DIR)/$(stage).odb): $(bank_MACRO_COPIES)
 bank_REPORTS := flow/bank/reports.tcl flow/bank/clock_reports.tcl $(RC_TCL)
 
-$(eval $(call layout_stage,bank,4_cts.odb,3_place.odb,cts.tcl,$(bank_REPORTS),$(bank_CORNERS)))
+# Each SRAM's clock gate drives the wire to its macro's clock pin (25 fF and
+# about 10 fF of wire), for which the strongest plain gate of the kit is
+# sized.
+bank_MACRO_GATE := ICGx5_ASAP7_75t_R
+
+$(eval $(call layout_stage,bank,4_cts.odb,3_place.odb,cts.tcl,$(bank_REPORTS),$(bank_CORNERS) MACRO_GATE_CELL=$(bank_MACRO_GATE)))
 $(eval $(call layout_stage,bank,5_1_grt.odb,4_cts.odb,global_route.tcl,$(bank_REPORTS),$(bank_CORNERS)))
 $(eval $(call layout_stage,bank,5_route.odb,5_1_grt.odb,detail_route.tcl,$(bank_REPORTS),$(bank_CORNERS)))
 $(eval $(call layout_stage,bank,6_final.odb,5_route.odb,final.tcl,$(bank_REPORTS) $(RCX_RULES),$(bank_CORNERS)))

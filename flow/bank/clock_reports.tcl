@@ -84,3 +84,49 @@ close $out
 
 report_clock_skew -digits 1 > $reports/${stage}_skew.txt
 report_clock_skew -hold -digits 1 >> $reports/${stage}_skew.txt
+
+# ----------------------------------------------------------------------------
+# SRAM clocks against their registers
+# ----------------------------------------------------------------------------
+# Each macro's clock arrival, and the mean clock arrival of the registers
+# that launch its inputs and of those that capture its read data, by corner.
+# Hold at the macro's inputs pays for launching registers that run ahead of
+# its clock.
+proc mean {values} {
+  expr {[llength $values] ? [tcl::mathop::+ {*}$values] / [llength $values] : 0.0}
+}
+
+set out [open $reports/${stage}_sram_clock.txt w]
+puts $out [format "%-48s %-6s %9s %9s %9s %9s %9s" macro corner "clock ps" "launch ps" "skew ps" \
+  "capture ps" "skew ps"]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set macro [$inst getName]
+  set inputs {}
+  foreach pin [get_pins -of_objects [get_cells $macro]] {
+    if {[get_property $pin direction] eq "input" && [get_property $pin is_register_clock] ne "1"} {
+      lappend inputs $pin
+    }
+  }
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    # A pin's arrival is the latest over the corners, or the earliest
+    set edge [expr {$name eq "fast" ? "arrival_min_rise" : "arrival_max_rise"}]
+    set arrivals {}
+    set launch {}
+    foreach path_end [find_timing_paths -to $inputs -path_delay min -group_path_count 100000 -endpoint_path_count 1 -scenes $name] {
+      lappend arrivals [sta::time_sta_ui [$path_end target_clk_delay]]
+      lappend launch [get_property [get_property $path_end startpoint] $edge]
+    }
+    set arrival [mean $arrivals]
+    set capture {}
+    foreach path_end [find_timing_paths -from [get_pins $macro/clk] -path_delay max -group_path_count 100000 -endpoint_path_count 1 -scenes $name] {
+      lappend capture [sta::time_sta_ui [$path_end target_clk_delay]]
+    }
+    puts $out [format "%-48s %-6s %9.1f %9.1f %9.1f %9.1f %9.1f" $macro $name $arrival [mean $launch] \
+      [expr {$arrival - [mean $launch]}] [mean $capture] [expr {[mean $capture] - $arrival}]]
+  }
+}
+close $out

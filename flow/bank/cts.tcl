@@ -7,17 +7,23 @@ source flow/common/setup.tcl
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins
+# SRAM clock gates
 # ----------------------------------------------------------------------------
-# The tree builder would give the macros a tree of their own, clocked well
-# ahead of the registers, and hold repair would then pay for the gap. Their
-# clock pins leave the clock net here and are hung on the register tree once
-# it is built.
-set macro_clocks {}
+# The tree builder would balance each macro's clock gate with the registers,
+# and the gate's own delay would then put the macro's clock that much behind
+# the registers that write it. The gates leave the clock net here and are
+# hung on the register tree once it is built.
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
-    lappend macro_clocks $pin [$pin getNet]
+    set macro [$inst getName]
+    regsub {u_ram$} $macro {u_clock_gate.u_icg} gate_name
+    set gate [$block findInst $gate_name]
+    if {$gate eq "NULL" || $gate eq ""} {
+      error "$macro: no clock gate $gate_name"
+    }
+    set pin [$gate findITerm CLK]
+    lappend macro_gates $gate [$pin getNet]
     $pin disconnect
   }
 }
@@ -29,33 +35,36 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx12f_ASAP7_75t_
   -max_skew 20
 
 # ----------------------------------------------------------------------------
-# SRAM clocks on the register tree
+# SRAM clock gates on the register tree
 # ----------------------------------------------------------------------------
-# Each macro is clocked from the tree net that feeds its pair's data gate,
-# ahead of that gate, through a buffer of its own beside the net's driver.
-# The registers that write the macro sit behind the gate, so the macro's
+# Each macro's gate is clocked from the tree net that feeds its pair's data
+# gate, ahead of that gate, and stands beside the net's driver. The
+# registers that write the macro sit behind the data gate, so the macro's
 # clock arrives with theirs and hold repair pays for the macro's own hold
-# time alone. A net one level above the leaves would clock it 35 to 50 ps
-# late on a long wire.
+# time alone. The gate drives the wire to the macro, so it takes the size
+# that a buffer of that wire would.
 proc centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-set dbu [$block getDbUnitsPerMicron]
-foreach {pin net} $macro_clocks {
-  set macro [[$pin getInst] getName]
-  regsub {u_(depth|stencil)\.u_ram$} $macro {u_data_gate.u_icg} gate_name
-  set gate [$block findInst $gate_name]
-  if {$gate eq "NULL" || $gate eq ""} {
-    error "$macro: no data gate $gate_name to clock it beside"
+set macro_gate_cell $::env(MACRO_GATE_CELL)
+set gate_master [[ord::get_db] findMaster $macro_gate_cell]
+if {$gate_master eq "NULL"} {
+  error "no cell $macro_gate_cell"
+}
+foreach {gate net} $macro_gates {
+  set gate_name [$gate getName]
+  regsub {u_(depth|stencil)\.u_clock_gate\.u_icg$} $gate_name {u_data_gate.u_icg} data_gate_name
+  set data_gate [$block findInst $data_gate_name]
+  if {$data_gate eq "NULL" || $data_gate eq ""} {
+    error "$gate_name: no data gate $data_gate_name to clock it beside"
   }
-  set parent [[$gate findITerm CLK] getNet]
+  set parent [[$data_gate findITerm CLK] getNet]
   lassign [centre [[[$parent getFirstOutput] getInst] getBBox]] driver_x driver_y
-  $pin connect $parent
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins "$macro/clk"] \
-    -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] \
-    -buffer_name macro_clock -net_name macro_clock
-  puts "$macro: clock from [$parent getName], ahead of $gate_name"
+  $gate swapMaster $gate_master
+  $gate setLocation $driver_x $driver_y
+  [$gate findITerm CLK] connect $parent
+  puts "$gate_name: $macro_gate_cell clocked from [$parent getName], ahead of $data_gate_name"
 }
 
 # Scan chains by clock leaf

@@ -318,6 +318,28 @@ module zrop_bank
 
   assign edge_taken = write_here | drain_here;
 
+  // Stencil plane
+  // A write that covers neither part tells the bank that the copies to an
+  // X8D24 or D32F destination write no stencil plane, so drains leave the
+  // stencil SRAMs idle until a write covers the stencil part again.
+  logic in_mark;
+  logic plane_absent;
+  logic drain_stencil;
+
+  assign in_mark = in_write & ~in_depth_part & ~in_stencil_part & destination_separate;
+
+  always_ff @(posedge clk) begin
+    if (!bank_rst_n) begin
+      plane_absent <= 1'b0;
+    end else if (in_mark) begin
+      plane_absent <= 1'b1;
+    end else if (in_write_stencil) begin
+      plane_absent <= 1'b0;
+    end
+  end
+
+  assign drain_stencil = destination_separate & ~plane_absent;
+
   // Drain read in the address stage
   logic       drain_access_valid;
   logic       drain_access_pair;
@@ -335,7 +357,7 @@ module zrop_bank
 
   always_ff @(posedge clk) begin
     drain_access_pair    <= drain_slot[0];
-    drain_access_stencil <= destination_separate;
+    drain_access_stencil <= drain_stencil;
     drain_access_slot    <= drain_slot;
     drain_access_index   <= drain_index;
   end
@@ -386,7 +408,7 @@ module zrop_bank
 
     assign depth_enable   = (write_here[p] & full_write_depth) | drain_here[p] | access_valid[p];
     assign depth_write    = (write_here[p] & full_write_depth) | (access_valid[p] & access_write[p]);
-    assign stencil_enable = (write_here[p] & full_write_stencil) | (drain_here[p] & destination_separate);
+    assign stencil_enable = (write_here[p] & full_write_stencil) | (drain_here[p] & drain_stencil);
     assign stencil_write  = write_here[p] & full_write_stencil;
 
     always_comb begin

@@ -62,21 +62,25 @@ module zrop_bank_sram_pair (
 
   // Macros
   zrop_sram_256x128 u_depth (
-    .clk        (clk),
-    .enable     (depth_enable_q),
-    .write      (depth_write_q),
-    .address    (address_q),
-    .write_data (depth_data_q),
-    .read_data  (depth_read_data)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .enable      (depth_enable_q),
+    .write       (depth_write_q),
+    .address     (address_q),
+    .write_data  (depth_data_q),
+    .read_data   (depth_read_data)
   );
 
   zrop_sram_256x32 u_stencil (
-    .clk        (clk),
-    .enable     (stencil_enable_q),
-    .write      (stencil_write_q),
-    .address    (address_q),
-    .write_data (stencil_data_q),
-    .read_data  (stencil_read_data)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .enable      (stencil_enable_q),
+    .write       (stencil_write_q),
+    .address     (address_q),
+    .write_data  (stencil_data_q),
+    .read_data   (stencil_read_data)
   );
 
 endmodule

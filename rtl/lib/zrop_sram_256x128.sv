@@ -4,6 +4,8 @@
 
 module zrop_sram_256x128 (
   input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   address,
@@ -11,8 +13,21 @@ module zrop_sram_256x128 (
   output logic [127:0] read_data
 );
 
+  // Macro clock
+  // The gate passes an edge only in a cycle with an access, so the macro
+  // keeps its read data between reads.
+  logic macro_clk;
+
+  zrop_clock_gate u_clock_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x128 u_ram (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

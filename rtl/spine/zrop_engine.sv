@@ -179,12 +179,45 @@ module zrop_engine
     req_stencil <= write_stencil;
   end
 
+  // Stencil plane marker
+  // Copies to an X8D24 or D32F destination without a stencil surface write
+  // no stencil plane. The banks are told once for each capture of such
+  // settings, by a write that covers neither part in a cycle without a
+  // write, so that their drains leave the stencil SRAMs idle.
+  logic plane_absent;
+  logic plane_told;
+  logic plane_mark;
+  logic request_quiet;
+
+  always_comb begin
+    request_quiet = 1'b1;
+    for (int b = 0; b < 4; b++) begin
+      request_quiet &= ~write_ctrl[16*b + CTRL_WR] & ~write_ctrl[16*b + CTRL_LAST];
+    end
+  end
+
+  assign plane_absent = set_valid & ~set_dst_stencil & (set_dst_format == FMT_X8D24 | set_dst_format == FMT_D32F);
+  assign plane_mark   = plane_absent & ~plane_told & request_quiet;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      plane_told <= 1'b0;
+    end else begin
+      plane_told <= plane_absent & (plane_told | plane_mark);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       req_ctrl <= '0;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        req_ctrl[16*b +: 16]       <= write_ctrl[16*b +: 16];
+        if (plane_mark) begin
+          req_ctrl[16*b +: 16]     <= 16'd0;
+          req_ctrl[16*b + CTRL_WR] <= 1'b1;
+        end else begin
+          req_ctrl[16*b +: 16]     <= write_ctrl[16*b +: 16];
+        end
         req_ctrl[16*b + CTRL_RD]      <= rd_next;
         req_ctrl[16*b + CTRL_RD_LAST] <= rd_last_next;
       end
