@@ -233,10 +233,10 @@ $(bank_VIEWS)/zrop_bank_views.sdc: $(bank_SDC)
 	   grep -v '^[[:space:]]*set_driving_cell' $<; } > $@
 	@grep -q '^[[:space:]]*set_driving_cell' $< || { echo "$<: no set_driving_cell line to remove"; rm $@; exit 1; }
 
-$(bank_VIEWS)/zrop_bank_%.lib: $(bank_DIR)/6_final.odb $(bank_VIEWS)/zrop_bank_views.sdc flow/bank/views.tcl $(COMMON_TCL)
+$(bank_VIEWS)/zrop_bank_%.lib: $(bank_DIR)/6_final.odb $(bank_DIR)/6_final_rcx.spef $(bank_VIEWS)/zrop_bank_views.sdc flow/bank/views.tcl $(COMMON_TCL)
 	@echo "bank: timing view $*"
 	@TOP=$(bank_TOP) SDC_FILE=$(bank_VIEWS)/zrop_bank_views.sdc RESULTS=$(bank_DIR) ROUTING_LAYERS=$(bank_LAYERS) \
-	  STAGE_IN=$(bank_DIR)/6_final.odb STAGE_OUT=$@ SPEF_FILE=$(bank_VIEWS)/zrop_bank_$*.spef CORNER=$* \
+	  STAGE_IN=$(bank_DIR)/6_final.odb STAGE_OUT=$@ SPEF_FILE=$(bank_DIR)/6_final_rcx.spef CORNER=$* \
 	  LIB_FILES="$(bank_view_libs_$*)" \
 	  $(call PNR_RUN,$(bank_DIR)/logs/views_$*,flow/bank/views.tcl)
 

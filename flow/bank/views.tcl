@@ -10,9 +10,8 @@ source flow/common/setup.tcl
 set_propagated_clock [all_clocks]
 
 # Parasitics
-set_extraction_rules_file $::env(RCX_RULES)
-extract_parasitics
-write_spef $::env(SPEF_FILE)
+# The final extraction, which sign-off's agrees with, and not the router's
+# own, which gave 7.6% more capacitance.
 read_spef $::env(SPEF_FILE)
 
 # Timing view
