@@ -48,7 +48,7 @@ SPARE = "spare_"
 
 # Repair buffers by what their buffer tree serves
 REPAIR_KINDS = ("hold buffers", "setup and slew buffers")
-SERVICES = ("scan", "bank buses", "ports", "clock tree", "other logic")
+SERVICES = ("scan", "bank buses", "SRAM inputs", "ports", "clock tree", "other logic")
 CLOCK_PORTS = ("clk", "pclk")
 
 
@@ -200,7 +200,7 @@ class Connectivity:
             return "clock tree"
         if self.pins[master]["block"]:
             if master.startswith("fakeram"):
-                return "other logic"
+                return "SRAM inputs"
             return "scan" if pin.startswith("scan_in") or pin == "scan_en" else "bank buses"
         if (SEQUENTIAL.match(master) or master.startswith("ICG")) and pin in ("SE", "SI"):
             return "scan"
@@ -259,6 +259,8 @@ class Connectivity:
             return "clock tree"
         if "bank buses" in sinks or root == "bank buses":
             return "bank buses"
+        if "SRAM inputs" in sinks:
+            return "SRAM inputs"
         if "ports" in sinks or root == "ports":
             return "ports"
         return "other logic"
