@@ -605,6 +605,11 @@ only one part, or an S8 write whose byte enables are not all ones. A partial
 write enters the merge buffer. Every other write goes straight to the SRAM
 (each SRAM of the pair is written only where its part is covered).
 
+A write that covers neither part (``wr`` 1, ``depth_part`` and
+``stencil_part`` 0) writes no word. For an X8D24 or D32F destination it
+marks the copies as writing no stencil plane (8.7); for the other
+destinations it is never sent.
+
 ``last`` may come with or without a write. It is sent to all four banks in
 the same cycle. ``rd`` and ``rd_last`` are always the same in all four banks.
 The drain visits the words of a slot in index order (16 words, or 4 for an
@@ -743,6 +748,27 @@ and some bank has not yet begun its range message. The first beat of a
 bank's message shows that its merge entries for the slot have left, so the
 pair is free from then on, and the rest of the message overlaps the next
 tile.
+
+8.7 Stencil plane and SRAM clocks
+---------------------------------
+
+A drain of an X8D24 or D32F destination reads the slot's stencil word with
+its depth word, and ``rsp_stencil`` carries it, unless the bank has been
+told that the copies write no stencil plane. The spine tells the banks so
+with one write that covers neither part (8.3), in a cycle without a write or
+``last``, once after each capture of settings whose destination is X8D24
+or D32F without a stencil surface. From the cycle after that request
+reaches the bank's input register, its drains leave the stencil SRAMs idle
+and send ``rsp_stencil`` as 0, until a write that covers the stencil part
+reaches the input register or ``rst_n`` clears the mark. No copy into such
+a destination covers the stencil part, so its tiles are never written with
+a stencil plane and the spine reads no stencil word from their drains.
+Drains of the other destinations return ``rsp_stencil`` 0 as before.
+
+Every SRAM is clocked only in the cycles in which it is read or written.
+A read's data is taken in the cycle after its SRAM edge (8.4 for a drain,
+8.5 for the old word of a read-modify-write) and is used in no other cycle,
+so the data that a macro holds between accesses is never seen at a port.
 
 9 Requests that meet
 ====================
