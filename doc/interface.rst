@@ -759,8 +759,9 @@ with one write that covers neither part (8.3), in a cycle without a write or
 ``last``, once after each capture of settings whose destination is X8D24
 or D32F without a stencil surface. From the cycle after that request
 reaches the bank's input register, its drains leave the stencil SRAMs idle
-and send ``rsp_stencil`` as 0, until a write that covers the stencil part
-reaches the input register or ``rst_n`` clears the mark. No copy into such
+and send ``rsp_stencil`` as 0, until a write that covers the stencil part of
+an X8D24 or D32F destination reaches the input register, or ``rst_n``
+clears the mark. No copy into such
 a destination covers the stencil part, so its tiles are never written with
 a stencil plane and the spine reads no stencil word from their drains.
 Drains of the other destinations return ``rsp_stencil`` 0 as before.

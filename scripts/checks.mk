@@ -112,3 +112,12 @@ spare-report-bad:
 	  $(call spare_bad,zrop,removed,$(LEF_FILES) $(BANK_LEF),"no spare cells"); \
 	  $(call spare_bad,zrop,moved,$(LEF_FILES) $(BANK_LEF),"miss the statement of work" "miss the plan"); \
 	  exit $$status; } 2>&1 | tee $(SPARE_BAD_DIR)/spare_report_bad.log
+
+# ----------------------------------------------------------------------------
+# Bank reads after idle stretches
+# ----------------------------------------------------------------------------
+# Every SRAM is clocked only on its accesses, so each is read in the first
+# cycle after a long idle stretch, with and without a stencil plane.
+.PHONY: bank-idle
+bank-idle:
+	@bash tests/bank_idle/run.sh

@@ -59,3 +59,14 @@ input_ns  = [0.025, 0.600]
 output_ns = [0.0, 0.600]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
+
+# ----------------------------------------------------------------------------
+# Reads after idle stretches
+# ----------------------------------------------------------------------------
+# Each SRAM read in the first cycle after hundreds of idle cycles, drains
+# with and without a stencil plane, and read-modify-write reads one cycle
+# after the partial write (the design's own bench has none of the first).
+[[extra_bench]]
+top      = "zrop_bank_idle_tb"
+files    = ["tests/bank_idle/zrop_bank_idle_tb.sv"]
+plusargs = ["+seed=1", "+seed=2 +idle=300"]
