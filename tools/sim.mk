@@ -8,3 +8,10 @@
 SIM_THREADS ?= 4
 SIM_RTL      = $(SIM) sim --threads $(SIM_THREADS) -f {files} --top {top}
 SIM_GATE     = $(SIM) sim -nospecify --threads $(SIM_THREADS) -f {files} --top {top}
+
+# Power runs add {harness}, a second top that watches the bench. The design
+# {dut} starts from a two-state power-up drawn from {seed}, as sign-off's
+# activity run does, because registers without a reset would otherwise stay
+# X and show no toggles.
+SIM_GATE_POWER = $(SIM) sim -nospecify --threads $(SIM_THREADS) --two-state=random:{seed} --two-state-module {dut} \
+                 -f {files} --top {top} --top {harness}
