@@ -296,4 +296,5 @@ include scripts/sim.mk
 include model/murphi/model.mk
 include tools/check.mk
 include scripts/signoff.mk
+include scripts/power.mk
 include scripts/ci.mk
