@@ -58,10 +58,19 @@ flat_power_run = SIM_GATE_POWER="$(SIM_GATE_POWER)" python3 scripts/flat_power.p
   --bank-netlist $(FLAT_POWER_BANK_NETLIST) --bank-spef $(FLAT_POWER_BANK_SPEF) \
   --sdc $(top_SDC) --libs $(FLAT_POWER_LIBS) --kit-models $(KIT_MODELS)
 
+# Release 2.1's targets: the steady state at least 10% under release 2.0's
+# and the idle dynamic power, without the SRAMs' assumed power, at most half
+# of it. FLAT_POWER_TARGETS=0 leaves them out, for a run on release 2.0.
+FLAT_POWER_TARGETS  ?= 1
+FLAT_POWER_BASELINE := tests/cases/power
+
 flat-power:
 	@status=0; \
 	$(foreach period,$(FLAT_POWER_PERIODS),mkdir -p $(FLAT_POWER_DIR)/$(period); \
 	  ( $(call flat_power_run,$(period)) > $(FLAT_POWER_DIR)/$(period)/flat_power.log 2>&1 ) & job_$(period)=$$!;) \
 	$(foreach period,$(FLAT_POWER_PERIODS),wait $$job_$(period) || status=1;) \
 	$(foreach period,$(FLAT_POWER_PERIODS),cat $(FLAT_POWER_DIR)/$(period)/flat_power.log;) \
+	$(if $(filter 1,$(FLAT_POWER_TARGETS)),$(foreach period,$(FLAT_POWER_PERIODS),python3 scripts/power_targets.py \
+	  --period $(period) --result $(FLAT_POWER_DIR)/$(period)/flat_power.tsv \
+	  --baseline $(FLAT_POWER_BASELINE)/release_2_0_$(period).tsv | tee $(FLAT_POWER_DIR)/$(period)/targets.txt || status=1;)) \
 	exit $$status
