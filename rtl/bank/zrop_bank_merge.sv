@@ -195,8 +195,19 @@ module zrop_bank_merge
   logic [1:0][ENTRIES-1:0] read_first;
   logic [1:0][ENTRIES-1:0] read_second;
   logic [ENTRIES-1:0]      fill;
+  logic                    read_clk;
 
-  always_ff @(posedge clk) begin
+  // Both stages stay at zero until an entry must leave, since only such an
+  // entry becomes a read candidate.
+  zrop_clock_gate u_read_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (|must_leave | |read_first | |read_second),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (!rst_n) begin
       read_first  <= '0;
       read_second <= '0;
@@ -238,20 +249,6 @@ module zrop_bank_merge
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (allocate[i]) begin
-        slot[i]  <= write_slot;
-        index[i] <= write_index;
-        valid[i] <= write_byte_enable;
-      end else if (fill[i]) begin
-        valid[i] <= '1;
-      end else if (merge[i]) begin
-        valid[i] <= valid[i] | write_byte_enable;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (!rst_n) begin
       age <= '0;
     end else begin
@@ -277,6 +274,9 @@ module zrop_bank_merge
     assign old_word   = read_data[slot[i][0]];
 
     logic [127:0] word;
+    logic [4:0]   entry_slot;
+    logic [3:0]   entry_index;
+    logic [15:0]  entry_valid;
 
     zrop_clock_gate u_gate (
       .clk         (clk),
@@ -285,6 +285,18 @@ module zrop_bank_merge
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
+
+    always_ff @(posedge entry_clk) begin
+      if (allocate[i]) begin
+        entry_slot  <= write_slot;
+        entry_index <= write_index;
+        entry_valid <= write_byte_enable;
+      end else if (fill[i]) begin
+        entry_valid <= '1;
+      end else if (merge[i]) begin
+        entry_valid <= entry_valid | write_byte_enable;
+      end
+    end
 
     always_ff @(posedge entry_clk) begin
       for (int b = 0; b < 16; b++) begin
@@ -296,7 +308,10 @@ module zrop_bank_merge
       end
     end
 
-    assign data[i] = word;
+    assign slot[i]  = entry_slot;
+    assign index[i] = entry_index;
+    assign valid[i] = entry_valid;
+    assign data[i]  = word;
   end
 
   // --------------------------------------------------------------------------

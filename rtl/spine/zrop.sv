@@ -93,6 +93,7 @@ module zrop (
     .rst_n                 (rst_n),
     .pclk                  (pclk),
     .presetn               (presetn),
+    .scan_en               (scan_en),
     .scan_mode             (scan_mode),
     .rst_n_sync            (rst_n_sync),
     .apb_psel              (apb_psel),

@@ -5,6 +5,7 @@
 module zrop_apb_regs (
   input  logic        pclk,
   input  logic        presetn_sync,
+  input  logic        scan_en,
 
   // APB
   input  logic        apb_psel,
@@ -75,7 +76,17 @@ module zrop_apb_regs (
   // ------------------------------------------------------------------------
   // Writes
   // ------------------------------------------------------------------------
-  always_ff @(posedge pclk) begin
+  logic write_clock;
+
+  zrop_clock_gate u_write_gate (
+    .clk         (pclk),
+    .rst_n       (presetn_sync),
+    .enable      (write_access),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
     if (!presetn_sync) begin
       irq_enable       <= 1'b0;
       error_irq_enable <= 1'b0;
@@ -92,7 +103,7 @@ module zrop_apb_regs (
       dst_pitch        <= 12'd0;
       dst_stencil_base <= '0;
       resolve          <= 2'd0;
-    end else if (write_access) begin
+    end else begin
       case (apb_paddr)
         ADDR_CTRL:                {irq_stretch, error_irq_enable, irq_enable} <= apb_pwdata[3:1];
         ADDR_SRC_FORMAT:          {src_stencil, src_format} <= apb_pwdata[2:0];

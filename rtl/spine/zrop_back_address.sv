@@ -5,6 +5,7 @@
 module zrop_back_address (
   input  logic        clk,
   input  logic        rst_n_sync,
+  input  logic        scan_en,
 
   input  logic [39:0] set_dst_base,
   input  logic [11:0] set_dst_pitch,
@@ -77,24 +78,50 @@ module zrop_back_address (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch_valid) begin
-      product_low    <= fetch_tile[23:12] * set_dst_pitch[3:0];
-      product_middle <= fetch_tile[23:12] * set_dst_pitch[7:4];
-      product_high   <= fetch_tile[23:12] * set_dst_pitch[11:8];
-      product_column <= fetch_tile[11:0];
-      product_tile   <= fetch_tile;
-      product_s8     <= fetch_s8;
-    end
+  // Each stage below loads once a tile, on the valid bit of the stage
+  // before it.
+  logic product_clock;
+  logic number_clock;
+  logic tile_clock;
+
+  zrop_clock_gate u_product_gate (
+    .clk         (clk),
+    .rst_n       (rst_n_sync),
+    .enable      (fetch_valid),
+    .test_enable (scan_en),
+    .gated_clk   (product_clock)
+  );
+
+  zrop_clock_gate u_number_gate (
+    .clk         (clk),
+    .rst_n       (rst_n_sync),
+    .enable      (product_valid),
+    .test_enable (scan_en),
+    .gated_clk   (number_clock)
+  );
+
+  zrop_clock_gate u_tile_gate (
+    .clk         (clk),
+    .rst_n       (rst_n_sync),
+    .enable      (number_valid),
+    .test_enable (scan_en),
+    .gated_clk   (tile_clock)
+  );
+
+  always_ff @(posedge product_clock) begin
+    product_low    <= fetch_tile[23:12] * set_dst_pitch[3:0];
+    product_middle <= fetch_tile[23:12] * set_dst_pitch[7:4];
+    product_high   <= fetch_tile[23:12] * set_dst_pitch[11:8];
+    product_column <= fetch_tile[11:0];
+    product_tile   <= fetch_tile;
+    product_s8     <= fetch_s8;
   end
 
   // Tile number
-  always_ff @(posedge clk) begin
-    if (product_valid) begin
-      number      <= 24'(product_low) + {4'b0, product_middle, 4'b0} + {product_high, 8'b0} + 24'(product_column);
-      number_tile <= product_tile;
-      number_s8   <= product_s8;
-    end
+  always_ff @(posedge number_clock) begin
+    number      <= 24'(product_low) + {4'b0, product_middle, 4'b0} + {product_high, 8'b0} + 24'(product_column);
+    number_tile <= product_tile;
+    number_s8   <= product_s8;
   end
 
   // Byte addresses
@@ -111,13 +138,11 @@ module zrop_back_address (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (number_valid) begin
-      tile_index           <= number_tile;
-      tile_s8              <= number_s8;
-      tile_depth_address   <= set_dst_base + depth_offset;
-      tile_stencil_address <= set_dst_stencil_base + stencil_offset;
-    end
+  always_ff @(posedge tile_clock) begin
+    tile_index           <= number_tile;
+    tile_s8              <= number_s8;
+    tile_depth_address   <= set_dst_base + depth_offset;
+    tile_stencil_address <= set_dst_stencil_base + stencil_offset;
   end
 
 endmodule

@@ -5,6 +5,7 @@
 module zrop_completion (
   input  logic        clk,
   input  logic        rst_n_sync,
+  input  logic        scan_en,
   input  logic        stat_transfer,
   input  logic        stat_error,
   input  logic        engine_idle_registered,
@@ -38,7 +39,17 @@ module zrop_completion (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic counter_clock;
+
+  zrop_clock_gate u_counter_gate (
+    .clk         (clk),
+    .rst_n       (rst_n_sync),
+    .enable      (done_event | error_event),
+    .test_enable (scan_en),
+    .gated_clk   (counter_clock)
+  );
+
+  always_ff @(posedge counter_clock) begin
     if (!rst_n_sync) begin
       tiles_done  <= 32'd0;
       tiles_error <= 32'd0;

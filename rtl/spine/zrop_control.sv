@@ -7,6 +7,7 @@ module zrop_control (
   input  logic        rst_n,
   input  logic        pclk,
   input  logic        presetn,
+  input  logic        scan_en,
   input  logic        scan_mode,
   output logic        rst_n_sync,
 
@@ -117,6 +118,7 @@ module zrop_control (
   zrop_apb_regs u_apb_regs (
     .pclk              (pclk),
     .presetn_sync      (presetn_sync),
+    .scan_en           (scan_en),
     .apb_psel          (apb_psel),
     .apb_penable       (apb_penable),
     .apb_pwrite        (apb_pwrite),
@@ -180,6 +182,7 @@ module zrop_control (
     .clk                    (clk),
     .rst_n_sync             (rst_n_sync),
     .engine_idle_registered (engine_idle_registered),
+    .scan_en                (scan_en),
     .capture_waiting        (capture_waiting),
     .set_valid              (set_valid),
     .set_src_format         (set_src_format),
@@ -204,6 +207,7 @@ module zrop_control (
   zrop_completion u_completion (
     .clk                    (clk),
     .rst_n_sync             (rst_n_sync),
+    .scan_en                (scan_en),
     .stat_transfer          (stat_transfer),
     .stat_error             (stat_error),
     .engine_idle_registered (engine_idle_registered),
@@ -221,6 +225,7 @@ module zrop_control (
   zrop_status_cdc u_status_cdc (
     .clk                (clk),
     .rst_n_sync         (rst_n_sync),
+    .scan_en            (scan_en),
     .busy               (~engine_idle_registered),
     .set_valid          (set_valid),
     .tiles_done         (tiles_done),

@@ -93,7 +93,17 @@ module zrop_encoder (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic queue_clock;
+
+  zrop_clock_gate u_queue_gate (
+    .clk         (clk),
+    .rst_n       (rst_n_sync),
+    .enable      (push | queue_pop),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clock)
+  );
+
+  always_ff @(posedge queue_clock) begin
     if (queue_pop) begin
       queue_info[0] <= queue_valid[1] ? queue_info[1] : push_info;
     end else if (push && !queue_valid[0]) begin

@@ -119,8 +119,44 @@ module zrop_engine_back (
                          && ((set_dst_format == zrop_pkg::FMT_X8D24) || (set_dst_format == zrop_pkg::FMT_D32F));
 
   // Capture registers
+  // A bank loads its response bus, with its word-valid bit, four edges after
+  // a read enters the request register. read_pending follows rd_next down
+  // the same pipeline, so the capture gates open on a register rather than
+  // on the late side band. The encoder reads the stencil capture only in
+  // copies with a separate stencil tile.
+  logic [4:0] read_pending;
+  logic       depth_capture_clock;
+  logic       stencil_capture_clock;
+
   always_ff @(posedge clk) begin
-    capture_depth   <= rsp_depth;
+    if (!rst_n_sync) begin
+      read_pending <= '0;
+    end else begin
+      read_pending <= {read_pending[3:0], rd_next};
+    end
+  end
+
+  zrop_clock_gate u_depth_capture_gate (
+    .clk         (clk),
+    .rst_n       (rst_n_sync),
+    .enable      (read_pending[4]),
+    .test_enable (scan_en),
+    .gated_clk   (depth_capture_clock)
+  );
+
+  zrop_clock_gate u_stencil_capture_gate (
+    .clk         (clk),
+    .rst_n       (rst_n_sync),
+    .enable      (read_pending[4] & separate_stencil),
+    .test_enable (scan_en),
+    .gated_clk   (stencil_capture_clock)
+  );
+
+  always_ff @(posedge depth_capture_clock) begin
+    capture_depth <= rsp_depth;
+  end
+
+  always_ff @(posedge stencil_capture_clock) begin
     capture_stencil <= rsp_stencil;
   end
 
@@ -170,6 +206,7 @@ module zrop_engine_back (
   zrop_back_address u_address (
     .clk                  (clk),
     .rst_n_sync           (rst_n_sync),
+    .scan_en              (scan_en),
     .set_dst_base         (set_dst_base),
     .set_dst_pitch        (set_dst_pitch),
     .set_dst_stencil_base (set_dst_stencil_base),
@@ -190,6 +227,7 @@ module zrop_engine_back (
   zrop_range_combine u_combine (
     .clk              (clk),
     .rst_n_sync       (rst_n_sync),
+    .scan_en          (scan_en),
     .set_dst_format   (set_dst_format),
     .set_dst_compress (set_dst_compress),
     .side             (capture_side),

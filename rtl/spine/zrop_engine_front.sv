@@ -60,6 +60,8 @@ module zrop_engine_front
   logic         request_mask_empty;
   logic [7:0]   request_fields;
   logic         request_advance;
+  logic         request_may_advance;
+  logic         request_waiting;
   plan_t        request_plan;
   logic [4:0]   request_slot;
   logic         copy_valid;
@@ -97,49 +99,53 @@ module zrop_engine_front
 
   // Descriptor queue
   zrop_front_queue u_queue (
-    .clk                (clk),
-    .rst_n_sync         (rst_n_sync),
-    .scan_en            (scan_en),
-    .set_valid          (set_valid),
-    .desc_valid         (desc_valid),
-    .desc_ready         (desc_ready),
-    .desc_data          (desc_data),
-    .request_valid      (request_valid),
-    .request_tile       (request_tile),
-    .request_mask_full  (request_mask_full),
-    .request_mask_empty (request_mask_empty),
-    .request_fields     (request_fields),
-    .request_advance    (request_advance),
-    .request_plan       (request_plan),
-    .request_slot       (request_slot),
-    .step_valid         (copy_valid),
-    .step_plan          (copy_plan),
-    .step_advance       (copy_advance),
-    .close_mask         (close_mask),
-    .close_tile         (close_tile),
-    .close_encoding     (close_encoding),
-    .close_plan         (close_plan),
-    .close_slot         (close_slot),
-    .close_advance      (close_advance),
-    .empty              (queue_empty)
+    .clk                 (clk),
+    .rst_n_sync          (rst_n_sync),
+    .scan_en             (scan_en),
+    .set_valid           (set_valid),
+    .desc_valid          (desc_valid),
+    .desc_ready          (desc_ready),
+    .desc_data           (desc_data),
+    .request_valid       (request_valid),
+    .request_tile        (request_tile),
+    .request_mask_full   (request_mask_full),
+    .request_mask_empty  (request_mask_empty),
+    .request_fields      (request_fields),
+    .request_advance     (request_advance),
+    .request_may_advance (request_may_advance),
+    .request_plan        (request_plan),
+    .request_slot        (request_slot),
+    .step_valid          (copy_valid),
+    .step_plan           (copy_plan),
+    .step_advance        (copy_advance),
+    .close_mask          (close_mask),
+    .close_tile          (close_tile),
+    .close_encoding      (close_encoding),
+    .close_plan          (close_plan),
+    .close_slot          (close_slot),
+    .close_advance       (close_advance),
+    .empty               (queue_empty)
   );
 
   // Tile hold
   zrop_front_hold u_hold (
-    .clk        (clk),
-    .rst_n_sync (rst_n_sync),
-    .query_tile (request_tile),
-    .query_busy (hold_busy),
-    .start      (hold_start),
-    .start_tile (request_tile),
-    .done       (tile_done),
-    .done_tile  (tile_done_index)
+    .clk           (clk),
+    .rst_n_sync    (rst_n_sync),
+    .scan_en       (scan_en),
+    .query_tile    (request_tile),
+    .query_busy    (hold_busy),
+    .start_waiting (request_waiting),
+    .start         (hold_start),
+    .start_tile    (request_tile),
+    .done          (tile_done),
+    .done_tile     (tile_done_index)
   );
 
   // Fabric reads
   zrop_front_reads u_reads (
     .clk                  (clk),
     .rst_n_sync           (rst_n_sync),
+    .scan_en              (scan_en),
     .set_src_format       (set_src_format),
     .set_src_stencil      (set_src_stencil),
     .set_src_base         (set_src_base),
@@ -157,6 +163,8 @@ module zrop_engine_front
     .request_mask_empty   (request_mask_empty),
     .request_fields       (request_fields),
     .request_advance      (request_advance),
+    .request_may_advance  (request_may_advance),
+    .request_waiting      (request_waiting),
     .request_plan         (request_plan),
     .request_slot         (request_slot),
     .hold_start           (hold_start),
@@ -223,6 +231,7 @@ module zrop_engine_front
   zrop_front_issue u_issue (
     .clk              (clk),
     .rst_n_sync       (rst_n_sync),
+    .scan_en          (scan_en),
     .expand_valid     (expand_valid),
     .expand_step      (expand_step),
     .expand_operand   (expand_operand),

@@ -5,12 +5,14 @@
 module zrop_front_hold (
   input  logic        clk,
   input  logic        rst_n_sync,
+  input  logic        scan_en,
 
   // Only the bucket bits of the tile indices are read.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [23:0] query_tile,
   output logic        query_busy,
 
+  input  logic        start_waiting,
   input  logic        start,
   input  logic [23:0] start_tile,
 
@@ -36,6 +38,19 @@ module zrop_front_hold (
   assign done_bucket  = done_tile[4:0] ^ done_tile[16:12];
   assign query_busy   = count[query_bucket] != 6'd0;
 
+  // A start needs a request waiting in the reads' idle state, so the
+  // counters' gate opens on that register term rather than on the start,
+  // which waits on the counters themselves.
+  logic count_clock;
+
+  zrop_clock_gate u_count_gate (
+    .clk         (clk),
+    .rst_n       (rst_n_sync),
+    .enable      (start_waiting | done),
+    .test_enable (scan_en),
+    .gated_clk   (count_clock)
+  );
+
   for (genvar i = 0; i < BUCKETS; i++) begin : g_bucket
     logic increment;
     logic decrement;
@@ -43,7 +58,7 @@ module zrop_front_hold (
     assign increment = start & start_bucket == 5'(i);
     assign decrement = done & done_bucket == 5'(i);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge count_clock) begin
       if (!rst_n_sync) begin
         count[i] <= '0;
       end else if (increment && !decrement) begin

@@ -8,6 +8,7 @@ module zrop_front_issue
 (
   input  logic         clk,
   input  logic         rst_n_sync,
+  input  logic         scan_en,
 
   // The step and the plan travel whole. This stage reads only the fields
   // that shape a bank request.
@@ -225,7 +226,20 @@ module zrop_front_issue
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The record closes on the last step's issue. The gate opens whenever that
+  // step waits in the expand register, which keeps the pair check and the
+  // queue's read mux out of its enable.
+  logic record_clock;
+
+  zrop_clock_gate u_record_gate (
+    .clk         (clk),
+    .rst_n       (rst_n_sync),
+    .enable      (expand_valid & (expand_step.last | expand_step.error)),
+    .test_enable (scan_en),
+    .gated_clk   (record_clock)
+  );
+
+  always_ff @(posedge record_clock) begin
     if (closing) begin
       rec_slot     <= close_slot;
       rec_tile     <= close_tile;

@@ -20,6 +20,7 @@ module zrop_front_queue
   output logic        request_mask_empty,
   output logic [7:0]  request_fields,
   input  logic        request_advance,
+  input  logic        request_may_advance,
   input  plan_t       request_plan,
   input  logic [4:0]  request_slot,
 
@@ -50,6 +51,8 @@ module zrop_front_queue
   logic [4:0]  slot_store [ENTRIES];
   logic [ENTRIES-1:0] entry_clock;
   logic [ENTRIES-1:0] entry_load;
+  logic [ENTRIES-1:0] plan_clock;
+  logic [ENTRIES-1:0] plan_load;
 
   logic [COUNT_BITS-1:0] tail;
   logic [COUNT_BITS-1:0] request_pointer;
@@ -111,12 +114,30 @@ module zrop_front_queue
     assign descriptor_store[i] = descriptor_q;
     assign mask_store[i]       = mask_q;
 
-    always_ff @(posedge clk) begin
+    // The plan is written on request_advance, which waits on the fabric's
+    // read handshake, so its gate opens on the register term that covers it.
+    assign plan_load[i] = request_may_advance & request_pointer[INDEX_BITS-1:0] == INDEX_BITS'(i);
+
+    zrop_clock_gate u_plan_gate (
+      .clk         (clk),
+      .rst_n       (rst_n_sync),
+      .enable      (plan_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (plan_clock[i])
+    );
+
+    plan_t      plan_q;
+    logic [4:0] slot_q;
+
+    always_ff @(posedge plan_clock[i]) begin
       if (request_advance && request_pointer[INDEX_BITS-1:0] == INDEX_BITS'(i)) begin
-        plan_store[i] <= request_plan;
-        slot_store[i] <= request_slot;
+        plan_q <= request_plan;
+        slot_q <= request_slot;
       end
     end
+
+    assign plan_store[i] = plan_q;
+    assign slot_store[i] = slot_q;
   end
 
   // Request view

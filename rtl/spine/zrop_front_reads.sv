@@ -8,6 +8,7 @@ module zrop_front_reads
 (
   input  logic        clk,
   input  logic        rst_n_sync,
+  input  logic        scan_en,
 
   input  logic [1:0]  set_src_format,
   input  logic        set_src_stencil,
@@ -27,6 +28,8 @@ module zrop_front_reads
   input  logic        request_mask_empty,
   input  logic [7:0]  request_fields,
   output logic        request_advance,
+  output logic        request_may_advance,
+  output logic        request_waiting,
   output plan_t       request_plan,
   output logic [4:0]  request_slot,
 
@@ -144,7 +147,18 @@ module zrop_front_reads
   assign reject      = state == SETUP_IDLE & request_valid & plan.error & record_room;
   assign hold_start  = allocate;
 
-  always_ff @(posedge clk) begin
+  // The counters change only on a waiting request or a release from the back.
+  logic count_clock;
+
+  zrop_clock_gate u_count_gate (
+    .clk         (clk),
+    .rst_n       (rst_n_sync),
+    .enable      (request_waiting | slot_free | record_free),
+    .test_enable (scan_en),
+    .gated_clk   (count_clock)
+  );
+
+  always_ff @(posedge count_clock) begin
     if (!rst_n_sync) begin
       next_slot      <= '0;
       slots_in_use   <= '0;
@@ -203,11 +217,36 @@ module zrop_front_reads
   assign request_slot    = slot_q;
   assign idle            = state == SETUP_IDLE & ~segment_valid & ~fab_rreq_valid;
 
-  always_ff @(posedge clk) begin
-    if (state == SETUP_IDLE) begin
-      plan_q <= plan;
-      slot_q <= next_slot;
-    end
+  // Register terms that cover request_advance and hold_start, for the
+  // enables of the queue's plan gates and the hold's counter gate
+  assign request_may_advance = state == SETUP_ERROR | state == SETUP_WALK;
+  assign request_waiting     = state == SETUP_IDLE & request_valid;
+
+  // The idle gate serves the request's plan and the high digit, and the
+  // setup gate the four setup steps that follow allocation.
+  logic idle_clock;
+  logic setup_clock;
+
+  zrop_clock_gate u_idle_gate (
+    .clk         (clk),
+    .rst_n       (rst_n_sync),
+    .enable      (state == SETUP_IDLE),
+    .test_enable (scan_en),
+    .gated_clk   (idle_clock)
+  );
+
+  zrop_clock_gate u_setup_gate (
+    .clk         (clk),
+    .rst_n       (rst_n_sync),
+    .enable      (state == SETUP_MULTIPLY_HIGH | state == SETUP_MULTIPLY_LOW
+                  | state == SETUP_ADDRESS_DEPTH | state == SETUP_ADDRESS_STENCIL),
+    .test_enable (scan_en),
+    .gated_clk   (setup_clock)
+  );
+
+  always_ff @(posedge idle_clock) begin
+    plan_q <= plan;
+    slot_q <= next_slot;
   end
 
   // Tile number, row * pitch + column, six row bits a cycle
@@ -226,11 +265,12 @@ module zrop_front_reads
   assign src_partial = set_src_pitch * row_digit;
   assign dst_partial = set_dst_pitch * row_digit;
 
-  always_ff @(posedge clk) begin
-    if (state == SETUP_IDLE) begin
-      src_product_high <= src_partial;
-      dst_product_high <= dst_partial;
-    end
+  always_ff @(posedge idle_clock) begin
+    src_product_high <= src_partial;
+    dst_product_high <= dst_partial;
+  end
+
+  always_ff @(posedge setup_clock) begin
     if (state == SETUP_MULTIPLY_HIGH) begin
       src_product_low <= 19'(src_partial) + 19'(tile_column);
       dst_product_low <= 19'(dst_partial) + 19'(tile_column);
@@ -267,7 +307,7 @@ module zrop_front_reads
   assign src_address = src_address_base + src_offset;
   assign dst_address = dst_address_base + dst_offset;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge setup_clock) begin
     if (state == SETUP_ADDRESS_DEPTH && !segment_valid) begin
       src_depth_address <= src_address;
       dst_depth_address <= dst_address;
@@ -348,7 +388,19 @@ module zrop_front_reads
   assign walk_depth = walk_step & ~walk_load;
   assign walk_done  = walk_depth & sub_end == group_end & ~(stream == STREAM_FILL & plan_q.source_active) & group_end == unit_count;
 
-  always_ff @(posedge clk) begin
+  // The walk position and the segment fields load only in the walk and the
+  // step before it.
+  logic walk_clock;
+
+  zrop_clock_gate u_walk_gate (
+    .clk         (clk),
+    .rst_n       (rst_n_sync),
+    .enable      (state == SETUP_ADDRESS_STENCIL | state == SETUP_WALK),
+    .test_enable (scan_en),
+    .gated_clk   (walk_clock)
+  );
+
+  always_ff @(posedge walk_clock) begin
     if (state == SETUP_ADDRESS_STENCIL) begin
       stream      <= plan_q.fill_active ? STREAM_FILL : STREAM_SOURCE;
       unit        <= 5'd0;
@@ -389,7 +441,7 @@ module zrop_front_reads
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge walk_clock) begin
     if (walk_load) begin
       segment_tile  <= {stream, 1'b1};
       segment_first <= planes == PLANES_FULL ? {1'b0, load_index[1:0], 1'b0} + {4'd0, unit[3]} : {4'd0, unit[3]};

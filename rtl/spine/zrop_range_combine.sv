@@ -5,6 +5,7 @@
 module zrop_range_combine (
   input  logic         clk,
   input  logic         rst_n_sync,
+  input  logic         scan_en,
 
   input  logic [1:0]   set_dst_format,
   input  logic         set_dst_compress,
@@ -64,6 +65,7 @@ module zrop_range_combine (
     zrop_range_deserializer u_deserializer (
       .clk             (clk),
       .rst_n_sync      (rst_n_sync),
+      .scan_en         (scan_en),
       .side            (side[16*b +: 16]),
       .message_start   (message_start[b]),
       .message_pair    (message_pair[b]),
@@ -100,39 +102,66 @@ module zrop_range_combine (
   end
 
   for (genvar p = 0; p < 2; p++) begin : g_pair
-    logic merge_here;
-    logic take_minimum;
-    logic take_maximum;
+    logic        merge_here;
+    logic        take_minimum;
+    logic        take_maximum;
+    logic [3:0]  message_for_pair;
+    logic        pair_clock;
+    logic [31:0] minimum_q;
+    logic [31:0] maximum_q;
+    logic        written_q;
+    logic [3:0]  arrived_q;
+    logic [4:0]  slot_q;
 
     assign merge_here   = merge_valid && (merge_pair == 1'(p)) && !message_empty[merge_bank];
     assign take_minimum = !pair_written[p] || (message_minimum[merge_bank] < pair_minimum[p]);
     assign take_maximum = !pair_written[p] || (message_maximum[merge_bank] > pair_maximum[p]);
     assign pair_complete[p] = pair_arrived[p] == 4'hF;
 
-    always_ff @(posedge clk) begin
+    // The gate opens on any message waiting for this pair. That covers every
+    // merge and keeps the arbiter and the range compares out of its enable.
+    for (genvar b = 0; b < 4; b++) begin : g_waiting
+      assign message_for_pair[b] = message_valid[b] && (message_slot[b][0] == 1'(p));
+    end
+
+    zrop_clock_gate u_pair_gate (
+      .clk         (clk),
+      .rst_n       (rst_n_sync),
+      .enable      (|message_for_pair | pair_complete[p]),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clock)
+    );
+
+    always_ff @(posedge pair_clock) begin
       if (!rst_n_sync) begin
-        pair_arrived[p] <= '0;
-        pair_written[p] <= 1'b0;
+        arrived_q <= '0;
+        written_q <= 1'b0;
       end else if (pair_complete[p]) begin
-        pair_arrived[p] <= '0;
-        pair_written[p] <= 1'b0;
+        arrived_q <= '0;
+        written_q <= 1'b0;
       end else if (merge_valid && (merge_pair == 1'(p))) begin
-        pair_arrived[p][merge_bank] <= 1'b1;
-        pair_written[p] <= pair_written[p] || !message_empty[merge_bank];
+        arrived_q[merge_bank] <= 1'b1;
+        written_q <= written_q || !message_empty[merge_bank];
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pair_clock) begin
       if (merge_valid && (merge_pair == 1'(p))) begin
-        pair_slot[p] <= message_slot[merge_bank];
+        slot_q <= message_slot[merge_bank];
       end
       if (merge_here && take_minimum) begin
-        pair_minimum[p] <= message_minimum[merge_bank];
+        minimum_q <= message_minimum[merge_bank];
       end
       if (merge_here && take_maximum) begin
-        pair_maximum[p] <= message_maximum[merge_bank];
+        maximum_q <= message_maximum[merge_bank];
       end
     end
+
+    assign pair_arrived[p] = arrived_q;
+    assign pair_written[p] = written_q;
+    assign pair_slot[p]    = slot_q;
+    assign pair_minimum[p] = minimum_q;
+    assign pair_maximum[p] = maximum_q;
   end
 
   // Whole tile range
@@ -144,12 +173,21 @@ module zrop_range_combine (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (|pair_complete) begin
-      decide_slot    <= pair_slot[pair_complete[1]];
-      decide_minimum <= pair_written[pair_complete[1]] ? pair_minimum[pair_complete[1]] : '0;
-      decide_maximum <= pair_written[pair_complete[1]] ? pair_maximum[pair_complete[1]] : '0;
-    end
+  logic decide_clock;
+  logic choose_clock;
+
+  zrop_clock_gate u_decide_gate (
+    .clk         (clk),
+    .rst_n       (rst_n_sync),
+    .enable      (|pair_complete),
+    .test_enable (scan_en),
+    .gated_clk   (decide_clock)
+  );
+
+  always_ff @(posedge decide_clock) begin
+    decide_slot    <= pair_slot[pair_complete[1]];
+    decide_minimum <= pair_written[pair_complete[1]] ? pair_minimum[pair_complete[1]] : '0;
+    decide_maximum <= pair_written[pair_complete[1]] ? pair_maximum[pair_complete[1]] : '0;
   end
 
   always_ff @(posedge clk) begin
@@ -160,14 +198,20 @@ module zrop_range_combine (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (decide_valid) begin
-      choose_slot      <= decide_slot;
-      choose_base      <= decide_minimum;
-      choose_fits_byte <= (decide_maximum - decide_minimum) < 32'd256;
-      choose_fits_half <= (decide_maximum - decide_minimum) < 32'd65536;
-      choose_negative  <= decide_maximum[31];
-    end
+  zrop_clock_gate u_choose_gate (
+    .clk         (clk),
+    .rst_n       (rst_n_sync),
+    .enable      (decide_valid),
+    .test_enable (scan_en),
+    .gated_clk   (choose_clock)
+  );
+
+  always_ff @(posedge choose_clock) begin
+    choose_slot      <= decide_slot;
+    choose_base      <= decide_minimum;
+    choose_fits_byte <= (decide_maximum - decide_minimum) < 32'd256;
+    choose_fits_half <= (decide_maximum - decide_minimum) < 32'd65536;
+    choose_negative  <= decide_maximum[31];
   end
 
   // Encoding choice
@@ -199,6 +243,18 @@ module zrop_range_combine (
   end
 
   // Closed slots whose range message has not begun
+  // The counts and the busy flags they give change only on a close or on
+  // the first beat of a message.
+  logic count_clock;
+
+  zrop_clock_gate u_count_gate (
+    .clk         (clk),
+    .rst_n       (rst_n_sync),
+    .enable      (close_valid | |message_start),
+    .test_enable (scan_en),
+    .gated_clk   (count_clock)
+  );
+
   for (genvar p = 0; p < 2; p++) begin : g_busy
     logic [1:0] close_next;
     logic [3:0] waiting;
@@ -211,7 +267,7 @@ module zrop_range_combine (
       assign received_next = received_count[p][b] + 2'(message_start[b] && (message_pair[b] == 1'(p)));
       assign waiting[b]    = close_next != received_next;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge count_clock) begin
         if (!rst_n_sync) begin
           received_count[p][b] <= '0;
         end else begin
@@ -220,7 +276,7 @@ module zrop_range_combine (
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge count_clock) begin
       if (!rst_n_sync) begin
         close_count[p] <= '0;
         pair_busy[p]   <= 1'b0;

@@ -5,6 +5,7 @@
 module zrop_range_deserializer (
   input  logic        clk,
   input  logic        rst_n_sync,
+  input  logic        scan_en,
 
   input  logic [15:0] side,
 
@@ -32,42 +33,67 @@ module zrop_range_deserializer (
   assign message_start = beat_valid && (beat_count == 3'd0);
   assign message_pair  = next_slot[0];
 
+  // Clock gates
+  logic beat_clock;
+  logic message_clock;
+
+  zrop_clock_gate u_beat_gate (
+    .clk         (clk),
+    .rst_n       (rst_n_sync),
+    .enable      (beat_valid),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clock)
+  );
+
+  zrop_clock_gate u_message_gate (
+    .clk         (clk),
+    .rst_n       (rst_n_sync),
+    .enable      (final_beat),
+    .test_enable (scan_en),
+    .gated_clk   (message_clock)
+  );
+
   // Beat count and slot order
+  always_ff @(posedge beat_clock) begin
+    if (!rst_n_sync) begin
+      beat_count <= '0;
+    end else if (final_beat) begin
+      beat_count <= '0;
+    end else begin
+      beat_count <= beat_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge message_clock) begin
+    if (!rst_n_sync) begin
+      next_slot <= '0;
+    end else begin
+      next_slot <= next_slot + 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
-      beat_count    <= '0;
-      next_slot     <= '0;
       message_valid <= 1'b0;
-    end else begin
-      if (final_beat) begin
-        beat_count <= '0;
-        next_slot  <= next_slot + 1'b1;
-      end else if (beat_valid) begin
-        beat_count <= beat_count + 1'b1;
-      end
-
-      if (final_beat) begin
-        message_valid <= 1'b1;
-      end else if (message_taken) begin
-        message_valid <= 1'b0;
-      end
+    end else if (final_beat) begin
+      message_valid <= 1'b1;
+    end else if (message_taken) begin
+      message_valid <= 1'b0;
     end
   end
 
   // Low bits arrive first
-  always_ff @(posedge clk) begin
-    if (beat_valid && !final_beat) begin
+  always_ff @(posedge beat_clock) begin
+    if (!final_beat) begin
       partial <= {side[13:0], partial[55:14]};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (final_beat) begin
-      message_slot    <= next_slot;
-      message_minimum <= partial[31:0];
-      message_maximum <= {side[7:0], partial[55:32]};
-      message_empty   <= side[8];
-    end
+  always_ff @(posedge message_clock) begin
+    message_slot    <= next_slot;
+    message_minimum <= partial[31:0];
+    message_maximum <= {side[7:0], partial[55:32]};
+    message_empty   <= side[8];
   end
 
 endmodule

@@ -56,7 +56,17 @@ module zrop_range_store (
   end
 
   // Range received, not yet drained
-  always_ff @(posedge clk) begin
+  logic ready_clock;
+
+  zrop_clock_gate u_ready_gate (
+    .clk         (clk),
+    .rst_n       (rst_n_sync),
+    .enable      (write_valid | drain_take),
+    .test_enable (scan_en),
+    .gated_clk   (ready_clock)
+  );
+
+  always_ff @(posedge ready_clock) begin
     if (!rst_n_sync) begin
       ready <= '0;
     end else begin

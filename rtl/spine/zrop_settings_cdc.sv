@@ -27,6 +27,7 @@ module zrop_settings_cdc (
   input  logic        clk,
   input  logic        rst_n_sync,
   input  logic        engine_idle_registered,
+  input  logic        scan_en,
   output logic        capture_waiting,
   output logic        set_valid,
   output logic [1:0]  set_src_format,
@@ -123,8 +124,19 @@ module zrop_settings_cdc (
   );
 
   // The hold register has no reset. A presetn reset must not change it,
-  // because the clk side may be copying it in the same moment.
-  always_ff @(posedge pclk) begin
+  // because the clk side may be copying it in the same moment. Its gate
+  // opens during that reset, and the load condition below still holds it.
+  logic hold_clock;
+
+  zrop_clock_gate u_hold_gate (
+    .clk         (pclk),
+    .rst_n       (presetn_sync),
+    .enable      (start_accepted),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clock)
+  );
+
+  always_ff @(posedge hold_clock) begin
     if (start_accepted) begin
       settings_hold <= surface_settings;
     end
@@ -168,12 +180,28 @@ module zrop_settings_cdc (
     end
   end
 
+  logic capture_clock;
+
+  zrop_clock_gate u_capture_gate (
+    .clk         (clk),
+    .rst_n       (rst_n_sync),
+    .enable      (capture_fire),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clock)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
-      set_valid         <= 1'b0;
+      set_valid <= 1'b0;
+    end else if (capture_fire) begin
+      set_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge capture_clock) begin
+    if (!rst_n_sync) begin
       captured_settings <= '0;
     end else if (capture_fire) begin
-      set_valid         <= 1'b1;
       captured_settings <= settings_hold;
     end
   end

@@ -6,6 +6,7 @@ module zrop_status_cdc (
   // clk side
   input  logic        clk,
   input  logic        rst_n_sync,
+  input  logic        scan_en,
   input  logic        busy,
   input  logic        set_valid,
   input  logic [31:0] tiles_done,
@@ -55,7 +56,17 @@ module zrop_status_cdc (
 
   // The snapshot has no reset. A clk reset must not change it while pclk
   // may still be taking the snapshot sent before the reset.
-  always_ff @(posedge clk) begin
+  logic snapshot_clock;
+
+  zrop_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .rst_n       (rst_n_sync),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clock)
+  );
+
+  always_ff @(posedge snapshot_clock) begin
     if (send) begin
       snapshot <= {busy, set_valid, tiles_done, tiles_error};
     end
@@ -78,7 +89,17 @@ module zrop_status_cdc (
 
   assign receive = request_synced ^ acknowledge_toggle;
 
-  always_ff @(posedge pclk) begin
+  logic receive_clock;
+
+  zrop_clock_gate u_receive_gate (
+    .clk         (pclk),
+    .rst_n       (pclk_side_rst_n),
+    .enable      (receive),
+    .test_enable (scan_en),
+    .gated_clk   (receive_clock)
+  );
+
+  always_ff @(posedge receive_clock) begin
     if (!pclk_side_rst_n) begin
       acknowledge_toggle <= 1'b0;
       received           <= '0;

@@ -15,6 +15,8 @@ ROOT = Path(__file__).resolve().parents[2]
 CONTROL_RTL = [
     "rtl/lib/zrop_sync.sv",
     "rtl/lib/zrop_reset_sync.sv",
+    "rtl/lib/zrop_clock_gate.sv",
+    "tb/models/ICGx1_ASAP7_75t_R.sv",
     "tb/models/INVx1_ASAP7_75t_R.sv",
     "tb/models/OR2x2_ASAP7_75t_R.sv",
     "tb/models/OA21x2_ASAP7_75t_R.sv",

@@ -20,6 +20,7 @@ module zrop_control_tb;
   logic pclk = 1'b0;
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
+  logic scan_en = 1'b0;
   logic scan_mode = 1'b0;
 
   always #(CLK_PERIOD / 2.0) clk = ~clk;
@@ -77,6 +78,7 @@ module zrop_control_tb;
     .rst_n                 (rst_n),
     .pclk                  (pclk),
     .presetn               (presetn),
+    .scan_en               (scan_en),
     .scan_mode             (scan_mode),
     .rst_n_sync            (rst_n_sync),
     .apb_psel              (apb_psel),

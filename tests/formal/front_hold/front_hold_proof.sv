@@ -3,26 +3,54 @@
 // ============================================================================
 
 module front_hold_proof (
-  input logic        clk,
-  input logic        rst_n_sync,
-  input logic        start,
-  input logic [23:0] start_tile,
-  input logic        done,
-  input logic [23:0] done_tile
+  input logic        next_reset,
+  input logic        next_start_waiting,
+  input logic        next_start,
+  input logic [23:0] next_start_tile,
+  input logic        next_done,
+  input logic [23:0] next_done_tile
 );
+
+  // Clock and registered inputs
+  // The counters sit behind a clock gate, so the clock toggles in every
+  // step of the proof and the inputs leave registers on its rising edge.
+  (* gclk *) wire formal_clock;
+  logic clk = 1'b0;
+
+  always @(posedge formal_clock) begin
+    clk <= !clk;
+  end
+
+  logic        rst_n_sync;
+  logic        start_waiting;
+  logic        start;
+  logic [23:0] start_tile;
+  logic        done;
+  logic [23:0] done_tile;
+
+  always_ff @(posedge clk) begin
+    rst_n_sync    <= !next_reset;
+    start_waiting <= next_start_waiting;
+    start         <= next_start;
+    start_tile    <= next_start_tile;
+    done          <= next_done;
+    done_tile     <= next_done_tile;
+  end
 
   logic query_busy;
 
   // The engine front queries and starts with the same request tile
   zrop_front_hold dut (
-    .clk        (clk),
-    .rst_n_sync (rst_n_sync),
-    .query_tile (start_tile),
-    .query_busy (query_busy),
-    .start      (start),
-    .start_tile (start_tile),
-    .done       (done),
-    .done_tile  (done_tile)
+    .clk           (clk),
+    .rst_n_sync    (rst_n_sync),
+    .scan_en       (1'b0),
+    .query_tile    (start_tile),
+    .query_busy    (query_busy),
+    .start_waiting (start_waiting),
+    .start         (start),
+    .start_tile    (start_tile),
+    .done          (done),
+    .done_tile     (done_tile)
   );
 
   // Copies in flight by bucket
@@ -44,12 +72,15 @@ module front_hold_proof (
   end
 
   // Environment
-  // The read setup allocates only while the hold is clear, and the back
-  // reports each copy once, in a later cycle than its start. Power-up
-  // begins in reset.
+  // The read setup allocates only while the hold is clear and a request
+  // waits, and the back reports each copy once, in a later cycle than its
+  // start. Power-up begins in reset.
   always_comb begin
     if (!reset_seen) begin
       assume (!rst_n_sync);
+    end
+    if (start) begin
+      assume (start_waiting);
     end
 `ifndef OPEN_HOLD
     assume (!(start && query_busy));

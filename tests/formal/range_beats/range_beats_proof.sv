@@ -3,10 +3,9 @@
 // ============================================================================
 
 module range_beats_proof (
-  input logic        clk,
-  input logic        rst_n_sync,
-  input logic [15:0] side,
-  input logic        message_taken
+  input logic        next_reset,
+  input logic [15:0] next_side,
+  input logic        next_message_taken
 );
 
   localparam logic [2:0] FINAL = 3'(zrop_pkg::RANGE_BEATS - 1);
@@ -19,6 +18,26 @@ module range_beats_proof (
   localparam logic [2:0] SET = 3'b100;
 `endif
 
+  // Clock and registered inputs
+  // The counters sit behind clock gates, so the clock toggles in every step
+  // of the proof and the inputs leave registers on its rising edge.
+  (* gclk *) wire formal_clock;
+  logic clk = 1'b0;
+
+  always @(posedge formal_clock) begin
+    clk <= !clk;
+  end
+
+  logic        rst_n_sync;
+  logic [15:0] side;
+  logic        message_taken;
+
+  always_ff @(posedge clk) begin
+    rst_n_sync    <= !next_reset;
+    side          <= next_side;
+    message_taken <= next_message_taken;
+  end
+
   logic       message_start;
   logic       message_pair;
   logic       message_valid;
@@ -30,6 +49,7 @@ module range_beats_proof (
   zrop_range_deserializer dut (
     .clk             (clk),
     .rst_n_sync      (rst_n_sync),
+    .scan_en         (1'b0),
     .side            (side),
     .message_start   (message_start),
     .message_pair    (message_pair),
