@@ -1181,3 +1181,156 @@ sum                      2.07%        2.26%
 
 The top's drop at 833 ps keeps 0.18 points below its limit, and the sum
 0.74 points.
+
+13 Power recovery
+=================
+
+Release 2.1 lowers the power of both levels at both grades. No cycle count,
+outline, pin, pin order, SRAM place or bank placement changes, and both
+grades are again signed off on one layout of each level closed at 833 ps.
+The power that counts is that of the flat design on the sustained workload,
+which ``make flat-power`` measures (13.1). Each sink is fixed at its cause
+below, with the saving expected from release 2.0's table.
+
+13.1 Measure
+------------
+
+``make flat-power`` simulates the top testbench's ``workload`` run on the
+flat final netlists of both levels, from a two-state power-up, and times
+their power in OpenROAD with the typical libraries, the final extraction of
+both levels and each SRAM's assumed power from the grade's limits (8 and
+3 mW a macro at 909 ps, 8.73 and 3.28 mW at 833 ps). Two windows of the one
+run are reported. The steady state spans the statuses over which the bench
+measures cycles per tile (37 to 262 of 300, 3,600 cycles). The idle window
+runs from the end of reset to the first descriptor (the APB set-up and the
+settings capture, 682 cycles at 909 ps), with the clock running and no copy
+in flight. Release 2.0's layouts give the table below (run 37).
+
+=========================================  ==========  ==========  ==========  ==========
+figure (mW)                                909 steady  909 idle    833 steady  833 idle
+=========================================  ==========  ==========  ==========  ==========
+SRAMs' assumed power                       88.00       88.00       96.08       96.08
+depth SRAMs, Liberty (8)                   24.71       24.71       26.87       26.87
+stencil SRAMs, Liberty (8)                 24.71       24.71       26.87       26.87
+bank logic and clock tree (4 banks)        17.87       8.48        19.36       9.25
+spine                                      21.68       9.04        23.57       9.85
+total                                      176.98      154.93      192.74      168.90
+dynamic power without the assumed power    86.79       64.72       94.48       70.62
+=========================================  ==========  ==========  ==========  ==========
+
+The SRAM views charge 1.345 pJ for each clock edge whether or not the macro
+is enabled, so each macro costs 2.96 mW at 909 ps in every window. In the
+steady state each bank makes two depth accesses a cycle (one write of the
+filling tile, one drain read of an earlier one) and one stencil access, a
+read on every drain word, although the workload's destination has no stencil
+surface. At idle no macro is accessed.
+
+13.2 SRAM clocks
+----------------
+
+Each macro's clock passes through the clock gate wrapper inside its SRAM
+wrapper, enabled by the access register that drives its ``ce_in``, so the
+macro takes an edge only in a cycle in which it is read or written. The
+enable is a register output, a full cycle before the gate's edge less the
+gate's early clock. The wrapper opens the gate in reset and in shift
+(design review, R6). Between accesses the macro holds its last read data,
+and no logic reads it outside the cycle after a read (interface
+specification, 8.7), so the held data is never seen.
+
+The gate drives the macro's 25 fF clock pin and about 10 fF of wire. The
+smallest gate takes about 170 ps there at SS, the strongest plain one
+(ICGx5) about 75 ps. If the gate stood where the bare pin's clock is tapped
+in release 2.0, behind its own tree leaf, the macro's clock would arrive
+that much after the registers that launch its address and data, and every
+SRAM input would need that much more hold delay at FF. The clock tree
+stage therefore takes each macro's gate off the clock net before the tree
+is built, sizes it ICGx5 and hangs it on the tree net that feeds its pair's
+data gate, ahead of that gate and beside the net's driver, where release
+2.0 hung the bare pin's buffer. The registers that write the macro sit
+behind the data gate, so the macro's clock still arrives with or before
+theirs. The stage reports each macro's clock against its launching and
+capturing registers at both corners (the SRAM clock report), and the cell
+kinds count the hold buffers on SRAM inputs.
+
+The gating saves the stencil macros' clock power only where they are idle,
+and in the steady state every depth macro is accessed in every cycle, so
+the gates alone save nothing there. At idle they save all 47.4 mW of the
+macros' clock power (51.7 mW at 833 ps).
+
+13.3 Stencil plane
+------------------
+
+The bank enabled a stencil macro on every drain word whenever the
+destination format has separate planes, since it is not told whether the
+destination has a stencil surface. The request bus has no free field in a
+cycle that carries a write, and the bank's own testbench fills every field
+that a request does not use with random bits, so the fact is carried by the
+one code that no requester sends: a write that covers neither part (8.3 of
+the interface specification). The spine sends it once after each capture of
+settings whose destination is X8D24 or D32F without a stencil surface, in a
+cycle without a write or ``last``, and every bank then leaves its stencil
+SRAMs idle on drains until a stencil write or a reset. No pin is added, and
+the bank's testbench, which never sends the code, sees the bank as before.
+With the gates, the stencil macros take no edge in the workload, which saves
+24.7 mW at 909 ps (26.9 mW at 833 ps), 14.0% of the steady-state total.
+
+13.4 Register clock gating
+--------------------------
+
+In release 2.0, 42.2% of the bank's registers and 26.8% of the spine's have
+no clock gate. A held SDFHx1 clock pin takes 1.21 fJ an edge at the typical
+corner, and an ICGx1 0.34 fJ closed and 1.37 fJ open. A group is gated
+where at least eight registers share one enable and, on the workload's
+duty, at least four of them skip each edge on average (registers times the
+share of cycles with the enable low). That keeps every gate at least 3.5
+times its own cost. Port registers stay ungated, because the gate's delay
+would come out of the port budget, and so do registers loaded in every
+cycle and groups whose enable comes only from a port. The rule gates 3,332
+spine registers behind 36 new gates and 116 registers of each bank behind
+the merge entries' gates, for about 2.8 mW on the spine and 0.15 mW a bank
+at 909 ps.
+
+13.5 Buffers and sizing
+-----------------------
+
+The router's stages repair hold with 10 ps in hand on their own estimates,
+which read more capacitance than the final extraction; the hold buffers of
+each class are counted against release 2.0 (cell kinds). Hold buffers draw
+little in the workload (0.14 mW in the banks and 0.42 mW in the spine in
+release 2.0's steady state), so the margin stays. Power recovery by sizing
+was not run: the repair buffers draw 3.3 mW and the leakage of every cell
+2.2 mW in release 2.0's steady state, and the top keeps less than 30 ps of
+setup at 833 ps, so timing repair keeps its SLVT cells.
+
+13.6 Power and static drop at the top
+-------------------------------------
+
+The top's sign-off counts each bank at its own sign-off power, which comes
+from the bank testbench's ``formats`` run and its random gaps. With gated
+SRAM clocks that run's power falls far below the bank's share of the
+workload, so the top's configurations set each bank's power to the larger
+of the two at that grade, and the top's power and static drop stand for the
+workload. The SRAM power that the drop analysis assumes stays that of the
+limits.
+
+13.7 Targets
+------------
+
+The targets are listed below with the saving expected from the fixes
+above. Sign-off holds the power of each level, and ``make flat-power`` the
+flat figures.
+
+=========================================  ==============================  ================
+target                                     figure                          expected
+=========================================  ==============================  ================
+flat power, steady state                   at least 10% below release      about 16% below
+                                           2.0's, at 909 and 833 ps
+flat dynamic power at idle, assumed SRAM   at most half of release 2.0's   about a fifth
+power left out
+sign-off power of each level and grade     at most release 2.0's (bank     lower
+                                           39.49 and 43.06 mW, top 176.50
+                                           and 192.35 mW)
+SRAM-input hold buffers                    at most release 2.0's (32 a     no more
+                                           bank)
+timing, rates, latency, IR, SLVT share     as in release 2.0               unchanged
+=========================================  ==============================  ================
