@@ -116,3 +116,20 @@ load_ff   = 4.0
 name      = "*clk"
 modes     = ["func", "shift"]
 driver    = "BUFx2_ASAP7_75t_R"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# Each bank counts at the larger of its own sign-off power (32.12 mW, bank
+# testbench) and its share of the flat power of the workload's steady state
+# (32.58 mW, make flat-power), rounded up.
+[power]
+macro_mw.zrop_bank = 32.6
+
+# ----------------------------------------------------------------------------
+# Power goal
+# ----------------------------------------------------------------------------
+# Release 2.1 draws no more than release 2.0's sign-off power at 909 ps.
+[[goal]]
+figure = "power_mw"
+max    = 176.50

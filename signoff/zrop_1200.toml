@@ -122,6 +122,17 @@ driver    = "BUFx2_ASAP7_75t_R"
 # Power
 # ----------------------------------------------------------------------------
 # The activity comes from the sustained workload, clocked at the grade's
-# period.
+# period. Each bank counts at the larger of its own sign-off power
+# (35.02 mW, bank testbench) and its share of the flat power of the
+# workload's steady state (35.49 mW, make flat-power), rounded up.
 [power]
 workload = "test=workload +period_ns=0.833"
+macro_mw.zrop_bank = 35.5
+
+# ----------------------------------------------------------------------------
+# Power goal
+# ----------------------------------------------------------------------------
+# Release 2.1 draws no more than release 2.0's sign-off power at 833 ps.
+[[goal]]
+figure = "power_mw"
+max    = 192.35

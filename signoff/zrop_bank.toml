@@ -70,3 +70,11 @@ load_ff   = 4.0
 top      = "zrop_bank_idle_tb"
 files    = ["tests/bank_idle/zrop_bank_idle_tb.sv"]
 plusargs = ["+seed=1", "+seed=2 +idle=300"]
+
+# ----------------------------------------------------------------------------
+# Power goal
+# ----------------------------------------------------------------------------
+# Release 2.1 draws no more than release 2.0's sign-off power at 909 ps.
+[[goal]]
+figure = "power_mw"
+max    = 39.49

@@ -67,3 +67,11 @@ load_ff   = 4.0
 # grade's period.
 [power]
 workload = "test=formats +period_ns=0.833"
+
+# ----------------------------------------------------------------------------
+# Power goal
+# ----------------------------------------------------------------------------
+# Release 2.1 draws no more than release 2.0's sign-off power at 833 ps.
+[[goal]]
+figure = "power_mw"
+max    = 43.06
