@@ -24,7 +24,12 @@ reviewed against the statement of work and the released plan (rows V1 to
 V6), and release 2.0's plan for the grade (plan, section 12) against the
 statement of work, the specification change and that plan alone, for the
 ways in which one layout would fail either grade (rows W1 to W8). The
-findings are listed
+power recovery of release 2.1 was reviewed twice: its plan against the
+statement of work, the released RTL and documents, the SRAM views and the
+sign-off command's power convention (rows X1 to X3), and the finished plan
+(plan, section 13) with the specification change alone, for the ways in
+which the gated SRAM clocks and the stencil plane mark would fail (rows X4
+to X11). The findings are listed
 below, serious ones first, each with its fix and the test or run that covers
 it. Test names refer to the runs of the top-level testbench (tb/README.rst).
 
@@ -668,6 +673,94 @@ it. Test names refer to the runs of the top-level testbench (tb/README.rst).
      - editorial
      - Both name the 1.2 GHz grade and point to section 12.
      - --
+   * - X1
+     - The workload copies to D32F with no stencil surface, yet every drain
+       word enabled a stencil macro, so gating alone would save 11.8 of
+       23.7 mW at 909 ps and the 10% target would rest on the logic.
+     - serious
+     - The spine marks the banks when the copies write no stencil plane
+       (interface specification, 8.3 and 8.7), and flat power is judged on
+       the steady-state window.
+     - ``make flat-power``: no stencil access in the workload's windows
+   * - X2
+     - A gate at the macro pin, hung where the pin hung, adds about 170 ps
+       at SS and 70 ps at FF, and every SRAM input would need that much
+       more hold delay.
+     - serious
+     - The gate is sized ICGx5 and hung on the tree net ahead of its pair's
+       data gate (plan, 13.2).
+     - SRAM clock report, SRAM-input hold buffers (cell kinds), sign-off
+       hold at FF
+   * - X3
+     - The top counted each bank at the bank bench's power, whose gaps let
+       gating cut the top's figure far more than the workload saves.
+     - minor
+     - The top counts each bank at the larger of its own figure and its
+       share of the flat workload power (plan, 13.6).
+     - top power and IR sign-off at both grades
+   * - X4
+     - No named run sets the stencil plane mark and then clears it: a
+       capture without a stencil surface followed by one with a surface
+       would write zero stencil if the clear were wrong.
+     - serious
+     - The bank testbench of idle reads marks the banks, then runs X8D24 and
+       D32F rounds with a surface whose stencil words are checked. No
+       top-level run makes the two captures in a row, since the top
+       testbench is locked.
+     - ``make bank-idle``; top-level case open
+   * - X5
+     - The specification did not say what the drain in the mark's own
+       request, or in one just before it, returns, nor what the mark's other
+       fields hold.
+     - minor
+     - 8.7 states the rule by request: drains in the mark's request and
+       before it read as before, later ones return 0. The mark's other
+       fields are 0 apart from ``rd`` and ``rd_last``.
+     - ``make bank-idle``
+   * - X6
+     - If the settings reached the bank a cycle after the mark, a bank still
+       holding D24S8 would ignore it.
+     - minor
+     - None needed: the ``cfg_`` ports carry the captured settings
+       directly, and the mark leaves the spine's request register at least a
+       cycle after them. 8.7 now states that order.
+     - top testbench runs with several captures
+   * - X7
+     - 8.7 said every SRAM is clocked only on its accesses, but the gate is
+       open in reset and shift.
+     - minor
+     - 8.7 says so outside reset and shift.
+     - --
+   * - X8
+     - A gated group whose enable mixes a port input with internal state
+       loses the gate's early clock from the port's budget.
+     - minor
+     - None: every gate's enable path is timed by sign-off's clock gating
+       checks at both grades and both modes.
+     - sign-off slack of ``zrop_1200`` and ``zrop``
+   * - X9
+     - A copy stream into a surface with a stencil plane clocks the stencil
+       macros on about 16 of 17 cycles, about 5.2 mW a bank more than the
+       workload, which no power figure covers.
+     - minor
+     - Release 2.0's figures clocked every macro on every cycle and bound
+       that traffic: its drops (bank 0.43%, top 1.82% at 833 ps) stand as
+       the worst case, within the 3% sum (plan, 13.6).
+     - release 2.0's IR sign-off
+   * - X10
+     - The stencil saving counted the macros' leakage (1.03 mW), which
+       gating does not remove.
+     - editorial
+     - 23.7 mW (13.4% of the steady total) at 909 ps; the expected total
+       saving is about 15%.
+     - ``make flat-power``
+   * - X11
+     - The register counts behind the gating rule could not be checked
+       against the planned spine size.
+     - minor
+     - Plan 13.4 gives the counts of release 2.0's netlists (spine 14,847
+       registers, 3,986 ungated; bank 2,078, 876 ungated).
+     - ``make clock-gating``
    * - R7
      - The locked cell limits are twice the planned sizes, so a size check
        would pass an oversized bank.

@@ -757,16 +757,19 @@ its depth word, and ``rsp_stencil`` carries it, unless the bank has been
 told that the copies write no stencil plane. The spine tells the banks so
 with one write that covers neither part (8.3), in a cycle without a write or
 ``last``, once after each capture of settings whose destination is X8D24
-or D32F without a stencil surface. From the cycle after that request
-reaches the bank's input register, its drains leave the stencil SRAMs idle
-and send ``rsp_stencil`` as 0, until a write that covers the stencil part of
-an X8D24 or D32F destination reaches the input register, or ``rst_n``
-clears the mark. No copy into such
+or D32F without a stencil surface. The mark's other fields are 0, apart
+from ``rd`` and ``rd_last``, and the ``cfg_`` ports carry the new settings
+from at least a cycle before it. Drains in the mark's own request and in
+earlier ones read as before. Drains in later requests leave the stencil
+SRAMs idle and send ``rsp_stencil`` as 0, until a write that covers the
+stencil part of an X8D24 or D32F destination reaches the input register, or
+``rst_n`` clears the mark. No copy into such
 a destination covers the stencil part, so its tiles are never written with
 a stencil plane and the spine reads no stencil word from their drains.
 Drains of the other destinations return ``rsp_stencil`` 0 as before.
 
-Every SRAM is clocked only in the cycles in which it is read or written.
+Outside reset and scan shift, every SRAM is clocked only in the cycles in
+which it is read or written.
 A read's data is taken in the cycle after its SRAM edge (8.4 for a drain,
 8.5 for the old word of a read-modify-write) and is used in no other cycle,
 so the data that a macro holds between accesses is never seen at a port.

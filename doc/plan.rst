@@ -1272,13 +1272,14 @@ cycle without a write or ``last``, and every bank then leaves its stencil
 SRAMs idle on drains until a stencil write or a reset. No pin is added, and
 the bank's testbench, which never sends the code, sees the bank as before.
 With the gates, the stencil macros take no edge in the workload, which saves
-24.7 mW at 909 ps (26.9 mW at 833 ps), 14.0% of the steady-state total.
+their clock power, 23.7 mW at 909 ps (25.8 mW at 833 ps), 13.4% of the
+steady-state total. Their leakage (1.03 mW) stays.
 
 13.4 Register clock gating
 --------------------------
 
-In release 2.0, 42.2% of the bank's registers and 26.8% of the spine's have
-no clock gate. A held SDFHx1 clock pin takes 1.21 fJ an edge at the typical
+In release 2.0, 876 of the bank's 2,078 registers (42.2%) and 3,986 of the
+spine's 14,847 (26.8%) have no clock gate (``make clock-gating``). A held SDFHx1 clock pin takes 1.21 fJ an edge at the typical
 corner, and an ICGx1 0.34 fJ closed and 1.37 fJ open. A group is gated
 where at least eight registers share one enable and, on the workload's
 duty, at least four of them skip each edge on average (registers times the
@@ -1311,7 +1312,11 @@ SRAM clocks that run's power falls far below the bank's share of the
 workload, so the top's configurations set each bank's power to the larger
 of the two at that grade, and the top's power and static drop stand for the
 workload. The SRAM power that the drop analysis assumes stays that of the
-limits.
+limits. A copy stream into a destination with a stencil surface clocks the
+stencil macros on about 16 of 17 cycles and draws about 5.2 mW a bank more
+than the workload. Release 2.0 clocked every macro on every cycle, so its
+drops (bank 0.43% and top 1.82% at 833 ps, 2.26% together) bound that
+traffic and stand as the worst case.
 
 13.7 Targets
 ------------
@@ -1323,7 +1328,7 @@ flat figures.
 =========================================  ==============================  ================
 target                                     figure                          expected
 =========================================  ==============================  ================
-flat power, steady state                   at least 10% below release      about 16% below
+flat power, steady state                   at least 10% below release      about 15% below
                                            2.0's, at 909 and 833 ps
 flat dynamic power at idle, assumed SRAM   at most half of release 2.0's   about a fifth
 power left out
