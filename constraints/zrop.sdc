@@ -55,16 +55,14 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 # ============================================================================
 # Test mode
 # ============================================================================
-# scan_mode hands the raw reset ports to the registers, so it is 1 in shift
-# and 0 in func. The layout flow leaves it free, so that the raw reset paths
-# of shift, bounded by one core period, are repaired with the functional
-# ones. scan_en selects the scan path in shift and the data path in func.
-# It is left free in shift, so that its tree is timed against the shift
-# clock before each capture edge, and the capture paths with it, and free
-# in the layout flow.
+# scan_mode hands the raw reset ports to the registers, so it is 0 in every
+# mode but shift. scan_en selects the scan path in shift and the data path
+# in func. It is left free in shift, so that its tree is timed against the
+# shift clock before each capture edge, and the capture paths with it, and
+# free in the layout flow.
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_mode]
-} elseif {$mode eq "func"} {
+} else {
   set_case_analysis 0 [get_ports scan_mode]
 }
 if {$mode eq "func"} {
