@@ -50,6 +50,18 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin 20
 unset ::west_hold_margin
+
+# Raw reset paths of shift
+# In shift, scan_mode passes both reset ports past their synchronizers to
+# the registers, and those paths keep the bound of one core period. The
+# flow's own constraints hold scan_mode at 0, so these paths are repaired
+# here under the shift constraints. Release 2.1's first top missed them by
+# 45.9 ps without it.
+set ::env(SIGNOFF_MODE) shift
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+repair_timing -setup -setup_margin 20
+unset ::env(SIGNOFF_MODE)
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 global_connect
