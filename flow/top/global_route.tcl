@@ -55,15 +55,11 @@ unset ::west_hold_margin
 # In shift, scan_mode passes both reset ports past their synchronizers to
 # the registers, and those paths keep the bound of one core period. The
 # flow's own constraints hold scan_mode at 0, so these paths are repaired
-# here under the shift constraints. Release 2.1's first top missed them by
-# 45.9 ps without it.
-set ::env(SIGNOFF_MODE) shift
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+# here with scan_mode at 1. Release 2.1's first top missed them by 45.9 ps
+# without it.
+set_case_analysis 1 [get_ports scan_mode]
 repair_timing -setup -setup_margin 20
-unset ::env(SIGNOFF_MODE)
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports scan_mode]
 global_connect
 detailed_placement
 check_placement -verbose
