@@ -432,39 +432,53 @@ these figures and their Liberty views. The dynamic drop is not measured.
 3.4 Power on the workload
 -------------------------
 
-The power of run 35 is measured on the testbench run ``workload``, a stream
-of delta8 X8D24 to delta8 D32F copies, in ``func`` at the TT corner, with
-``clk`` at the grade's period: over 4,964.6 ns at 833 ps and over
-5,334.6 ns at 909 ps. The figures of the ``power`` checks of
-``build/signoff/zrop_1200/report.json`` and
-``build/signoff/zrop/report.json`` are listed below with those of release
-1.4 (run 24). Each bank counts with the power of the bank's sign-off run of
-the same grade, measured on the bank testbench's run ``formats``: 43.06 mW
-at 833 ps (``build/signoff/zrop_bank_1200/report.json``, over 4,691.5 ns)
-and 39.49 mW at 909 ps (``build/signoff/zrop_bank/report.json``, over
-5,119.5 ns), as the top's ``power`` check notes. The top's sign-off at
-833 ps was run again for this, after a first run that took the 909 ps bank
-run as the bank's report (178.08 mW, 1.68% of drop).
+The power of the flat design is measured by ``make flat-power`` on the
+testbench run ``workload``, a stream of delta8 X8D24 to delta8 D32F copies
+without a stencil surface, in ``func`` at the TT corner, with the final
+extraction of both levels and each SRAM's assumed power (8 and 3 mW a
+macro at 909 ps, 8.73 and 3.28 mW at 833 ps). The steady state spans the
+3,600 cycles over which the testbench measures cycles per tile, and the idle
+window the end of reset to the first descriptor, with the clock running and
+no copy in flight. The figures of run 39, release 2.1's development
+sign-off, which is not yet released, are listed below for the integrator's
+budget, with those of release 2.0 (run 37).
 
-=========================================  ==========  ==========  ==========
-part                                       833 ps mW   909 ps mW   run 24 mW
-=========================================  ==========  ==========  ==========
-spine, internal                            13.52       12.45       12.07
-spine, switching                           6.51        5.99        5.94
-spine, leakage                             0.08        0.08        0.02
-four banks (43.06 and 39.49 mW each)       172.24      157.97      157.61
-of which the SRAM macros                   150.47      138.02      138.06
-block                                      192.35      176.50      175.65
-=========================================  ==========  ==========  ==========
+==========================================  ==========  ==========  ==========  ==========
+figure (mW)                                 909 ps      833 ps      2.0, 909    2.0, 833
+==========================================  ==========  ==========  ==========  ==========
+steady state, total                         146.82      159.84      176.98      192.74
+steady state, without the assumed power     58.82       63.76       88.98       96.66
+idle, total                                 100.44      109.45      154.93      168.90
+idle, dynamic without the assumed power     10.25       11.18       64.72       70.62
+leakage of every cell, both windows         2.19        2.19        2.21        2.21
+one bank, steady state                      32.58       35.49       38.83       42.30
+==========================================  ==========  ==========  ==========  ==========
 
-Of the spine's power at 833 ps, 5.70 mW is in the clock network, 9.60 mW in
-the registers and 4.80 mW in the logic, and the block uses 954.9 nJ over
-the run. At 909 ps the same parts take 5.25, 8.85 and 4.43 mW, and the
-block 941.6 nJ. The spare flip-flops add their clock pins to the clock
-network. The activity comes from a simulation without cell delays, so
-glitch power is left out. The SRAM power rests on their typical-only views
-and the assumed figures above, so the bank and block figures are estimates.
-Power at the SS and FF corners is not measured.
+At idle the SRAMs take no clock edge, so the idle total is nearly the
+assumed SRAM power (88 mW at 909 ps), which stands for a macro's worst
+access and is not drawn by an idle macro. In the steady state every bank
+reads and writes its depth SRAMs in every cycle and leaves its stencil
+SRAMs idle. A copy stream into a destination with a stencil surface clocks
+the stencil SRAMs on about 16 of 17 cycles and draws about 5.2 mW a bank
+more, and release 2.0's figures, which clocked every SRAM on every cycle,
+bound that traffic.
+
+The sign-off figures of both levels are listed below. Each bank's own
+figure comes from the bank testbench's run ``formats``, with its random
+gaps, and the top counts each bank at the larger of that and its share of
+the workload (32.6 mW at 909 ps, 35.5 mW at 833 ps).
+
+=========================================  ==========  ==========  ==========  ==========
+figure (mW)                                909 ps      833 ps      2.0, 909    2.0, 833
+=========================================  ==========  ==========  ==========  ==========
+bank, sign-off (run ``formats``)           32.12       35.02       39.49       43.06
+top, sign-off, banks in                    144.37     157.12      176.50      192.35
+=========================================  ==========  ==========  ==========  ==========
+
+The activity comes from simulations without cell delays, so glitch power is
+left out. The SRAM power rests on their typical-only views and the assumed
+figures above, so every figure is an estimate. Power at the SS and FF
+corners is not measured.
 
 4 Clocks
 ========

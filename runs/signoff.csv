@@ -4,58 +4,58 @@ zrop,bench_partial_cycles_per_tile,41
 zrop,bench_partial_s8_cycles_per_tile,16
 zrop,bench_raw_cycles_per_tile,32
 zrop,bench_s8_cycles_per_tile,8
-zrop,cell_area_um2,9648.61
+zrop,cell_area_um2,9697.16
 zrop,core_area_um2,33491.4
 zrop,die_area_um2,78408
-zrop,excepted_endpoints,3040
+zrop,excepted_endpoints,3120
 zrop,exceptions,9
-zrop,hold_slack_ns,0.010506
+zrop,hold_slack_ns,0.006946
 zrop,max_delays_ns,0.909
 zrop,period_ns,0.909
-zrop,power_mw,176.499
-zrop,setup_slack_ns,0.046337
-zrop,synth_cells,40454
-zrop,timed_endpoints,76573
-zrop,wire_length_um,517526
+zrop,power_mw,144.372
+zrop,setup_slack_ns,0.069463
+zrop,synth_cells,38851
+zrop,timed_endpoints,76664
+zrop,wire_length_um,533181
 zrop_1200,bench_cycles_per_tile,16
 zrop_1200,bench_partial_cycles_per_tile,41
 zrop_1200,bench_partial_s8_cycles_per_tile,16
 zrop_1200,bench_raw_cycles_per_tile,32
 zrop_1200,bench_s8_cycles_per_tile,8
-zrop_1200,cell_area_um2,9648.61
+zrop_1200,cell_area_um2,9697.16
 zrop_1200,core_area_um2,33491.4
 zrop_1200,die_area_um2,78408
-zrop_1200,excepted_endpoints,3040
+zrop_1200,excepted_endpoints,3120
 zrop_1200,exceptions,9
-zrop_1200,hold_slack_ns,0.010506
+zrop_1200,hold_slack_ns,0.006946
 zrop_1200,max_delays_ns,0.833
 zrop_1200,period_ns,0.833
-zrop_1200,power_mw,192.348
-zrop_1200,setup_slack_ns,0.008379
-zrop_1200,synth_cells,40454
-zrop_1200,timed_endpoints,76573
-zrop_1200,wire_length_um,517526
-zrop_bank,cell_area_um2,1845.61
+zrop_1200,power_mw,157.116
+zrop_1200,setup_slack_ns,0.031505
+zrop_1200,synth_cells,38851
+zrop_1200,timed_endpoints,76664
+zrop_1200,wire_length_um,533181
+zrop_bank,cell_area_um2,1836.91
 zrop_bank,core_area_um2,9749.66
 zrop_bank,die_area_um2,9749.66
 zrop_bank,excepted_endpoints,0
 zrop_bank,exceptions,1
-zrop_bank,hold_slack_ns,0.012163
+zrop_bank,hold_slack_ns,0.012733
 zrop_bank,period_ns,0.909
-zrop_bank,power_mw,39.4932
-zrop_bank,setup_slack_ns,0.065651
+zrop_bank,power_mw,32.1199
+zrop_bank,setup_slack_ns,0.075021
 zrop_bank,synth_cells,10927
-zrop_bank,timed_endpoints,11430
-zrop_bank,wire_length_um,118926
-zrop_bank_1200,cell_area_um2,1845.61
+zrop_bank,timed_endpoints,11450
+zrop_bank,wire_length_um,117525
+zrop_bank_1200,cell_area_um2,1836.91
 zrop_bank_1200,core_area_um2,9749.66
 zrop_bank_1200,die_area_um2,9749.66
 zrop_bank_1200,excepted_endpoints,0
 zrop_bank_1200,exceptions,1
-zrop_bank_1200,hold_slack_ns,0.012163
+zrop_bank_1200,hold_slack_ns,0.012733
 zrop_bank_1200,period_ns,0.833
-zrop_bank_1200,power_mw,43.0612
-zrop_bank_1200,setup_slack_ns,0.065652
+zrop_bank_1200,power_mw,35.0154
+zrop_bank_1200,setup_slack_ns,0.059515
 zrop_bank_1200,synth_cells,10927
-zrop_bank_1200,timed_endpoints,11430
-zrop_bank_1200,wire_length_um,118926
+zrop_bank_1200,timed_endpoints,11450
+zrop_bank_1200,wire_length_um,117525
