@@ -124,23 +124,34 @@ views_top_fast    := $(call corner_cell_libs,FF) $(views_bank)/zrop_bank_ff.lib
 # Hand-off constraints
 # ----------------------------------------------------------------------------
 # $(call handoff_sdc,LEVEL,L,GRADE) writes LEVEL_GRADE_func.sdc and
-# LEVEL_GRADE_shift.sdc. The router opens the routed database with both
-# corners, as the final stage does, and reads the level's constraints in the
-# mode with the grade's core period. Its plain SDC and the clock arrivals at
-# the reference registers then give the stand-alone file.
+# LEVEL_GRADE_shift.sdc. OpenROAD opens the final DEF once for each corner,
+# as the final timing does, and reads the level's constraints in the mode
+# with the grade's core period. The slow session's plain SDC, the -min delays
+# of the fast one and the clock arrivals at their reference registers then
+# give the stand-alone file.
+views_bank_lefs     = $(bank_final_lefs)
+views_released_lefs = $(top_final_lefs)
 define handoff_sdc
 $(VIEWS_DIR)/$(1)/$(1)_$(3)_%.sdc: $(VIEWS_WORK)/stamps/$(1) $($(2)_SDC) scripts/handoff_sdc.tcl scripts/handoff_sdc.py \
-    $(COMMON_TCL) $(PNR_VIEW_HOOKS) $(filter $(VIEWS_DIR)/%,$(views_$(2)_libs_ss) $(views_$(2)_fast))
+    $(filter $(VIEWS_DIR)/%,$(views_$(2)_libs_ss) $(views_$(2)_libs_ff))
 	@mkdir -p $(VIEWS_WORK)/$(1) $(VIEWS_WORK)/logs $$(@D)
 	@echo "views: $(1) constraints, $(3) grade ($(VIEWS_PERIOD_$(3)) ps), $$*"
-	@SIGNOFF_MODE=$$* CORE_PERIOD=$(VIEWS_PERIOD_$(3)) TOP=$($(2)_TOP) SDC_FILE=$($(2)_SDC) ROUTING_LAYERS=$($(2)_LAYERS) \
-	  STAGE_IN=$($(2)_DIR)/6_final.odb STAGE_OUT=$(VIEWS_WORK)/$(1)/$(1)_$(3)_$$*_raw.sdc \
-	  ARRIVALS=$(VIEWS_WORK)/$(1)/$(1)_$(3)_$$*_arrivals.tsv PORTS=$(VIEWS_WORK)/$(1)/$(1)_$(3)_$$*_ports.txt \
+	@for corner in slow fast; do \
+	  if [ $$$$corner = slow ]; then libs="$(views_$(2)_libs_ss)"; other=""; \
+	  else libs="$(views_$(2)_libs_ff)"; other=$(VIEWS_WORK)/$(1)/$(1)_$(3)_$$*_slow_raw.sdc; fi; \
+	  SIGNOFF_MODE=$$* CORE_PERIOD=$(VIEWS_PERIOD_$(3)) SDC_FILE=$($(2)_SDC) CORNER_NAME=$$$$corner OTHER_RAW=$$$$other \
+	  DEF_FILE=$($(2)_DIR)/6_final.def LEF_FILES="$$(views_$(2)_lefs)" LIB_FILES="$$$$libs" \
+	  STAGE_OUT=$(VIEWS_WORK)/$(1)/$(1)_$(3)_$$*_$$$${corner}_raw.sdc \
+	  ARRIVALS=$(VIEWS_WORK)/$(1)/$(1)_$(3)_$$*_$$$${corner}_arrivals.tsv PORTS=$(VIEWS_WORK)/$(1)/$(1)_$(3)_$$*_ports.txt \
 	  SPEF_FILE=$($(2)_DIR)/6_final_rcx.spef \
-	  LIB_FILES="$(views_$(2)_libs_ss)" FAST_LIB_FILES="$(views_$(2)_fast)" \
-	  $$(call PNR_VIEW_RUN,$(VIEWS_WORK)/logs/$(1)_$(3)_$$*_sdc,scripts/handoff_sdc.tcl)
-	@python3 scripts/handoff_sdc.py --raw $(VIEWS_WORK)/$(1)/$(1)_$(3)_$$*_raw.sdc \
-	  --arrivals $(VIEWS_WORK)/$(1)/$(1)_$(3)_$$*_arrivals.tsv --ports $(VIEWS_WORK)/$(1)/$(1)_$(3)_$$*_ports.txt \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/handoff_sdc.tcl \
+	    > $(VIEWS_WORK)/logs/$(1)_$(3)_$$*_$$$${corner}_sdc.log 2>&1 \
+	    || { tail -n 20 $(VIEWS_WORK)/logs/$(1)_$(3)_$$*_$$$${corner}_sdc.log; exit 1; }; \
+	done
+	@python3 scripts/handoff_sdc.py --raw $(VIEWS_WORK)/$(1)/$(1)_$(3)_$$*_slow_raw.sdc \
+	  --raw-min $(VIEWS_WORK)/$(1)/$(1)_$(3)_$$*_fast_raw.sdc \
+	  --arrivals $(VIEWS_WORK)/$(1)/$(1)_$(3)_$$*_slow_arrivals.tsv $(VIEWS_WORK)/$(1)/$(1)_$(3)_$$*_fast_arrivals.tsv \
+	  --ports $(VIEWS_WORK)/$(1)/$(1)_$(3)_$$*_ports.txt \
 	  --level $(1) --mode $$* --grade $(3) --period $(VIEWS_PERIOD_$(3)) \
 	  --source $($(2)_SDC) --database $($(2)_DIR)/6_final.odb --out $$@
 endef
@@ -152,6 +163,7 @@ released_LAYERS := $(top_LAYERS)
 released_DIR    := $(RELEASED_DIR)
 views_released_libs_ss := $(views_top_libs_ss)
 views_released_fast    := $(views_top_fast)
+views_released_libs_ff := $(views_top_libs_ff)
 
 $(foreach grade,$(VIEWS_GRADES),\
   $(eval $(call handoff_sdc,zrop_bank,bank,$(grade)))\

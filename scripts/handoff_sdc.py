@@ -285,7 +285,8 @@ def banner(text, rule="="):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--raw", required=True, help="the timer's write_sdc of the level in the mode")
-    parser.add_argument("--arrivals", required=True, help="clock arrivals at the reference registers")
+    parser.add_argument("--raw-min", help="the write_sdc of the -min corner's own session, whose -min delays replace the raw file's")
+    parser.add_argument("--arrivals", required=True, nargs="+", help="clock arrivals at the reference registers")
     parser.add_argument("--ports", required=True, help="the level's ports, one a line")
     parser.add_argument("--level", required=True)
     parser.add_argument("--mode", required=True)
@@ -300,7 +301,18 @@ def main():
 
     try:
         commands = read_commands(args.raw)
-        arrivals = read_arrivals(args.arrivals)
+        if args.raw_min:
+            # Each corner's delays count from the reference register that a
+            # session of that corner alone chooses, as the final timing does.
+            def is_min_delay(words):
+                return words[0] in ("set_input_delay", "set_output_delay") and "-min" in words
+            min_delays = [words for words in read_commands(args.raw_min) if is_min_delay(words)]
+            if not min_delays:
+                raise SdcError(f"{args.raw_min} holds no -min port delay")
+            commands = [words for words in commands if not is_min_delay(words)] + min_delays
+        arrivals = {}
+        for path in args.arrivals:
+            arrivals.update(read_arrivals(path))
         with open(args.ports) as source:
             design_ports = set(source.read().split())
         edges = clock_edges(commands)
