@@ -176,7 +176,7 @@ $(eval $(call layout_stage,bank,2_2_scan_swap.odb,2_1_floorplan.odb,scan_swap.tc
 $(eval $(call layout_stage,bank,2_floorplan.odb,2_2_scan_swap.odb,pdn.tcl))
 $(eval $(call layout_stage,bank,3_1_gpl.odb,2_floorplan.odb,global_place.tcl,flow/bank/scan_stitch.tcl flow/bank/reports.tcl $(RC_TCL)))
 $(eval $(call layout_stage,bank,3_2_dpl.odb,3_1_gpl.odb,detail_place.tcl,flow/bank/reports.tcl $(RC_TCL)))
-$(eval $(call layout_stage,bank,3_place.odb,3_2_dpl.odb,spares.tcl,flow/spares/spares.tcl flow/bank/reports.tcl $(RC_TCL)))
+$(eval $(call layout_stage,bank,3_place.odb,3_2_dpl.odb,spares.tcl,flow/spares/spares.tcl flow/spares/domains.tcl flow/bank/reports.tcl $(RC_TCL)))
 
 # From the clock tree on, every stage times and repairs the slow and the
 # fast corner together. A session refuses a second library of a name that it

@@ -687,7 +687,9 @@ clock domain is that of the registers whose data inputs it reaches (for a
 register, its own clock, and for a cell that drives an output port, the
 port's clock). Scan inputs, scan enables and asynchronous resets are not
 data, so the scan enable tree and the raw reset nets take no domain from
-them. The rules are listed below. A module is within reach when all its
+them. The ``rst_n`` trunk up to the scan bypass of the ``pclk`` side's
+reset synchronizer is the exception, since the synchronizer's output is
+data of ``pclk`` registers, so its buffers need a ``pclk`` module too. The rules are listed below. A module is within reach when all its
 cells are.
 
 =====  ======  ===========================================================
@@ -739,8 +741,19 @@ places of the spare cells, and adds a module where a cell falls short. It
 fails, with the count and the first short cells, when the spares would
 exceed 2% of the placed cells or when cells are still short after four
 rounds. The cover is deterministic: bins are taken in a fixed order and a
-tie goes to the first. Cells that later stages add (clock tree, hold and
-repair buffers) are checked by the spare report on the final layout.
+tie goes to the first.
+
+Repair after the stage adds buffers beside the logic and moves some buffers
+along their nets, and a few of them land just out of reach. In release
+2.1's first layouts two spine cells were short on the final layout: a
+buffer on the raw ``rst_n`` trunk, which also feeds the ``pclk`` side's
+reset synchronizer and so needs a ``pclk`` module, and a slew buffer at the
+spine's east edge with one module in reach. The top's global route stage, the
+last that adds or moves cells, therefore moves every logic cell that is
+short to the nearest place, within 12 um, where it is in reach with 1 um in
+hand, before it legalizes. After legalization it checks every logic cell at
+the full reach and stops on a short one. The spare report checks the final
+layout.
 
 10.4 Connections
 ----------------

@@ -61,8 +61,15 @@ set_case_analysis 1 [get_ports scan_mode]
 repair_timing -setup -setup_margin 20
 set_case_analysis 0 [get_ports scan_mode]
 global_connect
+
+# Cells that the repairs put a little out of reach of their spares move
+# into reach before legalization (flow/spares/keep_reach.tcl).
+source flow/top/spare_rules.tcl
+source flow/spares/keep_reach.tcl
+keep_spare_reach
 detailed_placement
 check_placement -verbose
+check_spare_reach
 global_route -end_incremental
 check_overflow $congestion
 

@@ -113,7 +113,7 @@ $(eval $(call top_stage,2_2_scan_swap.odb,2_1_floorplan.odb,scan_swap.tcl))
 $(eval $(call top_stage,2_floorplan.odb,2_2_scan_swap.odb,pdn.tcl))
 $(eval $(call top_stage,3_1_gpl.odb,2_floorplan.odb,global_place.tcl,flow/top/scan_stitch.tcl flow/top/reports.tcl $(RC_TCL)))
 $(eval $(call top_stage,3_2_dpl.odb,3_1_gpl.odb,detail_place.tcl,flow/top/reports.tcl $(RC_TCL)))
-$(eval $(call top_stage,3_place.odb,3_2_dpl.odb,spares.tcl,flow/spares/spares.tcl flow/top/reports.tcl $(RC_TCL)))
+$(eval $(call top_stage,3_place.odb,3_2_dpl.odb,spares.tcl,flow/spares/spares.tcl flow/spares/domains.tcl flow/top/spare_rules.tcl flow/top/reports.tcl $(RC_TCL)))
 
 # From the clock tree on, every stage times and repairs the slow and the
 # fast corner together. The top has no SRAM of its own, so the fast corner
@@ -121,8 +121,12 @@ $(eval $(call top_stage,3_place.odb,3_2_dpl.odb,spares.tcl,flow/spares/spares.tc
 TOP_CORNERS := FAST_LIB_FILES="$(call corner_cell_libs,FF) $(call bank_lib,ff)"
 TOP_REPORTS := flow/top/reports.tcl flow/top/clock_reports.tcl $(RC_TCL) $(call bank_lib,ff)
 
+# Global route, the last stage that adds cells, keeps every logic cell in
+# reach of its spares (flow/spares/keep_reach.tcl).
+TOP_REACH   := flow/top/spare_rules.tcl flow/spares/keep_reach.tcl flow/spares/domains.tcl
+
 $(eval $(call top_stage,4_cts.odb,3_place.odb,cts.tcl,$(TOP_REPORTS),$(TOP_CORNERS)))
-$(eval $(call top_stage,5_1_grt.odb,4_cts.odb,global_route.tcl,$(TOP_REPORTS),$(TOP_CORNERS)))
+$(eval $(call top_stage,5_1_grt.odb,4_cts.odb,global_route.tcl,$(TOP_REPORTS) $(TOP_REACH),$(TOP_CORNERS)))
 $(eval $(call top_stage,5_route.odb,5_1_grt.odb,detail_route.tcl,$(TOP_REPORTS),$(TOP_CORNERS)))
 $(eval $(call top_stage,6_final.odb,5_route.odb,final.tcl,$(TOP_REPORTS) $(RCX_RULES),$(TOP_CORNERS)))
 
