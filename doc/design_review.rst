@@ -29,7 +29,10 @@ statement of work, the released RTL and documents, the SRAM views and the
 sign-off command's power convention (rows X1 to X3), and the finished plan
 (plan, section 13) with the specification change alone, for the ways in
 which the gated SRAM clocks and the stencil plane mark would fail (rows X4
-to X11). The findings are listed
+to X11). A top-level testbench of the stencil plane mark and the tile
+ranges, written for release 2.1 from the specification, found a fault in
+the descriptor port that every release since 1.0 carried (row Y1). The
+findings are listed
 below, serious ones first, each with its fix and the test or run that covers
 it. Test names refer to the runs of the top-level testbench (tb/README.rst).
 
@@ -704,10 +707,22 @@ it. Test names refer to the runs of the top-level testbench (tb/README.rst).
        would write zero stencil if the clear were wrong.
      - serious
      - The bank testbench of idle reads marks the banks, then runs X8D24 and
-       D32F rounds with a surface whose stencil words are checked. No
-       top-level run makes the two captures in a row, since the top
-       testbench is locked.
-     - ``make bank-idle``; top-level case open
+       D32F rounds with a surface whose stencil words are checked. The
+       top-level testbench of the mark makes captures with and without a
+       stencil surface in turn, the first after reset and one after an idle
+       stretch, and checks every stencil byte written.
+     - ``make bank-idle``, ``make top-mark``
+   * - Y1
+     - The engine took a descriptor presented while a capture waited for
+       it to become idle, although the port's ``desc_ready`` was 0, and ran
+       the copy under the old settings, taking it again on every cycle
+       that its queue had room. The top testbench never presents a
+       descriptor then.
+     - serious
+     - The engine takes a descriptor only on the port's handshake
+       (``desc_valid`` and ``desc_ready``), as the specification states
+       (section 6).
+     - ``make top-mark``, run ``seed=3,early``: fails on the earlier RTL
    * - X5
      - The specification did not say what the drain in the mark's own
        request, or in one just before it, returns, nor what the mark's other

@@ -121,3 +121,10 @@ spare-report-bad:
 .PHONY: bank-idle
 bank-idle:
 	@bash tests/bank_idle/run.sh
+
+# ----------------------------------------------------------------------------
+# Stencil mark and tile ranges at the top
+# ----------------------------------------------------------------------------
+.PHONY: top-mark
+top-mark:
+	@bash tests/top_mark/run.sh

@@ -5,13 +5,15 @@
 CI_DIR := build/ci
 
 .PHONY: ci ci-lock ci-model ci-units ci-bench ci-flow ci-equiv ci-early ci-floorplan
-.PHONY: unit-bank unit-ctl unit-front unit-back unit-formal
+.PHONY: unit-bank unit-top unit-ctl unit-front unit-back unit-formal
 
 # ----------------------------------------------------------------------------
 # Unit benches
 # ----------------------------------------------------------------------------
 unit-bank: bank-idle
 	@bash tests/bank/run.sh
+
+unit-top: top-mark
 
 unit-ctl:
 	@python3 tests/ctl/run_ctl_test.py
@@ -38,7 +40,7 @@ ci-lock:
 ci-model:
 	@python3 tests/test_model.py
 
-ci-units: unit-bank unit-ctl unit-front unit-back unit-formal
+ci-units: unit-bank unit-top unit-ctl unit-front unit-back unit-formal
 	@python3 tests/test_check_floorplan.py
 	@python3 tests/test_signoff_scripts.py
 	@python3 tests/test_release_floorplan.py

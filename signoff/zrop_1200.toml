@@ -130,6 +130,16 @@ workload = "test=workload +period_ns=0.833"
 macro_mw.zrop_bank = 35.5
 
 # ----------------------------------------------------------------------------
+# Stencil mark and tile ranges
+# ----------------------------------------------------------------------------
+# Captures with and without a stencil surface in turn, a descriptor offered
+# while a capture waits, and ranges at their limits in every bank pair.
+[[extra_bench]]
+top      = "zrop_mark_tb"
+files    = ["tb/zrop_tb_pkg.sv", "tb/zrop_tb_apb.sv", "tb/zrop_tb_fabric.sv", "tests/top_mark/zrop_mark_tb.sv"]
+plusargs = ["+seed=1", "+seed=2 +idle=600", "+seed=3 +early"]
+
+# ----------------------------------------------------------------------------
 # Power goal
 # ----------------------------------------------------------------------------
 # Release 2.1 draws no more than release 2.0's sign-off power at 833 ps.

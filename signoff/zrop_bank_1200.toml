@@ -69,6 +69,17 @@ load_ff   = 4.0
 workload = "test=formats +period_ns=0.833"
 
 # ----------------------------------------------------------------------------
+# Reads after idle stretches
+# ----------------------------------------------------------------------------
+# Each SRAM read in the first cycle after hundreds of idle cycles, drains
+# with and without a stencil plane, and read-modify-write reads one cycle
+# after the partial write (the design's own bench has none of the first).
+[[extra_bench]]
+top      = "zrop_bank_idle_tb"
+files    = ["tests/bank_idle/zrop_bank_idle_tb.sv"]
+plusargs = ["+seed=1", "+seed=2 +idle=300"]
+
+# ----------------------------------------------------------------------------
 # Power goal
 # ----------------------------------------------------------------------------
 # Release 2.1 draws no more than release 2.0's sign-off power at 833 ps.

@@ -136,6 +136,8 @@ module zrop (
   // ------------------------------------------------------------------------
   // Copy engine
   // ------------------------------------------------------------------------
+  // The engine takes a descriptor only on the port's own handshake, whose
+  // ready the control holds low while a capture waits for the engine.
   zrop_engine u_engine (
     .clk                  (clk),
     .rst_n_sync           (rst_n_sync),
@@ -153,7 +155,7 @@ module zrop (
     .set_dst_stencil_base (set_dst_stencil_base),
     .set_resolve          (set_resolve),
     .engine_idle          (engine_idle),
-    .desc_valid           (desc_valid),
+    .desc_valid           (desc_valid & desc_ready),
     .desc_ready           (engine_desc_ready),
     .desc_data            (desc_data),
     .stat_valid           (engine_stat_valid),
