@@ -702,9 +702,11 @@ bank   20 um   one bank module, so at least 11 gates and 2 flip-flops
 
 The modules are placed where these rules need them, by a greedy cover of the
 logic cells, with the reach shortened by 3 um for the spread of a module's
-cells. In the spine, rows inside the logic's bounding box that hold no logic
-at the stage count as one cell a 4 um bin, because repair after the clock
-tree puts buffers on long nets there. Each step puts the next module on the logic, where it serves the most
+cells. Up to release 2.1's first layouts, the spine's rows inside the
+logic's bounding box that held no logic at the stage counted as one cell a
+4 um bin, because repair after the clock tree puts buffers on long nets
+there. Since the global route stage moves such buffers into reach (10.3),
+those rows take no modules of their own. Each step puts the next module on the logic, where it serves the most
 cells still short of their rule, at least half the shortened reach from
 every module before it. The bank's narrow channels in front of the depth
 macros hold logic (the macros' input buffers) that no module east of the

@@ -4,12 +4,13 @@
 
 # Release 1.3's change, written in the spare kinds, within 30 um of any spine
 # logic cell, from two modules, one of them of the cell's clock domain. The
-# spine's empty rows are covered too, for the buffers that repair adds later.
+# spine's empty rows take no modules of their own, since the global route
+# stage moves the buffers that repair puts there into reach.
 set spare_reach   30.0
 set spare_margin  3.0
 set spare_depth   2
 set spare_domains {clk pclk}
-set spare_rows    1
+set spare_rows    0
 set spare_module {
   inv    INVx1    3
   nand2  NAND2x1  2
