@@ -1052,6 +1052,23 @@ module zrop_mark_tb;
   // Start and finish
   // ==========================================================================
 
+  // Reset release
+  // Each reset is released by a process of its own, since the simulator's
+  // coverage build cannot compile a fork of the two.
+  initial begin
+    wait (armed);
+    repeat (RST_N_CYCLES + 4) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+  end
+
+  initial begin
+    wait (armed);
+    repeat (PRESETN_CYCLES + 2) @(posedge pclk);
+    #(pclk_period_ns * 0.3);
+    presetn = 1'b1;
+  end
+
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("idle=%d", idle_cycles));
@@ -1087,18 +1104,7 @@ module zrop_mark_tb;
     armed = 1'b1;
     fabric.armed = 1'b1;
     apb.armed = 1'b1;
-    fork
-      begin
-        repeat (RST_N_CYCLES + 4) @(posedge clk);
-        #(period_ns * 0.3);
-        rst_n = 1'b1;
-      end
-      begin
-        repeat (PRESETN_CYCLES + 2) @(posedge pclk);
-        #(pclk_period_ns * 0.3);
-        presetn = 1'b1;
-      end
-    join
+    wait (rst_n && presetn);
     repeat (4) @(posedge pclk);
 
     for (int combination = 0; combination < 3; combination++) begin
