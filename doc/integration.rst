@@ -34,6 +34,17 @@ for release 1.4 and run 29 for release 1.5's changed top. Each table names
 the report that it was read from, so that it can be refreshed from a later
 build.
 
+Release 2.1 (commit ``f34a196``, run 42) keeps release 2.0's outlines,
+pins, pin order, SRAM places, bank placements, cycle counts and hand-off
+views, and lowers the power of both levels. Every SRAM's clock is gated by
+its accesses, the spine marks the banks when its copies write no stencil
+plane (interface specification, 8.3 and 8.7), register groups that pay
+for a gate have one, and the engine takes a descriptor only on the port's
+handshake. Its power on the workload is given in section 3.4 and its spares
+in section 1.5. Its slack, drop and cell counts are listed in the README
+and in the release 2.1 run record, and the other figures of these notes
+remain release 2.0's.
+
 1.1 Outline
 -----------
 
@@ -248,11 +259,13 @@ kind, cell, place and orientation (``zrop_spares.txt`` and
 ``zrop_bank_spares.txt``, section 8.1). A change inside a bank changes all
 four copies alike, since they are one netlist. No spare of release 2.0 is
 used, and every one reads ``unused`` in the lists. A later metal-only
-change is made on release 2.0's base layers and signed off at both grades
-(Abaft-ZROP implementation plan, section 12.6). The spares take 1.65% of
-the top's standard cells (918 of 55,627) and 1.88% of each bank's (240 of
-12,760), below the limit of 2%, and their leakage and clock load are part
-of the power figures of section 3.4.
+change is made on the base layers of the release that it changes and
+signed off at both grades (Abaft-ZROP implementation plan, section 12.6).
+In release 2.0 the spares take 1.65% of the top's standard cells (918 of
+55,627) and 1.88% of each bank's (240 of 12,760). Release 2.1 places 49
+modules in the spine, 882 cells or 1.59% of its 55,367, and the bank's 240
+of 12,592 (1.91%), below the limit of 2%. Their leakage and clock load are
+part of the power figures of section 3.4.
 
 1.6 Stretched interrupt of release 1.5
 --------------------------------------
@@ -439,19 +452,19 @@ extraction of both levels and each SRAM's assumed power (8 and 3 mW a
 macro at 909 ps, 8.73 and 3.28 mW at 833 ps). The steady state spans the
 3,600 cycles over which the testbench measures cycles per tile, and the idle
 window the end of reset to the first descriptor, with the clock running and
-no copy in flight. The figures of run 39, release 2.1's development
-sign-off, which is not yet released, are listed below for the integrator's
-budget, with those of release 2.0 (run 37).
+no copy in flight. The figures of release 2.1's release run (run 42) are
+listed below for the integrator's budget, with those of release 2.0 (run
+37).
 
 ==========================================  ==========  ==========  ==========  ==========
 figure (mW)                                 909 ps      833 ps      2.0, 909    2.0, 833
 ==========================================  ==========  ==========  ==========  ==========
-steady state, total                         146.82      159.84      176.98      192.74
-steady state, without the assumed power     58.82       63.76       88.98       96.66
-idle, total                                 100.44      109.45      154.93      168.90
-idle, dynamic without the assumed power     10.25       11.18       64.72       70.62
-leakage of every cell, both windows         2.19        2.19        2.21        2.21
-one bank, steady state                      32.58       35.49       38.83       42.30
+steady state, total                         147.21      160.27      176.98      192.74
+steady state, without the assumed power     59.21       64.19       88.98       96.66
+idle, total                                 100.52      109.53      154.93      168.90
+idle, dynamic without the assumed power     10.30       11.24       64.72       70.62
+leakage of every cell, steady / idle        2.19/2.22   2.19/2.22   2.19/2.21   2.19/2.21
+one bank, steady state                      32.57       35.48       38.83       42.30
 ==========================================  ==========  ==========  ==========  ==========
 
 At idle the SRAMs take no clock edge, so the idle total is nearly the
@@ -472,7 +485,7 @@ the workload (32.6 mW at 909 ps, 35.5 mW at 833 ps).
 figure (mW)                                909 ps      833 ps      2.0, 909    2.0, 833
 =========================================  ==========  ==========  ==========  ==========
 bank, sign-off (run ``formats``)           32.12       35.02       39.49       43.06
-top, sign-off, banks in                    144.37     157.12      176.50      192.35
+top, sign-off, banks in                    144.71      157.48      176.50      192.35
 =========================================  ==========  ==========  ==========  ==========
 
 The activity comes from simulations without cell delays, so glitch power is
