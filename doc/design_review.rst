@@ -31,8 +31,10 @@ sign-off command's power convention (rows X1 to X3), and the finished plan
 which the gated SRAM clocks and the stencil plane mark would fail (rows X4
 to X11). A top-level testbench of the stencil plane mark and the tile
 ranges, written for release 2.1 from the specification, found a fault in
-the descriptor port that every release since 1.0 carried (row Y1). The
-findings are listed
+the descriptor port that every release since 1.0 carried (row Y1). Runs of
+the top-level testbench on tiles in random order, and reset cases worked
+through the clock-domain crossings, found three more faults of every
+release since 1.0 (rows Z1 to Z3). The findings are listed
 below, serious ones first, each with its fix and the test or run that covers
 it. Test names refer to the runs of the top-level testbench (tb/README.rst).
 
@@ -723,6 +725,48 @@ it. Test names refer to the runs of the top-level testbench (tb/README.rst).
        (``desc_valid`` and ``desc_ready``), as the specification states
        (section 6).
      - ``make top-mark``, run ``seed=3,early``: fails on the earlier RTL
+   * - Z1
+     - Copies of different tiles waited for each other. The tile hold
+       counted the copies in flight in 32 buckets of the tile index, so a
+       descriptor whose tile shared a bucket with a copy in flight waited
+       for that copy's last write beat. S8 copies of the tiles in rows 0 to
+       7 and columns 0, 5, ..., 35 took 9.36 cycles a tile, and distinct
+       tiles in random order up to 14.5 (S8), 24.0 (delta8) and 37.1 (raw).
+       The rate runs walked one row, whose tiles never share a bucket
+       within 32 copies.
+     - serious
+     - The hold keeps the tile index of the copy in each slot and holds a
+       descriptor only while a copy in flight has the same index
+       (specification, section 4.2; plan, section 2.1).
+     - runs ``workload``, ``s8``, ``raw`` and ``partial_rate``, whose tiles
+       are distinct and in random order; ``make top-hold`` (tb/README.rst,
+       section 10): fails on the earlier RTL
+   * - Z2
+     - After a ``presetn`` reset alone, reads of ``STATUS``,
+       ``TILES_DONE`` and ``TILES_ERROR`` returned 0 for about three
+       ``pclk`` cycles and then values from before the reset, outside the
+       age bound. The reset cleared the ``pclk`` side of the status
+       crossing while the ``clk`` side kept its snapshot.
+     - serious
+     - Only the ``clk`` reset resets the ``pclk`` side of the status
+       crossing, so the snapshots run through a ``presetn`` reset
+       (specification, sections 6 and 7).
+     - ``make unit-ctl``, reads 0 to 9 ``pclk`` cycles after a ``presetn``
+       reset alone (tb/README.rst, 11.1): fails on the earlier RTL
+   * - Z3
+     - A start pending when ``rst_n`` fell could survive the reset: the
+       abandon was the edge of the synchronized reset, which falls between
+       ``pclk`` edges, so one register could take the fall a cycle before
+       the other. The next start was then ignored and the ``clk`` side
+       captured the abandoned start's settings.
+     - serious
+     - The pending start is abandoned on the level of the synchronized
+       reset, and a start written during the reset is kept apart
+       (specification, section 7). No other synchronizer output is used as
+       data for a one-cycle event.
+     - ``make unit-ctl``, a start pending at the fall with the fall's path
+       to the pending start forced late for the first edge (tb/README.rst,
+       11.2): fails on the earlier RTL
    * - X5
      - The specification did not say what the drain in the mark's own
        request, or in one just before it, returns, nor what the mark's other

@@ -128,3 +128,10 @@ bank-idle:
 .PHONY: top-mark
 top-mark:
 	@bash tests/top_mark/run.sh
+
+# ----------------------------------------------------------------------------
+# Tile hold at the top
+# ----------------------------------------------------------------------------
+.PHONY: top-hold
+top-hold:
+	@SIM_RTL="$(SIM_RTL)" bash tests/top_hold/run.sh

@@ -13,7 +13,7 @@ CI_DIR := build/ci
 unit-bank: bank-idle
 	@bash tests/bank/run.sh
 
-unit-top: top-mark
+unit-top: top-mark top-hold
 
 unit-ctl:
 	@python3 tests/ctl/run_ctl_test.py

@@ -231,7 +231,6 @@ module zrop_control (
     .tiles_done         (tiles_done),
     .tiles_error        (tiles_error),
     .pclk               (pclk),
-    .presetn_sync       (presetn_sync),
     .rst_n_pclk_sync    (rst_n_pclk_sync),
     .pclk_busy          (pclk_busy),
     .pclk_set_valid     (pclk_set_valid),

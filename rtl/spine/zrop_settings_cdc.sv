@@ -47,7 +47,7 @@ module zrop_settings_cdc (
   localparam int SETTINGS_BITS = 173;
 
   logic                     pclk_side_rst_n;
-  logic                     clk_running;
+  logic                     capture_deferred;
   logic                     capture_cut;
   logic                     capture_request_n;
   logic                     start_accepted;
@@ -80,17 +80,13 @@ module zrop_settings_cdc (
   // raised until it has refilled after a clk reset.
   assign pclk_side_rst_n = presetn_sync & rst_n_pclk_sync;
 
-  always_ff @(posedge pclk) begin
-    if (!presetn_sync) begin
-      clk_running <= 1'b0;
-    end else begin
-      clk_running <= rst_n_pclk_sync;
-    end
-  end
-
-  // A start pending when rst_n falls is abandoned. A start written while
-  // rst_n is low waits for the clk side to leave its reset.
-  assign capture_cut    = clk_running & ~rst_n_pclk_sync;
+  // A start pending when rst_n falls is abandoned on the level of the
+  // synchronized reset, not on its falling edge. That output falls with
+  // rst_n, between pclk edges, so an edge detector would let one register
+  // see the fall a cycle before another. A late sample is taken again at
+  // the next edge. A start written while the level is low is marked as
+  // deferred, is kept, and waits for the clk side to leave its reset.
+  assign capture_cut    = ~rst_n_pclk_sync & ~capture_deferred;
   assign start_accepted = start & ~capture_pending;
   assign capture_done   = ~capture_request_n & ~remote_capture_idle & pclk_set_valid;
 
@@ -101,6 +97,16 @@ module zrop_settings_cdc (
       capture_pending <= 1'b1;
     end else if (capture_cut | capture_done) begin
       capture_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (!presetn_sync) begin
+      capture_deferred <= 1'b0;
+    end else if (start_accepted) begin
+      capture_deferred <= ~rst_n_pclk_sync;
+    end else begin
+      capture_deferred <= capture_deferred & ~rst_n_pclk_sync;
     end
   end
 

@@ -14,7 +14,6 @@ module zrop_status_cdc (
 
   // pclk side
   input  logic        pclk,
-  input  logic        presetn_sync,
   input  logic        rst_n_pclk_sync,
   output logic        pclk_busy,
   output logic        pclk_set_valid,
@@ -24,7 +23,6 @@ module zrop_status_cdc (
 
   localparam int STATUS_BITS = 66;
 
-  logic                   pclk_side_rst_n;
   logic                   request_toggle;
   logic                   acknowledge_synced;
   logic                   send;
@@ -75,14 +73,15 @@ module zrop_status_cdc (
   // ------------------------------------------------------------------------
   // pclk side: take the snapshot once the toggle arrives
   // ------------------------------------------------------------------------
-  // A clk reset also resets this side, which then shows the cleared clk
+  // Only the clk reset resets this side, which then shows the cleared clk
   // domain at once. Both toggles restart from 0, so a snapshot sent before
-  // the reset is never taken after it.
-  assign pclk_side_rst_n = presetn_sync & rst_n_pclk_sync;
-
+  // the reset is never taken after it. A presetn reset leaves the handshake
+  // running, because the clk side keeps its snapshot and its toggle through
+  // that reset, and a cleared acknowledge would make the first snapshot
+  // after the release as old as the reset.
   zrop_sync u_request_sync (
     .clk      (pclk),
-    .rst_n    (pclk_side_rst_n),
+    .rst_n    (rst_n_pclk_sync),
     .async_in (request_toggle),
     .sync_out (request_synced)
   );
@@ -93,14 +92,14 @@ module zrop_status_cdc (
 
   zrop_clock_gate u_receive_gate (
     .clk         (pclk),
-    .rst_n       (pclk_side_rst_n),
+    .rst_n       (rst_n_pclk_sync),
     .enable      (receive),
     .test_enable (scan_en),
     .gated_clk   (receive_clock)
   );
 
   always_ff @(posedge receive_clock) begin
-    if (!pclk_side_rst_n) begin
+    if (!rst_n_pclk_sync) begin
       acknowledge_toggle <= 1'b0;
       received           <= '0;
     end else if (receive) begin

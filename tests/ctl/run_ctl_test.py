@@ -52,12 +52,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build-dir", default=str(ROOT / "build" / "ctl_test"))
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--rtl", type=Path, default=ROOT, help="tree whose rtl/ folder is tested")
     arguments = parser.parse_args()
+    rtl_root = arguments.rtl.resolve()
+    sources = [str(rtl_root / name) if name.startswith("rtl/") else name for name in CONTROL_RTL]
 
     verilator = shutil.which("verilator")
     if verilator is None:
         fail("verilator not found")
-    for name in CONTROL_RTL + [TESTBENCH]:
+    for name in sources + [TESTBENCH]:
         if not (ROOT / name).is_file():
             fail(f"missing {name}")
 
@@ -66,7 +69,7 @@ def main():
 
     # Lint
     lint_log = build / "lint.log"
-    status = run([verilator, "--lint-only", "-Wall", "--top-module", "zrop_control"] + CONTROL_RTL,
+    status = run([verilator, "--lint-only", "-Wall", "--top-module", "zrop_control"] + sources,
                  lint_log, 300)
     if status != 0:
         fail("lint of the control RTL failed", lint_log)
@@ -77,7 +80,7 @@ def main():
     status = run([verilator, "--binary", "--timing", "--timescale", "1ps/1ps",
                   "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ZERODLY",
                   "--top-module", "zrop_control_tb", "-Mdir", str(model_dir),
-                  "-j", str(arguments.jobs)] + CONTROL_RTL + [TESTBENCH],
+                  "-j", str(arguments.jobs)] + sources + [TESTBENCH],
                  build_log, 1200)
     if status != 0:
         fail("testbench build failed", build_log)

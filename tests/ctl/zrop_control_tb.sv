@@ -191,6 +191,7 @@ module zrop_control_tb;
   int          irq_cycles_high = 0;
   int          settings_violations = 0;
   realtime     done_reached[int];
+  realtime     error_reached[int];
   logic [172:0] settings_now;
   logic [172:0] settings_last = '0;
   logic        idle_last = 1'b1;
@@ -205,6 +206,7 @@ module zrop_control_tb;
     if (stat_valid & stat_ready) begin
       if (stat_error) begin
         error_count <= error_count + 1;
+        error_reached[error_count + 1] = $realtime;
       end else begin
         done_count <= done_count + 1;
         done_reached[done_count + 1] = $realtime;
@@ -229,6 +231,7 @@ module zrop_control_tb;
       done_count  <= 0;
       error_count <= 0;
       done_reached.delete();
+      error_reached.delete();
     end
   end
 
@@ -457,6 +460,242 @@ module zrop_control_tb;
     repeat (PRESETN_CYCLES) @(posedge pclk);
     #(offset);
     presetn = 1'b1;
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Snapshot reads after a presetn reset alone
+  // ------------------------------------------------------------------------
+  // A read is judged at the pclk edge that samples it. A counter must read
+  // between its clk-domain value one age limit before that edge and its
+  // value just before the edge.
+  logic stream_errors = 1'b0;
+
+  always @(posedge clk) begin
+    if (stream_errors) begin
+      desc_error <= 1'($urandom());
+    end
+  end
+
+  function automatic int count_at(input logic errors, input realtime at, input logic inclusive);
+    int count = 0;
+    if (errors) begin
+      foreach (error_reached[n]) begin
+        if ((error_reached[n] < at || (inclusive && error_reached[n] == at)) && n > count) begin
+          count = n;
+        end
+      end
+    end else begin
+      foreach (done_reached[n]) begin
+        if ((done_reached[n] < at || (inclusive && done_reached[n] == at)) && n > count) begin
+          count = n;
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  // One read, its setup phase after the pclk edge just passed. Wait states
+  // are counted, and sampled_at is the edge that ends the transfer.
+  task automatic timed_read(input logic [11:0] address, output logic [31:0] read_data,
+                            output realtime sampled_at, output int waits);
+    #1000;
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+    apb_paddr   = address;
+    @(posedge pclk);
+    #1000;
+    apb_penable = 1'b1;
+    waits = 0;
+    #(PCLK_PERIOD - 2000.0);
+    while (apb_pready !== 1'b1 && waits < 8) begin
+      waits++;
+      #(PCLK_PERIOD);
+    end
+    read_data = apb_prdata;
+    apb_error = apb_pslverr;
+    @(posedge pclk);
+    sampled_at = $realtime;
+    #1000;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  // presetn held low for its minimum at a random phase, then one read
+  // starting k pclk cycles after the release
+  task automatic presetn_read_trial(input logic [11:0] address, input int k);
+    realtime     offset;
+    realtime     sampled_at;
+    logic [31:0] value;
+    int          waits;
+    int          lower;
+    int          upper;
+    string       name;
+
+    offset = 200.0 + real'($urandom_range(0, 9600));
+    @(posedge pclk);
+    #(offset);
+    presetn = 1'b0;
+    repeat (PRESETN_CYCLES) @(posedge pclk);
+    #(offset);
+    presetn = 1'b1;
+    repeat (k + 1) @(posedge pclk);
+    timed_read(address, value, sampled_at, waits);
+    check(waits == 0 && apb_error === 1'b0,
+          $sformatf("read of 0x%03h %0d pclk cycles after a presetn release: %0d wait states, pslverr %b",
+                    address, k, waits, apb_error));
+    if (address == STATUS) begin
+      check(value === 32'h0000_0005,
+            $sformatf("STATUS read %0d pclk cycles after a presetn release: 0x%08h, expected busy and settings captured",
+                      k, value));
+    end else begin
+      name  = address == TILES_DONE ? "TILES_DONE" : "TILES_ERROR";
+      lower = count_at(address == TILES_ERROR, sampled_at - SNAPSHOT_AGE_LIMIT, 1'b1);
+      upper = count_at(address == TILES_ERROR, sampled_at, 1'b0);
+      check(int'(value) >= lower && int'(value) <= upper,
+            $sformatf("%s read %0d pclk cycles after a presetn release: %0d, allowed %0d to %0d",
+                      name, k, value, lower, upper));
+    end
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Start pending when rst_n falls
+  // ------------------------------------------------------------------------
+  // Job A's start waits behind a busy engine when rst_n falls, and job B
+  // differs from it in its destination base and source pitch. With
+  // late_cut the reset's path into the clear of the pending start is held
+  // off for the first pclk edge after the fall, as a late path would be.
+  // That start must then be abandoned on the second edge.
+  localparam logic [39:0] JOB_A_BASE = 40'h01_4000_0000;
+  localparam logic [39:0] JOB_B_BASE = 40'h01_6000_0000;
+
+  localparam int START_IN_RESET = 0;
+  localparam int START_AFTER    = 1;
+  localparam int START_AT_EDGE  = 2;
+  localparam int START_ALONE    = 3;
+
+  int   job_a_captures = 0;
+  logic job_a_held     = 1'b0;
+
+  always @(posedge clk) begin
+    if (set_valid === 1'b1 && set_dst_base === JOB_A_BASE && !job_a_held) begin
+      job_a_captures++;
+    end
+    job_a_held = set_valid === 1'b1 && set_dst_base === JOB_A_BASE;
+  end
+
+  task automatic write_dst_base(input logic [39:0] base);
+    apb_write(DST_BASE_LO, base[31:0]);
+    apb_write(DST_BASE_HI, {24'd0, base[39:32]});
+    programmed[83:49] = base[39:5];
+  endtask
+
+  task automatic program_job_b();
+    logic [11:0] pitch;
+    pitch = 12'($urandom());
+    write_dst_base(JOB_B_BASE);
+    apb_write(SRC_PITCH, {20'd0, pitch});
+    programmed[134:123] = pitch;
+  endtask
+
+  // Job B starts in the reset after the abandon, placement pclk cycles
+  // after the release, or with its write sampled on pclk edge placement
+  // after the fall. START_ALONE samples it on that edge with no start of
+  // job A pending.
+  task automatic abandon_trial(input logic late_cut, input int kind, input int placement);
+    realtime     lead;
+    realtime     sampled_at;
+    logic [31:0] value;
+    logic        accepted;
+    int          abandon_edge;
+    int          waits;
+    int          captures_before;
+    string       what;
+
+    abandon_edge = late_cut ? 2 : 1;
+    accepted     = kind != START_AT_EDGE || placement > abandon_edge;
+    case (kind)
+      START_IN_RESET: what = "start in the reset";
+      START_AFTER:    what = $sformatf("start %0d pclk cycles after the release", placement);
+      START_AT_EDGE:  what = $sformatf("start sampled on pclk edge %0d after the fall", placement);
+      default:        what = $sformatf("start alone sampled on pclk edge %0d after the fall", placement);
+    endcase
+    what = {late_cut ? "late cut, " : "cut on time, ", what};
+    captures_before = job_a_captures;
+
+    // Job A waits behind a busy engine
+    hold_busy = 1'b1;
+    clk_cycles(4);
+    if (kind != START_ALONE) begin
+      write_dst_base(JOB_A_BASE);
+      apb_write(CTRL, 32'h0000_0001);
+      apb_read(STATUS, value);
+      check(value[1] === 1'b1, $sformatf("%s: job A pending before the reset, STATUS 0x%08h", what, value));
+    end
+    if (kind == START_AT_EDGE || kind == START_ALONE) begin
+      program_job_b();
+    end
+
+    // rst_n falls lead ps before edge P1, three edges after E0
+    lead = 100.0 + real'($urandom_range(0, 2900));
+    @(posedge pclk);
+    fork
+      begin
+        #(3.0 * PCLK_PERIOD - lead);
+        if (late_cut) begin
+          force u_dut.u_settings_cdc.capture_cut = 1'b0;
+        end
+        rst_n = 1'b0;
+        @(posedge pclk);
+        #1000;
+        if (late_cut) begin
+          release u_dut.u_settings_cdc.capture_cut;
+        end
+        hold_busy = 1'b0;
+      end
+      begin
+        if (kind == START_AT_EDGE || kind == START_ALONE) begin
+          repeat (placement - 1) @(posedge pclk);
+          apb_write(CTRL, 32'h0000_0001);
+        end else begin
+          repeat (3) @(posedge pclk);
+          timed_read(STATUS, value, sampled_at, waits);
+          check(value === 32'd0, $sformatf("%s: STATUS read 0x%08h on the third edge after rst_n fell, expected 0",
+                                           what, value));
+        end
+      end
+    join
+
+    // Job B
+    if (kind == START_IN_RESET) begin
+      program_job_b();
+      apb_write(CTRL, 32'h0000_0001);
+    end
+    if (kind != START_AFTER) begin
+      apb_read(STATUS, value);
+      check(value === (accepted ? 32'h0000_0002 : 32'h0000_0000),
+            $sformatf("%s: STATUS 0x%08h in the reset, expected capture pending %b alone", what, value, accepted));
+    end else begin
+      program_job_b();
+    end
+    @(posedge clk);
+    #300;
+    rst_n = 1'b1;
+    if (kind == START_AFTER) begin
+      repeat (placement) @(posedge pclk);
+      apb_write(CTRL, 32'h0000_0001);
+    end
+
+    if (!accepted) begin
+      clk_cycles(200);
+      check(set_valid === 1'b0, $sformatf("%s: capture after a start that was ignored", what));
+      expect_read(STATUS, 32'd0, $sformatf("%s: ignored start", what));
+      apb_write(CTRL, 32'h0000_0001);
+    end
+    wait_read(STATUS, 32'h0000_0006, 32'h0000_0004, 40, $sformatf("%s: job B captured", what));
+    check(set_dst_base === JOB_B_BASE && settings_now === programmed,
+          $sformatf("%s: captured destination base %h, expected job B's %h", what, set_dst_base, JOB_B_BASE));
+    check(job_a_captures == captures_before, $sformatf("%s: job A's settings captured", what));
   endtask
 
   // ------------------------------------------------------------------------
@@ -816,6 +1055,47 @@ module zrop_control_tb;
     expect_read(STATUS, 32'd0, "both resets clear STATUS");
     expect_read(SRC_FORMAT, 32'd0, "both resets clear the registers");
 
+    // Snapshots read after a presetn reset alone, with copies streaming
+    program_settings(83);
+    apb_write(CTRL, 32'h0000_0001);
+    wait_read(STATUS, 32'h0000_0006, 32'h0000_0004, 40, "capture before the streaming presetn resets");
+    hold_busy     = 1'b1;
+    copy_cycles   = 3;
+    stream_errors = 1'b1;
+    desc_valid    = 1'b1;
+    clk_cycles(2000);
+    for (int k = 0; k < 10; k++) begin
+      for (int trial = 0; trial < 6; trial++) begin
+        presetn_read_trial(trial % 3 == 0 ? TILES_DONE : (trial % 3 == 1 ? STATUS : TILES_ERROR), k);
+      end
+    end
+    $display("streamed through the presetn resets: %0d copies, %0d with an error", done_count, error_count);
+    check(done_count > 300 && error_count > 300, "counters moved through the presetn resets");
+    desc_valid    = 1'b0;
+    stream_errors = 1'b0;
+    desc_error    = 1'b0;
+    hold_busy     = 1'b0;
+    wait_engine_idle();
+    copy_cycles   = 20;
+
+    // Start pending when rst_n falls, with the reset's clear on time and late
+    program_settings(89);
+    apb_write(CTRL, 32'h0000_0001);
+    wait_read(STATUS, 32'h0000_0006, 32'h0000_0004, 40, "capture before the abandoned starts");
+    for (int round = 0; round < 2; round++) begin
+      for (int late = 0; late < 2; late++) begin
+        abandon_trial(late[0], START_IN_RESET, 0);
+        for (int k = 0; k < 4; k++) begin
+          abandon_trial(late[0], START_AFTER, k);
+        end
+        for (int placement = 1; placement <= 4; placement++) begin
+          abandon_trial(late[0], START_AT_EDGE, placement);
+        end
+      end
+      abandon_trial(1'b0, START_ALONE, 1);
+      abandon_trial(1'b0, START_ALONE, 2);
+    end
+
     // Scan mode hands the reset ports straight through
     scan_mode = 1'b1;
     @(posedge clk);
@@ -841,7 +1121,7 @@ module zrop_control_tb;
   end
 
   initial begin
-    #(40_000_000);
+    #(120_000_000);
     $display("ctl: %0d passed, %0d failed", passed, failed + 1);
     $fatal(1, "control unit test timed out");
   end

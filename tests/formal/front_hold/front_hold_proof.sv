@@ -1,103 +1,62 @@
 // ============================================================================
-// front_hold_proof.sv : tile hold proof on starts and dones
+// front_hold_proof.sv : assumptions and assertions of the tile hold model
 // ============================================================================
 
 module front_hold_proof (
-  input logic        next_reset,
-  input logic        next_start_waiting,
-  input logic        next_start,
-  input logic [23:0] next_start_tile,
-  input logic        next_done,
-  input logic [23:0] next_done_tile
+  input wire        next_reset,
+  input wire        next_start_waiting,
+  input wire        next_start,
+  input wire [23:0] next_start_tile,
+  input wire        next_done,
+  input wire [23:0] next_done_tile,
+  input wire [23:0] query_tile
 );
 
-  // Clock and registered inputs
-  // The counters sit behind a clock gate, so the clock toggles in every
-  // step of the proof and the inputs leave registers on its rising edge.
   (* gclk *) wire formal_clock;
-  logic clk = 1'b0;
+  wire [4:0] environment;
+  wire [5:0] checks;
 
-  always @(posedge formal_clock) begin
-    clk <= !clk;
-  end
-
-  logic        rst_n_sync;
-  logic        start_waiting;
-  logic        start;
-  logic [23:0] start_tile;
-  logic        done;
-  logic [23:0] done_tile;
-
-  always_ff @(posedge clk) begin
-    rst_n_sync    <= !next_reset;
-    start_waiting <= next_start_waiting;
-    start         <= next_start;
-    start_tile    <= next_start_tile;
-    done          <= next_done;
-    done_tile     <= next_done_tile;
-  end
-
-  logic query_busy;
-
-  // The engine front queries and starts with the same request tile
-  zrop_front_hold dut (
-    .clk           (clk),
-    .rst_n_sync    (rst_n_sync),
-    .scan_en       (1'b0),
-    .query_tile    (start_tile),
-    .query_busy    (query_busy),
-    .start_waiting (start_waiting),
-    .start         (start),
-    .start_tile    (start_tile),
-    .done          (done),
-    .done_tile     (done_tile)
+  front_hold_model model (
+    .formal_clock       (formal_clock),
+    .environment        (environment),
+    .checks             (checks),
+    .next_reset         (next_reset),
+    .next_start_waiting (next_start_waiting),
+    .next_start         (next_start),
+    .next_start_tile    (next_start_tile),
+    .next_done          (next_done),
+    .next_done_tile     (next_done_tile),
+    .query_tile         (query_tile)
   );
 
-  // Copies in flight by bucket
-  logic        reset_seen = 1'b0;
-  logic [31:0] flight;
-
-  always_ff @(posedge clk) begin
-    reset_seen <= reset_seen | !rst_n_sync;
-    if (!rst_n_sync) begin
-      flight <= '0;
-    end else begin
-      if (done) begin
-        flight[dut.done_bucket] <= 1'b0;
-      end
-      if (start) begin
-        flight[dut.start_bucket] <= 1'b1;
-      end
-    end
-  end
-
   // Environment
-  // The read setup allocates only while the hold is clear and a request
-  // waits, and the back reports each copy once, in a later cycle than its
-  // start. Power-up begins in reset.
-  always_comb begin
-    if (!reset_seen) begin
-      assume (!rst_n_sync);
-    end
-    if (start) begin
-      assume (start_waiting);
-    end
-`ifndef OPEN_HOLD
-    assume (!(start && query_busy));
+  // The variant lets a copy start without a waiting request, which the
+  // entries' clock gates do not see, and must fail.
+  always @* begin
+    assume (environment[0]);
+`ifndef IDLE_START
+    assume (environment[1]);
 `endif
-    if (done) begin
-      assume (flight[dut.done_bucket]);
-    end
+    assume (environment[2]);
+    assume (environment[3]);
+    assume (environment[4]);
   end
 
-  // Properties
-  for (genvar i = 0; i < 32; i++) begin : g_bucket
-    always_comb begin
-      if (reset_seen) begin
-        assert (dut.count[i] == 6'(flight[i]));
-        assert (!(rst_n_sync && dut.g_bucket[i].increment && dut.g_bucket[i].decrement));
-      end
-    end
+  // Query
+  always @* begin
+    assert (checks[0]);
   end
+
+  // Entries and pointers
+  // These are left out of the variant, so that it fails on the query.
+`ifndef IDLE_START
+  always @* begin
+    assert (checks[1]);
+    assert (checks[2]);
+    assert (checks[3]);
+    assert (checks[4]);
+    assert (checks[5]);
+  end
+`endif
 
 endmodule
