@@ -716,8 +716,11 @@ outputs                                     during the reset                    
 ``desc_ready``, ``stat_valid``,             0 as soon as ``rst_n`` falls, without a      0 until the second ``clk`` edge,
 ``fab_rreq_valid``, ``fab_rdat_ready``,     clock edge                                   ``desc_ready`` also until the first
 ``fab_wr_valid``                                                                         settings capture
-``apb_pready``                              0 as soon as ``presetn`` falls               1 from the second ``pclk`` edge
-``stat_irq``                                0 from the first ``clk`` edge                pulses as specified
+``apb_pready``                              0 as soon as ``presetn`` falls               raised by the second ``pclk`` edge,
+                                                                                         so an access phase completes without
+                                                                                         a wait state from the third edge
+``stat_irq``                                0 from the second ``clk`` edge after         pulses as specified
+                                            ``rst_n`` falls
 ``fab_rreq_addr``, ``fab_rreq_beats``,      no defined value while their valid is 0      the same
 ``fab_wr_addr``, ``fab_wr_data``,
 ``stat_tile``, ``stat_encoding``,
@@ -731,7 +734,7 @@ descriptor source and the APB bridge must accept that during a reset. A
 ``clk`` reset alone clears every copy in flight, the descriptor queue, the
 captured settings and the counters, and the copies in flight are lost
 without status. The descriptor source must then treat each descriptor that
-has no status as lost. A ``presetn`` reset alone returns the registers to
+has no status as lost. A ``presetn`` reset alone returns the RW registers to
 their defaults, and a copy in flight keeps its captured settings and
 completes. Since it clears both interrupt enables, ``stat_irq`` then stops
 pulsing within a few ``clk`` cycles (Abaft-ZROP interface specification,

@@ -55,9 +55,10 @@ A destination is resolved (one sample a pixel) when the resolve mode is not
 2.3 Tile encodings
 ------------------
 
-Beat ``b`` of a tile lies at byte address ``tile_address + 32 b``. Byte ``i``
-of a beat is ``data[8i+7:8i]``, and multi-byte values are little-endian.
-``n`` is the number of samples in a tile (256, or 64 when resolved), and
+Beat ``b`` of a tile lies at byte address ``tile_address + 32 b``, wrapping
+at 40 bits, so a read request may cross 2\ :sup:`40` and continue from
+address 0. Byte ``i`` of a beat is ``data[8i+7:8i]``, and multi-byte values
+are little-endian. ``n`` is the number of samples in a tile (256, or 64 when resolved), and
 sample ``i`` is sample ``i mod 4`` of pixel ``i div 4`` (pixel ``i`` when
 resolved).
 
@@ -190,12 +191,16 @@ undefined when its encodings are stale.
 One status is sent for each descriptor, in descriptor order, on
 ``stat_valid`` and ``stat_ready``. It is sent only after the copy's last
 write beat has been accepted by the fabric. The engine keeps at most 36
-tile records (32 copies in their slots and four more), rejected descriptors
-included, and a record leaves when its status enters the status register.
-No descriptor leaves the four-entry descriptor queue while 36 records are
-kept. With ``stat_ready`` held low the engine therefore accepts exactly 41
-descriptors (36 records, one status waiting and four queued) before
-``desc_ready`` falls.
+tile records, rejected descriptors included, and a record leaves when its
+status enters the status register. A copy also takes one of the 32 slots
+and keeps it until the same moment, so copies hold at most 32 records and
+only rejected descriptors use the other four. Descriptors leave the
+four-entry descriptor queue in order, so a copy that waits for a slot also
+holds back the rejected descriptors behind it, and none leaves while 36
+records are kept. With ``stat_ready`` held low the engine accepts 37
+copies (32 records, one status waiting and four queued) before
+``desc_ready`` falls, and up to 41 descriptors when rejected descriptors
+hold the four records that copies cannot.
 
 ===============  ======  =====================================================
 port             width   meaning
@@ -205,17 +210,18 @@ stat_encoding    2       encoding now held by the destination depth tile
 stat_error       1       the descriptor was rejected and no data moved
 ===============  ======  =====================================================
 
-A rejected descriptor reports its own ``dst_encoding``, since the tile is left
-as it was. An S8 copy reports raw (0). A destination stencil tile is written
-back with every depth copy to a surface that has one, unchanged where its
-plane is not copied.
+A rejected descriptor reports its own ``dst_encoding``, S8 included, since
+the tile is left as it was. An S8 copy reports raw (0). A destination
+stencil tile is written back with every depth copy to a surface that has
+one, unchanged where its plane is not copied.
 
-``stat_irq`` is high for one ``clk`` cycle, at most three cycles after the engine becomes idle
+``stat_irq`` is high for one ``clk`` cycle when the engine becomes idle
 (descriptor queue empty, no copy in flight, all status sent) after it has
 sent at least one status since it was last idle, provided
-``CTRL.irq_enable`` is 1 in the ``clk`` domain. ``TILES_DONE`` counts the
-status transfers with ``stat_error`` 0 and ``TILES_ERROR`` those with
-``stat_error`` 1. Both counters wrap at 2\ :sup:`32`.
+``CTRL.irq_enable`` is 1 in the ``clk`` domain. This idle pulse is in cycle
+t+3 when the status transfer in cycle t leaves the engine idle.
+``TILES_DONE`` counts the status transfers with ``stat_error`` 0 and
+``TILES_ERROR`` those with ``stat_error`` 1. Both counters wrap at 2\ :sup:`32`.
 
 From release 1.3 on, ``stat_irq`` also signals rejected descriptors, because
 under a steady stream of descriptors the engine never becomes idle. While
@@ -375,11 +381,12 @@ delivered after it.
 6 APB registers
 ===============
 
-The registers are 32 bits wide at word addresses. ``apb_pready`` is 1 in the
-access phase of every transfer (no wait states) from the second ``pclk``
-edge after ``presetn`` has been released, when its synchronizer has let the
-release through, and ``apb_pslverr`` is 1 for an address that is not listed. Reserved
-bits read 0 and ignore writes.
+The registers are 32 bits wide at word addresses. The second ``pclk`` edge
+after ``presetn`` has been released raises ``apb_pready``, once the reset's
+synchronizer has let the release through. An access phase at that edge takes
+one wait state, and every access phase from the third edge on completes
+without one. ``apb_pslverr`` is 1 for an address that is not listed.
+Reserved bits read 0 and ignore writes.
 
 The register map is listed below.
 
@@ -410,15 +417,16 @@ All RW registers reset to 0. An S8 surface uses the depth base for its
 stencil tiles. The separate stencil bit is ignored for D24S8 and S8 surfaces,
 and the compress bit for D24S8 and S8.
 
-Writing 1 to ``CTRL.start`` captures the surface registers into the ``clk``
-domain. The capture waits until the core is idle, so a copy in flight keeps
-the settings that it started with. ``STATUS.capture_pending`` is 1 from the
-write until the capture is done, and ``STATUS.settings captured`` already
-reads 1 when it falls after a completed capture. A start written while a
+Writing 1 to ``CTRL.start`` copies the surface registers, and the capture
+moves the copy into the ``clk`` domain. The capture waits until the core is
+idle, so a copy in flight keeps the settings that it started with.
+``STATUS.capture pending`` is 1 from the write until the capture is done,
+and ``STATUS.settings captured`` already reads 1 when it falls after a
+completed capture. A start written while a
 capture is pending is ignored, while the same write still sets bits 1 to 3
 of ``CTRL`` (``CTRL.irq_enable``, ``CTRL.error_irq_enable`` and
-``CTRL.irq_stretch``). Writes of the surface registers while the core is
-busy change the registers at once and take effect at the next start. The
+``CTRL.irq_stretch``). Writes of the surface registers after the start write
+change the registers at once and take effect at the next start. The
 two interrupt enables and ``CTRL.irq_stretch`` take effect through their
 synchronizers, without a start. ``desc_ready`` is 0
 until the first capture after a ``clk`` reset, and while a capture waits in
@@ -435,9 +443,10 @@ write that changes more than one may take effect in one on the third edge
 and in another on the fourth. An address whose two low bits are not zero
 gives ``apb_pslverr``.
 
-``STATUS.busy``, ``TILES_DONE`` and ``TILES_ERROR`` are snapshots taken in
-the ``clk`` domain and moved to ``pclk`` through a handshake. They are at
-most six ``pclk`` cycles plus four ``clk`` cycles old when read.
+``STATUS.busy``, ``STATUS.settings captured``, ``TILES_DONE`` and
+``TILES_ERROR`` are snapshots taken in the ``clk`` domain and moved to
+``pclk`` through a handshake. They are at most six ``pclk`` cycles plus
+four ``clk`` cycles old when read.
 
 7 Resets
 ========
@@ -451,11 +460,12 @@ while the reset is asserted.
 
 A ``clk`` reset alone clears every copy in flight, the descriptor queue, the
 captured settings and the counters, and holds those handshakes low. Copies
-in flight are lost without status. A ``presetn`` reset alone returns the
+in flight are lost without status. A ``presetn`` reset alone returns the RW
 registers to their defaults and holds ``apb_pready`` low. A copy in flight
-keeps its captured settings and completes. The reset clears
-``CTRL.irq_enable``, ``CTRL.error_irq_enable`` and ``CTRL.irq_stretch`` by
-the second ``pclk`` edge after ``presetn`` falls, since the clear passes the
+keeps its captured settings and completes. The snapshots of section 6 keep
+running through that reset, so every read after the release keeps their age
+bound. The reset clears ``CTRL.irq_enable``, ``CTRL.error_irq_enable`` and
+``CTRL.irq_stretch`` by the second ``pclk`` edge after ``presetn`` falls, since the clear passes the
 reset's own synchronizer first, and each synchronizer then passes the 0 as
 it passes a write. From the fourth ``clk`` edge after that second ``pclk``
 edge, ``stat_irq`` shows neither an error nor an idle pulse, and no pulse is
@@ -467,11 +477,21 @@ from before the reset is stretched. The register bits, which the ``clk``
 reset leaves alone, reach the ``clk`` domain again two ``clk`` edges after
 the release has passed the reset's own synchronizer. A capture handshake cut by either
 reset is abandoned, and ``STATUS.settings captured`` then shows whether the
-``clk`` domain holds settings. A start written while ``rst_n`` is asserted
-stays pending and is captured after the release, while a start already
-pending when ``rst_n`` is asserted is abandoned. ``STATUS.capture pending``
-and ``STATUS.settings captured`` read 0 from the second ``pclk`` edge after
-``rst_n`` falls.
+``clk`` domain holds settings.
+
+A pending start is abandoned at the first ``pclk`` edge that samples the
+fall of ``rst_n``. This is the first edge after the fall, or the second
+when the fall comes too close to the first, so a start pending when
+``rst_n`` falls is abandoned by the second ``pclk`` edge. A start written on
+the edge that abandons a pending start is ignored, as while a capture is
+pending. A start written with none pending on that edge or later, while
+``rst_n`` is asserted, stays pending (``STATUS.capture pending`` reads 1)
+and is captured after the release with the settings copied at its write. A
+start written with none pending on the first edge after the fall is thus
+kept when that edge samples the fall, and is abandoned at the second edge
+when it does not. ``STATUS.settings captured`` reads 0 from the second
+``pclk`` edge after ``rst_n`` falls, and so does ``STATUS.capture pending``
+unless a start is kept.
 
 The minimum lengths are listed below. They count the two synchronizer
 stages, the clock gate's latch and the deepest pipeline that the reset must

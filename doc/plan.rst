@@ -155,11 +155,13 @@ it differs, because synthesis drops bits that nothing reads.
        mask flags, the copy plan (26 bits) and the slot.
      - 516
      -
-   * - tile hold counters
-     - 32 x 6
-     - One bucket of tile indices per slot, each counting up to the 32 copies
-       in flight.
-     - 192
+   * - tile hold
+     - 32 x 25
+     - One entry per slot, since every copy in flight holds a slot, filled
+       and released in slot order. An entry is the copy's 24-bit tile index
+       and a valid flag, and a request waits while a valid entry holds its
+       tile index.
+     - 800
      -
    * - bank request register
      - 4 x 176
@@ -192,9 +194,10 @@ it differs, because synthesis drops bits that nothing reads.
      -
    * - tile record and status queue
      - 36 x 27
-     - A copy keeps its record and its slot until its status is sent, so
-       copies take at most 32 entries. The other 4 match the descriptor
-       queue's depth and serve rejected descriptors, which take no slot.
+     - A copy keeps its record and its slot until its status enters the
+       status register, so copies take at most 32 entries. The other 4 match
+       the descriptor queue's depth and serve rejected descriptors, which
+       take no slot.
      - 972
      -
    * - settings capture
@@ -224,13 +227,14 @@ it differs, because synthesis drops bits that nothing reads.
      -
      - 14,680
 
-The stores hold 13,699 flip-flops by the RTL count, and the synthesized
-spine has 14,680 flip-flops in 40,325 cells. The unit estimate named only
-the descriptor queue and the range store, and the range store alone takes
-1,120 flip-flops against the 900 cells of the spine rest that held it.
-Nothing stops the descriptor queue when the record queue is full, so a
-stream of rejected descriptors sent while ``stat_ready`` is held low can
-overflow the record queue.
+The stores hold 14,307 flip-flops by the RTL count, and the synthesized
+spine of run 08 has 14,680 flip-flops in 40,325 cells. The unit estimate
+named only the descriptor queue and the range store, and the range store
+alone takes 1,120 flip-flops against the 900 cells of the spine rest that
+held it.
+No descriptor leaves the descriptor queue while the record queue is full,
+so a stream of rejected descriptors sent while ``stat_ready`` is held low
+stops at 41 descriptors (interface specification, section 4.3).
 
 The spine's 16,000 cells in the unit table are therefore an estimate that
 synthesis corrects to about 39,000 cells with these stores (39,150 after
