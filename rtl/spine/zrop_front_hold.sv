@@ -57,9 +57,13 @@ module zrop_front_hold #(
       .gated_clk   (tile_clock)
     );
 
+    logic [23:0] tile;
+
     always_ff @(posedge tile_clock) begin
-      entry_tile[i] <= start_tile;
+      tile <= start_tile;
     end
+
+    assign entry_tile[i] = tile;
   end
 
   // Valid flags and pointers
