@@ -5,7 +5,7 @@
 source flow/common/setup.tcl
 
 # Global placement
-global_placement -timing_driven -density 0.6
+global_placement -timing_driven -routability_driven -density 0.6
 
 # Scan chains
 source flow/top/scan_stitch.tcl
