@@ -683,6 +683,22 @@ def table(header, rows, numeric_from=1):
     return lines
 
 
+# The instances of each kind must sum to report_power's group of that kind,
+# internal and switching power within 0.01%. The timer's own leakage total
+# differs from the sum of its groups' leakage (by 0.04% on one idle window),
+# so leakage is held to that difference and 0.01% more.
+def check_kinds(kinds, groups, names):
+    parts = ("Sequential", "Combinational", "Clock", "Macro", "Pad")
+    own_difference = abs(groups["Total"][2] - sum(groups[part][2] for part in parts))
+    for kind, group in names.items():
+        item = kinds.get(kind, [0, 0.0, 0.0, 0.0])
+        tool = groups[group]
+        for index, part, allowed in ((1, "internal", 0.0), (2, "switching", 0.0), (3, "leakage", own_difference)):
+            if abs(item[index] - tool[index - 1]) > allowed + 1e-4 * max(tool[index - 1], 1e-6) + 1e-9:
+                raise PowerError(f"{kind}: instances sum to {item[index]:.6e} W of {part} power, "
+                                 f"report_power's {group} group to {tool[index - 1]:.6e} W")
+
+
 def kind_of(cell, clock, liberty):
     if liberty[cell]["memory"]:
         return "macro"
@@ -837,12 +853,9 @@ def report(args, build, liberty, units, clock_cells, windows, activity, power, a
         rows = []
         leakage = sum(item[3] for item in kinds.values())
         extra_total = sum(assumed.get(cell, 0.0) / 1000.0 for _, cell, *_ in instances)
+        check_kinds(kinds, groups, names)
         for kind in ("clock", "sequential", "combinational", "macro"):
             item = kinds.get(kind, [0, 0.0, 0.0, 0.0])
-            tool = groups[names[kind]]
-            if abs((item[1] + item[2] + item[3]) - tool[3]) > 1e-4 * max(tool[3], 1e-6) + 1e-9:
-                raise PowerError(f"{kind}: instances sum to {item[1] + item[2] + item[3]:.6e} W, "
-                                 f"report_power's {names[kind]} group to {tool[3]:.6e} W")
             rows.append([kind, str(item[0]), milliwatts(item[1]), milliwatts(item[2]), milliwatts(item[1] + item[2])])
             tsv(window, "kind", "all", "all", kind, item[0], item[1], item[2], 0.0, 0.0)
         rows.append(["leakage", str(len(instances)), "", "", milliwatts(leakage)])

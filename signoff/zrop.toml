@@ -122,7 +122,7 @@ driver    = "BUFx2_ASAP7_75t_R"
 # ----------------------------------------------------------------------------
 # Each bank counts at the larger of its own sign-off power (32.12 mW, bank
 # testbench) and its share of the flat power of the workload's steady state
-# (32.58 mW, make flat-power), rounded up.
+# (32.57 mW, make flat-power), rounded up.
 [power]
 macro_mw.zrop_bank = 32.6
 

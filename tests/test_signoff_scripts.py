@@ -238,6 +238,53 @@ def test_partial_rates_missing_log():
 
 
 # ----------------------------------------------------------------------------
+# Flat power, kinds against the timer's groups
+# ----------------------------------------------------------------------------
+# Figures of one idle window, whose timer total lies 8.8e-7 W of leakage
+# below the sum of its groups.
+POWER_GROUPS = {"Sequential": [5.053408e-03, 3.347247e-07, 1.581424e-05, 5.069557e-03],
+                "Combinational": [3.279650e-06, 6.508082e-06, 1.711318e-04, 1.809195e-04],
+                "Clock": [2.610369e-03, 2.651414e-03, 1.244068e-06, 5.263027e-03],
+                "Macro": [0.0, 0.0, 2.062399e-03, 2.062399e-03],
+                "Pad": [0.0, 0.0, 0.0, 0.0],
+                "Total": [7.667039e-03, 2.658248e-03, 2.249711e-03, 1.257500e-02]}
+POWER_KINDS = {"combinational": [80386, 3.279646664e-06, 6.508089367e-06, 1.711663815e-04],
+               "clock": [1905, 2.610367654e-03, 2.651413916e-03, 1.244071855e-06],
+               "sequential": [23681, 5.053447042e-03, 3.347246888e-07, 1.581438212e-05],
+               "macro": [16, 0.0, 0.0, 2.062399872e-03]}
+POWER_NAMES = {"clock": "Clock", "sequential": "Sequential", "combinational": "Combinational", "macro": "Macro"}
+
+
+def check_kinds(kinds):
+    sys.path.insert(0, str(SCRIPTS))
+    import flat_power
+    try:
+        flat_power.check_kinds(kinds, POWER_GROUPS, POWER_NAMES)
+    except flat_power.PowerError as error:
+        return str(error)
+    return None
+
+
+def test_flat_power_kinds_good():
+    assert check_kinds(POWER_KINDS) is None
+
+
+def test_flat_power_kinds_moved_cell():
+    kinds = {kind: list(item) for kind, item in POWER_KINDS.items()}
+    kinds["clock"][1] -= 2.0e-7
+    kinds["combinational"][1] += 2.0e-7
+    message = check_kinds(kinds)
+    assert message and "of internal power" in message, message
+
+
+def test_flat_power_kinds_leakage_over():
+    kinds = {kind: list(item) for kind, item in POWER_KINDS.items()}
+    kinds["combinational"][3] += 1.0e-6
+    message = check_kinds(kinds)
+    assert message and "of leakage power" in message, message
+
+
+# ----------------------------------------------------------------------------
 # Plain runner
 # ----------------------------------------------------------------------------
 def main():
