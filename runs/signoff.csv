@@ -4,37 +4,37 @@ zrop,bench_partial_cycles_per_tile,41
 zrop,bench_partial_s8_cycles_per_tile,16
 zrop,bench_raw_cycles_per_tile,32
 zrop,bench_s8_cycles_per_tile,8
-zrop,cell_area_um2,9690.73
+zrop,cell_area_um2,9989.12
 zrop,core_area_um2,33491.4
 zrop,die_area_um2,78408
-zrop,excepted_endpoints,3188
+zrop,excepted_endpoints,2936
 zrop,exceptions,9
-zrop,hold_slack_ns,0.00805
+zrop,hold_slack_ns,0.010168
 zrop,max_delays_ns,0.909
 zrop,period_ns,0.909
-zrop,power_mw,144.707
-zrop,setup_slack_ns,0.071963
-zrop,synth_cells,38426
-zrop,timed_endpoints,76691
-zrop,wire_length_um,520699
+zrop,power_mw,144.891
+zrop,setup_slack_ns,0.067279
+zrop,synth_cells,39087
+zrop,timed_endpoints,79359
+zrop,wire_length_um,530557
 zrop_1200,bench_cycles_per_tile,16
 zrop_1200,bench_partial_cycles_per_tile,41
 zrop_1200,bench_partial_s8_cycles_per_tile,16
 zrop_1200,bench_raw_cycles_per_tile,32
 zrop_1200,bench_s8_cycles_per_tile,8
-zrop_1200,cell_area_um2,9690.73
+zrop_1200,cell_area_um2,9989.12
 zrop_1200,core_area_um2,33491.4
 zrop_1200,die_area_um2,78408
-zrop_1200,excepted_endpoints,3188
+zrop_1200,excepted_endpoints,2936
 zrop_1200,exceptions,9
-zrop_1200,hold_slack_ns,0.00805
+zrop_1200,hold_slack_ns,0.010168
 zrop_1200,max_delays_ns,0.833
 zrop_1200,period_ns,0.833
-zrop_1200,power_mw,157.475
-zrop_1200,setup_slack_ns,0.034005
-zrop_1200,synth_cells,38426
-zrop_1200,timed_endpoints,76691
-zrop_1200,wire_length_um,520699
+zrop_1200,power_mw,157.494
+zrop_1200,setup_slack_ns,0.029321
+zrop_1200,synth_cells,39087
+zrop_1200,timed_endpoints,79359
+zrop_1200,wire_length_um,530557
 zrop_bank,cell_area_um2,1836.91
 zrop_bank,core_area_um2,9749.66
 zrop_bank,die_area_um2,9749.66
