@@ -31,10 +31,10 @@ sign-off command's power convention (rows X1 to X3), and the finished plan
 which the gated SRAM clocks and the stencil plane mark would fail (rows X4
 to X11). A top-level testbench of the stencil plane mark and the tile
 ranges, written for release 2.1 from the specification, found a fault in
-the descriptor port that every release since 1.0 carried (row Y1). Runs of
-the top-level testbench on tiles in random order, and reset cases worked
-through the clock-domain crossings, found three more faults of every
-release since 1.0 (rows Z1 to Z3). The findings are listed
+the descriptor port that every release since 1.0 carried (row Y1). Three more
+faults of every release since 1.0 are rows Z1 to Z3: the tile hold, which
+the testbench's rate runs show on tiles in random order, and two faults of
+the clock-domain crossings at a reset. The findings are listed
 below, serious ones first, each with its fix and the test or run that covers
 it. Test names refer to the runs of the top-level testbench (tb/README.rst).
 

@@ -123,21 +123,21 @@ stand side by side against the west edge, each with a channel set to
 and the stencil macros form a third column. The macro columns end 50.48 um
 from the west edge.
 
-The area figures of the top, from the final area report of run 35
-(``build/zrop/reports/6_final_area.txt``), are listed below with those of
-release 1.4 (run 24).
+The area figures of the top, from the final area report of run 45, the
+release run of release 2.2 (``build/zrop/reports/6_final_area.txt``), are
+listed below with those of release 2.0 (run 35).
 
 ==========================================  ==============  ==============
-figure                                      run 35          run 24
+figure                                      run 45          run 35
 ==========================================  ==============  ==============
-spine cells and taps                        9,755.1 um2     9,727.9 um2
+spine cells and taps                        10,095.6 um2    9,755.1 um2
 banks                                       38,998.6 um2    38,998.6 um2
-utilization over the block less the notch   65.5%           65.4%
-utilization over the bounding box           62.2%           62.1%
-placed cells of the top, spares included    55,627          56,164
-spare cells of the top                      918             882
-SLVT cells of the top                       4,567 (8.2%)    none
-flip-flops of the spine, spares included    14,847          14,837
+utilization over the block less the notch   65.9%           65.5%
+utilization over the bounding box           62.6%           62.2%
+placed cells of the top, spares included    56,783          55,627
+spare cells of the top                      810             918
+SLVT cells of the top                       7,185 (12.7%)   4,567 (8.2%)
+flip-flops of the spine, spares included    15,359          14,847
 ==========================================  ==============  ==============
 
 The bank's final area report of run 35
@@ -264,7 +264,9 @@ signed off at both grades (Abaft-ZROP implementation plan, section 12.6).
 In release 2.0 the spares take 1.65% of the top's standard cells (918 of
 55,627) and 1.88% of each bank's (240 of 12,760). Release 2.1 places 49
 modules in the spine, 882 cells or 1.59% of its 55,367, and the bank's 240
-of 12,592 (1.91%), below the limit of 2%. Their leakage and clock load are
+of 12,592 (1.91%), below the limit of 2%. Release 2.2 places 45 modules in
+the spine, 810 cells or 1.43% of its 56,783, and the bank's are release
+2.1's. Their leakage and clock load are
 part of the power figures of section 3.4.
 
 1.6 Stretched interrupt of release 1.5
@@ -653,25 +655,27 @@ outputs keep a minimum of 0. Flat timing of the top with the banks checks
 the real paths, and it also measures the spine's side of the worst path
 through each bank's inputs, settings and outputs against the outside budget
 of the grade (``build/so_scripts/flat/833/flat_timing.log`` and
-``build/so_scripts/flat/909/flat_timing.log``). The worst of run 35 are
-listed below.
+``build/so_scripts/flat/909/flat_timing.log``). The worst of run 45, the
+release run of release 2.2, are listed below.
 
 =========  ============================  ============================  ============================
 bank       request inputs, ps            settings and reset, ps        response outputs, ps
 =========  ============================  ============================  ============================
-u_bank0    235.8, ``req_depth[0]``       388.0, ``cfg_resolve[0]``     256.7, ``rsp_depth[126]``
-u_bank1    373.1, ``req_depth[115]``     402.1, ``rst_n``              325.6, ``rsp_depth[66]``
-u_bank2    398.7, ``req_depth[105]``     463.7, ``rst_n``              177.8, ``rsp_side[3]``
-u_bank3    413.2, ``req_depth[117]``     516.0, ``cfg_src_format[0]``  169.2, ``rsp_side[0]``
+u_bank0    246.2, ``req_depth[22]``      340.0, ``rst_n``              278.5, ``rsp_depth[94]``
+u_bank1    376.6, ``req_depth[114]``     435.3, ``rst_n``              283.1, ``rsp_depth[87]``
+u_bank2    388.5, ``req_depth[113]``     443.7, ``cfg_src_format[1]``  141.8, ``rsp_stencil[21]``
+u_bank3    434.1, ``req_stencil[21]``    534.2, ``cfg_dst_format[1]``  151.4, ``rsp_depth[64]``
 budget     524 at 833 ps, 600 at 909 ps  583 at 833 ps, 659 at 909 ps  524 at 833 ps, 600 at 909 ps
 =========  ============================  ============================  ============================
 
 The spine's side takes the same time at both grades, and every one passed.
 The tightest is the settings path into the south-east bank (``u_bank3``),
-which keeps 67.0 ps of its 583 ps at 833 ps. Every bus path keeps its cycle
-count at both grades, and the bank-latency check of run 35
-(``build/so_scripts/bank_latency.log``) found a read return in 5 cycles in
-every bank and both orientations.
+which keeps 48.8 ps of its 583 ps at 833 ps. The reset reaches the banks at
+the far end of the spine's reset tree, so the top's final stage gives the
+buffers on the worst path to each bank's ``rst_n`` their SLVT twins. Every
+bus path keeps its cycle count at both grades, and the bank-latency check
+of run 45 (``build/so_scripts/bank_latency.log``) found a read return in 5
+cycles in every bank and both orientations.
 
 5 Resets
 ========

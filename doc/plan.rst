@@ -721,7 +721,7 @@ cells (spares included).
 =====  =======  =====  ==================================
 level  modules  cells  share of placed cells
 =====  =======  =====  ==================================
-spine  49       882    1.9% at the stage, 1.6% when final
+spine  45       810    1.8% at the stage, 1.4% when final
 bank   15       225    1.9% at the stage, 1.8% when final
 =====  =======  =====  ==================================
 
