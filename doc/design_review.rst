@@ -34,7 +34,8 @@ ranges, written for release 2.1 from the specification, found a fault in
 the descriptor port that every release since 1.0 carried (row Y1). Three more
 faults of every release since 1.0 are rows Z1 to Z3: the tile hold, which
 the testbench's rate runs show on tiles in random order, and two faults of
-the clock-domain crossings at a reset. The findings are listed
+the clock-domain crossings at a reset. Row Z4 is a limit on the time between
+two resets that the specification lacked. The findings are listed
 below, serious ones first, each with its fix and the test or run that covers
 it. Test names refer to the runs of the top-level testbench (tb/README.rst).
 
@@ -767,6 +768,20 @@ it. Test names refer to the runs of the top-level testbench (tb/README.rst).
      - ``make unit-ctl``, a start pending at the fall with the fall's path
        to the pending start forced late for the first edge (tb/README.rst,
        11.2): fails on the earlier RTL
+   * - Z4
+     - A start written during a ``clk`` reset outlived a second ``clk``
+       reset whose fall came before the third ``pclk`` edge after the
+       first release (the fourth when the synchronizer's first stage
+       resolves late).
+       The ``pclk`` side sees the release only once its synchronizer has
+       passed it, and the mark that keeps such a start clears on the edge
+       after that, so the specification's abandon rule did not hold for
+       every such start.
+     - serious
+     - The specification states that ``rst_n`` stays high for at least
+       five ``pclk`` cycles between two resets (section 7; integration
+       notes, 5.1). The RTL is unchanged.
+     - none: a limit on the source of ``rst_n``
    * - X5
      - The specification did not say what the drain in the mark's own
        request, or in one just before it, returns, nor what the mark's other

@@ -694,7 +694,9 @@ gate's latch and the deepest pipeline that the reset must clear.
 reset      domain  pin                minimum length     driven by
 =========  ======  =================  =================  =============================================
 rst_n      clk     north, M5          16 ``clk`` cycles  any source, because its release is
-                                                         synchronized inside
+                                      low, 5 ``pclk``    synchronized inside
+                                      cycles high
+                                      between resets
 presetn    pclk    west, M4           8 ``pclk`` cycles  the APB system, released with ``pclk``
                                                          (timed as an APB input)
 =========  ======  =================  =================  =============================================

@@ -493,18 +493,22 @@ when it does not. ``STATUS.settings captured`` reads 0 from the second
 ``pclk`` edge after ``rst_n`` falls, and so does ``STATUS.capture pending``
 unless a start is kept.
 
-The minimum lengths are listed below. They count the two synchronizer
-stages, the clock gate's latch and the deepest pipeline that the reset must
-clear.
+The minimum lengths of the resets, and the time for which ``rst_n`` stays
+high between two resets, are listed below. They count the synchronizer
+stages, the clock gate's latch, the deepest pipeline that the reset must
+clear, and the mark that keeps a start written during the reset.
 
-=========  ==============================================  ====================
-reset      what it must clear                               minimum length
-=========  ==============================================  ====================
-rst_n      synchronizer (2), clock gate latch (1), bank     16 ``clk`` cycles
-           and spine pipelines (8), margin
-presetn    synchronizer (2), clock gate latch (1), APB      8 ``pclk`` cycles
-           handshake (2), margin
-=========  ==============================================  ====================
+===============  ========================================  ====================
+reset            what it covers                            minimum length
+===============  ========================================  ====================
+rst_n            synchronizer (2), clock gate latch (1),   16 ``clk`` cycles
+                 bank and spine pipelines (8), margin
+rst_n high       ``pclk`` synchronizer (2), late first     5 ``pclk`` cycles
+between resets   stage (1), mark of a start written in
+                 the reset (1), margin
+presetn          synchronizer (2), clock gate latch (1),   8 ``pclk`` cycles
+                 APB handshake (2), margin
+===============  ========================================  ====================
 
 With ``scan_mode`` at 1 the synchronizers are bypassed and the raw reset
 ports reach the registers directly.
