@@ -37,7 +37,7 @@ the testbench's rate runs show on tiles in random order, and two faults of
 the clock-domain crossings at a reset. Row Z4 is a limit on the time between
 two resets that the specification lacked. The findings are listed
 below, serious ones first, each with its fix and the test or run that covers
-it. Test names refer to the runs of the top-level testbench (tb/README.rst).
+it. Test names refer to the runs listed in the top-level testbench notes.
 
 .. list-table::
    :header-rows: 1
@@ -344,8 +344,8 @@ it. Test names refer to the runs of the top-level testbench (tb/README.rst).
        on a property proved by induction, with a weakened variant that must
        fail.
      - bank testbench; ``make unit-back``; ``make unit-formal`` (proofs
-       ``front_hold``, ``range_beats``, ``tile_list``); tb/README.rst,
-       sections 3.1 and 5.8
+       ``front_hold``, ``range_beats``, ``tile_list``); top-level testbench
+       notes, sections 3.1 and 5.8
    * - E1
      - The error interrupt (release 1.3) gave the crossing's timing only
        for status transfers, so a write of ``CTRL.irq_enable`` had no rule
@@ -392,7 +392,7 @@ it. Test names refer to the runs of the top-level testbench (tb/README.rst).
      - minor
      - The specification gives the delay after which a read includes the
        error, and says that both counters wrap (4.3).
-     - not checked by the testbench (tb/README.rst, section 6.5)
+     - not checked by the testbench (top-level testbench notes, section 6.5)
    * - E6
      - A release 1.2 driver that wrote 1 to the reserved bit 2 of ``CTRL``
        now enables error pulses, and the claim that every port behaves as
@@ -740,8 +740,8 @@ it. Test names refer to the runs of the top-level testbench (tb/README.rst).
        descriptor only while a copy in flight has the same index
        (specification, section 4.2; plan, section 2.1).
      - runs ``workload``, ``s8``, ``raw`` and ``partial_rate``, whose tiles
-       are distinct and in random order; ``make top-hold`` (tb/README.rst,
-       section 10): fails on the earlier RTL
+       are distinct and in random order; ``make top-hold`` (top-level testbench
+       notes, section 10): fails on the earlier RTL
    * - Z2
      - After a ``presetn`` reset alone, reads of ``STATUS``,
        ``TILES_DONE`` and ``TILES_ERROR`` returned 0 for about three
@@ -753,7 +753,7 @@ it. Test names refer to the runs of the top-level testbench (tb/README.rst).
        crossing, so the snapshots run through a ``presetn`` reset
        (specification, sections 6 and 7).
      - ``make unit-ctl``, reads 0 to 9 ``pclk`` cycles after a ``presetn``
-       reset alone (tb/README.rst, 11.1): fails on the earlier RTL
+       reset alone (top-level testbench notes, 11.1): fails on the earlier RTL
    * - Z3
      - A start pending when ``rst_n`` fell could survive the reset: the
        abandon was the edge of the synchronized reset, which falls between
@@ -766,8 +766,8 @@ it. Test names refer to the runs of the top-level testbench (tb/README.rst).
        (specification, section 7). No other synchronizer output is used as
        data for a one-cycle event.
      - ``make unit-ctl``, a start pending at the fall with the fall's path
-       to the pending start forced late for the first edge (tb/README.rst,
-       11.2): fails on the earlier RTL
+       to the pending start forced late for the first edge (top-level
+       testbench notes, 11.2): fails on the earlier RTL
    * - Z4
      - A start written during a ``clk`` reset outlived a second ``clk``
        reset whose fall came before the third ``pclk`` edge after the

@@ -95,7 +95,7 @@ zrop_bank  12 runs pass  29 of 30 (96.7%)     17 of 20 (85%)       99.3%     98.
 zrop       12 runs pass  27 of 30 (90%)       14 of 20 (70%)       98.7%     98.5%
 =========  ============  ===================  ===================  ========  ========
 
-The bank's survivors are explained in tb/README.rst. The top's control
+The bank's survivors are explained in the top-level testbench notes. The top's control
 mutants are caught exactly at the bar of 70% with the locked testbench,
 which the project does not change. Its survivors are listed below, as the
 sign-off report names them. None was examined further for this release.

@@ -126,11 +126,11 @@ zrop       12 runs pass  27 of 30 (90%)       14 of 20 (70%)       98.7%     98.
 
 The top's control mutants are caught exactly at the bar of 70% with the
 locked testbench, which the project does not change. Every survivor of the
-top's draw was examined (design review H1, tb/README.rst sections 3.1 and
+top's draw was examined (design review H1, top-level testbench notes, sections 3.1 and
 5.8). The five in the bank are caught by the bank testbench, one in the
 spine by the engine back testbench, and the other three change no output
 for any legal input, which three proofs back (``make unit-formal``). The
-bank's three survivors of its own draw are explained in tb/README.rst.
+bank's three survivors of its own draw are explained in the top-level testbench notes.
 
 The project's own checks gave the results below.
 

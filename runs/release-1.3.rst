@@ -112,7 +112,7 @@ fabric read request queue, and hold on the removal check of ``presetn`` at
 the ``pclk`` reset synchronizer. The flow's own final report reads that
 hold at 3.6 ps in place of 7.3 ps, because the port budgets refer to the
 ``pclk`` register nearest the mean arrival and the new register changed
-which one that is (runs/README.rst, section 2.21).
+which one that is (run record, section 2.21).
 
 4 Testbench and checks
 ======================
@@ -131,7 +131,7 @@ zrop_error_irq  12 runs pass  27 of 30            14 of 20            98.75%    
 The top's draw placed no mutant in the ECO's logic, and its nine
 survivors are the sites examined for release 1.2 (finding H1). The new
 checks were seen to fail on release 1.2's RTL and on changed copies of the
-1.3 RTL (tb/README.rst, section 6).
+1.3 RTL (top-level testbench notes, section 6).
 
 The project's own checks gave the results below on the released top.
 
@@ -164,7 +164,7 @@ bad names                   a missing instance, a missing port and an input gate
 
 The release run does not run ``make ci`` or ``make model``. CI ran apart
 on a clean clone of commit ``a53f4dd`` and passed its 9 groups in 17
-minutes (runs/README.rst, section 2.23), and ``make model`` was not
+minutes (run record, section 2.23), and ``make model`` was not
 run for this release, since neither Murphi model covers the registers or
 the interrupt. The frozen top of release 1.2 was rebuilt but not signed off
 again in this run; it equals run 18's byte for byte. DRC ran on sampled

@@ -169,7 +169,7 @@ matched to ``irq_stretch``, the synchronizer's stages and
 ``irq_pulse_previous``, and ``crossings`` passed the new synchronizer
 (1,513 crossings, none unlisted). The change's testbench passed on the
 patched RTL and, in ``gatesim``, on its synthesis and the changed top's
-netlist. On release 1.4's RTL it fails, as below (eco/irq_stretch/README.rst,
+netlist. On release 1.4's RTL it fails, as below (testbench of the stretched interrupt,
 section 5).
 
 ::
@@ -240,5 +240,5 @@ LVT. The plan (section 10.6) records what the next base should do.
   sign-off ran in this run.
 - The testbench does not see a lost reset of the previous pulse's
   register, and does not time reads of the counters after a merged pulse
-  (eco/irq_stretch/README.rst).
+  (testbench of the stretched interrupt).
 - The fix proposed for the bank's slack (section 6) was not tried.
