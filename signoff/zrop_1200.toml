@@ -143,12 +143,14 @@ plusargs = ["+seed=1", "+seed=2 +idle=600", "+seed=3 +early"]
 # Tile hold
 # ----------------------------------------------------------------------------
 # Rates on tiles whose indices differ, and copies of one tile back to back
-# beside tiles one bit away.
+# beside tiles one bit away, and with the write port held back beside tiles
+# several bits away.
 [[extra_bench]]
 top      = "zrop_hold_tb"
 files    = ["tb/zrop_tb_pkg.sv", "tb/zrop_tb_apb.sv", "tb/zrop_tb_fabric.sv", "tests/top_hold/zrop_hold_tb.sv"]
 plusargs = ["+test=rows", "+test=scatter +latency=1", "+test=scatter +latency=12", "+test=same +seed=1",
-            "+test=same +seed=2"]
+            "+test=same +seed=2", "+test=stall +seed=1", "+test=stall +seed=2 +latency=12",
+            "+test=stall +seed=3 +reads"]
 
 # ----------------------------------------------------------------------------
 # Power goal

@@ -3,6 +3,7 @@
 # run.sh : top-level testbench of the tile hold
 # ============================================================================
 # RTL=DIR runs the testbench against the rtl/ folder of another tree.
+# BUILD=DIR puts the file list and the logs there.
 # SIM_RTL holds the simulator command with {files} and {top}, as make sets it.
 set -euo pipefail
 
@@ -11,7 +12,8 @@ rtl_root=${RTL:-$root}
 build=${BUILD:-$root/build/top_hold}
 command=${SIM_RTL:-}
 runs=("+test=rows" "+test=scatter +latency=1" "+test=scatter +latency=12" "+test=same +seed=1"
-      "+test=same +seed=2")
+      "+test=same +seed=2" "+test=stall +seed=1" "+test=stall +seed=2 +latency=12"
+      "+test=stall +seed=3 +reads")
 cd "$root"
 
 # Sources

@@ -238,6 +238,7 @@ module zrop_hold_tb;
     logic [63:0]     taken_at;
     logic [63:0]     read_at;
     logic [63:0]     written_at;
+    logic [63:0]     last_offered_at;
     region_t         main_expected;
     region_t         separate_expected;
   } copy_t;
@@ -440,6 +441,45 @@ module zrop_hold_tb;
     fail($sformatf("write to %h belongs to no copy in flight", address));
   endfunction
 
+  // The copy that check_write would give a beat to, without marking it
+  function automatic int write_owner(logic [39:0] address);
+    logic [39:0] start;
+    int beat;
+
+    for (int index = finished; index < taken; index++) begin
+      start = copies[index].plan.dst_address;
+      if (address >= start && address < start + 40'(32 * copies[index].main_span)) begin
+        beat = int'((address - start) >> 5);
+        if (beat >= int'(copies[index].main_beats) || !copies[index].main_written[beat]) begin
+          return index;
+        end
+      end
+      start = copies[index].plan.dst_stencil_address;
+      if (copies[index].separate_beats != 0 && address >= start &&
+          address < start + 40'(32 * copies[index].separate_beats)) begin
+        beat = int'((address - start) >> 5);
+        if (!copies[index].separate_written[beat]) begin
+          return index;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int beats_left(int index);
+    return $countones(beat_mask(copies[index].main_beats) & ~copies[index].main_written) +
+           $countones(beat_mask(copies[index].separate_beats) & ~copies[index].separate_written);
+  endfunction
+
+  function automatic logic later_copy_queued(int index);
+    for (int later = index + 1; later < copies.size(); later++) begin
+      if (copies[later].desc.tile == copies[index].desc.tile) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function automatic logic later_copy_taken(int index);
     for (int later = index + 1; later < taken; later++) begin
       if (copies[later].desc.tile == copies[index].desc.tile) begin
@@ -503,9 +543,12 @@ module zrop_hold_tb;
 
   logic          stat_held = 1'b0;
   logic [26:0]   stat_last = '0;
+  logic          write_waiting = 1'b0;
+  longint        write_offered_at = 0;
 
   always @(posedge clk) begin
     logic taken_now;
+    int owner;
 
     taken_now = 1'b0;
     if (armed && rst_n) begin
@@ -524,6 +567,19 @@ module zrop_hold_tb;
         check_read(fab_rreq_addr, fab_rreq_beats);
         last_progress = cycle;
       end
+
+      // First cycle of each write beat's offer, kept for a copy's last beat
+      if (fab_wr_valid && !write_waiting) begin
+        write_offered_at = cycle;
+      end
+      write_waiting <= fab_wr_valid && !fab_wr_ready;
+      if (fab_wr_valid && fab_wr_ready) begin
+        owner = write_owner(fab_wr_addr);
+        if (owner >= 0 && beats_left(owner) == 1) begin
+          copies[owner].last_offered_at = 64'(write_offered_at);
+        end
+      end
+
       if (fab_wr_valid && fab_wr_ready) begin
         check_write(fab_wr_addr, fab_wr_data);
         last_progress = cycle;
@@ -563,6 +619,54 @@ module zrop_hold_tb;
     end
 
     stat_ready <= 1'b1;
+  end
+
+  // Fabric port levels of the stall run
+  // The levels are set on the falling edge, so that the fabric model
+  // registers them on the next rising edge without a race. Port 0 is write
+  // ready and port 1 read data valid.
+  logic          stall_ports      = 1'b0;
+  logic          stall_reads      = 1'b0;
+  int            stretch_left [2] = '{0, 0};
+  int            stretch_kind [2] = '{0, 0};
+  int            write_hold       = 0;
+
+  function automatic logic stretch_level(int port, int closed_max, int open_max);
+    if (stretch_left[port] == 0) begin
+      stretch_kind[port] = int'(below(3));
+      stretch_left[port] = 1 + int'(below(stretch_kind[port] == 0 ? closed_max : open_max));
+    end
+    stretch_left[port]--;
+    case (stretch_kind[port])
+      0:       return 1'b0;
+      1:       return 1'b1;
+      default: return chance(50);
+    endcase
+  endfunction
+
+  always @(negedge clk) begin
+    int owner;
+    logic level;
+
+    if (stall_ports && armed && rst_n) begin
+
+      // Close the port ahead of the last beat of a copy whose tile is copied again
+      owner = fab_wr_valid ? write_owner(fab_wr_addr) : -1;
+      if (owner >= 0 && fab_wr_ready && beats_left(owner) == 2 && later_copy_queued(owner)) begin
+        write_hold = 40 + int'(below(160));
+      end
+      if (write_hold > 0) begin
+        write_hold--;
+        level = 1'b0;
+      end else begin
+        level = stretch_level(0, 120, 24);
+      end
+      fabric.write_mode = level ? PORT_OPEN : PORT_CLOSED;
+
+      if (stall_reads) begin
+        fabric.data_mode = stretch_level(1, 40, 24) ? PORT_OPEN : PORT_CLOSED;
+      end
+    end
   end
 
   // ==========================================================================
@@ -924,6 +1028,221 @@ module zrop_hold_tb;
     check_quiet();
   endtask
 
+  // Differences between a tile index and its neighbours in the stall run.
+  // Patterns 0 to 18 repeat one random field in two nibbles, two bytes or
+  // the two halves, which a compare that folds those fields by XOR takes
+  // as equal. Patterns 19 to 29 leave the low or the high bits equal, as a
+  // truncated or bucketed compare would see them, 30 to 34 invert whole
+  // fields and 35 to 37 are random. Each has two bits or more.
+  localparam int          PATTERNS     = 38;
+  localparam int          JUDGE_CYCLES = 32;
+  localparam int          HIGH_FROM [8] = '{5, 8, 10, 12, 16, 18, 20, 22};
+  localparam int          LOW_BELOW [3] = '{4, 8, 12};
+  localparam logic [23:0] WHOLE [5]     = '{24'hFF_FFFF, 24'hFF_F000, 24'h00_0FFF, 24'hAA_AAAA, 24'h55_5555};
+
+  function automatic logic [23:0] pattern_mask(int pattern);
+    logic [23:0] mask;
+    logic [11:0] field;
+    int first;
+    int second;
+
+    mask = '0;
+    if (pattern < 15) begin
+      first = 0;
+      second = pattern;
+      while (second >= 5 - first) begin
+        second -= 5 - first;
+        first++;
+      end
+      second += first + 1;
+      field = 12'(1 + below(15));
+      mask = (24'(field) << (4 * first)) | (24'(field) << (4 * second));
+    end else if (pattern < 18) begin
+      first = pattern == 17 ? 1 : 0;
+      second = pattern == 15 ? 1 : 2;
+      field = 12'(1 + below(255));
+      mask = (24'(field) << (8 * first)) | (24'(field) << (8 * second));
+    end else if (pattern == 18) begin
+      field = 12'(1 + below(4095));
+      mask = {field, field};
+    end else begin
+      while ($countones(mask) < 2) begin
+        mask = random32()[23:0];
+        if (pattern < 27) begin
+          mask = (mask >> HIGH_FROM[pattern - 19]) << HIGH_FROM[pattern - 19];
+        end else if (pattern < 30) begin
+          mask &= (24'd1 << LOW_BELOW[pattern - 27]) - 24'd1;
+        end else if (pattern < 35) begin
+          mask = WHOLE[pattern - 30];
+        end
+      end
+    end
+    return mask;
+  endfunction
+
+  // Surfaces of the stall run hold a tile at (row * 4095 + column), which
+  // is the same place for (r, 4095) and (r + 1, 0)
+  function automatic int tile_place(logic [23:0] tile);
+    return int'(tile[23:12]) * 4095 + int'(tile[11:0]);
+  endfunction
+
+  // Copies of one tile, one plane each, around three copies of tiles that
+  // differ from it in several bits, with the write port closed in long
+  // stretches and ahead of the last beat of a copy whose tile is copied
+  // again. The neighbours must read while that beat waits, and the later
+  // copy of the tile must not.
+  task automatic run_stall();
+    surface_t source;
+    surface_t destination;
+    logic [23:0] tile;
+    logic [23:0] group_tiles [4];
+    logic [1:0] tile_encoding;
+    logic [1:0] encoding;
+    logic depth_first;
+    logic clash;
+    int order [PATTERNS];
+    int groups;
+    int size;
+    int swap;
+    int place;
+    int tries;
+    int copies_of_tile;
+    int first [$];
+    int second [$];
+    int neighbour [$];
+    int neighbour_first [$];
+    logic [23:0] neighbour_mask [$];
+    logic [23:0] placed [int];
+    longint hold_cycles;
+    longint longest;
+    longint margin;
+    longint least_margin;
+    int judged;
+    int held;
+
+    source = make_surface(FMT_X8D24, 1'b1, 1'b0, 40'h01_0000_0000, 12'd4095);
+    source.stencil_base = 40'h08_0000_0000;
+    destination = make_surface(FMT_D24S8, 1'b0, 1'b0, 40'h10_0000_0000, 12'd4095);
+    capture(pair(source, destination));
+    stall_reads = $test$plusargs("reads");
+    stall_ports = 1'b1;
+
+    // Patterns in random order, three to a group
+    for (int i = 0; i < PATTERNS; i++) begin
+      order[i] = i;
+    end
+    for (int i = PATTERNS - 1; i > 0; i--) begin
+      swap = int'(below(i + 1));
+      {order[i], order[swap]} = {order[swap], order[i]};
+    end
+    groups = (PATTERNS + 2) / 3;
+
+    for (int g = 0; g < groups; g++) begin
+      size = g == groups - 1 ? PATTERNS - 3 * g + 1 : 4;
+
+      // A tile and its neighbours, none of them at another tile's place
+      tries = 0;
+      do begin
+        clash = 1'b0;
+        group_tiles[0] = random32()[23:0];
+        if (tries == 0 && g < 2) begin
+          group_tiles[0] = g == 0 ? 24'hFF_FFFF : 24'h00_0000;
+        end
+        for (int k = 1; k < size; k++) begin
+          group_tiles[k] = group_tiles[0] ^ pattern_mask(order[3 * g + k - 1]);
+        end
+        for (int k = 0; k < size; k++) begin
+          place = tile_place(group_tiles[k]);
+          for (int other = 0; other < k; other++) begin
+            clash |= tile_place(group_tiles[other]) == place;
+          end
+          clash |= placed.exists(place);
+        end
+        tries++;
+      end while (clash && tries < 100);
+      if (clash) begin
+        fail($sformatf("no free tiles for group %0d", g));
+        return;
+      end
+      for (int k = 0; k < size; k++) begin
+        placed[tile_place(group_tiles[k])] = group_tiles[k];
+      end
+
+      tile = group_tiles[0];
+      tile_encoding = put_tile(current.src, tile, random_depth(FMT_X8D24), random_stencil(),
+                               chance(50) ? ENC_DELTA8 : ENC_RAW);
+      void'(put_tile(current.dst, tile, random_depth(FMT_D24S8), random_stencil(), ENC_RAW));
+      depth_first = chance(50);
+      copies_of_tile = chance(25) ? 3 : 2;
+      first.push_back(copies.size());
+      queue_copy(tile, chance(50) ? '1 : random64(), depth_first, !depth_first, tile_encoding, ENC_RAW);
+
+      for (int k = 1; k < size; k++) begin
+        encoding = put_tile(current.src, group_tiles[k], random_depth(FMT_X8D24), random_stencil(),
+                            chance(50) ? ENC_DELTA8 : ENC_RAW);
+        void'(put_tile(current.dst, group_tiles[k], random_depth(FMT_D24S8), random_stencil(), ENC_RAW));
+        neighbour.push_back(copies.size());
+        neighbour_first.push_back(first[g]);
+        neighbour_mask.push_back(group_tiles[k] ^ tile);
+        queue_copy(group_tiles[k], '1, 1'b1, 1'b1, encoding, ENC_RAW);
+      end
+
+      second.push_back(copies.size());
+      for (int k = 1; k < copies_of_tile; k++) begin
+        queue_copy(tile, chance(50) ? '1 : random64(), depth_first ^ k[0], !(depth_first ^ k[0]),
+                   tile_encoding, ENC_RAW);
+      end
+    end
+    wait_drained();
+    stall_ports = 1'b0;
+    fabric.write_mode = PORT_OPEN;
+    fabric.data_mode = PORT_OPEN;
+
+    // Neighbours read while the last beat of the first copy waited
+    judged = 0;
+    least_margin = CYCLE_LIMIT;
+    foreach (neighbour[i]) begin
+      hold_cycles = longint'(copies[neighbour_first[i]].written_at) -
+                    longint'(copies[neighbour_first[i]].last_offered_at);
+      if (hold_cycles >= JUDGE_CYCLES) begin
+        judged++;
+        margin = longint'(copies[neighbour_first[i]].written_at) - longint'(copies[neighbour[i]].read_at);
+        if (margin < least_margin) begin
+          least_margin = margin;
+        end
+        if (margin <= 0) begin
+          fail($sformatf("read for tile %h (difference %h) came %0d cycles after the last write beat of tile %h, which waited %0d cycles",
+                         copies[neighbour[i]].desc.tile, neighbour_mask[i],
+                         copies[neighbour[i]].read_at - copies[neighbour_first[i]].written_at,
+                         copies[neighbour_first[i]].desc.tile, hold_cycles));
+        end
+      end
+    end
+
+    // Count the first copies whose last beat waited while the later copy
+    // of their tile was already taken
+    held = 0;
+    longest = 0;
+    foreach (first[g]) begin
+      hold_cycles = longint'(copies[first[g]].written_at) - longint'(copies[first[g]].last_offered_at);
+      if (hold_cycles > longest) begin
+        longest = hold_cycles;
+      end
+      if (hold_cycles >= JUDGE_CYCLES && copies[second[g]].taken_at < copies[first[g]].last_offered_at) begin
+        held++;
+      end
+    end
+    $display("FIGURE stall_last_beats_held %0d of %0d", held, groups);
+    $display("FIGURE stall_neighbours_judged %0d of %0d", judged, neighbour.size());
+    $display("FIGURE stall_longest_hold %0d", longest);
+    $display("FIGURE stall_least_read_margin %0d", least_margin);
+    if (held < groups / 2 || judged < neighbour.size() / 2) begin
+      fail($sformatf("only %0d last beats held with the tile's later copy taken, and %0d neighbours judged",
+                     held, judged));
+    end
+    check_quiet();
+  endtask
+
   // ==========================================================================
   // Start and finish
   // ==========================================================================
@@ -957,7 +1276,7 @@ module zrop_hold_tb;
     clk_low = period_ns - clk_high;
     pclk_phase = 1.0 + real'(below(8000)) / 1000.0;
 
-    // Every ready held at 1
+    // Every ready held at 1, and the stall run drives its own
     fabric.request_mode = PORT_OPEN;
     fabric.data_mode = PORT_OPEN;
     fabric.write_mode = PORT_OPEN;
@@ -979,6 +1298,7 @@ module zrop_hold_tb;
       "rows":    run_rows();
       "scatter": run_scatter();
       "same":    run_same();
+      "stall":   run_stall();
       default:   fail($sformatf("unknown test %s", test));
     endcase
     $display("%0d beats checked", beats_checked);
