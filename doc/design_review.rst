@@ -781,7 +781,10 @@ it. Test names refer to the runs listed in the top-level testbench notes.
      - The specification states that ``rst_n`` stays high for at least
        five ``pclk`` cycles between two resets (section 7; integration
        notes, 5.1). The RTL is unchanged.
-     - none: a limit on the source of ``rst_n``
+     - ``make unit-ctl``, a second fall five ``pclk`` cycles after the
+       release at eight phases, with the release sampled on time and late
+       (top-level testbench notes, 11.3): fails on RTL whose mark clears
+       two edges late
    * - X5
      - The specification did not say what the drain in the mark's own
        request, or in one just before it, returns, nor what the mark's other

@@ -565,7 +565,8 @@ module zrop_control_tb;
   // differs from it in its destination base and source pitch. With
   // late_cut the reset's path into the clear of the pending start is held
   // off for the first pclk edge after the fall, as a late path would be.
-  // That start must then be abandoned on the second edge.
+  // That start must then be abandoned on the second edge. With late_sample
+  // the synchronized reset itself is held high over the first edge.
   localparam logic [39:0] JOB_A_BASE = 40'h01_4000_0000;
   localparam logic [39:0] JOB_B_BASE = 40'h01_6000_0000;
 
@@ -602,7 +603,8 @@ module zrop_control_tb;
   // after the release, or with its write sampled on pclk edge placement
   // after the fall. START_ALONE samples it on that edge with no start of
   // job A pending.
-  task automatic abandon_trial(input logic late_cut, input int kind, input int placement);
+  task automatic abandon_trial(input logic late_cut, input int kind, input int placement,
+                               input logic late_sample = 1'b0);
     realtime     lead;
     realtime     sampled_at;
     logic [31:0] value;
@@ -612,15 +614,19 @@ module zrop_control_tb;
     int          captures_before;
     string       what;
 
-    abandon_edge = late_cut ? 2 : 1;
-    accepted     = kind != START_AT_EDGE || placement > abandon_edge;
+    abandon_edge = (late_cut | late_sample) ? 2 : 1;
+    case (kind)
+      START_AT_EDGE: accepted = placement > abandon_edge;
+      START_ALONE:   accepted = placement >= abandon_edge;
+      default:       accepted = 1'b1;
+    endcase
     case (kind)
       START_IN_RESET: what = "start in the reset";
       START_AFTER:    what = $sformatf("start %0d pclk cycles after the release", placement);
       START_AT_EDGE:  what = $sformatf("start sampled on pclk edge %0d after the fall", placement);
       default:        what = $sformatf("start alone sampled on pclk edge %0d after the fall", placement);
     endcase
-    what = {late_cut ? "late cut, " : "cut on time, ", what};
+    what = {late_sample ? "late sample, " : (late_cut ? "late cut, " : "cut on time, "), what};
     captures_before = job_a_captures;
 
     // Job A waits behind a busy engine
@@ -645,11 +651,24 @@ module zrop_control_tb;
         if (late_cut) begin
           force u_dut.u_settings_cdc.capture_cut = 1'b0;
         end
+        // The late sample holds the synchronized reset net, not capture_cut, so that every pclk
+        // register fed by it misses the fall at P1 together, the mark of a start on P1 included.
+        if (late_sample) begin
+          force u_dut.rst_n_pclk_sync = 1'b1;
+        end
         rst_n = 1'b0;
+        if (late_sample) begin
+          #1;
+          check(u_dut.u_settings_cdc.rst_n_pclk_sync === 1'b1 && u_dut.u_status_cdc.rst_n_pclk_sync === 1'b1,
+                $sformatf("%s: both crossings held out of the reset before P1", what));
+        end
         @(posedge pclk);
         #1000;
         if (late_cut) begin
           release u_dut.u_settings_cdc.capture_cut;
+        end
+        if (late_sample) begin
+          release u_dut.rst_n_pclk_sync;
         end
         hold_busy = 1'b0;
       end
@@ -696,6 +715,120 @@ module zrop_control_tb;
     check(set_dst_base === JOB_B_BASE && settings_now === programmed,
           $sformatf("%s: captured destination base %h, expected job B's %h", what, set_dst_base, JOB_B_BASE));
     check(job_a_captures == captures_before, $sformatf("%s: job A's settings captured", what));
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Second rst_n fall after a start written in the first reset
+  // ------------------------------------------------------------------------
+  // The start is written while rst_n is low, rst_n is released at a random
+  // pclk phase, and it falls again gap pclk cycles later for its minimum
+  // length. With late_release the first pclk edge after the release keeps
+  // the first stage of the pclk side's synchronizer low, as a release that
+  // missed that edge would.
+  int   stale_set_valid = 0;
+  int   stale_desc_ready = 0;
+  logic watch_stale = 1'b0;
+  int   limit_captured = 0;
+  int   limit_not_captured = 0;
+
+  always @(posedge clk) begin
+    if (watch_stale) begin
+      if (set_valid !== 1'b0) begin
+        stale_set_valid++;
+      end
+      if (desc_ready !== 1'b0) begin
+        stale_desc_ready++;
+      end
+    end
+  end
+
+  task automatic reset_gap_trial(input int gap, input logic late_release, input realtime offset);
+    realtime     sampled_at;
+    logic [31:0] gap_status;
+    logic [31:0] value;
+    logic        captured_before;
+    int          waits;
+    string       what;
+
+    what = $sformatf("rst_n high %0d pclk cycles, release %0.1f ns after a pclk edge", gap, offset / 1000.0);
+    if (late_release) begin
+      what = {what, " and sampled late"};
+    end
+
+    // Start in a clk reset with the engine idle
+    program_settings($urandom());
+    @(posedge clk);
+    #300;
+    rst_n = 1'b0;
+    apb_write(CTRL, 32'h0000_0001);
+    apb_read(STATUS, value);
+    check(value === 32'h0000_0002, $sformatf("%s: STATUS 0x%08h in the first reset, expected capture pending alone",
+                                             what, value));
+
+    // Release offset ps after E0, so that edges E1 to E(gap) come before the second fall
+    @(posedge pclk);
+    #(offset);
+    if (late_release) begin
+      force u_dut.u_reset_ctrl.u_clk_reset_pclk_sync.stage1 = 1'b0;
+    end
+    rst_n = 1'b1;
+    fork
+      begin
+        @(posedge pclk);
+        #1000;
+        if (late_release) begin
+          release u_dut.u_reset_ctrl.u_clk_reset_pclk_sync.stage1;
+        end
+        @(posedge pclk);
+        #1;
+        check(u_dut.rst_n_pclk_sync === ~late_release,
+              $sformatf("%s: pclk side of rst_n %b after E2", what, u_dut.rst_n_pclk_sync));
+      end
+      begin
+        #(real'(gap) * PCLK_PERIOD);
+        captured_before = set_valid;
+        rst_n = 1'b0;
+        #(real'(RST_N_CYCLES) * CLK_PERIOD);
+        rst_n = 1'b1;
+        watch_stale = 1'b1;
+      end
+      begin
+        // Reads sampled on E(gap), on P2 and on P4
+        repeat (gap - 2) @(posedge pclk);
+        timed_read(STATUS, gap_status, sampled_at, waits);
+        timed_read(STATUS, value, sampled_at, waits);
+        check(value[1] === 1'b0, $sformatf("%s: STATUS 0x%08h on P2, expected no capture pending", what, value));
+        timed_read(STATUS, value, sampled_at, waits);
+        check(value === 32'd0, $sformatf("%s: STATUS 0x%08h on P4, expected 0", what, value));
+      end
+    join
+
+    check(gap_status === 32'h0000_0002 || gap_status === 32'h0000_0004 || gap_status === 32'h0000_0006,
+          $sformatf("%s: STATUS 0x%08h before the second fall, expected the start pending or captured",
+                    what, gap_status));
+    check(!gap_status[2] || captured_before,
+          $sformatf("%s: STATUS shows settings captured before the second fall without a capture", what));
+    if (gap == 5) begin
+      if (captured_before) begin
+        limit_captured++;
+      end else begin
+        limit_not_captured++;
+      end
+    end
+
+    // Nothing captured until a new start
+    clk_cycles(200);
+    expect_read(STATUS, 32'd0, $sformatf("%s: after the second release", what));
+    program_settings($urandom());
+    watch_stale = 1'b0;
+    check(stale_set_valid == 0 && stale_desc_ready == 0,
+          $sformatf("%s: after the second release set_valid high %0d and desc_ready high %0d clk cycles",
+                    what, stale_set_valid, stale_desc_ready));
+    stale_set_valid  = 0;
+    stale_desc_ready = 0;
+    apb_write(CTRL, 32'h0000_0001);
+    wait_read(STATUS, 32'h0000_0006, 32'h0000_0004, 40, $sformatf("%s: new start captured", what));
+    check(settings_now === programmed, $sformatf("%s: new start takes the new registers", what));
   endtask
 
   // ------------------------------------------------------------------------
@@ -1095,6 +1228,28 @@ module zrop_control_tb;
       abandon_trial(1'b0, START_ALONE, 1);
       abandon_trial(1'b0, START_ALONE, 2);
     end
+
+    // Fall sampled late at P1 by every pclk register, a start alone on P1 included
+    for (int round = 0; round < 2; round++) begin
+      abandon_trial(1'b0, START_ALONE, 1, 1'b1);
+      abandon_trial(1'b0, START_ALONE, 2, 1'b1);
+      abandon_trial(1'b0, START_IN_RESET, 0, 1'b1);
+      for (int placement = 1; placement <= 3; placement++) begin
+        abandon_trial(1'b0, START_AT_EDGE, placement, 1'b1);
+      end
+    end
+
+    // rst_n high for its minimum between two resets, at release phases
+    // spread over the pclk cycle, then for longer gaps
+    for (int late = 0; late < 2; late++) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        reset_gap_trial(5, late[0], 200.0 + 1200.0 * slot + real'($urandom_range(0, 1199)));
+      end
+      reset_gap_trial(10, late[0], 200.0 + real'($urandom_range(0, 9599)));
+      reset_gap_trial(40, late[0], 200.0 + real'($urandom_range(0, 9599)));
+    end
+    check(limit_captured > 0 && limit_not_captured > 0,
+          $sformatf("second falls at the limit met %0d captures done and %0d not", limit_captured, limit_not_captured));
 
     // Scan mode hands the reset ports straight through
     scan_mode = 1'b1;
