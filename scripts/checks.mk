@@ -120,14 +120,14 @@ spare-report-bad:
 # cycle after a long idle stretch, with and without a stencil plane.
 .PHONY: bank-idle
 bank-idle:
-	@bash tests/bank_idle/run.sh
+	@SIM_RTL="$(SIM_RTL)" bash tests/bank_idle/run.sh
 
 # ----------------------------------------------------------------------------
 # Stencil mark and tile ranges at the top
 # ----------------------------------------------------------------------------
 .PHONY: top-mark
 top-mark:
-	@bash tests/top_mark/run.sh
+	@SIM_RTL="$(SIM_RTL)" bash tests/top_mark/run.sh
 
 # ----------------------------------------------------------------------------
 # Tile hold at the top

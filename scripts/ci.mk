@@ -11,12 +11,12 @@ CI_DIR := build/ci
 # Unit benches
 # ----------------------------------------------------------------------------
 unit-bank: bank-idle
-	@bash tests/bank/run.sh
+	@LINT_RTL="$(LINT_RTL)" SIM_RTL="$(SIM_RTL)" bash tests/bank/run.sh
 
 unit-top: top-mark top-hold
 
 unit-ctl:
-	@python3 tests/ctl/run_ctl_test.py
+	@LINT_RTL="$(LINT_RTL)" SIM_RTL="$(SIM_RTL)" python3 tests/ctl/run_ctl_test.py
 
 unit-front:
 	@mkdir -p $(CI_DIR)
@@ -25,7 +25,7 @@ unit-front:
 	@grep -qx "PASS zrop_front_tb" $(CI_DIR)/unit_front.log || { tail -n 20 $(CI_DIR)/unit_front.log; exit 1; }
 
 unit-back:
-	@$(MAKE) -s -C tests/back all > /dev/null
+	@LINT_RTL="$(LINT_RTL)" SIM_RTL="$(SIM_RTL)" $(MAKE) -s -C tests/back all > /dev/null
 	@grep -qx "1 passed, 0 failed" build/back_rtl/sim_1.log
 
 unit-formal:

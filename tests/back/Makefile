@@ -2,44 +2,48 @@
 # Makefile : lint and unit test of the engine back half
 # ============================================================================
 
-ROOT  := $(abspath ../..)
-BUILD ?= $(ROOT)/build/back_rtl
-SEED  ?= 1
+ROOT     := $(abspath ../..)
+RTL_ROOT ?= $(ROOT)
+BUILD    ?= $(ROOT)/build/back_rtl
+SEED     ?= 1
 
-RTL := $(ROOT)/rtl/zrop_pkg.sv \
-       $(ROOT)/rtl/spine/zrop_front_pkg.sv \
-       $(ROOT)/rtl/lib/zrop_clock_gate.sv \
-       $(ROOT)/rtl/spine/zrop_range_deserializer.sv \
-       $(ROOT)/rtl/spine/zrop_range_combine.sv \
-       $(ROOT)/rtl/spine/zrop_range_store.sv \
-       $(ROOT)/rtl/spine/zrop_back_records.sv \
-       $(ROOT)/rtl/spine/zrop_back_address.sv \
-       $(ROOT)/rtl/spine/zrop_back_drain.sv \
-       $(ROOT)/rtl/spine/zrop_encoder_stencil.sv \
-       $(ROOT)/rtl/spine/zrop_encoder.sv \
-       $(ROOT)/rtl/spine/zrop_back_write_queue.sv \
-       $(ROOT)/rtl/spine/zrop_engine_back.sv
+RTL := $(RTL_ROOT)/rtl/zrop_pkg.sv \
+       $(RTL_ROOT)/rtl/spine/zrop_front_pkg.sv \
+       $(RTL_ROOT)/rtl/lib/zrop_clock_gate.sv \
+       $(RTL_ROOT)/rtl/spine/zrop_range_deserializer.sv \
+       $(RTL_ROOT)/rtl/spine/zrop_range_combine.sv \
+       $(RTL_ROOT)/rtl/spine/zrop_range_store.sv \
+       $(RTL_ROOT)/rtl/spine/zrop_back_records.sv \
+       $(RTL_ROOT)/rtl/spine/zrop_back_address.sv \
+       $(RTL_ROOT)/rtl/spine/zrop_back_drain.sv \
+       $(RTL_ROOT)/rtl/spine/zrop_encoder_stencil.sv \
+       $(RTL_ROOT)/rtl/spine/zrop_encoder.sv \
+       $(RTL_ROOT)/rtl/spine/zrop_back_write_queue.sv \
+       $(RTL_ROOT)/rtl/spine/zrop_engine_back.sv
 
 MODELS := $(ROOT)/tb/models/ICGx1_ASAP7_75t_R.sv
+
+# LINT_RTL and SIM_RTL hold the lint and simulator commands with {files} and
+# {top}, as the top Makefile sets them.
+fill = $(subst {files},$(2),$(subst {top},$(3),$(1)))
 
 .PHONY: all lint sim clean
 
 all: lint sim
 
-# The package is shared by every unit, so its unused constants are waived here
 lint:
-	verilator --lint-only -Wall --top-module zrop_engine_back \
-	  $(CURDIR)/lint.vlt $(RTL) $(MODELS)
-
-$(BUILD)/obj_dir/Vtb_back: $(RTL) $(MODELS) tb_back.sv
+	@test -n "$(LINT_RTL)" || { echo "Makefile: no lint command in LINT_RTL" >&2; exit 1; }
 	mkdir -p $(BUILD)
-	verilator --binary --timing -j 4 --assert -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module tb_back --Mdir $(BUILD)/obj_dir \
-	  $(RTL) $(MODELS) $(CURDIR)/tb_back.sv
+	printf '%s\n' $(RTL) $(MODELS) > $(BUILD)/lint.f
+	$(call fill,$(LINT_RTL),$(BUILD)/lint.f,zrop_engine_back) > $(BUILD)/lint.log 2>&1 || { cat $(BUILD)/lint.log >&2; exit 1; }
 
-sim: $(BUILD)/obj_dir/Vtb_back
-	$(BUILD)/obj_dir/Vtb_back +verilator+seed+$(SEED) | tee $(BUILD)/sim_$(SEED).log
-	grep -q '^1 passed, 0 failed$$' $(BUILD)/sim_$(SEED).log
+sim:
+	@test -n "$(SIM_RTL)" || { echo "Makefile: no simulator command in SIM_RTL" >&2; exit 1; }
+	mkdir -p $(BUILD)
+	printf '%s\n' $(RTL) $(MODELS) $(CURDIR)/tb_back.sv > $(BUILD)/files.f
+	$(call fill,$(SIM_RTL),$(BUILD)/files.f,tb_back) --seed $(SEED) > $(BUILD)/sim_$(SEED).log 2>&1 \
+	  || { tail -n 20 $(BUILD)/sim_$(SEED).log >&2; exit 1; }
+	grep -x '1 passed, 0 failed' $(BUILD)/sim_$(SEED).log || { tail -n 20 $(BUILD)/sim_$(SEED).log >&2; exit 1; }
 
 clean:
-	rm -rf $(BUILD)/obj_dir
+	rm -f $(BUILD)/lint.f $(BUILD)/lint.log $(BUILD)/files.f $(BUILD)/sim_*.log

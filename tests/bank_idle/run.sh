@@ -3,17 +3,19 @@
 # run.sh : bank testbench of reads after idle stretches
 # ============================================================================
 # RTL=DIR runs the testbench against the rtl/ folder of another tree.
+# BUILD=DIR puts the file list and the logs there.
+# SIM_RTL holds the simulator command with {files} and {top}, as make sets it.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl_root=${RTL:-$root}
 build=${BUILD:-$root/build/bank_idle}
-threads=${THREADS:-4}
+command=${SIM_RTL:-}
 runs=("+seed=1" "+seed=2 +idle=300")
 cd "$root"
 
 # Sources
-command -v verilator > /dev/null || { echo "run.sh: verilator not found"; exit 1; }
+[[ -n $command ]] || { echo "run.sh: no simulator command in SIM_RTL"; exit 1; }
 mapfile -t design < <(python3 -c "import json; print('\n'.join(json.load(open('designs/zrop_bank.json'))['files']))")
 sources=()
 for file in "${design[@]}"; do
@@ -27,28 +29,31 @@ done
 mkdir -p "$build"
 models=(tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv)
 
-# Build, with the options of the sign-off bench check
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
-  -j "$threads" --top-module zrop_bank_idle_tb --Mdir "$build/obj" -o bench \
-  "${models[@]}" "${sources[@]}" tests/bank_idle/zrop_bank_idle_tb.sv > "$build/build.log" 2>&1 || {
-  tail -n 20 "$build/build.log"
-  exit 1
-}
+# File list, with the time scale of the sign-off bench check
+printf '%s\n' "--timescale 1ns/1ps" "${models[@]/#/$root/}" "${sources[@]}" "$root/tests/bank_idle/zrop_bank_idle_tb.sv" \
+  > "$build/files.f"
+command=${command//\{files\}/$build/files.f}
+command=${command//\{top\}/zrop_bank_idle_tb}
+read -ra words <<< "$command"
 
 # Runs
 status=0
 for args in "${runs[@]}"; do
   name=$(echo "$args" | tr -d '+' | tr ' ' ',')
   log="$build/run.$name.log"
+  code=0
   # shellcheck disable=SC2086
-  timeout 120 "$build/obj/bench" +verilator+seed+1 $args +period_ns=0.909 > "$log" 2>&1 || true
-  verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1 || true)
-  if [[ $verdict == "BENCH PASS" ]] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' "$log"; then
+  timeout 120 "${words[@]}" $args +period_ns=0.909 > "$log" 2>&1 || code=$?
+  verdict=$(grep -E '^BENCH (PASS|FAIL)$' "$log" | tail -n 1 || true)
+  if [[ $code -eq 0 && $verdict == "BENCH PASS" ]] && ! grep -q '^BENCH FAIL' "$log"; then
     echo "$name: BENCH PASS"
   else
-    echo "$name: FAIL"
-    grep -E 'BENCH FAIL|%Error|Assertion' "$log" | head -n 10
+    echo "$name: FAIL, exit $code"
+    if grep -q '^BENCH FAIL' "$log"; then
+      grep '^BENCH FAIL' "$log" | head -n 10
+    else
+      tail -n 10 "$log"
+    fi
     status=1
   fi
 done

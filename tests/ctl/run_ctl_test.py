@@ -4,8 +4,9 @@
 # ============================================================================
 
 import argparse
+import os
 import re
-import shutil
+import shlex
 import subprocess
 import sys
 from pathlib import Path
@@ -40,6 +41,15 @@ def run(command, log, timeout):
     return result.returncode
 
 
+# LINT_RTL and SIM_RTL hold the lint and simulator commands with {files} and
+# {top}, as make sets them.
+def command(variable, kind, files, top):
+    text = os.environ.get(variable, "")
+    if not text:
+        fail(f"no {kind} command in {variable}")
+    return shlex.split(text.replace("{files}", str(files)).replace("{top}", top))
+
+
 def fail(message, log=None):
     if log is not None and Path(log).exists():
         print(Path(log).read_text()[-4000:])
@@ -51,43 +61,33 @@ def fail(message, log=None):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build-dir", default=str(ROOT / "build" / "ctl_test"))
-    parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--rtl", type=Path, default=ROOT, help="tree whose rtl/ folder is tested")
     arguments = parser.parse_args()
     rtl_root = arguments.rtl.resolve()
-    sources = [str(rtl_root / name) if name.startswith("rtl/") else name for name in CONTROL_RTL]
+    sources = [str(rtl_root / name) if name.startswith("rtl/") else str(ROOT / name) for name in CONTROL_RTL]
 
-    verilator = shutil.which("verilator")
-    if verilator is None:
-        fail("verilator not found")
     for name in sources + [TESTBENCH]:
         if not (ROOT / name).is_file():
             fail(f"missing {name}")
 
-    build = Path(arguments.build_dir)
+    build = Path(arguments.build_dir).resolve()
     build.mkdir(parents=True, exist_ok=True)
+    lint_files = build / "lint.f"
+    lint_files.write_text("\n".join(sources) + "\n")
+    bench_files = build / "files.f"
+    bench_files.write_text("\n".join(["--timescale 1ps/1ps"] + sources + [str(ROOT / TESTBENCH)]) + "\n")
+    lint = command("LINT_RTL", "lint", lint_files, "zrop_control")
+    simulate = command("SIM_RTL", "simulator", bench_files, "zrop_control_tb")
 
     # Lint
     lint_log = build / "lint.log"
-    status = run([verilator, "--lint-only", "-Wall", "--top-module", "zrop_control"] + sources,
-                 lint_log, 300)
+    status = run(lint, lint_log, 300)
     if status != 0:
         fail("lint of the control RTL failed", lint_log)
 
-    # Build
-    build_log = build / "build.log"
-    model_dir = build / "obj"
-    status = run([verilator, "--binary", "--timing", "--timescale", "1ps/1ps",
-                  "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ZERODLY",
-                  "--top-module", "zrop_control_tb", "-Mdir", str(model_dir),
-                  "-j", str(arguments.jobs)] + sources + [TESTBENCH],
-                 build_log, 1200)
-    if status != 0:
-        fail("testbench build failed", build_log)
-
     # Simulate
     sim_log = build / "sim.log"
-    status = run([str(model_dir / "Vzrop_control_tb")], sim_log, 600)
+    status = run(simulate, sim_log, 600)
     if status is None:
         fail("simulation timed out", sim_log)
 

@@ -3,17 +3,19 @@
 # run.sh : top-level testbench of the stencil mark and tile ranges
 # ============================================================================
 # RTL=DIR runs the testbench against the rtl/ folder of another tree.
+# BUILD=DIR puts the file list and the logs there.
+# SIM_RTL holds the simulator command with {files} and {top}, as make sets it.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl_root=${RTL:-$root}
 build=${BUILD:-$root/build/top_mark}
-threads=${THREADS:-4}
+command=${SIM_RTL:-}
 runs=("+seed=1" "+seed=2 +idle=600" "+seed=3 +early")
 cd "$root"
 
 # Sources
-command -v verilator > /dev/null || { echo "run.sh: verilator not found"; exit 1; }
+[[ -n $command ]] || { echo "run.sh: no simulator command in SIM_RTL"; exit 1; }
 mapfile -t design < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))")
 sources=()
 for file in "${design[@]}"; do
@@ -28,14 +30,11 @@ done
 mkdir -p "$build"
 models=(tb/models/*.sv)
 
-# Build, with the options of the sign-off bench check
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
-  -j "$threads" --top-module zrop_mark_tb --Mdir "$build/obj" -o bench \
-  "${models[@]}" "${sources[@]}" "${bench[@]}" > "$build/build.log" 2>&1 || {
-  tail -n 20 "$build/build.log"
-  exit 1
-}
+# File list, with the time scale of the sign-off bench check
+printf '%s\n' "--timescale 1ns/1ps" "${models[@]/#/$root/}" "${sources[@]}" "${bench[@]/#/$root/}" > "$build/files.f"
+command=${command//\{files\}/$build/files.f}
+command=${command//\{top\}/zrop_mark_tb}
+read -ra words <<< "$command"
 
 # Runs
 status=0
@@ -43,15 +42,20 @@ for args in "${runs[@]}"; do
   name=$(echo "$args" | tr -d '+' | tr ' ' ',')
   log="$build/run.$name.log"
   start=$(date +%s%N)
+  code=0
   # shellcheck disable=SC2086
-  timeout 120 "$build/obj/bench" +verilator+seed+1 $args +period_ns=0.909 > "$log" 2>&1 || true
+  timeout 120 "${words[@]}" $args +period_ns=0.909 > "$log" 2>&1 || code=$?
   tenths=$((($(date +%s%N) - start) / 100000000))
-  verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1 || true)
-  if [[ $verdict == "BENCH PASS" ]] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' "$log"; then
+  verdict=$(grep -E '^BENCH (PASS|FAIL)$' "$log" | tail -n 1 || true)
+  if [[ $code -eq 0 && $verdict == "BENCH PASS" ]] && ! grep -q '^BENCH FAIL' "$log"; then
     echo "$name: BENCH PASS ($((tenths / 10)).$((tenths % 10)) s)"
   else
-    echo "$name: FAIL ($((tenths / 10)).$((tenths % 10)) s)"
-    grep -E 'BENCH FAIL|%Error|Assertion' "$log" | head -n 10
+    echo "$name: FAIL, exit $code ($((tenths / 10)).$((tenths % 10)) s)"
+    if grep -q '^BENCH FAIL' "$log"; then
+      grep '^BENCH FAIL' "$log" | head -n 10
+    else
+      tail -n 10 "$log"
+    fi
     status=1
   fi
 done
