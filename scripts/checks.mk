@@ -135,3 +135,10 @@ top-mark:
 .PHONY: top-hold
 top-hold:
 	@SIM_RTL="$(SIM_RTL)" bash tests/top_hold/run.sh
+
+# ----------------------------------------------------------------------------
+# Partial copies and bank merges at the top
+# ----------------------------------------------------------------------------
+.PHONY: top-merge
+top-merge:
+	@SIM_RTL="$(SIM_RTL)" bash tests/top_merge/run.sh

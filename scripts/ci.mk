@@ -13,7 +13,7 @@ CI_DIR := build/ci
 unit-bank: bank-idle
 	@LINT_RTL="$(LINT_RTL)" SIM_RTL="$(SIM_RTL)" bash tests/bank/run.sh
 
-unit-top: top-mark top-hold
+unit-top: top-mark top-hold top-merge
 
 unit-ctl:
 	@LINT_RTL="$(LINT_RTL)" SIM_RTL="$(SIM_RTL)" python3 tests/ctl/run_ctl_test.py

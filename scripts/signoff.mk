@@ -145,7 +145,7 @@ ir-share:
 SIGNOFF_CONFIGS  := $(BANK_SIGNOFF) zrop_bank $(TOP_SIGNOFF) zrop
 SIGNOFF_CHECKS   := scan-shift-bank scan-shift-top reset-xcheck check-floorplan-bank check-floorplan-top \
                     flat-timing bank-latency vt-share ir-share views-check views-floorplan cell-kinds clock-gating \
-                    partial-rates bank-idle top-mark top-hold flat-power eco-bad-names base-digest spare-report spare-report-bad
+                    partial-rates bank-idle top-mark top-hold top-merge flat-power eco-bad-names base-digest spare-report spare-report-bad
 SIGNOFF_SETTINGS := FINAL_FROM=signoff SIM_BANK_DB=$(bank_DIR)/6_final.odb SIM_TOP_DB=$(RELEASED_DIR)/6_final.odb \
                     CHECK_TOP_DEF=$(RELEASED_DIR)/6_final.def
 

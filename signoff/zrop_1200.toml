@@ -153,6 +153,16 @@ plusargs = ["+test=rows", "+test=scatter +latency=1", "+test=scatter +latency=12
             "+test=stall +seed=3 +reads"]
 
 # ----------------------------------------------------------------------------
+# Partial copies and bank merges
+# ----------------------------------------------------------------------------
+# A merge entry held past its slot's close in one bank, so that bank's range
+# message comes last and the next partial write takes another entry.
+[[extra_bench]]
+top      = "zrop_merge_tb"
+files    = ["tb/zrop_tb_pkg.sv", "tb/zrop_tb_apb.sv", "tb/zrop_tb_fabric.sv", "tests/top_merge/zrop_merge_tb.sv"]
+plusargs = ["+test=tail +seed=1", "+test=tail +seed=2 +fills=30", "+test=merge +seed=3", "+test=empty +seed=4"]
+
+# ----------------------------------------------------------------------------
 # Power goal
 # ----------------------------------------------------------------------------
 # Release 2.1 draws no more than release 2.0's sign-off power at 833 ps.
